@@ -1,0 +1,23 @@
+// Clock gate for secret registers
+
+module kse_clock_gate_secret (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  logic functional_enable;
+
+  // Mask the enable with scan_en and tie SE low. The test enable would
+  // force the clock on during shift and change the key and nonce registers.
+  assign functional_enable = enable & ~scan_en;
+
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (functional_enable),
+    .SE   (1'b0),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,31 @@
+// Teramo-KSE shared constants
+
+package kse_pkg;
+
+  // GHASH multiplier digit in bits
+  localparam int GHASH_DIGIT = 8;
+
+  // Response status codes
+  localparam logic [2:0] STATUS_OK          = 3'd0;
+  localparam logic [2:0] STATUS_PINNED_SET  = 3'd1;
+  localparam logic [2:0] STATUS_AUTH_FAIL   = 3'd2;
+  localparam logic [2:0] STATUS_DRAM_ERROR  = 3'd3;
+  localparam logic [2:0] STATUS_PARITY      = 3'd4;
+  localparam logic [2:0] STATUS_NOT_PRESENT = 3'd5;
+  localparam logic [2:0] STATUS_DISABLED    = 3'd6;
+  localparam logic [2:0] STATUS_BAD_COMMAND = 3'd7;
+
+  // Command opcodes
+  localparam logic [1:0] OP_INSTALL = 2'd0;
+  localparam logic [1:0] OP_PIN     = 2'd1;
+  localparam logic [1:0] OP_UNPIN   = 2'd2;
+  localparam logic [1:0] OP_EVICT   = 2'd3;
+
+  // Tag word states
+  localparam logic [2:0] TAG_INVALID = 3'd0;
+  localparam logic [2:0] TAG_CLEAN   = 3'd1;
+  localparam logic [2:0] TAG_DIRTY   = 3'd2;
+  localparam logic [2:0] TAG_RELOAD  = 3'd3;
+  localparam logic [2:0] TAG_SPILL   = 3'd4;
+
+endpackage
