@@ -1,0 +1,224 @@
+Teramo-KSE design review
+========================
+
+The plan was reviewed before any design work, by working concrete cases
+through it step by step: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+hazards of the tag pipeline and the spill and reload protocol. Only faults that
+could be shown with a failing case were kept. The plan was then fixed, and the
+fixes are rules of the specification.
+
+In the tables, a test is named by its testbench run (``make test`` runs them
+all).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Set 0 is empty after reset, and misses to 0x0000 and 0x0040 arrive in
+       back-to-back cycles. The victim was chosen in S4, a stage after the
+       allocation, so the second miss saw no reservation and both took way 0.
+       One fill overwrote the other, and the waiters of the first got the
+       wrong key with OK. The same cause let a PIN pin a slot that the op
+       ahead was evicting, and left a merge into an entry freed for a fully
+       pinned set unanswered.
+     - Victim selection moves into S3 beside the allocation. Reservations are
+       held in the miss entry's slot flops and the pinned bits from the next
+       cycle on, and S3 checks them.
+     - test=conflicts, pipeline model
+   * - R2
+     - serious
+     - A reservation wrote the single-port tag SRAM at the edge where the op
+       behind read it, so one of the two accesses was lost.
+     - Every tag write is an op of its own and writes in S2, the read stage.
+     - test=stress, pipeline model
+   * - R3
+     - serious
+     - With the miss table or the waiter list full, replays ranked above
+       fills re-entered S1 every cycle. The fill that would free an entry
+       never got in, and the port hung.
+     - Fills and answers to waiters rank first, then commands, then replays,
+       then new requests. ``xts_req_ready`` is low while a replay is pending.
+     - test=capacity, message model (deadlock)
+   * - R4
+     - serious
+     - The reload of A fails (DECERR or tag failure) while the spill write of
+       its dirty victim V is in flight. The slot was freed and refilled by C,
+       then V's spill failed with nowhere to restore V, and a later reload
+       returned V's older DRAM copy.
+     - The slot stays reserved until V's write response. It is then
+       invalidated, or V is restored if its spill failed.
+     - test=dram_errors
+   * - R5
+     - serious
+     - EVICT of dirty V, and a request for V waits on that spill. The spill
+       gets SLVERR and V is restored. The waiting reload then reads an older
+       sealed entry of V that passes the tag check, so V sits in two ways with
+       two keys.
+     - A failed spill cancels every reload of that index that waited on it,
+       and their waiters are answered from the restored slot.
+     - test=dram_errors
+   * - R6
+     - serious
+     - With ``rst_n`` low for 20 cycles and ``rst_cfg_n`` high, the AXI4-Lite
+       front end accepted a read and waited for a register file held in
+       reset. ``rst_cfg_n`` alone dropped an accepted write, and the manager
+       waited for its response forever.
+     - The front end sees ``rst_n`` as a level, holds its readies low and
+       answers a transfer already passed on with SLVERR. ``rst_n`` lasts at
+       least one ``clk_cfg`` period, and the AXI4-Lite interconnect is reset
+       with ``rst_cfg_n``.
+     - test=resets
+   * - R7
+     - serious
+     - The kit's SRAM models OR a write into the old word. The 64-cycle clear
+       left X in the tag words, and a refill of a way returned the OR of two
+       keys with OK.
+     - The project has its own models of both SRAMs, in which a write replaces
+       the word, and names them as the macros' models.
+     - every run uses the models, test=stress
+   * - R8
+     - serious
+     - Scan shift scrambled the held key and the nonce counter. After
+       ``rst_n`` with the same internal key the engine saw a different key,
+       cleared the counter and reused nonce 0. The chains also shifted the key
+       out.
+     - The held key, the AES key schedule, H and the nonce counter are kept
+       off the chains, and their clock is gated off while ``scan_en`` is high.
+     - test=scan_secret, scan shift simulation
+   * - R9
+     - serious
+     - With a dirty victim the single GCM unit seals first, so a reload's key
+       reached the XTS port about 200 cycles after its last R beat, although
+       each operation took about 100 cycles.
+     - The wrap and unwrap figures are taken from a spill and a reload that
+       each find the GCM unit idle.
+     - test=workload
+   * - R10
+     - serious
+     - The wrap bound stayed at 160 cycles whatever digit the trial synthesis
+       chose. At digit 4 the six multiplications alone take 192 cycles.
+     - The bound is 64 + 768 / digit cycles, and the sign-off goal holds the
+       measured figures to that formula.
+     - test=workload
+   * - R11
+     - serious
+     - The outline was sized from the synthesized area, but the scan flop
+       swap adds about 0.07 um\ :sup:`2` a flop (about 440 um\ :sup:`2` for
+       6,000 flops), so the first placement read 50.5% against 48%.
+     - Utilization counts cells after the scan swap and taps, which gives a
+       core near 196 x 131 um.
+     - floorplan check in CI on the placed database
+   * - R12
+     - serious
+     - Fed only at the north and south ends of the M7 straps, with M6 thinned
+       over the key SRAMs, the grid dropped 22 to 25 mV (3.1 to 3.6%) under
+       the key SRAMs.
+     - Dense M5 straps over the SRAMs, M6 at its full share there, and feeds
+       on all four edges (M7 ends north and south, M6 ends west and east).
+     - IR drop at sign-off on the routed block, grid track-share check
+   * - R13
+     - minor
+     - An op stalled in S2 met a tag SRAM output that goes unknown after a
+       cycle without chip enable.
+     - A stalled op in S2 reads its set again in every stalled cycle.
+     - test=stress
+
+The same review checked and found sound the six-edge hit with four places to
+hold a key, the GCM IV, J0 and additional data, the 96-byte entry and its 4 KB
+split, about 97 cycles per wrap at digit 8, the SRAM clock-to-output of 240 ps
+with its margin, the S3 timing, the port budgets, the pin counts per edge, and
+384 key bus wires against about 980 free M6 tracks over the SRAMs.
+
+One proposal was not taken. Choosing the GHASH digit from area and timing
+alone would drop the cell count as the sizing parameter, which the
+requirements make the area trade after trial synthesis. R10 keeps the wrap
+target honest at any digit.
+
+Second review
+-------------
+
+A second pass over the plan and the requirements found six more cases. They
+are numbered R14 to R19 here, in the order found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R14
+     - serious
+     - DRAM holds K1 for index 5, and a request for 5 is reloading K1 when
+       INSTALL 5 with K2 completes. The reload passes its tag check and fills
+       K1 over K2. In a second case, 5 is cached and the command port pauses
+       after beat 1, so a hit returns the lower half of K2 with the upper half
+       of K1 and OK.
+     - Fixed in the specification. INSTALL waits until no miss entry or spill
+       holds its index, then reserves its slot through a miss entry of its
+       own. Requests for the index merge into it and get the new key once the
+       tag is written.
+     - test=install_order
+   * - R15
+     - serious
+     - Index 7 was evicted with K1 and then installed with K2, dirty only in
+       the cache. After ``rst_n`` with the same internal key, a request for 7
+       reloads the sealed K1, which still passes its tag check, and gets a
+       retired key with OK.
+     - Fixed. Before answering INSTALL, the engine writes a retired entry to
+       the index's DRAM address and waits for its write response. A reload of
+       it answers AUTH_FAIL until a later spill replaces it.
+     - test=install_order
+   * - R16
+     - serious
+     - The reload of A fails while its dirty victim's spill is in flight, so
+       the entry stays live to hold the slot. A new request for A merges into
+       it after its waiters were answered and is never answered, and the lane
+       hangs.
+     - Fixed. The entry is marked failed when its waiters are answered, and
+       until it is freed a matching request is answered at once with the same
+       error status.
+     - test=dram_errors
+   * - R17
+     - serious
+     - The two clocks enter at separate ports and are timed as aligned. A
+       ``clk`` to ``clk_cfg`` path that closes hold with zero slack fails by
+       22 ps if ``clk_cfg`` arrives 30 ps late, and neither the block nor a
+       chip run on the block's timing model can see it.
+     - Fixed. The skew between the two clock ports is limited to 20 ps. The
+       block's constraints carry it as extra inter-clock uncertainty for setup
+       and hold in both directions, and integration checks the limit.
+     - sign-off timing in mode ``func``, integration check
+   * - R18
+     - serious
+     - The only clock gate wrapper ties the test enable to ``scan_en``, which
+       forces the clock on. The secret registers were then clocked during
+       shift with control inputs from shifting data, so the key could change
+       and the nonce counter restart at zero after ``rst_n``.
+     - Fixed. The secret registers use a clock gate variant whose test enable
+       is tied low and whose enable is the functional enable AND NOT
+       ``scan_en``.
+     - test=scan_secret, scan shift simulation
+   * - R19
+     - serious
+     - The S5 and S6 key registers, the response buffer, the spill and fill
+       buffers and the AES state are scan flops. A shift after a hit sends the
+       512-bit key out on ``scan_out``, and loading an AES state, running one
+       round and shifting it out gives round keys and so the internal key.
+     - Open, listed as a known weakness. A lock that masks ``scan_en`` once a
+       key is taken needs a power-on reset input to clear it, and the port
+       list has none.
+     - none
