@@ -7,7 +7,6 @@ module kse_aes (
   input  logic [255:0] key,
   input  logic         start,
   input  logic [127:0] block_in,
-  output logic         busy,
   output logic         done,
   output logic [127:0] block_out
 );
@@ -46,6 +45,7 @@ module kse_aes (
   endfunction
 
   logic [3:0]   round_q;
+  logic         busy;
   logic         done_q;
   logic [127:0] state_q;
   logic [255:0] secret_round_key_q;
