@@ -1,0 +1,192 @@
+// Command decoder
+
+module kse_cmd
+  import kse_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         enable,
+  input  logic         init_done,
+  input  logic         key_ready,
+
+  input  logic         cmd_valid,
+  output logic         cmd_ready,
+  input  logic [1:0]   cmd_op,
+  input  logic [15:0]  cmd_index,
+  input  logic         cmd_pin,
+  input  logic [127:0] cmd_data,
+  input  logic         cmd_last,
+  output logic         cmd_rsp_valid,
+  input  logic         cmd_rsp_ready,
+  output logic [2:0]   cmd_rsp_status,
+
+  output logic         command_valid,
+  output logic [1:0]   command_code,
+  output logic [15:0]  command_index,
+  input  logic         command_grant,
+  input  logic         command_result_valid,
+  input  logic         command_result_wait,
+  input  logic         command_result_accepted,
+  input  logic [2:0]   command_result_status,
+  input  logic         command_done_valid,
+  input  logic [2:0]   command_done_status,
+  input  logic         entry_freed,
+  output logic [511:0] install_data,
+  output logic         install_pin,
+  output logic         error_bad_command
+);
+
+  typedef enum logic [2:0] {
+    COLLECT,
+    DRAIN,
+    ISSUE,
+    LOOKUP,
+    HOLD,
+    PENDING,
+    RESPOND
+  } state_t;
+
+  state_t      state_q;
+  logic [1:0]  beat_q;
+  logic [1:0]  code_q;
+  logic [15:0] index_q;
+  logic        pin_q;
+  logic        freed_q;
+  logic [2:0]  status_q;
+  logic        port_open;
+  logic        take;
+  logic        finish_bad;
+
+  assign port_open = enable & init_done & key_ready;
+  assign cmd_ready = port_open & ((state_q == COLLECT) | (state_q == DRAIN));
+  assign take = cmd_valid & cmd_ready;
+
+  // Check the beat sequence
+  always_comb begin
+    finish_bad = 1'b0;
+    if (take) begin
+      if (state_q == DRAIN) begin
+        finish_bad = cmd_last;
+      end else if (beat_q == 2'd0) begin
+        finish_bad = cmd_last & (cmd_op == OP_INSTALL);
+      end else if (beat_q != 2'd3) begin
+        finish_bad = cmd_last;
+      end
+    end
+  end
+
+  assign error_bad_command = finish_bad;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= COLLECT;
+      beat_q <= 2'd0;
+      freed_q <= 1'b0;
+      status_q <= STATUS_OK;
+    end else begin
+      case (state_q)
+        COLLECT: begin
+          if (take) begin
+            beat_q <= beat_q + 2'd1;
+            if (finish_bad) begin
+              state_q <= RESPOND;
+              status_q <= STATUS_BAD_COMMAND;
+              beat_q <= 2'd0;
+            end else if ((beat_q == 2'd0) & (cmd_op != OP_INSTALL)) begin
+              state_q <= cmd_last ? ISSUE : DRAIN;
+              beat_q <= 2'd0;
+            end else if (beat_q == 2'd3) begin
+              state_q <= cmd_last ? ISSUE : DRAIN;
+            end
+          end
+        end
+        DRAIN: begin
+          if (finish_bad) begin
+            state_q <= RESPOND;
+            status_q <= STATUS_BAD_COMMAND;
+          end
+        end
+        ISSUE: begin
+          if (command_grant) begin
+            state_q <= LOOKUP;
+            freed_q <= 1'b0;
+          end
+        end
+        LOOKUP: begin
+          if (entry_freed) begin
+            freed_q <= 1'b1;
+          end
+          if (command_result_valid) begin
+            if (command_result_accepted) begin
+              state_q <= PENDING;
+            end else if (command_result_wait) begin
+              state_q <= (freed_q | entry_freed) ? ISSUE : HOLD;
+            end else begin
+              state_q <= RESPOND;
+              status_q <= command_result_status;
+            end
+          end
+        end
+        HOLD: begin
+          if (entry_freed) begin
+            state_q <= ISSUE;
+          end
+        end
+        PENDING: begin
+          if (command_done_valid) begin
+            state_q <= RESPOND;
+            status_q <= command_done_status;
+          end
+        end
+        RESPOND: begin
+          if (cmd_rsp_ready) begin
+            state_q <= COLLECT;
+          end
+        end
+        default: begin
+          state_q <= COLLECT;
+        end
+      endcase
+    end
+  end
+
+  // Hold the command fields from beat 0
+  always_ff @(posedge clk) begin
+    if (take & (state_q == COLLECT) & (beat_q == 2'd0)) begin
+      code_q <= cmd_op;
+      index_q <= cmd_index;
+      pin_q <= cmd_pin;
+    end
+  end
+
+  // Hold the key beats
+  for (genvar beat = 0; beat < 4; beat++) begin : g_beat
+    logic beat_clk;
+    logic beat_load;
+    logic [127:0] data_q;
+
+    assign beat_load = take & (state_q == COLLECT) & (beat_q == beat);
+
+    kse_clock_gate u_beat_gate (
+      .clk       (clk),
+      .enable    (beat_load),
+      .scan_en   (scan_en),
+      .gated_clk (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      data_q <= cmd_data;
+    end
+
+    assign install_data[128*beat +: 128] = data_q;
+  end
+
+  assign command_valid = state_q == ISSUE;
+  assign command_code = code_q;
+  assign command_index = index_q;
+  assign install_pin = pin_q;
+  assign cmd_rsp_valid = state_q == RESPOND;
+  assign cmd_rsp_status = status_q;
+
+endmodule

@@ -1,0 +1,50 @@
+// Key store
+
+module kse_key_store (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         access_read,
+  input  logic [3:0]   access_write,
+  input  logic [7:0]   access_address,
+  input  logic [127:0] write_data,
+
+  input  logic         s4_capture,
+  input  logic         s4_read,
+  output logic [511:0] s5_key
+);
+
+  for (genvar stripe = 0; stripe < 4; stripe++) begin : g_stripe
+    logic         chip_enable;
+    logic [127:0] read_data;
+    logic         key_clk;
+    logic [127:0] key_q;
+
+    assign chip_enable = rst_n & (access_read | access_write[stripe]);
+
+    kse_key_sram u_key_sram (
+      .clk          (clk),
+      .chip_enable  (chip_enable),
+      .write_enable (access_write[stripe]),
+      .address      (access_address),
+      .write_data   (write_data),
+      .read_data    (read_data)
+    );
+
+    // S5 key register at the pin face
+    kse_clock_gate u_key_gate (
+      .clk       (clk),
+      .enable    (s4_capture),
+      .scan_en   (scan_en),
+      .gated_clk (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      key_q <= s4_read ? read_data : 128'd0;
+    end
+
+    assign s5_key[128*stripe +: 128] = key_q;
+  end
+
+endmodule
