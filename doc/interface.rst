@@ -592,8 +592,8 @@ key can be reloaded later. The command and its waiters see these errors:
 
 A BAD_COMMAND or a PINNED_SET leaves every key unchanged, so that a request for
 any index returns what it returned before the command. A victim that a failed
-INSTALL has already spilled stays valid in DRAM and is reloaded on its next
-miss.
+INSTALL has already dropped or spilled is still valid in DRAM and is reloaded
+on its next miss.
 
 Spill and reload
 ----------------

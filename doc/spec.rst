@@ -1,0 +1,760 @@
+Teramo-KSE specification
+========================
+
+Teramo-KSE is the key-slot spill and reload engine of the Key Per I/O SSD
+controller. It caches 256 AES-256-XTS key pairs for every XTS lane of the
+controller and keeps the rest of the key table in DRAM, sealed with
+AES-256-GCM under a per-boot internal key. The block is built flat as one level
+``kse`` on ASAP7 cut to seven metals (M1 to M7), at 850 MHz, with about 48,000
+cells and eight SRAM macros.
+
+What you see at the ports and registers, with every encoding and ordering
+rule, is given in the Teramo-KSE interface document. This document describes
+how the block is built, and derives its floorplan, grid and timing budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Contents
+   * - ``kse_lookup``
+     - XTS request register, arbiter into the tag pipeline, the six-stage hit
+       pipeline, response buffer and its credit counter.
+   * - ``kse_tag_store``
+     - Four ``kse_tag_sram`` (one per way, 64 sets), parity, 256 pinned
+       flops, 64 x 3 tree-PLRU flops, victim selection.
+   * - ``kse_key_store``
+     - Four ``kse_key_sram`` at address {way, set}. Stripe *i* holds key bits
+       128\ *i* + 127 to 128\ *i*. One 128-bit write bus is shared by fills
+       and installs.
+   * - ``kse_miss_table``
+     - 8 miss entries searched and allocated in one cycle, the 32-entry waiter
+       list of XTS tags, victim and spill ordering.
+   * - ``kse_spill_ctrl``
+     - Spill and reload sequencing, 512-bit spill buffer, 512-bit fill buffer,
+       64-bit nonce counter, list of indices with a spill in flight.
+   * - ``kse_gcm``
+     - ``kse_aes`` (AES-256 encryption, one round a cycle, round key one round
+       ahead, 16 + 4 ``kse_aes_sbox``), ``kse_ghash`` (digit-serial multiply by
+       H), counter and tag logic.
+   * - ``kse_dram_axi``
+     - AXI4 manager, entry addressing and 4 KB split, register slices at the
+       east edge.
+   * - ``kse_cmd``
+     - Command decoder, beat counter, command response.
+   * - ``kse_cfg_axil``
+     - AXI4-Lite front end on ``clk_cfg``.
+   * - ``kse_regs``
+     - Register file on ``clk``.
+   * - ``kse_clock_gate``, ``kse_clock_gate_secret``
+     - Clock gate wrappers around ``ICGx2_ASAP7_75t_L``.
+   * - ``kse_key_sram``, ``kse_tag_sram``
+     - Wrappers around ``fakeram_256x128`` and ``fakeram7_64x21``.
+
+Every SRAM, clock gate and synchronizer stands behind a wrapper, one module per
+file under ``rtl/``. The kit's SRAM models OR a write into the old word, so the
+project has its own models under ``tb/models/`` in which a write replaces the
+word, a read during a write returns the old word, and the output is unknown
+after a cycle without chip enable. Every simulation uses them, and the sign-off
+configuration names them as the macros' models.
+
+Data flow
+---------
+
+An XTS request enters the request register on the west edge and is arbitrated
+into the tag pipeline. The tag SRAMs beside the lookup logic in the west band
+are read at the request's set, and the compare stage decides hit, merge, miss
+or an answer at once. A hit reads the four key SRAMs at {way, set}, each stripe
+is registered at its SRAM's pin face, and the 512-bit key reaches the response
+register at the west edge.
+
+A miss allocates a miss entry and its victim. The reload is read over the DRAM
+port on the east edge, opened by the GCM unit in the north-east into the fill
+buffer, and written to the key SRAMs over the write bus from the south strip.
+A dirty victim is read from the key SRAMs into the spill buffer, sealed and
+written to DRAM first. Commands enter from the south edge and use the same
+pipeline, write bus and spill path.
+
+Tag pipeline
+------------
+
+Every operation is one op in the tag pipeline: an XTS request, a command step,
+a fill, an answer to a waiter and a tag write. The arbiter gives the pipeline
+to fills and answers to waiters first, then commands, then replays, then new
+requests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Stage
+     - Edges
+     - Work
+   * - S1
+     - 0 to 1
+     - Request register (loaded at edge 0), arbitration, tag SRAM address.
+   * - S2
+     - 1 to 2
+     - Tag SRAM read of the four ways at the set, data captured at edge 2.
+       Tag writes happen here.
+   * - S3
+     - 2 to 3
+     - Parity, compare, miss-table search and allocation, victim selection,
+       PLRU and pinned update, key SRAM address.
+   * - S4
+     - 3 to 4
+     - Key SRAM read or write at {way, set}.
+   * - S5
+     - 4 to 5
+     - Key register at each SRAM's pin face (loaded at edge 4).
+   * - S6
+     - 5 to 6
+     - Response register at the west edge (loaded at edge 5). The response
+       handshake is at edge 6.
+
+These rules keep the pipeline exact:
+
+* A tag write is an op of its own and writes in S2, the stage where reads
+  happen, so the single tag port is never contended and every later op reads
+  the new word.
+* A decision in S3 that leads to a tag write (a reservation, a pin) is held in
+  flops from the next cycle on, in the miss entry's slot and the pinned bits.
+  S3 checks those flops, so the op right behind never acts on the old word.
+* A miss whose index matches a miss entry merges into it in S3, even when that
+  entry was allocated in the cycle before.
+* A key read is issued in S4 only when S5, S6 and the two-entry response
+  buffer have room for its key. A low ``xts_rsp_ready`` therefore stalls S1 to
+  S4 and never loses a read.
+* The SRAM output is valid for one cycle only, so an op stalled in S2 reads its
+  set again in every stalled cycle.
+* A request that finds no free miss entry, no waiter slot or no unreserved way
+  is replayed. ``xts_req_ready`` is low while a replay is pending, and fills
+  outrank replays, so the resource that the replay waits for is always freed.
+
+Slot store
+----------
+
+A key index splits into its set (``index[5:0]``) and the rest. A tag word has
+21 bits: the full 16-bit index, the 3-bit state (``TAG_INVALID``,
+``TAG_CLEAN``, ``TAG_DIRTY``, ``TAG_RELOAD``, ``TAG_SPILL``) and two parity
+bits, one over the index and one over the state. The parity is even, so the
+all-zero word that the clear walk writes is a valid invalid entry. After
+``rst_n`` the walk writes all 64 sets in 64 cycles, and STATUS.INIT_DONE is set
+when it ends.
+
+Pinned bits and PLRU bits are flops, so S3 can read and update them in the
+cycle of the decision. Victim selection takes an invalid way first, then the
+tree-PLRU way among those neither pinned nor held by a live miss entry, and
+never a way whose spill is in flight. A way with a parity error is invalidated
+by a tag write and treated as invalid by the op that found it.
+
+Miss table and spill protocol
+-----------------------------
+
+A miss entry holds the index, its slot, its kind (reload or install), its
+state, a spill-order flag and a failed flag. The waiter list holds the XTS tag
+of every request that waits on an entry, the request that allocated it
+included. The spill controller keeps the list of indices with a spill in
+flight, which S3 searches beside the miss table.
+
+Reload
+~~~~~~
+
+1. S3 allocates the entry and the victim in one cycle. The victim's tag is
+   rewritten as reserved by a tag write op.
+2. A dirty victim is read into the spill buffer, sealed with the next nonce and
+   written to DRAM. A clean or invalid victim is dropped.
+3. The reload read starts at once, unless a spill of the same index is in
+   flight. The spill-order flag then holds it until that spill's write
+   response.
+4. The read beats are opened into the fill buffer. The fill waits for the
+   victim's write response and is written to the slot only when the tag
+   matches.
+5. The fill writes the four stripes over the write bus, then the tag (clean),
+   and each waiter is answered by an op that reads the key.
+
+A failed reload (an error response or a failed tag) answers every waiter with
+the error and marks the entry failed. The entry keeps its slot until the
+victim's write response arrives, then invalidates the slot, or restores the
+victim if its spill failed, and is freed. A matching request that arrives in
+that time is answered at once with the same status instead of merging.
+
+A failed spill restores the victim as valid and dirty in its slot and fails the
+reload that wanted the slot. A reload of the victim's own index that was
+waiting on that spill is cancelled, and its waiters are answered from the
+restored slot.
+
+Install
+~~~~~~~
+
+1. Beat 0 waits while a miss entry or a spill in flight holds the index.
+2. It then allocates a miss entry of kind install and reserves a slot. The
+   slot is the way that holds the index, or a victim chosen as for a miss.
+3. A dirty victim is spilled, and the beats are accepted only after its OKAY
+   write response. A BAD_COMMAND must leave every key unchanged, so no beat is
+   written over a cached key before the last beat has been checked.
+4. The retired entry is written to the index's DRAM address, and the engine
+   waits for its write response.
+5. The tag is written dirty (pinned if ``cmd_pin``), the waiters get the new
+   key and the command gets OK.
+
+Requests for the index that reach S3 after beat 0 merge into the install
+entry, so no request ever sees a key with some stripes old and some new, and
+no reload of an older copy can fill over the new key. The retired entry makes
+an older sealed copy in DRAM fail, so a key that is replaced in the cache and
+then lost in a core reset never comes back with OK.
+
+DRAM manager
+~~~~~~~~~~~~
+
+The manager runs one write job (a six-beat sealed entry or a one-beat retired
+entry) and one read job at a time. It splits an entry at a 4 KB boundary into
+two bursts and reports the worst response of the job. Its outputs come
+straight from registers at the east edge, and its inputs are registered before
+use.
+
+GCM unit
+--------
+
+``kse_aes`` computes one AES-256 round per cycle, with the round key computed
+one round ahead, so a block takes 15 cycles (the initial key addition and 14
+rounds). It uses 16 S-boxes for the state and 4 for the key schedule. H =
+E(K, 0) is computed once after each key is taken, in about 15 cycles.
+``kse_ghash`` multiplies by H one digit of ``GHASH_DIGIT`` bits per cycle, so
+a multiplication takes 128 / d cycles (16 at d = 8).
+
+A wrap needs five AES blocks (the four counter blocks and E(J0)) and six GHASH
+multiplications (the additional data block, four ciphertext blocks and the
+length block). The multiplication of the additional data block starts at once,
+and each ciphertext block is ready before the multiplication ahead of it ends,
+so at d = 8 the GHASH chain sets the time: 6 x 16 = 96 cycles plus the tag
+addition, about 97 cycles. An unwrap runs the same schedule on the received
+ciphertext. The bound at the ports is 64 + 768 / d cycles, in which 768 / d is
+the GHASH chain and 64 covers the first AES block, the key or DRAM beats and
+the pipeline around them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - d (bits)
+     - GHASH chain (cycles)
+     - AES chain (cycles)
+     - Bound at the ports (cycles)
+   * - 4
+     - 192
+     - 75
+     - 256
+   * - 8
+     - 96
+     - 75
+     - 160
+   * - 16
+     - 48
+     - 75
+     - 112
+
+At d = 16 the five AES blocks (75 cycles) are the longer chain, which the bound
+still covers. ``GHASH_DIGIT`` is 8 until the trial synthesis, and it is then set
+within 4 to 16 to bring the cell count nearest 48,000. The run record gives the
+reason for the value taken.
+
+The internal key register, the AES key schedule, H and the nonce counter are
+not reset by ``rst_n``. The engine takes ``ikey_key`` after each reset and
+clears the counter only when the key differs from the one it holds. The
+compare is written so that an unknown held key in a four-state simulation
+counts as different.
+
+Configuration path
+------------------
+
+``kse_cfg_axil`` on ``clk_cfg`` passes every access to ``kse_regs`` on ``clk``
+through a four-phase handshake. The front end raises ``cfg_req`` with the
+access held, only while ``cfg_ack`` is low. The register file performs the
+access once and raises ``cfg_ack`` with the answer held. The front end takes
+the answer and drops ``cfg_req``, and the register file then drops
+``cfg_ack``. Because the two clocks come from one source with aligned edges,
+both directions are timed as synchronous paths of one ``clk`` period, and no
+synchronizer is used. The front end also takes ``rst_n`` through one
+``clk_cfg`` register, to hold its readies low and answer SLVERR while the core
+is in reset.
+
+Clocking
+--------
+
+``clk`` (1176 ps) drives everything except the AXI4-Lite front end, which runs
+on ``clk_cfg`` (2352 ps). ``clk_cfg`` is ``clk`` divided by two outside the
+block, with rising edges aligned, and the two are timed as one related pair.
+Every path between them has one ``clk`` period.
+
+The clock tree balances both clocks together, because their crossing paths are
+timed as synchronous. Sign-off also holds the clock arrival at every port
+register near the mean arrival (for ASAP7, 5% of the period or 30 ps), so the
+registers at the XTS, DRAM, command and key pins sit on short, balanced
+branches.
+
+The skew between the two clock ports at the block boundary must stay within
+20 ps. The constraints add these 20 ps as uncertainty on every path between
+the clocks, for setup and hold in both directions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Paths
+     - Setup uncertainty (ps)
+     - Hold uncertainty (ps)
+   * - Within ``clk`` or within ``clk_cfg``
+     - 35
+     - 8
+   * - Between ``clk`` and ``clk_cfg``
+     - 55
+     - 28
+
+Clock gates guard the wide registers: the S5 and S6 key registers, the
+response buffer, the spill and fill buffers, the AES state and the GHASH
+accumulator. They use ``kse_clock_gate``, whose test enable is ``scan_en``. The
+secret registers use ``kse_clock_gate_secret``, whose test enable is tied low
+and whose enable is the functional enable AND NOT ``scan_en``, so their clock
+stops for the whole of a shift.
+
+Resets
+------
+
+``rst_n`` clears the engine and the register file on ``clk``, and
+``rst_cfg_n`` clears only the AXI4-Lite front end. Both are synchronous and
+active low. Every flop on ``clk`` has a synchronous reset and the pipeline
+needs no draining, so the engine clears in one edge. The minimum lengths (2
+``clk_cfg`` periods each) are set by the request and acknowledge handshake of
+the configuration path, and are derived with the rest of the reset behaviour
+in the Teramo-KSE interface, Resets.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFH*``, output QN, so chains invert) except the
+secret registers: ``secret_key_q``, ``secret_round_key_q``,
+``secret_hash_key_q`` and ``secret_nonce_q``. The flops are swapped after
+synthesis by a script that finds the secret registers by name, and the chains
+are stitched by placement. There are 16 chains. Chains 0 to 14 hold the
+``clk`` flops, split evenly, and chain 15 holds the ``clk_cfg`` flops, so no
+chain mixes clocks. In the RTL ``scan_out`` is tied low.
+
+Mode ``shift`` runs both clock ports at 100 MHz with ``scan_en`` high. A scan
+shift simulation runs every chain and checks that the secret registers hold
+their value and that no bit of theirs appears at ``scan_out``.
+
+The chains still reach plaintext keys in the S5 and S6 registers, the response
+buffer, the spill and fill buffers and the AES state. Closing this would need a
+lock that only a power-on reset input clears, and the block has none. The
+weakness is listed in the Teramo-KSE interface, Scan.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is sized at 48% utilization, counting the cells after the scan
+flop swap and with taps, and the eight macros, over the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Size
+     - Area (um\ :sup:`2`)
+   * - Key SRAM ``fakeram_256x128``, 4 of them
+     - 16.72 x 84 um
+     - 5,617.9
+   * - Tag SRAM ``fakeram7_64x21``, 4 of them
+     - 5.51 x 11.2 um
+     - 246.8
+   * - Cells at synthesis (estimate)
+     -
+     - about 5,900
+   * - Scan flop swap, about 6,000 flops at 0.073 um\ :sup:`2`
+     -
+     - about 440
+   * - Taps, one per 25 um in each of 485 rows
+     -
+     - about 150
+   * - Total
+     -
+     - about 12,360
+
+The swap figure is the difference between ``SDFHx1_ASAP7_75t_L`` (1.35 x
+0.27 um) and ``DFFHQNx1_ASAP7_75t_L`` (1.08 x 0.27 um). At 48% the core needs
+12,360 / 0.48 = 25,750 um\ :sup:`2`, and a 3:2 rectangle of that area is
+196.5 x 131.0 um. Snapped to the site and row grid (0.054 x 0.27 um), the core
+is 3,630 sites by 485 rows, 196.02 x 130.95 um (25,669 um\ :sup:`2`), and the
+estimated utilization is 48.2%. The 24 x 20 um keep-out takes about
+400 um\ :sup:`2` of the core, so the remaining rows run near 49%. The die adds
+a margin of about 2 um on every side for the pins and the edge feeds. The
+outline is fixed at RTL freeze, and the first synthesis replaces the cell
+estimate.
+
+Macros
+~~~~~~
+
+The key SRAMs have every signal pin on their west edge, on M4. They stand
+upright in one row, vertically centred, in this order from west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Macro
+     - Orientation
+     - Pins face
+   * - M0 (stripe 0)
+     - R0
+     - West, into the west band.
+   * - M1 (stripe 1)
+     - MY
+     - East, into channel C1.
+   * - C1
+     -
+     - Channel about 12 um wide.
+   * - M2 (stripe 2)
+     - R0
+     - West, into channel C1.
+   * - M3 (stripe 3)
+     - MY
+     - East, into the east region.
+
+M0 and M1 stand back to back, and so do M2 and M3, because no pins face
+between them. The row is 4 x 16.72 + 12 = 78.9 um wide. C1 holds the S5
+registers of M1 and M2 (256 scan flops, about 93 um\ :sup:`2`) with their
+clock gates and buffers. After the 2 um row halo on each side, 12 um leaves
+8 x 84 = 672 um\ :sup:`2` of rows, so the registers sit at a low density and
+leave room for both pin faces (267 signal pins each) to escape on M4 into the
+same channel.
+
+The SRAMs are 84 um tall in a 130.95 um core, which leaves (130.95 - 84) / 2 =
+23.5 um above and below, or about 21.5 um of rows after the halo. The south
+strip carries the write bus, the addresses and the spill read to M0, C1 and
+M3, so that none of them crosses the SRAMs. The north strip carries the key
+input path toward the crypto.
+
+Regions
+~~~~~~~
+
+The core is split into three columns. The widths are planning estimates that
+the first placement checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Region
+     - Width (um)
+     - Contents
+   * - West band
+     - about 40
+     - XTS request and response registers, response buffer, lookup logic,
+       the four tag SRAMs in a column with their pins toward the lookup
+       logic, pinned and PLRU flops.
+   * - Macro row
+     - about 79
+     - M0, M1, C1, M2, M3, with the south and north strips.
+   * - East region
+     - about 77
+     - Miss table, spill controller and buffers, AES-GCM in the north-east
+       below the ``ikey_`` pins, DRAM register slices at the east edge,
+       register file and AXI4-Lite front end toward the south.
+
+The S-box and GHASH cones get a lower placement density, because they want M6
+and M7 where the grid runs.
+
+Key bus
+~~~~~~~
+
+The 512-bit key reaches the west edge in four stripes. Stripe 0 leaves M0
+straight into the west band. Stripes 1 and 2 leave C1 and cross M0 and M1
+(about 34 um), and stripe 3 leaves M3 and crosses all four SRAMs and C1 (about
+79 um). Over the SRAMs only M5 to M7 are free, because the macros block M1 to
+M4, and only M6 runs east and west. The 384 crossing wires therefore use M6.
+
+Over the 84 um of SRAM height, M6 (pitch 0.064 um) has 84 / 0.064 = 1,312
+tracks. The grid takes at most 25% (328 tracks), which leaves about 984, and
+the 384 wires use 39% of them. The S5 register at each pin face gives the
+crossing a whole cycle.
+
+Pins
+~~~~
+
+Pins on the west and east edges are on M4 and those on the north and south
+edges are on M5. Both layers have a track pitch of 0.048 um in the
+technology LEF. The counts come from the port tables of the Teramo-KSE
+interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 10 16 16 18
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length (um)
+     - Mean pitch (um)
+     - Tracks per pin
+   * - West
+     - ``xts_``
+     - 551
+     - 131.0
+     - 0.238
+     - 4.9
+   * - East
+     - ``dram_``
+     - 368
+     - 111.0
+     - 0.302
+     - 6.3
+   * - North
+     - ``ikey_``
+     - 257
+     - 172.0
+     - 0.669
+     - 13.9
+   * - South
+     - ``cmd_``, ``cfg_``, clocks, resets, ``scan_``
+     - 298
+     - 196.0
+     - 0.658
+     - 13.7
+
+The east length excludes the 20 um of the keep-out and the north length its
+24 um. The west edge is the densest. Its 551 pins at one per four tracks
+(0.192 um) would take 106 um, so spreading them over the whole edge leaves
+about five tracks per pin.
+
+On the north edge the ``ikey_`` pins are placed at six tracks (0.288 um), which
+takes 74 um from the keep-out westward, above the east region and M3. The
+north grid feed shares this edge on M7, above the pins.
+
+On the south edge the 155 ``cmd_`` pins lie under the macro row (0.51 um,
+about 11 tracks) and the 106 ``cfg_`` pins east of them. The clocks, resets and
+the 33 scan pins lie in the west part of the edge.
+
+Keep-out
+~~~~~~~~
+
+A 24 x 20 um keep-out at the north-east corner of the die is reserved for the
+controller's eFuse bank. It blocks placement, every routing layer and the grid.
+
+Power grid
+----------
+
+The grid uses M1 rails along the rows, dense M5 straps over the SRAMs, which
+cross the SRAMs' M4 supply pins, and M6 (horizontal) and M7 (vertical) straps
+over the whole core. It is fed on all four edges: at the ends of the M7 straps
+on the north and south edges and at the ends of the M6 straps on the west and
+east edges, with the feed points named as ``power.sources`` in the sign-off
+configuration. No strap enters the keep-out. No shape is drawn on V7, M8, V8 or
+M9, which the seven-layer technology removes.
+
+Track share
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 24 24
+
+   * - Layer
+     - Pitch (um)
+     - Span (um)
+     - Tracks
+     - Grid at 25%
+   * - M6
+     - 0.064
+     - 130.95
+     - 2,046
+     - at most 511
+   * - M7
+     - 0.064
+     - 196.02
+     - 3,062
+     - at most 765
+
+M6 keeps its full share over the key SRAMs as well, because the drop there
+needs it, and the key bus fits beside it as shown under Key bus.
+
+IR drop
+~~~~~~~
+
+The limit is 3% of the supply on each rail at full load, which at the typical
+0.7 V corner is 21 mV. The load is the cells' power from the workload run plus
+5 mW for each key SRAM and 0.6 mW for each tag SRAM (22.4 mW in all, about
+32 mA at 0.7 V).
+
+The drop peaks under the key SRAMs, where the macros draw most of their current
+and the low layers are blocked. A hand estimate with feeds only at the north
+and south ends of the M7 straps gives 22 to 25 mV there (3.1 to 3.6%), over
+the limit. For a uniformly loaded sheet, feeding a 3:2 rectangle on all four
+edges lowers the peak drop to about 0.81 of that of the two long edges alone,
+which gives about 18 to 20 mV (2.5 to 2.9%). The dense M5 straps over the
+SRAMs add to this margin. These figures are estimates, and the sign-off IR
+check on the routed block gives the figure per rail.
+
+Timing budgets
+--------------
+
+Setup is checked at SS, 0.63 V, 100 C, and hold also at FF. Cells carry 5%
+derates early and late. The SRAMs have a typical view only, so they carry 10%,
+which makes the clock-to-output 218 x 1.1 = 240 ps and the input setup
+50 x 1.1 = 55 ps. Figures that rest on these SRAM values are estimates.
+
+Stages
+~~~~~~
+
+The budget for cell delay and wire in a stage is what the period leaves after
+the uncertainty and the SRAM arcs, divided by 1.05 for the cell derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 22 28
+
+   * - Stage
+     - Path
+     - Fixed (ps)
+     - Logic and wire (ps)
+   * - S1
+     - Request register, arbitration, to tag SRAM address
+     - 35 + 55 setup
+     - (1176 - 90) / 1.05 = 1,034
+   * - S2
+     - Tag SRAM output to S2 capture
+     - 35 + 240
+     - (1176 - 275) / 1.05 = 858
+   * - S3
+     - Compare, search, allocate, victim, to key SRAM address
+     - 35 + 55 setup
+     - (1176 - 90) / 1.05 = 1,034
+   * - S4
+     - Key SRAM output to S5 at the pin face
+     - 35 + 240
+     - (1176 - 275) / 1.05 = 858
+   * - S5
+     - S5 across the SRAMs to S6 at the west edge
+     - 35
+     - (1176 - 35) / 1.05 = 1,087
+   * - S6
+     - S6 to the ``xts_rsp_`` pins
+     - 35 + 450 output
+     - (1176 - 485) / 1.05 = 658
+
+S1 to S4 are estimates because of the SRAM view. S3 is the deepest logic, and
+its key SRAM address runs from the west band to the east face of M3 (about
+80 um through the south strip). S5 carries the longest wire, the 79 um crossing
+of stripe 3 on M6. Paths between ``clk`` and ``clk_cfg`` have one ``clk``
+period with 55 ps of uncertainty, which leaves (1176 - 55) / 1.05 = 1,068 ps.
+
+Ports
+~~~~~
+
+Port delays count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 42
+
+   * - Interface
+     - Clock period (ps)
+     - Outside (ps)
+     - Inside for logic and wire (ps)
+   * - XTS inputs
+     - 1176
+     - 420
+     - (1176 - 420 - 35) / 1.05 = 687
+   * - XTS outputs
+     - 1176
+     - 450
+     - (1176 - 450 - 35) / 1.05 = 658
+   * - DRAM inputs
+     - 1176
+     - 600
+     - (1176 - 600 - 35) / 1.05 = 515
+   * - DRAM outputs
+     - 1176
+     - 620
+     - (1176 - 620 - 35) / 1.05 = 496
+   * - Command, both ways
+     - 1176
+     - 530
+     - (1176 - 530 - 35) / 1.05 = 582
+   * - Internal key
+     - 1176
+     - 640
+     - (1176 - 640 - 35) / 1.05 = 477
+   * - AXI4-Lite, both ways
+     - 2352
+     - 1000
+     - (2352 - 1000 - 35) / 1.05 = 1,254
+
+No path runs combinationally from an input port to an output port, and the
+register of each port sits close to its pins, so each inside budget covers one
+register, a little logic and a short wire. The DRAM side is the tightest, which is why its
+register slices sit at the east edge.
+
+Cells and Vt
+~~~~~~~~~~~~
+
+SLVT cells may make up at most 35% of the instances. Flops and clock buffers
+are LVT.
+
+Verification
+------------
+
+The testbench under ``tb/`` checks the block at its ports against the
+Teramo-KSE interface, with a reference model in ``model/`` for the keys and
+DRAM entries. Its runs are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - test=workload
+     - Sustained hits, and the figures ``hit_keys_per_kcycle``,
+       ``hit_latency_cycles``, ``wrap_cycles``, ``unwrap_cycles`` and
+       ``ghash_digit``. Gives the activity for power.
+   * - test=conflicts
+     - Back-to-back misses to one set, a miss beside a PIN of its victim, a
+       merge in the cycle after allocation, a set with every way pinned.
+   * - test=capacity
+     - 9 distinct misses, 33 requests to one index, a set with every unpinned
+       way reserved.
+   * - test=dram_errors
+     - Error responses on reads and writes, a reload error before the
+       victim's write response, a spill error with a reload of the same index
+       waiting, requests that meet a failed entry.
+   * - test=install_order
+     - INSTALL against a reload, a spill and hits of its own index, the
+       retired entry, a core reset after an INSTALL.
+   * - test=resets
+     - Each reset alone and both together in mid-traffic at their minimum
+       length, from a random start, in each cycle of a transfer between the
+       clocks, and an access in the first cycle after each reset.
+   * - test=regs
+     - Register map, strobes, RW1C, counters, SLVERR offsets.
+   * - test=commands
+     - Every command in every state of its index, BAD_COMMAND.
+   * - test=parity
+     - Tag bit flips in each field, PARITY and PARITY_SET.
+   * - test=scan_secret
+     - Secret registers unchanged across a shift, the next nonce after a shift
+       and a core reset.
+   * - test=stress
+     - Random traffic with fills among hits, ``xts_rsp_ready`` low while ops
+       are in S2, refills of one way.
+
+The spill and reload protocol and the tag pipeline are model-checked in Murphi
+under ``model/`` (``make model``), and each counterexample that a model finds
+becomes a directed test in one of these runs.
