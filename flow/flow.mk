@@ -1,0 +1,59 @@
+# Teramo-KSE flow rules
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 4
+STAMP := flow/stamp.sh
+STAMP_DIR := build/stamps
+
+.PHONY: platform synth kse_inputs_changed
+
+# Run every stamp recipe. A stamp file changes only with its inputs' content.
+kse_inputs_changed:
+
+#
+# Platform and synthesis
+#
+
+PLATFORM_DIR := build/platform/asap7_m7
+PLATFORM_DONE := build/platform/asap7_m7.done
+PLATFORM_SOURCES := $(addprefix $(FLOW_HOME)/platforms/asap7/, \
+  lef/asap7_tech_1x_201209.lef openRoad/make_tracks.tcl setRC.tcl fastroute.tcl rcx_patterns.rules config.mk)
+
+platform: $(PLATFORM_DONE)
+
+$(STAMP_DIR)/platform: kse_inputs_changed
+	@$(STAMP) $@ flow/make_platform.py $(PLATFORM_SOURCES)
+
+$(PLATFORM_DONE): $(STAMP_DIR)/platform
+	python3 flow/make_platform.py --out $(PLATFORM_DIR)
+	touch $@
+
+# Keep DFFHQx4 out, because it has no scan twin. This must be given on the
+# command line, since the platform's config.mk overwrites DONT_USE_CELLS.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+SYNTH_SOURCES := rtl/kse_pkg.sv $(filter-out rtl/kse_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_RESULTS := build/kse/orfs/results/asap7/kse/base
+SYNTH_REPORTS := build/kse/orfs/reports/asap7/kse/base
+ORFS_SYNTH := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/build/kse/orfs NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+
+synth: build/kse/synth.v
+
+$(STAMP_DIR)/synth: kse_inputs_changed $(STAMP_DIR)/platform
+	@$(STAMP) $@ $(SYNTH_SOURCES) flow/config.mk flow/kse_func.sdc $(STAMP_DIR)/platform -- "DONT_USE_CELLS=$(SYNTH_DONT_USE)"
+
+# Call the ORFS steps by name so that they rerun whenever the stamp moves,
+# also for a change of settings that ORFS does not track by date
+build/kse/synth.v: $(STAMP_DIR)/synth $(PLATFORM_DONE)
+	rm -rf build/kse/orfs
+	$(ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth do-synth-report
+	cp $(SYNTH_RESULTS)/1_2_yosys.sdc build/kse/synth.sdc
+	cp $(SYNTH_RESULTS)/1_2_yosys.v $@
+	@awk '/cells$$/ { total = $$1 } /DFFHQN|SDFH/ { flops += $$1 } /ICGx/ { gates += $$1 } \
+	  /_ASAP7_75t_SL$$/ { slvt += $$1 } /Chip area/ { area = $$NF } \
+	  END { printf "synth: %d cells, %d flops, %d clock gates, %.0f um2, SLVT %.1f%%\n", \
+	  total, flops, gates, area, 100 * slvt / total }' $(SYNTH_REPORTS)/synth_stat.txt
+
+#
+# Floorplan, power grid and placement: floorplan, pdn, place
+#
