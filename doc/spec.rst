@@ -364,7 +364,7 @@ flop swap and with taps, and the eight macros, over the core area.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 52 24 24
 
    * - Item
      - Size
@@ -381,23 +381,25 @@ flop swap and with taps, and the eight macros, over the core area.
    * - Scan flop swap, about 6,000 flops at 0.073 um\ :sup:`2`
      -
      - about 440
-   * - Taps, one per 25 um in each of 485 rows
+   * - Taps, about 7 of 0.029 um\ :sup:`2` in each of 484 rows
      -
-     - about 150
+     - about 100
    * - Total
      -
-     - about 12,360
+     - about 12,300
 
 The swap figure is the difference between ``SDFHx1_ASAP7_75t_L`` (1.35 x
-0.27 um) and ``DFFHQNx1_ASAP7_75t_L`` (1.08 x 0.27 um). At 48% the core needs
-12,360 / 0.48 = 25,750 um\ :sup:`2`, and a 3:2 rectangle of that area is
-196.5 x 131.0 um. Snapped to the site and row grid (0.054 x 0.27 um), the core
-is 3,630 sites by 485 rows, 196.02 x 130.95 um (25,669 um\ :sup:`2`), and the
-estimated utilization is 48.2%. The 24 x 20 um keep-out takes about
-400 um\ :sup:`2` of the core, so the remaining rows run near 49%. The die adds
-a margin of about 2 um on every side for the pins and the edge feeds. The
-outline is fixed at RTL freeze, and the first synthesis replaces the cell
-estimate.
+0.27 um) and ``DFFHQNx1_ASAP7_75t_L`` (1.08 x 0.27 um), and the secret
+registers are left out of it. At 48% the core needs 12,300 / 0.48 =
+25,630 um\ :sup:`2`, and a 3:2 rectangle of that area is 196.1 x 130.7 um.
+Snapped to the site and row grid (0.054 x 0.27 um), the core is 3,630 sites by
+484 rows, 196.02 x 130.68 um. The die adds a margin of 2.16 um (8 rows) on
+every side for the pins and the edge feeds, which gives a die near 200 x
+135 um. The floorplan script repeats this sum on the synthesized netlist and
+sizes the outline from it, and the outline is fixed at RTL freeze.
+
+The keep-out covers (24 - 2.16) x (20 - 2.16) = 390 um\ :sup:`2` of the core,
+so the rows that remain run near 48.7%.
 
 Macros
 ~~~~~~
@@ -431,22 +433,27 @@ upright in one row, vertically centred, in this order from west to east:
 M0 and M1 stand back to back, and so do M2 and M3, because no pins face
 between them. The row is 4 x 16.72 + 12 = 78.9 um wide. C1 holds the S5
 registers of M1 and M2 (256 scan flops, about 93 um\ :sup:`2`) with their
-clock gates and buffers. After the 2 um row halo on each side, 12 um leaves
-8 x 84 = 672 um\ :sup:`2` of rows, so the registers sit at a low density and
+clock gates and buffers. After the row halo on each side, 12 um leaves about
+10 x 84 = 840 um\ :sup:`2` of rows, so the registers sit at a low density and
 leave room for both pin faces (267 signal pins each) to escape on M4 into the
-same channel.
+same channel. Macro origins sit on a 0.432 um grid in x and 2.16 um in y, so
+that every M4 pin lands on a track in either orientation.
 
-The SRAMs are 84 um tall in a 130.95 um core, which leaves (130.95 - 84) / 2 =
-23.5 um above and below, or about 21.5 um of rows after the halo. The south
-strip carries the write bus, the addresses and the spill read to M0, C1 and
-M3, so that none of them crosses the SRAMs. The north strip carries the key
-input path toward the crypto.
+The SRAMs are 84 um tall in a 130.68 um core, which leaves (130.68 - 84) / 2 =
+23.3 um above and below, or about 22 um of rows after the halo. The south strip
+carries the write bus, the addresses and the spill read to M0, C1 and M3, so
+that none of them crosses the SRAMs. The north strip carries the key input
+path toward the crypto.
+
+The tag SRAMs stand in one row in the south strip of the west band, in two
+back-to-back pairs (R0, MY, R0, MY), so that ways 1 and 2 share a pin channel
+of about 6 um as M1 and M2 share C1.
 
 Regions
 ~~~~~~~
 
-The core is split into three columns. The widths are planning estimates that
-the first placement checks.
+The core is split into three columns. The widths follow from the west band,
+which is set to 27% of the core width.
 
 .. list-table::
    :header-rows: 1
@@ -456,15 +463,14 @@ the first placement checks.
      - Width (um)
      - Contents
    * - West band
-     - about 40
+     - about 53
      - XTS request and response registers, response buffer, lookup logic,
-       the four tag SRAMs in a column with their pins toward the lookup
-       logic, pinned and PLRU flops.
+       tag SRAMs, pinned and PLRU flops.
    * - Macro row
      - about 79
      - M0, M1, C1, M2, M3, with the south and north strips.
    * - East region
-     - about 77
+     - about 64
      - Miss table, spill controller and buffers, AES-GCM in the north-east
        below the ``ikey_`` pins, DRAM register slices at the east edge,
        register file and AXI4-Lite front end toward the south.
@@ -490,77 +496,105 @@ Pins
 ~~~~
 
 Pins on the west and east edges are on M4 and those on the north and south
-edges are on M5. Both layers have a track pitch of 0.048 um in the
-technology LEF. The counts come from the port tables of the Teramo-KSE
-interface.
+edges are on M5. Both layers have a track pitch of 0.048 um in the technology
+LEF. The counts come from the port tables of the Teramo-KSE interface. Each
+group is spread over its span at the largest whole number of tracks that fits,
+and every span keeps 4.32 um from the die corners and from the keep-out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 28 10 16 16 18
+   :widths: 10 30 8 18 12 10 12
 
    * - Edge
-     - Ports
+     - Group
      - Pins
-     - Length (um)
-     - Mean pitch (um)
-     - Tracks per pin
+     - Span
+     - Span (um)
+     - Tracks
+     - Pitch (um)
    * - West
      - ``xts_``
      - 551
-     - 131.0
-     - 0.238
-     - 4.9
+     - whole edge
+     - 126.6
+     - 4
+     - 0.192
    * - East
      - ``dram_``
      - 368
-     - 111.0
-     - 0.302
-     - 6.3
+     - below the keep-out
+     - 106.6
+     - 6
+     - 0.288
    * - North
      - ``ikey_``
      - 257
-     - 172.0
-     - 0.669
-     - 13.9
+     - M2 to the keep-out
+     - 71.4
+     - 5
+     - 0.240
    * - South
-     - ``cmd_``, ``cfg_``, clocks, resets, ``scan_``
-     - 298
-     - 196.0
-     - 0.658
-     - 13.7
+     - ``cmd_``, ``clk``, ``rst_n``
+     - 157
+     - under the macro row
+     - 78.9
+     - 10
+     - 0.480
+   * - South
+     - ``scan_``
+     - 33
+     - east of the row
+     - 14.0
+     - 8
+     - 0.384
+   * - South
+     - ``clk_cfg``, ``rst_cfg_n``, ``cfg_``
+     - 108
+     - east of ``scan_``
+     - 45.7
+     - 8
+     - 0.384
 
-The east length excludes the 20 um of the keep-out and the north length its
-24 um. The west edge is the densest. Its 551 pins at one per four tracks
-(0.192 um) would take 106 um, so spreading them over the whole edge leaves
-about five tracks per pin.
-
-On the north edge the ``ikey_`` pins are placed at six tracks (0.288 um), which
-takes 74 um from the keep-out westward, above the east region and M3. The
-north grid feed shares this edge on M7, above the pins.
-
-On the south edge the 155 ``cmd_`` pins lie under the macro row (0.51 um,
-about 11 tracks) and the 106 ``cfg_`` pins east of them. The clocks, resets and
-the 33 scan pins lie in the west part of the edge.
+The west edge is the densest. Its 551 pins would allow 126.6 / 551 = 0.230 um,
+which is 4.8 tracks, so they take every fourth track over 105.8 um. The
+``ikey_`` pins sit above M2, M3 and the east region, close to the crypto, and
+leave the north edge west of them to the grid feed. ``clk`` and ``rst_n`` stand
+in the middle of the command pins, near the centre of the flops that the clock
+tree must reach, and ``clk_cfg`` with ``rst_cfg_n`` lead the group of the
+front end that they serve.
 
 Keep-out
 ~~~~~~~~
 
 A 24 x 20 um keep-out at the north-east corner of the die is reserved for the
-controller's eFuse bank. It blocks placement, every routing layer and the grid.
+controller's eFuse bank. It blocks placement and every layer from M1 to M7,
+and the rows that reach into it are cut at its west edge. No grid strap enters
+it.
 
 Power grid
 ----------
 
-The grid uses M1 rails along the rows, dense M5 straps over the SRAMs, which
-cross the SRAMs' M4 supply pins, and M6 (horizontal) and M7 (vertical) straps
-over the whole core. It is fed on all four edges: at the ends of the M7 straps
-on the north and south edges and at the ends of the M6 straps on the west and
-east edges, with the feed points named as ``power.sources`` in the sign-off
-configuration. No strap enters the keep-out. No shape is drawn on V7, M8, V8 or
-M9, which the seven-layer technology removes.
+The grid has these layers:
+
+* M1 and M2 rails along the rows (0.018 um), as in the stock platform. The M2
+  rail halves the rail resistance and gives the via stacks a landing.
+* M5 straps of 0.12 um every 5.376 um over the core, and dense M5 straps of
+  0.12 um every 2.16 um over each SRAM, crossing the SRAMs' M4 supply rails.
+* M6 (horizontal) and M7 (vertical) straps of 0.544 um over the whole core, in
+  a VDD and VSS pair every 5.632 um.
+
+It is fed on all four edges: at the ends of the M7 straps on the north and south
+edges and at the ends of the M6 straps on the west and east edges. The feed
+points are named as ``power.sources`` in the sign-off configuration. No shape
+is drawn on V7, M8, V8 or M9, which the seven-layer technology removes.
 
 Track share
 ~~~~~~~~~~~
+
+A 0.544 um strap with its wide-metal spacing of 0.072 um on each side blocks 11
+tracks of 0.064 um. The pair every 5.632 um (88 tracks) therefore blocks 22 of
+88 tracks, exactly the 25% allowed on M6 and on M7. By drawn width alone the
+share is 2 x 0.544 / 5.632 = 19.3%.
 
 .. list-table::
    :header-rows: 1
@@ -570,17 +604,17 @@ Track share
      - Pitch (um)
      - Span (um)
      - Tracks
-     - Grid at 25%
+     - Blocked by the grid
    * - M6
      - 0.064
-     - 130.95
-     - 2,046
-     - at most 511
+     - 130.68
+     - 2,041
+     - 510 (25%)
    * - M7
      - 0.064
      - 196.02
      - 3,062
-     - at most 765
+     - 765 (25%)
 
 M6 keeps its full share over the key SRAMs as well, because the drop there
 needs it, and the key bus fits beside it as shown under Key bus.
@@ -595,12 +629,12 @@ The limit is 3% of the supply on each rail at full load, which at the typical
 
 The drop peaks under the key SRAMs, where the macros draw most of their current
 and the low layers are blocked. A hand estimate with feeds only at the north
-and south ends of the M7 straps gives 22 to 25 mV there (3.1 to 3.6%), over
-the limit. For a uniformly loaded sheet, feeding a 3:2 rectangle on all four
-edges lowers the peak drop to about 0.81 of that of the two long edges alone,
-which gives about 18 to 20 mV (2.5 to 2.9%). The dense M5 straps over the
-SRAMs add to this margin. These figures are estimates, and the sign-off IR
-check on the routed block gives the figure per rail.
+and south ends of the M7 straps gives 22 to 25 mV there (3.1 to 3.6%), over the
+limit. For a uniformly loaded sheet, feeding a 3:2 rectangle on all four edges
+lowers the peak drop to about 0.81 of that of the two long edges alone, which
+gives about 18 to 20 mV (2.5 to 2.9%). The dense M5 straps over the SRAMs add
+to this margin. These figures are estimates, and the sign-off IR check on the
+routed block gives the figure per rail.
 
 Timing budgets
 --------------
