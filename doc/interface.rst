@@ -529,9 +529,9 @@ beat with ``cmd_last`` high and is answered BAD_COMMAND.
 Command outcomes
 ~~~~~~~~~~~~~~~~
 
-A command waits (its beat 0 is held or not acted on) while a live miss entry
-or a spill in flight holds its index, and then acts on the state that it
-finds. A pinned index behaves as the clean or dirty index that it is, except
+A command acts when its op reaches the compare stage, after all of its beats
+have been accepted and checked. It waits while a live miss entry or a spill in
+flight holds its index, and then acts on the state that it finds. A pinned index behaves as the clean or dirty index that it is, except
 where the table says otherwise.
 
 .. list-table::
@@ -575,11 +575,12 @@ where the table says otherwise.
      - Cannot occur.
      - Cannot occur.
 
-INSTALL takes a miss entry of its own from beat 0 until its tag is written,
-and it waits like a request when all 8 entries are live. Requests for the
-index in that time merge into it and are answered with the new key. A request
-that reaches the compare stage ahead of beat 0 gets the old key, and every
-request behind it gets the new one, whole. Before the
+INSTALL takes a miss entry of its own from the compare stage until its tag is
+written, and so does EVICT of a cached index until its slot is invalidated.
+Either waits like a request when all 8 entries are live. Requests for
+the index in that time merge into it and are answered with the new key. A
+request that reaches the compare stage ahead of the INSTALL gets the old key,
+and every request behind it gets the new one, whole. Before the
 INSTALL is answered, the block writes a retired entry to the index's DRAM
 address and waits for its write response, so that no older sealed copy of the
 key can be reloaded later. The command and its waiters see these errors:
@@ -824,6 +825,8 @@ Unused bits read 0 and ignore writes. The rules of access are:
 * ERRORS bits are cleared by writing 1. An error in the same cycle as the
   clearing write leaves its bit set.
 * Counters are 32 bits and wrap. SPILL_COUNT does not count retire writes.
+  An event in the same cycle as a clearing write is counted, so the counter
+  then reads 1.
 * A write to a read-only register is ignored and answered OKAY.
 * An access to any other offset is answered SLVERR, with read data 0, and a
   write there changes nothing.

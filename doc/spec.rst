@@ -84,8 +84,9 @@ Tag pipeline
 
 Every operation is one op in the tag pipeline: an XTS request, a command step,
 a fill, an answer to a waiter and a tag write. The arbiter gives the pipeline
-to fills and answers to waiters first, then commands, then replays, then new
-requests.
+to the repair of a bad tag word first, then to fills and answers to waiters,
+then commands, then replays, then new requests. Requests behind a replay wait
+in a short queue, so that requests still enter S3 in the order received.
 
 .. list-table::
    :header-rows: 1
@@ -139,10 +140,26 @@ Slot store
 ----------
 
 A key index splits into its set (``index[5:0]``) and the rest. A tag word has
-21 bits: the full 16-bit index, the 3-bit state (``TAG_INVALID``,
-``TAG_CLEAN``, ``TAG_DIRTY``, ``TAG_RELOAD``, ``TAG_SPILL``) and two parity
-bits, one over the index and one over the state. The parity is even, so the
-all-zero word that the clear walk writes is a valid invalid entry. After
+21 bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Index, all 16 bits.
+   * - 18:16
+     - State: ``TAG_INVALID`` (0), ``TAG_CLEAN`` (1), ``TAG_DIRTY`` (2),
+       ``TAG_RELOAD`` (3), ``TAG_SPILL`` (4).
+   * - 19
+     - Even parity over the index.
+   * - 20
+     - Even parity over the state.
+
+Even parity makes the all-zero word that the clear walk writes a valid invalid
+entry. After
 ``rst_n`` the walk writes all 64 sets in 64 cycles, and STATUS.INIT_DONE is set
 when it ends.
 
@@ -155,8 +172,8 @@ by a tag write and treated as invalid by the op that found it.
 Miss table and spill protocol
 -----------------------------
 
-A miss entry holds the index, its slot, its kind (reload or install), its
-state, a spill-order flag and a failed flag. The waiter list holds the XTS tag
+A miss entry holds the index, its slot, its kind (reload, install or evict),
+its state, a spill-order flag and a failed flag. The waiter list holds the XTS tag
 of every request that waits on an entry, the request that allocated it
 included. The spill controller keeps the list of indices with a spill in
 flight, which S3 searches beside the miss table.
@@ -191,18 +208,19 @@ restored slot.
 Install
 ~~~~~~~
 
-1. Beat 0 waits while a miss entry or a spill in flight holds the index.
-2. It then allocates a miss entry of kind install and reserves a slot. The
-   slot is the way that holds the index, or a victim chosen as for a miss.
-3. A dirty victim is spilled, and the beats are accepted only after its OKAY
-   write response. A BAD_COMMAND must leave every key unchanged, so no beat is
-   written over a cached key before the last beat has been checked.
+1. The command decoder collects the four beats and checks the beat sequence
+   before the INSTALL enters the pipeline, so a BAD_COMMAND changes nothing.
+2. In S3 the INSTALL waits while a miss entry or a spill in flight holds the
+   index. It then allocates a miss entry of kind install and reserves a slot.
+   The slot is the way that holds the index, or a victim chosen as for a miss.
+3. A dirty victim is spilled, and the beats are written to the stripes only
+   after its OKAY write response.
 4. The retired entry is written to the index's DRAM address, and the engine
    waits for its write response.
 5. The tag is written dirty (pinned if ``cmd_pin``), the waiters get the new
    key and the command gets OK.
 
-Requests for the index that reach S3 after beat 0 merge into the install
+Requests for the index that reach S3 after the INSTALL merge into the install
 entry, so no request ever sees a key with some stripes old and some new, and
 no reload of an older copy can fill over the new key. The retired entry makes
 an older sealed copy in DRAM fail, so a key that is replaced in the cache and
