@@ -45,7 +45,8 @@ module kse_aes (
   endfunction
 
   logic [3:0]   round_q;
-  logic         busy;
+  logic         busy_q;
+  logic         last_round_q;
   logic         done_q;
   logic [127:0] state_q;
   logic [255:0] secret_round_key_q;
@@ -63,23 +64,29 @@ module kse_aes (
   logic [127:0] next_round_key;
   logic [255:0] round_key_d;
 
-  assign busy      = round_q != 4'd0;
   assign done      = done_q;
   assign block_out = state_q;
 
   // Count rounds
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      round_q <= 4'd0;
-      done_q  <= 1'b0;
+      round_q      <= 4'd0;
+      busy_q       <= 1'b0;
+      last_round_q <= 1'b0;
+      done_q       <= 1'b0;
     end else if (start) begin
-      round_q <= 4'd1;
-      done_q  <= 1'b0;
-    end else if (round_q == 4'(LAST_ROUND)) begin
-      round_q <= 4'd0;
-      done_q  <= 1'b1;
-    end else if (busy) begin
-      round_q <= round_q + 4'd1;
+      round_q      <= 4'd1;
+      busy_q       <= 1'b1;
+      last_round_q <= 1'b0;
+      done_q       <= 1'b0;
+    end else if (last_round_q) begin
+      round_q      <= 4'd0;
+      busy_q       <= 1'b0;
+      last_round_q <= 1'b0;
+      done_q       <= 1'b1;
+    end else if (busy_q) begin
+      round_q      <= round_q + 4'd1;
+      last_round_q <= round_q == 4'(LAST_ROUND - 1);
     end
   end
 
@@ -104,12 +111,14 @@ module kse_aes (
   end
 
   // Add round key
-  assign round_out = (round_q == 4'(LAST_ROUND) ? shifted : mixed) ^ secret_round_key_q[127:0];
-  assign state_d   = start ? block_in ^ key[255:128] : round_out;
+  // The load path is selected by busy_q rather than start, because start is
+  // a late handshake term and the clock gate already holds an idle state.
+  assign round_out = (last_round_q ? shifted : mixed) ^ secret_round_key_q[127:0];
+  assign state_d   = busy_q ? round_out : block_in ^ key[255:128];
 
   kse_clock_gate u_state_gate (
     .clk       (clk),
-    .enable    (start | busy),
+    .enable    (start | busy_q),
     .scan_en   (scan_en),
     .gated_clk (state_clk)
   );
@@ -142,11 +151,11 @@ module kse_aes (
   assign next_round_key[63:32]  = (secret_round_key_q[255:224] ^ secret_round_key_q[223:192] ^ secret_round_key_q[191:160]) ^ key_word_mixed;
   assign next_round_key[31:0]   = ((secret_round_key_q[255:224] ^ secret_round_key_q[223:192]) ^ (secret_round_key_q[191:160] ^ secret_round_key_q[159:128])) ^ key_word_mixed;
 
-  assign round_key_d = start ? key : {secret_round_key_q[127:0], next_round_key};
+  assign round_key_d = busy_q ? {secret_round_key_q[127:0], next_round_key} : key;
 
   kse_clock_gate_secret u_secret_round_key_gate (
     .clk       (clk),
-    .enable    (start | busy),
+    .enable    (start | busy_q),
     .scan_en   (scan_en),
     .gated_clk (round_key_clk)
   );

@@ -10,18 +10,18 @@ module kse_aes_sbox (
   // the output map also carries the affine transform.
   localparam logic [3:0] LAMBDA = 4'hA;
 
+  function automatic logic [3:0] gf16_times_x(input logic [3:0] a);
+    return {a[2:0], 1'b0} ^ (a[3] ? 4'h3 : 4'h0);
+  endfunction
+
+  // Multiply as the sum of b[i] * a * x^i, so b passes one AND and two XOR levels.
   function automatic logic [3:0] gf16_multiply(input logic [3:0] a, input logic [3:0] b);
-    logic [6:0] product;
-    product = '0;
-    for (int i = 0; i < 4; i++) begin
-      if (b[i]) begin
-        product = product ^ (7'(a) << i);
-      end
+    logic [3:0] a_power [4];
+    a_power[0] = a;
+    for (int i = 1; i < 4; i++) begin
+      a_power[i] = gf16_times_x(a_power[i - 1]);
     end
-    return {product[3] ^ product[6],
-            product[2] ^ product[5] ^ product[6],
-            product[1] ^ product[4] ^ product[5],
-            product[0] ^ product[4]};
+    return ((b[0] ? a_power[0] : 4'h0) ^ (b[1] ? a_power[1] : 4'h0)) ^ ((b[2] ? a_power[2] : 4'h0) ^ (b[3] ? a_power[3] : 4'h0));
   endfunction
 
   function automatic logic [3:0] gf16_square(input logic [3:0] a);
@@ -49,14 +49,27 @@ module kse_aes_sbox (
     endcase
   endfunction
 
+  // Map an inverse {high, low} back to the AES field with the affine matrix
+  function automatic logic [7:0] output_map(input logic [7:0] inverse);
+    logic [7:0] result;
+    result[7] = inverse[1] ^ inverse[2] ^ inverse[3];
+    result[6] = inverse[4] ^ inverse[5] ^ inverse[6];
+    result[5] = (inverse[1] ^ inverse[2]) ^ (inverse[5] ^ inverse[6]);
+    result[4] = inverse[0] ^ inverse[3] ^ inverse[4];
+    result[3] = (inverse[0] ^ inverse[1]) ^ (inverse[2] ^ inverse[3]) ^ inverse[6];
+    result[2] = (inverse[0] ^ inverse[2]) ^ (inverse[3] ^ inverse[5]) ^ (inverse[6] ^ inverse[7]);
+    result[1] = inverse[0] ^ inverse[1] ^ inverse[4];
+    result[0] = (inverse[0] ^ inverse[1]) ^ (inverse[2] ^ inverse[3]) ^ (inverse[5] ^ inverse[7]);
+    return result;
+  endfunction
+
   logic [7:0] mapped;
   logic [3:0] high;
   logic [3:0] low;
   logic [3:0] sum;
   logic [3:0] norm;
   logic [3:0] norm_inverse;
-  logic [3:0] inverse_high;
-  logic [3:0] inverse_low;
+  logic [7:0] output_term [4];
 
   // Map into the composite field
   assign mapped[7] = data_in[5] ^ data_in[7];
@@ -70,22 +83,22 @@ module kse_aes_sbox (
 
   assign high = mapped[7:4];
   assign low  = mapped[3:0];
+  assign sum  = high ^ low;
 
-  // Invert
-  assign sum          = high ^ low;
-  assign norm         = gf16_multiply(gf16_square(high), LAMBDA) ^ gf16_multiply(sum, low);
+  // Invert the norm lambda * high^2 + high * low + low^2
+  assign norm         = gf16_multiply(high, low) ^ (gf16_multiply(gf16_square(high), LAMBDA) ^ gf16_square(low));
   assign norm_inverse = gf16_inverse(norm);
-  assign inverse_high = gf16_multiply(high, norm_inverse);
-  assign inverse_low  = gf16_multiply(sum, norm_inverse);
 
-  // Map back with the affine transform
-  assign data_out[7] = inverse_low[1] ^ inverse_low[2] ^ inverse_low[3];
-  assign data_out[6] = ~(inverse_high[0] ^ inverse_high[1] ^ inverse_high[2]);
-  assign data_out[5] = ~((inverse_low[1] ^ inverse_low[2]) ^ (inverse_high[1] ^ inverse_high[2]));
-  assign data_out[4] = inverse_low[0] ^ inverse_low[3] ^ inverse_high[0];
-  assign data_out[3] = (inverse_low[0] ^ inverse_low[1]) ^ (inverse_low[2] ^ inverse_low[3]) ^ inverse_high[2];
-  assign data_out[2] = (inverse_low[0] ^ inverse_low[2]) ^ (inverse_low[3] ^ inverse_high[1]) ^ (inverse_high[2] ^ inverse_high[3]);
-  assign data_out[1] = ~(inverse_low[0] ^ inverse_low[1] ^ inverse_high[0]);
-  assign data_out[0] = ~((inverse_low[0] ^ inverse_low[1]) ^ (inverse_low[2] ^ inverse_low[3]) ^ (inverse_high[1] ^ inverse_high[3]));
+  // Multiply out and map back
+  // The inverse is {high, sum} times norm_inverse, and the output map is
+  // linear, so the map is applied to the early factor for each bit of
+  // norm_inverse. The late norm_inverse then passes one AND and two XOR levels.
+  for (genvar i = 0; i < 4; i++) begin : g_output_term
+    assign output_term[i] = output_map({gf16_multiply(high, 4'(1 << i)), gf16_multiply(sum, 4'(1 << i))});
+  end
+
+  assign data_out = (((norm_inverse[0] ? output_term[0] : 8'h00) ^ (norm_inverse[1] ? output_term[1] : 8'h00))
+                  ^ ((norm_inverse[2] ? output_term[2] : 8'h00) ^ (norm_inverse[3] ? output_term[3] : 8'h00)))
+                  ^ 8'h63;
 
 endmodule

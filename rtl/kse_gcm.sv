@@ -24,7 +24,6 @@ module kse_gcm (
 );
 
   localparam logic [127:0] LENGTH_BLOCK = {64'd16, 64'd512};
-  localparam logic [2:0]   TAG_MASK_BLOCK = 3'd4;
 
   logic         key_taken_q;
   logic         key_changed_q;
@@ -40,7 +39,7 @@ module kse_gcm (
   logic         open_q;
   logic [63:0]  nonce_q;
   logic [2:0]   aes_block_q;
-  logic [2:0]   hash_block_q;
+  logic         length_started_q;
   logic         nonce_clk;
   logic         op_accept;
   logic         block_step;
@@ -53,7 +52,7 @@ module kse_gcm (
   logic [127:0] aes_block_out;
   logic [31:0]  next_counter;
 
-  logic         ghash_start_block;
+  logic         ghash_start;
   logic [127:0] ghash_block;
   logic         ghash_ready;
   logic         ghash_idle;
@@ -108,26 +107,25 @@ module kse_gcm (
   // stays in the AES state until the last multiply ends.
   assign op_ready    = key_ready_q && !op_busy_q;
   assign op_accept   = op_valid && op_ready;
-  assign block_step  = op_busy_q && aes_done && aes_block_q != TAG_MASK_BLOCK && ghash_ready;
-  assign length_step = op_busy_q && hash_block_q == 3'd5 && ghash_ready;
-  assign op_finish   = op_busy_q && hash_block_q == 3'd6 && ghash_idle && aes_done && aes_block_q == TAG_MASK_BLOCK;
+  assign block_step  = op_busy_q && aes_done && !aes_block_q[2] && ghash_ready;
+  assign length_step = op_busy_q && aes_block_q[2] && !length_started_q && ghash_ready;
+  assign op_finish   = op_busy_q && aes_block_q[2] && length_started_q && ghash_idle && aes_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      op_busy_q    <= 1'b0;
-      aes_block_q  <= 3'd0;
-      hash_block_q <= 3'd0;
+      op_busy_q        <= 1'b0;
+      aes_block_q      <= 3'd0;
+      length_started_q <= 1'b0;
     end else if (op_accept) begin
-      op_busy_q    <= 1'b1;
-      aes_block_q  <= 3'd0;
-      hash_block_q <= 3'd1;
+      op_busy_q        <= 1'b1;
+      aes_block_q      <= 3'd0;
+      length_started_q <= 1'b0;
     end else begin
       if (block_step) begin
-        aes_block_q  <= aes_block_q + 3'd1;
-        hash_block_q <= hash_block_q + 3'd1;
+        aes_block_q <= aes_block_q + 3'd1;
       end
       if (length_step) begin
-        hash_block_q <= 3'd6;
+        length_started_q <= 1'b1;
       end
       if (op_finish) begin
         op_busy_q <= 1'b0;
@@ -149,16 +147,18 @@ module kse_gcm (
   end
 
   // Select the next AES input
+  // Datapath selects come from state flops. The handshake terms only reach
+  // the clock gate enables and the counters.
   assign next_counter = aes_block_q == 3'd3 ? 32'd1 : 32'(aes_block_q) + 32'd3;
   assign aes_start    = hash_start_q || op_accept || block_step;
 
   always_comb begin
-    if (hash_start_q) begin
+    if (hash_busy_q) begin
       aes_block_in = '0;
-    end else if (op_accept) begin
-      aes_block_in = {32'h0, op_nonce, 32'd2};
-    end else begin
+    end else if (op_busy_q) begin
       aes_block_in = {32'h0, nonce_q, next_counter};
+    end else begin
+      aes_block_in = {32'h0, op_nonce, 32'd2};
     end
   end
 
@@ -181,12 +181,12 @@ module kse_gcm (
   assign blk_num    = aes_block_q[1:0];
   assign blk_data   = data_block ^ aes_block_out;
 
-  assign ghash_start_block = block_step || length_step;
+  assign ghash_start = op_accept || block_step || length_step;
 
   always_comb begin
-    if (op_accept) begin
+    if (!op_busy_q) begin
       ghash_block = {op_index, 112'h0};
-    end else if (length_step) begin
+    end else if (aes_block_q[2]) begin
       ghash_block = LENGTH_BLOCK;
     end else if (open_q) begin
       ghash_block = data_block;
@@ -201,8 +201,8 @@ module kse_gcm (
     .scan_en       (scan_en),
     .hash_key_load (hash_key_load),
     .hash_key      (aes_block_out),
-    .start_aad     (op_accept),
-    .start_block   (ghash_start_block),
+    .start         (ghash_start),
+    .aad           (!op_busy_q),
     .block         (ghash_block),
     .ready         (ghash_ready),
     .idle          (ghash_idle),

@@ -6,8 +6,8 @@ module kse_ghash (
   input  logic         scan_en,
   input  logic         hash_key_load,
   input  logic [127:0] hash_key,
-  input  logic         start_aad,
-  input  logic         start_block,
+  input  logic         start,
+  input  logic         aad,
   input  logic [127:0] block,
   output logic         ready,
   output logic         idle,
@@ -35,9 +35,10 @@ module kse_ghash (
   endfunction
 
   logic                   busy_q;
+  logic                   first_q;
+  logic                   last_q;
   logic [COUNT_WIDTH-1:0] step_q;
-  logic                   last_step;
-  logic                   start;
+  logic [COUNT_WIDTH-1:0] step_d;
 
   logic [127:0] secret_hash_key_q;
   logic [127:0] operand_q;
@@ -54,11 +55,9 @@ module kse_ghash (
   logic [127:0] operand_d;
   logic [127:0] accumulator_d;
 
-  assign start     = start_aad | start_block;
-  assign last_step = busy_q && step_q == COUNT_WIDTH'(STEPS - 1);
-  assign ready     = !busy_q || last_step;
-  assign idle      = !busy_q;
-  assign result    = reflect(accumulator_q);
+  assign ready  = !busy_q || last_q;
+  assign idle   = !busy_q;
+  assign result = reflect(accumulator_q);
 
   // Hold the hash key
   kse_clock_gate_secret u_secret_hash_key_gate (
@@ -75,20 +74,31 @@ module kse_ghash (
   // Count digit steps
   // The AAD block carries only the 16-bit index, so its multiply runs the
   // last AAD_STEPS steps with the index placed in the top digits.
+  always_comb begin
+    if (!start) begin
+      step_d = step_q + 1'b1;
+    end else if (aad) begin
+      step_d = COUNT_WIDTH'(STEPS - AAD_STEPS);
+    end else begin
+      step_d = '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy_q <= 1'b0;
-      step_q <= '0;
-    end else if (start_aad) begin
-      busy_q <= 1'b1;
-      step_q <= COUNT_WIDTH'(STEPS - AAD_STEPS);
-    end else if (start_block) begin
-      busy_q <= 1'b1;
-      step_q <= '0;
-    end else if (last_step) begin
-      busy_q <= 1'b0;
-    end else if (busy_q) begin
-      step_q <= step_q + 1'b1;
+      busy_q  <= 1'b0;
+      first_q <= 1'b0;
+      last_q  <= 1'b0;
+      step_q  <= '0;
+    end else if (start || (busy_q && !last_q)) begin
+      busy_q  <= 1'b1;
+      first_q <= start;
+      last_q  <= step_d == COUNT_WIDTH'(STEPS - 1);
+      step_q  <= step_d;
+    end else begin
+      busy_q  <= 1'b0;
+      first_q <= 1'b0;
+      last_q  <= 1'b0;
     end
   end
 
@@ -108,8 +118,10 @@ module kse_ghash (
   end
 
   // Shift the accumulator by one digit
+  // The first step of a multiply ignores the accumulator, so a start never
+  // has to clear it and the multiply result stays until the next start.
   assign accumulator_shifted = (accumulator_q << DIGIT) ^ fold(accumulator_q >> (128 - DIGIT));
-  assign product             = accumulator_shifted ^ tree[1];
+  assign product             = (first_q ? '0 : accumulator_shifted) ^ tree[1];
 
   // Chain the next block
   // A block that starts in the last step takes the product before it is
@@ -118,16 +130,16 @@ module kse_ghash (
   assign block_reflected = reflect(block);
 
   always_comb begin
-    if (start_aad) begin
-      operand_d = {block_reflected[15:0], 112'h0};
-    end else if (start_block) begin
-      operand_d = block_reflected ^ chain;
-    end else begin
+    if (busy_q && !last_q) begin
       operand_d = operand_q << DIGIT;
+    end else if (aad) begin
+      operand_d = {block_reflected[15:0], 112'h0};
+    end else begin
+      operand_d = block_reflected ^ chain;
     end
   end
 
-  assign accumulator_d = start ? '0 : product;
+  assign accumulator_d = product;
 
   kse_clock_gate u_datapath_gate (
     .clk       (clk),
