@@ -54,6 +54,12 @@ build/kse/synth.v: $(STAMP_DIR)/synth $(PLATFORM_DONE)
 	  END { printf "synth: %d cells, %d flops, %d clock gates, %.0f um2, SLVT %.1f%%\n", \
 	  total, flops, gates, area, 100 * slvt / total }' $(SYNTH_REPORTS)/synth_stat.txt
 
+# Scan swap, called by the placement rules on their own databases after the
+# floorplan and before global placement, as $(call scan_swap,IN_DB,OUT_DB).
+# Placement sources flow/scan_stitch.tcl after global placement, and that
+# writes build/kse/scan_chains.txt.
+scan_swap = IN_DB=$(1) OUT_DB=$(2) openroad -no_splash -exit -threads $(FLOW_CORES) flow/scan_swap.tcl
+
 #
 # Floorplan, power grid and placement: floorplan, pdn, place
 #
