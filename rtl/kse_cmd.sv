@@ -37,17 +37,15 @@ module kse_cmd
   output logic         error_bad_command
 );
 
-  typedef enum logic [2:0] {
-    COLLECT,
-    DRAIN,
-    ISSUE,
-    LOOKUP,
-    HOLD,
-    PENDING,
-    RESPOND
-  } state_t;
+  localparam logic [2:0] COLLECT = 3'd0;
+  localparam logic [2:0] DRAIN   = 3'd1;
+  localparam logic [2:0] ISSUE   = 3'd2;
+  localparam logic [2:0] LOOKUP  = 3'd3;
+  localparam logic [2:0] HOLD    = 3'd4;
+  localparam logic [2:0] PENDING = 3'd5;
+  localparam logic [2:0] RESPOND = 3'd6;
 
-  state_t      state_q;
+  logic [2:0]  state_q;
   logic [1:0]  beat_q;
   logic [1:0]  code_q;
   logic [15:0] index_q;
