@@ -7,7 +7,7 @@ module kse_aes_sbox (
 
   // Invert in GF((2^4)^2), with GF(2^4) mod x^4 + x + 1 and the extension
   // y^2 + y + lambda. The byte maps below hold only for this field pair, and
-  // the output map also carries the affine transform.
+  // the output map also carries the affine matrix.
   localparam logic [3:0] LAMBDA = 4'hA;
 
   function automatic logic [3:0] gf16_times_x(input logic [3:0] a);

@@ -74,10 +74,11 @@ module kse_gcm (
   end
 
   // Compute H = E(K, 0) after the key is taken
-  // The case inequality lets a four-state simulation that starts from an
-  // unknown key register report a change instead of an unknown.
   assign hash_key_load = hash_busy_q && !hash_start_q && aes_done;
 
+  // Track the key and H
+  // The case inequality lets a four-state simulation that starts from an
+  // unknown key register report a change instead of an unknown.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       key_taken_q   <= 1'b0;
@@ -149,7 +150,7 @@ module kse_gcm (
   // Select the next AES input
   // Datapath selects come from state flops. The handshake terms only reach
   // the clock gate enables and the counters.
-  assign next_counter = aes_block_q == 3'd3 ? 32'd1 : 32'(aes_block_q) + 32'd3;
+  assign next_counter = aes_block_q == 3'd3 ? 32'd1 : {29'h0, aes_block_q + 3'd3};
   assign aes_start    = hash_start_q || op_accept || block_step;
 
   always_comb begin
@@ -181,6 +182,7 @@ module kse_gcm (
   assign blk_num    = aes_block_q[1:0];
   assign blk_data   = data_block ^ aes_block_out;
 
+  // Feed GHASH the AAD, the four ciphertext blocks and the lengths
   assign ghash_start = op_accept || block_step || length_step;
 
   always_comb begin

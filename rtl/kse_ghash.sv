@@ -14,6 +14,7 @@ module kse_ghash (
   output logic [127:0] result
 );
 
+  // The digit must be a power of two up to 16 for the AAD shortcut and the tree.
   localparam int DIGIT       = kse_pkg::GHASH_DIGIT;
   localparam int STEPS       = 128 / DIGIT;
   localparam int AAD_STEPS   = 16 / DIGIT;
