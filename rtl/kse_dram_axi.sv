@@ -217,19 +217,13 @@ module kse_dram_axi (
 
   assign w_load = write_busy_q && (w_count_q < write_beats) && (!wvalid_q || dram_wready);
 
-  always_comb begin
-    case (w_count_q)
-      3'd0:    w_beat = wr_entry[127:0];
-      3'd1:    w_beat = wr_entry[255:128];
-      3'd2:    w_beat = wr_entry[383:256];
-      3'd3:    w_beat = wr_entry[511:384];
-      3'd4:    w_beat = wr_entry[639:512];
-      default: w_beat = wr_entry[767:640];
-    endcase
-    if (write_retire_q) begin
-      w_beat = RETIRE_BEAT;
-    end
-  end
+  assign w_beat = write_retire_q      ? RETIRE_BEAT :
+                  (w_count_q == 3'd0) ? wr_entry[127:0] :
+                  (w_count_q == 3'd1) ? wr_entry[255:128] :
+                  (w_count_q == 3'd2) ? wr_entry[383:256] :
+                  (w_count_q == 3'd3) ? wr_entry[511:384] :
+                  (w_count_q == 3'd4) ? wr_entry[639:512] :
+                                        wr_entry[767:640];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
