@@ -148,7 +148,7 @@ foreach entry $chains {
       set source [odb::dbNet_create $block "scan_q_[$inst getId]"]
       $output connect $source
     }
-    lappend order_lines "$chain $position [$inst getName]"
+    lappend order_lines "$chain $position [string map {\\ {}} [$inst getName]]"
     incr position
   }
 
@@ -182,8 +182,8 @@ foreach entry $chains {
   $buffer setLocation {*}[$last getLocation]
   $buffer setPlacementStatus PLACED
 
-  set first_name [[lindex $flops 0 0] getName]
-  set last_name [$last getName]
+  set first_name [string map {\\ {}} [[lindex $flops 0 0] getName]]
+  set last_name [string map {\\ {}} [$last getName]]
   lappend chain_lines "$chain $clock [llength $flops] $first_name $last_name"
   puts "scan_stitch: chain $chain on $clock, [llength $flops] flops, $first_name to $last_name"
 }
