@@ -46,7 +46,7 @@ module kse_cfg_axil (
     core_reset_q <= !rst_n;
   end
 
-  // Transfer registers
+  // Hold the transfer
   logic [1:0]  phase_q;
   logic        write_q;
   logic        last_write_q;
@@ -125,14 +125,14 @@ module kse_cfg_axil (
     end
   end
 
-  // Request to the register file
+  // Drive the request
   assign cfg_req       = req_q;
   assign cfg_req_write = write_q;
   assign cfg_req_addr  = addr_q;
   assign cfg_req_wdata = wdata_q;
   assign cfg_req_wstrb = wstrb_q;
 
-  // Responses, forced low while rst_cfg_n is low
+  // Force the responses low while rst_cfg_n is low
   assign cfg_bvalid = rst_cfg_n && (phase_q == PHASE_ANSWER) && write_q;
   assign cfg_rvalid = rst_cfg_n && (phase_q == PHASE_ANSWER) && !write_q;
   assign cfg_bresp  = {error_q, 1'b0};

@@ -50,19 +50,19 @@ module kse_dram_axi (
   localparam logic [2:0]   RETIRE_BEATS = 3'd1;
   localparam logic [127:0] RETIRE_BEAT  = {64'hFFFF_FFFF_FFFF_FFFF, 64'h0};
 
-  // Entry address, table base + 96 * index
+  // Compute the entry address, table base + 96 * index
   function automatic logic [39:0] entry_address(input logic [39:0] base, input logic [15:0] index);
     logic [22:0] offset;
     offset = {1'b0, index, 6'b0} + {2'b0, index, 5'b0};
     return (base & ~40'hF) + {17'b0, offset};
   endfunction
 
-  // Beats left before the next 4 KB boundary
+  // Count the beats left before the next 4 KB boundary
   function automatic logic [8:0] beats_to_page_end(input logic [7:0] line_in_page);
     return 9'd256 - {1'b0, line_in_page};
   endfunction
 
-  // Input registers
+  // Register the DRAM inputs
   logic         bvalid_q;
   logic         berror_q;
   logic         rvalid_q;
@@ -90,7 +90,7 @@ module kse_dram_axi (
     rdata_q <= dram_rdata;
   end
 
-  // Response readies
+  // Hold the response readies high out of reset
   logic bready_q;
   logic rready_q;
 
@@ -107,7 +107,7 @@ module kse_dram_axi (
   assign dram_bready = bready_q;
   assign dram_rready = rready_q;
 
-  // Write job state
+  // Track the write job
   logic        write_busy_q;
   logic        write_retire_q;
   logic [39:0] write_address_q;
@@ -169,7 +169,7 @@ module kse_dram_axi (
   assign wr_done  = wr_done_q;
   assign wr_error = wr_error_q;
 
-  // Write address slice
+  // Drive the write address slice
   logic        awvalid_q;
   logic [39:0] awaddr_q;
   logic [7:0]  awlen_q;
@@ -208,7 +208,7 @@ module kse_dram_axi (
   assign dram_awaddr  = awaddr_q;
   assign dram_awlen   = awlen_q;
 
-  // Write data slice
+  // Drive the write data slice
   logic         wvalid_q;
   logic [127:0] wdata_q;
   logic         wlast_q;
@@ -255,7 +255,7 @@ module kse_dram_axi (
   assign dram_wdata  = wdata_q;
   assign dram_wlast  = wlast_q;
 
-  // Read job state
+  // Track the read job
   logic        read_busy_q;
   logic [39:0] read_address_q;
   logic [1:0]  ar_count_q;
@@ -322,7 +322,7 @@ module kse_dram_axi (
   assign rd_done       = rd_done_q;
   assign rd_error      = rd_error_q;
 
-  // Read address slice
+  // Drive the read address slice
   logic        arvalid_q;
   logic [39:0] araddr_q;
   logic [7:0]  arlen_q;

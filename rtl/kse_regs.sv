@@ -65,7 +65,7 @@ module kse_regs (
 
   assign write_access = access && cfg_req_write && mapped;
 
-  // Control and table base
+  // Write the control and table base
   logic        enable_q;
   logic [31:4] base_low_q;
   logic [7:0]  base_high_q;
@@ -81,10 +81,10 @@ module kse_regs (
       end
       if (offset == ADDR_TABLE_BASE_LO) begin
         if (cfg_req_wstrb[0]) begin
-          base_low_q[7:4]   <= cfg_req_wdata[7:4];
+          base_low_q[7:4] <= cfg_req_wdata[7:4];
         end
         if (cfg_req_wstrb[1]) begin
-          base_low_q[15:8]  <= cfg_req_wdata[15:8];
+          base_low_q[15:8] <= cfg_req_wdata[15:8];
         end
         if (cfg_req_wstrb[2]) begin
           base_low_q[23:16] <= cfg_req_wdata[23:16];
@@ -102,7 +102,7 @@ module kse_regs (
   assign enable     = enable_q;
   assign table_base = {base_high_q, base_low_q, 4'h0};
 
-  // Sticky errors, set wins over a clearing write
+  // Collect sticky errors, a new error winning over a clearing write
   logic [5:0] errors_q;
   logic [5:0] error_events;
   logic [5:0] error_clear;
@@ -119,7 +119,7 @@ module kse_regs (
     end
   end
 
-  // Last parity set
+  // Keep the set of the last parity error
   logic [5:0] parity_set_q;
 
   always_ff @(posedge clk) begin
@@ -130,7 +130,7 @@ module kse_regs (
     end
   end
 
-  // Event counters
+  // Count events
   // A write clears a counter whatever its strobes. An event in the same
   // cycle as the clearing write is kept, so the counter then reads 1.
   logic [31:0] hit_count_q;
@@ -171,7 +171,7 @@ module kse_regs (
     end
   end
 
-  // Read data
+  // Select the read data
   logic [31:0] read_data;
 
   always_comb begin
