@@ -40,19 +40,18 @@ ORFS_SYNTH := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDI
 synth: build/kse/synth.v
 
 $(STAMP_DIR)/synth: kse_inputs_changed $(STAMP_DIR)/platform
-	@$(STAMP) $@ $(SYNTH_SOURCES) flow/config.mk flow/kse_func.sdc $(STAMP_DIR)/platform -- "DONT_USE_CELLS=$(SYNTH_DONT_USE)"
+	@$(STAMP) $@ $(SYNTH_SOURCES) flow/config.mk flow/kse_func.sdc flow/synth_report.tcl $(STAMP_DIR)/platform -- "DONT_USE_CELLS=$(SYNTH_DONT_USE)"
 
 # Call the ORFS steps by name so that they rerun whenever the stamp moves,
 # also for a change of settings that ORFS does not track by date
 build/kse/synth.v: $(STAMP_DIR)/synth $(PLATFORM_DONE)
 	rm -rf build/kse/orfs
 	$(ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth do-synth-report
+	SYNTH_DB=$(SYNTH_RESULTS)/1_synth.odb SYNTH_SUMMARY=build/kse/synth_summary.txt \
+	  openroad -no_splash -exit -threads $(FLOW_CORES) flow/synth_report.tcl
+	@grep "worst slack" $(SYNTH_REPORTS)/1_Post_synthesis.rpt | sed 's/^/synth: ORFS /'
 	cp $(SYNTH_RESULTS)/1_2_yosys.sdc build/kse/synth.sdc
 	cp $(SYNTH_RESULTS)/1_2_yosys.v $@
-	@awk '/cells$$/ { total = $$1 } /DFFHQN|SDFH/ { flops += $$1 } /ICGx/ { gates += $$1 } \
-	  /_ASAP7_75t_SL$$/ { slvt += $$1 } /Chip area/ { area = $$NF } \
-	  END { printf "synth: %d cells, %d flops, %d clock gates, %.0f um2, SLVT %.1f%%\n", \
-	  total, flops, gates, area, 100 * slvt / total }' $(SYNTH_REPORTS)/synth_stat.txt
 
 # Scan swap, called by the placement rules on their own databases after the
 # floorplan and before global placement, as $(call scan_swap,IN_DB,OUT_DB).
