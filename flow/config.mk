@@ -25,9 +25,9 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 
 # Mapping. The stock adder map (FAx1, HAxp5) gives slow carry chains, so
-# adders are left to ABC. The speed script keeps SLVT under the 35% share
-# and the area near the floorplan's figure. The area script maps for delay
-# and, at this size, brings about 36% SLVT and half as much area again.
+# adders are left to ABC. The speed script stays: on the control logic the
+# area script mapped to a 1,098 ps minimum period against 796 ps, with more
+# cells and twice the SLVT share.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
