@@ -90,22 +90,11 @@ module kse_dram_axi (
     rdata_q <= dram_rdata;
   end
 
-  // Hold the response readies high out of reset
-  logic bready_q;
-  logic rready_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bready_q <= 1'b0;
-      rready_q <= 1'b0;
-    end else begin
-      bready_q <= 1'b1;
-      rready_q <= 1'b1;
-    end
-  end
-
-  assign dram_bready = bready_q;
-  assign dram_rready = rready_q;
+  // Drive the response readies straight from rst_n, because they must be
+  // high in the first cycle after reset, which a register cannot give. This
+  // makes rst_n to dram_bready and dram_rready a port-to-port path.
+  assign dram_bready = rst_n;
+  assign dram_rready = rst_n;
 
   // Track the write job
   logic        write_busy_q;
