@@ -1,0 +1,193 @@
+// AXI4-Lite manager for the testbench
+
+`timescale 1ns/1ps
+
+module kse_tb_axil (
+  input  logic        clk_cfg,
+  input  logic        rst_cfg_n,
+  input  logic        rst_n,
+
+  output logic        awvalid,
+  input  logic        awready,
+  output logic [11:0] awaddr,
+  output logic        wvalid,
+  input  logic        wready,
+  output logic [31:0] wdata,
+  output logic [3:0]  wstrb,
+  input  logic        bvalid,
+  output logic        bready,
+  input  logic [1:0]  bresp,
+  output logic        arvalid,
+  input  logic        arready,
+  output logic [11:0] araddr,
+  input  logic        rvalid,
+  output logic        rready,
+  input  logic [31:0] rdata,
+  input  logic [1:0]  rresp
+);
+
+  localparam int TIMEOUT_CYCLES = 400;
+
+  int     errors;
+  int     accesses;
+  longint cfg_cycle;
+  longint start_cycle;
+  longint accept_cycle;
+  bit     busy;
+  bit     rst_n_seen;
+  bit     first_reset_done;
+  int     cfg_reset_edges;
+
+  initial begin
+    awvalid = 1'b0;
+    awaddr = '0;
+    wvalid = 1'b0;
+    wdata = '0;
+    wstrb = '0;
+    bready = 1'b0;
+    arvalid = 1'b0;
+    araddr = '0;
+    rready = 1'b0;
+  end
+
+  function automatic void report_error(string message);
+    errors++;
+    if (errors <= 50) begin
+      $display("BENCH FAIL: AXI4-Lite: %s (clk_cfg cycle %0d)", message, cfg_cycle);
+    end
+  endfunction
+
+  // Check the front end's reset rules at every clk_cfg edge
+  always @(posedge clk_cfg) begin
+    cfg_cycle <= cfg_cycle + 1;
+    if (!rst_cfg_n) begin
+      if ((cfg_reset_edges > 0 || first_reset_done) &&
+          (awready || wready || arready || bvalid || rvalid)) begin
+        report_error("a cfg_ ready or valid output is high while rst_cfg_n is low");
+      end
+      cfg_reset_edges <= cfg_reset_edges + 1;
+    end else begin
+      if (cfg_reset_edges > 0) begin
+        first_reset_done <= 1'b1;
+      end
+      cfg_reset_edges <= 0;
+      if (!rst_n_seen && first_reset_done && (awready || wready || arready)) begin
+        report_error("cfg_awready, cfg_wready or cfg_arready high while rst_n is low");
+      end
+    end
+    rst_n_seen <= rst_n;
+  end
+
+  task automatic drop_valids();
+    awvalid <= 1'b0;
+    wvalid <= 1'b0;
+    arvalid <= 1'b0;
+    bready <= 1'b0;
+    rready <= 1'b0;
+  endtask
+
+  // Write one register; done is 0 when the transfer was dropped by rst_cfg_n
+  task automatic write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                       output logic [1:0] resp, output bit done);
+    bit aw_done;
+    bit w_done;
+    int waited;
+    busy = 1'b1;
+    accesses++;
+    done = 1'b0;
+    resp = 2'b11;
+    @(posedge clk_cfg);
+    while (!rst_cfg_n) begin
+      @(posedge clk_cfg);
+    end
+    start_cycle = cfg_cycle;
+    awvalid <= 1'b1;
+    awaddr <= addr;
+    wvalid <= 1'b1;
+    wdata <= data;
+    wstrb <= strb;
+    bready <= 1'b1;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge clk_cfg);
+      if (!rst_cfg_n) begin
+        drop_valids();
+        busy = 1'b0;
+        return;
+      end
+      if (awvalid && awready) begin
+        aw_done = 1'b1;
+        awvalid <= 1'b0;
+        accept_cycle = cfg_cycle;
+      end
+      if (wvalid && wready) begin
+        w_done = 1'b1;
+        wvalid <= 1'b0;
+      end
+      if (aw_done && w_done && bvalid && bready) begin
+        resp = bresp;
+        done = 1'b1;
+        bready <= 1'b0;
+        break;
+      end
+      waited++;
+      if (waited > TIMEOUT_CYCLES) begin
+        report_error($sformatf("write of 0x%03h got no response in %0d cycles", addr, TIMEOUT_CYCLES));
+        drop_valids();
+        break;
+      end
+    end
+    busy = 1'b0;
+  endtask
+
+  task automatic read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                      output bit done);
+    bit ar_done;
+    int waited;
+    busy = 1'b1;
+    accesses++;
+    done = 1'b0;
+    data = '0;
+    resp = 2'b11;
+    @(posedge clk_cfg);
+    while (!rst_cfg_n) begin
+      @(posedge clk_cfg);
+    end
+    start_cycle = cfg_cycle;
+    arvalid <= 1'b1;
+    araddr <= addr;
+    rready <= 1'b1;
+    ar_done = 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge clk_cfg);
+      if (!rst_cfg_n) begin
+        drop_valids();
+        busy = 1'b0;
+        return;
+      end
+      if (arvalid && arready) begin
+        ar_done = 1'b1;
+        arvalid <= 1'b0;
+        accept_cycle = cfg_cycle;
+      end
+      if (ar_done && rvalid && rready) begin
+        data = rdata;
+        resp = rresp;
+        done = 1'b1;
+        rready <= 1'b0;
+        break;
+      end
+      waited++;
+      if (waited > TIMEOUT_CYCLES) begin
+        report_error($sformatf("read of 0x%03h got no response in %0d cycles", addr, TIMEOUT_CYCLES));
+        drop_valids();
+        break;
+      end
+    end
+    busy = 1'b0;
+  endtask
+
+endmodule

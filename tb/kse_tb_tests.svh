@@ -1,0 +1,1568 @@
+// Tests
+
+  localparam logic [39:0] DEFAULT_BASE = 40'h12_0000_0000;
+
+  function automatic logic [255:0] random_ikey();
+    logic [255:0] key;
+    for (int i = 0; i < 8; i++) begin
+      key[32*i +: 32] = $urandom();
+    end
+    return key;
+  endfunction
+
+  function automatic int bound_cycles();
+    return 64 + 768 / GHASH_DIGIT;
+  endfunction
+
+  task automatic install_set(input int set, input int first_upper, input int count, input bit pin,
+                             output int indices [$]);
+    indices.delete();
+    for (int i = 0; i < count; i++) begin
+      int index;
+      index = index_of(set, first_upper + i);
+      expect_install(index, random_key(), pin, "set up");
+      indices.push_back(index);
+    end
+  endtask
+
+  task automatic read_errors(output logic [31:0] errors);
+    reg_get(REG_ERRORS, errors);
+  endtask
+
+  task automatic clear_errors();
+    reg_set(REG_ERRORS, 32'h3F);
+  endtask
+
+  // Sustained workload and the figures
+  task automatic test_workload();
+    int cached [$];
+    int sealed [$];
+    int serial;
+    int worst_latency;
+    int first_serial;
+    int last_serial;
+    longint first_cycle;
+    longint last_cycle;
+    int stream_length;
+    int throughput;
+    int wrap_worst;
+    int unwrap_worst;
+    logic [2:0] status;
+    logic [511:0] key;
+
+    step("workload: power up");
+    power_up(random_ikey(), DEFAULT_BASE);
+    dram_always_ready();
+
+    step("workload: seal 16 keys in DRAM and install 256, four per set");
+    for (int i = 0; i < 16; i++) begin
+      seal_in_dram(index_of(4 * i, 40), random_key());
+      sealed.push_back(index_of(4 * i, 40));
+    end
+    for (int set = 0; set < 64; set++) begin
+      for (int way = 0; way < 4; way++) begin
+        cmd_issue(OP_INSTALL, index_of(set, way + 1), random_key(), 1'b0, serial);
+        cached.push_back(index_of(set, way + 1));
+      end
+    end
+    wait_all_commands();
+
+    step("workload: hit latency with no other traffic");
+    worst_latency = 0;
+    for (int i = 0; i < 16; i++) begin
+      wait_cycles(10);
+      request(cached[$urandom_range(cached.size() - 1)], serial);
+      if (latency(serial) > worst_latency) begin
+        worst_latency = latency(serial);
+      end
+    end
+    check(worst_latency == 6, $sformatf("hit latency is 6 edges (worst of 16: %0d)", worst_latency));
+
+    step("workload: sustained stream of 4096 hits");
+    stream_length = 4096;
+    for (int i = 0; i < stream_length; i++) begin
+      xts_issue(cached[$urandom_range(cached.size() - 1)], serial);
+      if (i == 0) begin
+        first_serial = serial;
+      end
+      last_serial = serial;
+    end
+    wait_all_requests();
+    first_cycle = requests[first_serial].rsp_cycle;
+    last_cycle = requests[last_serial].rsp_cycle;
+    for (int s = first_serial; s <= last_serial; s++) begin
+      if (requests[s].rsp_cycle < first_cycle) first_cycle = requests[s].rsp_cycle;
+      if (requests[s].rsp_cycle > last_cycle) last_cycle = requests[s].rsp_cycle;
+    end
+    throughput = int'((longint'(stream_length) * 1000) / (last_cycle - first_cycle + 1));
+    check(throughput == 1000, $sformatf("one hit key per cycle (%0d keys in %0d cycles)", stream_length,
+                                        last_cycle - first_cycle + 1));
+
+    step("workload: wrap and unwrap with the GCM unit idle");
+    wrap_worst = 0;
+    unwrap_worst = 0;
+    for (int i = 0; i < 4; i++) begin
+      int index;
+      int cmd_serial;
+      int wrap;
+      int unwrap;
+      index = cached[64 * i + 42];
+      wait_until_idle();
+      wait_cycles(20);
+      cmd_issue(OP_EVICT, index, '0, 1'b0, cmd_serial);
+      cmd_wait(cmd_serial);
+      wrap = int'(u_dram.last_w_beat_cycle - commands[cmd_serial].beat0_cycle);
+      check(commands[cmd_serial].status == STATUS_OK && last_spill_index() == index,
+            $sformatf("EVICT of dirty 0x%04h spills it (wrap %0d cycles)", index, wrap));
+      if (wrap > wrap_worst) wrap_worst = wrap;
+      wait_cycles(20);
+      request(index, serial);
+      unwrap = int'(requests[serial].rsp_cycle - u_dram.last_r_beat_cycle);
+      void'(current_value(index, key));
+      check(requests[serial].status == STATUS_OK && requests[serial].key == key,
+            $sformatf("reload of 0x%04h returns its key (unwrap %0d cycles)", index, unwrap));
+      if (unwrap > unwrap_worst) unwrap_worst = unwrap;
+    end
+    check(wrap_worst <= bound_cycles(), $sformatf("wrap within %0d cycles (%0d)", bound_cycles(), wrap_worst));
+    check(unwrap_worst <= bound_cycles(), $sformatf("unwrap within %0d cycles (%0d)", bound_cycles(), unwrap_worst));
+
+    step("workload: mixed stream of hits and misses");
+    for (int i = 0; i < 3000; i++) begin
+      if ($urandom_range(99) < 8) begin
+        xts_issue(sealed[$urandom_range(sealed.size() - 1)], serial);
+      end else begin
+        xts_issue(cached[$urandom_range(cached.size() - 1)], serial);
+      end
+    end
+    wait_all_requests();
+    check(fail_count == 0, "every response of the mixed stream matched the scoreboard");
+
+    $display("FIGURE hit_keys_per_kcycle %0d", throughput);
+    $display("FIGURE hit_latency_cycles %0d", worst_latency);
+    $display("FIGURE wrap_cycles %0d", wrap_worst);
+    $display("FIGURE unwrap_cycles %0d", unwrap_worst);
+    $display("FIGURE ghash_digit %0d", GHASH_DIGIT);
+  endtask
+
+  // GCM entries against the vector file
+  logic [127:0] vectors [0:13*VECTOR_COUNT-1];
+
+  task automatic test_gcm();
+    int file;
+    logic [255:0] key;
+    int index [VECTOR_COUNT];
+    logic [511:0] plain [VECTOR_COUNT];
+    logic [767:0] sealed [VECTOR_COUNT];
+    logic [767:0] seen;
+    logic [39:0] base;
+    int serial;
+    int job;
+    int reads;
+    int other;
+
+    step("gcm: read the vector file");
+    file = $fopen(VECTOR_FILE, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", VECTOR_FILE));
+      return;
+    end
+    $fclose(file);
+    for (int i = 0; i < 13 * VECTOR_COUNT; i++) begin
+      vectors[i] = 'x;
+    end
+    $readmemh(VECTOR_FILE, vectors);
+    check(!$isunknown(vectors[13 * VECTOR_COUNT - 1]), $sformatf("%s holds %0d vectors", VECTOR_FILE, VECTOR_COUNT));
+    key = {vectors[0], vectors[1]};
+    for (int v = 0; v < VECTOR_COUNT; v++) begin
+      index[v] = int'(vectors[13 * v + 2][79:64]);
+      for (int b = 0; b < 4; b++) begin
+        plain[v][128*b +: 128] = vectors[13 * v + 3 + b];
+      end
+      for (int b = 0; b < 6; b++) begin
+        sealed[v][128*b +: 128] = vectors[13 * v + 7 + b];
+      end
+      check({vectors[13 * v], vectors[13 * v + 1]} == key && vectors[13 * v + 2][63:0] == 64'(v),
+            $sformatf("vector %0d: index 0x%04h, one internal key, nonce %0d", v, index[v], v));
+    end
+
+    // Place the table so that the entry of vector 0 is split at a 4 KB boundary
+    base = 40'h03_0000_0000 + 40'((4032 - 96 * index[0]) & 32'hFF0);
+    step($sformatf("gcm: power up with the vector key, table base 0x%010h", base));
+    power_up(key, base);
+    dram_random(80, 6, 10);
+
+    step("gcm: reload the vector entries from DRAM");
+    for (int v = 0; v < VECTOR_COUNT; v++) begin
+      job = u_dram.preload_entry(index[v], sealed[v]);
+      job_key[job] = plain[v];
+      job_key_valid[job] = 1'b1;
+      set_value(index[v], plain[v], 1'b1, cycle);
+    end
+    for (int v = 0; v < VECTOR_COUNT; v++) begin
+      request(index[v], serial);
+      check(requests[serial].status == STATUS_OK && requests[serial].key == plain[v],
+            $sformatf("vector %0d: reload of 0x%04h opens to its plaintext key (%s)", v, index[v],
+                      status_name(requests[serial].status)));
+    end
+
+    step("gcm: install the vector keys and evict them in order");
+    for (int v = 0; v < VECTOR_COUNT; v++) begin
+      logic [2:0] status;
+      install(index[v], plain[v], 1'b0, status);
+      check(status == STATUS_OK && u_dram.entry_retired(index[v]),
+            $sformatf("vector %0d: INSTALL of 0x%04h retires its entry", v, index[v]));
+      command(OP_EVICT, index[v], status);
+      seen = u_dram.peek_entry(index[v]);
+      check(status == STATUS_OK, $sformatf("vector %0d: EVICT of 0x%04h answered %s", v, index[v], status_name(status)));
+      for (int b = 0; b < 6; b++) begin
+        check(seen[128*b +: 128] == sealed[v][128*b +: 128],
+              $sformatf("vector %0d beat %0d: DRAM holds %032h, vector %032h", v, b, seen[128*b +: 128],
+                        sealed[v][128*b +: 128]));
+      end
+    end
+
+    step("gcm: reload the entries just sealed");
+    for (int v = 0; v < VECTOR_COUNT; v++) begin
+      request(index[v], serial);
+      check(requests[serial].status == STATUS_OK && requests[serial].key == plain[v],
+            $sformatf("vector %0d: spilled entry of 0x%04h reloads to its key", v, index[v]));
+    end
+
+    step("gcm: corrupted entries fail their tag check and never fill");
+    for (int v = 0; v < VECTOR_COUNT; v++) begin
+      logic [2:0] status;
+      command(OP_EVICT, index[v], status);
+    end
+    for (int trial = 0; trial < 5; trial++) begin
+      int v;
+      int bit_number;
+      string what;
+      v = trial % VECTOR_COUNT;
+      case (trial)
+        0: begin bit_number = 128 + $urandom_range(511); what = "ciphertext bit"; end
+        1: begin bit_number = 640 + $urandom_range(127); what = "tag bit"; end
+        2: begin bit_number = $urandom_range(63); what = "nonce bit"; end
+        3: begin bit_number = 64 + $urandom_range(63); what = "beat 0 upper bit"; end
+        default: begin bit_number = 128 + 127; what = "first ciphertext byte"; end
+      endcase
+      u_dram.flip_entry_bit(index[v], bit_number);
+      set_value(index[v], '0, 1'b0, cycle);
+      request_expect(index[v], STATUS_AUTH_FAIL, $sformatf("%s %0d flipped", what, bit_number), serial);
+      reads = u_dram.read_jobs_done;
+      request_expect(index[v], STATUS_AUTH_FAIL, "second request after the failed check", serial);
+      check(u_dram.read_jobs_done == reads + 1, "the failed entry did not fill a slot (a new reload was read)");
+      job = u_dram.preload_entry(index[v], sealed[v]);
+      job_key[job] = plain[v];
+      job_key_valid[job] = 1'b1;
+      set_value(index[v], plain[v], 1'b1, cycle);
+      expect_miss_ok(index[v], "restored entry");
+      command(OP_EVICT, index[v], status_dummy);
+    end
+
+    step("gcm: an entry moved to another index fails on its additional data");
+    other = index[0] ^ 16'h0100;
+    job = u_dram.preload_entry(other, sealed[0]);
+    job_key_valid[job] = 1'b0;
+    request_expect(other, STATUS_AUTH_FAIL, "entry of another index", serial);
+
+    step("gcm: retired and never written entries");
+    u_dram.poke_retired(index[1]);
+    set_value(index[1], '0, 1'b0, cycle);
+    reads = u_dram.read_jobs_done;
+    request_expect(index[1], STATUS_AUTH_FAIL, "retired entry", serial);
+    check(u_dram.read_jobs_done == reads + 1 && u_dram.last_r_beat_cycle < requests[serial].rsp_cycle,
+          "a retired entry is read with all six beats before the answer");
+    request_expect(index_of(7, 900), STATUS_AUTH_FAIL, "entry never written", serial);
+    reg_expect(REG_ERRORS, 32'h4, 32'h4, "ERRORS.AUTH set by AUTH_FAIL");
+  endtask
+
+  logic [2:0] status_dummy;
+
+  // Register map
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int set_a [$];
+    int serial;
+    int low_cycles;
+    int index;
+    logic [11:0] unmapped [5];
+
+    step("regs: reset values before enable");
+    internal_key = random_ikey();
+    table_base = DEFAULT_BASE;
+    drive_idle();
+    repeat (8) @(posedge clk);
+    @(posedge clk_cfg);
+    key_taken();
+    rst_n <= 1'b1;
+    rst_cfg_n <= 1'b1;
+    present_key();
+    reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL resets to 0");
+    reg_expect(REG_TABLE_BASE_LO, 32'h0, 32'hFFFF_FFFF, "TABLE_BASE_LO resets to 0");
+    reg_expect(REG_TABLE_BASE_HI, 32'h0, 32'hFFFF_FFFF, "TABLE_BASE_HI resets to 0");
+    reg_expect(REG_ERRORS, 32'h0, 32'hFFFF_FFFF, "ERRORS resets to 0");
+    reg_expect(REG_HIT_COUNT, 32'h0, 32'hFFFF_FFFF, "HIT_COUNT resets to 0");
+    reg_expect(REG_MISS_COUNT, 32'h0, 32'hFFFF_FFFF, "MISS_COUNT resets to 0");
+    reg_expect(REG_SPILL_COUNT, 32'h0, 32'hFFFF_FFFF, "SPILL_COUNT resets to 0");
+    reg_expect(REG_RELOAD_COUNT, 32'h0, 32'hFFFF_FFFF, "RELOAD_COUNT resets to 0");
+    reg_expect(REG_PARITY_SET, 32'h0, 32'hFFFF_FFFF, "PARITY_SET resets to 0");
+    reg_expect(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID");
+    wait_cycles(200);
+    reg_expect(REG_STATUS, 32'h3, 32'hFFFF_FFFF, "STATUS: KEY_READY and INIT_DONE set, BUSY clear");
+    low_cycles = 0;
+    for (int i = 0; i < 100; i++) begin
+      @(posedge clk);
+      if (!xts_req_ready && !cmd_ready) low_cycles++;
+    end
+    check(low_cycles == 100, "xts_req_ready and cmd_ready stay low while CTRL.ENABLE is 0");
+
+    step("regs: read-write fields and unused bits");
+    reg_set(REG_CTRL, 32'hFFFF_FFFE);
+    reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL ignores bits 31 to 1");
+    reg_set(REG_TABLE_BASE_LO, 32'hFFFF_FFFF);
+    reg_expect(REG_TABLE_BASE_LO, 32'hFFFF_FFF0, 32'hFFFF_FFFF, "TABLE_BASE_LO bits 3 to 0 read 0");
+    reg_set(REG_TABLE_BASE_HI, 32'hFFFF_FFFF);
+    reg_expect(REG_TABLE_BASE_HI, 32'h0000_00FF, 32'hFFFF_FFFF, "TABLE_BASE_HI keeps bits 7 to 0");
+    reg_set(REG_TABLE_BASE_LO, 32'h0);
+    reg_set(REG_TABLE_BASE_HI, 32'h0);
+
+    step("regs: byte strobes");
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_write(REG_TABLE_BASE_LO, 32'hA5C3_9617 << 0, resp, 4'(1 << lane));
+      check(resp == RESP_OKAY, $sformatf("strobe 0b%04b write answered OKAY", 4'(1 << lane)));
+    end
+    reg_expect(REG_TABLE_BASE_LO, 32'hA5C3_9610, 32'hFFFF_FFFF, "lane by lane writes build the word");
+    reg_write(REG_TABLE_BASE_LO, 32'h0000_0000, resp, 4'b0110);
+    reg_expect(REG_TABLE_BASE_LO, 32'hA500_0010, 32'hFFFF_FFFF, "strobe 0b0110 clears only bytes 1 and 2");
+    reg_write(REG_TABLE_BASE_LO, 32'hFFFF_FFFF, resp, 4'b0000);
+    reg_expect(REG_TABLE_BASE_LO, 32'hA500_0010, 32'hFFFF_FFFF, "a write with no strobes changes nothing");
+    reg_write(REG_TABLE_BASE_HI, 32'h0000_3C00, resp, 4'b0010);
+    reg_expect(REG_TABLE_BASE_HI, 32'h0, 32'hFFFF_FFFF, "TABLE_BASE_HI byte 1 is unused");
+    reg_write(REG_CTRL, 32'h0000_0001, resp, 4'b0010);
+    reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL.ENABLE needs strobe 0");
+
+    step("regs: read-only registers ignore writes");
+    reg_write(REG_STATUS, 32'h0, resp);
+    check(resp == RESP_OKAY, "write to STATUS answered OKAY");
+    reg_expect(REG_STATUS, 32'h3, 32'h7, "STATUS unchanged");
+    reg_write(REG_ID, 32'h0, resp);
+    check(resp == RESP_OKAY, "write to ID answered OKAY");
+    reg_expect(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID unchanged");
+    reg_write(REG_PARITY_SET, 32'h3F, resp);
+    reg_expect(REG_PARITY_SET, 32'h0, 32'hFFFF_FFFF, "PARITY_SET unchanged");
+
+    step("regs: unmapped offsets answer SLVERR");
+    unmapped = '{12'h02C, 12'h030, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], data, resp);
+      check(resp == RESP_SLVERR && data == 32'h0, $sformatf("read of 0x%03h: SLVERR, data 0 (%b, 0x%08h)",
+                                                           unmapped[i], resp, data));
+      reg_write(unmapped[i], 32'hFFFF_FFFF, resp);
+      check(resp == RESP_SLVERR, $sformatf("write of 0x%03h: SLVERR (%b)", unmapped[i], resp));
+    end
+    reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL unchanged by unmapped writes");
+    reg_expect(REG_TABLE_BASE_LO, 32'hA500_0010, 32'hFFFF_FFFF, "TABLE_BASE_LO unchanged by unmapped writes");
+    reg_read(REG_ID | 12'h3, data, resp);
+    check(resp == RESP_OKAY && data == BLOCK_ID, "address bits 1 and 0 are ignored");
+
+    step("regs: enable");
+    enable_engine();
+    reg_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL.ENABLE reads 1");
+    reg_expect(REG_TABLE_BASE_HI, {24'h0, DEFAULT_BASE[39:32]}, 32'hFFFF_FFFF, "TABLE_BASE_HI holds the base");
+    dram_random(70, 10, 10);
+
+    step("regs: event counters");
+    seal_in_dram(index_of(3, 1), random_key());
+    seal_in_dram(index_of(4, 1), random_key());
+    install_set(5, 1, 2, 1'b0, set_a);
+    wait_until_idle();
+    reg_set(REG_HIT_COUNT, 32'h1234);
+    reg_set(REG_MISS_COUNT, 32'h0);
+    reg_write(REG_SPILL_COUNT, 32'h0, resp, 4'b0001);
+    reg_write(REG_RELOAD_COUNT, 32'hFFFF_FFFF, resp, 4'b1000);
+    reg_expect(REG_HIT_COUNT, 32'h0, 32'hFFFF_FFFF, "a write clears HIT_COUNT");
+    reg_expect(REG_SPILL_COUNT, 32'h0, 32'hFFFF_FFFF, "a one-byte write clears SPILL_COUNT");
+    reg_expect(REG_RELOAD_COUNT, 32'h0, 32'hFFFF_FFFF, "a one-byte write clears RELOAD_COUNT");
+    expect_hit(set_a[0], "counted hit");
+    expect_hit(set_a[1], "counted hit");
+    expect_hit(set_a[0], "counted hit");
+    expect_miss_ok(index_of(3, 1), "counted miss");
+    for (int i = 0; i < 3; i++) begin
+      xts_issue(index_of(4, 1), serial);
+    end
+    wait_all_requests();
+    expect_command(OP_EVICT, set_a[0], STATUS_OK, "counted spill");
+    wait_until_idle();
+    reg_expect(REG_HIT_COUNT, 32'd3, 32'hFFFF_FFFF, "HIT_COUNT counts 3 hits");
+    reg_expect(REG_MISS_COUNT, 32'd4, 32'hFFFF_FFFF, "MISS_COUNT counts one miss and one allocation with two merges");
+    reg_expect(REG_RELOAD_COUNT, 32'd2, 32'hFFFF_FFFF, "RELOAD_COUNT counts 2 fills");
+    reg_expect(REG_SPILL_COUNT, 32'd1, 32'hFFFF_FFFF, "SPILL_COUNT counts 1 sealed write and no retire writes");
+
+    step("regs: STATUS.BUSY and clearing ENABLE");
+    u_dram.hold_r = 1'b1;
+    xts_issue(set_a[0], serial);
+    wait_reads_started(u_dram.ar_count + 1);
+    reg_expect(REG_STATUS, 32'h7, 32'h7, "STATUS.BUSY set while a miss entry is live");
+    reg_set(REG_CTRL, 32'h0);
+    wait_cycles(8);
+    check(!xts_req_ready && !cmd_ready, "clearing ENABLE drops xts_req_ready and cmd_ready");
+    u_dram.hold_r = 1'b0;
+    xts_wait(serial);
+    check(requests[serial].done && requests[serial].status == STATUS_OK,
+          "the miss accepted before ENABLE fell completes with OK");
+    wait_cycles(20);
+    reg_expect(REG_STATUS, 32'h3, 32'h7, "STATUS.BUSY clear when idle");
+    reg_set(REG_CTRL, 32'h1);
+    wait_cycles(8);
+    check(xts_req_ready && cmd_ready, "setting ENABLE raises the readies again");
+
+    step("regs: sticky errors and write-one-to-clear");
+    begin
+      int pinned [$];
+      logic [2:0] status;
+      cmd_issue(OP_PIN, index_of(9, 1), '0, 1'b0, serial, 2);
+      cmd_wait(serial);
+      check(commands[serial].status == STATUS_BAD_COMMAND, "two-beat PIN answered BAD_COMMAND");
+      install_set(10, 1, 4, 1'b1, pinned);
+      request_expect(index_of(10, 9), STATUS_PINNED_SET, "fully pinned set", serial);
+      request_expect(index_of(11, 9), STATUS_AUTH_FAIL, "entry never written", serial);
+      u_dram.read_error_entry[index_of(3, 1)] = RESP_SLVERR;
+      command(OP_EVICT, index_of(3, 1), status);
+      request_expect(index_of(3, 1), STATUS_DRAM_ERROR, "read error", serial);
+      u_dram.next_write_resp = RESP_SLVERR;
+      u_dram.next_write_sealed_only = 1'b1;
+      expect_command(OP_EVICT, set_a[1], STATUS_DRAM_ERROR, "spill write error");
+      kse_sram_fault_pkg::tag_flip_set = 5;
+      kse_sram_fault_pkg::tag_flip_bit = 0;
+      @(posedge clk);
+      kse_sram_fault_pkg::tag_flip_request = 1'b1;
+      wait_cycles(2);
+      request(set_a[1], serial);
+      if (requests[serial].status != STATUS_OK) begin
+        set_value(set_a[1], '0, 1'b0, cycle);
+      end
+      wait_until_idle();
+      reg_expect(REG_ERRORS, 32'h3F, 32'hFFFF_FFFF, "ERRORS has all six bits set");
+      reg_expect(REG_PARITY_SET, 32'd5, 32'hFFFF_FFFF, "PARITY_SET records set 5");
+      reg_set(REG_ERRORS, 32'h1);
+      reg_expect(REG_ERRORS, 32'h3E, 32'hFFFF_FFFF, "writing 1 to bit 0 clears only DRAM_READ");
+      reg_set(REG_ERRORS, 32'h0);
+      reg_expect(REG_ERRORS, 32'h3E, 32'hFFFF_FFFF, "writing 0 clears nothing");
+      reg_write(REG_ERRORS, 32'hFFFF_FFFF, resp, 4'b0010);
+      reg_expect(REG_ERRORS, 32'h3E, 32'hFFFF_FFFF, "a write without strobe 0 clears nothing");
+      reg_set(REG_ERRORS, 32'h0A);
+      reg_expect(REG_ERRORS, 32'h34, 32'hFFFF_FFFF, "writing 0x0A clears DRAM_WRITE and PARITY");
+      reg_set(REG_ERRORS, 32'hFFFF_FFFF);
+      reg_expect(REG_ERRORS, 32'h0, 32'hFFFF_FFFF, "writing all ones clears the rest");
+    end
+  endtask
+
+  // Commands, INSTALL ordering and retired entries
+  task automatic test_commands();
+    int indices [$];
+    int pinned [$];
+    int serial;
+    int cmd_serial;
+    int jobs;
+    int victim;
+    logic [2:0] status;
+    logic [511:0] key_one;
+    logic [511:0] key_two;
+    logic [511:0] key;
+
+    step("commands: power up");
+    power_up(random_ikey(), DEFAULT_BASE);
+    dram_random(75, 8, 10);
+
+    step("commands: INSTALL, hit, overwrite with a complementary key");
+    key_one = random_key();
+    expect_install(index_of(1, 1), key_one, 1'b0, "first install");
+    check(u_dram.entry_retired(index_of(1, 1)), "INSTALL wrote a retired entry before its response");
+    expect_hit(index_of(1, 1), "installed key");
+    expect_install(index_of(1, 1), ~key_one, 1'b0, "install over a cached dirty key");
+    expect_hit(index_of(1, 1), "the new key, not an OR of the two");
+
+    step("commands: a refilled way returns the new key");
+    key_one = {16{32'hF0F0_0F0F}};
+    expect_install(index_of(2, 1), key_one, 1'b0, "way holder");
+    expect_command(OP_EVICT, index_of(2, 1), STATUS_OK, "evict to free the way");
+    expect_install(index_of(2, 2), ~key_one, 1'b0, "new key into the freed way");
+    expect_hit(index_of(2, 2), "refilled way");
+    expect_miss_ok(index_of(2, 1), "evicted key reloads exactly");
+    expect_hit(index_of(2, 2), "refilled way after the reload");
+
+    step("commands: PIN, UNPIN and EVICT of indices that are not cached");
+    expect_command(OP_PIN, index_of(3, 7), STATUS_NOT_PRESENT, "PIN");
+    expect_command(OP_UNPIN, index_of(3, 7), STATUS_NOT_PRESENT, "UNPIN");
+    expect_command(OP_EVICT, index_of(3, 7), STATUS_NOT_PRESENT, "EVICT");
+
+    step("commands: a pinned key survives replacement, EVICT clears the pin");
+    seal_in_dram(index_of(4, 9), random_key());
+    expect_install(index_of(4, 1), random_key(), 1'b1, "pinned install");
+    expect_command(OP_PIN, index_of(4, 1), STATUS_OK, "PIN of a pinned key");
+    install_set(4, 2, 6, 1'b0, indices);
+    expect_hit(index_of(4, 1), "pinned key after six replacements");
+    expect_command(OP_UNPIN, index_of(4, 1), STATUS_OK, "UNPIN");
+    expect_command(OP_PIN, index_of(4, 1), STATUS_OK, "PIN again");
+    jobs = sealed_jobs_of(index_of(4, 1));
+    expect_command(OP_EVICT, index_of(4, 1), STATUS_OK, "EVICT of a pinned dirty key");
+    check(sealed_jobs_of(index_of(4, 1)) == jobs + 1, "EVICT spilled the dirty key");
+    expect_miss_ok(index_of(4, 1), "evicted pinned key reloads");
+    jobs = u_dram.write_jobs_done;
+    expect_command(OP_EVICT, index_of(4, 1), STATUS_OK, "EVICT of a clean key");
+    check(u_dram.write_jobs_done == jobs, "EVICT of a clean key writes nothing");
+    expect_command(OP_EVICT, index_of(4, 1), STATUS_NOT_PRESENT, "second EVICT");
+
+    step("commands: a fully pinned set");
+    seal_in_dram(index_of(6, 9), random_key());
+    install_set(6, 1, 4, 1'b1, pinned);
+    key = random_key();
+    jobs = u_dram.write_jobs_done;
+    install(index_of(6, 8), key, 1'b0, status);
+    check(status == STATUS_PINNED_SET && u_dram.write_jobs_done == jobs,
+          $sformatf("INSTALL into a fully pinned set: PINNED_SET, no DRAM write (%s)", status_name(status)));
+    request(index_of(6, 9), serial);
+    check(requests[serial].status == STATUS_PINNED_SET && latency(serial) <= HIT_LATENCY_LIMIT,
+          $sformatf("request into a fully pinned set: PINNED_SET at once (%s, %0d)",
+                    status_name(requests[serial].status), latency(serial)));
+    foreach (pinned[i]) begin
+      expect_hit(pinned[i], "pinned key unchanged");
+    end
+    reg_expect(REG_ERRORS, 32'h10, 32'h10, "ERRORS.PINNED_SET");
+    expect_command(OP_UNPIN, pinned[2], STATUS_OK, "UNPIN one way");
+    expect_miss_ok(index_of(6, 9), "request after UNPIN reloads");
+    request_expect(index_of(6, 8), STATUS_AUTH_FAIL, "index of the refused INSTALL was never installed", serial);
+
+    step("commands: wrong beat sequences");
+    expect_install(index_of(7, 1), random_key(), 1'b0, "target");
+    cmd_issue(OP_INSTALL, index_of(7, 1), random_key(), 1'b0, cmd_serial, 2);
+    cmd_wait(cmd_serial);
+    check(commands[cmd_serial].status == STATUS_BAD_COMMAND, "INSTALL ending on beat 1: BAD_COMMAND");
+    cmd_issue(OP_INSTALL, index_of(7, 1), random_key(), 1'b0, cmd_serial, 6);
+    cmd_wait(cmd_serial);
+    check(commands[cmd_serial].status == STATUS_BAD_COMMAND, "INSTALL ending on beat 5: BAD_COMMAND");
+    cmd_issue(OP_EVICT, index_of(7, 1), '0, 1'b0, cmd_serial, 3);
+    cmd_wait(cmd_serial);
+    check(commands[cmd_serial].status == STATUS_BAD_COMMAND, "three-beat EVICT: BAD_COMMAND");
+    cmd_issue(OP_PIN, index_of(7, 1), '0, 1'b0, cmd_serial, 2);
+    cmd_wait(cmd_serial);
+    check(commands[cmd_serial].status == STATUS_BAD_COMMAND, "two-beat PIN: BAD_COMMAND");
+    expect_hit(index_of(7, 1), "key unchanged by the bad commands");
+    expect_command(OP_UNPIN, index_of(7, 1), STATUS_OK, "next command after them");
+    reg_expect(REG_ERRORS, 32'h20, 32'h20, "ERRORS.BAD_COMMAND");
+
+    step("commands: INSTALL with a victim spill");
+    install_set(8, 1, 4, 1'b0, indices);
+    jobs = u_dram.write_jobs_done;
+    expect_install(index_of(8, 5), random_key(), 1'b0, "fifth key into a full dirty set");
+    victim = last_spill_index();
+    check(u_dram.write_jobs_done == jobs + 2 && victim inside {indices},
+          $sformatf("the dirty victim 0x%04h was spilled before the retire write", victim));
+    expect_hit(index_of(8, 5), "new key");
+    expect_miss_ok(victim, "victim reloads");
+
+    step("commands: INSTALL against a reload of its index in flight");
+    key_one = random_key();
+    key_two = random_key();
+    seal_in_dram(index_of(12, 1), key_one);
+    u_dram.hold_r = 1'b1;
+    begin
+      int first;
+      int second;
+      int after;
+      xts_issue(index_of(12, 1), first);
+      wait_reads_started(u_dram.ar_count + 1);
+      cmd_issue(OP_INSTALL, index_of(12, 1), key_two, 1'b0, cmd_serial);
+      wait_cycles(5);
+      xts_issue(index_of(12, 1), second);
+      wait_cycles(60);
+      check(!commands[cmd_serial].done, "INSTALL waits while the reload of its index is in flight");
+      u_dram.hold_r = 1'b0;
+      xts_wait(first);
+      xts_wait(second);
+      cmd_wait(cmd_serial);
+      check(requests[first].status == STATUS_OK &&
+            (requests[first].key == key_one || requests[first].key == key_two),
+            "request ahead of the INSTALL gets one whole key");
+      check(requests[second].status == STATUS_OK &&
+            (requests[second].key == key_one || requests[second].key == key_two),
+            "request during the INSTALL gets one whole key");
+      check(commands[cmd_serial].status == STATUS_OK, "INSTALL completes with OK");
+      request(index_of(12, 1), after);
+      check(requests[after].status == STATUS_OK && requests[after].key == key_two,
+            "after the INSTALL response only the new key is returned");
+    end
+
+    step("commands: request between the beats of an INSTALL of a cached index");
+    key_one = random_key();
+    key_two = random_key();
+    expect_install(index_of(13, 1), key_one, 1'b0, "old key");
+    begin
+      int early;
+      int late;
+      cmd_issue(OP_INSTALL, index_of(13, 1), key_two, 1'b0, cmd_serial, -1, 2, 80);
+      while (commands[cmd_serial].beat0_cycle == FOREVER) @(posedge clk);
+      xts_issue(index_of(13, 1), early);
+      wait_cycles(20);
+      xts_issue(index_of(13, 1), late);
+      xts_wait(early);
+      xts_wait(late);
+      cmd_wait(cmd_serial);
+      check(requests[early].status == STATUS_OK &&
+            (requests[early].key == key_one || requests[early].key == key_two),
+            "request at beat 0 gets one whole key");
+      check(requests[late].status == STATUS_OK && requests[late].key == key_two &&
+            requests[late].rsp_cycle >= commands[cmd_serial].last_cycle,
+            "request during the pause gets the new key after the last beat");
+      check(commands[cmd_serial].status == STATUS_OK, "paused INSTALL completes with OK");
+      expect_hit(index_of(13, 1), "new key");
+    end
+
+    step("commands: INSTALL against a spill of its index in flight");
+    key_two = random_key();
+    expect_install(index_of(14, 1), random_key(), 1'b0, "dirty key");
+    u_dram.hold_b = 1'b1;
+    begin
+      int evict_serial;
+      int retires;
+      cmd_issue(OP_EVICT, index_of(14, 1), '0, 1'b0, evict_serial);
+      wait_write_held(index_of(14, 1));
+      cmd_issue(OP_INSTALL, index_of(14, 1), key_two, 1'b0, cmd_serial);
+      retires = u_dram.aw_count;
+      wait_cycles(60);
+      check(!commands[cmd_serial].done && u_dram.aw_count == retires,
+            "INSTALL waits for the write response of the spill of its index");
+      u_dram.hold_b = 1'b0;
+      cmd_wait(evict_serial);
+      cmd_wait(cmd_serial);
+      check(commands[evict_serial].status == STATUS_OK && commands[cmd_serial].status == STATUS_OK,
+            "EVICT then INSTALL complete with OK");
+      expect_hit(index_of(14, 1), "installed key");
+    end
+
+    step("commands: a replaced key never returns after a core reset");
+    key_one = random_key();
+    key_two = random_key();
+    seal_in_dram(index_of(15, 1), key_one);
+    expect_install(index_of(15, 1), key_two, 1'b0, "replacement key, dirty in the cache only");
+    core_reset(4);
+    enable_engine();
+    request(index_of(15, 1), serial);
+    check(requests[serial].status == STATUS_AUTH_FAIL,
+          $sformatf("request after the reset gets AUTH_FAIL, never the old key (%s)",
+                    status_name(requests[serial].status)));
+    expect_miss_ok(index_of(2, 1), "a key spilled before the reset reloads");
+  endtask
+
+  // Tag pipeline hazards
+  task automatic test_pipeline();
+    int indices [$];
+    int sealed [$];
+    int hits [$];
+    int serials [$];
+    int serial;
+    int accepted;
+    int victim;
+    logic [2:0] status;
+
+    step("pipeline: power up");
+    power_up(random_ikey(), DEFAULT_BASE);
+    dram_random(80, 10, 10);
+
+    step("pipeline: back-to-back misses to one empty set");
+    for (int i = 0; i < 3; i++) begin
+      seal_in_dram(index_of(0, i * 1), random_key());
+    end
+    serials.delete();
+    for (int i = 0; i < 3; i++) begin
+      xts_issue(index_of(0, i), serial);
+      serials.push_back(serial);
+    end
+    wait_all_requests();
+    foreach (serials[i]) begin
+      check(requests[serials[i]].status == STATUS_OK, $sformatf("miss %0d of three to set 0 answered OK", i));
+    end
+    for (int i = 0; i < 3; i++) begin
+      expect_hit(index_of(0, i), "each miss took its own way");
+    end
+
+    step("pipeline: back-to-back misses to a full dirty set");
+    seal_in_dram(index_of(1, 20), random_key());
+    seal_in_dram(index_of(1, 21), random_key());
+    install_set(1, 1, 4, 1'b0, indices);
+    xts_issue(index_of(1, 20), serial);
+    xts_issue(index_of(1, 21), serial);
+    wait_all_requests();
+    expect_hit(index_of(1, 20), "first miss");
+    expect_hit(index_of(1, 21), "second miss");
+    begin
+      int lost;
+      lost = 0;
+      foreach (indices[i]) begin
+        request(indices[i], serial);
+        if (latency(serial) > HIT_LATENCY_LIMIT) lost++;
+      end
+      check(lost == 2, $sformatf("two distinct victims were replaced (%0d)", lost));
+    end
+
+    step("pipeline: miss beside a PIN of the victim");
+    for (int trial = 0; trial < 12; trial++) begin
+      int set;
+      int pin_index;
+      int offset;
+      int cmd_serial;
+      int spills;
+      set = 16 + trial;
+      offset = trial / 4 - 1;
+      seal_in_dram(index_of(set, 30), random_key());
+      install_set(set, 1, 4, 1'b0, indices);
+      pin_index = indices[trial % 4];
+      spills = sealed_jobs_seen;
+      if (offset < 0) begin
+        cmd_issue(OP_PIN, pin_index, '0, 1'b0, cmd_serial);
+        wait_cycles(1);
+        xts_issue(index_of(set, 30), serial);
+      end else begin
+        xts_issue(index_of(set, 30), serial);
+        wait_cycles(offset);
+        cmd_issue(OP_PIN, pin_index, '0, 1'b0, cmd_serial);
+      end
+      xts_wait(serial);
+      cmd_wait(cmd_serial);
+      wait_until_idle();
+      victim = last_spill_index();
+      check(requests[serial].status == STATUS_OK, $sformatf("trial %0d: the miss is answered OK", trial));
+      if (commands[cmd_serial].status == STATUS_OK) begin
+        check(victim != pin_index, $sformatf("trial %0d: PIN OK, so 0x%04h was not the victim", trial, pin_index));
+        for (int i = 0; i < 4; i++) begin
+          expect_install(index_of(set, 40 + i), random_key(), 1'b0, "replace the unpinned ways");
+        end
+        expect_hit(pin_index, $sformatf("trial %0d: pinned key survives", trial));
+        expect_command(OP_UNPIN, pin_index, STATUS_OK, "unpin");
+      end else begin
+        check(commands[cmd_serial].status == STATUS_NOT_PRESENT && victim == pin_index,
+              $sformatf("trial %0d: PIN %s only when 0x%04h was the victim (victim 0x%04h)", trial,
+                        status_name(commands[cmd_serial].status), pin_index, victim));
+      end
+      for (int i = 0; i < 4; i++) begin
+        request(indices[i], serial);
+      end
+    end
+
+    step("pipeline: merges into a fully pinned set");
+    install_set(30, 1, 4, 1'b1, indices);
+    serials.delete();
+    for (int i = 0; i < 4; i++) begin
+      xts_issue(index_of(30, (i < 3) ? 9 : 10), serial);
+      serials.push_back(serial);
+    end
+    wait_all_requests(3000);
+    foreach (serials[i]) begin
+      check(requests[serials[i]].done && requests[serials[i]].status == STATUS_PINNED_SET,
+            $sformatf("back-to-back request %0d to a fully pinned set: PINNED_SET", i));
+    end
+
+    step("pipeline: stream of fills among hits");
+    hits.delete();
+    sealed.delete();
+    for (int set = 40; set < 48; set++) begin
+      install_set(set, 1, 4, 1'b0, indices);
+      foreach (indices[i]) hits.push_back(indices[i]);
+    end
+    for (int set = 48; set < 56; set++) begin
+      seal_in_dram(index_of(set, 5), random_key());
+      seal_in_dram(index_of(set, 6), random_key());
+      sealed.push_back(index_of(set, 5));
+      sealed.push_back(index_of(set, 6));
+    end
+    dram_random(70, 20, 20);
+    for (int i = 0; i < 1500; i++) begin
+      if ($urandom_range(99) < 15) begin
+        xts_issue(sealed[$urandom_range(sealed.size() - 1)], serial);
+      end else begin
+        xts_issue(hits[$urandom_range(hits.size() - 1)], serial);
+      end
+    end
+    wait_all_requests();
+    foreach (sealed[i]) begin
+      expect_hit(sealed[i], "filled during the stream");
+    end
+
+    step("pipeline: nine distinct misses with eight miss entries");
+    dram_random(100, 0, 0);
+    sealed.delete();
+    for (int i = 0; i < 9; i++) begin
+      seal_in_dram(index_of(56 + (i % 8), 10 + i), random_key());
+      sealed.push_back(index_of(56 + (i % 8), 10 + i));
+    end
+    u_dram.hold_r = 1'b1;
+    accepted = outstanding;
+    foreach (sealed[i]) xts_issue(sealed[i], serial);
+    xts_issue(hits[0], serial);
+    wait_cycles(200);
+    check(outstanding - accepted == 9 && !xts_req_ready,
+          $sformatf("nine misses accepted, the ninth replays with xts_req_ready low (%0d accepted)",
+                    outstanding - accepted));
+    u_dram.hold_r = 1'b0;
+    wait_all_requests();
+    foreach (sealed[i]) expect_hit(sealed[i], "each of the nine was filled");
+
+    step("pipeline: 34 requests merge into one miss entry");
+    seal_in_dram(index_of(57, 40), random_key());
+    u_dram.hold_r = 1'b1;
+    accepted = outstanding;
+    serials.delete();
+    for (int i = 0; i < 34; i++) begin
+      xts_issue(index_of(57, 40), serial);
+      serials.push_back(serial);
+    end
+    wait_cycles(200);
+    check(outstanding - accepted == 33 && !xts_req_ready,
+          $sformatf("32 waiters take the slots, the 33rd replays (%0d accepted)", outstanding - accepted));
+    u_dram.hold_r = 1'b0;
+    wait_all_requests();
+    begin
+      int good;
+      good = 0;
+      foreach (serials[i]) if (requests[serials[i]].status == STATUS_OK) good++;
+      check(good == 34, $sformatf("all 34 requests answered OK with the key (%0d)", good));
+    end
+
+    step("pipeline: misses to a set with every unpinned way reserved");
+    sealed.delete();
+    for (int i = 0; i < 3; i++) begin
+      seal_in_dram(index_of(58, 20 + i), random_key());
+      sealed.push_back(index_of(58, 20 + i));
+    end
+    install_set(58, 1, 2, 1'b1, indices);
+    install_set(58, 3, 2, 1'b0, hits);
+    u_dram.hold_r = 1'b1;
+    accepted = outstanding;
+    foreach (sealed[i]) xts_issue(sealed[i], serial);
+    xts_issue(indices[0], serial);
+    wait_cycles(300);
+    check(outstanding - accepted == 3 && !xts_req_ready,
+          $sformatf("third miss replays while both unpinned ways are reserved (%0d accepted)", outstanding - accepted));
+    u_dram.hold_r = 1'b0;
+    wait_all_requests();
+    expect_hit(indices[0], "pinned way");
+    expect_hit(indices[1], "pinned way");
+    foreach (hits[i]) request(hits[i], serial);
+    foreach (sealed[i]) request(sealed[i], serial);
+
+    step("pipeline: xts_rsp_ready low while hits and misses are in flight");
+    hits.delete();
+    for (int set = 40; set < 48; set++) begin
+      for (int i = 1; i < 5; i++) hits.push_back(index_of(set, i));
+    end
+    sealed.delete();
+    for (int set = 48; set < 56; set++) begin
+      seal_in_dram(index_of(set, 7), random_key());
+      sealed.push_back(index_of(set, 7));
+    end
+    dram_random(70, 20, 20);
+    rsp_ready_pct = 30;
+    for (int i = 0; i < 800; i++) begin
+      if ($urandom_range(99) < 10) xts_issue(sealed[$urandom_range(sealed.size() - 1)], serial);
+      else xts_issue(hits[$urandom_range(hits.size() - 1)], serial);
+    end
+    wait_all_requests();
+    rsp_ready_pct = 100;
+    rsp_ready_hold_low = 1'b1;
+    accepted = outstanding + responses_seen;
+    serials.delete();
+    for (int i = 0; i < 40; i++) begin
+      xts_issue(hits[$urandom_range(hits.size() - 1)], serial);
+      serials.push_back(serial);
+    end
+    wait_cycles(200);
+    check(outstanding + responses_seen - accepted <= 12 && !xts_req_ready,
+          $sformatf("a held response stalls the pipeline (%0d hits accepted)", outstanding + responses_seen - accepted));
+    rsp_ready_hold_low = 1'b0;
+    wait_all_requests();
+    begin
+      bit ordered;
+      ordered = 1'b1;
+      for (int i = 1; i < serials.size(); i++) begin
+        if (requests[serials[i]].rsp_cycle <= requests[serials[i - 1]].rsp_cycle) ordered = 1'b0;
+      end
+      check(ordered, "hits are answered in request order after the stall");
+    end
+    rsp_ready_hold_low = 1'b1;
+    foreach (sealed[i]) begin
+      xts_issue(sealed[i], serial);
+      xts_issue(hits[i], serial);
+    end
+    wait_cycles(150);
+    for (int i = 0; i < 10; i++) begin
+      rsp_ready_hold_low = 1'b0;
+      wait_cycles($urandom_range(3, 1));
+      rsp_ready_hold_low = 1'b1;
+      wait_cycles($urandom_range(40, 5));
+    end
+    rsp_ready_hold_low = 1'b0;
+    wait_all_requests();
+    check(fail_count == 0, "no response lost or changed while xts_rsp_ready was held low");
+  endtask
+
+  // DRAM error responses, failed entries and spill ordering
+  task automatic prepare_old_entry(input int index, output logic [511:0] old_key, output logic [767:0] old_entry);
+    old_key = random_key();
+    seal_in_dram(index, old_key);
+    old_entry = u_dram.peek_entry(index);
+    expect_install(index, random_key(), 1'b0, "newer key, dirty");
+  endtask
+
+  task automatic restore_old_entry(input int index, input logic [511:0] old_key, input logic [767:0] old_entry);
+    int job;
+    job = u_dram.preload_entry(index, old_entry);
+    job_key[job] = old_key;
+    job_key_valid[job] = 1'b1;
+  endtask
+
+  task automatic test_errors();
+    int indices [$];
+    int serial;
+    int again;
+    int other;
+    int cmd_serial;
+    int victim;
+    logic [2:0] status;
+    logic [511:0] old_key [4];
+    logic [767:0] old_entry [4];
+    logic [511:0] key;
+
+    step("errors: power up");
+    power_up(random_ikey(), DEFAULT_BASE);
+    dram_random(80, 6, 10);
+
+    for (int variant = 0; variant < 3; variant++) begin
+      int set;
+      int a;
+      int c;
+      logic [2:0] expected;
+      set = 20 + variant;
+      a = index_of(set, 30);
+      c = index_of(set, 31);
+      expected = (variant == 2) ? STATUS_AUTH_FAIL : STATUS_DRAM_ERROR;
+      step($sformatf("errors: reload %s before the victim's write response %s",
+                     (variant == 2) ? "tag failure" : "read error", (variant == 1) ? "SLVERR" : "OKAY"));
+      seal_in_dram(a, random_key());
+      seal_in_dram(c, random_key());
+      install_set(set, 1, 4, 1'b0, indices);
+      u_dram.hold_b = 1'b1;
+      if (variant == 1) begin
+        u_dram.next_write_resp = RESP_SLVERR;
+        u_dram.next_write_sealed_only = 1'b1;
+      end
+      if (variant == 2) begin
+        u_dram.flip_entry_bit(a, 200);
+        set_value(a, '0, 1'b0, cycle);
+      end else begin
+        u_dram.read_error_entry[a] = RESP_SLVERR;
+      end
+      xts_issue(a, serial);
+      xts_wait(serial, 3000);
+      check(requests[serial].done && requests[serial].status == expected && u_dram.b_q.size() > 0,
+            $sformatf("the reload's waiter gets %s while the victim's write response is held",
+                      status_name(requests[serial].status)));
+      victim = last_spill_index();
+      check(victim inside {indices}, $sformatf("victim 0x%04h is one of the dirty keys", victim));
+      request(a, again);
+      check(requests[again].status == expected && latency(again) <= HIT_LATENCY_LIMIT,
+            $sformatf("a request meeting the failed entry gets %s at once (%s, latency %0d)", status_name(expected),
+                      status_name(requests[again].status), latency(again)));
+      xts_issue(c, other);
+      wait_cycles(100);
+      u_dram.hold_b = 1'b0;
+      xts_wait(other);
+      check(requests[other].status == STATUS_OK, "a miss to the same set meanwhile completes with OK");
+      wait_until_idle();
+      request(victim, serial);
+      void'(current_value(victim, key));
+      check(requests[serial].status == STATUS_OK && requests[serial].key == key &&
+            (variant != 1 || latency(serial) <= HIT_LATENCY_LIMIT),
+            $sformatf("victim 0x%04h keeps its key (%s, latency %0d)", victim, status_name(requests[serial].status),
+                      latency(serial)));
+      if (variant != 2) begin
+        request_expect(a, STATUS_OK, "the freed entry reloads on the next miss", serial);
+      end
+      foreach (indices[i]) request(indices[i], serial);
+    end
+
+    step("errors: spill error with a reload of the same index waiting (EVICT)");
+    prepare_old_entry(index_of(24, 1), old_key[0], old_entry[0]);
+    restore_old_entry(index_of(24, 1), old_key[0], old_entry[0]);
+    u_dram.hold_b = 1'b1;
+    u_dram.next_write_resp = RESP_SLVERR;
+    u_dram.next_write_sealed_only = 1'b1;
+    cmd_issue(OP_EVICT, index_of(24, 1), '0, 1'b0, cmd_serial);
+    wait_write_held(index_of(24, 1));
+    xts_issue(index_of(24, 1), serial);
+    wait_cycles(100);
+    u_dram.hold_b = 1'b0;
+    cmd_wait(cmd_serial);
+    xts_wait(serial);
+    void'(current_value(index_of(24, 1), key));
+    check(commands[cmd_serial].status == STATUS_DRAM_ERROR, "EVICT with a failed spill answers DRAM_ERROR");
+    check(requests[serial].status == STATUS_OK && requests[serial].key == key && key != old_key[0],
+          "the waiting request gets the restored key, not the older DRAM copy");
+    expect_hit(index_of(24, 1), "the key stays cached and dirty");
+    expect_command(OP_EVICT, index_of(24, 1), STATUS_OK, "EVICT retried");
+    expect_miss_ok(index_of(24, 1), "the spilled key reloads");
+
+    step("errors: spill error with a reload of the victim's index waiting");
+    seal_in_dram(index_of(25, 30), random_key());
+    for (int i = 0; i < 4; i++) begin
+      prepare_old_entry(index_of(25, i + 1), old_key[i], old_entry[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      restore_old_entry(index_of(25, i + 1), old_key[i], old_entry[i]);
+    end
+    u_dram.hold_b = 1'b1;
+    u_dram.next_write_resp = RESP_SLVERR;
+    u_dram.next_write_sealed_only = 1'b1;
+    xts_issue(index_of(25, 30), other);
+    wait_write_held(-1);
+    victim = last_spill_index();
+    xts_issue(victim, serial);
+    wait_cycles(100);
+    u_dram.hold_b = 1'b0;
+    xts_wait(other);
+    xts_wait(serial);
+    void'(current_value(victim, key));
+    check(requests[other].status == STATUS_DRAM_ERROR, "the miss that wanted the slot gets DRAM_ERROR");
+    check(requests[serial].status == STATUS_OK && requests[serial].key == key,
+          $sformatf("the waiting request for victim 0x%04h gets its restored key (%s)", victim,
+                    status_name(requests[serial].status)));
+    request_expect(index_of(25, 30), STATUS_OK, "the failed miss succeeds on retry", serial);
+    for (int i = 0; i < 4; i++) request(index_of(25, i + 1), serial);
+
+    step("errors: reload read errors");
+    seal_in_dram(index_of(26, 1), random_key());
+    u_dram.read_error_entry[index_of(26, 1)] = RESP_DECERR;
+    request_expect(index_of(26, 1), STATUS_DRAM_ERROR, "DECERR on the reload", serial);
+    u_dram.next_read_resp = RESP_SLVERR;
+    u_dram.next_read_beat = 3;
+    request_expect(index_of(26, 1), STATUS_DRAM_ERROR, "SLVERR on beat 3 only", serial);
+    u_dram.next_read_beat = 0;
+    request_expect(index_of(26, 1), STATUS_OK, "retry after the errors", serial);
+    reg_expect(REG_ERRORS, 32'h1, 32'h1, "ERRORS.DRAM_READ");
+
+    step("errors: a split entry with an error on its second burst");
+    seal_in_dram(42, random_key());
+    u_dram.second_burst_read_resp = RESP_SLVERR;
+    request_expect(42, STATUS_DRAM_ERROR, "read error on the second burst of entry 42", serial);
+    request_expect(42, STATUS_OK, "entry 42 reloads on retry", serial);
+    expect_install(42, random_key(), 1'b0, "dirty key at index 42");
+    u_dram.second_burst_write_resp = RESP_DECERR;
+    expect_command(OP_EVICT, 42, STATUS_DRAM_ERROR, "write error on the second burst of entry 42");
+    expect_hit(42, "entry 42 stays cached");
+    expect_command(OP_EVICT, 42, STATUS_OK, "EVICT of 42 retried");
+    expect_miss_ok(42, "entry 42 reloads");
+
+    step("errors: spill write errors on EVICT");
+    expect_install(index_of(27, 1), random_key(), 1'b0, "dirty key");
+    u_dram.next_write_resp = RESP_DECERR;
+    u_dram.next_write_sealed_only = 1'b1;
+    expect_command(OP_EVICT, index_of(27, 1), STATUS_DRAM_ERROR, "DECERR on the spill");
+    expect_hit(index_of(27, 1), "key stays cached after the failed spill");
+    reg_expect(REG_ERRORS, 32'h2, 32'h2, "ERRORS.DRAM_WRITE");
+
+    step("errors: retire write error on INSTALL");
+    key = random_key();
+    seal_in_dram(index_of(28, 1), key);
+    u_dram.next_write_resp = RESP_SLVERR;
+    u_dram.next_write_sealed_only = 1'b0;
+    install(index_of(28, 1), random_key(), 1'b0, status);
+    check(status == STATUS_DRAM_ERROR, $sformatf("INSTALL with a failed retire write: DRAM_ERROR (%s)",
+                                                 status_name(status)));
+    request(index_of(28, 1), serial);
+    check(requests[serial].status != STATUS_OK || requests[serial].key == key,
+          "after the failed INSTALL the index never returns the refused key");
+    expect_install(index_of(28, 1), key ^ {512{1'b1}}, 1'b0, "repeated INSTALL");
+    expect_hit(index_of(28, 1), "repeated INSTALL");
+
+    step("errors: INSTALL whose victim spill fails");
+    install_set(29, 1, 4, 1'b0, indices);
+    u_dram.next_write_resp = RESP_SLVERR;
+    u_dram.next_write_sealed_only = 1'b1;
+    install(index_of(29, 9), random_key(), 1'b0, status);
+    victim = last_spill_index();
+    check(status == STATUS_DRAM_ERROR, "INSTALL answers DRAM_ERROR when its victim spill fails");
+    expect_hit(victim, "the victim is restored");
+    request_expect(index_of(29, 9), STATUS_AUTH_FAIL, "the refused INSTALL changed no key", serial);
+    wait_until_idle();
+  endtask
+
+  // Tag parity through the fault package
+  task automatic flip_tag(input int set, input int bit_number);
+    @(posedge clk);
+    kse_sram_fault_pkg::tag_flip_set = set;
+    kse_sram_fault_pkg::tag_flip_bit = bit_number;
+    kse_sram_fault_pkg::tag_flip_request = 1'b1;
+    wait_cycles(2);
+  endtask
+
+  task automatic test_parity();
+    int indices [$];
+    int serial;
+    int bits [6];
+    logic [2:0] status;
+
+    step("parity: power up");
+    power_up(random_ikey(), DEFAULT_BASE);
+    dram_random(90, 4, 0);
+    bits = '{0, 15, 16, 18, 19, 20};
+
+    for (int trial = 0; trial < 9; trial++) begin
+      int set;
+      int bit_number;
+      int lost;
+      int lost_index;
+      int first_op;
+      logic [31:0] errors;
+      set = 30 + trial;
+      bit_number = (trial < 6) ? bits[trial] : $urandom_range(20);
+      first_op = trial % 3;
+      step($sformatf("parity: set %0d bit %0d, first op %s", set, bit_number,
+                     (first_op == 0) ? "request" : (first_op == 1) ? "PIN" : "request for another index"));
+      seal_in_dram(index_of(set, 30), random_key());
+      install_set(set, 1, 4, 1'b0, indices);
+      clear_errors();
+      flip_tag(set, bit_number);
+      lost = 0;
+      lost_index = -1;
+      if (first_op == 1) begin
+        command(OP_PIN, indices[0], status);
+        check(status inside {STATUS_OK, STATUS_PARITY}, $sformatf("PIN after the flip: OK or PARITY (%s)",
+                                                                 status_name(status)));
+        if (status == STATUS_PARITY) begin
+          lost++;
+          lost_index = indices[0];
+          set_value(indices[0], '0, 1'b0, cycle);
+        end
+      end else if (first_op == 2) begin
+        request(index_of(set, 30), serial);
+        check(requests[serial].status inside {STATUS_OK, STATUS_PARITY},
+              $sformatf("request for an uncached index after the flip: OK or PARITY (%s)",
+                        status_name(requests[serial].status)));
+      end
+      for (int i = 0; i < 4; i++) begin
+        request(indices[i], serial);
+        if (requests[serial].status != STATUS_OK) begin
+          if (i == 0 && first_op == 0) begin
+            check(requests[serial].status == STATUS_PARITY, "the first request into the bad way gets PARITY");
+          end else if (indices[i] != lost_index) begin
+            check(requests[serial].status == STATUS_AUTH_FAIL,
+                  $sformatf("a key lost by parity reloads its retired entry: AUTH_FAIL (%s)",
+                            status_name(requests[serial].status)));
+          end
+          if (indices[i] != lost_index) begin
+            lost++;
+            lost_index = indices[i];
+          end
+          set_value(indices[i], '0, 1'b0, cycle);
+        end
+      end
+      check(lost == 1, $sformatf("exactly one of the four keys was lost with the bad way (%0d)", lost));
+      wait_until_idle();
+      read_errors(errors);
+      check(errors[3], "ERRORS.PARITY set");
+      reg_expect(REG_PARITY_SET, set, 32'h3F, "PARITY_SET records the set");
+      if (lost_index >= 0) begin
+        expect_install(lost_index, random_key(), 1'b0, "reinstall the lost key");
+      end
+      foreach (indices[i]) expect_hit(indices[i], "set usable after the parity error");
+    end
+
+    step("parity: a single valid way and a flip anywhere in the set");
+    expect_install(index_of(50, 1), random_key(), 1'b0, "lone key");
+    flip_tag(50, 5);
+    request(index_of(50, 1), serial);
+    check(requests[serial].status inside {STATUS_OK, STATUS_PARITY},
+          $sformatf("lone key: OK or PARITY (%s)", status_name(requests[serial].status)));
+    if (requests[serial].status == STATUS_PARITY) begin
+      set_value(index_of(50, 1), '0, 1'b0, cycle);
+      request_expect(index_of(50, 1), STATUS_AUTH_FAIL, "lost lone key", serial);
+    end else begin
+      expect_hit(index_of(50, 1), "lone key in a good way");
+    end
+
+    step("parity: INSTALL after a flip goes on normally");
+    install_set(51, 1, 4, 1'b0, indices);
+    flip_tag(51, 17);
+    expect_install(indices[0], random_key(), 1'b0, "INSTALL into the set with a bad way");
+    expect_hit(indices[0], "installed key");
+    for (int i = 1; i < 4; i++) begin
+      request(indices[i], serial);
+      if (requests[serial].status != STATUS_OK) begin
+        check(requests[serial].status == STATUS_AUTH_FAIL, "lost key reloads its retired entry");
+      end
+    end
+  endtask
+
+  // Scan shift leaves the secret registers alone
+  task automatic scan_shift(input int cycles, input bit hold_reset);
+    @(posedge clk);
+    scan_en <= 1'b1;
+    if (hold_reset) rst_n <= 1'b0;
+    repeat (cycles) begin
+      @(posedge clk);
+      scan_in <= 16'($urandom());
+    end
+    scan_en <= 1'b0;
+    scan_in <= '0;
+    @(posedge clk);
+  endtask
+
+  task automatic test_scan();
+    int sealed [$];
+    int serial;
+    logic [255:0] first_key;
+
+    step("scan: power up and spill three keys with nonces 0 to 2");
+    first_key = random_ikey();
+    power_up(first_key, DEFAULT_BASE);
+    dram_random(90, 4, 0);
+    for (int i = 0; i < 3; i++) begin
+      seal_in_dram(index_of(i, 3), random_key());
+      sealed.push_back(index_of(i, 3));
+    end
+    check(nonce_next == 3 && fail_count == 0, "spills used nonces 0, 1 and 2");
+
+    step("scan: shift for 300 cycles, then a core reset with the same key");
+    drop_in_flight();
+    scan_shift(300, 1'b0);
+    core_reset(4);
+    enable_engine();
+    seal_in_dram(index_of(3, 3), random_key());
+    sealed.push_back(index_of(3, 3));
+    check(u_dram.job_nonce[u_dram.job_count] == 64'd3, $sformatf("the next spill uses nonce 3, not 0 (%0d)",
+                                                                 u_dram.job_nonce[u_dram.job_count]));
+    foreach (sealed[i]) expect_miss_ok(sealed[i], "entry sealed before the shift");
+
+    step("scan: shift with rst_n held low, one-cycle key pulse");
+    ikey_pulse = 1'b1;
+    scan_shift(200, 1'b1);
+    core_reset(6);
+    enable_engine();
+    seal_in_dram(index_of(4, 3), random_key());
+    sealed.push_back(index_of(4, 3));
+    check(u_dram.job_nonce[u_dram.job_count] == 64'd4, "nonce continues at 4 after the second shift");
+    foreach (sealed[i]) expect_miss_ok(sealed[i], "entry sealed before the shifts");
+
+    step("scan: a key presented later is ignored until the next reset");
+    ikey_key <= random_ikey();
+    ikey_valid <= 1'b1;
+    wait_cycles(30);
+    ikey_valid <= 1'b0;
+    seal_in_dram(index_of(5, 3), random_key());
+    sealed.push_back(index_of(5, 3));
+    check(u_dram.job_nonce[u_dram.job_count] == 64'd5, "nonce 5 under the held key");
+    foreach (sealed[i]) expect_miss_ok(sealed[i], "entries still open under the held key");
+
+    step("scan: a new internal key restarts the nonce at 0");
+    ikey_pulse = 1'b0;
+    internal_key = random_ikey();
+    core_reset(4);
+    enable_engine();
+    foreach (sealed[i]) begin
+      set_value(sealed[i], '0, 1'b0, cycle);
+      request_expect(sealed[i], STATUS_AUTH_FAIL, "entry sealed under the old key", serial);
+    end
+    seal_in_dram(index_of(6, 3), random_key());
+    check(u_dram.job_nonce[u_dram.job_count] == 64'd0, "first spill under the new key uses nonce 0");
+    expect_miss_ok(index_of(6, 3), "entry sealed under the new key");
+  endtask
+
+  // Random traffic shared by the stress and reset runs
+  int  pool [$];
+  bit  traffic_stop;
+  int  pool_sets [8] = '{0, 5, 17, 42, 43, 63, 21, 30};
+
+  function automatic int set_pins(int set);
+    int count;
+    count = 0;
+    foreach (pool[i]) begin
+      if ((pool[i] & 63) == set && pin_state.exists(pool[i]) && pin_state[pool[i]] != 0) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic build_pool();
+    int serial;
+    pool.delete();
+    foreach (pool_sets[s]) begin
+      for (int upper = 1; upper <= 9; upper++) begin
+        pool.push_back(index_of(pool_sets[s], upper));
+      end
+    end
+    foreach (pool[i]) begin
+      if ((i % 9) != 8) begin
+        cmd_issue(OP_INSTALL, pool[i], random_key(), 1'b0, serial);
+      end
+    end
+    wait_all_commands();
+  endtask
+
+  task automatic traffic(input int cycles, input int request_pct);
+    traffic_stop = 1'b0;
+    fork
+      begin
+        int serial;
+        for (int c = 0; c < cycles && !traffic_stop; c++) begin
+          @(posedge clk);
+          if ($urandom_range(99) < request_pct && tags_in_use < 200 && xts_queue.size() < 3) begin
+            xts_issue(pool[$urandom_range(pool.size() - 1)], serial);
+          end
+        end
+      end
+      begin
+        int serial;
+        int index;
+        int pick;
+        for (int c = 0; c < cycles && !traffic_stop; ) begin
+          int gap;
+          gap = $urandom_range(80, 5);
+          repeat (gap) @(posedge clk);
+          c += gap;
+          if (traffic_stop) break;
+          index = pool[$urandom_range(pool.size() - 1)];
+          pick = $urandom_range(99);
+          if (pick < 35) begin
+            cmd_issue(OP_INSTALL, index, random_key(), (set_pins(index & 63) < 2) && ($urandom_range(9) == 0), serial);
+          end else if (pick < 50 && set_pins(index & 63) < 2) begin
+            cmd_issue(OP_PIN, index, '0, 1'b0, serial);
+          end else if (pick < 65) begin
+            cmd_issue(OP_UNPIN, index, '0, 1'b0, serial);
+          end else if (pick < 97) begin
+            cmd_issue(OP_EVICT, index, '0, 1'b0, serial);
+          end else begin
+            cmd_issue(OP_EVICT, index, '0, 1'b0, serial, 2);
+          end
+          while (!commands[serial].done && !commands[serial].dropped && !traffic_stop) @(posedge clk);
+        end
+      end
+    join
+  endtask
+
+  task automatic sweep_pool(input string what);
+    int serial;
+    strict_status = 1'b1;
+    foreach (pool[i]) begin
+      logic [511:0] key;
+      int s;
+      bit valid;
+      valid = current_value(pool[i], key);
+      request(pool[i], s);
+      if (valid) begin
+        if (requests[s].status != STATUS_OK || requests[s].key != key) begin
+          fail($sformatf("%s: 0x%04h answered %s, expected its key", what, pool[i], status_name(requests[s].status)));
+        end
+      end else if (requests[s].status != STATUS_AUTH_FAIL) begin
+        fail($sformatf("%s: 0x%04h answered %s, expected AUTH_FAIL", what, pool[i], status_name(requests[s].status)));
+      end
+    end
+    check(1'b1, $sformatf("%s: every pool index answered as the scoreboard expects", what));
+  endtask
+
+  task automatic test_stress();
+    logic [31:0] count;
+    int heavy;
+    heavy = seed % 2;
+    step($sformatf("stress: power up, seed %0d", seed));
+    power_up(random_ikey(), DEFAULT_BASE);
+    dram_random(90, 4, 0);
+    strict_status = 1'b1;
+    build_pool();
+    step("stress: random hits, misses and commands with DRAM back-pressure and errors");
+    dram_random(heavy ? 50 : 85, heavy ? 40 : 12, heavy ? 30 : 10);
+    u_dram.read_error_pct = 2;
+    u_dram.write_error_pct = 2;
+    rsp_ready_pct = heavy ? 60 : 90;
+    cmd_rsp_ready_pct = 70;
+    traffic(12000, heavy ? 40 : 70);
+    wait_until_idle();
+    u_dram.read_error_pct = 0;
+    u_dram.write_error_pct = 0;
+    rsp_ready_pct = 100;
+    cmd_rsp_ready_pct = 100;
+    check(responses_seen > 3000, $sformatf("%0d responses checked against the scoreboard", responses_seen));
+    sweep_pool("stress: final sweep");
+    reg_get(REG_SPILL_COUNT, count);
+    check(count == u_dram.sealed_ok_count, $sformatf("SPILL_COUNT %0d equals the sealed writes answered OKAY (%0d)",
+                                                     count, u_dram.sealed_ok_count));
+  endtask
+
+  // Resets: alone and together, at their minimum length, mid-transfer and mid-traffic
+  task automatic cfg_access_with_reset(input int kind, input bit is_write, input int offset,
+                                       input logic [31:0] old_value);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    bit finished;
+    logic [31:0] value;
+    logic [31:0] written;
+    longint first_edge;
+    written = 32'h5A5A_0000 | (offset << 4);
+    finished = 1'b0;
+    fork
+      begin
+        if (is_write) u_cfg.write(REG_TABLE_BASE_LO, written, 4'hF, resp, done);
+        else u_cfg.read(REG_ID, data, resp, done);
+        finished = 1'b1;
+      end
+      begin
+        while (!u_cfg.busy) @(posedge clk);
+        repeat (offset) @(posedge clk);
+        case (kind)
+          0: core_reset(4);
+          1: cfg_reset(2);
+          default: both_reset(2);
+        endcase
+      end
+    join
+    if (kind == 0) begin
+      check(done && (resp == RESP_OKAY || resp == RESP_SLVERR) &&
+            (is_write || (resp == RESP_OKAY ? data == BLOCK_ID : data == 32'h0)),
+            $sformatf("rst_n at offset %0d of a %s: answered %b, data 0x%08h", offset, is_write ? "write" : "read",
+                      resp, data));
+    end
+    // Access in the first clk_cfg cycle after the reset ends
+    u_cfg.read(REG_TABLE_BASE_LO, value, resp, done);
+    if (kind == 1) begin
+      check(done && resp == RESP_OKAY && (value == old_value || (is_write && value == (written & 32'hFFFF_FFF0))),
+            $sformatf("rst_cfg_n at offset %0d: first read after it returns 0x%08h", offset, value));
+    end else begin
+      check(done && resp == RESP_OKAY && value == 32'h0 && u_cfg.accept_cycle - u_cfg.start_cycle <= 1,
+            $sformatf("%s at offset %0d: first read after it accepted at once, register reset (0x%08h)",
+                      (kind == 0) ? "rst_n" : "both resets", offset, value));
+    end
+  endtask
+
+  task automatic after_core_reset(input string what);
+    int serial;
+    int cmd_serial;
+    int first_index;
+    logic [511:0] key;
+    bit valid;
+    // Queue a request and a command before the readies rise, so both go in the first ready cycle
+    first_index = pool[$urandom_range(pool.size() - 1)];
+    valid = current_value(first_index, key);
+    xts_issue(first_index, serial);
+    cmd_issue(OP_UNPIN, pool[0], '0, 1'b0, cmd_serial);
+    enable_engine();
+    xts_wait(serial);
+    cmd_wait(cmd_serial);
+    check(requests[serial].done && (valid ? (requests[serial].status == STATUS_OK && requests[serial].key == key)
+                                          : requests[serial].status == STATUS_AUTH_FAIL),
+          $sformatf("%s: request in the first ready cycle answered %s", what, status_name(requests[serial].status)));
+    check(commands[cmd_serial].done, $sformatf("%s: command in the first ready cycle answered", what));
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int length;
+    int rounds;
+
+    step($sformatf("resets: power up, seed %0d", seed));
+    power_up(random_ikey(), DEFAULT_BASE);
+    dram_random(85, 10, 10);
+    nonce_strict = 1'b0;
+
+    step("resets: length of an AXI4-Lite access");
+    begin
+      longint start;
+      start = cycle;
+      reg_get(REG_ID, data);
+      length = int'(cycle - start) + 2;
+      check(length > 0, $sformatf("a register read takes %0d clk cycles", length));
+    end
+
+    step("resets: each reset swept over the cycles of a register access");
+    reg_set(REG_CTRL, 32'h0);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int is_write = 0; is_write < 2; is_write++) begin
+        for (int offset = 0; offset <= length; offset++) begin
+          logic [31:0] old_value;
+          reg_get(REG_TABLE_BASE_LO, old_value);
+          current_step = $sformatf("reset %0d %s offset %0d", kind, is_write ? "write" : "read", offset);
+          cfg_access_with_reset(kind, is_write, offset, old_value);
+        end
+      end
+    end
+    table_base = DEFAULT_BASE;
+    u_dram.table_base = table_base;
+    core_reset(4);
+    enable_engine();
+
+    step("resets: install the traffic pool");
+    strict_status = 1'b1;
+    build_pool();
+
+    rounds = 4;
+    for (int round = 0; round < rounds; round++) begin
+      int kind;
+      int run_cycles;
+      kind = (round + seed) % 3;
+      run_cycles = $urandom_range(3000, 600);
+      step($sformatf("resets: round %0d, %s after %0d cycles of traffic", round,
+                     (kind == 0) ? "rst_n alone" : (kind == 1) ? "rst_cfg_n alone" : "both resets", run_cycles));
+      fork
+        traffic(run_cycles + 400, 60);
+        begin
+          repeat (run_cycles) @(posedge clk);
+          if (kind == 1) begin
+            logic [31:0] value;
+            cfg_reset(2);
+            traffic_stop = 1'b1;
+          end else begin
+            traffic_stop = 1'b1;
+            if (kind == 0) core_reset(4);
+            else both_reset(2);
+          end
+        end
+      join
+      if (kind == 1) begin
+        wait_until_idle();
+        reg_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "rst_cfg_n alone keeps CTRL.ENABLE");
+        reg_expect(REG_TABLE_BASE_LO, table_base[31:0], 32'hFFFF_FFFF, "rst_cfg_n alone keeps TABLE_BASE_LO");
+        check(fail_count == 0, "traffic ran through rst_cfg_n without a lost or wrong response");
+      end else begin
+        reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "the core reset cleared CTRL.ENABLE");
+        after_core_reset("after the core reset");
+        wait_until_idle();
+      end
+      sweep_pool($sformatf("resets: sweep after round %0d", round));
+    end
+  endtask
+
+  // Run selection
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    drive_idle();
+    $display("kse_tb: test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "gcm":      test_gcm();
+      "regs":     test_regs();
+      "commands": test_commands();
+      "pipeline": test_pipeline();
+      "errors":   test_errors();
+      "parity":   test_parity();
+      "scan":     test_scan();
+      "resets":   test_resets();
+      "stress":   test_stress();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
