@@ -458,11 +458,17 @@ ahead of it has decided, even in the cycle right after.
    * - INSTALL entry for the index
      - Merged as a waiter and answered with the new key once its tag is
        written (or with the INSTALL's error status).
-   * - Index being spilled as a victim or by EVICT
+   * - Index being spilled by EVICT
+     - Hit. The key stays in its slot until the write response, so the
+       request gets it with OK.
+   * - Index being spilled as the victim of another miss
      - Miss. The new reload waits for that spill's write response. After an
        OKAY response it reads the entry just written. After an error it is
        cancelled and its waiters are answered from the restored slot with the
        key and OK.
+   * - Victim would be dirty while another spill is in flight
+     - Replayed until that spill has its write response, because there is one
+       spill buffer.
    * - Every way of the set pinned
      - PINNED_SET at once. Nothing changes.
    * - Every unpinned way held by a live miss entry or being spilled
@@ -485,6 +491,13 @@ cached and merges into its live entry. A request behind the fill's tag write
 hits. Both get the same key with OK, and only the latency differs. In the same
 way, a request for a victim index that is ahead of the miss which selects the
 victim hits, and one behind misses and reloads the victim from DRAM.
+
+A PIN, UNPIN or EVICT meets a victim in the same way. Ahead of the miss, a PIN
+pins the way, and the miss then takes another way or, if none is left, is
+replayed or answered PINNED_SET. Behind the miss, the index is no longer
+cached. A clean victim then gives NOT_PRESENT at once. A dirty victim makes the
+command wait for the spill's write response, after which it gives NOT_PRESENT,
+or acts on the restored slot if the spill failed.
 
 Commands
 --------
@@ -559,7 +572,8 @@ where the table says otherwise.
    * - Not cached
      - Reserves a victim. A dirty victim is spilled and the beats are written
        after its OKAY write response. Then as for cached. Every way pinned:
-       PINNED_SET, nothing changes. Every unpinned way reserved: waits.
+       PINNED_SET, nothing changes. Every unpinned way reserved, or a dirty
+       victim while another spill is in flight: waits.
      - NOT_PRESENT.
      - NOT_PRESENT.
    * - Reload in flight
@@ -588,8 +602,11 @@ key can be reloaded later. The command and its waiters see these errors:
 * A spill error on the victim restores the victim as valid and dirty. The
   INSTALL and its waiters get DRAM_ERROR and no key changes.
 * An error on the retire write invalidates the slot. The INSTALL and its
-  waiters get DRAM_ERROR. DRAM can still hold an older entry of the index, so
-  you must repeat the INSTALL.
+  waiters get DRAM_ERROR, and you must repeat the INSTALL. Until then a
+  request reloads what DRAM holds. That is the key from before the INSTALL if
+  it was clean or not cached, and an entry that answers AUTH_FAIL if it was
+  dirty (an earlier INSTALL retired its entry) or if the failed write damaged
+  the entry.
 
 A BAD_COMMAND or a PINNED_SET leaves every key unchanged, so that a request for
 any index returns what it returned before the command. A victim that a failed
@@ -607,6 +624,10 @@ is still in flight, in which case the read waits for that spill's write
 response. The fill waits for the victim's write response, is opened and
 checked, and is written to the slot only when the tag matches. A slot that is
 being spilled is never chosen as a victim until its write response.
+
+There is one spill buffer, so one victim or EVICT spill is in flight at a time.
+There is one fill buffer, which belongs to the reload read in flight from its
+address until its fill or failure, so the next reload read waits for it.
 
 .. list-table::
    :header-rows: 1
@@ -895,9 +916,11 @@ No port accepts a transfer while the logic behind it is in reset.
   request that the front end had already passed to the register file is
   completed there (a write takes effect), and its answer is discarded.
 
-A core reset loses every dirty key that was not spilled. Its DRAM entry is
-then either an older sealed copy or, after an INSTALL, a retired entry that
-answers AUTH_FAIL, so a replaced key never comes back. The DRAM interconnect
+A core reset loses every dirty key that was not spilled. Every dirty key came
+from an INSTALL, which retired its DRAM entry, so a lost key answers AUTH_FAIL
+and a replaced key never comes back. A DRAM write in flight at the reset can
+land whole, not at all or in part, and a damaged entry answers AUTH_FAIL. An
+INSTALL that was not answered before the reset must be repeated. The DRAM interconnect
 must be reset with ``rst_n``, because an AXI4 manager cannot abandon a burst,
 and the AXI4-Lite interconnect with ``rst_cfg_n``.
 
