@@ -891,6 +891,9 @@ DRAM entries. Its runs are these:
    * - test=stress
      - Random traffic with fills among hits, ``xts_rsp_ready`` low while ops
        are in S2, refills of one way.
+   * - test=gcm
+     - Spilled entries and reloads against the reference vectors in
+       ``tests/cases/``, which the reference model writes.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -924,7 +927,7 @@ An unexpected message is an error.
 
 ``kse_protocol`` passes with 6,438,372 states in about 210 s. The result of
 ``kse_pipeline`` is recorded in ``model/`` when its run finishes within five
-minutes. Every counterexample that a model gave while it was written is a
-directed test in one of the runs above. One example is the case without the
+minutes. Each counterexample that a model gives becomes a directed test in one
+of the runs above. One example is the case without the
 retired entry: INSTALL over an index that DRAM holds sealed, a core reset, then
 a request, which must get AUTH_FAIL (test=install_order).
