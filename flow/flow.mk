@@ -62,3 +62,49 @@ scan_swap = IN_DB=$(1) OUT_DB=$(2) openroad -no_splash -exit -threads $(FLOW_COR
 #
 # Floorplan, power grid and placement: floorplan, pdn, place
 #
+
+PNR_PLATFORM ?= $(PLATFORM_DIR)
+PNR_DIR ?= build/kse
+PNR_LOGS = $(PNR_DIR)/logs
+PNR_REPORTS = $(PNR_DIR)/reports
+PNR_NETLIST ?= $(PNR_DIR)/synth.v
+PNR_SDC ?= flow/kse_func.sdc
+
+.PHONY: floorplan pdn place check-floorplan check-floorplan-selftest
+
+floorplan: $(PNR_DIR)/2_floorplan.odb
+pdn: $(PNR_DIR)/3_pdn.odb
+place: $(PNR_DIR)/5_place.odb
+
+# Run one stage with its log, run time and peak memory: $(call pnr_stage,NAME,COMMAND)
+pnr_stage = mkdir -p $(PNR_LOGS) $(PNR_REPORTS) && set -o pipefail && \
+  /usr/bin/time -f "$(1): %e s, %M kB peak" -o $(PNR_LOGS)/$(1).time $(2) 2>&1 | tee $(PNR_LOGS)/$(1).log | \
+  { grep -E '^(floorplan|pdn|scan_swap|scan_stitch|place|wns|tns)|ERROR' || true; } && cat $(PNR_LOGS)/$(1).time
+
+$(PNR_DIR)/2_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC) flow/floorplan.tcl
+	@$(call pnr_stage,2_floorplan,env PLATFORM_DIR=$(PNR_PLATFORM) NETLIST=$(PNR_NETLIST) SDC_FUNC=$(PNR_SDC) \
+	  OUT_DB=$@ REPORT_DIR=$(PNR_REPORTS) openroad -no_splash -exit -threads $(FLOW_CORES) flow/floorplan.tcl)
+
+$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_floorplan.odb flow/pdn.tcl
+	@$(call pnr_stage,3_pdn,env IN_DB=$< OUT_DB=$@ REPORT_DIR=$(PNR_REPORTS) \
+	  openroad -no_splash -exit -threads $(FLOW_CORES) flow/pdn.tcl)
+
+$(PNR_DIR)/4_scan.odb: $(PNR_DIR)/3_pdn.odb flow/scan_swap.tcl
+	@$(call pnr_stage,4_scan,env $(call scan_swap,$<,$@))
+
+# Global placement, scan stitch, repair and detailed placement in one session
+$(PNR_DIR)/5_place.odb: $(PNR_DIR)/4_scan.odb $(PNR_SDC) flow/place.tcl flow/scan_stitch.tcl flow/layout_image.py
+	@$(call pnr_stage,5_place,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< OUT_DB=$@ \
+	  OUT_DEF=$(PNR_DIR)/5_place.def REPORT_DIR=$(PNR_REPORTS) SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt \
+	  openroad -no_splash -exit -threads $(FLOW_CORES) flow/place.tcl)
+	$(PYTHON_EXE) flow/layout_image.py --def $(PNR_DIR)/5_place.def --platform $(PNR_PLATFORM) --out $(PNR_REPORTS)/place.png
+
+CHECK_FLOORPLAN = openroad -no_splash -exit -threads $(FLOW_CORES) -python flow/check_floorplan.py \
+  --db $(PNR_DIR)/5_place.odb --chains $(PNR_DIR)/scan_chains.txt --platform $(PNR_PLATFORM) --place-script flow/place.tcl
+
+check-floorplan: $(PNR_DIR)/5_place.odb
+	$(CHECK_FLOORPLAN)
+
+# Break copies of the placed database on purpose, where the check must fail
+check-floorplan-selftest: $(PNR_DIR)/5_place.odb
+	$(CHECK_FLOORPLAN) --selftest $(PNR_DIR)/selftest

@@ -1,0 +1,113 @@
+# Power grid
+
+set in_db $::env(IN_DB)
+set out_db $::env(OUT_DB)
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set_thread_count 4
+read_db $in_db
+set block [ord::get_db_block]
+proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
+
+# Connect supplies on every cell, tap and macro
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# M2 rails double the M1 rails as in the stock platform. They halve the rail resistance
+# and give the M2 to M5 via stacks a landing, and the M2 tracks already skip the rail line.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 0.36 -snap_to_grid
+
+# Upper straps
+# Each 0.544 um strap with its 0.072 um wide-metal spacing blocks 11 tracks of 0.064 um.
+# A VDD and VSS pair every 5.632 um (88 tracks) blocks 22 of 88, which is 25.0% of the
+# tracks on M6 and on M7. By drawn width alone the share is 2 x 0.544 / 5.632 = 19.3%.
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 2.272 -pitch 5.632 -offset 1.0 -snap_to_grid -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.272 -pitch 5.632 -offset 1.0 -snap_to_grid -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Space the V6 cuts at the via rule pitch, since the default arrays break V6 spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# SRAM grid
+# Dense M5 straps cross the macros' M4 VDD and VSS rails, which alternate every 0.384 um
+# over the whole macro.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $macros] -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.48 -snap_to_grid
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# Add supply pins at the strap ends on the die edge
+# M7 straps feed from the north and south edges, M6 straps from the west and east.
+set die [$block getDieArea]
+set tech [ord::get_db_tech]
+set feed_length [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setIoType INOUT
+  $bterm setSigType [$net getSigType]
+  set count [dict create north 0 south 0 west 0 east 0]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      set layer_name [$layer getName]
+      set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+      set edges {}
+      if {$layer_name eq "M7" && $y2 >= [$die yMax]} { lappend edges north [list $x1 [expr {$y2 - $feed_length}] $x2 $y2] }
+      if {$layer_name eq "M7" && $y1 <= [$die yMin]} { lappend edges south [list $x1 $y1 $x2 [expr {$y1 + $feed_length}]] }
+      if {$layer_name eq "M6" && $x1 <= [$die xMin]} { lappend edges west [list $x1 $y1 [expr {$x1 + $feed_length}] $y2] }
+      if {$layer_name eq "M6" && $x2 >= [$die xMax]} { lappend edges east [list [expr {$x2 - $feed_length}] $y1 $x2 $y2] }
+      foreach {edge rect} $edges {
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer {*}$rect
+        $bpin setPlacementStatus FIRM
+        dict incr count $edge
+      }
+    }
+  }
+  puts "pdn: $net_name feeds north [dict get $count north], south [dict get $count south], west [dict get $count west], east [dict get $count east]"
+  dict for {edge number} $count {
+    if {$number == 0} {
+      puts "pdn: ERROR: $net_name has no feed on the $edge edge"
+      exit 1
+    }
+  }
+}
+
+# Check both supplies
+set failed 0
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name -error_file $report_dir/pdn_$net_name.rpt} result]} {
+    puts "pdn: ERROR: check_power_grid $net_name: $result"
+    set failed 1
+  } else {
+    puts "pdn: check_power_grid $net_name passed"
+  }
+}
+if {$failed} {
+  exit 1
+}
+
+write_db $out_db
