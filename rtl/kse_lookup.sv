@@ -87,6 +87,7 @@ module kse_lookup
   input  logic [7:0]   entry_match_id,
   input  logic         entry_victim_match,
   input  logic         entry_full,
+  input  logic         spill_pending,
   input  logic         waiter_free,
   output logic         alloc_valid,
   output logic [1:0]   alloc_kind,
@@ -384,7 +385,7 @@ module kse_lookup
   assign request_merge = request_op & ~hit & ~suspect & entry_index_match & ~entry_failed & waiter_free;
   assign respond_pinned = request_op & ~hit & ~suspect & ~entry_index_match & s3_all_pinned;
   assign request_alloc = request_op & ~hit & ~suspect & ~entry_index_match & ~s3_all_pinned
-                         & s3_victim_found & ~entry_full & waiter_free;
+                         & s3_victim_found & ~entry_full & waiter_free & ~(victim_dirty & spill_pending);
   assign request_replay = advance & request_op & ~(respond_hit | respond_parity | respond_failed
                                                   | request_merge | respond_pinned | request_alloc);
 
@@ -405,11 +406,11 @@ module kse_lookup
           command_status = STATUS_PINNED_SET;
           command_pinned = 1'b1;
         end else begin
-          command_alloc = s3_victim_found & ~entry_full;
+          command_alloc = s3_victim_found & ~entry_full & ~(victim_dirty & spill_pending);
         end
       end else if (hit) begin
         command_done = s3_q.code != OP_EVICT;
-        command_alloc = (s3_q.code == OP_EVICT) & ~entry_full;
+        command_alloc = (s3_q.code == OP_EVICT) & ~entry_full & ~(|(hit_way & s3_dirty) & spill_pending);
       end else begin
         command_done = 1'b1;
         command_status = suspect ? STATUS_PARITY : STATUS_NOT_PRESENT;
@@ -440,7 +441,8 @@ module kse_lookup
   assign touch_way = hit ? hit_way : s3_victim;
   assign pin_valid = advance & s3_valid_q & (((s3_q.kind == KIND_TAG_WRITE) & s3_q.pin_write)
                                             | (command_op & ~command_wait & hit
-                                               & ((s3_q.code == OP_PIN) | (s3_q.code == OP_UNPIN))));
+                                               & ((s3_q.code == OP_PIN) | (s3_q.code == OP_UNPIN)))
+                                            | (command_op & command_alloc & (s3_q.code == OP_EVICT)));
   assign pin_ways = (s3_q.kind == KIND_TAG_WRITE) ? s3_q.way : hit_way;
   assign pin_value = (s3_q.kind == KIND_TAG_WRITE) ? s3_q.pin_value : (s3_q.code == OP_PIN);
   assign engine_tag_passed = s3_valid_q & (s3_q.kind == KIND_TAG_WRITE) & s3_q.notify;

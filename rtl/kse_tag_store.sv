@@ -25,7 +25,6 @@ module kse_tag_store
 
   input  logic [5:0]  s3_set,
   input  logic [3:0]  s3_held,
-  output logic [3:0]  s3_pinned,
   output logic        s3_all_pinned,
   output logic [3:0]  s3_victim,
   output logic        s3_victim_found,
@@ -48,6 +47,7 @@ module kse_tag_store
   logic [3:0]  pinned_q [64];
   logic [2:0]  plru_q [64];
   logic [3:0]  eligible;
+  logic [3:0]  pinned;
   logic [3:0]  free_way;
   logic [3:0]  lru_way;
   logic [2:0]  plru_row;
@@ -103,12 +103,12 @@ module kse_tag_store
   end
 
   // Read pinned and PLRU bits of the S3 set
-  assign s3_pinned = pinned_q[s3_set];
+  assign pinned = pinned_q[s3_set];
   assign plru_row = plru_q[s3_set];
-  assign s3_all_pinned = &s3_pinned;
+  assign s3_all_pinned = &pinned;
 
   // Select the victim
-  assign eligible = ~s3_pinned & ~s3_held;
+  assign eligible = ~pinned & ~s3_held;
   assign free_way = eligible & ~(s3_valid & ~s3_index_bad & ~s3_state_bad);
   assign go_right = (eligible[2] | eligible[3]) & (plru_row[0] | ~(eligible[0] | eligible[1]));
   assign pick_one = eligible[1] & (plru_row[1] | ~eligible[0]);
