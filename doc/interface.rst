@@ -347,7 +347,7 @@ Every valid/ready pair follows the AXI rules. A valid, once asserted, stays
 high with its payload stable until the edge where ready is high, and a valid
 never waits for its ready. The block applies these rules to its own outputs,
 and your testbench must apply them to the block's inputs. A ready can change at
-any time, so a model of the other side must not assume a ready pattern beyond
+any time, and a model of the other side must not assume a ready pattern beyond
 the guarantees given here.
 
 Status codes
@@ -395,13 +395,13 @@ XTS lookups
 -----------
 
 A key index splits into its set (``index[5:0]``) and the rest. The slot store
-has four ways per set, so four indices of one set can be cached at once.
+has four ways per set, and up to four indices of one set can be cached at once.
 
 A request is accepted at clock edge 0. If its index is cached and nothing else
 is in the pipeline, its response is taken at edge 6 with ``xts_rsp_ready``
 high, and a sustained stream of hits returns one key per cycle. The request
 fields are sampled at the accepting edge only. The response holds the request
-tag, so the lane can match responses to requests. The block does not check
+tag, which lets the lane match responses to requests. The block does not check
 that the tags of outstanding requests differ.
 
 ``xts_req_ready`` is low while ``rst_n`` is low, during the 64-cycle tag clear
@@ -459,8 +459,7 @@ ahead of it has decided, even in the cycle right after.
      - Merged as a waiter and answered with the new key once its tag is
        written (or with the INSTALL's error status).
    * - Index being spilled by EVICT
-     - Hit. The key stays in its slot until the write response, so the
-       request gets it with OK.
+     - Hit with OK. The key stays in its slot until the write response.
    * - Index being spilled as the victim of another miss
      - Miss. The new reload waits for that spill's write response. After an
        OKAY response it reads the entry just written. After an error it is
@@ -596,7 +595,7 @@ the index in that time merge into it and are answered with the new key. A
 request that reaches the compare stage ahead of the INSTALL gets the old key,
 and every request behind it gets the new one, whole. Before the
 INSTALL is answered, the block writes a retired entry to the index's DRAM
-address and waits for its write response, so that no older sealed copy of the
+address and waits for its write response. No older sealed copy of the
 key can be reloaded later. The command and its waiters see these errors:
 
 * A spill error on the victim restores the victim as valid and dirty. The
@@ -625,9 +624,10 @@ response. The fill waits for the victim's write response, is opened and
 checked, and is written to the slot only when the tag matches. A slot that is
 being spilled is never chosen as a victim until its write response.
 
-There is one spill buffer, so one victim or EVICT spill is in flight at a time.
+Only one victim or EVICT spill is in flight at a time, because there is one
+spill buffer.
 There is one fill buffer, which belongs to the reload read in flight from its
-address until its fill or failure, so the next reload read waits for it.
+address until its fill or failure. The next reload read waits for it.
 
 .. list-table::
    :header-rows: 1
@@ -695,7 +695,7 @@ A retired entry is the single beat ``{64'hFFFF_FFFF_FFFF_FFFF, 64'h0}`` written
 at the entry address. A reload that reads a beat 0 whose bits 127 to 64 are not
 zero answers AUTH_FAIL without running GCM, and still takes all six beats.
 
-A beat is placed on the data bus as is, so byte lane *k* (bits 8\ *k* + 7 to
+A beat is placed on the data bus as is. Byte lane *k* (bits 8\ *k* + 7 to
 8\ *k*) is the byte at offset *k* of the beat, as in AXI.
 
 Bursts
@@ -709,7 +709,7 @@ every transfer.
 
 * At most one write (a spill or a retire) and one reload read are in flight
   at a time. Their order against each other is free.
-* A write and a read of the same entry are never in flight together, so your
+* A write and a read of the same entry are never in flight together, and your
   DRAM model needs no ordering between the channels.
 * Write data can come before, with or after its address.
 * ``dram_bready`` and ``dram_rready`` are high whenever ``rst_n`` is high.
@@ -719,13 +719,13 @@ every transfer.
   OKAY and EXOKAY are success.
 * Every sealed write uses a new nonce, whether or not the write succeeds.
 
-For a 4 KB-aligned table, entry 42 starts at offset 4032, so it is split into a
-four-beat burst at 4032 and a two-beat burst at 4096.
+For example, in a 4 KB-aligned table entry 42 starts at offset 4032 and is
+split into a four-beat burst at 4032 and a two-beat burst at 4096.
 
 Sealing
 ~~~~~~~
 
-The entry is standard AES-256-GCM, so you can compute it with any AES-GCM
+The entry is standard AES-256-GCM. You can compute it with any AES-GCM
 library given these inputs:
 
 .. list-table::
@@ -751,11 +751,11 @@ A 128-bit vector is the 16-byte string with byte 0 = bits 127 to 120, both at
 the ports and inside GCM. Written out, with E the AES-256 encryption under K:
 
 * H = E(128'h0) and J0 = ``{IV, 32'h1}``.
-* C\ *j* = P\ *j* xor E(``{IV, 32'(j + 2)}``), so the counter blocks run from
+* C\ *j* = P\ *j* xor E(``{IV, 32'(j + 2)}``). The counter blocks run from
   ``{IV, 32'h2}`` to ``{IV, 32'h5}``.
 * The GHASH blocks are A = ``{index[15:0], 112'h0}``, then C0 to C3, then
   the length block ``{64'd16, 64'd512}``.
-* X0 = 0 and X\ *n* = (X\ *n*\ -1 xor B\ *n*) * H for the six blocks, so the
+* X0 = 0 and X\ *n* = (X\ *n*\ -1 xor B\ *n*) * H for the six blocks, and the
   tag is E(J0) xor X6.
 * The product is in GF(2\ :sup:`128`) modulo x\ :sup:`128` + x\ :sup:`7` +
   x\ :sup:`2` + x + 1, with bit 127 of a vector as the coefficient of
@@ -763,7 +763,7 @@ the ports and inside GCM. Written out, with E the AES-256 encryption under K:
 
 The nonce counter is 64 bits and advances by one for every sealed write. It is
 cleared when the engine takes an internal key that differs from the one it
-holds, so the first spill under a new key uses nonce 0.
+holds. The first spill under a new key uses nonce 0.
 
 Registers
 ---------
@@ -960,16 +960,16 @@ The block is signed off with ``clk`` and ``clk_cfg`` aligned at its ports.
 Integration must keep the skew between the two clock ports within 20 ps in
 either direction. The block's constraints carry these 20 ps as extra
 uncertainty on every path between the two clocks, for setup and hold in both
-directions, so those paths are timed with 55 ps of setup and 28 ps of hold
+directions. Those paths are timed with 55 ps of setup and 28 ps of hold
 uncertainty. A timing model of the block does not contain these internal
-paths, so the chip's own timing cannot find a larger skew, and you must check
+paths. The chip's timing cannot find a larger skew, and you must check
 the limit at the block's clock pins.
 
 Scan
 ----
 
 In shift mode ``scan_en`` is high and both clock ports run at 100 MHz, in
-phase. Flops are scan flops with an inverting output, so each chain inverts
+phase. Flops are scan flops with an inverting output, and each chain inverts
 data according to its own length. The scan insertion step reports the order,
 length and polarity of every chain. Chains never mix the two clocks.
 

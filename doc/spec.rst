@@ -56,8 +56,8 @@ Units
      - Wrappers around ``fakeram_256x128`` and ``fakeram7_64x21``.
 
 Every SRAM, clock gate and synchronizer stands behind a wrapper, one module per
-file under ``rtl/``. The kit's SRAM models OR a write into the old word, so the
-project has its own models under ``tb/models/`` in which a write replaces the
+file under ``rtl/``. Because the kit's SRAM models OR a write into the old
+word, the project has its own models under ``tb/models/`` in which a write replaces the
 word, a read during a write returns the old word, and the output is unknown
 after a cycle without chip enable. Every simulation uses them, and the sign-off
 configuration names them as the macros' models.
@@ -86,7 +86,7 @@ Every operation is one op in the tag pipeline: an XTS request, a command step,
 a fill, an answer to a waiter or a tag write. The arbiter gives the pipeline
 to the repair of a bad tag word first, then to fills and answers to waiters,
 then commands, then replays, then new requests. Requests behind a replay wait
-in a short queue, so that requests still enter S3 in the order received.
+in a short queue and still enter S3 in the order received.
 
 .. list-table::
    :header-rows: 1
@@ -130,8 +130,8 @@ These rules keep the pipeline exact:
 * A key read is issued in S4 only when S5, S6 and the two-entry response
   buffer have room for its key. A low ``xts_rsp_ready`` therefore stalls S1 to
   S4 and never loses a read.
-* The SRAM output is valid for one cycle only, so an op stalled in S2 reads its
-  set again in every stalled cycle.
+* An op stalled in S2 reads its set again in every stalled cycle, because the
+  SRAM output is valid for one cycle only.
 * A request that finds no free miss entry, no waiter slot or no unreserved way
   is replayed. ``xts_req_ready`` is low while a replay is pending, and fills
   outrank replays, so the resource that the replay waits for is always freed.
@@ -163,7 +163,7 @@ entry. After
 ``rst_n`` the walk writes all 64 sets in 64 cycles, and STATUS.INIT_DONE is set
 when it ends.
 
-Pinned bits and PLRU bits are flops, so S3 can read and update them in the
+Pinned bits and PLRU bits are flops, which S3 can read and update in the
 cycle of the decision. Victim selection takes an invalid way first, then the
 tree-PLRU way among those neither pinned nor held by a live miss entry, and
 never a way whose spill is in flight. A way with a parity error is invalidated
@@ -209,7 +209,7 @@ Install
 ~~~~~~~
 
 1. The command decoder collects the four beats and checks the beat sequence
-   before the INSTALL enters the pipeline, so a BAD_COMMAND changes nothing.
+   before the INSTALL enters the pipeline. A BAD_COMMAND changes nothing.
 2. In S3 the INSTALL waits while a miss entry or a spill in flight holds the
    index. It then allocates a miss entry of kind install and reserves a slot.
    The slot is the way that holds the index, or a victim chosen as for a miss.
@@ -251,7 +251,7 @@ Spills of an index that is also requested:
 
 * A request whose index is in a way in state spill (an EVICT of a dirty key
   whose write response is not back) hits. The key is still in its slot and is
-  the latest, so no reload is started.
+  the latest. No reload is started.
 * A reload of an index whose victim spill is in flight takes its miss entry and
   a victim as usual, but holds its read address until that spill's write
   response.
@@ -324,10 +324,10 @@ GCM unit
 --------
 
 ``kse_aes`` computes one AES-256 round per cycle, with the round key computed
-one round ahead, so a block takes 15 cycles (the initial key addition and 14
+one round ahead. A block takes 15 cycles (the initial key addition and 14
 rounds). It uses 16 S-boxes for the state and 4 for the key schedule. H =
 E(K, 0) is computed once after each key is taken, in about 15 cycles.
-``kse_ghash`` multiplies by H one digit of ``GHASH_DIGIT`` bits per cycle, so
+``kse_ghash`` multiplies by H one digit of ``GHASH_DIGIT`` bits per cycle, and
 a multiplication takes 128 / d cycles (16 at d = 8).
 
 A wrap needs five AES blocks (the four counter blocks and E(J0)) and six GHASH
@@ -396,7 +396,7 @@ Every path between them has one ``clk`` period.
 
 The clock tree balances both clocks together, because their crossing paths are
 timed as synchronous. Sign-off also holds the clock arrival at every port
-register near the mean arrival (for ASAP7, 5% of the period or 30 ps), so the
+register near the mean arrival (for ASAP7, 5% of the period or 30 ps). The
 registers at the XTS, DRAM, command and key pins sit on short, balanced
 branches.
 
@@ -431,7 +431,7 @@ Resets
 ``rst_n`` clears the engine and the register file on ``clk``, and
 ``rst_cfg_n`` clears only the AXI4-Lite front end. Both are synchronous and
 active low. Every flop on ``clk`` has a synchronous reset and the pipeline
-needs no draining, so the engine clears in one edge. The minimum lengths (2
+needs no draining. The engine clears in one edge. The minimum lengths (2
 ``clk_cfg`` periods each) are set by the request and acknowledge handshake of
 the configuration path, and are derived with the rest of the reset behaviour
 in the Teramo-KSE interface, Resets.
@@ -444,7 +444,7 @@ secret registers: ``secret_key_q``, ``secret_round_key_q``,
 ``secret_hash_key_q`` and ``secret_nonce_q``. The flops are swapped after
 synthesis by a script that finds the secret registers by name, and the chains
 are stitched by placement. There are 16 chains. Chains 0 to 14 hold the
-``clk`` flops, split evenly, and chain 15 holds the ``clk_cfg`` flops, so no
+``clk`` flops, split evenly, and chain 15 holds the ``clk_cfg`` flops. No
 chain mixes clocks. In the RTL ``scan_out`` is tied low.
 
 Mode ``shift`` runs both clock ports at 100 MHz with ``scan_en`` high. A scan
@@ -537,7 +537,7 @@ M0 and M1 stand back to back, and so do M2 and M3, because no pins face
 between them. The row is 4 x 16.72 + 12 = 78.9 um wide. C1 holds the S5
 registers of M1 and M2 (256 scan flops, about 93 um\ :sup:`2`) with their
 clock gates and buffers. After the row halo on each side, 12 um leaves about
-10 x 84 = 840 um\ :sup:`2` of rows, so the registers sit at a low density and
+10 x 84 = 840 um\ :sup:`2` of rows. The registers sit at a low density there and
 leave room for both pin faces (267 signal pins each) to escape on M4 into the
 same channel. Macro origins sit on a 0.432 um grid in x and 2.16 um in y, so
 that every M4 pin lands on a track in either orientation.
@@ -659,7 +659,7 @@ and every span keeps 4.32 um from the die corners and from the keep-out.
      - 0.384
 
 The west edge is the densest. Its 551 pins would allow 126.6 / 551 = 0.230 um,
-which is 4.8 tracks, so they take every fourth track over 105.8 um. The
+which is 4.8 tracks. They take every fourth track over 105.8 um. The
 ``ikey_`` pins sit above M2, M3 and the east region, close to the crypto, and
 leave the north edge west of them to the grid feed. ``clk`` and ``rst_n`` stand
 in the middle of the command pins, near the centre of the flops that the clock
@@ -743,8 +743,8 @@ Timing budgets
 --------------
 
 Setup is checked at SS, 0.63 V, 100 C, and hold also at FF. Cells carry 5%
-derates early and late. The SRAMs have a typical view only, so they carry 10%,
-which makes the clock-to-output 218 x 1.1 = 240 ps and the input setup
+derates early and late. The SRAMs carry 10% because they have a typical view
+only, which makes the clock-to-output 218 x 1.1 = 240 ps and the input setup
 50 x 1.1 = 55 ps. Figures that rest on these SRAM values are estimates.
 
 Stages
@@ -835,7 +835,7 @@ Port delays count from the mean clock arrival at the registers.
      - (2352 - 1000 - 35) / 1.05 = 1,254
 
 No path runs combinationally from an input port to an output port, and the
-register of each port sits close to its pins, so each inside budget covers one
+register of each port sits close to its pins. Each inside budget covers one
 register, a little logic and a short wire. The DRAM side is the tightest, which is why its
 register slices sit at the east edge.
 
