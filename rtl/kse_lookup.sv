@@ -350,6 +350,8 @@ module kse_lookup
   end
 
   // Stall S1 to S3 when the response path is full
+  // S4, S5, S6 and the two-entry buffer can hold four keys. A read is issued
+  // only while at most three are held, so S5 never has to hold with S4 full.
   assign credit_used = {2'b00, s4_valid_q} + {2'b00, s5_valid_q} + {2'b00, rsp_valid_q} + {1'b0, buffer_count};
   assign credit_ok = credit_used <= 3'd3;
   assign s3_needs_credit = (s3_q.kind == KIND_REQUEST) | (s3_q.kind == KIND_ANSWER) | (s3_q.kind == KIND_SPILL_READ);
@@ -475,6 +477,9 @@ module kse_lookup
   assign error_pinned_set = advance & (respond_pinned | (command_op & command_pinned));
 
   // Keep requests in order behind a replay
+  // The requests behind a replayed one are squashed and replayed after it,
+  // and a replay that fails again rewinds the queue, so answers at once
+  // keep request order.
   assign queue_push = (request_replay & ~s3_q.from_queue) | (advance & request_squashed & ~s3_q.from_queue);
   assign queue_pop = advance & request_op & s3_q.from_queue & ~request_replay;
   assign queue_rewind = request_replay & s3_q.from_queue;

@@ -88,6 +88,8 @@ module kse_miss_table
   localparam logic [3:0] HEAD_FREE       = 4'd10;
 
   // Entries, allocated and freed in order
+  // Only the head entry does DRAM work, so one spill and one reload at most
+  // are in flight, and a reload never passes an older spill of its index.
   logic [7:0]       live_q;
   logic [1:0]       kind_q [8];
   logic [15:0]      index_q [8];
