@@ -412,7 +412,14 @@ module kse_miss_table
 
         HEAD_WAIT: begin
           if (head_kind == ENTRY_MISS) begin
-            if (~reload_now_waiting & (reload_now_status != STATUS_OK) & ~answered_q) begin
+            if (spill_now_failed & ~answered_q) begin
+              // A failed victim spill abandons the reload, whose beats are still taken
+              answered_q <= 1'b1;
+              do_answer_q <= 1'b1;
+              answer_status_q <= STATUS_DRAM_ERROR;
+              back_to_wait_q <= 1'b1;
+              state_q <= HEAD_ANSWER;
+            end else if (~reload_now_waiting & (reload_now_status != STATUS_OK) & ~answered_q) begin
               // A failed reload answers at once and keeps its slot until the victim is written
               answered_q <= 1'b1;
               do_answer_q <= 1'b1;
@@ -422,10 +429,9 @@ module kse_miss_table
             end else if (~reload_now_waiting & ~spill_now_waiting) begin
               back_to_wait_q <= 1'b0;
               if (spill_now_failed) begin
-                do_answer_q <= ~answered_q;
-                answer_status_q <= STATUS_DRAM_ERROR;
+                do_answer_q <= 1'b0;
                 restore_q <= 1'b1;
-                state_q <= answered_q ? HEAD_FREE : HEAD_ANSWER;
+                state_q <= HEAD_FREE;
               end else if (answered_q) begin
                 do_answer_q <= 1'b0;
                 state_q <= HEAD_TAG;
