@@ -169,6 +169,8 @@ module kse_miss_table
   assign entry_failed = |(index_hit & failed_q);
   assign entry_victim_match = |victim_hit;
   assign entry_full = count_q[3];
+  // Hold back a second dirty victim until the entry with the first is freed.
+  // A reload cancelled by a failed spill then never holds an unspilled dirty victim.
   assign spill_pending = |(live_q & victim_dirty_q);
   assign waiter_free = ~&waiter_valid_q;
   assign table_busy = |live_q;
@@ -296,9 +298,6 @@ module kse_miss_table
         end
       end
 
-      if (spill_done & spill_wait_q) begin
-        victim_dirty_q[head_q] <= 1'b0;
-      end
       if ((state_q == HEAD_ANSWER) & (answer_status_q != STATUS_OK)) begin
         failed_q[head_q] <= 1'b1;
       end
