@@ -64,11 +64,11 @@ module kse_spill_ctrl
 
   localparam logic [127:0] RETIRED_BEAT = {64'hFFFF_FFFF_FFFF_FFFF, 64'h0};
 
-  localparam logic [2:0] WRITE_IDLE   = 3'd0;
-  localparam logic [2:0] WRITE_SEAL   = 3'd1;
+  localparam logic [2:0] WRITE_IDLE    = 3'd0;
+  localparam logic [2:0] WRITE_SEAL    = 3'd1;
   localparam logic [2:0] WRITE_SEALING = 3'd2;
-  localparam logic [2:0] WRITE_ISSUE  = 3'd3;
-  localparam logic [2:0] WRITE_WAIT   = 3'd4;
+  localparam logic [2:0] WRITE_ISSUE   = 3'd3;
+  localparam logic [2:0] WRITE_WAIT    = 3'd4;
 
   localparam logic [2:0] READ_IDLE    = 3'd0;
   localparam logic [2:0] READ_ISSUE   = 3'd1;
