@@ -465,9 +465,8 @@ ahead of it has decided, even in the cycle right after.
        OKAY response it reads the entry just written. After an error it is
        cancelled and its waiters are answered from the restored slot with the
        key and OK.
-   * - Victim would be dirty while another spill is in flight
-     - Replayed until that spill has its write response, because there is one
-       spill buffer.
+   * - Victim would be dirty while another live entry has a dirty victim
+     - Replayed until that entry is freed, because there is one spill buffer.
    * - Every way of the set pinned
      - PINNED_SET at once. Nothing changes.
    * - Every unpinned way held by a live miss entry or being spilled
@@ -572,7 +571,7 @@ where the table says otherwise.
      - Reserves a victim. A dirty victim is spilled and the beats are written
        after its OKAY write response. Then as for cached. Every way pinned:
        PINNED_SET, nothing changes. Every unpinned way reserved, or a dirty
-       victim while another spill is in flight: waits.
+       victim while another live entry has one: waits.
      - NOT_PRESENT.
      - NOT_PRESENT.
    * - Reload in flight

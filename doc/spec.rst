@@ -239,9 +239,12 @@ Victims and buffers:
 * A victim is a way in state invalid, clean or dirty that is not pinned and is
   not in the slot of any live miss entry. A way in state reload or spill is
   never a victim.
-* There is one spill buffer. A miss or INSTALL whose victim is dirty while
-  another spill is in flight does not allocate. A request is replayed and an
-  INSTALL waits, so that no second dirty victim is ever queued.
+* There is one spill buffer. A miss or INSTALL whose victim is dirty does not
+  allocate while another live entry (miss, INSTALL or EVICT) has a dirty
+  victim. A request is replayed and an INSTALL waits, and no second dirty
+  victim is ever queued. The wait lasts until that entry is freed, not only
+  until its write response, because a reload cancelled by a failed spill must
+  never hold a dirty victim that was not spilled.
 * There is one reload read at a time, and the fill buffer belongs to it from
   its read address until its fill or failure.
 * A fill waits for its victim's write response, because until then the key
@@ -925,9 +928,10 @@ An unexpected message is an error.
      - The victim spill and its order, which the protocol model covers, and
        INSTALL beats.
 
-``kse_protocol`` passes with 6,438,372 states in about 210 s. The result of
-``kse_pipeline`` is recorded in ``model/`` when its run finishes within five
-minutes. Each counterexample that a model gives becomes a directed test in one
+``kse_protocol`` passes with 6,438,372 states in about 210 s. ``kse_pipeline``
+passes its safety checks, with about 2.5 million states in 50 s when DRAM
+errors are left out. Its deadlock check has not yet been run to completion
+within five minutes. Each counterexample that a model gives becomes a directed test in one
 of the runs above. One example is the case without the
 retired entry: INSTALL over an index that DRAM holds sealed, a core reset, then
 a request, which must get AUTH_FAIL (test=install_order).
