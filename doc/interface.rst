@@ -459,7 +459,10 @@ ahead of it has decided, even in the cycle right after.
      - Merged as a waiter and answered with the new key once its tag is
        written (or with the INSTALL's error status).
    * - Index being spilled by EVICT
-     - Hit with OK. The key stays in its slot until the write response.
+     - Key and OK. The block can serve it from the slot, where the key stays
+       until the write response, or by a reload that waits for that response.
+       Which of the two is free, and it decides whether HIT_COUNT or
+       MISS_COUNT counts the request.
    * - Index being spilled as the victim of another miss
      - Miss. The new reload waits for that spill's write response. After an
        OKAY response it reads the entry just written. After an error it is

@@ -253,8 +253,10 @@ Victims and buffers:
 Spills of an index that is also requested:
 
 * A request whose index is in a way in state spill (an EVICT of a dirty key
-  whose write response is not back) hits. The key is still in its slot and is
-  the latest. No reload is started.
+  whose write response is not back) can hit, because the key is still in its
+  slot and is the latest. The block can instead treat the way as held by the
+  EVICT and start a reload ordered behind the spill, which returns the same
+  key. Both are safe, and the interface leaves the choice free.
 * A reload of an index whose victim spill is in flight takes its miss entry and
   a victim as usual, but holds its read address until that spill's write
   response.
