@@ -461,8 +461,8 @@ ahead of it has decided, even in the cycle right after.
    * - Index being spilled by EVICT
      - Key and OK. The block can serve it from the slot, where the key stays
        until the write response, or by a reload that waits for that response.
-       Which of the two is free, and it decides whether HIT_COUNT or
-       MISS_COUNT counts the request.
+       The block may do either, and the path taken decides whether
+       HIT_COUNT or MISS_COUNT counts the request.
    * - Index being spilled as the victim of another miss
      - Miss. The new reload waits for that spill's write response. After an
        OKAY response it reads the entry just written. After an error it is
