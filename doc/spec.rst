@@ -904,12 +904,13 @@ Protocol models
 ~~~~~~~~~~~~~~~
 
 Two Murphi models under ``model/`` check the rules above. ``make model`` runs
-them outside CI with Rumur, four threads each, and fails a model that gives no
-verdict. Each checks ownership (one slot per index, one live entry per index,
-one owner per slot), data (a cached key is the latest one, an evicted index
-stays out), order (a reload waits for a spill of its index, an INSTALL for
-spills of its index) and deadlock (every request and command is answered).
-An unexpected message is an error.
+them outside CI with Rumur on four threads each, and fails a model that reports
+an error or gives no verdict. They check ownership (one way per index, one live
+entry per index, one owner per way), data (an OK answer returns the latest key
+of its index, never a half-written, retired or older one), order (a reload
+waits for a spill of its index, an INSTALL for spills of its index) and
+deadlock (every request and command is answered). In the protocol model a
+message that its receiver does not expect is an error.
 
 .. list-table::
    :header-rows: 1
@@ -919,21 +920,82 @@ An unexpected message is an error.
      - Size
      - Leaves out
    * - ``kse_protocol``
-     - One set of 2 ways, 3 indices, 2 miss entries, 2 waiters, 2 requests
-       in flight, 2 INSTALLs and 1 core reset, with every message of the
-       reload, spill, install and evict.
-     - Cycle timing, other sets, parity and the key bits (keys are small
-       numbers, and one value marks a half-written key).
+     - One set of 2 ways, 3 indices, 2 miss entries, 2 waiters, 2
+       requesters, 2 INSTALLs and 1 core reset, with every message of the
+       reload, spill, install and evict, and DRAM errors, tag failures and
+       partial writes.
+     - Cycle timing, a second set, parity, nonces and the key bits (keys are
+       small version numbers, and one value marks a half-written key).
    * - ``kse_pipeline``
-     - 2 sets of 2 ways, 4 indices, 2 miss entries, 2 waiters, 1 response
-       credit and 1 command, cycle by cycle through S1 to S4.
-     - The victim spill and its order, which the protocol model covers, and
-       INSTALL beats.
+     - 2 sets of 2 ways (3 indices in set 0, 1 in set 1), 2 miss entries, 2
+       waiters, 2 requesters, 1 response credit and 1 PIN or UNPIN, cycle by
+       cycle.
+     - DRAM errors, failed entries, victim spills, INSTALL and EVICT, which
+       the protocol model covers at message level.
 
-``kse_protocol`` passes with 6,438,372 states in about 210 s. ``kse_pipeline``
-passes its safety checks, with about 2.5 million states in 50 s when DRAM
-errors are left out. Its deadlock check has not yet been run to completion
-within five minutes. Each counterexample that a model gives becomes a directed test in one
-of the runs above. One example is the case without the
-retired entry: INSTALL over an index that DRAM holds sealed, a core reset, then
-a request, which must get AUTH_FAIL (test=install_order).
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 16 18
+
+   * - Model
+     - States
+     - Rules fired
+     - Time (s)
+     - Result
+   * - ``kse_protocol``
+     - 6,438,372
+     - 38,937,708
+     - 213
+     - no error
+   * - ``kse_pipeline``
+     - 2,533,270
+     - 12,714,573
+     - 85
+     - no error
+
+The pipeline model checks deadlock by running, from every state, 48 cycles
+with helpful inputs (no new work, every read answered, every response taken)
+and requiring every open request and command to be answered, because the
+Rumur liveness pass took too long on it. With DRAM errors left in, it ran 8.6
+million states without an error but did not finish within five minutes, so a
+failed entry is checked at message level only. Neither model covers tag
+parity, the 4 KB split, the GCM arithmetic or the AXI4-Lite side, which the
+testbench covers.
+
+Each counterexample that a model gives becomes a directed test in one of the
+runs above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Rule removed
+     - Directed test
+     - Run
+   * - Retired entry before the tag
+     - INSTALL over an index with a sealed entry in DRAM, core reset,
+       request, AUTH_FAIL
+     - test=install_order
+   * - Failed entry answers at once
+     - Reload error while the victim spill is unanswered, second request for
+       the index, DRAM_ERROR at once
+     - test=dram_errors
+   * - Reload waits for a spill of its index
+     - Request for a victim's index while its spill write is held
+     - test=conflicts
+   * - Failed spill cancels the waiting reload
+     - Spill SLVERR with a reload of the same index waiting and an older
+       entry in DRAM
+     - test=dram_errors
+   * - Fill waits for the victim's write response
+     - Victim B response delayed past the reload's last R beat
+     - test=dram_errors
+   * - INSTALL waits for a miss entry of its index
+     - INSTALL of an index whose reload is in flight
+     - test=install_order
+   * - Failed entry lives until its R beats end
+     - Spill SLVERR while the reload's R burst is still running
+     - test=dram_errors
+   * - EVICT waits for a spill of its index
+     - EVICT of a victim index during its spill, spill SLVERR
+     - test=commands
