@@ -159,9 +159,8 @@ A key index splits into its set (``index[5:0]``) and the rest. A tag word has
      - Even parity over the state.
 
 Even parity makes the all-zero word that the clear walk writes a valid invalid
-entry. After
-``rst_n`` the walk writes all 64 sets in 64 cycles, and STATUS.INIT_DONE is set
-when it ends.
+entry. After ``rst_n`` the walk writes all 64 sets in 64 cycles, and
+STATUS.INIT_DONE is set when it ends.
 
 Pinned bits and PLRU bits are flops, which S3 can read and update in the
 cycle of the decision. Victim selection takes an invalid way first, then the
@@ -173,8 +172,8 @@ Miss table and spill protocol
 -----------------------------
 
 A miss entry holds the index, its slot, its kind (reload, install or evict),
-its state, a spill-order flag and a failed flag. The waiter list holds the XTS tag
-of every request that waits on an entry, the request that allocated it
+its state, a spill-order flag and a failed flag. The waiter list holds the XTS
+tag of every request that waits on an entry, the request that allocated it
 included. The spill controller keeps the list of indices with a spill in
 flight, which S3 searches beside the miss table.
 
