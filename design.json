@@ -1,0 +1,101 @@
+{
+  "top": "kse",
+  "files": [
+    "rtl/kse_pkg.sv",
+    "rtl/kse.sv",
+    "rtl/kse_aes.sv",
+    "rtl/kse_aes_sbox.sv",
+    "rtl/kse_cfg_axil.sv",
+    "rtl/kse_clock_gate.sv",
+    "rtl/kse_clock_gate_secret.sv",
+    "rtl/kse_cmd.sv",
+    "rtl/kse_dram_axi.sv",
+    "rtl/kse_gcm.sv",
+    "rtl/kse_ghash.sv",
+    "rtl/kse_key_sram.sv",
+    "rtl/kse_key_store.sv",
+    "rtl/kse_lookup.sv",
+    "rtl/kse_miss_table.sv",
+    "rtl/kse_regs.sv",
+    "rtl/kse_spill_ctrl.sv",
+    "rtl/kse_tag_sram.sv",
+    "rtl/kse_tag_store.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.1765,
+      "target_ns": 1.1765
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 2.353,
+      "target_ns": 2.353
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "kse_tb",
+    "files": [
+      "tb/models/kse_sram_fault_pkg.sv",
+      "tb/kse_tb_dram.sv",
+      "tb/kse_tb_axil.sv",
+      "tb/kse_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/kse_gcm_vectors.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=conflicts +seed=1",
+      "+test=capacity +seed=1",
+      "+test=dram_errors +seed=1",
+      "+test=install_order +seed=1",
+      "+test=resets +seed=1",
+      "+test=regs +seed=1",
+      "+test=commands +seed=1",
+      "+test=parity +seed=1",
+      "+test=scan_secret +seed=1",
+      "+test=stress +seed=1",
+      "+test=gcm +seed=1"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/kse_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x21"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/kse_func.sdc",
+      "flow/kse_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_keys_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
