@@ -1,0 +1,25 @@
+# Own sign-off checks
+
+CHECKS_DIR := build/checks
+CHECK_DB ?= build/kse/6_final.odb
+CHECK_GDS ?= build/kse/6_final.gds
+CHECK_PLATFORM ?= build/platform/asap7_m7
+
+.PHONY: check-own check-vt-share check-vt-share-selftest check-gds-layers check-gds-layers-selftest
+
+check-own: check-vt-share check-gds-layers
+
+# SLVT share of instances
+check-vt-share:
+	scripts/check_vt_share $(CHECK_DB)
+
+check-vt-share-selftest:
+	scripts/check_vt_share $(CHECK_DB) --selftest $(CHECKS_DIR)/selftest
+
+# No shape above M7, nothing in the keep-out
+check-gds-layers:
+	scripts/check_gds_layers $(CHECK_GDS) --layer-map $(CHECK_PLATFORM)/KLayout/asap7.lyt \
+	  --die-from $(CHECK_DB) --work $(CHECKS_DIR)
+
+check-gds-layers-selftest:
+	scripts/check_gds_layers --selftest --layer-map $(CHECK_PLATFORM)/KLayout/asap7.lyt --work $(CHECKS_DIR)/selftest
