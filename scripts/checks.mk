@@ -5,9 +5,17 @@ CHECK_DB ?= build/kse/6_final.odb
 CHECK_GDS ?= build/kse/6_final.gds
 CHECK_PLATFORM ?= build/platform/asap7_m7
 
-.PHONY: check-own check-vt-share check-vt-share-selftest check-gds-layers check-gds-layers-selftest
+.PHONY: check-own check-xcheck-reset check-xcheck-reset-selftest check-vt-share check-vt-share-selftest \
+  check-gds-layers check-gds-layers-selftest
 
-check-own: check-vt-share check-gds-layers
+check-own: check-xcheck-reset check-vt-share check-gds-layers
+
+# No unknown control output after reset, on the RTL
+check-xcheck-reset:
+	scripts/xcheck_reset --work $(CHECKS_DIR)/xcheck
+
+check-xcheck-reset-selftest:
+	scripts/xcheck_reset --selftest --work $(CHECKS_DIR)/xcheck
 
 # SLVT share of instances
 check-vt-share:
