@@ -6,9 +6,9 @@ CHECK_GDS ?= build/kse/6_final.gds
 CHECK_PLATFORM ?= build/platform/asap7_m7
 
 .PHONY: check-own check-xcheck-reset check-xcheck-reset-selftest check-vt-share check-vt-share-selftest \
-  check-gds-layers check-gds-layers-selftest
+  check-grid-share check-grid-share-selftest check-gds-layers check-gds-layers-selftest
 
-check-own: check-xcheck-reset check-vt-share check-gds-layers
+check-own: check-xcheck-reset check-vt-share check-grid-share check-gds-layers
 
 # No unknown control output after reset, on the RTL
 check-xcheck-reset:
@@ -23,6 +23,13 @@ check-vt-share:
 
 check-vt-share-selftest:
 	scripts/check_vt_share $(CHECK_DB) --selftest $(CHECKS_DIR)/selftest
+
+# Grid share of the M6 and M7 tracks
+check-grid-share:
+	scripts/check_grid_share $(CHECK_DB)
+
+check-grid-share-selftest:
+	scripts/check_grid_share $(CHECK_DB) --selftest $(CHECKS_DIR)/selftest
 
 # No shape above M7, nothing in the keep-out
 check-gds-layers:
