@@ -9,8 +9,10 @@ set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set_thread_count 4
 
-# Read the swapped database and the slow corner
+# Read the swapped database
 read_db $in_db
+
+# Read the slow corner
 # The cell libraries go first because the first Liberty sets the units (ps, fF)
 # that the SDC and the layer RC are read in, and the SRAM views use ns and pF.
 foreach vt {LVT SLVT} {
@@ -30,7 +32,7 @@ set block [ord::get_db_block]
 # Pad the crypto cones
 # The S-box and GHASH XOR trees are the fan-in of the AES and GHASH flops, found by the
 # unit names that survive in the flat flop names. One site of padding on each side of
-# their cells lowers the local density to about two thirds, which leaves M2 to M4 for
+# their cells lowers the local density by about a quarter, which leaves M2 to M4 for
 # their own wires under the M6 and M7 grid.
 set cone_ends {}
 foreach pin [get_pins -hierarchical -quiet */D] {
@@ -58,19 +60,38 @@ if {[llength $cone_cells] == 0} {
 set_placement_padding -instances $cone_cells -left 1 -right 1
 
 # Place globally, driven by timing and routability
+# The buffers of the timing-driven repair are dropped, because until the stitch scan_en
+# also stands in for every SI pin and gets a buffer chain that the real tree cannot undo.
 set_global_routing_layer_adjustment M2-M7 0.25
-global_placement -timing_driven -routability_driven -density 0.62 -pad_left 0 -pad_right 0
+global_placement -timing_driven -routability_driven -density 0.62 -keep_resize_below_overflow 0
 
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
-# Buffer ports and repair slew, capacitance and fanout
+# Buffer ports
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Build fanout trees on the wide nets
+# Gain buffering runs on nets of more than 64 loads only (scan_en above all), with the
+# others held. Slew repair alone chained about 600 buffers on scan_en, 1.3 ns end to
+# end, and gain buffering on every net added 10,000 buffers and 5% utilization.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && [llength [$net getITerms]] <= 64} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+repair_design -buffer_gain 4
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# Repair slew, capacitance and fanout
 repair_design
 
-# Legalize
-set_placement_padding -instances $cone_cells -left 0 -right 0
+# Legalize with the padding kept
 detailed_placement
 optimize_mirroring
 check_placement -verbose
