@@ -130,7 +130,6 @@ lappend chains [list 15 clk_cfg [scan_serpentine [dict get $groups clk_cfg] 2]]
 # chain inverts at every flop and scan_out shows scan_in inverted when the
 # chain is odd in length.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
-set scan_en [$block findNet scan_en]
 set chain_lines {}
 set order_lines {}
 foreach entry $chains {
@@ -142,12 +141,7 @@ foreach entry $chains {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $source
-    set output [$inst findITerm QN]
-    set source [$output getNet]
-    if {$source eq "NULL"} {
-      set source [odb::dbNet_create $block "scan_q_[$inst getId]"]
-      $output connect $source
-    }
+    set source [[$inst findITerm QN] getNet]
     lappend order_lines "$chain $position [string map {\\ {}} [$inst getName]]"
     incr position
   }
@@ -188,15 +182,16 @@ foreach entry $chains {
   puts "scan_stitch: chain $chain on $clock, [llength $flops] flops, $first_name to $last_name"
 }
 
-# Check that nothing is left on the placeholder
+# Check that no SI pin is left on its own flop's QN, the placeholder of the swap
 set loose 0
-foreach iterm [$scan_en getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] &&
+      [[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
     incr loose
   }
 }
 if {$loose} {
-  puts "scan_stitch: ERROR: $loose SI pins still on scan_en"
+  puts "scan_stitch: ERROR: $loose SI pins still on their own QN"
   exit 1
 }
 

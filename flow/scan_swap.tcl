@@ -13,8 +13,10 @@ if {$scan_en eq "NULL"} {
 }
 
 # Swap each plain flop for the scan flop of the same drive and Vt. SDFH has
-# the same CLK, D and QN pins as DFFHQN, so only SE and SI are new. SI goes
-# to scan_en until the chains are stitched after global placement.
+# the same CLK, D and QN pins as DFFHQN, so only SE and SI are new. SI takes
+# the flop's own QN until the chains are stitched after global placement.
+# Tied to scan_en instead, the 7,000 SI pins made one net that timing-driven
+# placement buffered into a chain.
 set swapped [dict create]
 set kept {}
 set added_area 0.0
@@ -50,13 +52,16 @@ foreach inst [$block getInsts] {
   }
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $name]
+  if {[dict get $nets QN] eq "NULL"} {
+    dict set nets QN [odb::dbNet_create $block "scan_q_$name"]
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan_inst findITerm $pin] connect $net
     }
   }
   [$scan_inst findITerm SE] connect $scan_en
-  [$scan_inst findITerm SI] connect $scan_en
+  [$scan_inst findITerm SI] connect [dict get $nets QN]
 
   dict incr swapped "$master_name -> $scan_name"
   set added_area [expr {$added_area + double([$scan_master getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
