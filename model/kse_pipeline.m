@@ -9,6 +9,7 @@ const
   NWAITER: 2;
   NCREDIT: 1;
   NCOMMAND: 1;
+  NERROR: 1;
   NDRAIN: 48;
 
 type
@@ -20,15 +21,14 @@ type
   Credit: 0..NCREDIT;
 
   TagState: enum {T_INVALID, T_CLEAN, T_RELOAD};
-  Status: enum {S_OK, S_PINNED_SET};
+  Status: enum {S_OK, S_PINNED_SET, S_DRAM_ERROR};
 
   Word: record
     state: TagState;
     index: Index;
   end;
 
-  -- Reload entries only. Victim spills, DRAM errors and failed entries are in the
-  -- protocol model.
+  -- Reload entries only. Victim spills and their order are in the protocol model.
   Phase: enum {
     P_FREE,
     P_RESERVE,      -- reservation tag write pending
@@ -36,13 +36,17 @@ type
     P_FILL,         -- key write pending
     P_CLEAN,        -- valid tag write pending
     P_CLOSE_WAIT,   -- valid tag write on its way to S3
-    P_ANSWER        -- closing, answers to waiters pending
+    P_ANSWER,       -- closing, answers to waiters pending
+    P_FAILED,       -- error answers to waiters pending
+    P_INVALIDATE,   -- invalidating tag write pending
+    P_INVALID_WAIT  -- invalidating tag write on its way to S3
   };
 
   MissEntry: record
     phase: Phase;
     index: Index;
     way: Way;
+    status: Status;
   end;
 
   OpKind: enum {O_NONE, O_REQUEST, O_COMMAND, O_TAG_WRITE, O_FILL, O_ANSWER};
@@ -53,7 +57,6 @@ type
     token: Token;
     index: Index;
     entry: Entry;
-    pin: boolean;
     words: array[Way] of Word;
     effect: Effect;
     way: Way;
@@ -73,7 +76,6 @@ type
   Command: record
     state: CommandState;
     index: Index;
-    pin: boolean;
   end;
 
 var
@@ -85,6 +87,7 @@ var
   requests: array[Token] of Request;
   command: Command;
   commands: 0..NCOMMAND;
+  errors: 0..NERROR;
   s2: Op;
   s2_fresh: boolean;
   s3: Op;
@@ -118,6 +121,12 @@ end;
 function closing(e: Entry): boolean;
 begin
   return entries[e].phase = P_ANSWER;
+end;
+
+function failed(e: Entry): boolean;
+begin
+  return entries[e].phase = P_FAILED | entries[e].phase = P_INVALIDATE
+         | entries[e].phase = P_INVALID_WAIT;
 end;
 
 function matching(i: Index): boolean;
@@ -239,7 +248,9 @@ begin
   case X_FILL:
     keys[s][s4.way] := s4.index;
   case X_ANSWER:
-    assert keys[s][s4.way] = s4.index "waiter answered with another index's key";
+    if s4.status = S_OK then
+      assert keys[s][s4.way] = s4.index "waiter answered with another index's key";
+    end;
     held := held + 1;
     answer(s4.token);
   else
@@ -267,6 +278,8 @@ begin
     e := s3.entry;
     if entries[e].phase = P_CLOSE_WAIT then
       entries[e].phase := P_ANSWER;
+    elsif entries[e].phase = P_INVALID_WAIT then
+      free_entry(e);
     end;
 
   case O_FILL:
@@ -281,19 +294,21 @@ begin
     else
       for x: Way do
         if hit(s3, x) then
-          pinned[s][x] := s3.pin;
+          pinned[s][x] := true;
         end;
       end;
       command.state := C_IDLE;
       undefine command.index;
-      undefine command.pin;
     end;
 
   case O_REQUEST:
     t := s3.token;
     if matching(s3.index) then
       e := match_of(s3.index);
-      if waiters() < NWAITER then
+      if failed(e) then
+        s4.effect := X_RESPOND;
+        s4.status := entries[e].status;
+      elsif waiters() < NWAITER then
         requests[t].state := K_WAIT;
         requests[t].entry := e;
       else
@@ -348,7 +363,6 @@ begin
     clear_op(s4);
   else
     undefine s4.entry;
-    undefine s4.pin;
   end;
 end;
 
@@ -359,7 +373,8 @@ begin
 
   for e: Entry do
     if o.kind = O_NONE
-       & (entries[e].phase = P_RESERVE | entries[e].phase = P_CLEAN) then
+       & (entries[e].phase = P_RESERVE | entries[e].phase = P_CLEAN
+          | entries[e].phase = P_INVALIDATE) then
       o.kind := O_TAG_WRITE;
       o.entry := e;
       o.index := entries[e].index;
@@ -374,7 +389,7 @@ begin
       o.index := entries[e].index;
       o.way := entries[e].way;
     end;
-    if o.kind = O_NONE & entries[e].phase = P_ANSWER then
+    if o.kind = O_NONE & (entries[e].phase = P_ANSWER | entries[e].phase = P_FAILED) then
       for t: Token do
         if o.kind = O_NONE & requests[t].state = K_WAIT & requests[t].entry = e then
           o.kind := O_ANSWER;
@@ -382,6 +397,11 @@ begin
           o.entry := e;
           o.index := entries[e].index;
           o.way := entries[e].way;
+          if entries[e].phase = P_FAILED then
+            o.status := entries[e].status;
+          else
+            o.status := S_OK;
+          end;
         end;
       end;
     end;
@@ -390,7 +410,6 @@ begin
   if o.kind = O_NONE & command.state = C_PENDING then
     o.kind := O_COMMAND;
     o.index := command.index;
-    o.pin := command.pin;
   end;
 
   for t: Token do
@@ -427,10 +446,14 @@ begin
       tags[s][o.way].state := T_RELOAD;
       tags[s][o.way].index := o.index;
       entries[e].phase := P_WAIT;
-    else
+    elsif entries[e].phase = P_CLEAN then
       tags[s][o.way].state := T_CLEAN;
       tags[s][o.way].index := o.index;
       entries[e].phase := P_CLOSE_WAIT;
+    else
+      tags[s][o.way].state := T_INVALID;
+      undefine tags[s][o.way].index;
+      entries[e].phase := P_INVALID_WAIT;
     end;
 
   case O_FILL:
@@ -440,7 +463,11 @@ begin
     e := o.entry;
     requests[o.token].state := K_ANSWER;
     if !waiter_of(e) then
-      free_entry(e);
+      if entries[e].phase = P_ANSWER then
+        free_entry(e);
+      else
+        entries[e].phase := P_INVALIDATE;
+      end;
     end;
 
   case O_COMMAND:
@@ -488,14 +515,15 @@ end;
 
 -- Take this cycle's inputs and clock the pipeline in one step, so that the
 -- order of inputs inside a cycle does not multiply the states.
-ruleset q: 0..NTOKEN*NINDEX; d: 0..NENTRY; c: 0..2*NINDEX; taken: boolean do
+ruleset q: 0..NTOKEN*NINDEX; d: 0..2*NENTRY; c: 0..NINDEX; taken: boolean do
   rule "cycle"
     (q = 0 | requests[(q-1) / NINDEX].state = K_IDLE & !replay_pending())
-    & (d = 0 | entries[d-1].phase = P_WAIT)
+    & (d = 0 | entries[(d-1) / 2].phase = P_WAIT & ((d-1) % 2 = 0 | errors < NERROR))
     & (c = 0 | command.state = C_IDLE & commands < NCOMMAND)
     & (!taken | held > 0)
   ==>
   var t: Token;
+      e: Entry;
   begin
     -- Accept a request into the register only if it is empty after this edge.
     if q != 0 then
@@ -507,14 +535,20 @@ ruleset q: 0..NTOKEN*NINDEX; d: 0..NENTRY; c: 0..2*NINDEX; taken: boolean do
     end;
 
     if d != 0 then
-      entries[d-1].phase := P_FILL;
+      e := (d-1) / 2;
+      if (d-1) % 2 = 0 then
+        entries[e].phase := P_FILL;
+      else
+        errors := errors + 1;
+        entries[e].phase := P_FAILED;
+        entries[e].status := S_DRAM_ERROR;
+      end;
     end;
 
     if c != 0 then
       commands := commands + 1;
       command.state := C_PENDING;
-      command.index := (c-1) / 2;
-      command.pin := (c-1) % 2 = 0;
+      command.index := c-1;
     end;
 
     clock();
@@ -602,6 +636,7 @@ begin
   end;
   command.state := C_IDLE;
   commands := 0;
+  errors := 0;
   clear_op(s2);
   clear_op(s3);
   clear_op(s4);

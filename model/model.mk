@@ -3,7 +3,7 @@
 MODEL_DIR := model
 MODEL_BUILD := build/model
 MODEL_NAMES := kse_protocol kse_pipeline
-RUMUR_FLAGS := --threads 4 --deadlock-detection stuck
+RUMUR_FLAGS := --threads 4 --deadlock-detection stuck --pack-state off --set-capacity 536870912
 
 .PHONY: model
 model: $(foreach name,$(MODEL_NAMES),$(MODEL_BUILD)/$(name).pass)
