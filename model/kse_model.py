@@ -310,11 +310,9 @@ class Engine:
 
     def _plru_way(self, set_index, allowed):
         bits = self.plru[set_index]
-        half = (bits >> 0) & 1
-        order = []
-        first = [0, 1] if not (bits >> 1) & 1 else [1, 0]
-        second = [2, 3] if not (bits >> 2) & 1 else [3, 2]
-        order = first + second if not half else second + first
+        lower = [0, 1] if not bits & 2 else [1, 0]
+        upper = [2, 3] if not bits & 4 else [3, 2]
+        order = lower + upper if not bits & 1 else upper + lower
         for way in order:
             if way in allowed:
                 return way
