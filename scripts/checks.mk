@@ -4,11 +4,19 @@ CHECKS_DIR := build/checks
 CHECK_DB ?= build/kse/6_final.odb
 CHECK_GDS ?= build/kse/6_final.gds
 CHECK_PLATFORM ?= build/platform/asap7_m7
+CHECK_CHAINS ?= build/kse/scan_chains.txt
 
-.PHONY: check-own check-xcheck-reset check-xcheck-reset-selftest check-vt-share check-vt-share-selftest \
+.PHONY: check-own check-scan-shift check-scan-shift-selftest check-xcheck-reset check-xcheck-reset-selftest check-vt-share check-vt-share-selftest \
   check-grid-share check-grid-share-selftest check-gds-layers check-gds-layers-selftest
 
-check-own: check-xcheck-reset check-vt-share check-grid-share check-gds-layers
+check-own: check-scan-shift check-xcheck-reset check-vt-share check-grid-share check-gds-layers
+
+# Scan shift through every chain of the layout
+check-scan-shift:
+	scripts/scan_shift_sim --db $(CHECK_DB) --chains $(CHECK_CHAINS) --work $(CHECKS_DIR)/scan
+
+check-scan-shift-selftest:
+	scripts/scan_shift_sim --selftest --db $(CHECK_DB) --chains $(CHECK_CHAINS) --work $(CHECKS_DIR)/scan_selftest
 
 # No unknown control output after reset, on the RTL
 check-xcheck-reset:

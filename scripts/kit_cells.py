@@ -6,7 +6,7 @@ import re
 STDCELL_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
 MODEL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
                "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
-               "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
+               "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
 CHUNK = re.compile(r"^(module|primitive)\s+(\w+).*?^end\1\b", re.S | re.M)
 
 
@@ -15,13 +15,8 @@ class ModelError(Exception):
 
 
 def write_models(path, cells=None, clock_to_q=None):
-    """Write the kit's RVT models under their LVT and SLVT names too.
-
-    The kit ships models of the _R cells only. Each module is written once for
-    every Vt suffix, and each primitive once. With cells given, only those
-    modules are written. With clock_to_q given (in ns), the output buffer of
-    every flop gets that delay.
-    """
+    # The kit ships models of the _R cells only, so each one is written once
+    # for every Vt suffix. A flop's clock_to_q (ns) goes on its output buffer.
     modules = {}
     primitives = {}
     for name in MODEL_FILES:

@@ -1,0 +1,187 @@
+// Scan shift testbench
+
+`timescale 1ps/1ps
+
+module scan_shift_tb;
+
+  // Chain count, shift length, secret flop count and the internal key
+  `include "scan_shift_config.svh"
+
+  localparam int HALF_PERIOD = 5000;
+
+  logic         clk = 1'b0;
+  logic         clk_cfg = 1'b0;
+  logic         shift_clocks = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         rst_cfg_n = 1'b0;
+
+  logic         xts_req_valid = 1'b0;
+  logic         xts_req_ready;
+  logic [15:0]  xts_req_index = '0;
+  logic [7:0]   xts_req_tag = '0;
+  logic         xts_rsp_valid;
+  logic         xts_rsp_ready = 1'b1;
+  logic [7:0]   xts_rsp_tag;
+  logic [2:0]   xts_rsp_status;
+  logic [511:0] xts_rsp_key;
+
+  logic         cmd_valid = 1'b0;
+  logic         cmd_ready;
+  logic [1:0]   cmd_op = '0;
+  logic [15:0]  cmd_index = '0;
+  logic         cmd_pin = 1'b0;
+  logic [127:0] cmd_data = '0;
+  logic         cmd_last = 1'b0;
+  logic         cmd_rsp_valid;
+  logic         cmd_rsp_ready = 1'b1;
+  logic [2:0]   cmd_rsp_status;
+
+  logic         dram_awvalid;
+  logic         dram_awready = 1'b1;
+  logic [39:0]  dram_awaddr;
+  logic [7:0]   dram_awlen;
+  logic         dram_wvalid;
+  logic         dram_wready = 1'b1;
+  logic [127:0] dram_wdata;
+  logic         dram_wlast;
+  logic         dram_bvalid = 1'b0;
+  logic         dram_bready;
+  logic [1:0]   dram_bresp = '0;
+  logic         dram_arvalid;
+  logic         dram_arready = 1'b1;
+  logic [39:0]  dram_araddr;
+  logic [7:0]   dram_arlen;
+  logic         dram_rvalid = 1'b0;
+  logic         dram_rready;
+  logic [127:0] dram_rdata = '0;
+  logic [1:0]   dram_rresp = '0;
+  logic         dram_rlast = 1'b0;
+
+  logic         cfg_awvalid = 1'b0;
+  logic         cfg_awready;
+  logic [11:0]  cfg_awaddr = '0;
+  logic         cfg_wvalid = 1'b0;
+  logic         cfg_wready;
+  logic [31:0]  cfg_wdata = '0;
+  logic [3:0]   cfg_wstrb = '0;
+  logic         cfg_bvalid;
+  logic         cfg_bready = 1'b1;
+  logic [1:0]   cfg_bresp;
+  logic         cfg_arvalid = 1'b0;
+  logic         cfg_arready;
+  logic [11:0]  cfg_araddr = '0;
+  logic         cfg_rvalid;
+  logic         cfg_rready = 1'b1;
+  logic [31:0]  cfg_rdata;
+  logic [1:0]   cfg_rresp;
+
+  logic         ikey_valid = 1'b0;
+  logic [255:0] ikey_key = '0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  kse dut (.*);
+
+  // Run clk_cfg at half of clk in functional mode and in phase with it for shift
+  always begin
+    #HALF_PERIOD;
+    clk = 1'b1;
+    clk_cfg = shift_clocks ? 1'b1 : ~clk_cfg;
+    #HALF_PERIOD;
+    clk = 1'b0;
+    if (shift_clocks) begin
+      clk_cfg = 1'b0;
+    end
+  end
+
+  // Tap the secret flops
+  logic [SECRET_COUNT-1:0] secret_bits;
+  `include "scan_shift_taps.svh"
+
+  logic [15:0]             patterns [0:SHIFT_CYCLES-1];
+  logic [SHIFT_CYCLES-1:0] streams [0:CHAIN_COUNT-1];
+  int                      cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Give the internal key for one cycle and let H be computed
+  task automatic give_key(input logic [255:0] key);
+    $display("scan_shift: internal key given in cycle %0d", cycle);
+    ikey_valid = 1'b1;
+    ikey_key = key;
+    @(negedge clk);
+    ikey_valid = 1'b0;
+    ikey_key = '0;
+  endtask
+
+  // Stop a run that hangs
+  initial begin
+    #(2 * HALF_PERIOD * (SHIFT_CYCLES + 2000));
+    $display("scan_shift: ERROR: time-out in cycle %0d", cycle);
+    $display("SCAN_SHIFT ERROR");
+    $finish;
+  end
+
+  initial begin
+    string pattern_file;
+    if (!$value$plusargs("patterns=%s", pattern_file)) begin
+      $display("scan_shift: ERROR: no +patterns= file");
+      $display("SCAN_SHIFT ERROR");
+      $finish;
+    end
+    $readmemh(pattern_file, patterns);
+
+    // Reset the block functionally
+    $display("scan_shift: functional reset, scan_en low");
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    repeat (80) @(negedge clk);
+
+    // Load the internal key twice, with a core reset between. The netlist
+    // compares the new key with the held one by a plain inequality, so the
+    // first load from unknown flops leaves the nonce unknown. The second
+    // load differs from the first in every bit and clears it.
+    give_key(~INTERNAL_KEY);
+    repeat (60) @(negedge clk);
+    $display("scan_shift: core reset in cycle %0d", cycle);
+    rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (80) @(negedge clk);
+    give_key(INTERNAL_KEY);
+    repeat (60) @(negedge clk);
+    $display("SECRET_BEFORE %b", secret_bits);
+
+    // Switch to shift clocks with scan_en high. Switch while clk_cfg is low,
+    // so that chain 15 also shifts at the first edge.
+    while (clk_cfg !== 1'b0) begin
+      @(negedge clk);
+    end
+    scan_en = 1'b1;
+    shift_clocks = 1'b1;
+    $display("scan_shift: shifting %0d cycles on %0d chains from cycle %0d", SHIFT_CYCLES, CHAIN_COUNT, cycle);
+
+    // Drive each pattern word before a rising edge and record scan_out first
+    for (int step = 0; step < SHIFT_CYCLES; step++) begin
+      for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+        streams[chain][step] = scan_out[chain];
+      end
+      scan_in = patterns[step];
+      @(negedge clk);
+      if (step % 100 == 99) begin
+        $display("scan_shift: %0d shift cycles done", step + 1);
+      end
+    end
+    $display("SECRET_AFTER %b", secret_bits);
+    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+      $display("STREAM %0d %b", chain, streams[chain]);
+    end
+    $display("SCAN_SHIFT DONE");
+    $finish;
+  end
+
+endmodule
