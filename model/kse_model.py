@@ -572,6 +572,15 @@ def _engine_checks(failures):
     _check("install into the freed way", engine.install(5 + 64 * 4, keys[6]), OK, failures)
     _check("unpinned dirty key was spilled", engine.request(5), (OK, keys[0]), failures)
 
+    # Tree PLRU: after a hit on way 1 the victim comes from ways 2 and 3
+    for number, index in enumerate([9, 9 + 64, 9 + 128, 9 + 192]):
+        engine.install(index, keys[number])
+    engine.request(9 + 64)
+    _check("miss to a full set", engine.request(9 + 256), (AUTH_FAIL, 0), failures)
+    _check("PLRU victim is way 2", [engine._find(9 + 64 * n) for n in range(4)],
+           [0, 1, None, 3], failures)
+    _check("victim was spilled", engine.request(9 + 128), (OK, keys[2]), failures)
+
     # Spill write error keeps the victim
     engine.install(7, keys[7])
     engine.dram.write_errors.add(7)
