@@ -219,10 +219,8 @@ exit 0
     if result.returncode != 0 or "probe: extraction done" not in output:
         fail(f"openroad could not route and extract on the cut platform (see {work}/probe.log)")
     spef = read(os.path.join(work, "probe.spef"))
-    if "*D_NET" not in spef:
-        fail("the probe SPEF holds no net")
-    if re.search(r"\*L_\w*\s", spef) is None and "*CONN" not in spef:
-        fail("the probe SPEF is malformed")
+    if "*D_NET" not in spef or "*CONN" not in spef:
+        fail("the probe SPEF holds no extracted net")
     log("openroad read, routed and extracted the cut platform")
 
 
