@@ -44,7 +44,7 @@ $(STAMP_DIR)/synth: kse_inputs_changed $(STAMP_DIR)/platform
 
 # Call the ORFS steps by name so that they rerun whenever the stamp moves,
 # also for a change of settings that ORFS does not track by date
-build/kse/synth.v: $(STAMP_DIR)/synth $(PLATFORM_DONE)
+build/kse/synth.v: $(STAMP_DIR)/synth | $(PLATFORM_DONE)
 	rm -rf build/kse/orfs
 	$(ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth do-synth-report
 	SYNTH_DB=$(SYNTH_RESULTS)/1_synth.odb SYNTH_SUMMARY=build/kse/synth_summary.txt \
@@ -108,3 +108,74 @@ check-floorplan: $(PNR_DIR)/5_place.odb
 # Break copies of the placed database on purpose, where the check must fail
 check-floorplan-selftest: $(PNR_DIR)/5_place.odb
 	$(CHECK_FLOORPLAN) --selftest $(PNR_DIR)/selftest
+
+#
+# Clock tree, routing, ECO and finishing: cts, route, eco, finish, final
+#
+
+# The ECO runs on the routed database ahead of finishing, so that fill, the
+# final views and the GDS always come from the database that sign-off reads.
+# ECO_SPEF may name a SPEF of the routed database (sign-off's, for one);
+# otherwise the ECO extracts its own.
+FLOW_THREADS ?= $(FLOW_CORES)
+ECO_SPEF ?=
+FINAL_LYT = $(PNR_DIR)/objects/klayout.lyt
+FINAL_LEFS = $(addprefix $(PNR_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x21.lef)
+FINAL_CELL_GDS = $(addprefix $(PNR_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+.PHONY: cts route eco finish final gds-layers-selftest
+
+cts: $(PNR_DIR)/6_cts.odb
+route: $(PNR_DIR)/7_route.odb
+eco: $(PNR_DIR)/8_eco.odb
+finish: $(PNR_DIR)/6_final.odb
+final: $(PNR_DIR)/6_final.gds $(PNR_REPORTS)/final.png
+
+# Run one stage with its log, run time and peak memory: $(call route_stage,NAME,COMMAND)
+route_stage = mkdir -p $(PNR_LOGS) $(PNR_REPORTS) && set -o pipefail && \
+  /usr/bin/time -f "$(1): %e s, %M kB peak" -o $(PNR_LOGS)/$(1).time $(2) 2>&1 | tee $(PNR_LOGS)/$(1).log | \
+  { grep -E '^(cts|route|eco|finish|gds_layers):|ERROR|GRT-0116' || true; } && cat $(PNR_LOGS)/$(1).time
+
+$(PNR_DIR)/6_cts.odb: $(PNR_DIR)/5_place.odb $(PNR_SDC) flow/cts.tcl
+	@$(call route_stage,6_cts,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< OUT_DB=$@ \
+	  REPORT_DIR=$(PNR_REPORTS) THREADS=$(FLOW_THREADS) openroad -no_splash -exit -threads $(FLOW_THREADS) flow/cts.tcl)
+
+$(PNR_DIR)/7_route.odb: $(PNR_DIR)/6_cts.odb $(PNR_SDC) flow/route.tcl
+	@$(call route_stage,7_route,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< OUT_DB=$@ \
+	  REPORT_DIR=$(PNR_REPORTS) THREADS=$(FLOW_THREADS) openroad -no_splash -exit -threads $(FLOW_THREADS) flow/route.tcl)
+
+$(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb $(PNR_SDC) flow/eco.tcl
+	@$(call route_stage,8_eco,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< OUT_DB=$@ \
+	  ECO_SPEF=$(ECO_SPEF) REPORT_DIR=$(PNR_REPORTS) THREADS=$(FLOW_THREADS) \
+	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/eco.tcl)
+
+# Fill, final database, DEF, netlist and SPEF
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/8_eco.odb $(PNR_SDC) flow/finish.tcl
+	@$(call route_stage,6_final,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< \
+	  OUT_PREFIX=$(PNR_DIR)/6_final REPORT_DIR=$(PNR_REPORTS) THREADS=$(FLOW_THREADS) \
+	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/finish.tcl)
+
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb
+
+# Stream the GDS with the seven-layer technology
+# The .lyt names its LEFs relative to the DEF's folder, or the signal vias go
+# missing with only a warning. The SRAMs have no layout in the kit and stay
+# empty cells, which sign-off takes as black boxes.
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds_layers.py
+	mkdir -p $(dir $(FINAL_LYT)) $(PNR_LOGS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(FINAL_LYT) --reference-dir $(PNR_DIR) --lef-files $(FINAL_LEFS)
+	set -o pipefail && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=kse -rd in_def=$(PNR_DIR)/6_final.def \
+	  -rd in_files="$(FINAL_CELL_GDS)" -rd seal_file= -rd out_file=$@.part -rd tech_file=$(FINAL_LYT) \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR_LOGS)/6_gds.log | \
+	  { grep -E 'ERROR|WARNING' || true; }
+	set -o pipefail && $(PYTHON_EXE) flow/gds_layers.py --gds $@.part --top kse --lyt $(FINAL_LYT) | tee $(PNR_REPORTS)/final_gds_layers.rpt
+	mv $@.part $@
+
+$(PNR_REPORTS)/final.png: $(PNR_DIR)/6_final.def flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py --def $< --platform $(PNR_PLATFORM) --out $@
+
+# Add one M8 box to a copy of the GDS, which the layer check must refuse
+gds-layers-selftest: $(PNR_DIR)/6_final.gds
+	$(PYTHON_EXE) flow/gds_layers.py --gds $< --top kse --lyt $(FINAL_LYT) --selftest
