@@ -72,6 +72,12 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
+# Give every tie load a tie cell of its own, since repair leaves tie nets alone
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 # Build fanout trees on the wide nets
 # Gain buffering runs on nets of more than 64 loads only (scan_en above all), with the
 # others held. Slew repair alone chained about 600 buffers on scan_en, 1.3 ns end to
