@@ -5,7 +5,7 @@ FLOW_CORES ?= 4
 STAMP := flow/stamp.sh
 STAMP_DIR := build/stamps
 
-.PHONY: platform synth kse_inputs_changed
+.PHONY: platform synth kse_inputs_changed kse_synth_locked
 
 # Run every stamp recipe. A stamp file changes only with its inputs' content.
 kse_inputs_changed:
@@ -43,15 +43,25 @@ $(STAMP_DIR)/synth: kse_inputs_changed $(STAMP_DIR)/platform
 	@$(STAMP) $@ $(SYNTH_SOURCES) flow/config.mk flow/kse_func.sdc flow/synth_report.tcl $(STAMP_DIR)/platform -- "DONT_USE_CELLS=$(SYNTH_DONT_USE)"
 
 # Call the ORFS steps by name so that they rerun whenever the stamp moves,
-# also for a change of settings that ORFS does not track by date
+# also for a change of settings that ORFS does not track by date. Runs from
+# two makes in one checkout share build/kse/orfs, so the second waits on a
+# lock and then finds the netlist already newer than the stamp.
 build/kse/synth.v: $(STAMP_DIR)/synth | $(PLATFORM_DONE)
-	rm -rf build/kse/orfs
-	$(ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth do-synth-report
-	SYNTH_DB=$(SYNTH_RESULTS)/1_synth.odb SYNTH_SUMMARY=build/kse/synth_summary.txt \
-	  openroad -no_splash -exit -threads $(FLOW_CORES) flow/synth_report.tcl
-	@grep "worst slack" $(SYNTH_REPORTS)/1_Post_synthesis.rpt | sed 's/^/synth: ORFS /'
-	cp $(SYNTH_RESULTS)/1_2_yosys.sdc build/kse/synth.sdc
-	cp $(SYNTH_RESULTS)/1_2_yosys.v $@
+	@mkdir -p build/kse
+	flock build/kse/synth.lock $(MAKE) --no-print-directory -f flow/flow.mk kse_synth_locked
+
+kse_synth_locked:
+	@if [ build/kse/synth.v -nt $(STAMP_DIR)/synth ]; then \
+	  echo "synth: build/kse/synth.v is already newer than its stamp"; \
+	else \
+	  rm -rf build/kse/orfs && \
+	  $(ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth do-synth-report && \
+	  SYNTH_DB=$(SYNTH_RESULTS)/1_synth.odb SYNTH_SUMMARY=build/kse/synth_summary.txt \
+	    openroad -no_splash -exit -threads $(FLOW_CORES) flow/synth_report.tcl && \
+	  grep "worst slack" $(SYNTH_REPORTS)/1_Post_synthesis.rpt | sed 's/^/synth: ORFS /' && \
+	  cp $(SYNTH_RESULTS)/1_2_yosys.sdc build/kse/synth.sdc && \
+	  cp $(SYNTH_RESULTS)/1_2_yosys.v build/kse/synth.v; \
+	fi
 
 # Scan swap, called by the placement rules on their own databases after the
 # floorplan and before global placement, as $(call scan_swap,IN_DB,OUT_DB).
