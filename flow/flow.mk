@@ -24,9 +24,10 @@ platform: $(PLATFORM_DONE)
 $(STAMP_DIR)/platform: kse_inputs_changed
 	@$(STAMP) $@ flow/make_platform.py $(PLATFORM_SOURCES)
 
+# Rebuild under a lock, and only if no other make did so meanwhile
 $(PLATFORM_DONE): $(STAMP_DIR)/platform
-	python3 flow/make_platform.py --out $(PLATFORM_DIR)
-	touch $@
+	@mkdir -p build/platform
+	flock build/platform/build.lock sh -c '[ $@ -nt $< ] || { python3 flow/make_platform.py --out $(PLATFORM_DIR) && touch $@; }'
 
 # Keep DFFHQx4 out, because it has no scan twin. This must be given on the
 # command line, since the platform's config.mk overwrites DONT_USE_CELLS.
