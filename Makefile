@@ -27,5 +27,10 @@ signoff: final
 clean:
 	rm -rf build/kse build/platform build/signoff build/model
 
--include model/model.mk
--include flow/flow.mk
+include model/model.mk
+include flow/flow.mk
+include scripts/checks.mk
+
+# Grid feed points for sign-off, regenerated after a floorplan or grid change
+power-sources: build/kse/3_pdn.odb
+	IN_DB=build/kse/3_pdn.odb OUT_TOML=signoff/kse_power.toml openroad -no_splash -exit flow/power_sources.tcl

@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/kse_func.sdc",
-      "flow/kse_shift.sdc"
+      "flow/kse_func.sdc"
     ]
   },
   "goal": {

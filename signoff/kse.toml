@@ -1,5 +1,5 @@
 # Teramo-KSE sign-off configuration
-include = "signoff/kse.limits.toml"
+include = ["signoff/kse.limits.toml", "signoff/kse_power.toml"]
 design = "design.json"
 
 [files]
@@ -31,3 +31,53 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after global placement, so the RTL ties scan_out low"
+
+# Seven-metal technology, written into build/ by flow/make_platform.py
+[platform]
+lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+gds = ["build/platform/asap7_m7/gds/asap7sc7p5t_28_L_220121a.gds", "build/platform/asap7_m7/gds/asap7sc7p5t_28_SL_220121a.gds"]
+
+# Corners, with the extraction rules cut to seven metals
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/platform/asap7_m7/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/platform/asap7_m7/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/platform/asap7_m7/rcx_patterns.rules"
+
+# Ports that the locked limits leave open
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "rst_cfg_n"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.58]
+output_ns = [0.0, 0.58]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Boundary drive and load
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3
