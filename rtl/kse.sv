@@ -88,10 +88,13 @@ module kse
   logic        cfg_ack;
   logic [31:0] cfg_ack_rdata;
   logic        cfg_ack_error;
-  logic        enable;
+  logic        enable_next;
   logic [39:0] table_base;
   logic        key_ready;
+  logic        key_ready_next;
   logic        init_done;
+  logic        init_done_next;
+  logic        port_open_next;
   logic        busy;
   logic        event_hit;
   logic        event_miss;
@@ -147,7 +150,7 @@ module kse
     .cfg_ack           (cfg_ack),
     .cfg_ack_rdata     (cfg_ack_rdata),
     .cfg_ack_error     (cfg_ack_error),
-    .enable            (enable),
+    .enable_next       (enable_next),
     .table_base        (table_base),
     .key_ready         (key_ready),
     .init_done         (init_done),
@@ -164,6 +167,9 @@ module kse
     .error_bad_command (error_bad_command),
     .parity_set        (parity_set)
   );
+
+  // Give the port ready flops the next ENABLE, INIT_DONE and KEY_READY
+  assign port_open_next = enable_next & init_done_next & key_ready_next;
 
   // Tag store
   logic             tag_read;
@@ -196,6 +202,7 @@ module kse
     .clk             (clk),
     .rst_n           (rst_n),
     .init_done       (init_done),
+    .init_done_next  (init_done_next),
     .access_read     (tag_read),
     .access_write    (tag_write),
     .access_set      (tag_set),
@@ -297,9 +304,8 @@ module kse
     .clk                     (clk),
     .rst_n                   (rst_n),
     .scan_en                 (scan_en),
-    .enable                  (enable),
     .init_done               (init_done),
-    .key_ready               (key_ready),
+    .port_open_next          (port_open_next),
     .xts_req_valid           (xts_req_valid),
     .xts_req_ready           (xts_req_ready),
     .xts_req_index           (xts_req_index),
@@ -396,9 +402,7 @@ module kse
     .clk                     (clk),
     .rst_n                   (rst_n),
     .scan_en                 (scan_en),
-    .enable                  (enable),
-    .init_done               (init_done),
-    .key_ready               (key_ready),
+    .port_open_next          (port_open_next),
     .cmd_valid               (cmd_valid),
     .cmd_ready               (cmd_ready),
     .cmd_op                  (cmd_op),
@@ -588,26 +592,27 @@ module kse
 
   // AES-256-GCM unit
   kse_gcm u_gcm (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .ikey_valid  (ikey_valid),
-    .ikey_key    (ikey_key),
-    .key_ready   (key_ready),
-    .key_changed (gcm_key_changed),
-    .op_valid    (gcm_op_valid),
-    .op_ready    (gcm_op_ready),
-    .op_open     (gcm_op_open),
-    .op_nonce    (gcm_op_nonce),
-    .op_index    (gcm_op_index),
-    .op_tag      (gcm_op_tag),
-    .op_data     (gcm_op_data),
-    .blk_valid   (gcm_blk_valid),
-    .blk_num     (gcm_blk_num),
-    .blk_data    (gcm_blk_data),
-    .done_valid  (gcm_done_valid),
-    .done_tag    (gcm_done_tag),
-    .done_tag_ok (gcm_done_tag_ok)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .ikey_valid     (ikey_valid),
+    .ikey_key       (ikey_key),
+    .key_ready      (key_ready),
+    .key_ready_next (key_ready_next),
+    .key_changed    (gcm_key_changed),
+    .op_valid       (gcm_op_valid),
+    .op_ready       (gcm_op_ready),
+    .op_open        (gcm_op_open),
+    .op_nonce       (gcm_op_nonce),
+    .op_index       (gcm_op_index),
+    .op_tag         (gcm_op_tag),
+    .op_data        (gcm_op_data),
+    .blk_valid      (gcm_blk_valid),
+    .blk_num        (gcm_blk_num),
+    .blk_data       (gcm_blk_data),
+    .done_valid     (gcm_done_valid),
+    .done_tag       (gcm_done_tag),
+    .done_tag_ok    (gcm_done_tag_ok)
   );
 
   // DRAM AXI4 manager

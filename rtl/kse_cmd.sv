@@ -6,9 +6,7 @@ module kse_cmd
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         enable,
-  input  logic         init_done,
-  input  logic         key_ready,
+  input  logic         port_open_next,
 
   input  logic         cmd_valid,
   output logic         cmd_ready,
@@ -46,19 +44,24 @@ module kse_cmd
   localparam logic [2:0] RESPOND = 3'd6;
 
   logic [2:0]  state_q;
+  logic [2:0]  state_next;
   logic [1:0]  beat_q;
+  logic [1:0]  beat_next;
   logic [1:0]  code_q;
   logic [15:0] index_q;
   logic        pin_q;
   logic        freed_q;
+  logic        freed_next;
   logic [2:0]  status_q;
-  logic        port_open;
+  logic [2:0]  status_next;
+  logic        ready_q;
+  logic        rsp_valid_q;
   logic        take;
   logic        finish_bad;
 
-  assign port_open = enable & init_done & key_ready;
-  assign cmd_ready = port_open & ((state_q == COLLECT) | (state_q == DRAIN));
-  assign take = cmd_valid & cmd_ready;
+  // Drive the port from flops, computed from the next state
+  assign cmd_ready = ready_q;
+  assign take = cmd_valid & ready_q;
 
   // Check the beat sequence
   always_comb begin
@@ -76,76 +79,92 @@ module kse_cmd
 
   assign error_bad_command = finish_bad;
 
+  // Step the command sequence
+  always_comb begin
+    state_next = state_q;
+    beat_next = beat_q;
+    freed_next = freed_q;
+    status_next = status_q;
+    case (state_q)
+      COLLECT: begin
+        if (take) begin
+          beat_next = beat_q + 2'd1;
+          if (finish_bad) begin
+            state_next = RESPOND;
+            status_next = STATUS_BAD_COMMAND;
+            beat_next = 2'd0;
+          end else if ((beat_q == 2'd0) & (cmd_op != OP_INSTALL)) begin
+            state_next = cmd_last ? ISSUE : DRAIN;
+            beat_next = 2'd0;
+          end else if (beat_q == 2'd3) begin
+            state_next = cmd_last ? ISSUE : DRAIN;
+          end
+        end
+      end
+      DRAIN: begin
+        if (finish_bad) begin
+          state_next = RESPOND;
+          status_next = STATUS_BAD_COMMAND;
+        end
+      end
+      ISSUE: begin
+        if (command_grant) begin
+          state_next = LOOKUP;
+          freed_next = 1'b0;
+        end
+      end
+      LOOKUP: begin
+        if (entry_freed) begin
+          freed_next = 1'b1;
+        end
+        if (command_result_valid) begin
+          if (command_result_accepted) begin
+            state_next = PENDING;
+          end else if (command_result_wait) begin
+            state_next = (freed_q | entry_freed) ? ISSUE : HOLD;
+          end else begin
+            state_next = RESPOND;
+            status_next = command_result_status;
+          end
+        end
+      end
+      HOLD: begin
+        if (entry_freed) begin
+          state_next = ISSUE;
+        end
+      end
+      PENDING: begin
+        if (command_done_valid) begin
+          state_next = RESPOND;
+          status_next = command_done_status;
+        end
+      end
+      RESPOND: begin
+        if (cmd_rsp_ready) begin
+          state_next = COLLECT;
+        end
+      end
+      default: begin
+        state_next = COLLECT;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= COLLECT;
       beat_q <= 2'd0;
       freed_q <= 1'b0;
       status_q <= STATUS_OK;
+      ready_q <= 1'b0;
+      rsp_valid_q <= 1'b0;
     end else begin
-      case (state_q)
-        COLLECT: begin
-          if (take) begin
-            beat_q <= beat_q + 2'd1;
-            if (finish_bad) begin
-              state_q <= RESPOND;
-              status_q <= STATUS_BAD_COMMAND;
-              beat_q <= 2'd0;
-            end else if ((beat_q == 2'd0) & (cmd_op != OP_INSTALL)) begin
-              state_q <= cmd_last ? ISSUE : DRAIN;
-              beat_q <= 2'd0;
-            end else if (beat_q == 2'd3) begin
-              state_q <= cmd_last ? ISSUE : DRAIN;
-            end
-          end
-        end
-        DRAIN: begin
-          if (finish_bad) begin
-            state_q <= RESPOND;
-            status_q <= STATUS_BAD_COMMAND;
-          end
-        end
-        ISSUE: begin
-          if (command_grant) begin
-            state_q <= LOOKUP;
-            freed_q <= 1'b0;
-          end
-        end
-        LOOKUP: begin
-          if (entry_freed) begin
-            freed_q <= 1'b1;
-          end
-          if (command_result_valid) begin
-            if (command_result_accepted) begin
-              state_q <= PENDING;
-            end else if (command_result_wait) begin
-              state_q <= (freed_q | entry_freed) ? ISSUE : HOLD;
-            end else begin
-              state_q <= RESPOND;
-              status_q <= command_result_status;
-            end
-          end
-        end
-        HOLD: begin
-          if (entry_freed) begin
-            state_q <= ISSUE;
-          end
-        end
-        PENDING: begin
-          if (command_done_valid) begin
-            state_q <= RESPOND;
-            status_q <= command_done_status;
-          end
-        end
-        RESPOND: begin
-          if (cmd_rsp_ready) begin
-            state_q <= COLLECT;
-          end
-        end
-        default: begin
-          state_q <= COLLECT;
-        end
-      endcase
+      state_q <= state_next;
+      beat_q <= beat_next;
+      freed_q <= freed_next;
+      status_q <= status_next;
+      ready_q <= port_open_next & ((state_next == COLLECT) | (state_next == DRAIN));
+      rsp_valid_q <= state_next == RESPOND;
     end
   end
 
@@ -184,7 +203,7 @@ module kse_cmd
   assign command_code = code_q;
   assign command_index = index_q;
   assign install_pin = pin_q;
-  assign cmd_rsp_valid = state_q == RESPOND;
+  assign cmd_rsp_valid = rsp_valid_q;
   assign cmd_rsp_status = status_q;
 
 endmodule

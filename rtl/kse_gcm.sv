@@ -7,6 +7,7 @@ module kse_gcm (
   input  logic         ikey_valid,
   input  logic [255:0] ikey_key,
   output logic         key_ready,
+  output logic         key_ready_next,
   output logic         key_changed,
   input  logic         op_valid,
   output logic         op_ready,
@@ -100,6 +101,7 @@ module kse_gcm (
   end
 
   assign key_ready   = key_ready_q;
+  assign key_ready_next = rst_n && (key_ready_q || (!key_take && hash_key_load));
   assign key_changed = key_changed_q;
 
   // Sequence the operation

@@ -6,9 +6,8 @@ module kse_lookup
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         enable,
   input  logic         init_done,
-  input  logic         key_ready,
+  input  logic         port_open_next,
 
   input  logic         xts_req_valid,
   output logic         xts_req_ready,
@@ -147,12 +146,18 @@ module kse_lookup
   logic        stall;
   logic        advance;
 
-  // Request register
+  // Request register and skid slot
   logic        request_valid_q;
   logic [15:0] request_index_q;
   logic [7:0]  request_tag_q;
+  logic        skid_valid_q;
+  logic [15:0] skid_index_q;
+  logic [7:0]  skid_tag_q;
+  logic        request_ready_q;
   logic        request_grant;
   logic        request_take;
+  logic        request_free;
+  logic        skid_valid_next;
 
   // Replay queue
   logic [15:0] queue_index_q [4];
@@ -297,23 +302,43 @@ module kse_lookup
   end
 
   // Accept new requests
-  assign xts_req_ready = enable & init_done & key_ready & (queue_count_q == 3'd0) & (~request_valid_q | request_grant);
-  assign request_take = xts_req_valid & xts_req_ready;
+  // The ready comes from a flop, so a request can arrive in the cycle after
+  // the request register filled. The skid slot takes it, and the ready falls
+  // while the skid slot is full.
+  assign xts_req_ready = request_ready_q;
+  assign request_take = xts_req_valid & request_ready_q;
+  assign request_free = ~request_valid_q | request_grant;
+  assign skid_valid_next = request_free ? skid_valid_q & request_take : skid_valid_q | request_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid_q <= 1'b0;
-    end else if (request_take) begin
-      request_valid_q <= 1'b1;
-    end else if (request_grant) begin
-      request_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      request_ready_q <= 1'b0;
+    end else begin
+      if (request_free) begin
+        request_valid_q <= skid_valid_q | request_take;
+      end
+      skid_valid_q <= skid_valid_next;
+      request_ready_q <= port_open_next & (queue_count_q == 3'd0) & ~skid_valid_next;
+    end
+  end
+
+  // Load the request register from the skid slot first
+  always_ff @(posedge clk) begin
+    if (request_free & skid_valid_q) begin
+      request_index_q <= skid_index_q;
+      request_tag_q <= skid_tag_q;
+    end else if (request_free & request_take) begin
+      request_index_q <= xts_req_index;
+      request_tag_q <= xts_req_tag;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_take) begin
-      request_index_q <= xts_req_index;
-      request_tag_q <= xts_req_tag;
+    if (request_take & (skid_valid_q | ~request_free)) begin
+      skid_index_q <= xts_req_index;
+      skid_tag_q <= xts_req_tag;
     end
   end
 

@@ -13,7 +13,7 @@ module kse_regs (
   output logic [31:0] cfg_ack_rdata,
   output logic        cfg_ack_error,
 
-  output logic        enable,
+  output logic        enable_next,
   output logic [39:0] table_base,
   input  logic        key_ready,
   input  logic        init_done,
@@ -70,15 +70,18 @@ module kse_regs (
   logic [31:4] base_low_q;
   logic [7:0]  base_high_q;
 
+  // Give the next ENABLE to the port ready flops
+  assign enable_next = rst_n && ((write_access && offset == ADDR_CTRL && cfg_req_wstrb[0]) ? cfg_req_wdata[0] : enable_q);
+
+  always_ff @(posedge clk) begin
+    enable_q <= enable_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enable_q    <= 1'b0;
       base_low_q  <= '0;
       base_high_q <= '0;
     end else if (write_access) begin
-      if (offset == ADDR_CTRL && cfg_req_wstrb[0]) begin
-        enable_q <= cfg_req_wdata[0];
-      end
       if (offset == ADDR_TABLE_BASE_LO) begin
         if (cfg_req_wstrb[0]) begin
           base_low_q[7:4] <= cfg_req_wdata[7:4];
@@ -99,7 +102,6 @@ module kse_regs (
     end
   end
 
-  assign enable     = enable_q;
   assign table_base = {base_high_q, base_low_q, 4'h0};
 
   // Collect sticky errors, a new error winning over a clearing write

@@ -6,6 +6,7 @@ module kse_tag_store
   input  logic        clk,
   input  logic        rst_n,
   output logic        init_done,
+  output logic        init_done_next,
 
   input  logic        access_read,
   input  logic [3:0]  access_write,
@@ -58,6 +59,7 @@ module kse_tag_store
   // Clear walk after reset
   assign walking = ~walk_set_q[6];
   assign init_done = walk_set_q[6];
+  assign init_done_next = rst_n & (walk_set_q[6] | (walk_set_q == 7'd63));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
