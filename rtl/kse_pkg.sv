@@ -3,7 +3,9 @@
 package kse_pkg;
 
   // GHASH multiplier digit in bits
-  localparam int GHASH_DIGIT = 8;
+  // Trial synthesis gave 43,871 cells at 8 and 46,167 at 16, so 16 comes
+  // nearest the planned 48,000. The wrap bound is then 112 cycles.
+  localparam int GHASH_DIGIT = 16;
 
   // Response status codes
   localparam logic [2:0] STATUS_OK          = 3'd0;
