@@ -659,8 +659,37 @@ module kse_lookup
     .gated_clk (rsp_clk)
   );
 
-  always_ff @(posedge rsp_clk) begin
-    rsp_key_q <= buffer_pop ? buffer_key[buffer_read_q] : s5_key;
+  // Select the response key per stripe from flop copies
+  // A load from the buffer happens exactly when the buffer holds a key at its
+  // read slot, so the select needs no xts_rsp_ready term. Each stripe has its
+  // own copy, and every copy feeds back on itself so that synthesis keeps
+  // all four instead of merging them into one flop for 512 mux bits.
+  logic       head_fill;
+  logic       other_valid_next;
+  logic [3:0] rsp_from_buffer_q;
+  logic [3:0] rsp_slot_q;
+
+  assign head_fill = s5_to_buffer & (buffer_write_q == buffer_read_q);
+  assign other_valid_next = buffer_valid_q[~buffer_read_q] | (s5_to_buffer & (buffer_write_q != buffer_read_q));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_from_buffer_q <= 4'b0000;
+      rsp_slot_q <= 4'b0000;
+    end else begin
+      rsp_from_buffer_q <= buffer_pop ? {4{other_valid_next}} : rsp_from_buffer_q | {4{head_fill}};
+      rsp_slot_q <= rsp_slot_q ^ {4{buffer_pop}};
+    end
+  end
+
+  for (genvar stripe = 0; stripe < 4; stripe++) begin : g_rsp_key
+    always_ff @(posedge rsp_clk) begin
+      if (rsp_from_buffer_q[stripe]) begin
+        rsp_key_q[128*stripe +: 128] <= buffer_key[rsp_slot_q[stripe]][128*stripe +: 128];
+      end else begin
+        rsp_key_q[128*stripe +: 128] <= s5_key[128*stripe +: 128];
+      end
+    end
   end
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_buffer
