@@ -179,6 +179,7 @@ module kse
   logic [2:0]       tag_state;
   logic             tag_capture;
   logic [15:0]      tag_compare_index;
+  logic [5:0]       tag_compare_set;
   logic [3:0]       s3_match;
   logic [3:0]       s3_valid;
   logic [3:0]       s3_dirty;
@@ -210,6 +211,7 @@ module kse
     .access_state    (tag_state),
     .s2_capture      (tag_capture),
     .s2_index        (tag_compare_index),
+    .s2_set          (tag_compare_set),
     .s3_match        (s3_match),
     .s3_valid        (s3_valid),
     .s3_dirty        (s3_dirty),
@@ -322,6 +324,7 @@ module kse
     .tag_state               (tag_state),
     .tag_capture             (tag_capture),
     .tag_compare_index       (tag_compare_index),
+    .tag_compare_set         (tag_compare_set),
     .s3_match                (s3_match),
     .s3_valid                (s3_valid),
     .s3_dirty                (s3_dirty),
@@ -447,8 +450,12 @@ module kse
   kse_miss_table u_miss_table (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .s3_capture          (tag_capture),
+    .s2_index            (tag_compare_index),
+    .s2_set              (tag_compare_set),
     .s3_index            (s3_index),
     .s3_set              (s3_set),
+    .s3_way_index        (s3_way_index),
     .entry_held          (entry_held),
     .entry_reserved      (entry_reserved),
     .entry_index_match   (entry_index_match),

@@ -26,6 +26,7 @@ module kse_lookup
   output logic [2:0]   tag_state,
   output logic         tag_capture,
   output logic [15:0]  tag_compare_index,
+  output logic [5:0]   tag_compare_set,
   input  logic [3:0]   s3_match,
   input  logic [3:0]   s3_valid,
   input  logic [3:0]   s3_dirty,
@@ -351,6 +352,7 @@ module kse_lookup
   assign tag_state = grant_tag_state;
   assign tag_capture = advance;
   assign tag_compare_index = s2_q.index;
+  assign tag_compare_set = s2_q.set;
 
   // Advance S2 and S3
   always_ff @(posedge clk) begin

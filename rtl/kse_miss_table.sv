@@ -6,8 +6,12 @@ module kse_miss_table
   input  logic         clk,
   input  logic         rst_n,
 
+  input  logic         s3_capture,
+  input  logic [15:0]  s2_index,
+  input  logic [5:0]   s2_set,
   input  logic [15:0]  s3_index,
   input  logic [5:0]   s3_set,
+  input  logic [3:0][15:0] s3_way_index,
   output logic [3:0]   entry_held,
   output logic [3:0]   entry_reserved,
   output logic         entry_index_match,
@@ -145,6 +149,44 @@ module kse_miss_table
   logic             spill_now_waiting;
   logic             reload_now_waiting;
 
+  // Compare the S2 op with every entry, for S3
+  // An entry allocated at the same edge still holds its old fields, so its
+  // compares are taken from the allocating op instead. The victim index of
+  // an allocation is the tag word of the way that it takes.
+  logic [7:0] index_equal_q;
+  logic [7:0] victim_equal_q;
+  logic [7:0] set_equal_q;
+  logic [3:0] way_equal;
+  logic       index_equal_alloc;
+  logic       victim_equal_alloc;
+  logic       set_equal_alloc;
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      way_equal[way] = s3_way_index[way] == s2_index;
+    end
+  end
+
+  assign index_equal_alloc = s3_index == s2_index;
+  assign victim_equal_alloc = |(alloc_way & way_equal);
+  assign set_equal_alloc = s3_set == s2_set;
+
+  always_ff @(posedge clk) begin
+    if (s3_capture) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        if (alloc_valid & (tail_q == 3'(entry))) begin
+          index_equal_q[entry] <= index_equal_alloc;
+          victim_equal_q[entry] <= victim_equal_alloc;
+          set_equal_q[entry] <= set_equal_alloc;
+        end else begin
+          index_equal_q[entry] <= index_q[entry] == s2_index;
+          victim_equal_q[entry] <= victim_index_q[entry] == s2_index;
+          set_equal_q[entry] <= set_q[entry] == s2_set;
+        end
+      end
+    end
+  end
+
   // Search in S3
   logic [7:0] index_hit;
   logic [7:0] victim_hit;
@@ -155,9 +197,9 @@ module kse_miss_table
     entry_reserved = 4'b0000;
     entry_fail_status = 3'd0;
     for (int entry = 0; entry < 8; entry++) begin
-      index_hit[entry] = live_q[entry] & open_q[entry] & (kind_q[entry] != ENTRY_EVICT) & (index_q[entry] == s3_index);
-      victim_hit[entry] = live_q[entry] & victim_valid_q[entry] & (victim_index_q[entry] == s3_index);
-      set_hit[entry] = live_q[entry] & (set_q[entry] == s3_set);
+      index_hit[entry] = live_q[entry] & open_q[entry] & (kind_q[entry] != ENTRY_EVICT) & index_equal_q[entry];
+      victim_hit[entry] = live_q[entry] & victim_valid_q[entry] & victim_equal_q[entry];
+      set_hit[entry] = live_q[entry] & set_equal_q[entry];
       entry_reserved = entry_reserved | (way_q[entry] & {4{set_hit[entry]}});
       entry_held = entry_held | (way_q[entry] & {4{set_hit[entry] & holding_q[entry]}});
       entry_fail_status = entry_fail_status | (fail_status_q[entry] & {3{index_hit[entry]}});

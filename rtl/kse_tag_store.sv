@@ -16,6 +16,7 @@ module kse_tag_store
 
   input  logic        s2_capture,
   input  logic [15:0] s2_index,
+  input  logic [5:0]  s2_set,
 
   output logic [3:0]  s3_match,
   output logic [3:0]  s3_valid,
@@ -104,9 +105,49 @@ module kse_tag_store
     end
   end
 
-  // Read pinned and PLRU bits of the S3 set
-  assign pinned = pinned_q[s3_set];
-  assign plru_row = plru_q[s3_set];
+  // Read pinned and PLRU bits of the S2 set for S3
+  // An update by the S3 op at the same edge is merged in, so the op behind
+  // sees it.
+  logic [3:0] pinned_next_row;
+  logic [2:0] plru_next_row;
+  logic [3:0] pinned_row_q;
+  logic [2:0] plru_row_q;
+
+  always_comb begin
+    pinned_next_row = pinned_q[s2_set];
+    plru_next_row = plru_q[s2_set];
+    if (s3_set == s2_set) begin
+      if (pin_valid) begin
+        for (int way = 0; way < 4; way++) begin
+          if (pin_ways[way]) begin
+            pinned_next_row[way] = pin_value;
+          end
+        end
+      end
+      if (touch_valid) begin
+        if (touch_way[0] | touch_way[1]) begin
+          plru_next_row[0] = 1'b1;
+          plru_next_row[1] = touch_way[0];
+        end else begin
+          plru_next_row[0] = 1'b0;
+          plru_next_row[2] = touch_way[2];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pinned_row_q <= 4'b0000;
+      plru_row_q <= 3'b000;
+    end else if (s2_capture) begin
+      pinned_row_q <= pinned_next_row;
+      plru_row_q <= plru_next_row;
+    end
+  end
+
+  assign pinned = pinned_row_q;
+  assign plru_row = plru_row_q;
   assign s3_all_pinned = &pinned;
 
   // Select the victim
