@@ -251,8 +251,6 @@ module kse_dram_axi (
   logic [1:0]  r_burst_q;
   logic [2:0]  r_beat_q;
   logic        read_error_q;
-  logic        rd_done_q;
-  logic        rd_error_q;
 
   logic [8:0]  read_page_beats;
   logic        read_split;
@@ -281,12 +279,7 @@ module kse_dram_axi (
       r_burst_q      <= '0;
       r_beat_q       <= '0;
       read_error_q   <= 1'b0;
-      rd_done_q      <= 1'b0;
-      rd_error_q     <= 1'b0;
     end else begin
-      rd_done_q  <= read_complete;
-      rd_error_q <= read_complete && (read_error_q || rerror_q);
-
       if (read_start) begin
         read_busy_q    <= 1'b1;
         read_address_q <= entry_address(table_base, rd_index);
@@ -308,8 +301,9 @@ module kse_dram_axi (
   assign rd_beat_valid = read_beat;
   assign rd_beat_num   = r_beat_q;
   assign rd_beat_data  = rdata_q;
-  assign rd_done       = rd_done_q;
-  assign rd_error      = rd_error_q;
+  // Report the end of the job with its last beat
+  assign rd_done       = read_complete;
+  assign rd_error      = read_complete && (read_error_q || rerror_q);
 
   // Drive the read address slice
   logic        arvalid_q;

@@ -80,7 +80,6 @@ module kse_miss_table
   localparam logic [1:0] ENTRY_EVICT   = 2'd2;
 
   localparam logic [3:0] HEAD_IDLE       = 4'd0;
-  localparam logic [3:0] HEAD_START      = 4'd1;
   localparam logic [3:0] HEAD_SPILL_READ = 4'd2;
   localparam logic [3:0] HEAD_WAIT       = 4'd3;
   localparam logic [3:0] HEAD_FILL       = 4'd4;
@@ -408,39 +407,36 @@ module kse_miss_table
       end
 
       case (state_q)
+        // Start the head entry in the cycle after it is allocated
         HEAD_IDLE: begin
           if (live_q[head_q]) begin
-            state_q <= HEAD_START;
-          end
-        end
-
-        HEAD_START: begin
-          spill_wait_q <= 1'b0;
-          spill_failed_q <= 1'b0;
-          reload_wait_q <= 1'b0;
-          reload_status_q <= STATUS_OK;
-          answered_q <= 1'b0;
-          do_retire_q <= 1'b0;
-          tag_state_q <= TAG_INVALID;
-          tag_pin_q <= 1'b0;
-          do_answer_q <= 1'b0;
-          answer_status_q <= STATUS_OK;
-          answer_read_q <= 1'b0;
-          answer_way_q <= way_q[head_q];
-          back_to_wait_q <= 1'b0;
-          do_command_q <= head_kind != ENTRY_MISS;
-          command_status_q <= STATUS_OK;
-          restore_q <= 1'b0;
-          stripe_q <= 2'd0;
-          if ((head_kind == ENTRY_MISS) & cancel_q[head_q]) begin
-            // Answer from the restored slot and give back the reserved way
-            do_answer_q <= 1'b1;
-            answer_read_q <= 1'b1;
-            answer_way_q <= cancel_way_q[head_q];
-            state_q <= HEAD_TAG;
-          end else begin
-            reload_wait_q <= head_kind == ENTRY_MISS;
-            state_q <= victim_dirty_q[head_q] ? HEAD_SPILL_READ : HEAD_WAIT;
+            spill_wait_q <= 1'b0;
+            spill_failed_q <= 1'b0;
+            reload_wait_q <= 1'b0;
+            reload_status_q <= STATUS_OK;
+            answered_q <= 1'b0;
+            do_retire_q <= 1'b0;
+            tag_state_q <= TAG_INVALID;
+            tag_pin_q <= 1'b0;
+            do_answer_q <= 1'b0;
+            answer_status_q <= STATUS_OK;
+            answer_read_q <= 1'b0;
+            answer_way_q <= way_q[head_q];
+            back_to_wait_q <= 1'b0;
+            do_command_q <= head_kind != ENTRY_MISS;
+            command_status_q <= STATUS_OK;
+            restore_q <= 1'b0;
+            stripe_q <= 2'd0;
+            if ((head_kind == ENTRY_MISS) & cancel_q[head_q]) begin
+              // Answer from the restored slot and give back the reserved way
+              do_answer_q <= 1'b1;
+              answer_read_q <= 1'b1;
+              answer_way_q <= cancel_way_q[head_q];
+              state_q <= HEAD_TAG;
+            end else begin
+              reload_wait_q <= head_kind == ENTRY_MISS;
+              state_q <= victim_dirty_q[head_q] ? HEAD_SPILL_READ : HEAD_WAIT;
+            end
           end
         end
 
@@ -607,7 +603,7 @@ module kse_miss_table
 
   // Start the DRAM work of the head entry
   assign spill_index = victim_index_q[head_q];
-  assign reload_start = (state_q == HEAD_START) & (head_kind == ENTRY_MISS) & ~cancel_q[head_q];
+  assign reload_start = (state_q == HEAD_IDLE) & live_q[head_q] & (head_kind == ENTRY_MISS) & ~cancel_q[head_q];
   assign reload_index = index_q[head_q];
   assign retire_start = (state_q == HEAD_RETIRE) & do_retire_q;
   assign retire_index = index_q[head_q];

@@ -115,14 +115,27 @@ module kse_spill_ctrl
   end
 
   // Share the GCM unit, sealing first
-  assign gcm_op_valid = (write_state_q == WRITE_SEAL) | (read_state_q == READ_OPEN);
-  assign gcm_op_open = write_state_q != WRITE_SEAL;
+  // A seal is offered in the cycle that the victim reaches the spill buffer,
+  // and an open in the cycle of the last R beat. GCM takes the data blocks
+  // and the expected tag only later, after the buffers have loaded them.
+  logic seal_now;
+  logic seal_request;
+  logic open_now;
+  logic open_request;
+
+  assign seal_now = (write_state_q == WRITE_IDLE) & spill_capture;
+  assign seal_request = seal_now | (write_state_q == WRITE_SEAL);
+  assign open_now = (read_state_q == READ_BEATS) & rd_done & ~rd_error & ~retired_q;
+  assign open_request = open_now | (read_state_q == READ_OPEN);
+
+  assign gcm_op_valid = seal_request | open_request;
+  assign gcm_op_open = ~seal_request;
   assign gcm_op_nonce = gcm_op_open ? fill_nonce_q : secret_nonce_q;
-  assign gcm_op_index = gcm_op_open ? read_index_q : write_index_q;
+  assign gcm_op_index = gcm_op_open ? read_index_q : seal_now ? spill_index : write_index_q;
   assign gcm_op_tag = fill_tag_q;
-  assign gcm_op_data = ~opening & (sealing | (write_state_q == WRITE_SEAL)) ? spill_data : fill_data;
-  assign seal_accept = (write_state_q == WRITE_SEAL) & gcm_op_ready;
-  assign open_accept = (read_state_q == READ_OPEN) & (write_state_q != WRITE_SEAL) & gcm_op_ready;
+  assign gcm_op_data = ~opening & (sealing | seal_request) ? spill_data : fill_data;
+  assign seal_accept = seal_request & gcm_op_ready;
+  assign open_accept = open_request & ~seal_request & gcm_op_ready;
   assign sealing = write_state_q == WRITE_SEALING;
   assign opening = read_state_q == READ_OPENING;
 
@@ -136,7 +149,7 @@ module kse_spill_ctrl
         WRITE_IDLE: begin
           if (spill_capture) begin
             write_retire_q <= 1'b0;
-            write_state_q <= WRITE_SEAL;
+            write_state_q <= seal_accept ? WRITE_SEALING : WRITE_SEAL;
           end else if (retire_start) begin
             write_retire_q <= 1'b1;
             write_state_q <= WRITE_ISSUE;
@@ -149,7 +162,7 @@ module kse_spill_ctrl
         end
         WRITE_SEALING: begin
           if (gcm_done_valid) begin
-            write_state_q <= WRITE_ISSUE;
+            write_state_q <= wr_ready ? WRITE_WAIT : WRITE_ISSUE;
           end
         end
         WRITE_ISSUE: begin
@@ -215,7 +228,8 @@ module kse_spill_ctrl
     assign spill_data[128*block +: 128] = block_q;
   end
 
-  assign wr_valid = write_state_q == WRITE_ISSUE;
+  // Offer the write with the last sealed block, because the tag beat is sent last
+  assign wr_valid = (write_state_q == WRITE_ISSUE) | (sealing & gcm_done_valid);
   assign wr_index = write_index_q;
   assign wr_retire = write_retire_q;
   assign wr_entry = {spill_tag_q, spill_data, write_retire_q ? RETIRED_BEAT : {64'h0, spill_nonce_q}};
@@ -243,7 +257,11 @@ module kse_spill_ctrl
         end
         READ_BEATS: begin
           if (rd_done) begin
-            read_state_q <= (rd_error | retired_q) ? READ_IDLE : READ_OPEN;
+            if (rd_error | retired_q) begin
+              read_state_q <= READ_IDLE;
+            end else begin
+              read_state_q <= open_accept ? READ_OPENING : READ_OPEN;
+            end
           end
         end
         READ_OPEN: begin
