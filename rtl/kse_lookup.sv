@@ -165,6 +165,7 @@ module kse_lookup
   logic [7:0]  queue_tag_q [4];
   logic [1:0]  queue_head_q;
   logic [2:0]  queue_count_q;
+  logic [2:0]  queue_count_next;
   logic [2:0]  queue_issued_q;
   logic [1:0]  queue_issue_slot;
   logic        queue_ready;
@@ -305,7 +306,7 @@ module kse_lookup
   // Accept new requests
   // The ready comes from a flop, so a request can arrive in the cycle after
   // the request register filled. The skid slot takes it, and the ready falls
-  // while the skid slot is full.
+  // while the skid slot is full or a replay is queued.
   assign xts_req_ready = request_ready_q;
   assign request_take = xts_req_valid & request_ready_q;
   assign request_free = ~request_valid_q | request_grant;
@@ -321,7 +322,7 @@ module kse_lookup
         request_valid_q <= skid_valid_q | request_take;
       end
       skid_valid_q <= skid_valid_next;
-      request_ready_q <= port_open_next & (queue_count_q == 3'd0) & ~skid_valid_next;
+      request_ready_q <= port_open_next & (queue_count_next == 3'd0) & ~skid_valid_next;
     end
   end
 
@@ -510,6 +511,7 @@ module kse_lookup
   assign queue_push = (request_replay & ~s3_q.from_queue) | (advance & request_squashed & ~s3_q.from_queue);
   assign queue_pop = advance & request_op & s3_q.from_queue & ~request_replay;
   assign queue_rewind = request_replay & s3_q.from_queue;
+  assign queue_count_next = queue_count_q + {2'b00, queue_push} - {2'b00, queue_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -520,7 +522,7 @@ module kse_lookup
       if (queue_pop) begin
         queue_head_q <= queue_head_q + 2'd1;
       end
-      queue_count_q <= queue_count_q + {2'b00, queue_push} - {2'b00, queue_pop};
+      queue_count_q <= queue_count_next;
       if (queue_rewind) begin
         queue_issued_q <= 3'd0;
       end else begin
