@@ -26,7 +26,8 @@ module kse_tb_axil (
   input  logic [1:0]  rresp
 );
 
-  localparam int TIMEOUT_CYCLES = 400;
+  localparam int  TIMEOUT_CYCLES = 400;
+  localparam real DRIVE_DELAY = 0.1;
 
   int     errors;
   int     accesses;
@@ -79,11 +80,11 @@ module kse_tb_axil (
   end
 
   task automatic drop_valids();
-    awvalid <= 1'b0;
-    wvalid <= 1'b0;
-    arvalid <= 1'b0;
-    bready <= 1'b0;
-    rready <= 1'b0;
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
+    bready = 1'b0;
+    rready = 1'b0;
   endtask
 
   // Write one register; done is 0 when the transfer was dropped by rst_cfg_n
@@ -91,6 +92,10 @@ module kse_tb_axil (
                        output logic [1:0] resp, output bit done);
     bit aw_done;
     bit w_done;
+    bit aw_taken;
+    bit w_taken;
+    bit b_taken;
+    bit in_reset;
     int waited;
     busy = 1'b1;
     accesses++;
@@ -101,35 +106,41 @@ module kse_tb_axil (
       @(posedge clk_cfg);
     end
     start_cycle = cfg_cycle;
-    awvalid <= 1'b1;
-    awaddr <= addr;
-    wvalid <= 1'b1;
-    wdata <= data;
-    wstrb <= strb;
-    bready <= 1'b1;
+    #(DRIVE_DELAY);
+    awvalid = 1'b1;
+    awaddr = addr;
+    wvalid = 1'b1;
+    wdata = data;
+    wstrb = strb;
+    bready = 1'b1;
     aw_done = 1'b0;
     w_done = 1'b0;
     waited = 0;
     forever begin
       @(posedge clk_cfg);
-      if (!rst_cfg_n) begin
+      in_reset = !rst_cfg_n;
+      aw_taken = awvalid && awready;
+      w_taken = wvalid && wready;
+      b_taken = aw_done && w_done && bvalid && bready;
+      resp = bresp;
+      #(DRIVE_DELAY);
+      if (in_reset) begin
         drop_valids();
         busy = 1'b0;
         return;
       end
-      if (awvalid && awready) begin
+      if (aw_taken) begin
         aw_done = 1'b1;
-        awvalid <= 1'b0;
-        accept_cycle = cfg_cycle;
+        awvalid = 1'b0;
+        accept_cycle = cfg_cycle - 1;
       end
-      if (wvalid && wready) begin
+      if (w_taken) begin
         w_done = 1'b1;
-        wvalid <= 1'b0;
+        wvalid = 1'b0;
       end
-      if (aw_done && w_done && bvalid && bready) begin
-        resp = bresp;
+      if (b_taken) begin
         done = 1'b1;
-        bready <= 1'b0;
+        bready = 1'b0;
         break;
       end
       waited++;
@@ -145,6 +156,9 @@ module kse_tb_axil (
   task automatic read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
                       output bit done);
     bit ar_done;
+    bit ar_taken;
+    bit r_taken;
+    bit in_reset;
     int waited;
     busy = 1'b1;
     accesses++;
@@ -156,28 +170,34 @@ module kse_tb_axil (
       @(posedge clk_cfg);
     end
     start_cycle = cfg_cycle;
-    arvalid <= 1'b1;
-    araddr <= addr;
-    rready <= 1'b1;
+    #(DRIVE_DELAY);
+    arvalid = 1'b1;
+    araddr = addr;
+    rready = 1'b1;
     ar_done = 1'b0;
     waited = 0;
     forever begin
       @(posedge clk_cfg);
-      if (!rst_cfg_n) begin
+      in_reset = !rst_cfg_n;
+      ar_taken = arvalid && arready;
+      r_taken = (ar_done || ar_taken) && rvalid && rready;
+      data = rdata;
+      resp = rresp;
+      #(DRIVE_DELAY);
+      if (in_reset) begin
         drop_valids();
         busy = 1'b0;
+        data = '0;
         return;
       end
-      if (arvalid && arready) begin
+      if (ar_taken) begin
         ar_done = 1'b1;
-        arvalid <= 1'b0;
-        accept_cycle = cfg_cycle;
+        arvalid = 1'b0;
+        accept_cycle = cfg_cycle - 1;
       end
-      if (ar_done && rvalid && rready) begin
-        data = rdata;
-        resp = rresp;
+      if (r_taken) begin
         done = 1'b1;
-        rready <= 1'b0;
+        rready = 1'b0;
         break;
       end
       waited++;

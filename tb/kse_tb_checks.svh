@@ -5,6 +5,9 @@
   localparam int JOB_RETIRE  = 1;
   localparam int JOB_PRELOAD = 3;
 
+  // Inputs that a task drives change this long after the clock edge
+  localparam real DRIVE_DELAY = 0.1;
+
   // Reporting
   int     fail_count;
   int     check_count;
@@ -808,22 +811,24 @@
 
   // Present the internal key after a core reset, held or as a one-cycle pulse
   task automatic present_key();
-    ikey_key <= internal_key;
+    ikey_key = internal_key;
     if (ikey_pulse) begin
-      ikey_valid <= 1'b0;
+      ikey_valid = 1'b0;
       fork
         begin
           int delay;
           delay = $urandom_range(70, 1);
           repeat (delay) @(posedge clk);
-          ikey_valid <= 1'b1;
+          #(DRIVE_DELAY);
+          ikey_valid = 1'b1;
           @(posedge clk);
-          ikey_valid <= 1'b0;
-          ikey_key <= ~internal_key;
+          #(DRIVE_DELAY);
+          ikey_valid = 1'b0;
+          ikey_key = ~internal_key;
         end
       join_none
     end else begin
-      ikey_valid <= 1'b1;
+      ikey_valid = 1'b1;
     end
   endtask
 
@@ -840,38 +845,44 @@
   // Hold rst_n low for a number of clk cycles from the next edge
   task automatic core_reset(input int length);
     @(posedge clk);
-    rst_n <= 1'b0;
-    ikey_valid <= 1'b0;
+    #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    ikey_valid = 1'b0;
     @(posedge clk);
     drop_in_flight();
     repeat (length - 1) @(posedge clk);
     values_from_dram(cycle);
     key_taken();
-    rst_n <= 1'b1;
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
     present_key();
   endtask
 
   // Hold rst_cfg_n low for a number of clk_cfg cycles from the next clk_cfg edge
   task automatic cfg_reset(input int length);
     @(posedge clk_cfg);
-    rst_cfg_n <= 1'b0;
+    #(DRIVE_DELAY);
+    rst_cfg_n = 1'b0;
     repeat (length) @(posedge clk_cfg);
-    rst_cfg_n <= 1'b1;
+    #(DRIVE_DELAY);
+    rst_cfg_n = 1'b1;
   endtask
 
   task automatic both_reset(input int length);
     @(posedge clk_cfg);
-    rst_n <= 1'b0;
-    rst_cfg_n <= 1'b0;
-    ikey_valid <= 1'b0;
+    #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    ikey_valid = 1'b0;
     @(posedge clk);
     drop_in_flight();
     @(posedge clk_cfg);
     repeat (length - 1) @(posedge clk_cfg);
     values_from_dram(cycle);
     key_taken();
-    rst_n <= 1'b1;
-    rst_cfg_n <= 1'b1;
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    rst_cfg_n = 1'b1;
     present_key();
   endtask
 
@@ -910,8 +921,9 @@
     repeat (8) @(posedge clk);
     @(posedge clk_cfg);
     key_taken();
-    rst_n <= 1'b1;
-    rst_cfg_n <= 1'b1;
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    rst_cfg_n = 1'b1;
     present_key();
     enable_engine();
   endtask

@@ -457,8 +457,8 @@ module kse_tb_dram (
         after_first_reset <= 1'b1;
       end
       reset_edges <= 0;
-      // Check the manager's handshake rules, allowing the first edge after reset for the readies
-      if ((!bready || !rready) && reset_edges == 0) begin
+      // Check the manager's handshake rules
+      if (!bready || !rready) begin
         report_error("dram_bready or dram_rready is low while rst_n is high");
       end
       if (prev_awvalid && !prev_awready && (!awvalid || awaddr != prev_awaddr || awlen != prev_awlen)) begin

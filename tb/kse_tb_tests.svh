@@ -295,8 +295,9 @@
     repeat (8) @(posedge clk);
     @(posedge clk_cfg);
     key_taken();
-    rst_n <= 1'b1;
-    rst_cfg_n <= 1'b1;
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    rst_cfg_n = 1'b1;
     present_key();
     reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL resets to 0");
     reg_expect(REG_TABLE_BASE_LO, 32'h0, 32'hFFFF_FFFF, "TABLE_BASE_LO resets to 0");
@@ -552,7 +553,59 @@
     expect_command(OP_UNPIN, index_of(7, 1), STATUS_OK, "next command after them");
     reg_expect(REG_ERRORS, 32'h20, 32'h20, "ERRORS.BAD_COMMAND");
 
-    step("commands: INSTALL with a victim spill");
+    step("commands: PIN, UNPIN and EVICT wait for a reload or a spill of their index");
+    seal_in_dram(index_of(9, 1), random_key());
+    u_dram.hold_r = 1'b1;
+    xts_issue(index_of(9, 1), serial);
+    wait_reads_started(u_dram.ar_count + 1);
+    cmd_issue(OP_PIN, index_of(9, 1), '0, 1'b0, cmd_serial);
+    wait_cycles(60);
+    check(!commands[cmd_serial].done, "PIN waits while a reload of its index is in flight");
+    u_dram.hold_r = 1'b0;
+    cmd_wait(cmd_serial);
+    xts_wait(serial);
+    check(commands[cmd_serial].status == STATUS_OK && requests[serial].status == STATUS_OK,
+          "PIN acts on the filled key");
+    expect_command(OP_UNPIN, index_of(9, 1), STATUS_OK, "UNPIN of the filled key");
+    expect_install(index_of(9, 2), random_key(), 1'b0, "dirty key");
+    u_dram.hold_b = 1'b1;
+    begin
+      int evict_serial;
+      cmd_issue(OP_EVICT, index_of(9, 2), '0, 1'b0, evict_serial);
+      wait_write_held(index_of(9, 2));
+      cmd_issue(OP_UNPIN, index_of(9, 2), '0, 1'b0, cmd_serial);
+      wait_cycles(60);
+      check(commands[evict_serial].done == 0 && !commands[cmd_serial].done,
+            "UNPIN waits for the write response of the spill of its index");
+      u_dram.hold_b = 1'b0;
+      cmd_wait(evict_serial);
+      cmd_wait(cmd_serial);
+      check(commands[evict_serial].status == STATUS_OK && commands[cmd_serial].status == STATUS_NOT_PRESENT,
+            $sformatf("EVICT OK, then UNPIN finds the index gone (%s)", status_name(commands[cmd_serial].status)));
+    end
+    expect_command(OP_EVICT, index_of(9, 1), STATUS_OK, "EVICT of a clean key");
+    expect_command(OP_EVICT, index_of(9, 2), STATUS_NOT_PRESENT, "EVICT of an evicted key");
+    expect_miss_ok(index_of(9, 2), "the evicted dirty key reloads");
+  endtask
+
+  // INSTALL against reloads, spills and hits of its own index
+  task automatic test_install_order();
+    int indices [$];
+    int serial;
+    int cmd_serial;
+    int jobs;
+    int victim;
+    logic [2:0] status;
+    logic [511:0] key_one;
+    logic [511:0] key_two;
+
+    step("install_order: power up");
+    power_up(random_ikey(), DEFAULT_BASE);
+    dram_random(75, 8, 10);
+    expect_install(index_of(2, 1), random_key(), 1'b0, "a key for later");
+    expect_command(OP_EVICT, index_of(2, 1), STATUS_OK, "spilled");
+
+    step("install_order: INSTALL with a victim spill");
     install_set(8, 1, 4, 1'b0, indices);
     jobs = u_dram.write_jobs_done;
     expect_install(index_of(8, 5), random_key(), 1'b0, "fifth key into a full dirty set");
@@ -562,7 +615,7 @@
     expect_hit(index_of(8, 5), "new key");
     expect_miss_ok(victim, "victim reloads");
 
-    step("commands: INSTALL against a reload of its index in flight");
+    step("install_order: INSTALL against a reload of its index in flight");
     key_one = random_key();
     key_two = random_key();
     seal_in_dram(index_of(12, 1), key_one);
@@ -594,7 +647,7 @@
             "after the INSTALL response only the new key is returned");
     end
 
-    step("commands: request between the beats of an INSTALL of a cached index");
+    step("install_order: request between the beats of an INSTALL of a cached index");
     key_one = random_key();
     key_two = random_key();
     expect_install(index_of(13, 1), key_one, 1'b0, "old key");
@@ -619,7 +672,7 @@
       expect_hit(index_of(13, 1), "new key");
     end
 
-    step("commands: INSTALL against a spill of its index in flight");
+    step("install_order: INSTALL against a spill of its index in flight");
     key_two = random_key();
     expect_install(index_of(14, 1), random_key(), 1'b0, "dirty key");
     u_dram.hold_b = 1'b1;
@@ -641,7 +694,7 @@
       expect_hit(index_of(14, 1), "installed key");
     end
 
-    step("commands: a replaced key never returns after a core reset");
+    step("install_order: a replaced key never returns after a core reset");
     key_one = random_key();
     key_two = random_key();
     seal_in_dram(index_of(15, 1), key_one);
@@ -655,8 +708,8 @@
     expect_miss_ok(index_of(2, 1), "a key spilled before the reset reloads");
   endtask
 
-  // Tag pipeline hazards
-  task automatic test_pipeline();
+  // Conflicts in the tag pipeline
+  task automatic test_conflicts();
     int indices [$];
     int sealed [$];
     int hits [$];
@@ -666,11 +719,11 @@
     int victim;
     logic [2:0] status;
 
-    step("pipeline: power up");
+    step("conflicts: power up");
     power_up(random_ikey(), DEFAULT_BASE);
     dram_random(80, 10, 10);
 
-    step("pipeline: back-to-back misses to one empty set");
+    step("conflicts: back-to-back misses to one empty set");
     for (int i = 0; i < 3; i++) begin
       seal_in_dram(index_of(0, i * 1), random_key());
     end
@@ -687,7 +740,22 @@
       expect_hit(index_of(0, i), "each miss took its own way");
     end
 
-    step("pipeline: back-to-back misses to a full dirty set");
+    step("conflicts: a miss merges in the cycle after its allocation");
+    seal_in_dram(index_of(2, 5), random_key());
+    accepted = u_dram.ar_count;
+    serials.delete();
+    for (int i = 0; i < 3; i++) begin
+      xts_issue(index_of(2, 5), serial);
+      serials.push_back(serial);
+    end
+    wait_all_requests();
+    check(u_dram.ar_count == accepted + 1, $sformatf("three back-to-back requests share one reload (%0d reads)",
+                                                     u_dram.ar_count - accepted));
+    foreach (serials[i]) begin
+      check(requests[serials[i]].status == STATUS_OK, $sformatf("merged request %0d answered OK", i));
+    end
+
+    step("conflicts: back-to-back misses to a full dirty set");
     seal_in_dram(index_of(1, 20), random_key());
     seal_in_dram(index_of(1, 21), random_key());
     install_set(1, 1, 4, 1'b0, indices);
@@ -706,7 +774,7 @@
       check(lost == 2, $sformatf("two distinct victims were replaced (%0d)", lost));
     end
 
-    step("pipeline: miss beside a PIN of the victim");
+    step("conflicts: miss beside a PIN of the victim");
     for (int trial = 0; trial < 12; trial++) begin
       int set;
       int pin_index;
@@ -750,7 +818,7 @@
       end
     end
 
-    step("pipeline: merges into a fully pinned set");
+    step("conflicts: merges into a fully pinned set");
     install_set(30, 1, 4, 1'b1, indices);
     serials.delete();
     for (int i = 0; i < 4; i++) begin
@@ -763,7 +831,105 @@
             $sformatf("back-to-back request %0d to a fully pinned set: PINNED_SET", i));
     end
 
-    step("pipeline: stream of fills among hits");
+  endtask
+
+  // Miss table, waiter list and reserved ways
+  task automatic test_capacity();
+    int indices [$];
+    int sealed [$];
+    int hits [$];
+    int serials [$];
+    int serial;
+    int accepted;
+    int victim;
+    logic [2:0] status;
+
+    step("capacity: power up");
+    power_up(random_ikey(), DEFAULT_BASE);
+    dram_random(80, 10, 10);
+    for (int set = 40; set < 42; set++) begin
+      install_set(set, 1, 4, 1'b0, indices);
+      foreach (indices[i]) hits.push_back(indices[i]);
+    end
+
+    step("capacity: nine distinct misses with eight miss entries");
+    dram_random(100, 0, 0);
+    sealed.delete();
+    for (int i = 0; i < 9; i++) begin
+      seal_in_dram(index_of(56 + (i % 8), 10 + i), random_key());
+      sealed.push_back(index_of(56 + (i % 8), 10 + i));
+    end
+    u_dram.hold_r = 1'b1;
+    accepted = outstanding;
+    foreach (sealed[i]) xts_issue(sealed[i], serial);
+    for (int i = 0; i < 4; i++) xts_issue(hits[i], serial);
+    wait_cycles(200);
+    check(outstanding - accepted >= 9 && xts_queue.size() > 0 && !xts_req_ready,
+          $sformatf("the ninth miss replays and holds xts_req_ready low (%0d of 13 accepted)",
+                    outstanding - accepted));
+    u_dram.hold_r = 1'b0;
+    wait_all_requests();
+    foreach (sealed[i]) expect_hit(sealed[i], "each of the nine was filled");
+
+    step("capacity: 34 requests merge into one miss entry");
+    seal_in_dram(index_of(57, 40), random_key());
+    u_dram.hold_r = 1'b1;
+    accepted = outstanding;
+    serials.delete();
+    for (int i = 0; i < 34; i++) begin
+      xts_issue(index_of(57, 40), serial);
+      serials.push_back(serial);
+    end
+    for (int i = 0; i < 4; i++) xts_issue(hits[i], serial);
+    wait_cycles(200);
+    check(outstanding - accepted >= 33 && xts_queue.size() > 0 && !xts_req_ready,
+          $sformatf("32 waiters take the slots, the 33rd replays and holds xts_req_ready low (%0d of 38 accepted)",
+                    outstanding - accepted));
+    u_dram.hold_r = 1'b0;
+    wait_all_requests();
+    begin
+      int good;
+      good = 0;
+      foreach (serials[i]) if (requests[serials[i]].status == STATUS_OK) good++;
+      check(good == 34, $sformatf("all 34 requests answered OK with the key (%0d)", good));
+    end
+
+    step("capacity: misses to a set with every unpinned way reserved");
+    sealed.delete();
+    for (int i = 0; i < 3; i++) begin
+      seal_in_dram(index_of(58, 20 + i), random_key());
+      sealed.push_back(index_of(58, 20 + i));
+    end
+    install_set(58, 1, 2, 1'b1, indices);
+    install_set(58, 3, 2, 1'b0, hits);
+    u_dram.hold_r = 1'b1;
+    accepted = outstanding;
+    foreach (sealed[i]) xts_issue(sealed[i], serial);
+    for (int i = 0; i < 4; i++) xts_issue(indices[i % 2], serial);
+    wait_cycles(300);
+    check(outstanding - accepted >= 3 && xts_queue.size() > 0 && !xts_req_ready,
+          $sformatf("the third miss replays while both unpinned ways are reserved (%0d of 7 accepted)",
+                    outstanding - accepted));
+    u_dram.hold_r = 1'b0;
+    wait_all_requests();
+    expect_hit(indices[0], "pinned way");
+    expect_hit(indices[1], "pinned way");
+    foreach (hits[i]) request(hits[i], serial);
+    foreach (sealed[i]) request(sealed[i], serial);
+
+  endtask
+
+  // Fills among hits and a held response port
+  task automatic stress_streams();
+    int indices [$];
+    int sealed [$];
+    int hits [$];
+    int serials [$];
+    int serial;
+    int accepted;
+    int victim;
+    logic [2:0] status;
+    step("stress: stream of fills among hits");
     hits.delete();
     sealed.delete();
     for (int set = 40; set < 48; set++) begin
@@ -789,69 +955,7 @@
       expect_hit(sealed[i], "filled during the stream");
     end
 
-    step("pipeline: nine distinct misses with eight miss entries");
-    dram_random(100, 0, 0);
-    sealed.delete();
-    for (int i = 0; i < 9; i++) begin
-      seal_in_dram(index_of(56 + (i % 8), 10 + i), random_key());
-      sealed.push_back(index_of(56 + (i % 8), 10 + i));
-    end
-    u_dram.hold_r = 1'b1;
-    accepted = outstanding;
-    foreach (sealed[i]) xts_issue(sealed[i], serial);
-    xts_issue(hits[0], serial);
-    wait_cycles(200);
-    check(outstanding - accepted == 9 && !xts_req_ready,
-          $sformatf("nine misses accepted, the ninth replays with xts_req_ready low (%0d accepted)",
-                    outstanding - accepted));
-    u_dram.hold_r = 1'b0;
-    wait_all_requests();
-    foreach (sealed[i]) expect_hit(sealed[i], "each of the nine was filled");
-
-    step("pipeline: 34 requests merge into one miss entry");
-    seal_in_dram(index_of(57, 40), random_key());
-    u_dram.hold_r = 1'b1;
-    accepted = outstanding;
-    serials.delete();
-    for (int i = 0; i < 34; i++) begin
-      xts_issue(index_of(57, 40), serial);
-      serials.push_back(serial);
-    end
-    wait_cycles(200);
-    check(outstanding - accepted == 33 && !xts_req_ready,
-          $sformatf("32 waiters take the slots, the 33rd replays (%0d accepted)", outstanding - accepted));
-    u_dram.hold_r = 1'b0;
-    wait_all_requests();
-    begin
-      int good;
-      good = 0;
-      foreach (serials[i]) if (requests[serials[i]].status == STATUS_OK) good++;
-      check(good == 34, $sformatf("all 34 requests answered OK with the key (%0d)", good));
-    end
-
-    step("pipeline: misses to a set with every unpinned way reserved");
-    sealed.delete();
-    for (int i = 0; i < 3; i++) begin
-      seal_in_dram(index_of(58, 20 + i), random_key());
-      sealed.push_back(index_of(58, 20 + i));
-    end
-    install_set(58, 1, 2, 1'b1, indices);
-    install_set(58, 3, 2, 1'b0, hits);
-    u_dram.hold_r = 1'b1;
-    accepted = outstanding;
-    foreach (sealed[i]) xts_issue(sealed[i], serial);
-    xts_issue(indices[0], serial);
-    wait_cycles(300);
-    check(outstanding - accepted == 3 && !xts_req_ready,
-          $sformatf("third miss replays while both unpinned ways are reserved (%0d accepted)", outstanding - accepted));
-    u_dram.hold_r = 1'b0;
-    wait_all_requests();
-    expect_hit(indices[0], "pinned way");
-    expect_hit(indices[1], "pinned way");
-    foreach (hits[i]) request(hits[i], serial);
-    foreach (sealed[i]) request(sealed[i], serial);
-
-    step("pipeline: xts_rsp_ready low while hits and misses are in flight");
+    step("stress: xts_rsp_ready low while hits and misses are in flight");
     hits.delete();
     for (int set = 40; set < 48; set++) begin
       for (int i = 1; i < 5; i++) hits.push_back(index_of(set, i));
@@ -933,7 +1037,7 @@
     logic [767:0] old_entry [4];
     logic [511:0] key;
 
-    step("errors: power up");
+    step("dram_errors: power up");
     power_up(random_ikey(), DEFAULT_BASE);
     dram_random(80, 6, 10);
 
@@ -946,7 +1050,7 @@
       a = index_of(set, 30);
       c = index_of(set, 31);
       expected = (variant == 2) ? STATUS_AUTH_FAIL : STATUS_DRAM_ERROR;
-      step($sformatf("errors: reload %s before the victim's write response %s",
+      step($sformatf("dram_errors: reload %s before the victim's write response %s",
                      (variant == 2) ? "tag failure" : "read error", (variant == 1) ? "SLVERR" : "OKAY"));
       seal_in_dram(a, random_key());
       seal_in_dram(c, random_key());
@@ -991,7 +1095,7 @@
       foreach (indices[i]) request(indices[i], serial);
     end
 
-    step("errors: spill error with a reload of the same index waiting (EVICT)");
+    step("dram_errors: spill error with a reload of the same index waiting (EVICT)");
     prepare_old_entry(index_of(24, 1), old_key[0], old_entry[0]);
     restore_old_entry(index_of(24, 1), old_key[0], old_entry[0]);
     u_dram.hold_b = 1'b1;
@@ -1012,7 +1116,7 @@
     expect_command(OP_EVICT, index_of(24, 1), STATUS_OK, "EVICT retried");
     expect_miss_ok(index_of(24, 1), "the spilled key reloads");
 
-    step("errors: spill error with a reload of the victim's index waiting");
+    step("dram_errors: spill error with a reload of the victim's index waiting");
     seal_in_dram(index_of(25, 30), random_key());
     for (int i = 0; i < 4; i++) begin
       prepare_old_entry(index_of(25, i + 1), old_key[i], old_entry[i]);
@@ -1039,7 +1143,7 @@
     request_expect(index_of(25, 30), STATUS_OK, "the failed miss succeeds on retry", serial);
     for (int i = 0; i < 4; i++) request(index_of(25, i + 1), serial);
 
-    step("errors: reload read errors");
+    step("dram_errors: reload read errors");
     seal_in_dram(index_of(26, 1), random_key());
     u_dram.read_error_entry[index_of(26, 1)] = RESP_DECERR;
     request_expect(index_of(26, 1), STATUS_DRAM_ERROR, "DECERR on the reload", serial);
@@ -1050,7 +1154,7 @@
     request_expect(index_of(26, 1), STATUS_OK, "retry after the errors", serial);
     reg_expect(REG_ERRORS, 32'h1, 32'h1, "ERRORS.DRAM_READ");
 
-    step("errors: a split entry with an error on its second burst");
+    step("dram_errors: a split entry with an error on its second burst");
     seal_in_dram(42, random_key());
     u_dram.second_burst_read_resp = RESP_SLVERR;
     request_expect(42, STATUS_DRAM_ERROR, "read error on the second burst of entry 42", serial);
@@ -1062,7 +1166,7 @@
     expect_command(OP_EVICT, 42, STATUS_OK, "EVICT of 42 retried");
     expect_miss_ok(42, "entry 42 reloads");
 
-    step("errors: spill write errors on EVICT");
+    step("dram_errors: spill write errors on EVICT");
     expect_install(index_of(27, 1), random_key(), 1'b0, "dirty key");
     u_dram.next_write_resp = RESP_DECERR;
     u_dram.next_write_sealed_only = 1'b1;
@@ -1070,7 +1174,7 @@
     expect_hit(index_of(27, 1), "key stays cached after the failed spill");
     reg_expect(REG_ERRORS, 32'h2, 32'h2, "ERRORS.DRAM_WRITE");
 
-    step("errors: retire write error on INSTALL");
+    step("dram_errors: retire write error on INSTALL");
     key = random_key();
     seal_in_dram(index_of(28, 1), key);
     u_dram.next_write_resp = RESP_SLVERR;
@@ -1084,7 +1188,7 @@
     expect_install(index_of(28, 1), key ^ {512{1'b1}}, 1'b0, "repeated INSTALL");
     expect_hit(index_of(28, 1), "repeated INSTALL");
 
-    step("errors: INSTALL whose victim spill fails");
+    step("dram_errors: INSTALL whose victim spill fails");
     install_set(29, 1, 4, 1'b0, indices);
     u_dram.next_write_resp = RESP_SLVERR;
     u_dram.next_write_sealed_only = 1'b1;
@@ -1206,14 +1310,16 @@
   // Scan shift leaves the secret registers alone
   task automatic scan_shift(input int cycles, input bit hold_reset);
     @(posedge clk);
-    scan_en <= 1'b1;
-    if (hold_reset) rst_n <= 1'b0;
+    #(DRIVE_DELAY);
+    scan_en = 1'b1;
+    if (hold_reset) rst_n = 1'b0;
     repeat (cycles) begin
       @(posedge clk);
-      scan_in <= 16'($urandom());
+      #(DRIVE_DELAY);
+      scan_in = 16'($urandom());
     end
-    scan_en <= 1'b0;
-    scan_in <= '0;
+    scan_en = 1'b0;
+    scan_in = '0;
     @(posedge clk);
   endtask
 
@@ -1222,7 +1328,7 @@
     int serial;
     logic [255:0] first_key;
 
-    step("scan: power up and spill three keys with nonces 0 to 2");
+    step("scan_secret: power up and spill three keys with nonces 0 to 2");
     first_key = random_ikey();
     power_up(first_key, DEFAULT_BASE);
     dram_random(90, 4, 0);
@@ -1232,7 +1338,7 @@
     end
     check(nonce_next == 3 && fail_count == 0, "spills used nonces 0, 1 and 2");
 
-    step("scan: shift for 300 cycles, then a core reset with the same key");
+    step("scan_secret: shift for 300 cycles, then a core reset with the same key");
     drop_in_flight();
     scan_shift(300, 1'b0);
     core_reset(4);
@@ -1243,7 +1349,7 @@
                                                                  u_dram.job_nonce[u_dram.job_count]));
     foreach (sealed[i]) expect_miss_ok(sealed[i], "entry sealed before the shift");
 
-    step("scan: shift with rst_n held low, one-cycle key pulse");
+    step("scan_secret: shift with rst_n held low, one-cycle key pulse");
     ikey_pulse = 1'b1;
     scan_shift(200, 1'b1);
     core_reset(6);
@@ -1253,17 +1359,20 @@
     check(u_dram.job_nonce[u_dram.job_count] == 64'd4, "nonce continues at 4 after the second shift");
     foreach (sealed[i]) expect_miss_ok(sealed[i], "entry sealed before the shifts");
 
-    step("scan: a key presented later is ignored until the next reset");
-    ikey_key <= random_ikey();
-    ikey_valid <= 1'b1;
+    step("scan_secret: a key presented later is ignored until the next reset");
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    ikey_key = random_ikey();
+    ikey_valid = 1'b1;
     wait_cycles(30);
-    ikey_valid <= 1'b0;
+    #(DRIVE_DELAY);
+    ikey_valid = 1'b0;
     seal_in_dram(index_of(5, 3), random_key());
     sealed.push_back(index_of(5, 3));
     check(u_dram.job_nonce[u_dram.job_count] == 64'd5, "nonce 5 under the held key");
     foreach (sealed[i]) expect_miss_ok(sealed[i], "entries still open under the held key");
 
-    step("scan: a new internal key restarts the nonce at 0");
+    step("scan_secret: a new internal key restarts the nonce at 0");
     ikey_pulse = 1'b0;
     internal_key = random_ikey();
     core_reset(4);
@@ -1370,20 +1479,22 @@
 
   task automatic test_stress();
     logic [31:0] count;
-    int heavy;
-    heavy = seed % 2;
     step($sformatf("stress: power up, seed %0d", seed));
     power_up(random_ikey(), DEFAULT_BASE);
     dram_random(90, 4, 0);
     strict_status = 1'b1;
     build_pool();
+    stress_streams();
     step("stress: random hits, misses and commands with DRAM back-pressure and errors");
-    dram_random(heavy ? 50 : 85, heavy ? 40 : 12, heavy ? 30 : 10);
+    dram_random(85, 12, 10);
     u_dram.read_error_pct = 2;
     u_dram.write_error_pct = 2;
-    rsp_ready_pct = heavy ? 60 : 90;
+    rsp_ready_pct = 90;
     cmd_rsp_ready_pct = 70;
-    traffic(12000, heavy ? 40 : 70);
+    traffic(8000, 70);
+    dram_random(50, 40, 30);
+    rsp_ready_pct = 60;
+    traffic(6000, 40);
     wait_until_idle();
     u_dram.read_error_pct = 0;
     u_dram.write_error_pct = 0;
@@ -1552,16 +1663,18 @@
     drive_idle();
     $display("kse_tb: test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload": test_workload();
-      "gcm":      test_gcm();
-      "regs":     test_regs();
-      "commands": test_commands();
-      "pipeline": test_pipeline();
-      "errors":   test_errors();
-      "parity":   test_parity();
-      "scan":     test_scan();
-      "resets":   test_resets();
-      "stress":   test_stress();
+      "workload":      test_workload();
+      "conflicts":     test_conflicts();
+      "capacity":      test_capacity();
+      "dram_errors":   test_errors();
+      "install_order": test_install_order();
+      "resets":        test_resets();
+      "regs":          test_regs();
+      "commands":      test_commands();
+      "parity":        test_parity();
+      "scan_secret":   test_scan();
+      "stress":        test_stress();
+      "gcm":           test_gcm();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
