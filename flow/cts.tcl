@@ -1,0 +1,515 @@
+# Clock tree
+
+set platform $::env(PLATFORM_DIR)
+set sdc $::env(SDC_FUNC)
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+
+# Read the slow and fast corners
+# Cell libraries go ahead of the SRAM views in each corner, because the first
+# Liberty sets the units (ps, fF) and the SRAM views use ns and pF.
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+    }
+  }
+  foreach macro {fakeram_256x128 fakeram7_64x21} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+read_sdc $sdc
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Estimate clock wires on M5
+# The platform's clock wire figure is 51 ohm/um, but the tree runs on M5 to
+# M7 at about 19. The stock figure builds a much deeper tree.
+set_wire_rc -clock -layer M5
+
+# Walk a clock network from its port
+# Returns the pins from the port through buffers and inverters, and through
+# clock gates unless told to stop there.
+proc clock_network_pins {port {through_gates 1}} {
+  set nets [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -of_objects $net] {
+      lappend found $pin
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set name [get_property $pin lib_pin_name]
+      set is_buffer [expr {[regexp {^(BUF|INV|HB)} $master] && $name eq "A"}]
+      set is_gate [expr {[string match ICG* $master] && $name eq "CLK" && $through_gates}]
+      if {$is_buffer || $is_gate} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          set next [get_nets -quiet -of_objects $output]
+          if {[llength $next]} {
+            lappend found $output
+            lappend nets $next
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Rising-edge latency of each register, in ps
+# The max side holds the slow corner's late arrival, the min side the fast
+# corner's early one. SRAMs and clock gates are left out, as they are no
+# sinks of the register tree.
+proc register_latencies {clock side} {
+  sta::worst_slack_cmd max
+  set latencies [dict create]
+  foreach pin [get_pins -quiet [all_registers -clock_pins -clock [get_clocks $clock]]] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell] || [string match fakeram* $cell]} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+    if {$path eq "NULL" || $path eq ""} {
+      continue
+    }
+    dict set latencies [get_full_name $pin] [sta::time_sta_ui [$path arrival]]
+  }
+  return $latencies
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Registers that launch or capture a port path
+# Clock ports and scan_en are left out, since sign-off holds scan_en constant.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk clk_cfg scan_en}} {
+      lappend inputs $port
+    }
+  }
+  set names [dict create]
+  foreach cell [get_fanout -from $inputs -endpoints_only -flat -only_cells] {
+    dict set names [get_full_name $cell] 1
+  }
+  foreach cell [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells] {
+    dict set names [get_full_name $cell] 1
+  }
+  return [dict keys $names]
+}
+
+# Report latency, port register spread and clock slew of both trees
+proc report_trees {label} {
+  set report [open $::report_dir/cts_$label.rpt w]
+  set port_cells [port_registers]
+  foreach clock {clk clk_cfg} {
+    foreach side {max min} {
+      set latencies [register_latencies $clock $side]
+      set values [dict values $latencies]
+      set average [mean $values]
+      set worst_offset 0.0
+      set worst_pin ""
+      set count 0
+      foreach cell $port_cells {
+        set pin "$cell/CLK"
+        if {![dict exists $latencies $pin]} {
+          continue
+        }
+        incr count
+        set offset [expr {[dict get $latencies $pin] - $average}]
+        if {abs($offset) > abs($worst_offset)} {
+          set worst_offset $offset
+          set worst_pin $pin
+        }
+      }
+      foreach line [list \
+        [format "cts: %s %s %s latency mean %.1f ps, min %.1f, max %.1f over %d registers" $label $clock $side \
+          $average [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]] \
+        [format "cts: %s %s %s port registers %d, worst %+.1f ps from the mean at %s" $label $clock $side \
+          $count $worst_offset $worst_pin]] {
+        puts $line
+        puts $report $line
+      }
+    }
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [clock_network_pins $clock] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    set line [format "cts: %s %s worst clock pin slew %.1f ps at %s" $label $clock $worst $worst_pin]
+    puts $line
+    puts $report $line
+  }
+  close $report
+  report_clock_skew >> $::report_dir/cts_$label.rpt
+}
+
+# Report setup and hold at each corner
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "cts: %s %s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $label $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
+
+# Put a clock buffer in front of some loads of a net
+# The buffer is built in odb rather than by insert_buffer, which left the
+# parasitics estimate inconsistent (EST-0104) once a net had been split.
+proc add_clock_buffer {net loads master_name name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Detach the SRAM clock pins
+# The tree builder puts macros on a tree of their own, which clocks them well
+# ahead of the registers. They are hung on the register tree afterwards.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: detached [llength $sram_pins] SRAM clock pins"
+
+# Build both trees
+# BUFx12 in LVT throughout, with small leaf clusters, which kept the register
+# spread under 90 ps where a mix of BUFx4 to BUFx12 spread 100. The builder takes each gated
+# branch behind an ICGx2 as a sub-tree and counts its insertion at the gate.
+# Dummy loads are off, since with two corners loaded the builder finds no
+# master for its dummy inverter (CTS-0118) and stops.
+clock_tree_synthesis \
+  -buf_list {BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 25 \
+  -distance_between_buffers 30 \
+  -balance_levels \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# Find the leaf buffers of the ungated clk tree
+set leaves {}
+foreach pin [clock_network_pins clk 0] {
+  if {[get_property $pin direction] ne "output"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  foreach load [[$iterm getNet] getITerms] {
+    if {[[$load getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+      lappend leaves [$iterm getInst]
+      break
+    }
+  }
+}
+puts "cts: clk has [llength $leaves] leaf buffers outside the clock gates"
+
+# Give each SRAM a leaf buffer of its own
+# An SRAM clock pin loads 25 fF, the pins of 60 flops, so it cannot share a
+# leaf. Its buffer is driven from the net above the nearest register leaf
+# and placed at the pin, which puts the SRAM at the registers' latency.
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] ok x y
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $leaf
+    }
+  }
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # Place the buffer just outside the macro edge that holds the pin
+  set macro_box [[$iterm getInst] getBBox]
+  if {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax])} {
+    set buffer_x [expr {[$macro_box xMin] - [$sram_buffer getWidth] - round(1.0 * $dbu)}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + round(1.0 * $dbu)}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clk on clkbuf_sram_%d, fed from %s %.1f um away" [[$iterm getInst] getName] $index \
+    [$parent getName] [expr {$best_distance / double($dbu)}]]
+  incr index
+}
+
+# Propagate both clocks for the measurements
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_trees built
+
+# Repair clock slew
+# The builder does not read a slew limit, and a few of its nets reach 130 ps
+# at the slow corner (BUFx12 driving 15 loads over 80 um, a clock port
+# driving its root 70 um away). Each net over 50 ps gets the next larger
+# driver, or a BUFx24 behind a port or a clock gate, which cannot be resized.
+set ladder {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set mend_count 0
+set mended [dict create]
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set slow_nets [dict create]
+  foreach clock {clk clk_cfg} {
+    foreach pin [clock_network_pins $clock] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > 50.0} {
+        dict set slow_nets [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+      }
+    }
+  }
+  if {[dict size $slow_nets] == 0} {
+    break
+  }
+  set resized 0
+  set moved 0
+  set inserted 0
+  foreach name [dict keys $slow_nets] {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set step [expr {$driver eq "" ? -1 : [lsearch $ladder [[$driver getMaster] getName]]}]
+    if {$step >= 0 && $step < [llength $ladder] - 1} {
+      $driver swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+      incr resized
+      continue
+    }
+
+    # Mend a net that already has the largest driver, once
+    # The builder can leave a leaf driver 70 um from its flops. A repeater at
+    # the centre of the loads then takes the long wire on its single input. A
+    # net whose loads themselves lie far apart is cut into two halves along
+    # the longer side of their box. The new buffers are only resized later,
+    # since splitting again only lengthens the wires above them.
+    if {$step >= 0 && ![dict exists $mended $name] && ![string match clkbuf_mend_* [$driver getName]]} {
+      dict set mended $name 1
+      set loads {}
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] ok load_x load_y
+          lappend loads [list $iterm $load_x $load_y]
+          lappend xs $load_x
+          lappend ys $load_y
+        }
+      }
+      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      lassign [$driver getLocation] driver_x driver_y
+      set reach [expr {abs([mean $xs] - $driver_x) + abs([mean $ys] - $driver_y)}]
+      if {$reach > ($width + $height) / 2} {
+        set groups [list $loads]
+        incr moved
+      } elseif {[llength $loads] >= 2} {
+        set loads [lsort -integer -index [expr {$width > $height ? 1 : 2}] $loads]
+        set half [expr {[llength $loads] / 2}]
+        set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+        incr inserted 2
+      } else {
+        continue
+      }
+      foreach group $groups {
+        set iterms {}
+        set group_x {}
+        set group_y {}
+        foreach load $group {
+          lassign $load iterm load_x load_y
+          lappend iterms $iterm
+          lappend group_x $load_x
+          lappend group_y $load_y
+        }
+        add_clock_buffer $net $iterms BUFx12_ASAP7_75t_L clkbuf_mend_[incr mend_count] [mean $group_x] [mean $group_y]
+      }
+      continue
+    }
+    if {$step >= 0} {
+      continue
+    }
+    if {$driver ne ""} {
+      lassign [$driver getLocation] at_x at_y
+    } else {
+      set pin_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      set at_x [$pin_box xMin]
+      set at_y [$pin_box yMin]
+    }
+    set iterms {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend iterms $iterm
+      }
+    }
+    add_clock_buffer $net $iterms BUFx24_ASAP7_75t_L clkbuf_drive_[incr mend_count] $at_x $at_y
+    incr inserted
+  }
+  estimate_parasitics -placement
+  puts "cts: slew pass $pass, [dict size $slow_nets] nets over 50 ps, $resized drivers resized, $moved repeaters and $inserted other buffers added"
+}
+report_trees repaired
+
+# Delay the early leaves
+# Some leaves, most of them behind shallow clock gates, arrive up to 85 ps
+# ahead of the mean, beyond the 58.8 ps that port registers may stray. Each
+# leaf whose registers arrive over 25 ps early gets BUFx12 stages in front of
+# its driver, one for about every 28 ps, at most four. Only nets that drive
+# registers alone count as leaves, so no branch is delayed twice.
+set latencies [register_latencies clk max]
+set clock_mean [mean [dict values $latencies]]
+set delayed 0
+foreach pin [clock_network_pins clk] {
+  if {[get_property $pin direction] ne "output"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set leaf_driver [$iterm getInst]
+  set values {}
+  set others 0
+  foreach load [[$iterm getNet] getITerms] {
+    set key "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    regsub -all {\\} $key {} key
+    if {[dict exists $latencies $key]} {
+      lappend values [dict get $latencies $key]
+    } elseif {[$load isInputSignal]} {
+      incr others
+    }
+  }
+  if {![llength $values] || $others > 0 || ![regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
+    continue
+  }
+  set early [expr {$clock_mean - [mean $values]}]
+  if {$early < 25.0} {
+    continue
+  }
+  set stages [expr {min(4, max(1, round($early / 28.0)))}]
+  lassign [$leaf_driver getLocation] at_x at_y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set input [$leaf_driver findITerm A]
+    add_clock_buffer [$input getNet] [list $input] BUFx12_ASAP7_75t_L clkbuf_skew_[incr mend_count] $at_x $at_y
+  }
+  incr delayed
+}
+estimate_parasitics -placement
+puts [format "cts: delayed %d early leaves against a mean of %.1f ps" $delayed $clock_mean]
+report_trees skewed
+
+# Balance clk_cfg to clk
+# Each tree is built alone, so the smaller clk_cfg tree arrives early. Delay
+# buffers go at the root of the earlier tree, one at a time, until the means
+# at the slow corner lie within half a buffer of each other.
+set chain 0
+while {$chain < 40} {
+  set core_mean [mean [dict values [register_latencies clk max]]]
+  set cfg_mean [mean [dict values [register_latencies clk_cfg max]]]
+  set gap [expr {$core_mean - $cfg_mean}]
+  if {abs($gap) < 9.0} {
+    break
+  }
+  set early [expr {$gap > 0 ? "clk_cfg" : "clk"}]
+  set root_net [[$block findBTerm $early] getNet]
+  set root_load ""
+  foreach load [$root_net getITerms] {
+    set root_load [$load getInst]
+  }
+  lassign [$root_load getLocation] load_x load_y
+  insert_buffer -net [$root_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [expr {$load_x / double($dbu)}] [expr {$load_y / double($dbu)}]] \
+    -buffer_name clkdelay_${early}_$chain -net_name clkdelay_${early}_net
+  estimate_parasitics -placement
+  incr chain
+  puts [format "cts: delay buffer %d on %s, gap was %.1f ps" $chain $early $gap]
+}
+puts [format "cts: clk mean %.1f ps, clk_cfg mean %.1f ps at the slow corner after %d delay buffers" \
+  $core_mean $cfg_mean $chain]
+
+# Legalize the tree
+detailed_placement
+estimate_parasitics -placement
+report_trees balanced
+
+# Set port budgets from the tree
+# The SDC reads the registers' mean arrival once the tree is built, and sets
+# every port delay against the register nearest that mean.
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# Count the scan_en hold multicycle in capture periods
+# The SDC's -hold 7 counts launch (clk) periods, which leaves the hold edge of
+# the clk_cfg flops 8,232 ps late and asks hold repair for 8 ns of delay.
+# Counted at the end, the hold edge returns to the launch edge for both
+# clocks. Sign-off never reads these paths, since it holds scan_en at 0.
+set_multicycle_path -hold -end 7 -from [get_ports scan_en]
+estimate_parasitics -placement
+report_slack tree
+
+# Repair setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+report_slack setup
+repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
+report_slack hold
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_slack final
+report_trees final
+
+# Write reports
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $report_dir/cts_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $report_dir/cts_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_drv.rpt
+report_design_area
+
+# Connect supplies of the new buffers
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+write_db $::env(OUT_DB)
+puts "cts: wrote $::env(OUT_DB)"

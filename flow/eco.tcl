@@ -1,0 +1,133 @@
+# Timing ECO
+
+set platform $::env(PLATFORM_DIR)
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+
+# Read the slow and fast corners, cell libraries first for the units
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+    }
+  }
+  foreach macro {fakeram_256x128 fakeram7_64x21} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+# Count the scan_en hold multicycle in capture periods
+# The SDC's -hold 7 counts launch (clk) periods, which leaves the hold edge of
+# the clk_cfg flops 8,232 ps late and asks hold repair for 8 ns of delay.
+# Counted at the end, the hold edge returns to the launch edge for both
+# clocks. Sign-off never reads these paths, since it holds scan_en at 0.
+set_multicycle_path -hold -end 7 -from [get_ports scan_en]
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "eco: %s %s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $label $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
+
+# Read parasitics
+# A SPEF given in ECO_SPEF (sign-off's own, for one) is read for both corners.
+# Otherwise the routed database is extracted here with the seven-layer rules.
+set spef $report_dir/eco_before.spef
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+  set spef $::env(ECO_SPEF)
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_slack before
+
+# Count the violating endpoints
+set setup_ends [sta::endpoint_violation_count max]
+set hold_ends [sta::endpoint_violation_count min]
+puts "eco: $setup_ends setup and $hold_ends hold endpoints violate"
+if {$setup_ends == 0 && $hold_ends == 0} {
+  write_db $::env(OUT_DB)
+  puts "eco: nothing to mend, wrote $::env(OUT_DB) unchanged"
+  exit 0
+}
+
+# Record each instance's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair the violating endpoints
+# Parasitics of the routed nets come from the SPEF, and the router's own
+# estimate stands in for new nets until they are routed.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+detailed_placement
+check_placement -verbose
+
+# Destroy the wires of every net whose pins changed or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: rerouting [dict size $touched] nets"
+
+# Route the touched nets
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set drc_file $report_dir/eco_drc.rpt
+detailed_route \
+  -output_drc $drc_file \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -verbose 1
+
+# Count the router's markers
+set markers 0
+if {[file exists $drc_file]} {
+  set handle [open $drc_file]
+  foreach line [split [read $handle] \n] {
+    if {[string match "*violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $handle
+}
+puts "eco: detailed route left $markers DRC markers"
+
+write_db $::env(OUT_DB)
+puts "eco: wrote $::env(OUT_DB)"

@@ -1,0 +1,134 @@
+# Routing
+
+set platform $::env(PLATFORM_DIR)
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+
+# Read the slow and fast corners, cell libraries first for the units
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+    }
+  }
+  foreach macro {fakeram_256x128 fakeram7_64x21} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+# Count the scan_en hold multicycle in capture periods
+# The SDC's -hold 7 counts launch (clk) periods, which leaves the hold edge of
+# the clk_cfg flops 8,232 ps late and asks hold repair for 8 ns of delay.
+# Counted at the end, the hold edge returns to the launch edge for both
+# clocks. Sign-off never reads these paths, since it holds scan_en at 0.
+set_multicycle_path -hold -end 7 -from [get_ports scan_en]
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "route: %s %s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $label $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
+
+# Route on M2 to M7, clocks from M4
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Reserve routing capacity by layer
+# M2 carries the doubled rails and most pin access, so half of it is held back.
+# The grid already blocks a quarter of M6 and M7, which the router counts on
+# its own, so those two keep most of what is left for the key bus and the
+# crypto cones.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
+
+# Route globally
+# The router stops with an error if overflow remains after its congestion
+# iterations, and the stage then fails.
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
+puts "route: global route done"
+
+# Time on global-route parasitics
+estimate_parasitics -global_routing
+report_slack global
+
+# Repair design rules
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_design.rpt
+estimate_parasitics -global_routing
+report_slack design
+
+# Repair setup and hold
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt
+estimate_parasitics -global_routing
+report_slack repaired
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $report_dir/route_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $report_dir/route_hold_$corner.rpt
+}
+check_placement -verbose
+
+# Check antennas
+# ASAP7 has no antenna rules and no diode cell, so the check finds nothing,
+# and only jumpers could mend a net if a rule were ever added.
+set antenna_nets [check_antennas -report_file $report_dir/route_antennas_global.rpt]
+puts "route: $antenna_nets antenna nets after global route"
+if {$antenna_nets > 0} {
+  repair_antennas -jumper_only -iterations 3
+}
+
+# Connect supplies of the new buffers
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+# Route in detail
+set drc_file $report_dir/route_drc.rpt
+detailed_route \
+  -output_drc $drc_file \
+  -output_maze $report_dir/route_maze.log \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+# Count the router's markers
+set markers 0
+if {[file exists $drc_file]} {
+  set handle [open $drc_file]
+  foreach line [split [read $handle] \n] {
+    if {[string match "*violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $handle
+}
+puts "route: detailed route left $markers DRC markers"
+
+# Check antennas on the final wires
+set antenna_nets [check_antennas -report_file $report_dir/route_antennas.rpt]
+puts "route: $antenna_nets antenna nets after detailed route"
+
+write_db $::env(OUT_DB)
+puts "route: wrote $::env(OUT_DB)"
