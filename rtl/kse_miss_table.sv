@@ -243,8 +243,6 @@ module kse_miss_table
     end
   end
 
-  assign answer_pending = |head_waiters;
-
   // Add and remove waiters
   logic [2:0] merge_entry;
   logic       waiter_add;
@@ -282,6 +280,41 @@ module kse_miss_table
         waiter_entry_q[slot] <= waiter_add_entry;
         waiter_tag_q[slot] <= waiter_tag;
       end
+    end
+  end
+
+  // Keep whether the head entry has waiters in a flop
+  // The 32-slot search would otherwise sit in front of the arbiter and the
+  // tag SRAM address, so the flop takes its value from the next waiter list
+  // and the next head.
+  logic        answer_pending_q;
+  logic [31:0] waiter_valid_next;
+  logic [2:0]  waiter_entry_next [32];
+  logic [2:0]  head_next;
+  logic [31:0] head_waiters_next;
+
+  assign answer_pending = answer_pending_q;
+  assign head_next = head_q + {2'b00, free_entry};
+
+  always_comb begin
+    for (int slot = 0; slot < 32; slot++) begin
+      waiter_valid_next[slot] = waiter_valid_q[slot];
+      waiter_entry_next[slot] = waiter_entry_q[slot];
+      if (waiter_add & waiter_slot[slot]) begin
+        waiter_valid_next[slot] = 1'b1;
+        waiter_entry_next[slot] = waiter_add_entry;
+      end else if ((state_q == HEAD_ANSWER) & engine_grant & answer_slot[slot]) begin
+        waiter_valid_next[slot] = 1'b0;
+      end
+      head_waiters_next[slot] = waiter_valid_next[slot] & (waiter_entry_next[slot] == head_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_pending_q <= 1'b0;
+    end else begin
+      answer_pending_q <= |head_waiters_next;
     end
   end
 
