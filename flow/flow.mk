@@ -178,11 +178,11 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds_layers.py
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(FINAL_LYT) --reference-dir $(PNR_DIR) --lef-files $(FINAL_LEFS)
 	set -o pipefail && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=kse -rd in_def=$(PNR_DIR)/6_final.def \
-	  -rd in_files="$(FINAL_CELL_GDS)" -rd seal_file= -rd out_file=$@.part -rd tech_file=$(FINAL_LYT) \
+	  -rd in_files="$(FINAL_CELL_GDS)" -rd seal_file= -rd out_file=$(PNR_DIR)/6_final.part.gds -rd tech_file=$(FINAL_LYT) \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR_LOGS)/6_gds.log | \
 	  { grep -E 'ERROR|WARNING' || true; }
-	set -o pipefail && $(PYTHON_EXE) flow/gds_layers.py --gds $@.part --top kse --lyt $(FINAL_LYT) | tee $(PNR_REPORTS)/final_gds_layers.rpt
-	mv $@.part $@
+	set -o pipefail && $(PYTHON_EXE) flow/gds_layers.py --gds $(PNR_DIR)/6_final.part.gds --top kse --lyt $(FINAL_LYT) | tee $(PNR_REPORTS)/final_gds_layers.rpt
+	mv $(PNR_DIR)/6_final.part.gds $@
 
 $(PNR_REPORTS)/final.png: $(PNR_DIR)/6_final.def flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py --def $< --platform $(PNR_PLATFORM) --out $@
