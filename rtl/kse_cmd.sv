@@ -60,7 +60,9 @@ module kse_cmd
   logic        finish_bad;
 
   // Drive the port from flops, computed from the next state
-  assign cmd_ready = ready_q;
+  // The ready and the response valid are also held low by rst_n, because the
+  // flops clear only at the first edge of a reset.
+  assign cmd_ready = ready_q & rst_n;
   assign take = cmd_valid & ready_q;
 
   // Check the beat sequence
@@ -203,7 +205,7 @@ module kse_cmd
   assign command_code = code_q;
   assign command_index = index_q;
   assign install_pin = pin_q;
-  assign cmd_rsp_valid = rsp_valid_q;
+  assign cmd_rsp_valid = rsp_valid_q & rst_n;
   assign cmd_rsp_status = status_q;
 
 endmodule

@@ -307,7 +307,9 @@ module kse_lookup
   // The ready comes from a flop, so a request can arrive in the cycle after
   // the request register filled. The skid slot takes it, and the ready falls
   // while the skid slot is full or a replay is queued.
-  assign xts_req_ready = request_ready_q;
+  // Hold the ready low in the first cycle of a core reset as well, because
+  // the flop clears only at the first edge that samples rst_n low.
+  assign xts_req_ready = request_ready_q & rst_n;
   assign request_take = xts_req_valid & request_ready_q;
   assign request_free = ~request_valid_q | request_grant;
   assign skid_valid_next = request_free ? skid_valid_q & request_take : skid_valid_q | request_take;
@@ -724,7 +726,8 @@ module kse_lookup
     end
   end
 
-  assign xts_rsp_valid = rsp_valid_q;
+  // Drop the response valid with rst_n for the same reason as the ready
+  assign xts_rsp_valid = rsp_valid_q & rst_n;
   assign xts_rsp_tag = rsp_tag_q;
   assign xts_rsp_status = rsp_status_q;
   assign xts_rsp_key = rsp_key_q;
