@@ -283,15 +283,31 @@ report_trees built
 # at the slow corner (BUFx12 driving 15 loads over 80 um, a clock port
 # driving its root 70 um away). Each net over 50 ps gets the next larger
 # driver, or a BUFx24 behind a port or a clock gate, which cannot be resized.
+# A net with a load over 60 um from its driver goes straight to the mending
+# below, because the global router's estimate of such a wire came out three
+# times the placement estimate (143 ps in one repeater at the slow corner).
 set ladder {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set mend_count 0
 set mended [dict create]
 for {set pass 1} {$pass <= 6} {incr pass} {
   set slow_nets [dict create]
+  set long_nets [dict create]
   foreach clock {clk clk_cfg} {
     foreach pin [clock_network_pins $clock] {
+      set iterm [sta::sta_to_db_pin $pin]
       if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > 50.0} {
-        dict set slow_nets [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+        dict set slow_nets [[$iterm getNet] getName] 1
+      }
+      if {[get_property $pin direction] eq "output" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lassign [[$iterm getInst] getLocation] from_x from_y
+        foreach load [[$iterm getNet] getITerms] {
+          lassign [$load getAvgXY] ok load_x load_y
+          if {abs($load_x - $from_x) + abs($load_y - $from_y) > 60.0 * $dbu} {
+            dict set slow_nets [[$iterm getNet] getName] 1
+            dict set long_nets [[$iterm getNet] getName] 1
+            break
+          }
+        }
       }
     }
   }
@@ -310,7 +326,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       }
     }
     set step [expr {$driver eq "" ? -1 : [lsearch $ladder [[$driver getMaster] getName]]}]
-    if {$step >= 0 && $step < [llength $ladder] - 1} {
+    if {$step >= 0 && $step < [llength $ladder] - 1 && ![dict exists $long_nets $name]} {
       $driver swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
       incr resized
       continue
@@ -360,7 +376,19 @@ for {set pass 1} {$pass <= 6} {incr pass} {
           lappend group_x $load_x
           lappend group_y $load_y
         }
-        add_clock_buffer $net $iterms BUFx12_ASAP7_75t_L clkbuf_mend_[incr mend_count] [mean $group_x] [mean $group_y]
+
+        # Chain repeaters from the driver to the loads, at most 40 um apart,
+        # built from the loads back
+        set target_x [mean $group_x]
+        set target_y [mean $group_y]
+        set span [expr {abs($target_x - $driver_x) + abs($target_y - $driver_y)}]
+        set stages [expr {max(1, int(ceil($span / (40.0 * $dbu))))}]
+        for {set stage $stages} {$stage >= 1} {incr stage -1} {
+          set at_x [expr {$driver_x + ($target_x - $driver_x) * $stage / double($stages)}]
+          set at_y [expr {$driver_y + ($target_y - $driver_y) * $stage / double($stages)}]
+          set buffer [add_clock_buffer $net $iterms BUFx12_ASAP7_75t_L clkbuf_mend_[incr mend_count] $at_x $at_y]
+          set iterms [list [$buffer findITerm A]]
+        }
       }
       continue
     }
@@ -431,6 +459,50 @@ foreach pin [clock_network_pins clk] {
 }
 estimate_parasitics -placement
 puts [format "cts: delayed %d early leaves against a mean of %.1f ps" $delayed $clock_mean]
+
+# Delay early registers on inner nets
+# The builder hangs a few registers straight on an inner net of the tree, a
+# level or two ahead of the leaves. Those more than 30 ps early get a BUFx12
+# of their own, or a short chain, at the register.
+set latencies [register_latencies clk max]
+set clock_mean [mean [dict values $latencies]]
+set groups [dict create]
+dict for {key latency} $latencies {
+  set early [expr {$clock_mean - $latency}]
+  if {$early < 30.0} {
+    continue
+  }
+  set iterm [[$block findInst [string map {[ \\[ ] \\]} [file dirname $key]]] findITerm CLK]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  dict lappend groups [[$iterm getNet] getName] [list $iterm $early]
+}
+set lifted 0
+dict for {name members} $groups {
+  set iterms {}
+  set group_x {}
+  set group_y {}
+  set early 0.0
+  foreach member $members {
+    lassign $member iterm offset
+    lassign [$iterm getAvgXY] ok load_x load_y
+    lappend iterms $iterm
+    lappend group_x $load_x
+    lappend group_y $load_y
+    set early [expr {max($early, $offset)}]
+  }
+  set net [$block findNet $name]
+  set stages [expr {min(3, max(1, round($early / 28.0)))}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [add_clock_buffer $net $iterms BUFx12_ASAP7_75t_L clkbuf_skew_[incr mend_count] [mean $group_x] [mean $group_y]]
+    set net [[$buffer findITerm A] getNet]
+    set iterms [list [$buffer findITerm A]]
+  }
+  incr lifted [llength $members]
+}
+estimate_parasitics -placement
+puts [format "cts: delayed %d early registers on inner nets against a mean of %.1f ps" $lifted $clock_mean]
 report_trees skewed
 
 # Balance clk_cfg to clk
