@@ -34,6 +34,7 @@ module kse_tb_axil (
   longint cfg_cycle;
   longint start_cycle;
   longint accept_cycle;
+  realtime accept_time;
   bit     busy;
   bit     rst_n_seen;
   bit     first_reset_done;
@@ -133,6 +134,7 @@ module kse_tb_axil (
         aw_done = 1'b1;
         awvalid = 1'b0;
         accept_cycle = cfg_cycle - 1;
+        accept_time = $realtime - DRIVE_DELAY;
       end
       if (w_taken) begin
         w_done = 1'b1;
@@ -194,6 +196,7 @@ module kse_tb_axil (
         ar_done = 1'b1;
         arvalid = 1'b0;
         accept_cycle = cfg_cycle - 1;
+        accept_time = $realtime - DRIVE_DELAY;
       end
       if (r_taken) begin
         done = 1'b1;

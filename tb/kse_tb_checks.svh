@@ -436,7 +436,8 @@
       reset_edges <= reset_edges + 1;
       if ((reset_edges > 0 || after_first_reset) && !scan_en &&
           (xts_req_ready || cmd_ready || xts_rsp_valid || cmd_rsp_valid)) begin
-        fail("xts_req_ready, cmd_ready, xts_rsp_valid or cmd_rsp_valid high while rst_n is low");
+        fail($sformatf("with rst_n low (edge %0d of the reset): xts_req_ready %b, cmd_ready %b, xts_rsp_valid %b, cmd_rsp_valid %b",
+                       reset_edges + 1, xts_req_ready, cmd_ready, xts_rsp_valid, cmd_rsp_valid));
       end
       prev_rsp_valid <= 1'b0;
     end else begin
@@ -788,6 +789,7 @@
   logic [39:0] table_base;
   logic [255:0] internal_key;
   bit          ikey_pulse;
+  realtime     reset_release_time;
 
   task automatic drive_idle();
     rst_n = 1'b0;
@@ -855,6 +857,7 @@
     key_taken();
     #(DRIVE_DELAY);
     rst_n = 1'b1;
+    reset_release_time = $realtime;
     present_key();
   endtask
 
@@ -883,6 +886,7 @@
     #(DRIVE_DELAY);
     rst_n = 1'b1;
     rst_cfg_n = 1'b1;
+    reset_release_time = $realtime;
     present_key();
   endtask
 
