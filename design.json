@@ -60,20 +60,20 @@
     "data": [
       "tests/cases/kse_gcm_vectors.hex"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=conflicts +seed=1",
-      "+test=capacity +seed=1",
-      "+test=dram_errors +seed=1",
-      "+test=install_order +seed=1",
+      "+test=workload",
+      "+test=conflicts",
+      "+test=capacity",
+      "+test=dram_errors",
+      "+test=install_order",
       "+test=resets +seed=1",
-      "+test=regs +seed=1",
-      "+test=commands +seed=1",
-      "+test=parity +seed=1",
-      "+test=scan_secret +seed=1",
+      "+test=regs",
+      "+test=commands",
+      "+test=parity",
+      "+test=scan_secret",
       "+test=stress +seed=1",
-      "+test=gcm +seed=1"
+      "+test=gcm"
     ]
   },
   "spec": "doc/spec.rst",
