@@ -222,3 +222,57 @@ are numbered R14 to R19 here, in the order found.
        key is taken needs a power-on reset input to clear it, and the port
        list has none.
      - none
+
+Review of the RTL changes
+-------------------------
+
+To shorten the S3 decision, the miss-table compares and the pinned and PLRU
+reads were moved into S2 and registered for S3. An entry allocated or a pin
+written at the edge where the op behind registers its compares is bypassed
+into them. Because this changes when an op sees the decision of the op ahead,
+the cases of R1 were worked again through the new timing, with the first op
+leaving S3 at edge 3.
+
+* Misses to 0x0000 (A) and 0x0040 (B) in back-to-back cycles, set 0 empty.
+  A allocates entry 0 with way 0 at edge 3, and B registers its compares at
+  the same edge. Entry 0 still holds its old fields, so its compares come
+  from A: same set, other index, victim index 0x0000 from the word of way 0.
+  The live flag and way of entry 0 are flops from edge 3, so B sees way 0
+  reserved in S3 and takes way 1.
+* A PIN of V one cycle behind a miss M that takes V's way. At edge 3 the PIN
+  registers a set match and a victim match against the word of that way,
+  which holds V. In S3 it finds the way held by a live entry that has not
+  written its valid tag and answers NOT_PRESENT, or waits for the spill's
+  write response when V is dirty.
+* The same PIN one cycle ahead of M. The PIN sets the pinned bit at edge 3,
+  and the pinned row that M registers at that edge has the update merged in.
+  M then takes another way, is replayed or answers PINNED_SET.
+
+A second fault was found by the testbench after the readies were moved into
+flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R20
+     - none
+     - The three cases above with the compares and the pinned and PLRU row
+       taken in S2. No failing case.
+     - None needed.
+     - test=conflicts, pipeline model
+   * - R21
+     - serious
+     - The ready flops of the XTS and command ports clear only at the first
+       edge that samples ``rst_n`` low, so ``xts_req_ready`` and
+       ``cmd_ready`` were high at that edge and a port accepted a transfer
+       while the logic behind it was in reset.
+     - Each ready and response valid of the two ports is its flop ANDed with
+       ``rst_n`` at the port, and these gates get their own branch of
+       ``rst_n`` in placement.
+     - test=install_order, test=scan_secret, test=resets

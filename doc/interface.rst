@@ -404,12 +404,15 @@ fields are sampled at the accepting edge only. The response holds the request
 tag, which lets the lane match responses to requests. The block does not check
 that the tags of outstanding requests differ.
 
-``xts_req_ready`` is low while ``rst_n`` is low, during the 64-cycle tag clear
-walk after ``rst_n`` rises, until STATUS.KEY_READY is set, while CTRL.ENABLE is
-0, while a replayed request is pending, and while the pipeline is stalled by a
-low ``xts_rsp_ready``. It can also be low for a cycle in which a fill, an
-answer to a waiter or a command takes the pipeline. With no other traffic it is
-high.
+``xts_req_ready`` is low while ``rst_n`` is low, while CTRL.ENABLE is 0,
+during the 64-cycle tag clear walk after ``rst_n`` rises, until
+STATUS.KEY_READY is set, and while a replayed request is pending. The block
+holds up to two accepted requests ahead of the pipeline, and
+``xts_req_ready`` is also low while both are held. Two are held while the
+pipeline is stalled by a low ``xts_rsp_ready``, or when a fill, an answer to a
+waiter or a command takes the pipeline ahead of a held request. The ready is
+then low from the next cycle until one of the two enters the pipeline. With
+no other traffic it is high.
 
 Response order
 ~~~~~~~~~~~~~~
@@ -909,8 +912,12 @@ either is asserted. They can be asserted in any order, alone or together.
 No port accepts a transfer while the logic behind it is in reset.
 
 * While ``rst_n`` is low, ``xts_req_ready``, ``cmd_ready``,
-  ``xts_rsp_valid``, ``cmd_rsp_valid``, every DRAM valid, ``dram_bready`` and
-  ``dram_rready`` are low, and ``ikey_valid`` is ignored.
+  ``xts_rsp_valid``, ``cmd_rsp_valid``, ``dram_bready`` and ``dram_rready``
+  are low in every cycle, the first one included, because they are gated by
+  ``rst_n`` at the port. These six are the only outputs with a combinational
+  path from an input port.
+* Every DRAM valid is low from the first ``clk`` edge at which ``rst_n`` is
+  sampled low, and ``ikey_valid`` is ignored while ``rst_n`` is low.
 * While ``rst_n`` is low, the front end holds ``cfg_awready``, ``cfg_wready``
   and ``cfg_arready`` low and answers any transfer that it already holds with
   SLVERR and read data 0, without an access.
@@ -1020,14 +1027,15 @@ Performance
      - 1 key per cycle
      - Sustained stream of hits with ``xts_rsp_ready`` high.
    * - Wrap
-     - at most 64 + 768 / d cycles
+     - at most 112 cycles
      - EVICT handshake to the last W beat, GCM idle, DRAM always ready.
    * - Unwrap
-     - at most 64 + 768 / d cycles
+     - at most 112 cycles
      - Last R beat to the key on the XTS port, GCM idle and no dirty victim.
    * - Miss merge
      - next cycle
      - A miss to an index allocated in the cycle before merges into it.
 
-Here d is the GHASH digit (``GHASH_DIGIT``), 8 bits unless the trial synthesis
-sets it within 4 to 16, which gives 160 cycles at 8, 256 at 4 and 112 at 16.
+Both bounds are 64 + 768 / d cycles, where d is the GHASH digit
+(``GHASH_DIGIT``). The block is built with d = 16, which gives
+64 + 768 / 16 = 112 cycles.

@@ -22,8 +22,8 @@ Units
    * - Unit
      - Contents
    * - ``kse_lookup``
-     - XTS request register, arbiter into the tag pipeline, the six-stage hit
-       pipeline, response buffer and its credit counter.
+     - XTS request register and skid slot, arbiter into the tag pipeline,
+       the six-stage hit pipeline, response buffer and its credit counter.
    * - ``kse_tag_store``
      - Four ``kse_tag_sram`` (one per way, 64 sets), parity, 256 pinned
        flops, 64 x 3 tree-PLRU flops, victim selection.
@@ -86,7 +86,9 @@ Every operation is one op in the tag pipeline: an XTS request, a command step,
 a fill, an answer to a waiter or a tag write. The arbiter gives the pipeline
 to the repair of a bad tag word first, then to fills and answers to waiters,
 then commands, then replays, then new requests. Requests behind a replay wait
-in a short queue and still enter S3 in the order received.
+in a short queue and still enter S3 in the order received. The XTS request
+register has a skid slot, so two accepted requests can be held.
+``xts_req_ready`` is driven from a flop and falls once both are held.
 
 .. list-table::
    :header-rows: 1
@@ -97,11 +99,13 @@ in a short queue and still enter S3 in the order received.
      - Work
    * - S1
      - 0 to 1
-     - Request register (loaded at edge 0), arbitration, tag SRAM address.
+     - Request register (loaded at edge 0) with a skid slot, arbitration, tag
+       SRAM address.
    * - S2
      - 1 to 2
      - Tag SRAM read of the four ways at the set, data captured at edge 2.
-       Tag writes happen here.
+       Tag writes happen here. The miss-table compares of the op and the
+       pinned and PLRU row of its set are taken here and registered for S3.
    * - S3
      - 2 to 3
      - Parity, compare, miss-table search and allocation, victim selection,
@@ -125,6 +129,8 @@ These rules keep the pipeline exact:
 * A decision in S3 that leads to a tag write (a reservation, a pin) is held in
   flops from the next cycle on, in the miss entry's slot and the pinned bits.
   S3 checks those flops, so the op right behind never acts on the old word.
+  The compares against those flops are taken in S2, and the entry allocated
+  or the pin written at the same edge is bypassed into them.
 * A miss whose index matches a miss entry merges into it in S3, even when that
   entry was allocated in the cycle before.
 * A key read is issued in S4 only when S5, S6 and the two-entry response
@@ -162,11 +168,12 @@ Even parity makes the all-zero word that the clear walk writes a valid invalid
 entry. After ``rst_n`` the walk writes all 64 sets in 64 cycles, and
 STATUS.INIT_DONE is set when it ends.
 
-Pinned bits and PLRU bits are flops, which S3 can read and update in the
-cycle of the decision. Victim selection takes an invalid way first, then the
-tree-PLRU way among those neither pinned nor held by a live miss entry, and
-never a way whose spill is in flight. A way with a parity error is invalidated
-by a tag write and treated as invalid by the op that found it.
+Pinned bits and PLRU bits are flops. S2 reads the row of its set, with any
+update that S3 makes at the same edge merged in, and S3 updates the flops in
+the cycle of its decision. Victim selection takes an invalid way first, then
+the tree-PLRU way among those neither pinned nor held by a live miss entry,
+and never a way whose spill is in flight. A way with a parity error is
+invalidated by a tag write and treated as invalid by the op that found it.
 
 Miss table and spill protocol
 -----------------------------
@@ -332,17 +339,17 @@ one round ahead. A block takes 15 cycles (the initial key addition and 14
 rounds). It uses 16 S-boxes for the state and 4 for the key schedule. H =
 E(K, 0) is computed once after each key is taken, in about 15 cycles.
 ``kse_ghash`` multiplies by H one digit of ``GHASH_DIGIT`` bits per cycle, and
-a multiplication takes 128 / d cycles (16 at d = 8).
+a multiplication takes 128 / d cycles (8 at d = 16).
 
 A wrap needs five AES blocks (the four counter blocks and E(J0)) and six GHASH
 multiplications (the additional data block, four ciphertext blocks and the
 length block). The multiplication of the additional data block starts at once,
 and each ciphertext block is ready before the multiplication ahead of it ends,
-so at d = 8 the GHASH chain sets the time: 6 x 16 = 96 cycles plus the tag
-addition, about 97 cycles. An unwrap runs the same schedule on the received
-ciphertext. The bound at the ports is 64 + 768 / d cycles, in which 768 / d is
-the GHASH chain and 64 covers the first AES block, the key or DRAM beats and
-the pipeline around them.
+so at d = 8 and below the GHASH chain sets the time. At d = 8 that is
+6 x 16 = 96 cycles plus the tag addition, about 97 cycles. An unwrap runs the
+same schedule on the received ciphertext. The bound at the ports is
+64 + 768 / d cycles, in which 768 / d is the GHASH chain and 64 covers the
+first AES block, the key or DRAM beats and the pipeline around them.
 
 .. list-table::
    :header-rows: 1
@@ -366,9 +373,10 @@ the pipeline around them.
      - 112
 
 At d = 16 the five AES blocks (75 cycles) are the longer chain, which the bound
-still covers. ``GHASH_DIGIT`` is 8 until the trial synthesis, and it is then set
-within 4 to 16 to bring the cell count nearest 48,000. The run record gives the
-reason for the value taken.
+still covers. Trial synthesis gave 43,871 cells at digit 8 and 46,167 at digit
+16 (47,147 after the later RTL fixes). ``GHASH_DIGIT`` is therefore 16, which
+comes nearest the planned 48,000 cells, and the bound at the ports is 112
+cycles.
 
 The internal key register, the AES key schedule, H and the nonce counter are
 not reset by ``rst_n``. The engine takes ``ikey_key`` after each reset and
@@ -838,10 +846,21 @@ Port delays count from the mean clock arrival at the registers.
      - 1000
      - (2352 - 1000 - 35) / 1.05 = 1,254
 
-No path runs combinationally from an input port to an output port, and the
-register of each port sits close to its pins. Each inside budget covers one
-register, a little logic and a short wire. The DRAM side is the tightest, which is why its
-register slices sit at the east edge.
+The register of each port sits close to its pins. Each inside budget covers
+one register, a little logic and a short wire. The DRAM side is the tightest,
+which is why its register slices sit at the east edge.
+
+No path runs combinationally from an input port to an output port, except from
+``rst_n`` to ``xts_req_ready``, ``xts_rsp_valid``, ``cmd_ready``,
+``cmd_rsp_valid``, ``dram_bready`` and ``dram_rready``. Each of the first four
+is its flop ANDed with ``rst_n`` at the port, and the DRAM readies are
+``rst_n`` itself, so that no port is ready and no response is valid in any
+cycle of a reset, the first one included. ``rst_n`` has an input budget of
+400 ps, which leaves 1176 - 400 - 450 - 35 = 291 ps before derate for the path
+to the XTS outputs, 211 ps to the command outputs and 121 ps to the DRAM
+readies. At the end of the main reset tree of about 7,700 loads these six
+gates missed by up to 390 ps, so the placement step (``flow/place.tcl``) gives
+them their own branch of ``rst_n`` from the port.
 
 Cells and Vt
 ~~~~~~~~~~~~
@@ -854,50 +873,88 @@ Verification
 
 The testbench under ``tb/`` checks the block at its ports against the
 Teramo-KSE interface, with a reference model in ``model/`` for the keys and
-DRAM entries. Its runs are these:
+DRAM entries. It has exactly twelve runs, each selected by its plusargs:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
-   * - Run
+   * - Plusargs
      - Covers
-   * - test=workload
+   * - ``+test=workload``
      - Sustained hits, and the figures ``hit_keys_per_kcycle``,
        ``hit_latency_cycles``, ``wrap_cycles``, ``unwrap_cycles`` and
        ``ghash_digit``. Gives the activity for power.
-   * - test=conflicts
+   * - ``+test=conflicts``
      - Back-to-back misses to one set, a miss beside a PIN of its victim, a
        merge in the cycle after allocation, a set with every way pinned.
-   * - test=capacity
+   * - ``+test=capacity``
      - 9 distinct misses, 33 requests to one index, a set with every unpinned
        way reserved.
-   * - test=dram_errors
+   * - ``+test=dram_errors``
      - Error responses on reads and writes, a reload error before the
        victim's write response, a spill error with a reload of the same index
        waiting, requests that meet a failed entry.
-   * - test=install_order
+   * - ``+test=install_order``
      - INSTALL against a reload, a spill and hits of its own index, the
        retired entry, a core reset after an INSTALL.
-   * - test=resets
+   * - ``+test=resets +seed=1``
      - Each reset alone and both together in mid-traffic at their minimum
        length, from a random start, in each cycle of a transfer between the
-       clocks, and an access in the first cycle after each reset.
-   * - test=regs
+       clocks, an access in the first cycle after each reset, and no port
+       ready in the first cycle of a reset.
+   * - ``+test=regs``
      - Register map, strobes, RW1C, counters, SLVERR offsets.
-   * - test=commands
+   * - ``+test=commands``
      - Every command in every state of its index, BAD_COMMAND.
-   * - test=parity
+   * - ``+test=parity``
      - Tag bit flips in each field, PARITY and PARITY_SET.
-   * - test=scan_secret
+   * - ``+test=scan_secret``
      - Secret registers unchanged across a shift, the next nonce after a shift
        and a core reset.
-   * - test=stress
+   * - ``+test=stress +seed=1``
      - Random traffic with fills among hits, ``xts_rsp_ready`` low while ops
        are in S2, refills of one way.
-   * - test=gcm
-     - Spilled entries and reloads against the reference vectors in
-       ``tests/cases/``, which the reference model writes.
+   * - ``+test=gcm``
+     - Eight reloads of the reference model's vectors in ``tests/cases/``,
+       and eight spills at nonces 0 to 7 whose six beats must equal the
+       vectors exactly. Corrupted, moved, retired and never written entries
+       answer AUTH_FAIL.
+
+Results
+~~~~~~~
+
+All twelve runs pass on the RTL at commit 135afe2 (``signoff run --only
+design,bench``). The workload run (``+test=workload``) gives these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Figure
+     - Measured
+     - Required
+     - Name in the log
+   * - Hit throughput
+     - 1000 keys per 1000 cycles
+     - 1 key per cycle
+     - ``hit_keys_per_kcycle``
+   * - Hit latency
+     - 6 edges
+     - 6 edges
+     - ``hit_latency_cycles``
+   * - Wrap
+     - 93 cycles
+     - at most 112
+     - ``wrap_cycles``
+   * - Unwrap
+     - 91 cycles
+     - at most 112
+     - ``unwrap_cycles``
+   * - GHASH digit
+     - 16
+     - 4 to 16
+     - ``ghash_digit``
 
 Protocol models
 ~~~~~~~~~~~~~~~
