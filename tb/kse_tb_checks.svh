@@ -972,6 +972,19 @@
                     latency(serial)));
   endtask
 
+  task automatic expect_key(input int index, input string what);
+    int serial;
+    logic [511:0] key;
+    request(index, serial);
+    if (!requests[serial].done) begin
+      return;
+    end
+    void'(current_value(index, key));
+    check(requests[serial].status == STATUS_OK && requests[serial].key == key,
+          $sformatf("%s: 0x%04h returns its key (%s, latency %0d)", what, index, status_name(requests[serial].status),
+                    latency(serial)));
+  endtask
+
   task automatic expect_miss_ok(input int index, input string what);
     int serial;
     logic [511:0] key;

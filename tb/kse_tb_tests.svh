@@ -399,6 +399,32 @@
     reg_expect(REG_MISS_COUNT, 32'd4, 32'hFFFF_FFFF, "MISS_COUNT counts one miss and one allocation with two merges");
     reg_expect(REG_RELOAD_COUNT, 32'd2, 32'hFFFF_FFFF, "RELOAD_COUNT counts 2 fills");
     reg_expect(REG_SPILL_COUNT, 32'd1, 32'hFFFF_FFFF, "SPILL_COUNT counts 1 sealed write and no retire writes");
+    reg_expect(REG_HIT_COUNT, 32'd3, 32'hFFFF_FFFF, "a read leaves HIT_COUNT as it was");
+    reg_expect(REG_MISS_COUNT, 32'd4, 32'hFFFF_FFFF, "a read leaves MISS_COUNT as it was");
+    reg_expect(REG_RELOAD_COUNT, 32'd2, 32'hFFFF_FFFF, "a read leaves RELOAD_COUNT as it was");
+    reg_expect(REG_SPILL_COUNT, 32'd1, 32'hFFFF_FFFF, "a read leaves SPILL_COUNT as it was");
+
+    step("regs: a read and a write offered in the same cycle");
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] read_data;
+      logic [1:0] read_resp;
+      logic [1:0] write_resp;
+      logic [31:0] base_high;
+      base_high = 32'h40 + round;
+      if (round[0]) begin
+        reg_expect(REG_ID, 32'h4B53_4501, 32'hFFFF_FFFF, "a read goes first");
+      end else begin
+        reg_set(REG_TABLE_BASE_HI, 32'(DEFAULT_BASE[39:32]));
+      end
+      fork
+        reg_write(REG_TABLE_BASE_HI, base_high, write_resp);
+        reg_read(REG_ID, read_data, read_resp);
+      join
+      check(write_resp == 2'b00 && read_resp == 2'b00 && read_data == 32'h4B53_4501,
+            $sformatf("both answered OKAY, ID 0x%08h (write %b, read %b)", read_data, write_resp, read_resp));
+      reg_expect(REG_TABLE_BASE_HI, base_high, 32'hFF, "the write of the pair took effect");
+    end
+    reg_set(REG_TABLE_BASE_HI, 32'(DEFAULT_BASE[39:32]));
 
     step("regs: STATUS.BUSY and clearing ENABLE");
     u_dram.hold_r = 1'b1;
@@ -1296,7 +1322,9 @@
       if (lost_index >= 0) begin
         expect_install(lost_index, random_key(), 1'b0, "reinstall the lost key");
       end
-      foreach (indices[i]) expect_hit(indices[i], "set usable after the parity error");
+      // Accept a reload here too. The reinstall can take a way of the set, and which way
+      // takes the flip depends on the simulator's order of the four tag models.
+      foreach (indices[i]) expect_key(indices[i], "set usable after the parity error");
     end
 
     step("parity: a single valid way and a flip anywhere in the set");

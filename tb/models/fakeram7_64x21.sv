@@ -1,8 +1,6 @@
 // Tag SRAM model, 64 x 21
 
-module fakeram7_64x21
-  import kse_sram_fault_pkg::*;
-(
+module fakeram7_64x21 (
   output logic [20:0] rd_out,
   input  logic [5:0]  addr_in,
   input  logic        we_in,
@@ -10,6 +8,8 @@ module fakeram7_64x21
   input  logic        clk,
   input  logic        ce_in
 );
+
+  import kse_sram_fault_pkg::*;
 
   logic [20:0] mem [0:63];
 
