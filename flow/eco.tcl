@@ -74,8 +74,11 @@ foreach inst [$block getInsts] {
 
 # Repair the violating endpoints
 # Parasitics of the routed nets come from the SPEF, and the router's own
-# estimate stands in for new nets until they are routed.
+# estimate stands in for new nets until they are routed. Slew repair goes
+# first, because a long net left at 700 ps of slew after routing was the
+# worst setup path.
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 detailed_placement
@@ -112,8 +115,6 @@ global_connect
 set drc_file $report_dir/eco_drc.rpt
 detailed_route \
   -output_drc $drc_file \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -verbose 1
 
 # Count the router's markers

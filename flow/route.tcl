@@ -108,8 +108,6 @@ set drc_file $report_dir/route_drc.rpt
 detailed_route \
   -output_drc $drc_file \
   -output_maze $report_dir/route_maze.log \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -drc_report_iter_step 5 \
   -verbose 1
 
