@@ -717,7 +717,8 @@ every transfer.
 * A write and a read of the same entry are never in flight together, and your
   DRAM model needs no ordering between the channels.
 * Write data can come before, with or after its address.
-* ``dram_bready`` and ``dram_rready`` are high whenever ``rst_n`` is high.
+* ``dram_bready`` and ``dram_rready`` are high outside reset, from the first
+  edge at which ``rst_n`` is sampled high.
 * A started handshake is never dropped, and a split entry waits for both B
   responses or both R bursts.
 * The worst response of the bursts counts. SLVERR and DECERR are errors, and
@@ -912,10 +913,14 @@ either is asserted. They can be asserted in any order, alone or together.
 No port accepts a transfer while the logic behind it is in reset.
 
 * While ``rst_n`` is low, ``xts_req_ready``, ``cmd_ready``,
-  ``xts_rsp_valid``, ``cmd_rsp_valid``, ``dram_bready`` and ``dram_rready``
-  are low in every cycle, the first one included, because they are gated by
-  ``rst_n`` at the port. These six are the only outputs with a combinational
-  path from an input port.
+  ``xts_rsp_valid`` and ``cmd_rsp_valid`` are low in every cycle, the first
+  one included, because they are gated by ``rst_n`` at the port. These four
+  are the only outputs with a combinational path from an input port.
+* ``dram_bready`` and ``dram_rready`` come from a flop. They are low from the
+  first ``clk`` edge at which ``rst_n`` is sampled low until the first edge at
+  which it is sampled high, and high at every other time. The DRAM
+  interconnect is reset with ``rst_n``, so no B or R beat is offered while
+  they are low.
 * Every DRAM valid is low from the first ``clk`` edge at which ``rst_n`` is
   sampled low, and ``ikey_valid`` is ignored while ``rst_n`` is low.
 * While ``rst_n`` is low, the front end holds ``cfg_awready``, ``cfg_wready``

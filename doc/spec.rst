@@ -851,16 +851,17 @@ one register, a little logic and a short wire. The DRAM side is the tightest,
 which is why its register slices sit at the east edge.
 
 No path runs combinationally from an input port to an output port, except from
-``rst_n`` to ``xts_req_ready``, ``xts_rsp_valid``, ``cmd_ready``,
-``cmd_rsp_valid``, ``dram_bready`` and ``dram_rready``. Each of the first four
-is its flop ANDed with ``rst_n`` at the port, and the DRAM readies are
-``rst_n`` itself, so that no port is ready and no response is valid in any
-cycle of a reset, the first one included. ``rst_n`` has an input budget of
-400 ps, which leaves 1176 - 400 - 450 - 35 = 291 ps before derate for the path
-to the XTS outputs, 211 ps to the command outputs and 121 ps to the DRAM
-readies. At the end of the main reset tree of about 7,700 loads these six
-gates missed by up to 390 ps, so the placement step (``flow/place.tcl``) gives
-them their own branch of ``rst_n`` from the port.
+``rst_n`` to ``xts_req_ready``, ``xts_rsp_valid``, ``cmd_ready`` and
+``cmd_rsp_valid``. Each is its flop ANDed with ``rst_n`` at the port, so that
+no port is ready and no response is valid in any cycle of a reset, the first
+one included. ``rst_n`` has an input budget of 400 ps, which leaves
+1176 - 400 - 450 - 35 = 291 ps before derate for the path to the XTS outputs
+and 211 ps to the command outputs. At the end of the main reset tree of about
+7,700 loads these gates missed by up to 390 ps, so the placement step
+(``flow/place.tcl``) gives them their own branch of ``rst_n`` from the port.
+The DRAM readies come from a flop that rises one edge after reset, because a
+path from ``rst_n`` to the east edge would have only 121 ps and missed by
+114 ps after placement.
 
 Cells and Vt
 ~~~~~~~~~~~~

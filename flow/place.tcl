@@ -72,6 +72,97 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
+# Give the reset-gated port outputs their own branch of rst_n
+# The XTS and command readies and valids are gated with rst_n right at the
+# port, so they are low in the first cycle of a reset.
+# Left on the main reset net, these gates sit at the far end of a tree of about
+# 7,700 loads and missed their budget by up to 390 ps. Each reset input of those
+# gates is moved to a buffer or an inverter fed straight from the port, keeping
+# the polarity of the buffers and inverters that synthesis put in between.
+proc reset_trace {iterm} {
+  set parity 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "rst_n"} {
+        return [list $parity]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return {}
+    }
+    if {[string match INV* $master]} {
+      set parity [expr {1 - $parity}]
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return {}
+}
+
+set reset_port [$block findBTerm rst_n]
+set reset_net [$reset_port getNet]
+set port_box [lindex [[lindex [$reset_port getBPins] 0] getBoxes] 0]
+set branch_nets {}
+foreach {parity master_name} {0 BUFx4_ASAP7_75t_L 1 INVx3_ASAP7_75t_L} {
+  set branch_inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] rst_n_port_branch_$parity]
+  set branch_net [odb::dbNet_create $block rst_n_port_branch_$parity]
+  [$branch_inst findITerm A] connect $reset_net
+  [$branch_inst findITerm Y] connect $branch_net
+  $branch_inst setLocation [$port_box xMin] [expr {[$port_box yMax] + 1000}]
+  $branch_inst setPlacementStatus PLACED
+  lappend branch_nets $branch_net
+}
+set moved 0
+foreach port_name {xts_req_ready xts_rsp_valid cmd_ready cmd_rsp_valid} {
+  set iterm ""
+  foreach candidate [[[$block findBTerm $port_name] getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set iterm $candidate
+    }
+  }
+  while {$iterm ne ""} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set next ""
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set trace [reset_trace $input]
+      if {[llength $trace]} {
+        $input disconnect
+        $input connect [lindex $branch_nets [lindex $trace 0]]
+        incr moved
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach candidate [[$input getNet] getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set next $candidate
+          }
+        }
+      }
+    }
+    set iterm $next
+  }
+}
+if {$moved < 4} {
+  puts "place: ERROR: only $moved reset-gated port inputs found"
+  exit 1
+}
+puts "place: rst_n branch drives $moved port gate inputs"
+
 # Give every tie load a tie cell of its own, since repair leaves tie nets alone
 foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]

@@ -444,8 +444,8 @@ module kse_tb_dram (
         if (awvalid || wvalid || arvalid) begin
           report_error("a DRAM valid is high while rst_n is low");
         end
-        if (bready || rready) begin
-          report_error("dram_bready or dram_rready is high while rst_n is low");
+        if ((bready || rready) && reset_edges > 0) begin
+          report_error("dram_bready or dram_rready is high after the first edge of a reset");
         end
       end
       prev_awvalid <= 1'b0;
@@ -458,8 +458,8 @@ module kse_tb_dram (
       end
       reset_edges <= 0;
       // Check the manager's handshake rules
-      if (!bready || !rready) begin
-        report_error("dram_bready or dram_rready is low while rst_n is high");
+      if ((!bready || !rready) && reset_edges == 0) begin
+        report_error("dram_bready or dram_rready is low after the first edge out of reset");
       end
       if (prev_awvalid && !prev_awready && (!awvalid || awaddr != prev_awaddr || awlen != prev_awlen)) begin
         report_error("dram_awvalid dropped or its payload changed before awready");
