@@ -103,6 +103,11 @@ add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 
+# Save the repaired, globally routed database
+# Detailed routing is most of the stage, and a failure there would otherwise
+# cost the half hour of repair ahead of it.
+write_db [file rootname $::env(OUT_DB)]_global.odb
+
 # Route in detail
 set drc_file $report_dir/route_drc.rpt
 detailed_route \
