@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CORES ?= 4
 SIGNOFF_CONFIG := signoff/kse.toml
 
-.PHONY: all test test-bench test-mutants model signoff early views clean
+.PHONY: all test test-bench model signoff early views power-sources clean
 
 all: place
 
@@ -23,6 +23,23 @@ early: build/kse/5_place.odb
 # Full sign-off from a clean build
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES)
+
+# Hand-off views: GDS, abstract, timing model per corner, netlist, SPEF, SDC
+# Each timing model is written in a session of its own, since a session with
+# several corners gives every model the slow clock to output.
+VIEW_DIR := build/kse/views
+
+views: $(foreach corner,SS TT FF,$(VIEW_DIR)/kse_$(corner).lib) $(VIEW_DIR)/kse.gds
+
+$(VIEW_DIR)/kse_%.lib: build/kse/6_final.odb build/kse/6_final.spef flow/views.tcl flow/kse_func.sdc
+	mkdir -p $(VIEW_DIR)
+	PLATFORM_DIR=build/platform/asap7_m7 VIEW_CORNER=$* IN_DB=build/kse/6_final.odb SPEF=build/kse/6_final.spef \
+	  SDC_FUNC=flow/kse_func.sdc VIEW_DIR=$(VIEW_DIR) openroad -no_splash -exit -threads $(CORES) flow/views.tcl
+
+$(VIEW_DIR)/kse.gds: build/kse/6_final.gds build/kse/6_final.spef
+	mkdir -p $(VIEW_DIR)
+	cp build/kse/6_final.spef $(VIEW_DIR)/kse.spef
+	cp $< $@
 
 clean:
 	rm -rf build/kse build/platform build/signoff build/model
