@@ -9,11 +9,13 @@ SIGNOFF_CONFIG := signoff/kse.toml
 all: place
 
 # Function checks for every landing
-test:
+# The sign-off corners read the seven-metal extraction rules, so the platform
+# copy comes first.
+test: platform
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,mutants --out build/signoff/test
 
 # Quick bench only, while editing
-test-bench:
+test-bench: platform
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only design,bench --out build/signoff/bench
 
 # Early constraint check on the placed database
