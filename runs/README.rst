@@ -49,3 +49,13 @@ typical-only timing view are estimates.
      - not routed
      - 49.71%
      - ``trial-3.rst``
+   * - route trial
+     - 11a6acb
+     - detailed route (unrepaired variant)
+     - -180.2
+     - -21,864
+     - -44.2 (SS), -57.3 (FF)
+     - 0
+     - 0
+     - 54%
+     - ``route-trial.rst``
