@@ -13,8 +13,10 @@ four 64x21 tag SRAMs.
 ![Placed block, trial 3](runs/place.png)
 
 The picture is the placed block of trial 3 (key SRAMs in the middle, tag SRAMs
-in the west band, the eFuse keep-out at the north-east corner). The block is
-not routed in any committed run yet.
+in the west band, the eFuse keep-out at the north-east corner). The current
+netlist is placed only. A routed trial of an older netlist (route trial in
+`runs/README.rst`) reached no overflow and no router markers but missed
+timing.
 
 ## Targets and results
 
@@ -24,7 +26,7 @@ figures rest on the SRAMs' typical-only view and are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1176 ps, WNS >= 0 | WNS -24.0 ps, TNS -38.9 ps after placement (ideal clocks, before repair) | trial 3 |
-| Hold at FF | >= 0 | not measured on a committed run | open |
+| Hold at FF | >= 0 | -57.3 ps after detailed routing, no repair after global routing | route trial (older netlist) |
 | Hit throughput | 1000 keys per 1000 cycles | 1000 | bench test=workload |
 | Hit latency | at most 6 cycles | 6 | bench test=workload |
 | GHASH digit | 4 to 16 | 16 | bench test=workload |
@@ -34,7 +36,7 @@ figures rest on the SRAMs' typical-only view and are estimates.
 | Starting utilization | 48% | 48.0% after the scan swap and taps, 49.7% placed | trial 3 |
 | Grid share of M6 / M7 tracks | at most 25% each | 24.1% / 24.5% | `make check-grid-share` on trial 1 |
 | Static IR drop per rail | at most 3% | not measured (needs the routed block) | open |
-| Layers | nothing above M7 | the technology has no V7, M8, V8 or M9; no GDS yet | open |
+| Layers | nothing above M7 | the technology has no V7, M8, V8 or M9; the route trial's GDS has no shape on them | route trial (older netlist) |
 | Keep-out 24 x 20 um, north-east | empty on every layer | empty on the placed database | `make check-floorplan` |
 | Sign-off | SIGNOFF PASS | not run in full | open |
 
@@ -46,9 +48,12 @@ in control logic caught, both over their bars), coverage (passes its bar), seven
 technology, synthesis, floorplan, power grid, scan insertion and stitching
 (16 chains), placement, and the floorplan and early constraint checks.
 
-Open: clock tree, routing, GDS and the full sign-off. The flow's scripts for
-those stages exist (`flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`,
-`flow/eco.tcl`) but no committed run has reached them. Setup after
+Open: clock tree, routing, GDS and the full sign-off of the current netlist.
+The flow's scripts for those stages exist (`flow/cts.tcl`, `flow/route.tcl`,
+`flow/finish.tcl`, `flow/eco.tcl`). The route trial used them on an older
+netlist, with the repair after global routing left out, and read -180 ps of
+setup at the slow corner after routing. The committed routing script and the
+ECO stage have not completed a run, and `make views` has not run. Setup after
 placement misses by 24 ps, within the 59 ps allowed before the clock tree and
 repair. The scan chains can shift out the plaintext key
 registers (the second design review's sixth case, listed in
