@@ -545,12 +545,6 @@ report_trees balanced
 set ::clock_tree_built 1
 read_sdc $sdc
 
-# Count the scan_en hold multicycle in capture periods
-# The SDC's -hold 7 counts launch (clk) periods, which leaves the hold edge of
-# the clk_cfg flops 8,232 ps late and asks hold repair for 8 ns of delay.
-# Counted at the end, the hold edge returns to the launch edge for both
-# clocks. Sign-off never reads these paths, since it holds scan_en at 0.
-set_multicycle_path -hold -end 7 -from [get_ports scan_en]
 estimate_parasitics -placement
 report_slack tree
 

@@ -22,12 +22,6 @@ foreach {corner tag} {slow SS fast FF} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
-# Count the scan_en hold multicycle in capture periods
-# The SDC's -hold 7 counts launch (clk) periods, which leaves the hold edge of
-# the clk_cfg flops 8,232 ps late and asks hold repair for 8 ns of delay.
-# Counted at the end, the hold edge returns to the launch edge for both
-# clocks. Sign-off never reads these paths, since it holds scan_en at 0.
-set_multicycle_path -hold -end 7 -from [get_ports scan_en]
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -115,14 +115,18 @@ set_input_delay {*}$cfg -min 0 [get_ports rst_cfg_n]
 set_input_delay {*}$core -max 580 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
-# Give the scan_en tree eight core periods in the flow. scan_en only changes
-# at the 100 MHz shift rate, and 8 x 1176 ps stays within the 10 ns shift
-# period. At one period, repair chained some 40 buffers through its 7,000
-# loads and still missed by 3.6 ns. Sign-off holds scan_en constant in both
+# Give the scan_en tree eight capture periods in the flow. scan_en only
+# changes at the 100 MHz shift rate, and 8 x 1176 ps stays within the 10 ns
+# shift period. At one period, repair chained some 40 buffers through its
+# 7,000 loads and still missed by 3.6 ns. The hold multicycle is counted in
+# capture periods (-end) like the setup one, which puts the hold edge back on
+# the launch edge for the clk flops and the clk_cfg flops alike; counted in
+# launch periods it would sit 8,232 ps early for the clk_cfg flops and ask
+# hold repair for 8 ns of delay. Sign-off holds scan_en constant in both
 # modes, so it never reads these two lines.
 if {!([info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)])} {
-  set_multicycle_path -setup 8 -from [get_ports scan_en]
-  set_multicycle_path -hold 7 -from [get_ports scan_en]
+  set_multicycle_path -setup -end 8 -from [get_ports scan_en]
+  set_multicycle_path -hold -end 7 -from [get_ports scan_en]
 }
 
 # Scan ports. They carry nothing in this mode, but chain 15 holds the clk_cfg
