@@ -12,7 +12,7 @@ all: place
 # The sign-off corners read the seven-metal extraction rules, so the platform
 # copy comes first.
 test: platform
-	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,mutants --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 # Quick bench only, while editing
 test-bench: platform
@@ -22,9 +22,13 @@ test-bench: platform
 early: build/kse/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --early build/kse/5_place.odb
 
-# Full sign-off from a clean build
+# Full sign-off from a clean build, then the project's own checks on the
+# final layout. Both always run; the target fails if either fails.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(CORES)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k check-own || status=1; \
+	exit $$status
 
 # Hand-off views: GDS, abstract, timing model per corner, netlist, SPEF, SDC
 # Each timing model is written in a session of its own, since a session with
