@@ -273,6 +273,76 @@ foreach iterm $sram_pins {
   incr index
 }
 
+# Pull leaf buffers to their loads
+# The builder puts each buffer at the centre of its cluster. Where that falls
+# inside a key SRAM, legalization pushed the buffer to the SRAM's far edge:
+# in the first full pass, leaf drivers of the spill and fill registers stood
+# 45 um from their flops across an SRAM, and their routed nets reached 255 ps
+# of clock slew at the slow corner where the placement estimate read 50. The
+# tree is legalized first, and each leaf driver (a buffer that drives no
+# other buffer) more than 20 um from the median of its loads moves onto the
+# load nearest that median, which is a legal spot on the loads' side. The
+# tree is then legalized again. The SRAM leaf buffers stay at their pins.
+proc pull_leaf_buffers {limit_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  detailed_placement
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match clkbuf_sram_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $x $y [$iterm getInst]]
+    }
+    if {!$leaf || ![llength $loads]} {
+      continue
+    }
+    set median_x [lindex [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] 0]
+    set median_y [lindex [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] 1]
+    lassign [$inst getLocation] at_x at_y
+    if {abs($median_x - $at_x) + abs($median_y - $at_y) <= $limit_um * $dbu} {
+      continue
+    }
+    set best ""
+    set best_distance 1e12
+    foreach load $loads {
+      lassign $load x y load_inst
+      set distance [expr {abs($x - $median_x) + abs($y - $median_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $load_inst
+      }
+    }
+    lassign [$best getLocation] to_x to_y
+    $inst setLocation $to_x $to_y
+    incr moved
+  }
+  detailed_placement
+  return $moved
+}
+
+set pulled [pull_leaf_buffers 20]
+puts "cts: pulled $pulled leaf buffers to their loads"
+
 # Propagate both clocks for the measurements
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -535,7 +605,8 @@ puts [format "cts: clk mean %.1f ps, clk_cfg mean %.1f ps at the slow corner aft
   $core_mean $cfg_mean $chain]
 
 # Legalize the tree
-detailed_placement
+set pulled [pull_leaf_buffers 20]
+puts "cts: pulled $pulled leaf buffers to their loads after the skew buffers"
 estimate_parasitics -placement
 report_trees balanced
 

@@ -38,10 +38,10 @@ proc report_slack {label} {
 # A SPEF given in ECO_SPEF (sign-off's own, for one) is read for both corners.
 # Otherwise the routed database is extracted here with the seven-layer rules.
 set spef $report_dir/eco_before.spef
+define_process_corner -ext_model_index 0 X
 if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
   set spef $::env(ECO_SPEF)
 } else {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
 }
@@ -73,13 +73,13 @@ foreach inst [$block getInsts] {
 # worst setup path.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 detailed_placement
 check_placement -verbose
 
-# Destroy the wires of every net whose pins changed or moved
-set touched [dict create]
+# Count the nets whose pins changed or moved
+set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -89,19 +89,37 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+      dict set touched_nets [$net getName] 1
     }
   }
 }
-foreach net [dict values $touched] {
+if {[info exists touched_nets]} {
+  set touched [dict size $touched_nets]
+}
+report_slack repaired
+puts "eco: $touched nets have pins that changed or moved"
+
+# Destroy the wires of every signal net
+# The detailed router in this OpenROAD routes every net again from its guide,
+# whether or not the net kept its wires. With the old wires left in place it
+# read 2.36 million violations in its first pass and did not converge. With
+# every signal wire destroyed it routes from the guides alone, which the
+# incremental global route below updates for the touched nets and keeps for
+# the rest.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "eco: rerouting [dict size $touched] nets"
+puts "eco: destroyed the wires of $destroyed signal nets"
 
-# Route the touched nets
+# Route the touched nets globally, then every net in detail
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -109,6 +127,7 @@ global_connect
 set drc_file $report_dir/eco_drc.rpt
 detailed_route \
   -output_drc $drc_file \
+  -drc_report_iter_step 5 \
   -verbose 1
 
 # Count the router's markers
@@ -123,6 +142,16 @@ if {[file exists $drc_file]} {
   close $handle
 }
 puts "eco: detailed route left $markers DRC markers"
+
+# Time the new wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $report_dir/eco_after.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $report_dir/eco_after.spef
+}
+report_slack after
+set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
+puts "eco: $antenna_nets antenna nets after detailed route"
 
 write_db $::env(OUT_DB)
 puts "eco: wrote $::env(OUT_DB)"

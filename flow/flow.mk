@@ -177,6 +177,10 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds_layers.py
 	mkdir -p $(dir $(FINAL_LYT)) $(PNR_LOGS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(FINAL_LYT) --reference-dir $(PNR_DIR) --lef-files $(FINAL_LEFS)
+	# The keep-out's placement blockage would otherwise be streamed as a
+	# marker shape on 26/0 that fills the keep-out, which must stay empty.
+	sed -i 's|<produce-placement-blockages>true</produce-placement-blockages>|<produce-placement-blockages>false</produce-placement-blockages>|' $(FINAL_LYT)
+	grep -q '<produce-placement-blockages>false</produce-placement-blockages>' $(FINAL_LYT)
 	set -o pipefail && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=kse -rd in_def=$(PNR_DIR)/6_final.def \
 	  -rd in_files="$(FINAL_CELL_GDS)" -rd seal_file= -rd out_file=$(PNR_DIR)/6_final.part.gds -rd tech_file=$(FINAL_LYT) \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR_LOGS)/6_gds.log | \

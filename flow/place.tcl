@@ -118,7 +118,7 @@ set port_box [lindex [[lindex [$reset_port getBPins] 0] getBoxes] 0]
 set branch_nets {}
 foreach {parity master_name} {0 BUFx4_ASAP7_75t_L 1 INVx3_ASAP7_75t_L} {
   set branch_inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] rst_n_port_branch_$parity]
-  set branch_net [odb::dbNet_create $block rst_n_port_branch_$parity]
+  set branch_net [odb::dbNet_create $block rst_n_port_branch_net_$parity]
   [$branch_inst findITerm A] connect $reset_net
   [$branch_inst findITerm Y] connect $branch_net
   $branch_inst setLocation [$port_box xMin] [expr {[$port_box yMax] + 1000}]
