@@ -57,11 +57,11 @@ module kse_tb_dram (
   int           job_bursts [int];
   bit           job_done   [int];
   longint       job_last_w_cycle [int];
-  int           job_count;
+  int           job_count = 0;
   int           job_started_q [$];
 
   // Table geometry, set by the test
-  logic [39:0]  table_base;
+  logic [39:0]  table_base = '0;
 
   // Back-pressure and latency
   int           aw_ready_pct = 100;
@@ -72,41 +72,41 @@ module kse_tb_dram (
   int           r_latency_min = 0;
   int           r_latency_max = 0;
   int           r_gap_pct = 0;
-  bit           hold_b;
-  bit           hold_r;
+  bit           hold_b = 1'b0;
+  bit           hold_r = 1'b0;
 
   // Error injection: one-shot, per entry, and random
-  logic [1:0]   next_write_resp;
-  bit           next_write_sealed_only;
-  logic [1:0]   next_read_resp;
-  int           next_read_beat;
+  logic [1:0]   next_write_resp = '0;
+  bit           next_write_sealed_only = 1'b0;
+  logic [1:0]   next_read_resp = '0;
+  int           next_read_beat = 0;
   logic [1:0]   write_error_entry [int];
   logic [1:0]   read_error_entry  [int];
-  logic [1:0]   second_burst_read_resp;
-  logic [1:0]   second_burst_write_resp;
-  int           read_error_pct;
-  int           write_error_pct;
+  logic [1:0]   second_burst_read_resp = '0;
+  logic [1:0]   second_burst_write_resp = '0;
+  int           read_error_pct = 0;
+  int           write_error_pct = 0;
   longint       error_cycles [$];
-  int           protocol_errors;
-  int           reset_edges;
-  bit           after_first_reset;
+  int           protocol_errors = 0;
+  int           reset_edges = 0;
+  bit           after_first_reset = 1'b0;
 
   // Activity seen on the bus
-  longint       cycle;
-  int           aw_count;
-  int           ar_count;
-  int           b_count;
-  int           read_jobs_done;
-  int           write_jobs_done;
-  int           sealed_ok_count;
-  longint       last_r_beat_cycle;
-  longint       last_w_beat_cycle;
-  longint       last_aw_cycle;
-  longint       last_ar_cycle;
-  int           last_read_index;
-  int           last_write_index;
-  int           write_in_flight_index;
-  int           read_in_flight_index;
+  longint       cycle = 0;
+  int           aw_count = 0;
+  int           ar_count = 0;
+  int           b_count = 0;
+  int           read_jobs_done = 0;
+  int           write_jobs_done = 0;
+  int           sealed_ok_count = 0;
+  longint       last_r_beat_cycle = 0;
+  longint       last_w_beat_cycle = 0;
+  longint       last_aw_cycle = 0;
+  longint       last_ar_cycle = 0;
+  int           last_read_index = 0;
+  int           last_write_index = 0;
+  int           write_in_flight_index = 0;
+  int           read_in_flight_index = 0;
 
   // Channel state
   burst_t       aw_q [$];
@@ -115,12 +115,12 @@ module kse_tb_dram (
   burst_t       b_q  [$];
   longint       b_due_q [$];
   burst_t       r_cur;
-  bit           r_active;
-  int           r_sent;
-  longint       r_due;
+  bit           r_active = 1'b0;
+  int           r_sent = 0;
+  longint       r_due = 0;
   burst_t       ar_q [$];
   logic [127:0] w_beats [$];
-  bit           w_burst_open;
+  bit           w_burst_open = 1'b0;
   int           open_job [int];
 
   // Previous-cycle outputs of the block for stability checks
