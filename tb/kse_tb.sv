@@ -8,6 +8,8 @@ module kse_tb;
 
   localparam string VECTOR_FILE = "tests/cases/kse_gcm_vectors.hex";
   localparam int    VECTOR_COUNT = 8;
+  localparam string HASH_VECTOR_FILE = "tests/cases/kse_ghash_vectors.hex";
+  localparam int    HASH_VECTOR_MAX = 16;
   localparam longint FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam int    HIT_LATENCY_LIMIT = 12;
 

@@ -213,4 +213,82 @@ module kse_tb_axil (
     busy = 1'b0;
   endtask
 
+  // Hold one transfer while the other channel offers a stream back to back
+  // The next stream transfer is offered in the cycle after the previous one
+  // is accepted, so the front end sees both kinds every time it goes idle.
+  task automatic stream_against(input bit stream_writes, input int count, input logic [11:0] write_addr,
+                                input logic [31:0] write_data, input logic [11:0] read_addr,
+                                output int stream_ahead, output bit held_done);
+    int stream_sent;
+    int stream_answered;
+    bit aw_taken;
+    bit ar_taken;
+    bit b_taken;
+    bit r_taken;
+    int waited;
+    busy = 1'b1;
+    stream_ahead = -1;
+    held_done = 1'b0;
+    @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    awvalid = 1'b1;
+    awaddr = write_addr;
+    wvalid = 1'b1;
+    wdata = write_data;
+    wstrb = 4'hF;
+    bready = 1'b1;
+    arvalid = 1'b1;
+    araddr = read_addr;
+    rready = 1'b1;
+    stream_sent = 0;
+    stream_answered = 0;
+    waited = 0;
+    while (!(held_done && stream_answered == count)) begin
+      @(posedge clk_cfg);
+      aw_taken = awvalid && awready && wvalid && wready;
+      ar_taken = arvalid && arready;
+      b_taken = bvalid && bready;
+      r_taken = rvalid && rready;
+      #(DRIVE_DELAY);
+
+      // Count what the front end took
+      if (aw_taken || ar_taken) begin
+        accesses++;
+        if (aw_taken == stream_writes) begin
+          stream_sent++;
+        end else begin
+          stream_ahead = stream_sent;
+        end
+      end
+      if (b_taken || r_taken) begin
+        if (b_taken == stream_writes) begin
+          stream_answered++;
+        end else begin
+          held_done = 1'b1;
+        end
+      end
+
+      // Offer the next stream transfer, or drop the valid that was taken
+      if (aw_taken) begin
+        awvalid = stream_writes && (stream_sent < count);
+        wvalid = awvalid;
+        wdata = write_data + 32'(stream_sent);
+      end
+      if (ar_taken) begin
+        arvalid = !stream_writes && (stream_sent < count);
+      end
+
+      waited++;
+      if (waited > TIMEOUT_CYCLES) begin
+        report_error($sformatf("%0d of %0d streamed %s and the held %s not answered in %0d cycles",
+                               count - stream_answered, count, stream_writes ? "writes" : "reads",
+                               stream_writes ? "read" : "write", TIMEOUT_CYCLES));
+        drop_valids();
+        break;
+      end
+    end
+    drop_valids();
+    busy = 1'b0;
+  endtask
+
 endmodule

@@ -1030,6 +1030,23 @@
     wait_all_commands(timeout);
   endtask
 
+  // Count the reads of each entry at the address of its first burst
+  int entry_reads [int];
+
+  always @(posedge clk) begin
+    if (rst_n && dram_arvalid && dram_arready) begin
+      int index;
+      index = u_dram.address_index(dram_araddr);
+      if (index >= 0 && u_dram.address_beat(dram_araddr) == 0) begin
+        entry_reads[index] = reads_of(index) + 1;
+      end
+    end
+  end
+
+  function automatic int reads_of(int index);
+    return entry_reads.exists(index) ? entry_reads[index] : 0;
+  endfunction
+
   // Wait for a DRAM counter to pass a value
   task automatic wait_b_count(input int count, input int timeout = 5000);
     int waited;

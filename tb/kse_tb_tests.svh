@@ -274,6 +274,86 @@
           "a retired entry is read with all six beats before the answer");
     request_expect(index_of(7, 900), STATUS_AUTH_FAIL, "entry never written", serial);
     reg_expect(REG_ERRORS, 32'h4, 32'h4, "ERRORS.AUTH set by AUTH_FAIL");
+
+    test_gcm_hash_keys();
+  endtask
+
+  // GCM entries under internal keys whose H sets every reduction bit both ways
+  logic [127:0] hash_vectors [0:13*HASH_VECTOR_MAX-1];
+
+  task automatic test_gcm_hash_keys();
+    int file;
+    int words;
+    string line;
+    int count;
+    int serial;
+    logic [2:0] status;
+
+    step("gcm: read the GHASH key vector file");
+    file = $fopen(HASH_VECTOR_FILE, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", HASH_VECTOR_FILE));
+      return;
+    end
+
+    // Count the words, one a line below the title, because unread words are not X in two-state simulation
+    words = 0;
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() >= 32 && line.substr(0, 1) != "//") begin
+        words++;
+      end
+    end
+    $fclose(file);
+    count = words / 13;
+    if (words % 13 != 0 || count < 1 || count > HASH_VECTOR_MAX) begin
+      fail($sformatf("%s holds %0d words, not 13 for each of 1 to %0d vectors", HASH_VECTOR_FILE, words,
+                     HASH_VECTOR_MAX));
+      return;
+    end
+    $readmemh(HASH_VECTOR_FILE, hash_vectors, 0, 13 * count - 1);
+    check(1'b1, $sformatf("%s holds %0d vectors", HASH_VECTOR_FILE, count));
+
+    for (int v = 0; v < count; v++) begin
+      int index;
+      int job;
+      logic [511:0] plain;
+      logic [767:0] sealed;
+      logic [767:0] seen;
+      index = int'(hash_vectors[13 * v + 2][79:64]);
+      for (int b = 0; b < 4; b++) begin
+        plain[128*b +: 128] = hash_vectors[13 * v + 3 + b];
+      end
+      for (int b = 0; b < 6; b++) begin
+        sealed[128*b +: 128] = hash_vectors[13 * v + 7 + b];
+      end
+
+      // Take the vector's internal key with a core reset
+      step($sformatf("gcm: internal key %0d of %0d, index 0x%04h", v + 1, count, index));
+      internal_key = {hash_vectors[13 * v], hash_vectors[13 * v + 1]};
+      core_reset(4);
+      enable_engine();
+
+      // Open the entry that the reference model sealed
+      job = u_dram.preload_entry(index, sealed);
+      job_key[job] = plain;
+      job_key_valid[job] = 1'b1;
+      set_value(index, plain, 1'b1, cycle);
+      request(index, serial);
+      check(requests[serial].status == STATUS_OK && requests[serial].key == plain,
+            $sformatf("key %0d: reload of 0x%04h opens to its plaintext (%s)", v + 1, index,
+                      status_name(requests[serial].status)));
+
+      // Seal it again as the first spill under this key
+      install(index, plain, 1'b0, status);
+      check(status == STATUS_OK, $sformatf("key %0d: INSTALL of 0x%04h answered %s", v + 1, index, status_name(status)));
+      command(OP_EVICT, index, status);
+      seen = u_dram.peek_entry(index);
+      check(status == STATUS_OK && seen == sealed,
+            $sformatf("key %0d: spill at nonce 0 equals the vector (tag %032h, vector %032h)", v + 1,
+                      seen[640 +: 128], sealed[640 +: 128]));
+    end
   endtask
 
   logic [2:0] status_dummy;
@@ -404,6 +484,15 @@
     reg_expect(REG_RELOAD_COUNT, 32'd2, 32'hFFFF_FFFF, "a read leaves RELOAD_COUNT as it was");
     reg_expect(REG_SPILL_COUNT, 32'd1, 32'hFFFF_FFFF, "a read leaves SPILL_COUNT as it was");
 
+    step("regs: an INSTALL is not a fill");
+    reg_set(REG_RELOAD_COUNT, 32'h0);
+    seal_in_dram(index_of(6, 1), random_key());
+    expect_install(set_a[1], random_key(), 1'b0, "INSTALL over a cached key");
+    wait_until_idle();
+    reg_expect(REG_RELOAD_COUNT, 32'd0, 32'hFFFF_FFFF, "RELOAD_COUNT does not count INSTALLs");
+    expect_miss_ok(index_of(6, 1), "reload after the INSTALLs");
+    reg_expect(REG_RELOAD_COUNT, 32'd1, 32'hFFFF_FFFF, "RELOAD_COUNT counts the one fill");
+
     step("regs: a read and a write offered in the same cycle");
     for (int round = 0; round < 4; round++) begin
       logic [31:0] read_data;
@@ -423,6 +512,20 @@
       check(write_resp == 2'b00 && read_resp == 2'b00 && read_data == 32'h4B53_4501,
             $sformatf("both answered OKAY, ID 0x%08h (write %b, read %b)", read_data, write_resp, read_resp));
       reg_expect(REG_TABLE_BASE_HI, base_high, 32'hFF, "the write of the pair took effect");
+    end
+
+    step("regs: a stream of writes never holds off a read, nor reads a write");
+    begin
+      int stream_ahead;
+      bit done;
+      u_cfg.stream_against(1'b1, 8, REG_TABLE_BASE_HI, 32'h50, REG_ID, stream_ahead, done);
+      check(done && stream_ahead >= 0 && stream_ahead < 8,
+            $sformatf("read taken while writes were still offered (after %0d of 8 back-to-back writes)", stream_ahead));
+      reg_expect(REG_TABLE_BASE_HI, 32'h57, 32'hFF, "the last write of the stream took effect");
+      u_cfg.stream_against(1'b0, 8, REG_TABLE_BASE_HI, 32'h60, REG_ID, stream_ahead, done);
+      check(done && stream_ahead >= 0 && stream_ahead < 8,
+            $sformatf("write taken while reads were still offered (after %0d of 8 back-to-back reads)", stream_ahead));
+      reg_expect(REG_TABLE_BASE_HI, 32'h60, 32'hFF, "the held write took effect");
     end
     reg_set(REG_TABLE_BASE_HI, 32'(DEFAULT_BASE[39:32]));
 
@@ -734,6 +837,70 @@
           $sformatf("request after the reset gets AUTH_FAIL, never the old key (%s)",
                     status_name(requests[serial].status)));
     expect_miss_ok(index_of(2, 1), "a key spilled before the reset reloads");
+
+    install_sweep();
+  endtask
+
+  // One request swept across the end of an INSTALL of its own index. Eight INSTALLs at each
+  // offset allocate eight miss entries in a row, so every entry of the table ends an INSTALL
+  // with a request right behind its tag write.
+  task automatic install_sweep();
+    int index;
+    int cmd_serial;
+    int serial;
+    int span;
+    int misses;
+    logic [2:0] status;
+    logic [511:0] old_key;
+    logic [511:0] new_key;
+
+    step("install_order: time an INSTALL of a cached index with the DRAM always ready");
+    dram_always_ready();
+    index = index_of(17, 1);
+    new_key = random_key();
+    expect_install(index, new_key, 1'b0, "key to replace");
+    cmd_issue(OP_INSTALL, index, random_key(), 1'b0, cmd_serial);
+    cmd_wait(cmd_serial);
+    span = int'(commands[cmd_serial].rsp_cycle - commands[cmd_serial].last_cycle);
+    check(commands[cmd_serial].status == STATUS_OK && span > 0,
+          $sformatf("INSTALL answered %0d cycles after its last beat", span));
+    new_key = commands[cmd_serial].key;
+
+    step($sformatf("install_order: a request at each of %0d offsets after the last beat, eight INSTALLs each", span + 4));
+    misses = 0;
+    for (int offset = 0; offset < span + 4; offset++) begin
+      for (int repeat_count = 0; repeat_count < 8; repeat_count++) begin
+        bit good;
+        old_key = new_key;
+        new_key = random_key();
+        cmd_issue(OP_INSTALL, index, new_key, 1'b0, cmd_serial);
+        while (commands[cmd_serial].last_cycle == FOREVER) @(posedge clk);
+        repeat (offset) @(posedge clk);
+        xts_issue(index, serial);
+        cmd_wait(cmd_serial, 1000);
+        xts_wait(serial, 1000);
+        wait_cycles(2);
+
+        // Require OK with one whole key, at most a hit's latency after the INSTALL's response
+        good = commands[cmd_serial].done && commands[cmd_serial].status == STATUS_OK &&
+               requests[serial].done && requests[serial].status == STATUS_OK &&
+               (requests[serial].key == old_key || requests[serial].key == new_key) &&
+               requests[serial].rsp_cycle <= HIT_LATENCY_LIMIT +
+                 ((requests[serial].req_cycle > commands[cmd_serial].rsp_cycle) ? requests[serial].req_cycle
+                                                                                 : commands[cmd_serial].rsp_cycle);
+        if (!good) begin
+          misses++;
+          fail($sformatf("offset %0d: request answered %s with the %s key at cycle %0d, INSTALL answered %s at %0d",
+                         offset, status_name(requests[serial].status),
+                         (requests[serial].key == new_key) ? "new" : (requests[serial].key == old_key) ? "old" : "other",
+                         requests[serial].rsp_cycle, status_name(commands[cmd_serial].status),
+                         commands[cmd_serial].rsp_cycle));
+        end
+      end
+    end
+    check(misses == 0, $sformatf("%0d requests swept across INSTALLs, each answered OK with one whole key in time",
+                                 8 * (span + 4)));
+    expect_hit(index, "last installed key");
   endtask
 
   // Conflicts in the tag pipeline
@@ -1186,6 +1353,60 @@
                     status_name(requests[serial].status)));
     request_expect(index_of(25, 30), STATUS_OK, "the failed miss succeeds on retry", serial);
     for (int i = 0; i < 4; i++) request(index_of(25, i + 1), serial);
+
+    // The other three ways of set 25 are dirty, so the request above replays until the
+    // failed entry is freed and then hits. Here a clean way is free for the victim's own
+    // reload, which therefore takes a miss entry behind the spill and is cancelled.
+    step("dram_errors: spill error cancels a reload of the victim's index that took a miss entry");
+    begin
+      int miss_index;
+      int victim_index;
+      int clean_index;
+      int pinned [$];
+      int reads;
+      logic [511:0] victim_old_key;
+      logic [767:0] victim_old_entry;
+      miss_index = index_of(32, 30);
+      victim_index = index_of(32, 1);
+      clean_index = index_of(32, 4);
+      seal_in_dram(miss_index, random_key());
+      seal_in_dram(clean_index, random_key());
+      prepare_old_entry(victim_index, victim_old_key, victim_old_entry);
+      install_set(32, 2, 2, 1'b1, pinned);
+      expect_miss_ok(clean_index, "clean key for the fourth way");
+      expect_command(OP_PIN, clean_index, STATUS_OK, "pin the clean key");
+      restore_old_entry(victim_index, victim_old_key, victim_old_entry);
+
+      // Fail the spill of the only unpinned way and hold its response
+      u_dram.hold_b = 1'b1;
+      u_dram.next_write_resp = RESP_SLVERR;
+      u_dram.next_write_sealed_only = 1'b1;
+      xts_issue(miss_index, other);
+      wait_write_held(victim_index);
+      expect_command(OP_UNPIN, clean_index, STATUS_OK, "unpin the clean key while the spill is held");
+      reads = reads_of(victim_index);
+      xts_issue(victim_index, serial);
+      wait_cycles(100);
+      check(!requests[serial].done, "the request for the victim waits for the spill's write response");
+      u_dram.hold_b = 1'b0;
+      xts_wait(other);
+      xts_wait(serial);
+      wait_cycles(100);
+      void'(current_value(victim_index, key));
+      check(requests[other].status == STATUS_DRAM_ERROR,
+            $sformatf("the miss that wanted the slot gets DRAM_ERROR (%s)", status_name(requests[other].status)));
+      check(requests[serial].status == STATUS_OK && requests[serial].key == key && key != victim_old_key,
+            $sformatf("the waiting request for the victim gets the restored key (%s)",
+                      status_name(requests[serial].status)));
+      check(reads_of(victim_index) == reads,
+            $sformatf("the cancelled reload never read the victim's entry (%0d reads)",
+                      reads_of(victim_index) - reads));
+      expect_hit(victim_index, "the restored victim stays cached");
+      expect_key(clean_index, "the clean key whose way was given back");
+      foreach (pinned[i]) expect_hit(pinned[i], "pinned way");
+      request_expect(miss_index, STATUS_OK, "the failed miss succeeds on retry", serial);
+      wait_until_idle();
+    end
 
     step("dram_errors: reload read errors");
     seal_in_dram(index_of(26, 1), random_key());
