@@ -60,98 +60,57 @@ if {$setup_ends == 0 && $hold_ends == 0} {
   exit 0
 }
 
-# Record each instance's master and place
+# Record each instance's master
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair the violating endpoints
-# Parasitics of the routed nets come from the SPEF, and the router's own
-# estimate stands in for new nets until they are routed. Slew repair goes
-# first, because a long net left at 700 ps of slew after routing was the
-# worst setup path.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
-detailed_placement
-check_placement -verbose
+# Swap threshold voltage on the failing paths
+# Only LVT to SLVT swaps are made. The two flavours share their layout and
+# pins, so every routed wire stays valid and the database needs no new
+# routing. A first version inserted buffers and routed again: with the old
+# wires kept, the detailed router read 2.36 million violations and did not
+# converge, and with every wire destroyed it rerouted from fresh guides and
+# lost 400 ps of setup. Hold misses are left to the margins of the routing
+# stage, since mending them needs new cells.
+repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+report_slack after
 
-# Count the nets whose pins changed or moved
-set touched 0
+# Check that only the flavour changed
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {![dict exists $before $name]} {
+    puts "eco: ERROR: new instance $name"
+    exit 1
+  }
+  set old [dict get $before $name]
+  set master [$inst getMaster]
+  if {$old eq [$master getName]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched_nets [$net getName] 1
-    }
+  set old_master [[ord::get_db] findMaster $old]
+  regsub {_ASAP7_75t_(L|SL|R)$} $old {} old_stem
+  regsub {_ASAP7_75t_(L|SL|R)$} [$master getName] {} new_stem
+  if {$old_stem ne $new_stem || [$old_master getWidth] != [$master getWidth] ||
+      [$old_master getHeight] != [$master getHeight]} {
+    puts "eco: ERROR: $name changed from $old to [$master getName], not only its flavour"
+    exit 1
   }
+  incr swapped
 }
-if {[info exists touched_nets]} {
-  set touched [dict size $touched_nets]
-}
-report_slack repaired
-puts "eco: $touched nets have pins that changed or moved"
-
-# Destroy the wires of every signal net
-# The detailed router in this OpenROAD routes every net again from its guide,
-# whether or not the net kept its wires. With the old wires left in place it
-# read 2.36 million violations in its first pass and did not converge. With
-# every signal wire destroyed it routes from the guides alone, which the
-# incremental global route below updates for the touched nets and keeps for
-# the rest.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: destroyed the wires of $destroyed signal nets"
-
-# Route the touched nets globally, then every net in detail
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
-set drc_file $report_dir/eco_drc.rpt
-detailed_route \
-  -output_drc $drc_file \
-  -drc_report_iter_step 5 \
-  -verbose 1
-
-# Count the router's markers
-set markers 0
-if {[file exists $drc_file]} {
-  set handle [open $drc_file]
-  foreach line [split [read $handle] \n] {
-    if {[string match "*violation type*" $line]} {
-      incr markers
-    }
-  }
-  close $handle
-}
-puts "eco: detailed route left $markers DRC markers"
-
-# Time the new wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $report_dir/eco_after.spef
+puts "eco: swapped $swapped instances to another flavour, no wire changed"
+set setup_ends [sta::endpoint_violation_count max]
+set hold_ends [sta::endpoint_violation_count min]
+puts "eco: $setup_ends setup and $hold_ends hold endpoints still violate"
 foreach corner {slow fast} {
-  read_spef -corner $corner $report_dir/eco_after.spef
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_hold_$corner.rpt
 }
-report_slack after
-set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
-puts "eco: $antenna_nets antenna nets after detailed route"
 
 write_db $::env(OUT_DB)
 puts "eco: wrote $::env(OUT_DB)"

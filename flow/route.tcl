@@ -60,7 +60,10 @@ estimate_parasitics -global_routing
 report_slack global
 
 # Repair design rules
-repair_design
+# Slew and capacitance keep a 20% margin, because detailed routing and
+# extraction came out longer than the global route on the long nets, and a
+# routed net can only be mended by swapping flavours.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_design.rpt
@@ -68,8 +71,11 @@ estimate_parasitics -global_routing
 report_slack design
 
 # Repair setup and hold
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
+# The margins cover what detailed routing and extraction took in the first
+# full pass: setup fell from -12 ps at global route to -62 ps, and hold from
+# +9 ps to -13 ps at the fast corner.
+repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 25 -setup_margin 20 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt
