@@ -67,15 +67,58 @@ foreach inst [$block getInsts] {
 }
 
 # Swap threshold voltage on the failing paths
-# Only LVT to SLVT swaps are made. The two flavours share their layout and
-# pins, so every routed wire stays valid and the database needs no new
-# routing. A first version inserted buffers and routed again: with the old
-# wires kept, the detailed router read 2.36 million violations and did not
-# converge, and with every wire destroyed it rerouted from fresh guides and
-# lost 400 ps of setup. Hold misses are left to the margins of the routing
-# stage, since mending them needs new cells.
-repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_pin_swap -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+# Only LVT cells of the data paths go to SLVT. The two flavours share their
+# layout and pins, so every routed wire stays valid and the database needs no
+# new routing. A first version inserted buffers and routed again: with the
+# old wires kept, the detailed router read 2.36 million violations and did
+# not converge, and with every wire destroyed it rerouted from fresh guides
+# and lost 400 ps of setup. The resizer's own flavour swap crashed on the
+# routed database (signal 11 in repair_timing -sequence vt_swap), so the
+# swaps are made here, path by path. Hold misses are left to the margins of
+# the routing stage, since mending them needs new cells.
+proc faster_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return ""
+    }
+  }
+  set master [[ord::get_db] findMaster $faster]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+for {set round 1} {$round <= 8} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+  if {![llength $ends]} {
+    break
+  }
+  set swapped [dict create]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $swapped [$inst getName]]} {
+        continue
+      }
+      set master [faster_master $inst]
+      if {$master ne ""} {
+        $inst swapMaster $master
+        dict set swapped [$inst getName] 1
+      }
+    }
+  }
+  puts "eco: round $round, [llength $ends] failing endpoints, [dict size $swapped] cells to SLVT"
+  if {![dict size $swapped]} {
+    break
+  }
+}
 report_slack after
 
 # Check that only the flavour changed
