@@ -915,7 +915,10 @@ No port accepts a transfer while the logic behind it is in reset.
 * While ``rst_n`` is low, ``xts_req_ready``, ``cmd_ready``,
   ``xts_rsp_valid`` and ``cmd_rsp_valid`` are low in every cycle, the first
   one included, because they are gated by ``rst_n`` at the port. These four
-  are the only outputs with a combinational path from an input port.
+  and the AXI4-Lite outputs are the only outputs with a combinational path
+  from an input port. On AXI4-Lite, ``cfg_awready``, ``cfg_wready`` and
+  ``cfg_arready`` follow the valids and ``rst_cfg_n`` in the same cycle, and
+  ``cfg_bvalid`` and ``cfg_rvalid`` follow ``rst_cfg_n``.
 * ``dram_bready`` and ``dram_rready`` come from a flop. They are low from the
   first ``clk`` edge at which ``rst_n`` is sampled low until the first edge at
   which it is sampled high, and high at every other time. The DRAM
