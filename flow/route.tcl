@@ -71,11 +71,14 @@ estimate_parasitics -global_routing
 report_slack design
 
 # Repair setup and hold
-# The margins cover what detailed routing and extraction took in the first
-# full pass: setup fell from -12 ps at global route to -62 ps, and hold from
-# +9 ps to -13 ps at the fast corner.
+# The setup margin covers what detailed routing and extraction took in the
+# first full pass, where setup fell from -12 ps at global route to -62 ps.
+# Hold fell from +9 ps to -13 ps at the fast corner there, but only on four
+# endpoints. A hold margin of 25 ps failed 7,967 endpoints at global route,
+# and repair had cut their total only from -3,100 to -2,630 ps after 2,000
+# iterations, so hold keeps 15 ps and may take setup down to its bare limit.
 repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 25 -setup_margin 20 -verbose
+repair_timing -hold -hold_margin 15 -setup_margin 0 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt
