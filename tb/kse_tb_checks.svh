@@ -182,17 +182,23 @@
     return 1'b0;
   endfunction
 
+  // An index that never held a key answers AUTH_FAIL, even after a failed INSTALL left a possible key
   function automatic bit none_allowed(int index, longint from_cycle, longint to_cycle);
+    bit held;
+    held = 1'b0;
     if (!values.exists(index) || values[index].size() == 0) begin
       return 1'b1;
     end
     foreach (values[index][i]) begin
+      if (!values[index][i].possible) begin
+        held = 1'b1;
+      end
       if (!values[index][i].valid &&
           values[index][i].from_cycle <= to_cycle && values[index][i].to_cycle >= from_cycle) begin
         return 1'b1;
       end
     end
-    return 1'b0;
+    return !held;
   endfunction
 
   // Value of an index as its DRAM entry gives it

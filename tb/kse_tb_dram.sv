@@ -86,6 +86,8 @@ module kse_tb_dram (
   logic [1:0]   second_burst_write_resp = '0;
   int           read_error_pct = 0;
   int           write_error_pct = 0;
+  int           split_read_error_pct = 0;
+  int           split_write_error_pct = 0;
   longint       error_cycles [$];
   int           protocol_errors = 0;
   int           reset_edges = 0;
@@ -107,6 +109,10 @@ module kse_tb_dram (
   int           last_write_index = 0;
   int           write_in_flight_index = 0;
   int           read_in_flight_index = 0;
+
+  // Error responses given to split entries, by burst
+  int           split_read_errors [2] = '{0, 0};
+  int           split_write_errors [2] = '{0, 0};
 
   // Channel state
   burst_t       aw_q [$];
@@ -300,6 +306,10 @@ module kse_tb_dram (
     if (sealed && write_error_pct > 0 && $urandom_range(99) < write_error_pct) begin
       return ($urandom_range(1) == 0) ? 2'b10 : 2'b11;
     end
+    if (burst.beats < 6 && job_kind[burst.job] == JOB_SEALED && split_write_error_pct > 0 &&
+        $urandom_range(99) < split_write_error_pct) begin
+      return ($urandom_range(1) == 0) ? 2'b10 : 2'b11;
+    end
     return 2'b00;
   endfunction
 
@@ -380,6 +390,11 @@ module kse_tb_dram (
       sealed = 1'b0;
     end
     burst.resp = pick_write_resp(burst, sealed);
+
+    // Count errors on split sealed entries
+    if (job_kind[burst.job] == JOB_SEALED && burst.beats < 6 && burst.resp[1]) begin
+      split_write_errors[burst.first_beat != 0]++;
+    end
     job_bursts[burst.job]++;
     w_beats.delete();
     for (int b = 0; b < burst.beats; b++) begin
@@ -420,6 +435,15 @@ module kse_tb_dram (
       end else if (read_error_pct > 0 && $urandom_range(99) < read_error_pct) begin
         burst.resp = ($urandom_range(1) == 0) ? 2'b10 : 2'b11;
       end
+    end
+    if (index >= 0 && burst.beats < 6 && burst.resp == 2'b00 && split_read_error_pct > 0 &&
+        $urandom_range(99) < split_read_error_pct) begin
+      burst.resp = ($urandom_range(1) == 0) ? 2'b10 : 2'b11;
+    end
+
+    // Count errors on split entries
+    if (index >= 0 && burst.beats < 6 && burst.resp[1]) begin
+      split_read_errors[address_beat(burst.addr) != 0]++;
     end
     r_cur = burst;
     r_active = 1'b1;

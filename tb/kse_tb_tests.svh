@@ -14,6 +14,12 @@
     return 64 + 768 / GHASH_DIGIT;
   endfunction
 
+  // Wrap and unwrap as measured at a 16-bit digit
+  // The length block enters GHASH in the last step of the C3 multiply. A cycle
+  // lost between two multiplies adds one cycle to each and changes nothing else at the ports.
+  localparam int WRAP_CYCLES_D16 = 93;
+  localparam int UNWRAP_CYCLES_D16 = 91;
+
   task automatic install_set(input int set, input int first_upper, input int count, input bit pin,
                              output int indices [$]);
     indices.delete();
@@ -47,6 +53,8 @@
     int throughput;
     int wrap_worst;
     int unwrap_worst;
+    int wrap_best = 0;
+    int unwrap_best = 0;
     logic [2:0] status;
     logic [511:0] key;
 
@@ -101,6 +109,8 @@
     step("workload: wrap and unwrap with the GCM unit idle");
     wrap_worst = 0;
     unwrap_worst = 0;
+    wrap_best = 1000000;
+    unwrap_best = 1000000;
     for (int i = 0; i < 4; i++) begin
       int index;
       int cmd_serial;
@@ -115,6 +125,7 @@
       check(commands[cmd_serial].status == STATUS_OK && last_spill_index() == index,
             $sformatf("EVICT of dirty 0x%04h spills it (wrap %0d cycles)", index, wrap));
       if (wrap > wrap_worst) wrap_worst = wrap;
+      if (wrap < wrap_best) wrap_best = wrap;
       wait_cycles(20);
       request(index, serial);
       unwrap = int'(requests[serial].rsp_cycle - u_dram.last_r_beat_cycle);
@@ -122,9 +133,19 @@
       check(requests[serial].status == STATUS_OK && requests[serial].key == key,
             $sformatf("reload of 0x%04h returns its key (unwrap %0d cycles)", index, unwrap));
       if (unwrap > unwrap_worst) unwrap_worst = unwrap;
+      if (unwrap < unwrap_best) unwrap_best = unwrap;
     end
     check(wrap_worst <= bound_cycles(), $sformatf("wrap within %0d cycles (%0d)", bound_cycles(), wrap_worst));
     check(unwrap_worst <= bound_cycles(), $sformatf("unwrap within %0d cycles (%0d)", bound_cycles(), unwrap_worst));
+
+    // Compare with the figures measured at a 16-bit digit
+    // Another digit fails here until its own figures are measured.
+    check(GHASH_DIGIT == 16 && wrap_best == WRAP_CYCLES_D16 && wrap_worst == WRAP_CYCLES_D16,
+          $sformatf("every wrap at digit %0d takes %0d cycles (%0d to %0d)", GHASH_DIGIT, WRAP_CYCLES_D16,
+                    wrap_best, wrap_worst));
+    check(GHASH_DIGIT == 16 && unwrap_best == UNWRAP_CYCLES_D16 && unwrap_worst == UNWRAP_CYCLES_D16,
+          $sformatf("every unwrap at digit %0d takes %0d cycles (%0d to %0d)", GHASH_DIGIT, UNWRAP_CYCLES_D16,
+                    unwrap_best, unwrap_worst));
 
     step("workload: mixed stream of hits and misses");
     for (int i = 0; i < 3000; i++) begin
@@ -1750,12 +1771,20 @@
     power_up(random_ikey(), DEFAULT_BASE);
     dram_random(90, 4, 0);
     strict_status = 1'b1;
+
+    // Fail the second burst of the first split write and of the first split read
+    u_dram.second_burst_write_resp = 2'b11;
+    u_dram.second_burst_read_resp = 2'b11;
     build_pool();
     stress_streams();
+
+    // Fail first and second bursts at random, split entries included
     step("stress: random hits, misses and commands with DRAM back-pressure and errors");
     dram_random(85, 12, 10);
     u_dram.read_error_pct = 2;
     u_dram.write_error_pct = 2;
+    u_dram.split_read_error_pct = 8;
+    u_dram.split_write_error_pct = 8;
     rsp_ready_pct = 90;
     cmd_rsp_ready_pct = 70;
     traffic(40000, 70);
@@ -1765,9 +1794,16 @@
     wait_until_idle();
     u_dram.read_error_pct = 0;
     u_dram.write_error_pct = 0;
+    u_dram.split_read_error_pct = 0;
+    u_dram.split_write_error_pct = 0;
     rsp_ready_pct = 100;
     cmd_rsp_ready_pct = 100;
     check(responses_seen > 1000, $sformatf("%0d responses checked against the scoreboard", responses_seen));
+    check(u_dram.split_read_errors[0] > 0 && u_dram.split_read_errors[1] > 0 &&
+          u_dram.split_write_errors[0] > 0 && u_dram.split_write_errors[1] > 0,
+          $sformatf("split entries met errors on reads (%0d first, %0d second bursts) and writes (%0d first, %0d second)",
+                    u_dram.split_read_errors[0], u_dram.split_read_errors[1],
+                    u_dram.split_write_errors[0], u_dram.split_write_errors[1]));
     sweep_pool("stress: final sweep");
     reg_get(REG_SPILL_COUNT, count);
     check(count == u_dram.sealed_ok_count, $sformatf("SPILL_COUNT %0d equals the sealed writes answered OKAY (%0d)",
