@@ -35,18 +35,14 @@ proc report_slack {label} {
 }
 
 # Read parasitics
-# A SPEF given in ECO_SPEF (sign-off's own, for one) is read for both corners.
-# Otherwise the routed database is extracted here with the seven-layer rules.
-set spef $report_dir/eco_before.spef
-define_process_corner -ext_model_index 0 X
-if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
-  set spef $::env(ECO_SPEF)
-} else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+# The SPEF comes from a separate extraction session, since extraction
+# rewrites the wires and this session saves the database.
+if {![info exists ::env(ECO_SPEF)] || ![file exists $::env(ECO_SPEF)]} {
+  puts "eco: ERROR: no SPEF of the routed database in ECO_SPEF"
+  exit 1
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 report_slack before
 

@@ -127,7 +127,7 @@ check-floorplan-selftest: $(PNR_DIR)/5_place.odb
 # The ECO runs on the routed database ahead of finishing, so that fill, the
 # final views and the GDS always come from the database that sign-off reads.
 # ECO_SPEF may name a SPEF of the routed database (sign-off's, for one);
-# otherwise the ECO extracts its own.
+# otherwise flow/extract.tcl writes one in a session of its own.
 FLOW_THREADS ?= $(FLOW_CORES)
 ECO_SPEF ?=
 FINAL_LYT = $(PNR_DIR)/objects/klayout.lyt
@@ -146,7 +146,7 @@ final: $(PNR_DIR)/6_final.gds $(PNR_REPORTS)/final.png
 # Run one stage with its log, run time and peak memory: $(call route_stage,NAME,COMMAND)
 route_stage = mkdir -p $(PNR_LOGS) $(PNR_REPORTS) && set -o pipefail && \
   /usr/bin/time -f "$(1): %e s, %M kB peak" -o $(PNR_LOGS)/$(1).time $(2) 2>&1 | tee $(PNR_LOGS)/$(1).log | \
-  { grep -E '^(cts|route|eco|finish|gds_layers):|ERROR|GRT-0116' || true; } && cat $(PNR_LOGS)/$(1).time
+  { grep -E '^(cts|route|extract|eco|finish|gds_layers):|ERROR|GRT-0116' || true; } && cat $(PNR_LOGS)/$(1).time
 
 $(PNR_DIR)/6_cts.odb: $(PNR_DIR)/5_place.odb $(PNR_SDC) flow/cts.tcl
 	@$(call route_stage,6_cts,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< OUT_DB=$@ \
@@ -156,9 +156,13 @@ $(PNR_DIR)/7_route.odb: $(PNR_DIR)/6_cts.odb $(PNR_SDC) flow/route.tcl
 	@$(call route_stage,7_route,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< OUT_DB=$@ \
 	  REPORT_DIR=$(PNR_REPORTS) THREADS=$(FLOW_THREADS) openroad -no_splash -exit -threads $(FLOW_THREADS) flow/route.tcl)
 
-$(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb $(PNR_SDC) flow/eco.tcl
+$(PNR_DIR)/7_route.spef: $(PNR_DIR)/7_route.odb flow/extract.tcl
+	@$(call route_stage,7_extract,env PLATFORM_DIR=$(PNR_PLATFORM) IN_DB=$< OUT_SPEF=$@ THREADS=$(FLOW_THREADS) \
+	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/extract.tcl)
+
+$(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb $(if $(ECO_SPEF),,$(PNR_DIR)/7_route.spef) $(PNR_SDC) flow/eco.tcl
 	@$(call route_stage,8_eco,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< OUT_DB=$@ \
-	  ECO_SPEF=$(ECO_SPEF) REPORT_DIR=$(PNR_REPORTS) THREADS=$(FLOW_THREADS) \
+	  ECO_SPEF=$(or $(ECO_SPEF),$(PNR_DIR)/7_route.spef) REPORT_DIR=$(PNR_REPORTS) THREADS=$(FLOW_THREADS) \
 	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/eco.tcl)
 
 # Fill, final database, DEF, netlist and SPEF
