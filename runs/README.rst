@@ -59,3 +59,23 @@ typical-only timing view are estimates.
      - 0
      - 54%
      - ``route-trial.rst``
+   * - first pass
+     - 3e65e5c
+     - GDS and full sign-off (ECO skipped)
+     - -62.3
+     - -1,385
+     - -7.5 (SS), -12.9 (FF)
+     - 0
+     - 0
+     - 52%
+     - ``first-pass.rst``
+   * - second pass
+     - 3e65e5c
+     - ``make signoff`` from a clean checkout
+     - -333.4
+     - -15,935
+     - -161.6 (SS), -172.0 (FF)
+     - 0
+     - 0 (router)
+     - 54.8%
+     - ``second-pass.rst``, ``grid-and-ir.rst``
