@@ -81,3 +81,30 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
+
+# Outputs that are constant by design
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the AXI4-Lite front end answers only OKAY or SLVERR, whose low bit is 0"
+
+[[allow]]
+what = "constant_output"
+names = ["dram_awaddr[0]", "dram_awaddr[1]", "dram_awaddr[2]", "dram_awaddr[3]", "dram_araddr[0]", "dram_araddr[1]", "dram_araddr[2]", "dram_araddr[3]"]
+reason = "every DRAM burst starts on a 16-byte beat, so the byte-offset bits are 0"
+
+[[allow]]
+what = "constant_output"
+names = ["dram_awlen[3]", "dram_awlen[4]", "dram_awlen[5]", "dram_awlen[6]", "dram_awlen[7]", "dram_arlen[3]", "dram_arlen[4]", "dram_arlen[5]", "dram_arlen[6]", "dram_arlen[7]"]
+reason = "a burst carries at most the six beats of one entry, so AxLEN is at most 5 and its top five bits are 0"
+
+# Inputs that are unread by design
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "the registers are 32-bit words, so the byte-offset bits of the AXI4-Lite addresses are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["dram_bresp[0]", "dram_rresp[0]"]
+reason = "SLVERR and DECERR both count as a DRAM error, and OKAY and EXOKAY as success, so only the high bit of each response is read"
