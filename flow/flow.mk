@@ -171,13 +171,15 @@ $(PNR_DIR)/6_final.odb: $(PNR_DIR)/8_eco.odb $(PNR_SDC) flow/finish.tcl
 	  OUT_PREFIX=$(PNR_DIR)/6_final REPORT_DIR=$(PNR_REPORTS) THREADS=$(FLOW_THREADS) \
 	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/finish.tcl)
 
+# Make does not look at these again after finishing reruns, since they have
+# no recipe of their own, so the rules below also name the database.
 $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb
 
 # Stream the GDS with the seven-layer technology
 # The .lyt names its LEFs relative to the DEF's folder, or the signal vias go
 # missing with only a warning. The SRAMs have no layout in the kit and stay
 # empty cells, which sign-off takes as black boxes.
-$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds_layers.py
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.odb flow/gds_layers.py
 	mkdir -p $(dir $(FINAL_LYT)) $(PNR_LOGS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(FINAL_LYT) --reference-dir $(PNR_DIR) --lef-files $(FINAL_LEFS)
@@ -192,7 +194,7 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds_layers.py
 	set -o pipefail && $(PYTHON_EXE) flow/gds_layers.py --gds $(PNR_DIR)/6_final.part.gds --top kse --lyt $(FINAL_LYT) | tee $(PNR_REPORTS)/final_gds_layers.rpt
 	mv $(PNR_DIR)/6_final.part.gds $@
 
-$(PNR_REPORTS)/final.png: $(PNR_DIR)/6_final.def flow/layout_image.py
+$(PNR_REPORTS)/final.png: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.odb flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py --def $< --platform $(PNR_PLATFORM) --out $@
 
 # Add one M8 box to a copy of the GDS, which the layer check must refuse
