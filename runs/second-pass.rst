@@ -103,6 +103,20 @@ items, each now in ``signoff/pending``:
    * - record
      - No row in ``runs/signoff.csv``
 
+After the extraction fix
+------------------------
+
+With commit 6843f9f (the flow of 18006a0, plus ``[[allow]]`` entries and
+the GDS rebuilt whenever finishing reruns), ``make final`` redid only the
+extraction, the ECO, finishing and the GDS on the same routed database. The
+ECO gave the same figures (1,301 cells swapped, slow setup -333.4 ps). Then
+``signoff run signoff/kse.toml --only structure,antenna,routing,lvs,drc``
+passed every item of the four checks, apart from the pending rows that had
+gone stale: no routing rule broken, no wire missing from the GDS, no DRC
+marker beyond the 51,193 in the 16 rules that stock blocks also break, and
+the 20 constant outputs and 6 unread inputs listed with their reasons. The
+other checks were not rerun on this database.
+
 Next steps
 ----------
 

@@ -64,7 +64,8 @@ the clock tree, routing with no overflow and no router marker, GDS, and the
 floorplan and early constraint checks. Sign-off's design, size, bench,
 coverage, mutants, SDC, constraints, exceptions, goals, placement, macros,
 grid, antenna, corners, parasitics, power, equivalence and crossings checks
-pass on the second pass.
+pass on the second pass, and structure, routing, DRC and LVS on its redone
+ECO database.
 
 Open, each listed in `signoff/pending` with its figures:
 
@@ -76,17 +77,16 @@ Open, each listed in `signoff/pending` with its figures:
   slew and capacitance limits fail with them.
 * The ECO of the second pass saved its database after extracting it, which
   rewrote the wires and broke the routing, DRC and LVS checks. Extraction now
-  runs in a session of its own (`flow/extract.tcl`), and the ECO repeated on
-  the same routed database changed no wire; no sign-off run has read its
-  result yet.
+  runs in a session of its own (`flow/extract.tcl`). With it, the ECO, the
+  finishing and the GDS were redone on the same routed database (commit
+  6843f9f), and sign-off's structure, routing, DRC and LVS checks then
+  passed; the other checks have not read that database.
 * Static IR drop is 3.51% on VDD and 3.47% on VSS against 3%.
 * The final netlist fails the bench's `test=scan_secret` from every start,
   and sign-off's RTL comparison finds the final netlist different from the
   RTL on the AXI4-Lite readies and on 2,954 register next states, while the
   final netlist is proved equal to the synthesised one. Neither is explained
   yet.
-* Twenty constant outputs and six unread inputs, all by design, still need
-  `[[allow]]` entries with their reasons.
 * No full run is recorded in `runs/signoff.csv`.
 * The scan chains can shift out the plaintext key registers (the second
   design review's sixth case, `doc/design_review.rst`), because the fix
