@@ -5,6 +5,7 @@ CHECK_DB ?= build/kse/6_final.odb
 CHECK_GDS ?= build/kse/6_final.gds
 CHECK_PLATFORM ?= build/platform/asap7_m7
 CHECK_CHAINS ?= build/kse/scan_chains.txt
+CHECK_NETLIST ?= build/kse/synth.v
 
 .PHONY: check-own check-scan-shift check-scan-shift-selftest check-xcheck-reset check-xcheck-reset-selftest check-vt-share check-vt-share-selftest \
   check-grid-share check-grid-share-selftest check-gds-layers check-gds-layers-selftest
@@ -18,12 +19,13 @@ check-scan-shift:
 check-scan-shift-selftest:
 	scripts/scan_shift_sim --selftest --db $(CHECK_DB) --chains $(CHECK_CHAINS) --work $(CHECKS_DIR)/scan_selftest
 
-# No unknown control output after reset, on the RTL
+# No unknown control output after reset, on the synthesised netlist,
+# because Icarus cannot elaborate the RTL
 check-xcheck-reset:
-	scripts/xcheck_reset --work $(CHECKS_DIR)/xcheck
+	scripts/xcheck_reset --netlist $(CHECK_NETLIST) --work $(CHECKS_DIR)/xcheck
 
 check-xcheck-reset-selftest:
-	scripts/xcheck_reset --selftest --work $(CHECKS_DIR)/xcheck
+	scripts/xcheck_reset --selftest --netlist $(CHECK_NETLIST) --work $(CHECKS_DIR)/xcheck_selftest
 
 # SLVT share of instances
 check-vt-share:

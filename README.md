@@ -91,9 +91,11 @@ Open, each listed in `signoff/pending` with its figures:
 * The scan chains can shift out the plaintext key registers (the second
   design review's sixth case, `doc/design_review.rst`), because the fix
   needs a power-on reset input that the port list does not have.
-* The four-state reset check (`make check-xcheck-reset`) fails because
-  Icarus cannot elaborate one legal construct of `rtl/kse_lookup.sv` (line
-  694); it has not run on the frozen RTL. The scan shift simulation, the Vt
+* Icarus cannot elaborate one legal construct of `rtl/kse_lookup.sv` (line
+  694), so the four-state reset check (`make check-xcheck-reset`) runs on the
+  synthesised netlist with the kit's cell models. It passes, with no control
+  output unknown in the 670 cycles after the power-up reset, which include
+  each reset alone at its minimum length. The scan shift simulation, the Vt
   share, grid share and GDS layer checks pass on the second pass's final
   layout: every chain shifts, the 704 secret flops hold their values over
   530 shift cycles, and no word of the internal key reaches a `scan_out`.
