@@ -199,6 +199,162 @@ foreach inst [$block getInsts] {
 }
 puts "cts: detached [llength $sram_pins] SRAM clock pins"
 
+# Find the key SRAM columns
+# Abutting macros form one column, and the band is their common height.
+set boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+set sram_columns {}
+set band_low 1e12
+set band_high -1e12
+foreach box [lsort -integer -index 0 $boxes] {
+  lassign $box x1 x2 y1 y2
+  set band_low [expr {min($band_low, $y1)}]
+  set band_high [expr {max($band_high, $y2)}]
+  if {[llength $sram_columns] && $x1 - [lindex $sram_columns end 1] < 1000} {
+    lset sram_columns end 1 $x2
+  } else {
+    lappend sram_columns [list $x1 $x2]
+  }
+}
+puts "cts: key SRAM columns [join $sram_columns {, }] over y $band_low to $band_high"
+
+# Split clock gates across the key SRAM columns
+# In the second full pass the global router took gated clock nets that
+# crossed a key SRAM around it, at up to 2.6 times the placement estimate,
+# and the registers behind them arrived up to 150 ps late. A gate with at
+# least 16 registers beside the SRAMs on each of two sides gets a copy for
+# each further side, on the same clock and enables. Registers in the strips
+# above and below the SRAMs, and sides with fewer registers, go to the copy
+# whose registers lie nearest. Each gate then stands among its registers.
+proc sink_side {x y} {
+  if {$y < $::band_low || $y > $::band_high} {
+    return -1
+  }
+  set side 0
+  foreach column $::sram_columns {
+    if {$x >= [lindex $column 1]} {
+      incr side
+    }
+  }
+  return $side
+}
+
+proc place_among {inst sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set median_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set median_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  set best ""
+  set best_distance 1e12
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set distance [expr {abs($x - $median_x) + abs($y - $median_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [$iterm getInst]
+    }
+  }
+  lassign [$best getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set split_gates 0
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set by_side [dict create]
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    dict lappend by_side [sink_side $x $y] [list $iterm $x $y]
+  }
+  set major {}
+  dict for {side sinks} $by_side {
+    if {$side >= 0 && [llength $sinks] >= 16} {
+      lappend major $side
+    }
+  }
+  if {[llength $major] < 2} {
+    continue
+  }
+
+  # Give every register a side
+  set centres [dict create]
+  foreach side $major {
+    set xs {}
+    set ys {}
+    foreach sink [dict get $by_side $side] {
+      lappend xs [lindex $sink 1]
+      lappend ys [lindex $sink 2]
+    }
+    dict set centres $side [list [mean $xs] [mean $ys]]
+  }
+  set groups [dict create]
+  dict for {side sinks} $by_side {
+    foreach sink $sinks {
+      set home $side
+      if {$side ni $major} {
+        set best_distance 1e15
+        dict for {candidate centre} $centres {
+          set distance [expr {abs([lindex $sink 1] - [lindex $centre 0]) + abs([lindex $sink 2] - [lindex $centre 1])}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set home $candidate
+          }
+        }
+      }
+      dict lappend groups $home $sink
+    }
+  }
+
+  # Keep the largest side on the gate and copy it for the others
+  set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+    [concat {*}[lmap side $major {list $side [llength [dict get $groups $side]]}]]] 0]
+  set counts {}
+  foreach side [lsort -integer $major] {
+    set sinks [dict get $groups $side]
+    lappend counts "side $side [llength $sinks]"
+    if {$side == $largest} {
+      place_among $inst $sinks
+      continue
+    }
+    set name "[$inst getName]_side$side"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated_net getName]_side$side"]
+    [$copy findITerm GCLK] connect $net
+    foreach sink $sinks {
+      [lindex $sink 0] connect $net
+    }
+    place_among $copy $sinks
+    incr gate_copies
+  }
+  incr split_gates
+  puts "cts: split [$inst getName]: [join $counts {, }]"
+}
+detailed_placement
+puts "cts: split $split_gates clock gates into $gate_copies more copies"
+
 # Build both trees
 # BUFx12 in LVT throughout, with small leaf clusters, which kept the register
 # spread under 90 ps where a mix of BUFx4 to BUFx12 spread 100. The builder takes each gated
@@ -609,6 +765,146 @@ set pulled [pull_leaf_buffers 20]
 puts "cts: pulled $pulled leaf buffers to their loads after the skew buffers"
 estimate_parasitics -placement
 report_trees balanced
+
+# Order each scan chain by clock leaf
+# The chains were cut by position before the tree existed, so neighbours on
+# a chain often hang on different leaves or behind different clock gates. In
+# the second full pass the shift paths took 2,205 of the 3,340 endpoints that
+# hold repair mended at this stage, with about two buffers each. Each chain
+# keeps its flops and its ports, and is walked one leaf net at a time, the
+# nearest leaf next, so that most shift paths join two flops of one leaf.
+proc chain_next {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+    if {[string match scan_out_buffer_* [$inst getName]]} {
+      return ""
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set next [chain_next [[$inst findITerm Y] getNet]]
+      if {$next ne ""} {
+        return $next
+      }
+    }
+  }
+  return ""
+}
+
+proc nearest_flop {flops x y} {
+  set best ""
+  set best_distance 1e15
+  foreach flop $flops {
+    lassign [$flop getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $flop
+    }
+  }
+  return [list $best $best_distance]
+}
+
+set chain_file $::env(SCAN_CHAINS)
+set chain_lines {}
+set order_lines {}
+set leaf_hops_before 0
+set leaf_hops_after 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set flops {}
+  set inst [chain_next [$port getNet]]
+  while {$inst ne ""} {
+    lappend flops $inst
+    set inst [chain_next [[$inst findITerm QN] getNet]]
+  }
+  set out_buffer [$block findInst scan_out_buffer_$chain]
+  if {[llength $flops] == 0 || $out_buffer eq "NULL"} {
+    puts "cts: ERROR: chain $chain cannot be traced from its ports"
+    exit 1
+  }
+  set previous ""
+  foreach flop $flops {
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr leaf_hops_before
+    }
+    set previous $leaf
+  }
+
+  # Walk the leaves from the scan_in pin
+  set by_leaf [dict create]
+  foreach flop $flops {
+    dict lappend by_leaf [[$flop findITerm CLK] getNet] $flop
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set at_x [$box xMin]
+  set at_y [$box yMin]
+  set ordered {}
+  while {[dict size $by_leaf]} {
+    set best_leaf ""
+    set best_distance 1e15
+    dict for {leaf members} $by_leaf {
+      set distance [lindex [nearest_flop $members $at_x $at_y] 1]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_leaf $leaf
+      }
+    }
+    set members [dict get $by_leaf $best_leaf]
+    dict unset by_leaf $best_leaf
+    while {[llength $members]} {
+      set flop [lindex [nearest_flop $members $at_x $at_y] 0]
+      lappend ordered $flop
+      set members [lsearch -all -inline -not -exact $members $flop]
+      lassign [$flop getLocation] at_x at_y
+    }
+    incr leaf_hops_after
+  }
+  incr leaf_hops_after -1
+
+  # Stitch the chain again, from the net that fed its first flop
+  set source [[[lindex $flops 0] findITerm SI] getNet]
+  set position 0
+  foreach flop $ordered {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $source
+    set source [[$flop findITerm QN] getNet]
+    lappend order_lines "$chain $position [string map {\\ {}} [$flop getName]]"
+    incr position
+  }
+  set buffer_input [$out_buffer findITerm A]
+  $buffer_input disconnect
+  $buffer_input connect $source
+  $out_buffer setLocation {*}[[lindex $ordered end] getLocation]
+  set clock [expr {$chain == 15 ? "clk_cfg" : "clk"}]
+  set first_name [string map {\\ {}} [[lindex $ordered 0] getName]]
+  set last_name [string map {\\ {}} [[lindex $ordered end] getName]]
+  lappend chain_lines "$chain $clock [llength $ordered] $first_name $last_name"
+}
+detailed_placement
+puts "cts: scan chains change leaf $leaf_hops_before times before ordering, $leaf_hops_after after"
+
+# Write the chain list again for the checks and the shift simulation
+set out [open $chain_file w]
+puts $out "# generated by flow/cts.tcl: chain clock flops first last (each flop inverts)"
+puts $out [join $chain_lines "\n"]
+close $out
+set out [open [file join [file dirname $chain_file] scan_order.txt] w]
+puts $out "# generated by flow/cts.tcl: chain position flop, from scan_in"
+puts $out [join $order_lines "\n"]
+close $out
+puts "cts: wrote $chain_file"
+estimate_parasitics -placement
 
 # Set port budgets from the tree
 # The SDC reads the registers' mean arrival once the tree is built, and sets

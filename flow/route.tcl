@@ -76,14 +76,30 @@ report_slack design
 # Hold fell from +9 ps to -13 ps at the fast corner there, but only on four
 # endpoints. A hold margin of 25 ps failed 7,967 endpoints at global route,
 # and repair had cut their total only from -3,100 to -2,630 ps after 2,000
-# iterations, so hold keeps 15 ps and may take setup down to its bare limit.
+# iterations, so hold keeps 10 ps and leaves setup 20 ps of its margin.
 repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -setup_margin 0 -verbose
+report_slack setup
+repair_timing -hold -hold_margin 10 -setup_margin 20 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt
 estimate_parasitics -global_routing
 report_slack repaired
+
+# Mend what legalizing the hold buffers broke
+# In the second full pass, legalization after hold repair moved 806 cells
+# more than 5 um, and the rerouted nets took setup from +41 to -439 ps with
+# slews up to 1.3 ns. Design rules and setup are repaired once more on the
+# new routes, with a smaller margin, and hold is touched up without setup
+# margin.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_mended.rpt
+estimate_parasitics -global_routing
+report_slack mended
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $report_dir/route_setup_$corner.rpt
