@@ -29,8 +29,15 @@ export ASAP7_USE_VT = LVT SLVT
 # area script mapped to a 1,098 ps minimum period against 796 ps, with more
 # cells and twice the SLVT share.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
+
+# Keep every flop under its RTL name. State machines keep their encoding
+# (-nofsm above), and register arrays are mapped to flops word by word before
+# synthesis. A recoded state or a widened array has no partner in the RTL, and
+# the comparison of the scanned netlist with the RTL then fails on every
+# register that it feeds.
+export SYNTH_CANONICALIZE_TCL = $(KSE_ROOT)/flow/synth_registers.tcl
 
 # Map for 1000 ps, leaving about 15% of the period for wires, derate and
 # uncertainty
