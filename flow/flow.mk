@@ -41,7 +41,7 @@ ORFS_SYNTH := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDI
 synth: build/kse/synth.v
 
 $(STAMP_DIR)/synth: kse_inputs_changed $(STAMP_DIR)/platform
-	@$(STAMP) $@ $(SYNTH_SOURCES) flow/config.mk flow/kse_func.sdc flow/synth_report.tcl $(STAMP_DIR)/platform -- "DONT_USE_CELLS=$(SYNTH_DONT_USE)"
+	@$(STAMP) $@ $(SYNTH_SOURCES) flow/config.mk flow/synth_registers.tcl flow/kse_func.sdc flow/synth_report.tcl $(STAMP_DIR)/platform -- "DONT_USE_CELLS=$(SYNTH_DONT_USE)"
 
 # Call the ORFS steps by name so that they rerun whenever the stamp moves,
 # also for a change of settings that ORFS does not track by date. Runs from

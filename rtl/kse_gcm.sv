@@ -75,7 +75,8 @@ module kse_gcm (
   end
 
   // Compute H = E(K, 0) after the key is taken
-  assign hash_key_load = hash_busy_q && !hash_start_q && aes_done;
+  // Hold the hash key during reset, for the same reason as the nonce gate
+  assign hash_key_load = rst_n && hash_busy_q && !hash_start_q && aes_done;
 
   // Track the key and H
   // The case inequality lets a four-state simulation that starts from an

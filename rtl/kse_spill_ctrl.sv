@@ -97,7 +97,9 @@ module kse_spill_ctrl
   logic        nonce_enable;
   logic [63:0] secret_nonce_q;
 
-  assign nonce_enable = gcm_key_changed | seal_accept;
+  // Close the nonce gate during reset. A scan shift can leave key_changed_q
+  // set, and it would otherwise clear the nonce on the first reset edge.
+  assign nonce_enable = rst_n & (gcm_key_changed | seal_accept);
 
   kse_clock_gate_secret u_secret_nonce_gate (
     .clk       (clk),
