@@ -21,7 +21,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 0.36 -snap_to_grid
+
+# Wide M5 straps
+# The grid's share of M6 and M7 is used up, so the drop is cut on M5. Straps
+# of 0.6 um take about a quarter of the M5 tracks in the core, where signals
+# used a fifth of M5 at global route. In an own static analysis at the second
+# pass's power (an estimate), 0.12 um straps dropped 3.51% on VDD and 0.6 um
+# straps 2.87%.
+add_pdn_stripe -grid core -layer M5 -width 0.6 -spacing 0.072 -pitch 5.376 -offset 0.36 -snap_to_grid
 
 # Upper straps
 # Each 0.544 um strap with its 0.072 um wide-metal spacing blocks 11 tracks of 0.064 um.
