@@ -731,6 +731,85 @@ estimate_parasitics -placement
 puts [format "cts: delayed %d early registers on inner nets against a mean of %.1f ps" $lifted $clock_mean]
 report_trees skewed
 
+# Lift late clock gates
+# The registers behind a few gates arrive late: in the third full pass the
+# command beat banks reached 70 ps after the mean once routed, where this
+# estimate read 43, and 430 of their port registers broke the 58.8 ps limit.
+# A gate whose registers arrive more than 20 ps after the mean is fed from
+# the net above the buffer that drives it, one level up the tree, once.
+proc gated_registers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        set key "[$inst getName]/[[$iterm getMTerm] getName]"
+        regsub -all {\\} $key {} key
+        lappend found $key
+      }
+    }
+  }
+  return $found
+}
+
+set latencies [register_latencies clk max]
+set clock_mean [mean [dict values $latencies]]
+set lifted_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set values {}
+  foreach key [gated_registers [[$inst findITerm GCLK] getNet]] {
+    if {[dict exists $latencies $key]} {
+      lappend values [dict get $latencies $key]
+    }
+  }
+  if {![llength $values]} {
+    continue
+  }
+  set late [expr {[mean $values] - $clock_mean}]
+  if {$late <= 20.0} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set driver ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set driver_name [$driver getName]
+  set old_net [$clock_pin getNet]
+  $clock_pin connect [[$driver findITerm A] getNet]
+  set loads 0
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+  }
+  incr lifted_gates
+  puts [format "cts: lifted %s, %d registers %.1f ps late, above %s" [$inst getName] [llength $values] $late $driver_name]
+}
+estimate_parasitics -placement
+puts [format "cts: lifted %d late clock gates against a mean of %.1f ps" $lifted_gates $clock_mean]
+report_trees lifted
+
 # Balance clk_cfg to clk
 # Each tree is built alone, so the smaller clk_cfg tree arrives early. Delay
 # buffers go at the root of the earlier tree, one at a time, until the means
