@@ -49,8 +49,10 @@ report_slack before
 # Count the violating endpoints
 set setup_ends [sta::endpoint_violation_count max]
 set hold_ends [sta::endpoint_violation_count min]
-puts "eco: $setup_ends setup and $hold_ends hold endpoints violate"
-if {$setup_ends == 0 && $hold_ends == 0} {
+set slew_pins [sta::max_slew_violation_count]
+set cap_pins [sta::max_capacitance_violation_count]
+puts "eco: $setup_ends setup and $hold_ends hold endpoints, $slew_pins slew and $cap_pins capacitance pins violate"
+if {$setup_ends == 0 && $hold_ends == 0 && $slew_pins == 0 && $cap_pins == 0} {
   write_db $::env(OUT_DB)
   puts "eco: nothing to mend, wrote $::env(OUT_DB) unchanged"
   exit 0
@@ -70,8 +72,7 @@ foreach inst [$block getInsts] {
 # not converge, and with every wire destroyed it rerouted from fresh guides
 # and lost 400 ps of setup. The resizer's own flavour swap crashed on the
 # routed database (signal 11 in repair_timing -sequence vt_swap), so the
-# swaps are made here, path by path. Hold misses are left to the margins of
-# the routing stage, since mending them needs new cells.
+# swaps are made here, path by path.
 proc faster_master {inst} {
   set name [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
@@ -143,7 +144,154 @@ foreach inst [$block getInsts] {
 puts "eco: swapped $swapped instances to another flavour, no wire changed"
 set setup_ends [sta::endpoint_violation_count max]
 set hold_ends [sta::endpoint_violation_count min]
-puts "eco: $setup_ends setup and $hold_ends hold endpoints still violate"
+set slew_pins [sta::max_slew_violation_count]
+set cap_pins [sta::max_capacitance_violation_count]
+puts "eco: $setup_ends setup and $hold_ends hold endpoints, $slew_pins slew and $cap_pins capacitance pins violate after the swap"
+
+# Mend the rest with new and resized cells
+# The routed cells are locked while the new and resized ones are legalized,
+# and only nets that gained or lost a pin, or whose cells moved or changed,
+# lose their wires and are routed again. An earlier version that let
+# legalization move any cell left the detailed router 2.36 million
+# violations. Changed nets are timed on placement estimates, the rest on the
+# extracted parasitics.
+if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0} {
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+  }
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+
+  # Route globally again, then repair inside an incremental global route
+  # The global routes stored with a routed database no longer matched every
+  # net (RSZ-0074), and without any the resizer crashed in the router's
+  # callback on its first resize. A fresh global route gives the resizer
+  # routes of its own for the nets it changes. The other nets keep their
+  # extracted parasitics, read again over the estimates.
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4 0.20
+  set_global_routing_layer_adjustment M5 0.20
+  set_global_routing_layer_adjustment M6 0.10
+  set_global_routing_layer_adjustment M7 0.10
+  global_route -congestion_iterations 50
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  # Buffer removal merges nets, which the incremental global route cannot
+  # follow (GRT-0013), so it is left out.
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+
+  # Legalize only the new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  # Free every cell where the new ones find no room beside the locked cells
+  # (DPL-0036 on the second pass's database, with 96 hold buffers left over).
+  # The nets of every cell that moves are routed again below.
+  if {[catch {detailed_placement} message]} {
+    puts "eco: legalizing around the locked cells failed ($message), legalizing with every cell free"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Take the wires off every changed net
+  set changed_insts [dict create]
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name]} {
+      dict set changed_insts $name 1
+      incr added
+    } elseif {[dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      dict set changed_insts $name 1
+    }
+  }
+  set rerouted 0
+  set changed_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend changed_nets $name
+      incr rerouted
+    }
+  }
+  puts "eco: $added cells added and [expr {[dict size $changed_insts] - $added}] changed or moved, $rerouted nets to route again"
+
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+  # Connect supplies of the new cells
+  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+  global_connect
+
+  # Route the changed nets in detail
+  set drc_file $report_dir/eco_drc.rpt
+  detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
+  set markers 0
+  if {[file exists $drc_file]} {
+    set handle [open $drc_file]
+    foreach line [split [read $handle] \n] {
+      if {[string match "*violation type*" $line]} {
+        incr markers
+      }
+    }
+    close $handle
+  }
+  puts "eco: detailed route left $markers DRC markers"
+  if {$markers > 0} {
+    puts "eco: ERROR: the ECO's routing is not clean"
+    exit 1
+  }
+  report_slack mended
+}
+
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_setup_$corner.rpt
