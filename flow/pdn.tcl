@@ -27,8 +27,24 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # of 0.6 um take about a quarter of the M5 tracks in the core, where signals
 # used a fifth of M5 at global route. In an own static analysis at the second
 # pass's power (an estimate), 0.12 um straps dropped 3.51% on VDD and 0.6 um
-# straps 2.87%.
+# straps 2.87%, and with the channel pair, the tag SRAM straps and the SRAM halo
+# below, 2.66% on VDD and 2.49% on VSS.
 add_pdn_stripe -grid core -layer M5 -width 0.6 -spacing 0.072 -pitch 5.376 -offset 0.36 -snap_to_grid
+
+# Add a pair at the west row end of the channel between the middle key SRAMs
+# The clock tree runs down this channel, and its rows start about 3 um short of the
+# first core strap. The pair stands 0.3 um clear of the SRAM halo, because pdngen
+# dropped a strap 0.06 um from the halo over the whole height of the SRAM.
+set key_east_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend key_east_edges [um [[$inst getBBox] xMax]]
+  }
+}
+set channel_row_end [expr {[lindex [lsort -real $key_east_edges] 1] + 1.08}]
+set core_west [um [[$block getCoreArea] xMin]]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 \
+  -offset [expr {$channel_row_end + 0.3 - $core_west}] -number_of_straps 1 -snap_to_grid
 
 # Upper straps
 # Each 0.544 um strap with its 0.072 um wide-metal spacing blocks 11 tracks of 0.064 um.
@@ -43,19 +59,20 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Space the V6 cuts at the via rule pitch, since the default arrays break V6 spacing
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# SRAM grid
+# SRAM grids
 # Dense M5 straps cross the macros' M4 VDD and VSS rails, which alternate every 0.384 um
-# over the whole macro.
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [[$inst getMaster] getName]
-  }
-}
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $macros] -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.48 -snap_to_grid
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+# over the whole macro. A tag SRAM draws several times the current per area of a key
+# SRAM, so its straps are 0.504 um wide.
+# The halo below each SRAM is 1.0 um, not 1.08 um. A 1.08 um halo ends on the VSS rail
+# of the last row beneath the SRAM, and pdngen left that rail without vias to M5.
+define_pdn_grid -name key_sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {1.08 1.0 1.08 1.08}
+add_pdn_stripe -grid key_sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.48 -snap_to_grid
+add_pdn_connect -grid key_sram -layers {M4 M5}
+add_pdn_connect -grid key_sram -layers {M5 M6}
+define_pdn_grid -name tag_sram -voltage_domains CORE -macro -cells fakeram7_64x21 -halo {1.08 1.0 1.08 1.08}
+add_pdn_stripe -grid tag_sram -layer M5 -width 0.504 -spacing 0.576 -pitch 2.16 -offset 0.48 -snap_to_grid
+add_pdn_connect -grid tag_sram -layers {M4 M5}
+add_pdn_connect -grid tag_sram -layers {M5 M6}
 
 pdngen
 
