@@ -79,3 +79,13 @@ typical-only timing view are estimates.
      - 0 (router)
      - 54.8%
      - ``second-pass.rst``, ``grid-and-ir.rst``
+   * - third pass
+     - 3e65e5c
+     - GDS and full sign-off (second pass's placement, routed ECO)
+     - -90.1
+     - -105
+     - +22.8 (SS), +4.4 (FF) after the ECO's extraction; sign-off passes hold
+     - 0
+     - 0 (router)
+     - 53.4%
+     - ``third-pass.rst``
