@@ -990,6 +990,10 @@ phase. Flops are scan flops with an inverting output, and each chain inverts
 data according to its own length. The scan insertion step reports the order,
 length and polarity of every chain. Chains never mix the two clocks.
 
+A shift leaves chain data in every flop but the secret registers. Before
+functional operation, both resets must be asserted, already low when
+``scan_en`` falls, and held for their minimum lengths after it falls.
+
 These registers are secret and are kept off the chains:
 
 * the held internal key (``secret_key_q``),
@@ -1000,7 +1004,7 @@ These registers are secret and are kept off the chains:
 Their clock comes from a separate clock gate whose test enable is tied low and
 whose enable is the functional enable AND NOT ``scan_en``. They therefore hold
 their value through any shift, no key bit of theirs reaches ``scan_out``, and a
-spill after a shift and a core reset uses the next nonce. Every other wide
+spill after a shift and its resets uses the next nonce. Every other wide
 register is clocked through an ordinary clock gate whose test enable is
 ``scan_en``.
 

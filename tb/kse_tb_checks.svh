@@ -439,7 +439,7 @@
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      reset_edges <= reset_edges + 1;
+      reset_edges <= scan_en ? 0 : reset_edges + 1;
       if ((reset_edges > 0 || after_first_reset) && !scan_en &&
           (xts_req_ready || cmd_ready || xts_rsp_valid || cmd_rsp_valid)) begin
         fail($sformatf("with rst_n low (edge %0d of the reset): xts_req_ready %b, cmd_ready %b, xts_rsp_valid %b, cmd_rsp_valid %b",

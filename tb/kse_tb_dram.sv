@@ -475,7 +475,14 @@ module kse_tb_dram (
       prev_awvalid <= 1'b0;
       prev_wvalid <= 1'b0;
       prev_arvalid <= 1'b0;
-      reset_edges <= rst_n ? 0 : reset_edges + 1;
+
+      // Count functional reset edges only. A shift leaves the valid flops as
+      // arbitrary as power-up does, so the first reset edge after a shift is
+      // not judged either.
+      reset_edges <= (rst_n || scan_en) ? 0 : reset_edges + 1;
+      if (scan_en) begin
+        after_first_reset <= 1'b0;
+      end
     end else begin
       if (reset_edges > 0) begin
         after_first_reset <= 1'b1;

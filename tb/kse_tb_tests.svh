@@ -1596,8 +1596,11 @@
   endtask
 
   // Scan shift leaves the secret registers alone
-  task automatic scan_shift(input int cycles, input bit hold_reset);
-    @(posedge clk);
+  // Both resets fall one edge ahead of scan_en and stay low for length clk
+  // cycles after it, because every flop but the secret ones holds shifted
+  // data until the first functional edge in reset.
+  task automatic scan_shift(input int cycles, input bit hold_reset, input int length);
+    @(posedge clk_cfg);
     #(DRIVE_DELAY);
     scan_en = 1'b1;
     if (hold_reset) rst_n = 1'b0;
@@ -1606,9 +1609,26 @@
       #(DRIVE_DELAY);
       scan_in = 16'($urandom());
     end
+
+    // Assert both resets while the chains still shift
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    ikey_valid = 1'b0;
+    drop_in_flight();
+    @(posedge clk);
+    #(DRIVE_DELAY);
     scan_en = 1'b0;
     scan_in = '0;
-    @(posedge clk);
+
+    // Release both resets after length functional edges
+    repeat (length) @(posedge clk);
+    values_from_dram(cycle);
+    key_taken();
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    reset_release_time = $realtime;
+    present_key();
   endtask
 
   task automatic test_scan();
@@ -1626,10 +1646,8 @@
     end
     check(nonce_next == 3 && fail_count == 0, "spills used nonces 0, 1 and 2");
 
-    step("scan_secret: shift for 300 cycles, then a core reset with the same key");
-    drop_in_flight();
-    scan_shift(300, 1'b0);
-    core_reset(4);
+    step("scan_secret: shift for 300 cycles, then both resets at their minimum length with the same key");
+    scan_shift(300, 1'b0, 4);
     enable_engine();
     seal_in_dram(index_of(3, 3), random_key());
     sealed.push_back(index_of(3, 3));
@@ -1637,10 +1655,9 @@
                                                                  u_dram.job_nonce[u_dram.job_count]));
     foreach (sealed[i]) expect_miss_ok(sealed[i], "entry sealed before the shift");
 
-    step("scan_secret: shift with rst_n held low, one-cycle key pulse");
+    step("scan_secret: shift with rst_n held low, then both resets, one-cycle key pulse");
     ikey_pulse = 1'b1;
-    scan_shift(200, 1'b1);
-    core_reset(6);
+    scan_shift(199, 1'b1, 6);
     enable_engine();
     seal_in_dram(index_of(4, 3), random_key());
     sealed.push_back(index_of(4, 3));
