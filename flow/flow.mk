@@ -67,7 +67,8 @@ kse_synth_locked:
 # Scan swap, called by the placement rules on their own databases after the
 # floorplan and before global placement, as $(call scan_swap,IN_DB,OUT_DB).
 # Placement sources flow/scan_stitch.tcl after global placement, and that
-# writes build/kse/scan_chains.txt.
+# writes build/kse/scan_chains.txt. The tree stage orders the chains again
+# and writes build/kse/scan_chains_final.txt, which the final layout has.
 scan_swap = IN_DB=$(1) OUT_DB=$(2) openroad -no_splash -exit -threads $(FLOW_CORES) flow/scan_swap.tcl
 
 #
@@ -150,8 +151,8 @@ route_stage = mkdir -p $(PNR_LOGS) $(PNR_REPORTS) && set -o pipefail && \
 
 $(PNR_DIR)/6_cts.odb: $(PNR_DIR)/5_place.odb $(PNR_SDC) flow/cts.tcl
 	@$(call route_stage,6_cts,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< OUT_DB=$@ \
-	  REPORT_DIR=$(PNR_REPORTS) SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt THREADS=$(FLOW_THREADS) \
-	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/cts.tcl)
+	  REPORT_DIR=$(PNR_REPORTS) SCAN_CHAINS=$(PNR_DIR)/scan_chains_final.txt SCAN_ORDER=$(PNR_DIR)/scan_order_final.txt \
+	  THREADS=$(FLOW_THREADS) openroad -no_splash -exit -threads $(FLOW_THREADS) flow/cts.tcl)
 
 $(PNR_DIR)/7_route.odb: $(PNR_DIR)/6_cts.odb $(PNR_SDC) flow/route.tcl
 	@$(call route_stage,7_route,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< OUT_DB=$@ \

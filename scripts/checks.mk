@@ -4,7 +4,8 @@ CHECKS_DIR := build/checks
 CHECK_DB ?= build/kse/6_final.odb
 CHECK_GDS ?= build/kse/6_final.gds
 CHECK_PLATFORM ?= build/platform/asap7_m7
-CHECK_CHAINS ?= build/kse/scan_chains.txt
+CHECK_CHAINS ?= build/kse/scan_chains_final.txt
+CHECK_ORDER ?= build/kse/scan_order_final.txt
 CHECK_NETLIST ?= build/kse/synth.v
 
 .PHONY: check-own check-scan-shift check-scan-shift-selftest check-xcheck-reset check-xcheck-reset-selftest check-vt-share check-vt-share-selftest \
@@ -14,10 +15,10 @@ check-own: check-scan-shift check-xcheck-reset check-vt-share check-grid-share c
 
 # Scan shift through every chain of the layout
 check-scan-shift:
-	scripts/scan_shift_sim --db $(CHECK_DB) --chains $(CHECK_CHAINS) --work $(CHECKS_DIR)/scan
+	scripts/scan_shift_sim --db $(CHECK_DB) --chains $(CHECK_CHAINS) --order $(CHECK_ORDER) --work $(CHECKS_DIR)/scan
 
 check-scan-shift-selftest:
-	scripts/scan_shift_sim --selftest --db $(CHECK_DB) --chains $(CHECK_CHAINS) --work $(CHECKS_DIR)/scan_selftest
+	scripts/scan_shift_sim --selftest --db $(CHECK_DB) --chains $(CHECK_CHAINS) --order $(CHECK_ORDER) --work $(CHECKS_DIR)/scan_selftest
 
 # No unknown control output after reset, on the synthesised netlist,
 # because Icarus cannot elaborate the RTL
