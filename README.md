@@ -10,84 +10,97 @@ failed tag check never fills a slot. The block `kse` is built flat on ASAP7
 cut to seven metals (M1 to M7) at 850 MHz, with four 256x128 key SRAMs and
 four 64x21 tag SRAMs.
 
-![Final layout, second full pass](runs/final.png)
+![Final layout, third full pass](runs/final.png)
 
-The picture is the final layout of the second full pass (key SRAMs in the
+The picture is the final layout of the third full pass (key SRAMs in the
 middle, tag SRAMs at the south-west, the eFuse keep-out at the north-east
-corner). That pass ran `make signoff` from a clean checkout to GDS and
-through the full sign-off, which failed (see Status).
+corner). The block is not signed off (see Status).
 
 ## Targets and results
 
-Figures come from the second full pass (`runs/second-pass.rst`, RTL
-3e65e5c, flow up to commit f86e867) unless the run column names another.
-Timing and power figures rest on the SRAMs' typical-only view and are
-estimates.
+Figures come from the third full pass (`runs/third-pass.rst`): the second
+pass's synthesis and placement (RTL 3e65e5c), the clock tree and routing of
+commit ee5561a and the routed ECO of commit 1dab949, through the full
+`signoff run signoff/kse.toml`. Timing and power figures rest on the SRAMs'
+typical-only view and are estimates. Later commits change the RTL,
+synthesis, the power grid and the tree stage; no full pass has used them
+yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1176 ps, setup WNS >= 0 | -333.4 ps on 156 endpoints | second pass, sign-off |
-| Hold at SS / FF | >= 0 | -161.6 / -172.0 ps | second pass, sign-off |
-| Clock-pin slew at TT | at most 60 ps | 63.7 ps (one pin) | second pass, sign-off |
-| Port registers from the mean arrival | at most 58.8 ps | 165 ps (13 registers) | second pass, sign-off |
+| Core clock at SS, 0.63 V, 100 C | 1176 ps, setup WNS >= 0 | -90.1 ps on 4 endpoints (internal-key compare) | third pass, sign-off |
+| Hold at SS / FF | >= 0 | +22.8 / +4.4 ps | third pass, sign-off |
+| Port registers from the mean arrival | at most 58.8 ps | 70.1 ps (440 command beat registers) | third pass, sign-off |
+| Liberty slew and capacitance | 320 ps, 46.08 fF | 94 pins up to 697 ps, one pin 46.34 fF | third pass, sign-off |
 | Hit throughput | 1000 keys per 1000 cycles | 1000 | bench test=workload |
 | Hit latency | at most 6 cycles | 6 | bench test=workload |
 | GHASH digit | 4 to 16 | 16 | bench test=workload |
 | Wrap / unwrap | at most 64 + 768 / 16 = 112 cycles | 93 / 91 | bench test=workload |
-| Cells at synthesis | about 48,000 | 47,081 (7,772 flops, 28 clock gates) | `make synth` |
-| SLVT share | at most 35% of instances | 10.6% of 64,272 cells | `make check-vt-share`, second pass |
-| Die | about 3:2 | 204.768 x 136.620 um (1.50), utilization 54.8% | second pass, sign-off |
+| Cells at synthesis | about 48,000 | 47,081 (RTL 3e65e5c); 47,390 with the current synthesis | `make synth` |
+| SLVT share | at most 35% of instances | 9.7% of 58,612 cells | `make check-vt-share`, third pass |
+| Die | about 3:2 | 204.768 x 136.620 um (1.50), utilization 53.5% | third pass, sign-off |
 | Grid share of M6 / M7 tracks | at most 25% each | 24.2% / 24.4% | `make check-grid-share`, second pass |
-| Static IR drop per rail | at most 3% | VDD 3.51%, VSS 3.47% | second pass, sign-off (`runs/grid-and-ir.rst`) |
-| Power | none | 56.8 mW, 41.8 mW of it in the SRAMs | second pass, sign-off |
+| Static IR drop per rail | at most 3% | VDD 3.69%, VSS 3.42% | third pass, sign-off (`runs/grid-and-ir.rst`) |
+| Power | none | 57.5 mW, 41.8 mW of it in the SRAMs | third pass, sign-off |
 | Layers | nothing on V7, M8, V8, M9 | none | `make check-gds-layers`, second pass |
 | Keep-out 24 x 20 um, north-east | empty on every layer | empty in the GDS | `make check-gds-layers`, second pass |
-| Coverage | 90% of lines and branches | 99.1% / 97.3% | second pass, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | second pass, sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | second pass |
+| Coverage | 90% of lines and branches | 99.1% / 97.3% | third pass, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | third pass, sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (21 checks pass) | third pass |
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit 3e65e5c. The faults that the two
-full passes traced lay in the testbench, the flow and the stream. Two
-netlist findings are not explained yet (the final netlist's `scan_secret`
-failure and its RTL comparison, below); if either is an RTL fault, its fix
-will be made as a change to the frozen RTL with its own record. The outline
-(204.768 x 136.620 um) is fixed with the freeze.
+RTL freeze: the RTL was frozen at commit 3e65e5c. The third pass's
+gate-level run found one RTL fault, and its fix is the only change since
+(commit 12d73f3): the nonce and hash-key clock gates are closed while
+`rst_n` is low, because a scan shift could leave `key_changed_q` set and
+the nonce was then cleared on the first reset edge, so a spill reused nonce
+0 under an unchanged key. The outline (204.768 x 136.620 um) is fixed with
+the freeze.
 
 Closed: specification (`doc/`), protocol models (`make model`), reference
 model, RTL, testbench (twelve runs, all passing from zero, random and
-all-ones starts), coverage, mutants (one survivor, the miss table's open flag, listed by
-sign-off), seven-metal technology, synthesis,
-floorplan, power grid, scan insertion and stitching (16 chains), placement,
-the clock tree, routing with no overflow and no router marker, GDS, and the
-floorplan and early constraint checks. Sign-off's design, size, bench,
-coverage, mutants, SDC, constraints, exceptions, goals, placement, macros,
-grid, antenna, corners, parasitics, power, equivalence and crossings checks
-pass on the second pass, and structure, routing, DRC and LVS on its redone
-ECO database.
+all-ones starts), coverage, mutants (one survivor, the miss table's open
+flag, listed by sign-off), seven-metal technology, synthesis, floorplan,
+power grid, scan insertion and stitching (16 chains, ordered by clock leaf
+after the tree), placement, the clock tree (gates split across the key
+SRAMs), routing with no overflow and no router marker, the routed ECO, GDS,
+and the floorplan and early constraint checks. On the third pass, sign-off's
+design, size, bench, coverage, mutants, equivalence, structure, crossings,
+placement, macros, grid, routing, power, DRC, LVS, corners, parasitics,
+SDC, constraints, exceptions and goals checks pass, and hold passes in both
+modes at every corner.
 
 Open, each listed in `signoff/pending` with its figures:
 
-* Timing. Hold repair after global routing added 3,227 buffers, and their
-  legalization and the incremental global route left nets with up to 1.3 ns
-  of slew, which took slow setup to -333 ps. Hold misses by up to 172 ps on
-  the spill and fill register banks, whose gated clock trees cross the key
-  SRAMs. Port-register skew, clock slew at the typical corner and Liberty's
-  slew and capacitance limits fail with them.
-* The ECO of the second pass saved its database after extracting it, which
-  rewrote the wires and broke the routing, DRC and LVS checks. Extraction now
-  runs in a session of its own (`flow/extract.tcl`). With it, the ECO, the
-  finishing and the GDS were redone on the same routed database (commit
-  6843f9f), and sign-off's structure, routing, DRC and LVS checks then
-  passed; the other checks have not read that database.
-* Static IR drop is 3.51% on VDD and 3.47% on VSS against 3%.
-* The final netlist fails the bench's `test=scan_secret` from every start,
-  and sign-off's RTL comparison finds the final netlist different from the
-  RTL on the AXI4-Lite readies and on 2,954 register next states, while the
-  final netlist is proved equal to the synthesised one. Neither is explained
-  yet.
+* Setup misses by 90.1 ps on four endpoints, all on the 256-bit compare of
+  the internal key with the stored key. The tree stage's hold repair put
+  buffers on the key port nets ahead of the branch to the key register, so
+  the compare carries about 80 ps of hold delay it does not need.
+* Port-register skew: the command beat banks arrive up to 70.1 ps after the
+  mean (limit 58.8 ps). The tree stage now lifts such gates one level
+  (commit 36b8944); no routed run has used it.
+* Liberty slew: 94 pins, on nets that routing made longer than their
+  global route. The routed ECO now repairs design rules as well; no routed
+  run has used that state.
+* Static IR drop is 3.69% on VDD and 3.42% on VSS. Sign-off takes each
+  SRAM's Liberty power (about 2.4 mW) plus the limits' 5.0 and 0.6 mW, where
+  the specification takes 5 and 0.6 mW alone; in an own analysis (an
+  estimate) the second pass's grid dropped 2.60% and 2.71% at the
+  specification's figures. Wider M5 straps, an M5 pair in the channel, wider
+  tag SRAM straps and a closed via gap under each SRAM (commits 3bb52eb and
+  f81e7e5) read 2.66% and 2.49% at sign-off's figures in that analysis; no
+  routed run has used them. The feed-point list had been written for an
+  earlier outline and is now written again from the grid.
+* The third pass's final netlist failed the bench's `test=scan_secret`:
+  two testbench faults (fixed in commit 0242924) and the RTL fault above.
+  Its RTL comparison failed on register matching, because synthesis widened
+  register arrays and recoded state machines; synthesis now keeps every
+  flop under its RTL name (commit 739818c), and the comparison of the
+  scan-swapped netlist then passed. Neither fix has been through a full run.
 * No full run is recorded in `runs/signoff.csv`.
+* `make views` has run only on the second pass's final layout, where it
+  wrote every view in about three minutes.
 * The scan chains can shift out the plaintext key registers (the second
   design review's sixth case, `doc/design_review.rst`), because the fix
   needs a power-on reset input that the port list does not have.
@@ -96,12 +109,13 @@ Open, each listed in `signoff/pending` with its figures:
   synthesised netlist with the kit's cell models. It passes, with no control
   output unknown in the 670 cycles after the power-up reset, which include
   each reset alone at its minimum length. The scan shift simulation, the Vt
-  share, grid share and GDS layer checks pass on the second pass's final
+  share, grid share and GDS layer checks passed on the second pass's final
   layout: every chain shifts, the 704 secret flops hold their values over
   530 shift cycles, and no word of the internal key reaches a `scan_out`.
+  On the third pass only the Vt share check was run (9.7%).
 * The SDC sets no slew limit on clock paths, so the project's own clock-slew
   measurement is not required; sign-off's 60 ps limit at the typical corner
-  stands instead.
+  stands instead, and the third pass meets it.
 
 ## Using the repository
 
@@ -119,6 +133,7 @@ Icarus Verilog, KLayout and, for `make model`, the Debian package `rumur`.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed block to its floorplan and scan targets |
 | `make check-own` | The project's own checks (scan shift, reset X check, Vt share, grid share, GDS layers) |
+| `make views` | Hand-off views of the final layout in `build/kse/views`: GDS, LEF abstract, Liberty timing model at SS, TT and FF (each from a session with one corner), netlist, SPEF and SDC |
 | `make signoff` | Rebuilds to GDS, runs the full sign-off and then the project's own checks (hours) |
 
 CI (`.ci/run`) runs `make test`, `make place`, `make early` and
