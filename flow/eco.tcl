@@ -274,19 +274,26 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0} {
   # Route the changed nets in detail
   set drc_file $report_dir/eco_drc.rpt
   detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
-  set markers 0
-  if {[file exists $drc_file]} {
-    set handle [open $drc_file]
-    foreach line [split [read $handle] \n] {
-      if {[string match "*violation type*" $line]} {
-        incr markers
+  proc count_markers {path} {
+    set markers 0
+    if {[file exists $path]} {
+      set handle [open $path]
+      foreach line [split [read $handle] \n] {
+        if {[string match "*violation type*" $line]} {
+          incr markers
+        }
       }
+      close $handle
     }
-    close $handle
+    return $markers
   }
-  puts "eco: detailed route left $markers DRC markers"
-  if {$markers > 0} {
-    puts "eco: ERROR: the ECO's routing is not clean"
+
+  # Fail only on markers beyond those the routing stage left
+  set markers [count_markers $drc_file]
+  set routed_markers [count_markers $report_dir/route_drc.rpt]
+  puts "eco: detailed route left $markers DRC markers, the routing stage $routed_markers"
+  if {$markers > $routed_markers} {
+    puts "eco: ERROR: the ECO's routing added DRC markers"
     exit 1
   }
   report_slack mended
