@@ -273,7 +273,31 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0} {
 
   # Route the changed nets in detail
   set drc_file $report_dir/eco_drc.rpt
-  detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
+  # Route again the nets of a pin that lost its access point
+  # The detailed router can stop with DRT-1231 on a pin of a net that was
+  # not touched, beside a new cell. That net's wires, and those of the other
+  # nets on the same cell, are taken off and the router is run again.
+  set attempt 0
+  while {[catch {detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1} message]} {
+    incr attempt
+    if {$attempt > 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      puts "eco: ERROR: detailed route failed: $message"
+      exit 1
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      puts "eco: ERROR: no instance for $pin_name"
+      exit 1
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: $pin_name had no access point, its cell's nets are routed again (attempt $attempt)"
+  }
   proc count_markers {path} {
     set markers 0
     if {[file exists $path]} {
