@@ -272,15 +272,21 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0} {
   global_connect
 
   # Route the changed nets in detail
-  set drc_file $report_dir/eco_drc.rpt
-  # Route again the nets of a pin that lost its access point
   # The detailed router can stop with DRT-1231 on a pin of a net that was
-  # not touched, beside a new cell. That net's wires, and those of the other
-  # nets on the same cell, are taken off and the router is run again.
+  # not touched, beside a new cell. The wires of every net on that cell are
+  # then taken off and the router runs again. The error carries only its
+  # code, so the router's report is kept to find the pin.
+  set drc_file $report_dir/eco_drc.rpt
   set attempt 0
-  while {[catch {detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1} message]} {
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1} message]
+    set report [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
     incr attempt
-    if {$attempt > 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    if {$attempt > 4 || ![regexp {Pin (\S+) does not have access point} $report -> pin_name]} {
       puts "eco: ERROR: detailed route failed: $message"
       exit 1
     }
