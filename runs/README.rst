@@ -89,3 +89,23 @@ typical-only timing view are estimates.
      - 0 (router)
      - 53.4%
      - ``third-pass.rst``
+   * - fourth pass
+     - 12d73f3
+     - ``make signoff`` from a clean checkout, flavour-swap ECO, sign-off with ``--record``
+     - +5.2
+     - 0
+     - -7.2 (SS), -8.5 (FF)
+     - 0
+     - 2 (router)
+     - 53.8%
+     - ``fourth-pass.rst``
+   * - fifth run
+     - 12d73f3
+     - detailed route, stopped for time
+     - +25.1 (global route)
+     - 0
+     - +28.3 (SS), +5.9 (FF) at global route
+     - 0
+     - not finished
+     - not measured
+     - ``fourth-pass.rst``

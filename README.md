@@ -10,43 +10,45 @@ failed tag check never fills a slot. The block `kse` is built flat on ASAP7
 cut to seven metals (M1 to M7) at 850 MHz, with four 256x128 key SRAMs and
 four 64x21 tag SRAMs.
 
-![Final layout, third full pass](runs/final.png)
+![Final layout, fourth full pass](runs/final.png)
 
-The picture is the final layout of the third full pass (key SRAMs in the
+The picture is the final layout of the fourth full pass (key SRAMs in the
 middle, tag SRAMs at the south-west, the eFuse keep-out at the north-east
 corner). The block is not signed off (see Status).
 
 ## Targets and results
 
-Figures come from the third full pass (`runs/third-pass.rst`): the second
-pass's synthesis and placement (RTL 3e65e5c), the clock tree and routing of
-commit ee5561a and the routed ECO of commit 1dab949, through the full
-`signoff run signoff/kse.toml`. Timing and power figures rest on the SRAMs'
-typical-only view and are estimates. Later commits change the RTL,
-synthesis, the power grid and the tree stage; no full pass has used them
-yet.
+Figures come from the fourth full pass (`runs/fourth-pass.rst`): `make
+signoff` from a clean clone at commit 3bb52eb, with the tree stage of
+commit 36b8944, the bench of commit 0242924 and the feed points of commit
+f81e7e5, and the flavour-swap ECO only, through `signoff run
+signoff/kse.toml --record`. Timing and power figures rest on the SRAMs'
+typical-only view and are estimates. The power grid of commit f81e7e5 and
+the routed ECO's recovery from a pin without access point (commit 6d97feb
+and later) have not been through a full run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1176 ps, setup WNS >= 0 | -90.1 ps on 4 endpoints (internal-key compare) | third pass, sign-off |
-| Hold at SS / FF | >= 0 | +22.8 / +4.4 ps | third pass, sign-off |
-| Port registers from the mean arrival | at most 58.8 ps | 70.1 ps (440 command beat registers) | third pass, sign-off |
-| Liberty slew and capacitance | 320 ps, 46.08 fF | 94 pins up to 697 ps, one pin 46.34 fF | third pass, sign-off |
+| Core clock at SS, 0.63 V, 100 C | 1176 ps, setup WNS >= 0 | +5.2 ps | fourth pass, sign-off |
+| Hold at SS / FF | >= 0 | -7.2 ps (1 endpoint) / -8.5 ps (36 endpoints) | fourth pass, sign-off |
+| Port registers from the mean arrival | at most 58.8 ps | 139.4 ps (42 registers) | fourth pass, sign-off |
+| Liberty slew and capacitance | 320 ps, 46.08 fF | 8 pins up to 399 ps; capacitance met | fourth pass, sign-off |
+| Clock-pin slew at TT | at most 60 ps | met | fourth pass, sign-off |
 | Hit throughput | 1000 keys per 1000 cycles | 1000 | bench test=workload |
 | Hit latency | at most 6 cycles | 6 | bench test=workload |
 | GHASH digit | 4 to 16 | 16 | bench test=workload |
 | Wrap / unwrap | at most 64 + 768 / 16 = 112 cycles | 93 / 91 | bench test=workload |
-| Cells at synthesis | about 48,000 | 47,081 (RTL 3e65e5c); 47,390 with the current synthesis | `make synth` |
-| SLVT share | at most 35% of instances | 9.7% of 58,612 cells | `make check-vt-share`, third pass |
-| Die | about 3:2 | 204.768 x 136.620 um (1.50), utilization 53.5% | third pass, sign-off |
-| Grid share of M6 / M7 tracks | at most 25% each | 24.2% / 24.4% | `make check-grid-share`, second pass |
-| Static IR drop per rail | at most 3% | VDD 3.69%, VSS 3.42% | third pass, sign-off (`runs/grid-and-ir.rst`) |
-| Power | none | 57.5 mW, 41.8 mW of it in the SRAMs | third pass, sign-off |
-| Layers | nothing on V7, M8, V8, M9 | none | `make check-gds-layers`, second pass |
-| Keep-out 24 x 20 um, north-east | empty on every layer | empty in the GDS | `make check-gds-layers`, second pass |
-| Coverage | 90% of lines and branches | 99.1% / 97.3% | third pass, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | third pass, sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (21 checks pass) | third pass |
+| Cells at synthesis | about 48,000 | 46,947 (7,756 flops, 28 clock gates) | fourth pass, `make synth` |
+| SLVT share | at most 35% of instances | 8.2% | `make check-vt-share`, fourth pass |
+| Die | about 3:2 | 204.552 x 136.350 um (1.50), utilization 53.8% | fourth pass, sign-off |
+| Grid share of M6 / M7 tracks | at most 25% each | 24.3% / 24.4% | `make check-grid-share`, fourth pass |
+| Static IR drop per rail | at most 3% | VDD 3.06%, VSS within 3% | fourth pass, sign-off (`runs/grid-and-ir.rst`) |
+| Power | none | 58.3 mW, 41.8 mW of it in the SRAMs | fourth pass, sign-off |
+| Layers | nothing on V7, M8, V8, M9 | none | `make check-gds-layers`, fourth pass |
+| Keep-out 24 x 20 um, north-east | empty on every layer | empty in the GDS | `make check-gds-layers`, fourth pass |
+| Coverage | 90% of lines and branches | 99.1% / 97.3% | fourth pass, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | fourth pass, sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (20 checks pass; gatesim, rtl and record failed only on stale pending rows) | fourth pass |
 
 ## Status
 
@@ -55,67 +57,58 @@ gate-level run found one RTL fault, and its fix is the only change since
 (commit 12d73f3): the nonce and hash-key clock gates are closed while
 `rst_n` is low, because a scan shift could leave `key_changed_q` set and
 the nonce was then cleared on the first reset edge, so a spill reused nonce
-0 under an unchanged key. The outline (204.768 x 136.620 um) is fixed with
-the freeze.
+0 under an unchanged key.
 
 Closed: specification (`doc/`), protocol models (`make model`), reference
-model, RTL, testbench (twelve runs, all passing from zero, random and
-all-ones starts), coverage, mutants (one survivor, the miss table's open
-flag, listed by sign-off), seven-metal technology, synthesis, floorplan,
-power grid, scan insertion and stitching (16 chains, ordered by clock leaf
-after the tree), placement, the clock tree (gates split across the key
-SRAMs), routing with no overflow and no router marker, the routed ECO, GDS,
-and the floorplan and early constraint checks. On the third pass, sign-off's
-design, size, bench, coverage, mutants, equivalence, structure, crossings,
-placement, macros, grid, routing, power, DRC, LVS, corners, parasitics,
-SDC, constraints, exceptions and goals checks pass, and hold passes in both
-modes at every corner.
+model, RTL, testbench (every run passes on the RTL and on both netlists,
+from zero, random and all-ones starts), coverage, mutants (one survivor,
+the miss table's open flag, listed by sign-off), seven-metal technology,
+synthesis (every flop keeps its RTL name), floorplan, power grid, scan
+insertion and stitching (16 chains, ordered by clock leaf after the tree),
+placement, the clock tree (gates split across the key SRAMs), routing with
+no overflow, GDS, the record of the main figures (`runs/signoff.csv`), and
+the floorplan and early constraint checks. On the fourth pass, sign-off's
+design, size, bench, gatesim, coverage, mutants, equivalence, RTL
+comparison, structure, crossings, placement, macros, grid, power, DRC, LVS,
+corners, parasitics, SDC, constraints, exceptions and goals checks pass, and
+setup passes in both modes at every corner.
 
 Open, each listed in `signoff/pending` with its figures:
 
-* Setup misses by 90.1 ps on four endpoints, all on the 256-bit compare of
-  the internal key with the stored key. The tree stage's hold repair put
-  buffers on the key port nets ahead of the branch to the key register, so
-  the compare carries about 80 ps of hold delay it does not need.
-* Port-register skew: the command beat banks arrive up to 70.1 ps after the
-  mean (limit 58.8 ps). The tree stage now lifts such gates one level
-  (commit 36b8944); no routed run has used it.
-* Liberty slew: 94 pins, on nets that routing made longer than their
-  global route. The routed ECO now repairs design rules as well; no routed
-  run has used that state.
-* Static IR drop is 3.69% on VDD and 3.42% on VSS. Sign-off takes each
-  SRAM's Liberty power (about 2.4 mW) plus the limits' 5.0 and 0.6 mW, where
-  the specification takes 5 and 0.6 mW alone; in an own analysis (an
-  estimate) the second pass's grid dropped 2.60% and 2.71% at the
-  specification's figures. Wider M5 straps, an M5 pair in the channel, wider
-  tag SRAM straps and a closed via gap under each SRAM (commits 3bb52eb and
-  f81e7e5) read 2.66% and 2.49% at sign-off's figures in that analysis; no
-  routed run has used them. The feed-point list had been written for an
-  earlier outline and is now written again from the grid.
-* The third pass's final netlist failed the bench's `test=scan_secret`:
-  two testbench faults (fixed in commit 0242924) and the RTL fault above.
-  Its RTL comparison failed on register matching, because synthesis widened
-  register arrays and recoded state machines; synthesis now keeps every
-  flop under its RTL name (commit 739818c), and the comparison of the
-  scan-swapped netlist then passed. Neither fix has been through a full run.
-* No full run is recorded in `runs/signoff.csv`.
-* `make views` has run only on the second pass's final layout, where it
-  wrote every view in about three minutes.
+* Hold misses by 7.2 ps (SS) and 8.5 ps (FF) on 37 endpoints, mostly into
+  the tag SRAMs' write data. The routed ECO, which mended hold on the third
+  pass, stopped twice on a pin that lost its access point (DRT-1231), so
+  the sign-off ran on the flavour-swap database. The ECO now takes that
+  cell's nets off and routes again, but in a trial on the fourth pass's
+  database that second route had not converged (about 1,290 markers).
+* Port-register skew: 42 registers up to 139.4 ps after the mean (limit
+  58.8 ps), left late by the tree stage's skew buffers.
+* Liberty slew on 8 pins (worst 399 ps).
+* Routing: two M3 spacing markers between VSS and a signal net, which the
+  detailed router left after 64 iterations.
+* Static IR drop is 3.06% on VDD. Sign-off takes each SRAM's Liberty power
+  (about 2.4 mW) plus the limits' 5.0 and 0.6 mW, where the specification
+  takes 5 and 0.6 mW alone. The grid of commit f81e7e5 (an M5 pair in the
+  channel, wider tag SRAM straps, a closed via gap under each SRAM) read
+  2.66% in an own analysis (an estimate) and has not been through a full
+  run.
+* The outline follows the netlist's area, so the fourth pass's die is
+  204.552 x 136.350 um, not the 204.768 x 136.620 um fixed at RTL freeze.
 * The scan chains can shift out the plaintext key registers (the second
   design review's sixth case, `doc/design_review.rst`), because the fix
   needs a power-on reset input that the port list does not have.
 * Icarus cannot elaborate one legal construct of `rtl/kse_lookup.sv` (line
   694), so the four-state reset check (`make check-xcheck-reset`) runs on the
-  synthesised netlist with the kit's cell models. It passes, with no control
-  output unknown in the 670 cycles after the power-up reset, which include
-  each reset alone at its minimum length. The scan shift simulation, the Vt
-  share, grid share and GDS layer checks passed on the second pass's final
-  layout: every chain shifts, the 704 secret flops hold their values over
-  530 shift cycles, and no word of the internal key reaches a `scan_out`.
-  On the third pass only the Vt share check was run (9.7%).
+  synthesised netlist with the kit's cell models, where it passes. The
+  project's own checks all pass on the fourth pass: the scan shift through
+  all 16 chains (the 704 secret flops hold their values over 529 shift
+  cycles, and no word of the internal key reaches a `scan_out`), the reset
+  check, the Vt share, the grid share and the GDS layers and keep-out.
 * The SDC sets no slew limit on clock paths, so the project's own clock-slew
   measurement is not required; sign-off's 60 ps limit at the typical corner
-  stands instead, and the third pass meets it.
+  stands instead, and the fourth pass meets it.
+* `make views` has run only on the second pass's final layout, where it
+  wrote every view in about three minutes.
 
 ## Using the repository
 
