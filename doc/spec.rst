@@ -437,6 +437,12 @@ secret registers use ``kse_clock_gate_secret``, whose test enable is tied low
 and whose enable is the functional enable AND NOT ``scan_en``, so their clock
 stops for the whole of a shift.
 
+A gated clock net that crosses a key SRAM is routed around it, and arrives
+late. The tree stage therefore gives a gate with at least 16 registers on
+each of two sides of a key SRAM column a copy for each side, with the same
+clock and enables, placed among its registers. The spill and fill buffers
+and one key register stripe get such copies.
+
 Resets
 ------
 
@@ -455,7 +461,8 @@ Every flop is a scan flop (``SDFH*``, output QN, so chains invert) except the
 secret registers: ``secret_key_q``, ``secret_round_key_q``,
 ``secret_hash_key_q`` and ``secret_nonce_q``. The flops are swapped after
 synthesis by a script that finds the secret registers by name, and the chains
-are stitched by placement. There are 16 chains. Chains 0 to 14 hold the
+are stitched by placement and then ordered again, leaf by leaf, once the
+clock tree is built, so that most shift paths join two flops on one leaf. There are 16 chains. Chains 0 to 14 hold the
 ``clk`` flops, split evenly, and chain 15 holds the ``clk_cfg`` flops. No
 chain mixes clocks. In the RTL ``scan_out`` is tied low.
 
@@ -693,8 +700,13 @@ The grid has these layers:
 
 * M1 and M2 rails along the rows (0.018 um), as in the stock platform. The M2
   rail halves the rail resistance and gives the via stacks a landing.
-* M5 straps of 0.12 um every 5.376 um over the core, and dense M5 straps of
-  0.12 um every 2.16 um over each SRAM, crossing the SRAMs' M4 supply rails.
+* M5 straps of 0.6 um every 5.376 um over the core, with one more pair of
+  0.12 um at the west row end of the channel between the middle key SRAMs,
+  where the clock tree runs. Dense M5 straps every 2.16 um cross the SRAMs'
+  M4 supply rails, 0.12 um wide over each key SRAM and 0.504 um over each
+  tag SRAM, which draws more current for its area. The SRAM grids keep a
+  halo of 1.0 um below each SRAM, since 1.08 um ended on the VSS rail of the
+  last row and left it without vias.
 * M6 (horizontal) and M7 (vertical) straps of 0.544 um over the whole core, in
   a VDD and VSS pair every 5.632 um.
 
