@@ -75,21 +75,30 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area
 puts [format "floorplan: scan swap adds %.1f um2 over %d flops (%.4f um2 each)" $swap_area $flop_count [expr {$flop_count ? $swap_area / $flop_count : 0}]]
 
 # Size the outline
-# Taps are estimated at seven 0.108 x 0.27 cells a row (endcaps at each macro cut and
-# taps in a checkerboard), then counted after tapcell.
+# The outline was fixed at RTL freeze (commit 3e65e5c): a die of 204.768 x
+# 136.620 um with a 2.16 um margin, a core of 3,712 sites by 490 rows. The
+# sum below, at 48% of the cells after the scan swap, the taps and the
+# macros, is the one that sized it, and is kept as a check: the frozen core
+# must stay within two points of it either way. Taps are estimated at seven
+# 0.108 x 0.27 cells a row (endcaps at each macro cut and taps in a
+# checkerboard), then counted after tapcell.
 set utilization 0.48
 set margin 2.16
 set row 0.27
 set site 0.054
 set tap_area 0.02916
-set core_area [expr {($cell_area + $swap_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set die_height [expr {(5.0 * $margin + sqrt($margin * $margin + 6.0 * $core_area)) / 3.0}]
-  set core_height [expr {round(($die_height - 2 * $margin) / $row) * $row}]
-  set core_width [expr {round((1.5 * $die_height - 2 * $margin) / $site) * $site}]
-  set rows [expr {round($core_height / $row)}]
-  set taps [expr {$rows * 7}]
-  set core_area [expr {($cell_area + $swap_area + $macro_area + $taps * $tap_area) / $utilization}]
+set core_width [expr {3712 * $site}]
+set core_height [expr {490 * $row}]
+set rows 490
+set taps [expr {$rows * 7}]
+set need [expr {$cell_area + $swap_area + $macro_area + $taps * $tap_area}]
+set frozen_utilization [expr {$need / ($core_width * $core_height)}]
+puts [format "floorplan: frozen core at %.1f%% of the cells, swap, taps and macros (sized at %.0f%%)" \
+  [expr {100 * $frozen_utilization}] [expr {100 * $utilization}]]
+if {abs($frozen_utilization - $utilization) > 0.02} {
+  puts [format "floorplan: ERROR: the netlist needs %.1f%% of the frozen core, more than two points from %.0f%%" \
+    [expr {100 * $frozen_utilization}] [expr {100 * $utilization}]]
+  exit 1
 }
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
