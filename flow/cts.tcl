@@ -429,6 +429,164 @@ foreach iterm $sram_pins {
   incr index
 }
 
+# Move tree buffers out of the SRAMs
+# The builder puts each buffer on its branch without regard to the macros,
+# and legalization then pushed those inside a key SRAM column to whichever
+# edge lay nearest. In the fifth run the level 4 and 5 buffers above the miss
+# table's registers, west of the first column, stood inside it and came out
+# on its east edge, so the branch crossed the column three times, took five
+# repeaters of the slew repair below, and its registers arrived 110 ps after
+# the mean. Each buffer whose centre lies inside a macro (a key SRAM column
+# or a tag SRAM, with a 2 um margin) moves, from the leaves up, to the point
+# just outside the macro that is nearest in wire both to its driver and to
+# the centre of its loads. The leaf buffers of the SRAMs are left at their
+# pins.
+proc macro_keepouts {margin} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach column $::sram_columns {
+    lassign $column x1 x2
+    lappend boxes [list [expr {$x1 - $margin}] [expr {$::band_low - $margin}] \
+      [expr {$x2 + $margin}] [expr {$::band_high + $margin}]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "fakeram_256x128"} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  return $boxes
+}
+
+proc box_holding {boxes x y} {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc median3 {a b c} {
+  return [lindex [lsort -real [list $a $b $c]] 1]
+}
+
+proc buffer_height {inst heights} {
+  upvar $heights memo
+  set name [$inst getName]
+  if {[info exists memo($name)]} {
+    return $memo($name)
+  }
+  set height 0
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$load getMaster] getName]]} {
+        set height [expr {max($height, 1 + [buffer_height $load memo])}]
+      }
+    }
+  }
+  set memo($name) $height
+  return $height
+}
+
+proc clear_macros {margin_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [macro_keepouts [expr {round($margin_um * $dbu)}]]
+  set core [$block getCoreArea]
+  set buffers {}
+  array set heights {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match clkbuf_sram_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend buffers [list [buffer_height $inst heights] $inst]
+  }
+  set moved 0
+  foreach entry [lsort -integer -index 0 $buffers] {
+    set inst [lindex $entry 1]
+    set master [$inst getMaster]
+    set half_w [expr {[$master getWidth] / 2}]
+    set half_h [expr {[$master getHeight] / 2}]
+    lassign [$inst getLocation] at_x at_y
+    set at_x [expr {$at_x + $half_w}]
+    set at_y [expr {$at_y + $half_h}]
+    set box [box_holding $boxes $at_x $at_y]
+    if {$box eq ""} {
+      continue
+    }
+
+    # Centre of the loads, and the driver
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    set load_x [mean $xs]
+    set load_y [mean $ys]
+    set from_x $at_x
+    set from_y $at_y
+    set input_net [[$inst findITerm A] getNet]
+    if {$input_net ne "NULL"} {
+      foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [$iterm getAvgXY] ok from_x from_y
+        }
+      }
+      foreach bterm [$input_net getBTerms] {
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set from_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set from_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      }
+    }
+
+    # Try a point on each edge of the macro
+    lassign $box x1 y1 x2 y2
+    set along_x [expr {min(max([median3 $from_x $load_x $at_x], $x1), $x2)}]
+    set along_y [expr {min(max([median3 $from_y $load_y $at_y], $y1), $y2)}]
+    set best ""
+    set best_cost 1e15
+    foreach candidate [list [list $x1 $along_y] [list $x2 $along_y] [list $along_x $y1] [list $along_x $y2]] {
+      lassign $candidate x y
+      set x [expr {min(max($x, [$core xMin] + $half_w), [$core xMax] - $half_w)}]
+      set y [expr {min(max($y, [$core yMin] + $half_h), [$core yMax] - $half_h)}]
+      if {[box_holding $boxes $x $y] ne ""} {
+        continue
+      }
+      set cost [expr {abs($x - $from_x) + abs($y - $from_y) + abs($x - $load_x) + abs($y - $load_y)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $x $y]
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best x y
+    $inst setLocation [expr {round($x - $half_w)}] [expr {round($y - $half_h)}]
+    incr moved
+  }
+  return $moved
+}
+
+set cleared [clear_macros 2.0]
+puts "cts: moved $cleared tree buffers out of the SRAMs"
+
 # Pull leaf buffers to their loads
 # The builder puts each buffer at the centre of its cluster. Where that falls
 # inside a key SRAM, legalization pushed the buffer to the SRAM's far edge:
@@ -810,6 +968,100 @@ estimate_parasitics -placement
 puts [format "cts: lifted %d late clock gates against a mean of %.1f ps" $lifted_gates $clock_mean]
 report_trees lifted
 
+# Lift late branches
+# Branches that reach the west band across a key SRAM column take the slew
+# repair's repeaters on top of the builder's levels: with the buffers moved
+# out of the SRAMs, the miss table's registers still arrived 66 ps after the
+# mean at this point in a trial on the fifth run's placement, where the
+# routed fourth pass had read up to 139 ps against the limit of 58.8. Each
+# buffer whose ungated registers arrive on average more than 25 ps after the
+# mean, and whose driver's do not, is fed from the net above that driver,
+# one level up, unless its driver would then stand more than 60 um away (the
+# slew repair's limit). Two rounds, the latencies measured again in between.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc pin_distance {inst net} {
+  set at [[$inst findITerm A] getAvgXY]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set from [$iterm getAvgXY]
+      return [expr {abs([lindex $at 1] - [lindex $from 1]) + abs([lindex $at 2] - [lindex $from 2])}]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [expr {abs([lindex $at 1] - [$box xMin]) + abs([lindex $at 2] - [$box yMin])}]
+  }
+  return 0
+}
+
+set lifted_branches 0
+for {set round 1} {$round <= 2} {incr round} {
+  set latencies [register_latencies clk max]
+  set clock_mean [mean [dict values $latencies]]
+  set late [dict create]
+  foreach pin [clock_network_pins clk 0] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set values {}
+    foreach key [gated_registers [[$inst findITerm Y] getNet]] {
+      if {[dict exists $latencies $key]} {
+        lappend values [dict get $latencies $key]
+      }
+    }
+    if {[llength $values] && [mean $values] - $clock_mean > 25.0} {
+      dict set late [$inst getName] [list $inst [expr {[mean $values] - $clock_mean}] [llength $values]]
+    }
+  }
+  set count 0
+  dict for {name entry} $late {
+    lassign $entry inst offset registers
+    set parent [driver_of [[$inst findITerm A] getNet]]
+    if {$parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]] || [dict exists $late [$parent getName]]} {
+      continue
+    }
+    set above [[$parent findITerm A] getNet]
+    set old_net [[$inst findITerm A] getNet]
+    [$inst findITerm A] connect $above
+    if {[pin_distance $inst $above] > 60.0 * $dbu} {
+      [$inst findITerm A] connect $old_net
+      continue
+    }
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set parent_name [$parent getName]
+    if {$loads == 0} {
+      odb::dbInst_destroy $parent
+      odb::dbNet_destroy $old_net
+    }
+    incr count
+    puts [format "cts: lifted %s, %d registers %.1f ps late, above %s" $name $registers $offset $parent_name]
+  }
+  estimate_parasitics -placement
+  incr lifted_branches $count
+  if {$count == 0} {
+    break
+  }
+}
+puts [format "cts: lifted %d late branches" $lifted_branches]
+report_trees branches
+
 # Balance clk_cfg to clk
 # Each tree is built alone, so the smaller clk_cfg tree arrives early. Delay
 # buffers go at the root of the earlier tree, one at a time, until the means
@@ -840,6 +1092,10 @@ puts [format "cts: clk mean %.1f ps, clk_cfg mean %.1f ps at the slow corner aft
   $core_mean $cfg_mean $chain]
 
 # Legalize the tree
+# The repeaters, delay buffers and lifted feeds added since stand on straight
+# lines between their ends, some of them inside an SRAM.
+set cleared [clear_macros 2.0]
+puts "cts: moved $cleared tree buffers out of the SRAMs after the skew buffers"
 set pulled [pull_leaf_buffers 20]
 puts "cts: pulled $pulled leaf buffers to their loads after the skew buffers"
 estimate_parasitics -placement
