@@ -209,6 +209,24 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0} {
       lappend locked $inst
     }
   }
+  # Keep a site free on each side of every new or resized cell
+  # On the fourth pass the routed ECO's detailed route stopped with DRT-1231
+  # on the scan enable pin of an unchanged flop, beside a new hold buffer
+  # that legalization had put against it.
+  set padded {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]} {
+      lappend padded $inst
+    }
+  }
+  # set_placement_padding takes timing instances only, so the placer's own
+  # command is called with each database instance.
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 1 1
+  }
+  puts "eco: [llength $padded] new or resized cells padded by a site on each side"
+
   # Free every cell where the new ones find no room beside the locked cells
   # (DPL-0036 on the second pass's database, with 96 hold buffers left over).
   # The nets of every cell that moves are routed again below.
@@ -271,61 +289,11 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0} {
   add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
   global_connect
 
-  # Route the changed nets in detail
-  # The detailed router can stop with DRT-1231 on a pin of a net that was
-  # not touched, beside a new cell. The wires of every net on that cell are
-  # then taken off and the router runs again. The error carries only its
-  # code, so the router's report is kept to find the pin.
-  set drc_file $report_dir/eco_drc.rpt
-  set attempt 0
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1} message]
-    set report [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    incr attempt
-    if {$attempt > 4 || ![regexp {Pin (\S+) does not have access point} $report -> pin_name]} {
-      puts "eco: ERROR: detailed route failed: $message"
-      exit 1
-    }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      puts "eco: ERROR: no instance for $pin_name"
-      exit 1
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: $pin_name had no access point, its cell's nets are routed again (attempt $attempt)"
-  }
-  proc count_markers {path} {
-    set markers 0
-    if {[file exists $path]} {
-      set handle [open $path]
-      foreach line [split [read $handle] \n] {
-        if {[string match "*violation type*" $line]} {
-          incr markers
-        }
-      }
-      close $handle
-    }
-    return $markers
-  }
-
-  # Fail only on markers beyond those the routing stage left
-  set markers [count_markers $drc_file]
-  set routed_markers [count_markers $report_dir/route_drc.rpt]
-  puts "eco: detailed route left $markers DRC markers, the routing stage $routed_markers"
-  if {$markers > $routed_markers} {
-    puts "eco: ERROR: the ECO's routing added DRC markers"
-    exit 1
-  }
+  # The changed nets are routed in detail by flow/eco_route.tcl, in a
+  # session of its own: on the fourth pass's database, a second
+  # detailed_route in the session whose first had stopped on DRT-1231 kept
+  # 1,293 markers between untouched nets over twenty iterations.
+  set route_db $::env(ROUTE_DB)
   report_slack mended
 }
 
@@ -336,5 +304,10 @@ foreach corner {slow fast} {
     -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_hold_$corner.rpt
 }
 
-write_db $::env(OUT_DB)
-puts "eco: wrote $::env(OUT_DB)"
+if {[info exists route_db]} {
+  write_db $route_db
+  puts "eco: wrote $route_db for the detailed route of the changed nets"
+} else {
+  write_db $::env(OUT_DB)
+  puts "eco: wrote $::env(OUT_DB), no wire changed"
+}

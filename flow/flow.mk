@@ -147,7 +147,7 @@ final: $(PNR_DIR)/6_final.gds $(PNR_REPORTS)/final.png
 # Run one stage with its log, run time and peak memory: $(call route_stage,NAME,COMMAND)
 route_stage = mkdir -p $(PNR_LOGS) $(PNR_REPORTS) && set -o pipefail && \
   /usr/bin/time -f "$(1): %e s, %M kB peak" -o $(PNR_LOGS)/$(1).time $(2) 2>&1 | tee $(PNR_LOGS)/$(1).log | \
-  { grep -E '^(cts|route|extract|eco|finish|gds_layers):|ERROR|GRT-0116' || true; } && cat $(PNR_LOGS)/$(1).time
+  { grep -E '^(cts|route|extract|eco|eco_route|finish|gds_layers):|ERROR|GRT-0116' || true; } && cat $(PNR_LOGS)/$(1).time
 
 $(PNR_DIR)/6_cts.odb: $(PNR_DIR)/5_place.odb $(PNR_SDC) flow/cts.tcl
 	@$(call route_stage,6_cts,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< OUT_DB=$@ \
@@ -162,10 +162,17 @@ $(PNR_DIR)/7_route.spef: $(PNR_DIR)/7_route.odb flow/extract.tcl
 	@$(call route_stage,7_extract,env PLATFORM_DIR=$(PNR_PLATFORM) IN_DB=$< OUT_SPEF=$@ THREADS=$(FLOW_THREADS) \
 	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/extract.tcl)
 
-$(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb $(if $(ECO_SPEF),,$(PNR_DIR)/7_route.spef) $(PNR_SDC) flow/eco.tcl
+$(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb $(if $(ECO_SPEF),,$(PNR_DIR)/7_route.spef) $(PNR_SDC) flow/eco.tcl \
+    flow/eco_route.tcl flow/eco_route.sh
+	@rm -f $@ $(PNR_DIR)/8_eco_unrouted.odb
 	@$(call route_stage,8_eco,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< OUT_DB=$@ \
-	  ECO_SPEF=$(or $(ECO_SPEF),$(PNR_DIR)/7_route.spef) REPORT_DIR=$(PNR_REPORTS) THREADS=$(FLOW_THREADS) \
-	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/eco.tcl)
+	  ROUTE_DB=$(PNR_DIR)/8_eco_unrouted.odb ECO_SPEF=$(or $(ECO_SPEF),$(PNR_DIR)/7_route.spef) \
+	  REPORT_DIR=$(PNR_REPORTS) THREADS=$(FLOW_THREADS) openroad -no_splash -exit -threads $(FLOW_THREADS) flow/eco.tcl)
+	@if [ -f $(PNR_DIR)/8_eco_unrouted.odb ]; then \
+	  $(call route_stage,8_eco_route,env IN_DB=$(PNR_DIR)/8_eco_unrouted.odb OUT_DB=$@ REPORT_DIR=$(PNR_REPORTS) \
+	    THREADS=$(FLOW_THREADS) flow/eco_route.sh); \
+	fi
+	@test -f $@ || { echo "eco: ERROR: no $@"; exit 1; }
 
 # Fill, final database, DEF, netlist and SPEF
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/8_eco.odb $(PNR_SDC) flow/finish.tcl

@@ -1,0 +1,73 @@
+# Detailed route of the timing ECO's changed nets
+# Runs in a session of its own on the database that flow/eco.tcl wrote, with
+# the wires of the changed nets taken off and their global routes stored.
+# When the router stops with DRT-1231 (a pin without access point) on a cell
+# beside the changes, the wires of every net on that cell are taken off too,
+# the database is written back over IN_DB, and the script exits with status
+# 3, so that the caller starts a new session on it. The error carries only
+# its code, so the router's report is kept to find the pin.
+
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+
+set drc_file $report_dir/eco_drc.rpt
+file delete -force $drc_file
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1} message]
+set report [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {Pin (\S+) does not have access point} $report -> pin_name]} {
+    puts "eco_route: ERROR: detailed route failed: $message"
+    exit 1
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    puts "eco_route: ERROR: no instance for $pin_name"
+    exit 1
+  }
+  set nets 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr nets
+    }
+  }
+  if {$nets == 0} {
+    puts "eco_route: ERROR: $pin_name had no access point, and its cell has no routed net left to take off"
+    exit 1
+  }
+  write_db $::env(IN_DB)
+  puts "eco_route: $pin_name had no access point, the wires of its cell's $nets nets are off, route again"
+  exit 3
+}
+
+# Fail only on markers beyond those the routing stage left
+proc count_markers {path} {
+  if {![file exists $path]} {
+    puts "eco_route: ERROR: no marker report $path"
+    exit 1
+  }
+  set markers 0
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {[string match "*violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $handle
+  return $markers
+}
+set markers [count_markers $drc_file]
+set routed_markers [count_markers $report_dir/route_drc.rpt]
+puts "eco_route: detailed route left $markers DRC markers, the routing stage $routed_markers"
+if {$markers > $routed_markers} {
+  puts "eco_route: ERROR: the ECO's routing added DRC markers"
+  exit 1
+}
+write_db $::env(OUT_DB)
+puts "eco_route: wrote $::env(OUT_DB)"
