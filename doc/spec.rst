@@ -443,6 +443,16 @@ each of two sides of a key SRAM column a copy for each side, with the same
 clock and enables, placed among its registers. The spill and fill buffers
 and one key register stripe get such copies.
 
+The tree builder places its buffers without regard to the macros, so some
+fall inside a key SRAM column and legalization would push them to whichever
+edge is nearest, even the side away from their loads. The tree stage moves
+each such buffer, from the leaves up, to the point just outside the macro
+that is nearest in wire to both its driver and its loads. A branch that
+still arrives more than 25 ps after the mean, where its driver's branch does
+not, is then fed from the net one level up the tree. In a trial on the fifth
+run's placement these two steps brought the port registers' worst spread at
+the tree estimate from +95.8 to -30.2 ps.
+
 Resets
 ------
 
@@ -518,7 +528,11 @@ Snapped to the site and row grid (0.054 x 0.27 um), the core is 3,630 sites by
 484 rows, 196.02 x 130.68 um. The die adds a margin of 2.16 um (8 rows) on
 every side for the pins and the edge feeds, which gives a die near 200 x
 135 um. The floorplan script repeats this sum on the synthesized netlist and
-sizes the outline from it, and the outline is fixed at RTL freeze.
+sized the outline from it. The outline was fixed at RTL freeze: a die of
+204.768 x 136.620 um, a core of 3,712 sites by 490 rows. The floorplan takes
+that outline, repeats the sum on the synthesized netlist, and stops if the
+netlist needs more than two points away from 48% of the core (47.9% at the
+frozen RTL).
 
 The keep-out covers (24 - 2.16) x (20 - 2.16) = 390 um\ :sup:`2` of the core,
 so the rows that remain run near 48.7%.

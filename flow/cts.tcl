@@ -894,7 +894,10 @@ report_trees skewed
 # command beat banks reached 70 ps after the mean once routed, where this
 # estimate read 43, and 430 of their port registers broke the 58.8 ps limit.
 # A gate whose registers arrive more than 20 ps after the mean is fed from
-# the net above the buffer that drives it, one level up the tree, once.
+# the net above the buffer that drives it, one level up the tree. One lift
+# was not enough on the sixth run's placement: the four beat gates arrived
+# 79.5 ps late, and 64 ps after one level. Up to three rounds, the latencies
+# measured again in between.
 proc gated_registers {net} {
   set found {}
   set nets [list $net]
@@ -918,54 +921,61 @@ proc gated_registers {net} {
   return $found
 }
 
-set latencies [register_latencies clk max]
-set clock_mean [mean [dict values $latencies]]
 set lifted_gates 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set values {}
-  foreach key [gated_registers [[$inst findITerm GCLK] getNet]] {
-    if {[dict exists $latencies $key]} {
-      lappend values [dict get $latencies $key]
+for {set round 1} {$round <= 3} {incr round} {
+  set latencies [register_latencies clk max]
+  set clock_mean [mean [dict values $latencies]]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
     }
-  }
-  if {![llength $values]} {
-    continue
-  }
-  set late [expr {[mean $values] - $clock_mean}]
-  if {$late <= 20.0} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set driver ""
-  foreach iterm [[$clock_pin getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+    set values {}
+    foreach key [gated_registers [[$inst findITerm GCLK] getNet]] {
+      if {[dict exists $latencies $key]} {
+        lappend values [dict get $latencies $key]
+      }
     }
-  }
-  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-    continue
-  }
-  set driver_name [$driver getName]
-  set old_net [$clock_pin getNet]
-  $clock_pin connect [[$driver findITerm A] getNet]
-  set loads 0
-  foreach iterm [$old_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
+    if {![llength $values]} {
+      continue
     }
+    set late [expr {[mean $values] - $clock_mean}]
+    if {$late <= 20.0} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set driver_name [$driver getName]
+    set old_net [$clock_pin getNet]
+    $clock_pin connect [[$driver findITerm A] getNet]
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+    }
+    incr lifted_gates
+    incr count
+    puts [format "cts: lifted %s, %d registers %.1f ps late, above %s" [$inst getName] [llength $values] $late $driver_name]
   }
-  if {$loads == 0} {
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $old_net
+  estimate_parasitics -placement
+  puts [format "cts: lifted %d late clock gates in round %d against a mean of %.1f ps" $count $round $clock_mean]
+  if {$count == 0} {
+    break
   }
-  incr lifted_gates
-  puts [format "cts: lifted %s, %d registers %.1f ps late, above %s" [$inst getName] [llength $values] $late $driver_name]
 }
-estimate_parasitics -placement
-puts [format "cts: lifted %d late clock gates against a mean of %.1f ps" $lifted_gates $clock_mean]
 report_trees lifted
 
 # Lift late branches
