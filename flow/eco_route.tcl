@@ -5,7 +5,8 @@
 # beside the changes, the wires of every net on that cell are taken off too,
 # the database is written back over IN_DB, and the script exits with status
 # 3, so that the caller starts a new session on it. The error carries only
-# its code, so the router's report is kept to find the pin.
+# its code, so the router's report is kept to find the pin. Markers left
+# after the route lead once (MARKER_ROUND 0) to status 4 in the same way.
 
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
@@ -65,6 +66,69 @@ proc count_markers {path} {
 set markers [count_markers $drc_file]
 set routed_markers [count_markers $report_dir/route_drc.rpt]
 puts "eco_route: detailed route left $markers DRC markers, the routing stage $routed_markers"
+
+# Route the signal nets of the last markers again, once
+# The routing stage of the fourth pass left two M3 spacing markers between
+# VSS and a signal net after 64 iterations, and the ECO's first route kept
+# them. The wires of the signal nets named in each marker are taken off, and
+# a new session routes them from their global routes. The result of the
+# first route is written meanwhile, and stays unless the second leaves fewer
+# markers.
+set count_file $report_dir/eco_route_markers.txt
+if {$markers > 0 && $::env(MARKER_ROUND) == 0} {
+  write_db $::env(OUT_DB)
+  set handle [open $count_file w]
+  puts $handle $markers
+  close $handle
+  file copy -force $drc_file $report_dir/eco_drc_first.rpt
+  set handle [open $drc_file]
+  set names [dict create]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        set name [string range $source 4 end]
+        if {$name ni {VDD VSS}} {
+          dict set names $name 1
+        }
+      }
+    }
+  }
+  close $handle
+  set nets 0
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr nets
+    }
+  }
+  if {$nets > 0} {
+    write_db $::env(IN_DB)
+    puts "eco_route: the wires of the $nets signal nets in the markers are off, route again"
+    exit 4
+  }
+  file delete $count_file
+}
+if {$::env(MARKER_ROUND) == 1} {
+  set handle [open $count_file]
+  set first [string trim [read $handle]]
+  close $handle
+  if {![string is integer -strict $first]} {
+    puts "eco_route: ERROR: cannot read the first route's marker count from $count_file"
+    exit 1
+  }
+  if {$markers >= $first} {
+    puts "eco_route: the second route left $markers markers, the first $first, so the first stands"
+    file copy -force $report_dir/eco_drc_first.rpt $drc_file
+    set markers $first
+    if {$markers > $routed_markers} {
+      puts "eco_route: ERROR: the ECO's routing added DRC markers"
+      exit 1
+    }
+    puts "eco_route: kept $::env(OUT_DB)"
+    exit 0
+  }
+}
 if {$markers > $routed_markers} {
   puts "eco_route: ERROR: the ECO's routing added DRC markers"
   exit 1
