@@ -17,7 +17,10 @@ set block [ord::get_db_block]
 set drc_file $report_dir/eco_drc.rpt
 file delete -force $drc_file
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1} message]
+# Twenty iterations: on the fourth pass's database the fresh-session route
+# reached its last count (2 markers) at the seventh, and none of the next
+# 24 lowered it.
+set failed [catch {detailed_route -output_drc $drc_file -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1} message]
 set report [utl::teeStringEnd]
 if {$failed} {
   if {![regexp {Pin (\S+) does not have access point} $report -> pin_name]} {
