@@ -197,7 +197,10 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0} {
   # follow (GRT-0013), so it is left out.
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
-  repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+  # The changed nets are timed on global-route estimates, which on the fourth
+  # pass read fast-corner hold 14.5 ps better than the extracted wires did
+  # (+6.0 against -8.5 ps), so hold is repaired with 10 ps to spare.
+  repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
 
   # Legalize only the new and resized cells
   set locked {}
