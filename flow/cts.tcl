@@ -1075,15 +1075,20 @@ report_trees branches
 # Balance clk_cfg to clk
 # Each tree is built alone, so the smaller clk_cfg tree arrives early. Delay
 # buffers go at the root of the earlier tree, one at a time, until the means
-# at the slow corner lie within half a buffer of each other.
+# at the slow corner lie within 9 ps of each other, or a buffer has carried
+# the gap past zero. A buffer moves a mean by about 25 ps, so on the sixth
+# run's placement, with 9 ps as the only test, buffers went on each tree in
+# turn, the gap swinging between -16.0 and +9.6 ps.
 set chain 0
+set last_gap 0.0
 while {$chain < 40} {
   set core_mean [mean [dict values [register_latencies clk max]]]
   set cfg_mean [mean [dict values [register_latencies clk_cfg max]]]
   set gap [expr {$core_mean - $cfg_mean}]
-  if {abs($gap) < 9.0} {
+  if {abs($gap) < 9.0 || $gap * $last_gap < 0} {
     break
   }
+  set last_gap $gap
   set early [expr {$gap > 0 ? "clk_cfg" : "clk"}]
   set root_net [[$block findBTerm $early] getNet]
   set root_load ""
