@@ -14,6 +14,9 @@ set_thread_count $::env(THREADS)
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 
+if {![info exists ::env(MARKER_ROUND)]} {
+  set ::env(MARKER_ROUND) 0
+}
 set drc_file $report_dir/eco_drc.rpt
 file delete -force $drc_file
 utl::teeStringBegin

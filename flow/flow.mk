@@ -169,8 +169,8 @@ $(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb $(if $(ECO_SPEF),,$(PNR_DIR)/7_rout
 	  ROUTE_DB=$(PNR_DIR)/8_eco_unrouted.odb ECO_SPEF=$(or $(ECO_SPEF),$(PNR_DIR)/7_route.spef) \
 	  REPORT_DIR=$(PNR_REPORTS) THREADS=$(FLOW_THREADS) openroad -no_splash -exit -threads $(FLOW_THREADS) flow/eco.tcl)
 	@if [ -f $(PNR_DIR)/8_eco_unrouted.odb ]; then \
-	  $(call route_stage,8_eco_route,env IN_DB=$(PNR_DIR)/8_eco_unrouted.odb OUT_DB=$@ REPORT_DIR=$(PNR_REPORTS) \
-	    THREADS=$(FLOW_THREADS) flow/eco_route.sh); \
+	  ( $(call route_stage,8_eco_route,env IN_DB=$(PNR_DIR)/8_eco_unrouted.odb OUT_DB=$@ REPORT_DIR=$(PNR_REPORTS) \
+	    THREADS=$(FLOW_THREADS) flow/eco_route.sh) ) || { rm -f $@; exit 1; }; \
 	fi
 	@test -f $@ || { echo "eco: ERROR: no $@"; exit 1; }
 
