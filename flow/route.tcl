@@ -59,16 +59,30 @@ puts "route: global route done"
 estimate_parasitics -global_routing
 report_slack global
 
+# Repair inside an incremental global route
+# Each repair runs with the incremental global route open, so the resizer
+# times every net it changes on a route of its own, as the ECO does, and
+# legalization follows before the routes are closed. In the sixth run the
+# repairs ran on estimates with the routes closed, and each legalization and
+# incremental route after them moved setup a long way: from +40.2 ps after
+# setup repair to -72.4 ps after the hold buffers, and from 4 endpoints
+# under the second setup repair's 20 ps margin to -49.3 ps (TNS -566 ps).
+proc repair_step {label script} {
+  global_route -start_incremental
+  uplevel 1 $script
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::report_dir/route_congestion_$label.rpt
+  estimate_parasitics -global_routing
+  report_slack $label
+}
+
 # Repair design rules
 # Slew and capacitance keep a 20% margin, because detailed routing and
 # extraction came out longer than the global route on the long nets, and a
 # routed net can only be mended by swapping flavours.
-repair_design -slew_margin 20 -cap_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_design.rpt
-estimate_parasitics -global_routing
-report_slack design
+repair_step design {
+  repair_design -slew_margin 20 -cap_margin 20
+}
 
 # Repair setup and hold
 # The setup margin covers what detailed routing and extraction took in the
@@ -77,14 +91,14 @@ report_slack design
 # endpoints. A hold margin of 25 ps failed 7,967 endpoints at global route,
 # and repair had cut their total only from -3,100 to -2,630 ps after 2,000
 # iterations, so hold keeps 10 ps and leaves setup 20 ps of its margin.
-repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
-report_slack setup
-repair_timing -hold -hold_margin 10 -setup_margin 20 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt
-estimate_parasitics -global_routing
-report_slack repaired
+# Buffer removal merges nets, which the incremental global route cannot
+# follow (GRT-0013), so it is left out.
+repair_step setup {
+  repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_buffer_removal -verbose
+}
+repair_step repaired {
+  repair_timing -hold -hold_margin 10 -setup_margin 20 -verbose
+}
 
 # Mend what legalizing the hold buffers broke
 # In the second full pass, legalization after hold repair moved 806 cells
@@ -92,14 +106,11 @@ report_slack repaired
 # slews up to 1.3 ns. Design rules and setup are repaired once more on the
 # new routes, with a smaller margin, and hold is touched up without setup
 # margin.
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_mended.rpt
-estimate_parasitics -global_routing
-report_slack mended
+repair_step mended {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+}
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $report_dir/route_setup_$corner.rpt
