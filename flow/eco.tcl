@@ -88,8 +88,11 @@ proc faster_master {inst} {
   return [expr {$master eq "NULL" ? "" : $master}]
 }
 
+# Paths under 10 ps of setup slack are swapped too: the swap is exact on the
+# extracted wires, while the repairs below time the nets they change on
+# estimates, which can take a few ps from paths that end the swap at zero.
 for {set round 1} {$round <= 8} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+  set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 10]
   if {![llength $ends]} {
     break
   }
