@@ -3,6 +3,8 @@
 set platform $::env(PLATFORM_DIR)
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
+# State that flow/eco_route.tcl keeps between its sessions
+file delete -force $report_dir/eco_route_stops.txt $report_dir/eco_route_markers.txt
 set_thread_count $::env(THREADS)
 read_db $::env(IN_DB)
 set block [ord::get_db_block]

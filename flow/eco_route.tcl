@@ -36,12 +36,41 @@ if {$failed} {
     puts "eco_route: ERROR: no instance for $pin_name"
     exit 1
   }
+  # From the second such stop on, the nets of every cell within 3 um of that
+  # cell lose their wires too: on the sixth run the router stopped on the
+  # scan enable pins of three different flops in three runs.
+  set stops_file $report_dir/eco_route_stops.txt
+  set stops 0
+  if {[file exists $stops_file]} {
+    set handle [open $stops_file]
+    set stops [string trim [read $handle]]
+    close $handle
+  }
+  incr stops
+  set handle [open $stops_file w]
+  puts $handle $stops
+  close $handle
+  set cells [list $inst]
+  if {$stops > 1} {
+    set box [$inst getBBox]
+    set reach [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach &&
+          [$other_box yMax] >= [$box yMin] - $reach && [$other_box yMin] <= [$box yMax] + $reach &&
+          ![[$other getMaster] isBlock]} {
+        lappend cells $other
+      }
+    }
+  }
   set nets 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr nets
+  foreach cell $cells {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr nets
+      }
     }
   }
   if {$nets == 0} {
@@ -49,7 +78,7 @@ if {$failed} {
     exit 1
   }
   write_db $::env(IN_DB)
-  puts "eco_route: $pin_name had no access point, the wires of its cell's $nets nets are off, route again"
+  puts "eco_route: $pin_name had no access point (stop $stops), the wires of $nets nets on [llength $cells] cells are off, route again"
   exit 3
 }
 
