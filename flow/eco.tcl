@@ -153,6 +153,16 @@ set slew_pins [sta::max_slew_violation_count]
 set cap_pins [sta::max_capacitance_violation_count]
 puts "eco: $setup_ends setup and $hold_ends hold endpoints, $slew_pins slew and $cap_pins capacitance pins violate after the swap"
 
+# With ECO_SWAP_ONLY=1 the stage ends here, with no wire changed: the
+# fallback when the routed repair below cannot be routed.
+if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY) == 1} {
+  puts "eco: ECO_SWAP_ONLY is set, so the routed repair is left out"
+  set setup_ends 0
+  set hold_ends 0
+  set slew_pins 0
+  set cap_pins 0
+}
+
 # Mend the rest with new and resized cells
 # The routed cells are locked while the new and resized ones are legalized,
 # and only nets that gained or lost a pin, or whose cells moved or changed,
