@@ -215,7 +215,10 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0} {
   # The changed nets are timed on global-route estimates, which on the fourth
   # pass read fast-corner hold 14.5 ps better than the extracted wires did
   # (+6.0 against -8.5 ps), so hold is repaired with 10 ps to spare.
-  repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
+  # Setup keeps 10 ps too: in the sixth run, hold buffers that this repair
+  # put on the trunk of ikey_key[15], ahead of its branch to the key compare,
+  # left that compare 3.3 ps short at sign-off where the estimate read +0.7.
+  repair_timing -hold -hold_margin 10 -setup_margin 10 -verbose
 
   # Legalize only the new and resized cells
   set locked {}
