@@ -109,3 +109,13 @@ typical-only timing view are estimates.
      - not finished
      - not measured
      - ``fourth-pass.rst``
+   * - sixth run
+     - 12d73f3
+     - ``make signoff`` from a clean checkout at the frozen outline, routed ECO, sign-off with ``--record``
+     - -3.3
+     - -6
+     - +24.0 (SS), +6.5 (FF)
+     - 0
+     - 1 (router)
+     - 53.1%
+     - ``sixth-pass.rst``

@@ -77,3 +77,19 @@ M5 tracks in the core and 27% in the channel, where signals used 60 to 68% of
 them in the second pass, so its routing cost has still to be seen in a full
 run. The feed points were also written again from the grid database, since
 the list in use had been written for an earlier outline.
+
+Sixth run
+---------
+
+The grid of commit f81e7e5 went through the sixth run (``runs/sixth-pass.rst``)
+at the frozen outline, with the feed points written again for it (218 for
+VDD, 226 for VSS). Sign-off's static analysis read 2.80% (19.6 mV, at
+``delaybuf_10_clk``, (91.7, 78.6) um) on VDD and 2.61% (18.3 mV, at
+``wire13659``, (91.7, 65.3) um) on VSS at 56.9 mW, both within the 3%
+limit; both hot spots lie in the channel between the key SRAM columns. These
+figures take sign-off's SRAM power, which is the Liberty view's plus the
+limits' 5.0 and 0.6 mW a macro, and are estimates. The grid held 24.2% of
+the M6 and 24.4% of the M7 tracks (``make check-grid-share``), global
+routing ended with no overflow, and detailed routing left two markers, one
+of them beside a VSS via stack at the west tag SRAM (the ECO's route kept
+that one).

@@ -10,45 +10,45 @@ failed tag check never fills a slot. The block `kse` is built flat on ASAP7
 cut to seven metals (M1 to M7) at 850 MHz, with four 256x128 key SRAMs and
 four 64x21 tag SRAMs.
 
-![Final layout, fourth full pass](runs/final.png)
+![Final layout, sixth run](runs/final.png)
 
-The picture is the final layout of the fourth full pass (key SRAMs in the
-middle, tag SRAMs at the south-west, the eFuse keep-out at the north-east
-corner). The block is not signed off (see Status).
+The picture is the final layout of the sixth run (key SRAMs in the middle,
+tag SRAMs at the south-west, the eFuse keep-out at the north-east corner).
+The block is not signed off (see Status).
 
 ## Targets and results
 
-Figures come from the fourth full pass (`runs/fourth-pass.rst`): `make
-signoff` from a clean clone at commit 3bb52eb, with the tree stage of
-commit 36b8944, the bench of commit 0242924 and the feed points of commit
-f81e7e5, and the flavour-swap ECO only, through `signoff run
-signoff/kse.toml --record`. Timing and power figures rest on the SRAMs'
-typical-only view and are estimates. The power grid of commit f81e7e5 and
-the routed ECO's recovery from a pin without access point (commit 6d97feb
-and later) have not been through a full run.
+Figures come from the sixth run (`runs/sixth-pass.rst`): `make signoff`
+from a clean clone at commit 8210df9, with the tree stage, the routing
+stage and the ECO brought to commits 4e16490, 80472c6 and f8912ce before
+they ran, then `signoff run signoff/kse.toml --record` on the same layout.
+The ECO's detailed route was restarted once by hand (the record says why).
+Timing and power figures rest on the SRAMs' typical-only view and are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1176 ps, setup WNS >= 0 | +5.2 ps | fourth pass, sign-off |
-| Hold at SS / FF | >= 0 | -7.2 ps (1 endpoint) / -8.5 ps (36 endpoints) | fourth pass, sign-off |
-| Port registers from the mean arrival | at most 58.8 ps | 139.4 ps (42 registers) | fourth pass, sign-off |
-| Liberty slew and capacitance | 320 ps, 46.08 fF | 8 pins up to 399 ps; capacitance met | fourth pass, sign-off |
-| Clock-pin slew at TT | at most 60 ps | met | fourth pass, sign-off |
+| Core clock at SS, 0.63 V, 100 C | 1176 ps, setup WNS >= 0 | -3.3 ps (5 endpoints, `ikey_key[15]` to `u_gcm.key_changed`); TT +116.1, FF +183.0 | sixth run, sign-off |
+| Hold at SS / TT / FF | >= 0 | +24.0 / +15.0 / +6.5 ps | sixth run, sign-off |
+| Port registers from the mean arrival | at most 58.8 ps | 48.9 ps at SS (none over) | sixth run, sign-off |
+| Liberty slew and capacitance | 320 ps, 46.08 fF | met | sixth run, sign-off |
+| Clock-pin slew at TT | at most 60 ps | 35.6 ps | sixth run, sign-off |
 | Hit throughput | 1000 keys per 1000 cycles | 1000 | bench test=workload |
 | Hit latency | at most 6 cycles | 6 | bench test=workload |
 | GHASH digit | 4 to 16 | 16 | bench test=workload |
 | Wrap / unwrap | at most 64 + 768 / 16 = 112 cycles | 93 / 91 | bench test=workload |
-| Cells at synthesis | about 48,000 | 46,947 (7,756 flops, 28 clock gates) | fourth pass, `make synth` |
-| SLVT share | at most 35% of instances | 8.2% | `make check-vt-share`, fourth pass |
-| Die | about 3:2 | 204.552 x 136.350 um (1.50), utilization 53.8% | fourth pass, sign-off |
-| Grid share of M6 / M7 tracks | at most 25% each | 24.3% / 24.4% | `make check-grid-share`, fourth pass |
-| Static IR drop per rail | at most 3% | VDD 3.06%, VSS within 3% | fourth pass, sign-off (`runs/grid-and-ir.rst`) |
-| Power | none | 58.3 mW, 41.8 mW of it in the SRAMs | fourth pass, sign-off |
-| Layers | nothing on V7, M8, V8, M9 | none | `make check-gds-layers`, fourth pass |
-| Keep-out 24 x 20 um, north-east | empty on every layer | empty in the GDS | `make check-gds-layers`, fourth pass |
-| Coverage | 90% of lines and branches | 99.1% / 97.3% | fourth pass, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | fourth pass, sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (20 checks pass; gatesim, rtl and record failed only on stale pending rows) | fourth pass |
+| Cells at synthesis | about 48,000 | 46,947 (7,756 flops, 28 clock gates) | `make synth` |
+| SLVT share | at most 35% of instances | 9.3% of logic cells | `make check-vt-share`, sixth run |
+| Die | about 3:2, fixed at RTL freeze | 204.768 x 136.620 um (1.50) | sixth run, sign-off |
+| Grid share of M6 / M7 tracks | at most 25% each | 24.2% / 24.4% | `make check-grid-share`, sixth run |
+| Static IR drop per rail | at most 3% | VDD 2.80%, VSS 2.61% | sixth run, sign-off (`runs/grid-and-ir.rst`) |
+| Power | none | 56.9 mW | sixth run, sign-off |
+| Layers | nothing on V7, M8, V8, M9 | none | `make check-gds-layers`, sixth run |
+| Keep-out 24 x 20 um, north-east | empty on every layer | empty in the GDS | `make check-gds-layers`, sixth run |
+| Router markers | none | 1 (M3 spacing to VSS) | sixth run, sign-off |
+| Coverage | 90% of lines and branches | 99.1% / 97.3% | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup (-3.3 ps) and one router marker, both listed in `signoff/pending` | sixth run |
 
 ## Status
 
@@ -57,56 +57,56 @@ gate-level run found one RTL fault, and its fix is the only change since
 (commit 12d73f3): the nonce and hash-key clock gates are closed while
 `rst_n` is low, because a scan shift could leave `key_changed_q` set and
 the nonce was then cleared on the first reset edge, so a spill reused nonce
-0 under an unchanged key.
+0 under an unchanged key. The outline fixed at RTL freeze (204.768 x
+136.620 um) is the floorplan's outline from commit 8210df9 on.
 
 Closed: specification (`doc/`), protocol models (`make model`), reference
 model, RTL, testbench (every run passes on the RTL and on both netlists,
 from zero, random and all-ones starts), coverage, mutants (one survivor,
 the miss table's open flag, listed by sign-off), seven-metal technology,
-synthesis (every flop keeps its RTL name), floorplan, power grid, scan
-insertion and stitching (16 chains, ordered by clock leaf after the tree),
-placement, the clock tree (gates split across the key SRAMs), routing with
-no overflow, GDS, the record of the main figures (`runs/signoff.csv`), and
-the floorplan and early constraint checks. On the fourth pass, sign-off's
-design, size, bench, gatesim, coverage, mutants, equivalence, RTL
-comparison, structure, crossings, placement, macros, grid, power, DRC, LVS,
-corners, parasitics, SDC, constraints, exceptions and goals checks pass, and
-setup passes in both modes at every corner.
+synthesis (every flop keeps its RTL name), floorplan at the frozen outline,
+power grid (static drop within 3% on both rails), scan insertion and
+stitching (16 chains, ordered by clock leaf after the tree), placement, the
+clock tree (gates split across the key SRAMs, buffers kept out of the
+SRAMs, late gates and branches lifted; port registers within 48.9 ps of
+the mean), routing with no overflow, the routed ECO (its detailed route in
+sessions of its own, recovering from pins without access point), GDS, the
+record of the main figures (`runs/signoff.csv`), and the floorplan and
+early constraint checks. On the sixth run, sign-off's design, size, bench,
+gatesim, coverage, mutants, equivalence, RTL comparison, structure,
+crossings, placement, macros, grid, power, IR, clocks, electrical, DRC,
+LVS, corners, parasitics, SDC, constraints, exceptions and goals checks
+pass, and hold passes at every corner.
 
 Open, each listed in `signoff/pending` with its figures:
 
-* Hold misses by 7.2 ps (SS) and 8.5 ps (FF) on 37 endpoints, mostly into
-  the tag SRAMs' write data. The routed ECO, which mended hold on the third
-  pass, stopped twice on a pin that lost its access point (DRT-1231), so
-  the sign-off ran on the flavour-swap database. The ECO now takes that
-  cell's nets off and routes again, but in a trial on the fourth pass's
-  database that second route had not converged (about 1,290 markers).
-* Port-register skew: 42 registers up to 139.4 ps after the mean (limit
-  58.8 ps), left late by the tree stage's skew buffers.
-* Liberty slew on 8 pins (worst 399 ps).
-* Routing: two M3 spacing markers between VSS and a signal net, which the
-  detailed router left after 64 iterations.
-* Static IR drop is 3.06% on VDD. Sign-off takes each SRAM's Liberty power
-  (about 2.4 mW) plus the limits' 5.0 and 0.6 mW, where the specification
-  takes 5 and 0.6 mW alone. The grid of commit f81e7e5 (an M5 pair in the
-  channel, wider tag SRAM straps, a closed via gap under each SRAM) read
-  2.66% in an own analysis (an estimate) and has not been through a full
-  run.
-* The outline follows the netlist's area, so the fourth pass's die is
-  204.552 x 136.350 um, not the 204.768 x 136.620 um fixed at RTL freeze.
+* Setup misses by 3.3 ps at SS on 5 endpoints, all from `ikey_key` into the
+  key compare `u_gcm.key_changed`: five hold buffers, from the tree stage,
+  the routing stage and the ECO, sit on the port's trunk ahead of its branch
+  to the internal key register, which is the path that needs them. The
+  ECO's estimate read +0.7 ps. Holding 10 ps of setup in the ECO's hold
+  repair did not change its choices.
+* One router marker: M3 spacing between VSS and a signal net at (13.2, 10.8)
+  um, beside the VSS via stack from M2 to M5 where the rows end at the west
+  tag SRAM. The fourth pass had its marker at the same spot, so the grid
+  there needs a change.
 * The scan chains can shift out the plaintext key registers (the second
   design review's sixth case, `doc/design_review.rst`), because the fix
   needs a power-on reset input that the port list does not have.
+* The ECO's detailed route stops on a scan enable pin without access point
+  (DRT-1231) in about every other session; it recovers by taking that
+  cell's wires off, and from the second stop those of its neighbours within
+  3 um, but each stop costs a session (about 10 minutes at 14 threads).
 * Icarus cannot elaborate one legal construct of `rtl/kse_lookup.sv` (line
   694), so the four-state reset check (`make check-xcheck-reset`) runs on the
   synthesised netlist with the kit's cell models, where it passes. The
-  project's own checks all pass on the fourth pass: the scan shift through
-  all 16 chains (the 704 secret flops hold their values over 529 shift
-  cycles, and no word of the internal key reaches a `scan_out`), the reset
-  check, the Vt share, the grid share and the GDS layers and keep-out.
+  project's own checks all pass on the sixth run: the scan shift through all
+  16 chains (the 704 secret flops hold their values over 529 shift cycles,
+  and no word of the internal key reaches a `scan_out`), the reset check,
+  the Vt share, the grid share and the GDS layers and keep-out.
 * The SDC sets no slew limit on clock paths, so the project's own clock-slew
   measurement is not required; sign-off's 60 ps limit at the typical corner
-  stands instead, and the fourth pass meets it.
+  stands instead, and the sixth run meets it.
 * `make views` has run only on the second pass's final layout, where it
   wrote every view in about three minutes.
 
