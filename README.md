@@ -107,8 +107,11 @@ Open, each listed in `signoff/pending` with its figures:
 * The SDC sets no slew limit on clock paths, so the project's own clock-slew
   measurement is not required; sign-off's 60 ps limit at the typical corner
   stands instead, and the sixth run meets it.
-* `make views` has run only on the second pass's final layout, where it
-  wrote every view in about three minutes.
+* `make views` ran on the sixth run's final layout in about two minutes at
+  two threads. Each timing model comes from a session with one corner: the
+  clock to `xts_rsp_valid` at the smallest load reads 163.2 ps in the SS
+  model and 99.7 ps in the FF model. The views have not been read by a
+  top level.
 
 ## Using the repository
 
