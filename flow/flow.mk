@@ -140,7 +140,7 @@ FINAL_CELL_GDS = $(addprefix $(PNR_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds a
 
 cts: $(PNR_DIR)/6_cts.odb
 route: $(PNR_DIR)/7_route.odb
-eco: $(PNR_DIR)/8_eco.odb
+eco: $(PNR_DIR)/9_eco.odb
 finish: $(PNR_DIR)/6_final.odb
 final: $(PNR_DIR)/6_final.gds $(PNR_REPORTS)/final.png
 
@@ -162,20 +162,34 @@ $(PNR_DIR)/7_route.spef: $(PNR_DIR)/7_route.odb flow/extract.tcl
 	@$(call route_stage,7_extract,env PLATFORM_DIR=$(PNR_PLATFORM) IN_DB=$< OUT_SPEF=$@ THREADS=$(FLOW_THREADS) \
 	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/extract.tcl)
 
+# One ECO round: $(call eco_round,IN_DB,SPEF,OUT_DB,NAME)
+eco_round = rm -f $(3) $(PNR_DIR)/$(4)_unrouted.odb && \
+  $(call route_stage,$(4),env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$(1) OUT_DB=$(3) \
+    ROUTE_DB=$(PNR_DIR)/$(4)_unrouted.odb ECO_SPEF=$(2) \
+    REPORT_DIR=$(PNR_REPORTS) THREADS=$(FLOW_THREADS) openroad -no_splash -exit -threads $(FLOW_THREADS) flow/eco.tcl) && \
+  if [ -f $(PNR_DIR)/$(4)_unrouted.odb ]; then \
+    ( $(call route_stage,$(4)_route,env IN_DB=$(PNR_DIR)/$(4)_unrouted.odb OUT_DB=$(3) REPORT_DIR=$(PNR_REPORTS) \
+      THREADS=$(FLOW_THREADS) flow/eco_route.sh) ) || { rm -f $(3); exit 1; }; \
+  fi && \
+  { test -f $(3) || { echo "eco: ERROR: no $(3)"; exit 1; }; }
+
 $(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb $(if $(ECO_SPEF),,$(PNR_DIR)/7_route.spef) $(PNR_SDC) flow/eco.tcl \
     flow/eco_route.tcl flow/eco_route.sh
-	@rm -f $@ $(PNR_DIR)/8_eco_unrouted.odb
-	@$(call route_stage,8_eco,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< OUT_DB=$@ \
-	  ROUTE_DB=$(PNR_DIR)/8_eco_unrouted.odb ECO_SPEF=$(or $(ECO_SPEF),$(PNR_DIR)/7_route.spef) \
-	  REPORT_DIR=$(PNR_REPORTS) THREADS=$(FLOW_THREADS) openroad -no_splash -exit -threads $(FLOW_THREADS) flow/eco.tcl)
-	@if [ -f $(PNR_DIR)/8_eco_unrouted.odb ]; then \
-	  ( $(call route_stage,8_eco_route,env IN_DB=$(PNR_DIR)/8_eco_unrouted.odb OUT_DB=$@ REPORT_DIR=$(PNR_REPORTS) \
-	    THREADS=$(FLOW_THREADS) flow/eco_route.sh) ) || { rm -f $@; exit 1; }; \
-	fi
-	@test -f $@ || { echo "eco: ERROR: no $@"; exit 1; }
+	@$(call eco_round,$<,$(or $(ECO_SPEF),$(PNR_DIR)/7_route.spef),$@,8_eco)
+
+# A second round on the first round's routed and extracted database
+# On the sixth run the first round's estimates read setup +0.7 ps where
+# sign-off read -3.3 ps, on a path whose cells were not failing when the
+# first round swapped flavours.
+$(PNR_DIR)/8_eco.spef: $(PNR_DIR)/8_eco.odb flow/extract.tcl
+	@$(call route_stage,8_extract,env PLATFORM_DIR=$(PNR_PLATFORM) IN_DB=$< OUT_SPEF=$@ THREADS=$(FLOW_THREADS) \
+	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/extract.tcl)
+
+$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.spef $(PNR_SDC) flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh
+	@$(call eco_round,$<,$(PNR_DIR)/8_eco.spef,$@,9_eco)
 
 # Fill, final database, DEF, netlist and SPEF
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/8_eco.odb $(PNR_SDC) flow/finish.tcl
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/9_eco.odb $(PNR_SDC) flow/finish.tcl
 	@$(call route_stage,6_final,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< \
 	  OUT_PREFIX=$(PNR_DIR)/6_final REPORT_DIR=$(PNR_REPORTS) THREADS=$(FLOW_THREADS) \
 	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/finish.tcl)
