@@ -54,7 +54,11 @@ set hold_ends [sta::endpoint_violation_count min]
 set slew_pins [sta::max_slew_violation_count]
 set cap_pins [sta::max_capacitance_violation_count]
 puts "eco: $setup_ends setup and $hold_ends hold endpoints, $slew_pins slew and $cap_pins capacitance pins violate"
-if {$setup_ends == 0 && $hold_ends == 0 && $slew_pins == 0 && $cap_pins == 0} {
+# Setup endpoints under 10 ps count too: on the sixth run this stage's
+# extraction read +2.7 ps on a path that sign-off read at -3.3 ps.
+set near_ends [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 10]]
+puts "eco: $near_ends setup endpoints under 10 ps"
+if {$near_ends == 0 && $hold_ends == 0 && $slew_pins == 0 && $cap_pins == 0} {
   write_db $::env(OUT_DB)
   puts "eco: nothing to mend, wrote $::env(OUT_DB) unchanged"
   exit 0
