@@ -282,3 +282,8 @@ cells, the grid at 24.2% of the M6 and 24.4% of the M7 tracks, and no shape
 above M7 or inside the keep-out. Coverage, mutants (survivor 25, as before),
 the bench, gate-level simulation, equivalence, the RTL comparison, DRC, LVS,
 crossings and the grid passed too.
+
+With the stale rows removed, ``signoff run signoff/kse.toml --record`` on
+the same layout gave SIGNOFF OPEN: 25 checks passed, ``slack`` and
+``routing`` open under their pending rows, and the 19 main figures written
+to ``runs/signoff.csv``.
