@@ -287,3 +287,17 @@ With the stale rows removed, ``signoff run signoff/kse.toml --record`` on
 the same layout gave SIGNOFF OPEN: 25 checks passed, ``slack`` and
 ``routing`` open under their pending rows, and the 19 main figures written
 to ``runs/signoff.csv``.
+
+Second ECO round
+----------------
+
+The flow now runs the ECO a second time on the first round's routed
+database, with that database extracted again (commit 375ca97). On the
+sixth run's first-round database this stage's extraction read slow setup
++2.7 ps, where sign-off had read -3.3 ps on the same ``ikey_key``
+compare, so the round first ended with nothing to mend. The ECO now acts
+on setup endpoints under 10 ps as well (commit 2253113). The second round
+then swapped 6 cells to SLVT on the 6 endpoints under 10 ps and changed no
+wire; its estimate read +5.0 ps, and the 5 remaining endpoints under 10 ps
+had no LVT cell left on their worst paths. Hold stayed at +24.0 ps (SS)
+and +6.5 ps (FF) on the extracted wires.
