@@ -300,4 +300,28 @@ on setup endpoints under 10 ps as well (commit 2253113). The second round
 then swapped 6 cells to SLVT on the 6 endpoints under 10 ps and changed no
 wire; its estimate read +5.0 ps, and the 5 remaining endpoints under 10 ps
 had no LVT cell left on their worst paths. Hold stayed at +24.0 ps (SS)
-and +6.5 ps (FF) on the extracted wires.
+and +6.5 ps (FF) on the extracted wires. Both attempts of the second round
+ran by hand, with the commands of its new rule, in the first clone, whose
+make could not run meanwhile because the record run was reading its final
+layout; the extraction took the rule's ``flow/extract.tcl`` on the
+first round's database.
+
+``make signoff`` then finished the second round's database and ran the
+sign-off (in a second clone, since the first was busy with the record run):
+setup at SS -1.0 ps on 4 endpoints (-2.7 ps in all), now from
+``dram_wready`` into ``u_dram_axi.dram_wdata[102..106]``, and every other
+figure as after the first round (hold +24.0 / +15.0 / +6.5 ps, port
+registers 48.9 ps, IR 2.80% / 2.61%, 56.9 mW, the one router marker). The
+``ikey_key`` compare passes. The failing path is all SLVT: ``dram_wready``
+enters at 1,031.9 ps, and a BUFx4 (``_70662_``) drives 43.1 fF over ten
+loads, 255 ps of slew and 82.8 ps of wire at the far one, the AO32 ahead of
+``dram_wdata[106]``. The stage's extraction read that path at +5.0 ps, so
+this stage's extraction and sign-off's differ by about 6 ps here; a larger
+ECO margin or a repair that splits that net is the next step. The project's
+own checks passed again (scan shift, reset check, SLVT 9.3%, grid 24.2% /
+24.4%, GDS layers and keep-out).
+
+``signoff run signoff/kse.toml`` once more on that layout, at commit
+f4bc82b (this run's ``runs/signoff.csv`` and the pending rows above):
+SIGNOFF OPEN, 26 checks passed, ``record`` among them, and ``slack`` and
+``routing`` open under their pending rows.

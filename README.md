@@ -20,15 +20,17 @@ The block is not signed off (see Status).
 
 Figures come from the sixth run (`runs/sixth-pass.rst`): `make signoff`
 from a clean clone at commit 8210df9, with the tree stage, the routing
-stage and the ECO brought to commits 4e16490, 80472c6 and f8912ce before
-they ran, then `signoff run signoff/kse.toml --record` on the same layout.
-The ECO's detailed route was restarted once by hand (the record says why).
-Timing and power figures rest on the SRAMs' typical-only view and are
-estimates.
+stage and the first ECO round brought to commits 4e16490, 80472c6 and
+f8912ce before they ran, and the second ECO round, finishing and sign-off
+at commit 2253113 (sign-off again at f4bc82b with this run's
+`runs/signoff.csv`). The first ECO round's detailed route was restarted
+once by hand, and the second round ran by hand with its rule's commands
+(the record says why). Timing and power figures rest on the
+SRAMs' typical-only view and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1176 ps, setup WNS >= 0 | -3.3 ps (5 endpoints, `ikey_key[15]` to `u_gcm.key_changed`); TT +116.1, FF +183.0 | sixth run, sign-off |
+| Core clock at SS, 0.63 V, 100 C | 1176 ps, setup WNS >= 0 | -1.0 ps (4 endpoints, `dram_wready` to `u_dram_axi.dram_wdata`); TT +116.1, FF +183.0 | sixth run, sign-off |
 | Hold at SS / TT / FF | >= 0 | +24.0 / +15.0 / +6.5 ps | sixth run, sign-off |
 | Port registers from the mean arrival | at most 58.8 ps | 48.9 ps at SS (none over) | sixth run, sign-off |
 | Liberty slew and capacitance | 320 ps, 46.08 fF | met | sixth run, sign-off |
@@ -48,7 +50,7 @@ estimates.
 | Router markers | none | 1 (M3 spacing to VSS) | sixth run, sign-off |
 | Coverage | 90% of lines and branches | 99.1% / 97.3% | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN with `--record`: 25 checks pass, setup (-3.3 ps) and one router marker open, both listed in `signoff/pending` | sixth run |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, setup (-1.0 ps) and one router marker open, both listed in `signoff/pending` | sixth run, sign-off at f4bc82b |
 
 ## Status
 
@@ -69,23 +71,25 @@ power grid (static drop within 3% on both rails), scan insertion and
 stitching (16 chains, ordered by clock leaf after the tree), placement, the
 clock tree (gates split across the key SRAMs, buffers kept out of the
 SRAMs, late gates and branches lifted; port registers within 48.9 ps of
-the mean), routing with no overflow, the routed ECO (its detailed route in
+the mean), routing with no overflow, the routed ECO in two rounds (its detailed route in
 sessions of its own, recovering from pins without access point), GDS, the
 record of the main figures (`runs/signoff.csv`), and the floorplan and
 early constraint checks. On the sixth run, sign-off's design, size, bench,
 gatesim, coverage, mutants, equivalence, RTL comparison, structure,
 crossings, placement, macros, grid, power, IR, clocks, electrical, DRC,
-LVS, corners, parasitics, SDC, constraints, exceptions and goals checks
+LVS, corners, parasitics, SDC, constraints, exceptions, goals and record checks
 pass, and hold passes at every corner.
 
 Open, each listed in `signoff/pending` with its figures:
 
-* Setup misses by 3.3 ps at SS on 5 endpoints, all from `ikey_key` into the
-  key compare `u_gcm.key_changed`: five hold buffers, from the tree stage,
-  the routing stage and the ECO, sit on the port's trunk ahead of its branch
-  to the internal key register, which is the path that needs them. The
-  ECO's estimate read +0.7 ps. Holding 10 ps of setup in the ECO's hold
-  repair did not change its choices.
+* Setup misses by 1.0 ps at SS on 4 endpoints (-2.7 ps in all), from
+  `dram_wready` into the DRAM write data, where a BUFx4 drives 43 fF with
+  255 ps of slew at its far load; every cell on the path is already SLVT.
+  The flow's own extraction reads the worst setup about 6 ps better than
+  sign-off (+5.0 against -1.0 ps), so the ECO's 10 ps margin was not
+  enough. The first ECO round had left 3.3 ps on the `ikey_key` compare
+  into `u_gcm.key_changed`, behind five hold buffers on the port's trunk;
+  the second round's flavour swap mended that path.
 * One router marker: M3 spacing between VSS and a signal net at (13.2, 10.8)
   um, beside the VSS via stack from M2 to M5 where the rows end at the west
   tag SRAM. The fourth pass had its marker at the same spot, so the grid
