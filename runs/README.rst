@@ -111,9 +111,9 @@ typical-only timing view are estimates.
      - ``fourth-pass.rst``
    * - sixth run
      - 12d73f3
-     - ``make signoff`` from a clean checkout at the frozen outline, routed ECO, sign-off with ``--record``
-     - -3.3
-     - -6
+     - ``make signoff`` from a clean checkout at the frozen outline, routed ECO and a second ECO round, sign-off (``--record`` after the first round)
+     - -1.0 (-3.3 after the first ECO round)
+     - -3 (-6 after the first round)
      - +24.0 (SS), +6.5 (FF)
      - 0
      - 1 (router)
