@@ -108,6 +108,10 @@ Open, each listed in `signoff/pending` with its figures:
   16 chains (the 704 secret flops hold their values over 529 shift cycles,
   and no word of the internal key reaches a `scan_out`), the reset check,
   the Vt share, the grid share and the GDS layers and keep-out.
+* The locked limits' `macro_mw` (5.0 and 0.6 mW) is added by sign-off to
+  each SRAM's Liberty power (about 2.4 mW), where the specification takes 5
+  and 0.6 mW a macro in all, so the power (56.9 mW) and IR figures rest on
+  more SRAM power than specified; both rails pass all the same.
 * The SDC sets no slew limit on clock paths, so the project's own clock-slew
   measurement is not required; sign-off's 60 ps limit at the typical corner
   stands instead, and the sixth run meets it.
