@@ -21,9 +21,6 @@ foreach {corner tag} {slow SS fast FF} {
     read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
   }
 }
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -46,6 +43,15 @@ if {![info exists ::env(ECO_SPEF)] || ![file exists $::env(ECO_SPEF)]} {
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+# Read the constraints on the extracted parasitics
+# The port budgets take as reference the register nearest the mean clock
+# arrival, chosen when the SDC is read. Read ahead of the SPEF, as in the
+# sixth run, the choice was made without wires, and this stage read the
+# worst setup, on dram_wready, 6 ps better than sign-off did (+5.0 against
+# -1.0 ps); read after it, the same database and SPEF give sign-off's -1.0.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
 report_slack before
 
 # Count the violating endpoints
@@ -58,7 +64,39 @@ puts "eco: $setup_ends setup and $hold_ends hold endpoints, $slew_pins slew and 
 # extraction read +2.7 ps on a path that sign-off read at -3.3 ps.
 set near_ends [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 10]]
 puts "eco: $near_ends setup endpoints under 10 ps"
-if {$near_ends == 0 && $hold_ends == 0 && $slew_pins == 0 && $cap_pins == 0} {
+
+# Read the router's markers on the input database
+# ECO_MARKERS names the detailed router's report of the database that this
+# round reads. Each marker between a supply and a signal net leads to a cell
+# move below.
+if {![info exists ::env(ECO_MARKERS)] || ![file exists $::env(ECO_MARKERS)]} {
+  puts "eco: ERROR: no marker report of the input database in ECO_MARKERS"
+  exit 1
+}
+set markers {}
+set handle [open $::env(ECO_MARKERS)]
+set marker_type ""
+set marker_nets {}
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*violation type:\s*(.*)$} $line -> marker_type]} {
+    set marker_nets {}
+  } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    set marker_nets {}
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      lappend marker_nets [string range $source 4 end]
+    }
+  } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+    lappend markers [list $marker_type $marker_nets $x1 $y1 $x2 $y2 $layer]
+  } elseif {[string trim $line] ne "" && ![string match "*violation type*" $line]} {
+    puts "eco: ERROR: unread line in $::env(ECO_MARKERS): $line"
+    exit 1
+  }
+}
+close $handle
+set marker_count [llength $markers]
+puts "eco: $marker_count router markers on the input database"
+
+if {$near_ends == 0 && $hold_ends == 0 && $slew_pins == 0 && $cap_pins == 0 && $marker_count == 0} {
   write_db $::env(OUT_DB)
   puts "eco: nothing to mend, wrote $::env(OUT_DB) unchanged"
   exit 0
@@ -165,6 +203,7 @@ if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY) == 1} {
   set hold_ends 0
   set slew_pins 0
   set cap_pins 0
+  set marker_count 0
 }
 
 # Mend the rest with new and resized cells
@@ -174,7 +213,7 @@ if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY) == 1} {
 # legalization move any cell left the detailed router 2.36 million
 # violations. Changed nets are timed on placement estimates, the rest on the
 # extracted parasitics.
-if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0} {
+if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $marker_count > 0} {
   proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -215,7 +254,8 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0} {
   # Buffer removal merges nets, which the incremental global route cannot
   # follow (GRT-0013), so it is left out.
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+  # Setup keeps 5 ps for the estimates of the nets that it changes.
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
   # The changed nets are timed on global-route estimates, which on the fourth
   # pass read fast-corner hold 14.5 ps better than the extracted wires did
   # (+6.0 against -8.5 ps), so hold is repaired with 10 ps to spare.
@@ -224,12 +264,239 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0} {
   # left that compare 3.3 ps short at sign-off where the estimate read +0.7.
   repair_timing -hold -hold_margin 10 -setup_margin 10 -verbose
 
+  # Move the cells at the markers off the supply via stacks
+  # The sixth run's routing stage left one M3 spacing marker between VSS and
+  # a scan enable net, 14 nm above the M3 pad of a VSS via stack from M2 to
+  # M5, and neither 64 iterations nor routing that net again in the ECO
+  # cleared it; the fourth pass had one at the same spot. The flop's scan
+  # enable pin runs along its VSS rail, under the stack, and its access via
+  # lands beside the pad. For each marker between a supply and a signal net,
+  # the signal net's cell nearest the marker moves along its row to the
+  # nearest free sites where no supply via sits on either of its rails, and
+  # its nets are routed again.
+  set dbu [$block getDbUnitsPerMicron]
+  # Vias from M2 up, which put a pad on M3; those from M1 to M2 run along
+  # the whole rail.
+  set stacks {}
+  foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M2"} {
+          lappend stacks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  if {![llength $stacks]} {
+    puts "eco: ERROR: no supply via from M2 found"
+    exit 1
+  }
+  set moved 0
+  set ::eco_give_way [dict create]
+  foreach marker $markers {
+    lassign $marker marker_type marker_nets x1 y1 x2 y2 layer
+    set supplies {}
+    set signals {}
+    foreach name $marker_nets {
+      if {$name in {VDD VSS}} {
+        lappend supplies $name
+      } else {
+        lappend signals $name
+      }
+    }
+    if {![llength $supplies] || ![llength $signals]} {
+      puts "eco: marker $marker_type on $layer at ($x1, $y1) is not between a supply and a signal net, no cell moves"
+      continue
+    }
+    set mx [expr {round(($x1 + $x2) / 2.0 * $dbu)}]
+    set my [expr {round(($y1 + $y2) / 2.0 * $dbu)}]
+    set nearest ""
+    set nearest_distance [expr {2 * $dbu}]
+    foreach name $signals {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        puts "eco: ERROR: no net $name from the marker report"
+        exit 1
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+          continue
+        }
+        set box [$inst getBBox]
+        set dx [expr {max(0, max([$box xMin] - $mx, $mx - [$box xMax]))}]
+        set dy [expr {max(0, max([$box yMin] - $my, $my - [$box yMax]))}]
+        set distance [expr {hypot($dx, $dy)}]
+        if {$distance <= $nearest_distance} {
+          set nearest $inst
+          set nearest_distance $distance
+        }
+      }
+    }
+    if {$nearest eq ""} {
+      puts "eco: ERROR: no movable cell of [join $signals {, }] within 2 um of the marker at ($x1, $y1)"
+      exit 1
+    }
+    set box [$nearest getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    # Rows up to 20 above and below, sites up to 100 to either side
+    # The second marker of the sixth run lies in the channel between the key
+    # SRAM columns, whose rows are full within three rows and 200 sites.
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set window_x1 [expr {[$box xMin] - 100 * $site}]
+    set window_x2 [expr {[$box xMax] + 100 * $site}]
+    set window_y1 [expr {[$box yMin] - 20 * $height}]
+    set window_y2 [expr {[$box yMax] + 20 * $height}]
+    # Cells, hard blockages and supply vias, by row
+    set rows {}
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] >= $window_y1 && [$row_box yMax] <= $window_y2 &&
+          [$row_box yMax] - [$row_box yMin] == $height &&
+          [$row_box xMax] > $window_x1 && [$row_box xMin] < $window_x2} {
+        lappend rows $row
+      }
+    }
+    # A placed core cell without a scan enable pin may give way; flops,
+    # fixed cells and blockages may not, since a flop pushed aside could land
+    # under a via stack in the same way.
+    set shapes {}
+    foreach other [$block getInsts] {
+      if {$other ne $nearest} {
+        set yields [expr {[$other getPlacementStatus] eq "PLACED" && [[$other getMaster] getType] eq "CORE" &&
+                          [[$other getMaster] findMTerm SE] eq "NULL"}]
+        lappend shapes [list [$other getBBox] $yields]
+      }
+    }
+    foreach blockage [$block getBlockages] {
+      if {![$blockage isSoft]} {
+        lappend shapes [list [$blockage getBBox] 0]
+      }
+    }
+    set taken [dict create]
+    foreach entry $shapes {
+      lassign $entry shape yields
+      if {[$shape xMax] <= $window_x1 || [$shape xMin] >= $window_x2 ||
+          [$shape yMax] <= $window_y1 || [$shape yMin] >= $window_y2} {
+        continue
+      }
+      foreach row $rows {
+        set row_box [$row getBBox]
+        if {[$shape yMax] > [$row_box yMin] && [$shape yMin] < [$row_box yMax]} {
+          dict lappend taken [$row_box yMin] [list [$shape xMin] [$shape xMax] $yields]
+        }
+      }
+    }
+    set vias [dict create]
+    foreach stack $stacks {
+      lassign $stack sx1 sy1 sx2 sy2
+      if {$sx2 <= $window_x1 - 2 * $site || $sx1 >= $window_x2 + 2 * $site} {
+        continue
+      }
+      foreach row $rows {
+        set row_box [$row getBBox]
+        if {$sy2 >= [$row_box yMin] && $sy1 <= [$row_box yMax]} {
+          dict lappend vias [$row_box yMin] [list $sx1 $sx2]
+        }
+      }
+    }
+    # Every site in reach, nearest first
+    set candidates {}
+    foreach row $rows {
+      set row_box [$row getBBox]
+      set y [$row_box yMin]
+      set first [expr {max([$row_box xMin], $window_x1)}]
+      set first [expr {[$row_box xMin] + (($first - [$row_box xMin] + $site - 1) / $site) * $site}]
+      for {set x $first} {$x + $width <= min([$row_box xMax], $window_x2)} {incr x $site} {
+        set cost [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$cost > 0} {
+          lappend candidates [list $cost $x $y [$row getOrient]]
+        }
+      }
+    }
+    # The nearest free sites clear of the vias, or else the nearest sites
+    # clear of the vias where only cells without a scan enable stand, which
+    # then give way in legalization
+    set best ""
+    set clear ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate cost x y orient
+      set free 1
+      foreach span [expr {[dict exists $vias $y] ? [dict get $vias $y] : {}}] {
+        if {[lindex $span 1] > $x - 2 * $site && [lindex $span 0] < $x + $width + 2 * $site} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set yields 1
+      foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+        if {[lindex $span 1] > $x && [lindex $span 0] < $x + $width} {
+          set free 0
+          if {![lindex $span 2]} {
+            set yields 0
+            break
+          }
+        }
+      }
+      if {$free} {
+        set best $candidate
+        break
+      }
+      if {$yields && $clear eq ""} {
+        set clear $candidate
+      }
+    }
+    set displaced {}
+    if {$best eq ""} {
+      if {$clear eq ""} {
+        puts "eco: ERROR: no sites clear of the supply vias within 100 sites and 20 rows of [$nearest getName]"
+        exit 1
+      }
+      set best $clear
+      lassign $best cost x y orient
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {$other ne $nearest && [$other_box xMax] > $x && [$other_box xMin] < $x + $width &&
+            [$other_box yMax] > $y && [$other_box yMin] < $y + $height} {
+          if {[$other getPlacementStatus] ne "PLACED" || [[$other getMaster] getType] ne "CORE" ||
+              [[$other getMaster] findMTerm SE] ne "NULL"} {
+            puts "eco: ERROR: [$other getName] cannot give way to [$nearest getName]"
+            exit 1
+          }
+          lappend displaced $other
+          dict set ::eco_give_way [$other getName] 1
+        }
+      }
+    }
+    lassign $best cost x y orient
+    set old_x [$box xMin]
+    set old_y [$box yMin]
+    $nearest setOrient $orient
+    $nearest setLocation $x $y
+    incr moved
+    puts [format "eco: marker %s on %s at (%.3f, %.3f) between %s and %s: %s moves by (%.3f, %.3f) um, %d cells give way" \
+      $marker_type $layer $x1 $y1 [join $supplies {, }] [join $signals {, }] [$nearest getName] \
+      [expr {double($x - $old_x) / $dbu}] [expr {double($y - $old_y) / $dbu}] [llength $displaced]]
+  }
+  puts "eco: $moved cells moved off the supply via stacks at $marker_count markers"
+
   # Legalize only the new and resized cells
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
+        [$inst getPlacementStatus] eq "PLACED" && ![dict exists $::eco_give_way $name]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

@@ -82,7 +82,7 @@ if {$failed} {
   exit 3
 }
 
-# Fail only on markers beyond those the routing stage left
+# Fail only on markers beyond those of the round's input database
 proc count_markers {path} {
   if {![file exists $path]} {
     puts "eco_route: ERROR: no marker report $path"
@@ -99,8 +99,12 @@ proc count_markers {path} {
   return $markers
 }
 set markers [count_markers $drc_file]
-set routed_markers [count_markers $report_dir/route_drc.rpt]
-puts "eco_route: detailed route left $markers DRC markers, the routing stage $routed_markers"
+if {![info exists ::env(ECO_MARKERS)]} {
+  puts "eco_route: ERROR: no marker report of the input database in ECO_MARKERS"
+  exit 1
+}
+set routed_markers [count_markers $::env(ECO_MARKERS)]
+puts "eco_route: detailed route left $markers DRC markers, the input database $routed_markers"
 
 # Route the signal nets of the last markers again, once
 # The routing stage of the fourth pass left two M3 spacing markers between

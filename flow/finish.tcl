@@ -20,9 +20,6 @@ foreach {corner tag} {slow SS fast FF} {
     read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
   }
 }
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-
 source $platform/setRC.tcl
 
 # Fill every row
@@ -65,6 +62,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out.spef
 }
 puts "finish: extracted $out.spef"
+
+# Read the constraints on the extracted parasitics, so that the port budgets
+# take the same reference register as sign-off does
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
 
 # Report timing on extracted parasitics
 foreach corner {slow fast} {

@@ -162,20 +162,28 @@ $(PNR_DIR)/7_route.spef: $(PNR_DIR)/7_route.odb flow/extract.tcl
 	@$(call route_stage,7_extract,env PLATFORM_DIR=$(PNR_PLATFORM) IN_DB=$< OUT_SPEF=$@ THREADS=$(FLOW_THREADS) \
 	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/extract.tcl)
 
-# One ECO round: $(call eco_round,IN_DB,SPEF,OUT_DB,NAME)
-eco_round = rm -f $(3) $(PNR_DIR)/$(4)_unrouted.odb && \
+# One ECO round: $(call eco_round,IN_DB,SPEF,OUT_DB,NAME,MARKERS)
+# MARKERS is the detailed router's report of IN_DB; the round leaves the
+# report of OUT_DB as reports/NAME_drc.rpt.
+eco_round = rm -f $(3) $(PNR_DIR)/$(4)_unrouted.odb $(PNR_REPORTS)/$(4)_drc.rpt && \
   $(call route_stage,$(4),env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$(1) OUT_DB=$(3) \
-    ROUTE_DB=$(PNR_DIR)/$(4)_unrouted.odb ECO_SPEF=$(2) \
+    ROUTE_DB=$(PNR_DIR)/$(4)_unrouted.odb ECO_SPEF=$(2) ECO_MARKERS=$(5) \
     REPORT_DIR=$(PNR_REPORTS) THREADS=$(FLOW_THREADS) openroad -no_splash -exit -threads $(FLOW_THREADS) flow/eco.tcl) && \
   if [ -f $(PNR_DIR)/$(4)_unrouted.odb ]; then \
     ( $(call route_stage,$(4)_route,env IN_DB=$(PNR_DIR)/$(4)_unrouted.odb OUT_DB=$(3) REPORT_DIR=$(PNR_REPORTS) \
-      THREADS=$(FLOW_THREADS) flow/eco_route.sh) ) || { rm -f $(3); exit 1; }; \
+      ECO_MARKERS=$(5) THREADS=$(FLOW_THREADS) flow/eco_route.sh) ) || { rm -f $(3); exit 1; }; \
+    cp $(PNR_REPORTS)/eco_drc.rpt $(PNR_REPORTS)/$(4)_drc.rpt; \
+  else \
+    cp $(5) $(PNR_REPORTS)/$(4)_drc.rpt; \
   fi && \
   { test -f $(3) || { echo "eco: ERROR: no $(3)"; exit 1; }; }
 
-$(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb $(if $(ECO_SPEF),,$(PNR_DIR)/7_route.spef) $(PNR_SDC) flow/eco.tcl \
-    flow/eco_route.tcl flow/eco_route.sh
-	@$(call eco_round,$<,$(or $(ECO_SPEF),$(PNR_DIR)/7_route.spef),$@,8_eco)
+# The routing stage writes its marker report beside the database.
+$(PNR_REPORTS)/route_drc.rpt: $(PNR_DIR)/7_route.odb
+
+$(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb $(if $(ECO_SPEF),,$(PNR_DIR)/7_route.spef) $(PNR_REPORTS)/route_drc.rpt \
+    $(PNR_SDC) flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh
+	@$(call eco_round,$<,$(or $(ECO_SPEF),$(PNR_DIR)/7_route.spef),$@,8_eco,$(PNR_REPORTS)/route_drc.rpt)
 
 # A second round on the first round's routed and extracted database
 # On the sixth run the first round's estimates read setup +0.7 ps where
@@ -186,7 +194,7 @@ $(PNR_DIR)/8_eco.spef: $(PNR_DIR)/8_eco.odb flow/extract.tcl
 	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/extract.tcl)
 
 $(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.spef $(PNR_SDC) flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh
-	@$(call eco_round,$<,$(PNR_DIR)/8_eco.spef,$@,9_eco)
+	@$(call eco_round,$<,$(PNR_DIR)/8_eco.spef,$@,9_eco,$(PNR_REPORTS)/8_eco_drc.rpt)
 
 # Fill, final database, DEF, netlist and SPEF
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/9_eco.odb $(PNR_SDC) flow/finish.tcl

@@ -27,8 +27,11 @@ foreach macro {fakeram_256x128 fakeram7_64x21} {
 # every arc, so the views session leaves it out.
 set ::kse_no_driving_cell 1
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+# The SPEF goes first: the port budgets take as reference the register
+# nearest the mean clock arrival when the SDC is read, and sign-off chooses
+# it on the extracted wires.
 read_spef $::env(SPEF)
+read_sdc $::env(SDC_FUNC)
 
 # Write the timing model
 write_timing_model -library_name kse_$corner $out_dir/kse_$corner.lib
