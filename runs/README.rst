@@ -119,3 +119,13 @@ typical-only timing view are estimates.
      - 1 (router)
      - 53.1%
      - ``sixth-pass.rst``
+   * - seventh run
+     - 12d73f3
+     - the sixth run's routed database, ECO of commit 36c7255 (SDC read after the SPEF, cells moved off the via stacks at the router's markers), ``make signoff``, then sign-off with ``--record``
+     - +9.0
+     - 0
+     - +25.7 (SS), +7.2 (FF)
+     - 0
+     - 0
+     - 53%
+     - ``seventh-run.rst``
