@@ -129,7 +129,13 @@ check-floorplan-selftest: $(PNR_DIR)/5_place.odb
 # final views and the GDS always come from the database that sign-off reads.
 # ECO_SPEF may name a SPEF of the routed database (sign-off's, for one);
 # otherwise flow/extract.tcl writes one in a session of its own.
-FLOW_THREADS ?= $(FLOW_CORES)
+
+# Pin the thread counts
+# The tree builder's and the router's results change with the thread count,
+# so the stages keep the counts of the recorded runs: the seventh run's tree
+# and routing ran at 14 threads, and its extraction, ECO and finishing at 8.
+TREE_THREADS ?= 14
+ECO_THREADS ?= 8
 ECO_SPEF ?=
 FINAL_LYT = $(PNR_DIR)/objects/klayout.lyt
 FINAL_LEFS = $(addprefix $(PNR_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -152,15 +158,15 @@ route_stage = mkdir -p $(PNR_LOGS) $(PNR_REPORTS) && set -o pipefail && \
 $(PNR_DIR)/6_cts.odb: $(PNR_DIR)/5_place.odb $(PNR_SDC) flow/cts.tcl
 	@$(call route_stage,6_cts,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< OUT_DB=$@ \
 	  REPORT_DIR=$(PNR_REPORTS) SCAN_CHAINS=$(PNR_DIR)/scan_chains_final.txt SCAN_ORDER=$(PNR_DIR)/scan_order_final.txt \
-	  THREADS=$(FLOW_THREADS) openroad -no_splash -exit -threads $(FLOW_THREADS) flow/cts.tcl)
+	  THREADS=$(TREE_THREADS) openroad -no_splash -exit -threads $(TREE_THREADS) flow/cts.tcl)
 
 $(PNR_DIR)/7_route.odb: $(PNR_DIR)/6_cts.odb $(PNR_SDC) flow/route.tcl
 	@$(call route_stage,7_route,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< OUT_DB=$@ \
-	  REPORT_DIR=$(PNR_REPORTS) THREADS=$(FLOW_THREADS) openroad -no_splash -exit -threads $(FLOW_THREADS) flow/route.tcl)
+	  REPORT_DIR=$(PNR_REPORTS) THREADS=$(TREE_THREADS) openroad -no_splash -exit -threads $(TREE_THREADS) flow/route.tcl)
 
 $(PNR_DIR)/7_route.spef: $(PNR_DIR)/7_route.odb flow/extract.tcl
-	@$(call route_stage,7_extract,env PLATFORM_DIR=$(PNR_PLATFORM) IN_DB=$< OUT_SPEF=$@ THREADS=$(FLOW_THREADS) \
-	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/extract.tcl)
+	@$(call route_stage,7_extract,env PLATFORM_DIR=$(PNR_PLATFORM) IN_DB=$< OUT_SPEF=$@ THREADS=$(ECO_THREADS) \
+	  openroad -no_splash -exit -threads $(ECO_THREADS) flow/extract.tcl)
 
 # One ECO round: $(call eco_round,IN_DB,SPEF,OUT_DB,NAME,MARKERS)
 # MARKERS is the detailed router's report of IN_DB; the round leaves the
@@ -168,10 +174,10 @@ $(PNR_DIR)/7_route.spef: $(PNR_DIR)/7_route.odb flow/extract.tcl
 eco_round = rm -f $(3) $(PNR_DIR)/$(4)_unrouted.odb $(PNR_REPORTS)/$(4)_drc.rpt && \
   $(call route_stage,$(4),env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$(1) OUT_DB=$(3) \
     ROUTE_DB=$(PNR_DIR)/$(4)_unrouted.odb ECO_SPEF=$(2) ECO_MARKERS=$(5) \
-    REPORT_DIR=$(PNR_REPORTS) THREADS=$(FLOW_THREADS) openroad -no_splash -exit -threads $(FLOW_THREADS) flow/eco.tcl) && \
+    REPORT_DIR=$(PNR_REPORTS) THREADS=$(ECO_THREADS) openroad -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl) && \
   if [ -f $(PNR_DIR)/$(4)_unrouted.odb ]; then \
     ( $(call route_stage,$(4)_route,env IN_DB=$(PNR_DIR)/$(4)_unrouted.odb OUT_DB=$(3) REPORT_DIR=$(PNR_REPORTS) \
-      ECO_MARKERS=$(5) THREADS=$(FLOW_THREADS) flow/eco_route.sh) ) || { rm -f $(3); exit 1; }; \
+      ECO_MARKERS=$(5) THREADS=$(ECO_THREADS) flow/eco_route.sh) ) || { rm -f $(3); exit 1; }; \
     cp $(PNR_REPORTS)/eco_drc.rpt $(PNR_REPORTS)/$(4)_drc.rpt; \
   else \
     cp $(5) $(PNR_REPORTS)/$(4)_drc.rpt; \
@@ -190,8 +196,8 @@ $(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb $(if $(ECO_SPEF),,$(PNR_DIR)/7_rout
 # sign-off read -3.3 ps, on a path whose cells were not failing when the
 # first round swapped flavours.
 $(PNR_DIR)/8_eco.spef: $(PNR_DIR)/8_eco.odb flow/extract.tcl
-	@$(call route_stage,8_extract,env PLATFORM_DIR=$(PNR_PLATFORM) IN_DB=$< OUT_SPEF=$@ THREADS=$(FLOW_THREADS) \
-	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/extract.tcl)
+	@$(call route_stage,8_extract,env PLATFORM_DIR=$(PNR_PLATFORM) IN_DB=$< OUT_SPEF=$@ THREADS=$(ECO_THREADS) \
+	  openroad -no_splash -exit -threads $(ECO_THREADS) flow/extract.tcl)
 
 $(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.spef $(PNR_SDC) flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh
 	@$(call eco_round,$<,$(PNR_DIR)/8_eco.spef,$@,9_eco,$(PNR_REPORTS)/8_eco_drc.rpt)
@@ -199,8 +205,8 @@ $(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.spef $(PNR_SDC) flow
 # Fill, final database, DEF, netlist and SPEF
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/9_eco.odb $(PNR_SDC) flow/finish.tcl
 	@$(call route_stage,6_final,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< \
-	  OUT_PREFIX=$(PNR_DIR)/6_final REPORT_DIR=$(PNR_REPORTS) THREADS=$(FLOW_THREADS) \
-	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/finish.tcl)
+	  OUT_PREFIX=$(PNR_DIR)/6_final REPORT_DIR=$(PNR_REPORTS) THREADS=$(ECO_THREADS) \
+	  openroad -no_splash -exit -threads $(ECO_THREADS) flow/finish.tcl)
 
 # Make does not look at these again after finishing reruns, since they have
 # no recipe of their own, so the rules below also name the database.

@@ -7,7 +7,10 @@ into a fresh clone with the flow of commit 36c7255, and from there
 ``make build/kse/9_eco.odb`` and ``make signoff`` at ``CORES=8`` and
 ``FLOW_THREADS=8``. Synthesis, floorplan, grid, placement, tree and routing
 are unchanged since the sixth run, so the stages up to routing were not run
-again. Sign-off then ran again in the main checkout, with the lock check,
+again. The flow now pins these counts (``TREE_THREADS=14`` for the tree and
+routing stages, as in the sixth run, and ``ECO_THREADS=8`` for extraction,
+the ECO and finishing), so ``make signoff`` repeats them. Sign-off then ran
+again in the main checkout, with the lock check,
 ``--record`` and an empty ``signoff/pending`` at commit 36c7255 plus the
 record commit that follows it.
 
@@ -135,6 +138,11 @@ run that writes it). Figures from ``build/signoff/full/report.json``:
      - no rule violation, open or short; nothing above M7
    * - cells (buffers and ties aside)
      - 43,281
+
+With the figures recorded, ``signoff run signoff/kse.toml --release`` (the
+release bars, where nothing may be open) gave **SIGNOFF PASS kse: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults**, the
+record check among those passed.
 
 The project's own checks (``make check-own``, run by ``make signoff`` in
 the clone) all passed: the scan shift through the 16 chains (the 704

@@ -49,7 +49,7 @@ power figures rest on the SRAMs' typical-only view and are estimates.
 | Router markers | none | none | seventh run, sign-off |
 | Coverage | 90% of lines and branches | 99.1% / 97.3% | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, the rest not applicable (frozen, antenna, rebuilt, levels, faults, and record on the run that wrote it) | seventh run, sign-off at 36c7255 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, the rest not applicable (frozen, antenna, rebuilt, levels, faults, and record on the run that wrote it); with `--release`, 29 pass | seventh run, sign-off at 36c7255 and 5c5b431 |
 
 ## Status
 
@@ -135,7 +135,7 @@ Icarus Verilog, KLayout and, for `make model`, the Debian package `rumur`.
 | `make check-floorplan` | Holds the placed block to its floorplan and scan targets |
 | `make check-own` | The project's own checks (scan shift, reset X check, Vt share, grid share, GDS layers) |
 | `make views` | Hand-off views of the final layout in `build/kse/views`: GDS, LEF abstract, Liberty timing model at SS, TT and FF (each from a session with one corner), netlist, SPEF and SDC |
-| `make signoff` | Rebuilds to GDS, runs the full sign-off and then the project's own checks (hours) |
+| `make signoff` | Rebuilds to GDS, runs the full sign-off and then the project's own checks (hours; the tree and routing stages run at 14 threads and the ECO at 8, pinned by `TREE_THREADS` and `ECO_THREADS` because their results depend on the count) |
 
 CI (`.ci/run`) runs `make test`, `make place`, `make early` and
 `make check-floorplan`.
