@@ -170,8 +170,33 @@ What this run leaves open
 * The routing stage reads the SDC before it has any parasitics, so its
   repairs time the port paths against a reference register chosen on a
   tree without wires. A trial of the routing stage with the SDC read after
-  the global-route estimates ran beside this one; its figures are in
-  ``runs/README.rst``.
+  the global-route estimates ran beside this one, on the sixth run's tree
+  at 6 threads, and came out worse, so the flow keeps the old order:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Routing stage
+       - SDC read ahead (sixth run)
+       - SDC read after the estimates (trial)
+     * - global route, before repair: SS setup / FF hold (ps)
+       - -292.1 / -13.1
+       - -251.6 / -54.5
+     * - after the last repair, on estimates: SS setup WNS (TNS) (ps)
+       - -19.3 (-166)
+       - -105.2 (-5,452)
+     * - extracted, at the ECO: SS setup WNS (TNS) (ps)
+       - -74.2 (-2,033)
+       - -135.6 (-10,205)
+     * - after the flavour swap (ps), endpoints
+       - -3.7, 5
+       - -73.2, 47
+
+  In the trial, the last repair step's legalization and incremental route
+  took setup from -33.1 to -105.2 ps. Its ECO added 489 cells and routed
+  961 nets again, stopped three times on pins without access point, and
+  its fourth session left 2 markers where its input had none; it was
+  stopped there to free the cores for a clean rebuild.
 * The ECO's detailed route still stops on the same two scan enable pins
   (DRT-1231) before it routes clean, at about ten minutes a stop.
 * Hold at FF (+7.2 ps) and setup at SS (+9.0 ps) are thin; the block has

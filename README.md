@@ -92,8 +92,9 @@ Open, outside sign-off:
 * The routing stage reads the SDC before it has parasitics, so its repairs
   time the port paths against a reference register chosen on a tree
   without wires; the ECO makes up the difference on this run. A trial with
-  the SDC read after the global-route estimates is recorded in
-  `runs/README.rst`.
+  the SDC read after the global-route estimates came out worse (setup
+  -135.6 against -74.2 ps at the ECO's input), so the order stays; see
+  `runs/seventh-run.rst`.
 * The ECO's detailed route stops on a scan enable pin without access point
   (DRT-1231) twice on this database, on the same two flops as in the sixth
   run; it recovers by taking that cell's wires off, and from the second
