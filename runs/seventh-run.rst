@@ -144,6 +144,11 @@ release bars, where nothing may be open) gave **SIGNOFF PASS kse: 29
 passed; not applicable: frozen, antenna, rebuilt, levels, faults**, the
 record check among those passed.
 
+Sign-off's DRC deck runs on a draw of 59 of the die's 294 windows. Three
+more draws (``signoff run signoff/kse.toml --only drc --seed N`` for N = 11,
+12 and 13, each with its own ``--out``) passed as well, so four draws of 59
+windows have been read, not the whole die.
+
 The project's own checks (``make check-own``, run by ``make signoff`` in
 the clone) all passed: the scan shift through the 16 chains (the 704
 secret flops hold their values over 529 shift cycles, and no 32-bit word

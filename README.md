@@ -110,6 +110,9 @@ Open, outside sign-off:
   each SRAM's Liberty power (about 2.4 mW), where the specification takes 5
   and 0.6 mW a macro in all, so the power (56.9 mW) and IR figures rest on
   more SRAM power than specified; both rails pass all the same.
+* Sign-off's DRC deck reads a draw of 59 of the die's 294 windows. The
+  default draw and three more (seeds 11, 12 and 13) pass on the seventh
+  run; the rest of the die has not been read by the deck.
 * The SDC sets no slew limit on clock paths, so the project's own clock-slew
   measurement is not required; sign-off's 60 ps limit at the typical corner
   stands instead, and the seventh run meets it.
