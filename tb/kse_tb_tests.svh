@@ -736,6 +736,106 @@
     expect_command(OP_EVICT, index_of(9, 1), STATUS_OK, "EVICT of a clean key");
     expect_command(OP_EVICT, index_of(9, 2), STATUS_NOT_PRESENT, "EVICT of an evicted key");
     expect_miss_ok(index_of(9, 2), "the evicted dirty key reloads");
+
+    pin_sweep();
+  endtask
+
+  // A request and a PIN one edge apart, swept across the end of a reload of their index.
+  // A request that hits at once is behind the fill's tag write, where the miss entry
+  // takes no more waiters, so the PIN right behind it must act in its first pass. Only
+  // the answers that the fill still owes, which rank above commands, may delay it.
+  task automatic pin_sweep();
+    int index;
+    int spare;
+    int first;
+    int probe;
+    int cmd_serial;
+    int miss_latency;
+    int hit_latency;
+    int pin_latency;
+    int behind_fill;
+    int late;
+    logic [2:0] status;
+
+    step("commands: time a reload, a hit and a PIN with the DRAM always ready");
+    dram_always_ready();
+    index = index_of(10, 1);
+    spare = index_of(11, 1);
+    seal_in_dram(index, random_key());
+    request(index, first);
+    miss_latency = latency(first);
+    request(index, probe);
+    hit_latency = latency(probe);
+    cmd_issue(OP_PIN, index, '0, 1'b0, cmd_serial);
+    cmd_wait(cmd_serial);
+    pin_latency = int'(commands[cmd_serial].rsp_cycle - commands[cmd_serial].beat0_cycle);
+    check(requests[first].status == STATUS_OK && requests[probe].status == STATUS_OK &&
+          commands[cmd_serial].status == STATUS_OK && miss_latency > hit_latency,
+          $sformatf("reload in %0d cycles, hit in %0d, PIN answered %0d cycles after its beat",
+                    miss_latency, hit_latency, pin_latency));
+
+    step("commands: a request and a PIN at 6 offsets before the reload is answered, on every miss entry");
+    behind_fill = 0;
+    late = 0;
+    for (int offset = miss_latency - 10; offset < miss_latency - 4; offset++) begin
+      int checked;
+      int slowest;
+      checked = 0;
+      slowest = 0;
+
+      // An INSTALL, an EVICT and the miss take three entries per trial, so the
+      // eight trials at one offset put the reload on each entry of the table.
+      for (int repeat_count = 0; repeat_count < 8; repeat_count++) begin
+        int owed;
+        int taken;
+        bit hit_at_once;
+
+        // Drop the key from the cache, then miss on it again
+        install(spare, random_key(), 1'b0, status);
+        if (status !== STATUS_OK) begin
+          fail($sformatf("offset %0d: INSTALL of the spare index answered %s", offset, status_name(status)));
+        end
+        command(OP_EVICT, index, status);
+        if (status !== STATUS_OK) begin
+          fail($sformatf("offset %0d: EVICT before the reload answered %s", offset, status_name(status)));
+        end
+        xts_issue(index, first);
+        while (requests[first].req_cycle == FOREVER) @(posedge clk);
+        repeat (offset - 1) @(posedge clk);
+        xts_issue(index, probe);
+        @(posedge clk);
+        cmd_issue(OP_PIN, index, '0, 1'b0, cmd_serial);
+        xts_wait(first, 1000);
+        xts_wait(probe, 1000);
+        cmd_wait(cmd_serial, 1000);
+        if (requests[first].status != STATUS_OK || requests[probe].status != STATUS_OK ||
+            commands[cmd_serial].status != STATUS_OK) begin
+          fail($sformatf("offset %0d: miss %s, request %s, PIN %s, all expected OK", offset,
+                         status_name(requests[first].status), status_name(requests[probe].status),
+                         status_name(commands[cmd_serial].status)));
+        end
+
+        // Judge the PIN only behind a request that hit at once
+        taken = int'(commands[cmd_serial].rsp_cycle - commands[cmd_serial].beat0_cycle);
+        owed = (requests[first].rsp_cycle > commands[cmd_serial].beat0_cycle) ? 1 : 0;
+        hit_at_once = requests[probe].status == STATUS_OK && latency(probe) == hit_latency &&
+                      commands[cmd_serial].beat0_cycle > requests[probe].req_cycle;
+        if (hit_at_once) begin
+          checked++;
+          slowest = (taken > slowest) ? taken : slowest;
+          behind_fill += owed;
+          if (taken > pin_latency + owed) begin
+            late++;
+            fail($sformatf("offset %0d, trial %0d: PIN behind a hit answered in %0d cycles, at most %0d with %0d owed answers",
+                           offset, repeat_count, taken, pin_latency + owed, owed));
+          end
+        end
+      end
+      $display("  offset %0d: request hit at once in %0d of 8 trials, slowest PIN behind it %0d cycles",
+               offset, checked, slowest);
+    end
+    check(behind_fill > 0, $sformatf("%0d PINs right behind a hit while the fill still owed its answer", behind_fill));
+    check(late == 0, "every PIN behind a hit acted in its first pass");
   endtask
 
   // INSTALL against reloads, spills and hits of its own index
