@@ -933,7 +933,9 @@ DRAM entries. It has exactly twelve runs, each selected by its plusargs:
    * - ``+test=regs``
      - Register map, strobes, RW1C, counters, SLVERR offsets.
    * - ``+test=commands``
-     - Every command in every state of its index, BAD_COMMAND.
+     - Every command in every state of its index, BAD_COMMAND, and a PIN one
+       edge behind a request swept across the end of a reload on each miss
+       entry, which must act in its first pass once the request hits.
    * - ``+test=parity``
      - Tag bit flips in each field, PARITY and PARITY_SET.
    * - ``+test=scan_secret``

@@ -48,7 +48,7 @@ power figures rest on the SRAMs' typical-only view and are estimates.
 | Keep-out 24 x 20 um, north-east | empty on every layer | empty in the GDS | `make check-gds-layers`, seventh run |
 | Router markers | none | none | seventh run, sign-off |
 | Coverage | 90% of lines and branches | 99.1% / 97.3% | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff run --only gatesim,mutants` at 2c6b454 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, the rest not applicable (frozen, antenna, rebuilt, levels, faults, and record on the run that wrote it); with `--release`, 29 pass | seventh run, sign-off at 36c7255 and 5c5b431 |
 
 ## Status
@@ -63,8 +63,8 @@ the nonce was then cleared on the first reset edge, so a spill reused nonce
 
 Closed: specification (`doc/`), protocol models (`make model`), reference
 model, RTL, testbench (every run passes on the RTL and on both netlists,
-from zero, random and all-ones starts), coverage, mutants (one survivor,
-the miss table's open flag, listed by sign-off), seven-metal technology,
+from zero, random and all-ones starts), coverage, mutants (none survives since the PIN sweep of test=commands),
+seven-metal technology,
 synthesis (every flop keeps its RTL name), floorplan at the frozen outline,
 power grid (static drop within 3% on both rails), scan insertion and
 stitching (16 chains, ordered by clock leaf after the tree), placement, the
