@@ -129,3 +129,13 @@ typical-only timing view are estimates.
      - 0
      - 53%
      - ``seventh-run.rst``
+   * - eighth run
+     - 12d73f3
+     - ``make signoff`` from a clean clone at commit 4e5081d (every stage, 1 h 46 min), then sign-off with ``--record`` at cb90d94
+     - +11.0
+     - 0
+     - +23.2 (SS), +6.4 (FF)
+     - 0
+     - 0
+     - 53.1%
+     - ``eighth-run.rst``

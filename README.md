@@ -10,46 +10,46 @@ failed tag check never fills a slot. The block `kse` is built flat on ASAP7
 cut to seven metals (M1 to M7) at 850 MHz, with four 256x128 key SRAMs and
 four 64x21 tag SRAMs.
 
-![Final layout, seventh run](runs/final.png)
+![Final layout, eighth run](runs/final.png)
 
-The picture is the final layout of the seventh run (key SRAMs in the middle,
+The picture is the final layout of the eighth run (key SRAMs in the middle,
 tag SRAMs at the south-west, the eFuse keep-out at the north-east corner).
 The block is signed off: `signoff run signoff/kse.toml` gives SIGNOFF PASS
 on it (see Status for what stays open outside sign-off).
 
 ## Targets and results
 
-Figures come from the seventh run (`runs/seventh-run.rst`): the sixth
-run's databases up to routing (`runs/sixth-pass.rst`, built at commit
-8210df9 with the tree and routing stages of commits 4e16490 and 80472c6),
-and from there the ECO rounds, finishing, `make signoff` and the views at
-commit 36c7255. Sign-off ran again in the main checkout with the lock check
-and `--record` at that commit, with `signoff/pending` emptied. Timing and
-power figures rest on the SRAMs' typical-only view and are estimates.
+Figures come from the eighth run (`runs/eighth-run.rst`): `make signoff`
+from a clean clone at commit 4e5081d, every stage rebuilt from committed
+files in 1 h 46 min, then `signoff run --record` in the main checkout at
+commit cb90d94 on its layout. The seventh run (`runs/seventh-run.rst`,
+the sixth run's routed database with the ECO of commit 36c7255) was the
+first to pass sign-off and gives nearly the same figures. Timing and power
+figures rest on the SRAMs' typical-only view and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1176 ps, setup WNS >= 0 | +9.0 ps (`ikey_key[148]` to `u_gcm.key_changed`); TT +146.4, FF +210.9 | seventh run, sign-off |
-| Hold at SS / TT / FF | >= 0 | +25.7 / +16.2 / +7.2 ps | seventh run, sign-off |
-| Port registers from the mean arrival | at most 58.8 ps | 48.2 ps at SS (none over) | seventh run, sign-off |
-| Liberty slew and capacitance | each pin's Liberty limit | no pin over; worst 287.1 ps (limit 320 ps) and 12.9 fF (limit 23.04 fF at that pin), at SS | seventh run, sign-off |
-| Clock-pin slew at TT | at most 60 ps | 35.6 ps | seventh run, sign-off |
+| Core clock at SS, 0.63 V, 100 C | 1176 ps, setup WNS >= 0 | +11.0 ps (`ikey_key[14]` to `u_gcm.key_changed`); TT +144.7, FF +207.7 | eighth run, sign-off |
+| Hold at SS / TT / FF | >= 0 | +23.2 / +14.5 / +6.4 ps | eighth run, sign-off |
+| Port registers from the mean arrival | at most 58.8 ps | 48.8 ps at SS (none over) | eighth run, sign-off |
+| Liberty slew and capacitance | each pin's Liberty limit | no pin over; worst 286.1 ps (limit 320 ps) and 12.9 fF (limit 23.04 fF at that pin), at SS | eighth run, sign-off |
+| Clock-pin slew at TT | at most 60 ps | 35.4 ps | eighth run, sign-off |
 | Hit throughput | 1000 keys per 1000 cycles | 1000 | bench test=workload |
 | Hit latency | at most 6 cycles | 6 | bench test=workload |
 | GHASH digit | 4 to 16 | 16 | bench test=workload |
 | Wrap / unwrap | at most 64 + 768 / 16 = 112 cycles | 93 / 91 | bench test=workload |
 | Cells at synthesis | about 48,000 | 46,947 (7,756 flops, 28 clock gates) | `make synth` |
-| SLVT share | at most 35% of instances | 9.4% of logic cells | `make check-vt-share`, seventh run |
-| Die | about 3:2, fixed at RTL freeze | 204.768 x 136.620 um (1.50) | seventh run, sign-off |
-| Grid share of M6 / M7 tracks | at most 25% each | 24.2% / 24.4% | `make check-grid-share`, seventh run |
-| Static IR drop per rail | at most 3% | VDD 2.80%, VSS 2.61% | seventh run, sign-off (`runs/grid-and-ir.rst`) |
-| Power | none | 56.9 mW | seventh run, sign-off |
-| Layers | nothing on V7, M8, V8, M9 | none | `make check-gds-layers`, seventh run |
-| Keep-out 24 x 20 um, north-east | empty on every layer | empty in the GDS | `make check-gds-layers`, seventh run |
-| Router markers | none | none | seventh run, sign-off |
+| SLVT share | at most 35% of instances | 9.4% of logic cells | `make check-vt-share`, eighth run |
+| Die | about 3:2, fixed at RTL freeze | 204.768 x 136.620 um (1.50) | eighth run, sign-off |
+| Grid share of M6 / M7 tracks | at most 25% each | 24.2% / 24.4% | `make check-grid-share`, eighth run |
+| Static IR drop per rail | at most 3% | VDD 2.80%, VSS 2.61% | eighth run, sign-off (`runs/grid-and-ir.rst`) |
+| Power | none | 56.9 mW | eighth run, sign-off |
+| Layers | nothing on V7, M8, V8, M9 | none | `make check-gds-layers`, eighth run |
+| Keep-out 24 x 20 um, north-east | empty on every layer | empty in the GDS | `make check-gds-layers`, eighth run |
+| Router markers | none | none | eighth run, sign-off |
 | Coverage | 90% of lines and branches | 99.1% / 97.3% | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff run --only gatesim,mutants` at 2c6b454 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, the rest not applicable (frozen, antenna, rebuilt, levels, faults, and record on the run that wrote it); with `--release`, 29 pass | seventh run, sign-off at 36c7255 and 5c5b431 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, the rest not applicable (frozen, antenna, rebuilt, levels, faults, and record on the run that wrote it) | eighth run, sign-off at cb90d94; the seventh run also passed with `--release` (29 checks) |
 
 ## Status
 
@@ -69,13 +69,14 @@ synthesis (every flop keeps its RTL name), floorplan at the frozen outline,
 power grid (static drop within 3% on both rails), scan insertion and
 stitching (16 chains, ordered by clock leaf after the tree), placement, the
 clock tree (gates split across the key SRAMs, buffers kept out of the
-SRAMs, late gates and branches lifted; port registers within 48.2 ps of
+SRAMs, late gates and branches lifted; port registers within 48.8 ps of
 the mean), routing with no overflow, the routed ECO in two rounds (timed
 against sign-off's port reference, cells at the router's markers moved off
 the supply via stacks, its detailed route in sessions of its own), GDS,
 the views, the record of the main figures (`runs/signoff.csv`), the
-floorplan and early constraint checks, and sign-off: SIGNOFF PASS on the
-seventh run, with `signoff/pending` empty.
+floorplan and early constraint checks, a clean rebuild to sign-off
+(`make signoff`, 1 h 46 min), and sign-off: SIGNOFF PASS on the seventh
+and eighth runs, with `signoff/pending` empty.
 
 Open, outside sign-off:
 
@@ -86,24 +87,24 @@ Open, outside sign-off:
   flops) stay off the chains and hold their values over a full shift, and
   that no word of the internal key reaches a `scan_out`; the cached slot
   keys (the key store's registers, for one) are on the chains.
-* The margins are thin: setup +9.0 ps at SS and hold +7.2 ps at FF, so a
+* The margins are thin: setup +11.0 ps at SS and hold +6.4 ps at FF, so a
   top level's flat timing, which reads hold inside a block a few ps worse,
   has little to spend.
 * The routing stage reads the SDC before it has parasitics, so its repairs
   time the port paths against a reference register chosen on a tree
-  without wires; the ECO makes up the difference on this run. A trial with
+  without wires; the ECO makes up the difference. A trial with
   the SDC read after the global-route estimates came out worse (setup
   -135.6 against -74.2 ps at the ECO's input), so the order stays; see
   `runs/seventh-run.rst`.
 * The ECO's detailed route stops on a scan enable pin without access point
-  (DRT-1231) twice on this database, on the same two flops as in the sixth
-  run; it recovers by taking that cell's wires off, and from the second
+  (DRT-1231) twice, on the same two flops in the sixth, seventh and eighth
+  runs; it recovers by taking that cell's wires off, and from the second
   stop those of its neighbours within 3 um, but each stop costs a session
   (about 10 minutes).
 * Icarus cannot elaborate one legal construct of `rtl/kse_lookup.sv` (line
   694), so the four-state reset check (`make check-xcheck-reset`) runs on the
   synthesised netlist with the kit's cell models, where it passes. The
-  project's own checks all pass on the seventh run: the scan shift through
+  project's own checks all pass on the eighth run: the scan shift through
   all 16 chains, the reset check, the Vt share, the grid share and the GDS
   layers and keep-out.
 * The locked limits' `macro_mw` (5.0 and 0.6 mW) is added by sign-off to
@@ -111,15 +112,20 @@ Open, outside sign-off:
   and 0.6 mW a macro in all, so the power (56.9 mW) and IR figures rest on
   more SRAM power than specified; both rails pass all the same.
 * Sign-off's DRC deck reads a draw of 59 of the die's 294 windows. The
-  default draw and three more (seeds 11, 12 and 13) pass on the seventh
-  run; the rest of the die has not been read by the deck.
+  default draw passes on the eighth run, and the default and three more
+  (seeds 11, 12 and 13) on the seventh; the rest of the die has not been
+  read by the deck.
+* Detailed routing does not repeat exactly: a clean rebuild gave the
+  sixth run's placement and tree byte for byte, but a different routed
+  layout (`runs/eighth-run.rst`), so each rebuild's ECO has its own work
+  and its figures differ by a few ps.
 * The SDC sets no slew limit on clock paths, so the project's own clock-slew
   measurement is not required; sign-off's 60 ps limit at the typical corner
-  stands instead, and the seventh run meets it.
-* `make views` ran on the seventh run's final layout. Each timing model
+  stands instead, and the eighth run meets it.
+* `make views` ran on the eighth run's final layout. Each timing model
   comes from a session with one corner, with the SDC read after the SPEF:
-  the clock to `xts_rsp_valid` at the smallest load reads 173.0 ps in the
-  SS model and 104.5 ps in the FF model. The views have not been read by a
+  the clock to `xts_rsp_valid` at the smallest load reads 173.2 ps in the
+  SS model and 104.6 ps in the FF model. The views have not been read by a
   top level.
 
 ## Using the repository
