@@ -93,3 +93,15 @@ the M6 and 24.4% of the M7 tracks (``make check-grid-share``), global
 routing ended with no overflow, and detailed routing left two markers, one
 of them beside a VSS via stack at the west tag SRAM (the ECO's route kept
 that one).
+
+Seventh and eighth runs
+-----------------------
+
+The grid is unchanged. The marker beside the VSS via stack at the west tag
+SRAM, and the one in the channel between the key SRAM columns, now go by
+the ECO, which moves the scan flop under the stack along its row
+(``runs/seventh-run.rst``). On the eighth run's clean rebuild
+(``runs/eighth-run.rst``) sign-off read 2.80% (19.6 mV, at
+``delaybuf_10_clk``) on VDD and 2.61% (18.3 mV, at ``wire13659``) on VSS at
+56.9 mW, the same hot spots as before and estimates for the same reason,
+and the grid held 24.2% of the M6 and 24.4% of the M7 tracks.
