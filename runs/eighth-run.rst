@@ -102,6 +102,12 @@ not applicable: lock, frozen, antenna, rebuilt, levels, faults**, the
 record check passing against the seventh run's figures. The project's own
 checks all passed.
 
+In the main checkout at commit cb90d94: **SIGNOFF PASS kse: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record**, with the
+lock compared, the figures then recorded in ``runs/signoff.csv``. With
+``--release`` at commit 5f4a0cc: **SIGNOFF PASS kse: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults**.
+
 From ``build/signoff/full/report.json`` of the clone:
 
 .. list-table::

@@ -49,7 +49,7 @@ figures rest on the SRAMs' typical-only view and are estimates.
 | Router markers | none | none | eighth run, sign-off |
 | Coverage | 90% of lines and branches | 99.1% / 97.3% | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff run --only gatesim,mutants` at 2c6b454 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, the rest not applicable (frozen, antenna, rebuilt, levels, faults, and record on the run that wrote it) | eighth run, sign-off at cb90d94; the seventh run also passed with `--release` (29 checks) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, the rest not applicable (frozen, antenna, rebuilt, levels, faults, and record on the run that wrote it) | eighth run, sign-off at cb90d94, and with `--release` (29 checks, record included) at 5f4a0cc |
 
 ## Status
 
