@@ -47,8 +47,8 @@ figures rest on the SRAMs' typical-only view and are estimates.
 | Layers | nothing on V7, M8, V8, M9 | none | `make check-gds-layers`, eighth run |
 | Keep-out 24 x 20 um, north-east | empty on every layer | empty in the GDS | `make check-gds-layers`, eighth run |
 | Router markers | none | none | eighth run, sign-off |
-| Coverage | 90% of lines and branches | 99.1% / 97.3% | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff run --only gatesim,mutants` at 2c6b454 |
+| Coverage | 90% of lines and branches | 99.1% / 97.3% | sign-off at cb90d94 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off at cb90d94 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, the rest not applicable (frozen, antenna, rebuilt, levels, faults, and record on the run that wrote it) | eighth run, sign-off at cb90d94, and with `--release` (29 checks, record included) at 5f4a0cc |
 
 ## Status
