@@ -52,6 +52,12 @@ Clocks and resets
      - 1
      - south
      - AXI4-Lite front end reset, active low, sampled on ``clk_cfg``.
+   * - ``rst_por_n``
+     - in
+     - 1
+     - south
+     - Power-on reset, active low, sampled on ``clk``. Asserted only at
+       power-up or by the tester.
 
 XTS lookup
 ~~~~~~~~~~
@@ -324,7 +330,8 @@ Internal key and scan
      - in
      - 1
      - both, south
-     - Scan shift enable. Must be low in functional operation.
+     - Scan shift enable. Must be low in functional operation. Has no effect
+       while the scan lock is set.
    * - ``scan_in``
      - in
      - 16
@@ -335,8 +342,9 @@ Internal key and scan
      - out
      - 16
      - both, south
-     - Chain outputs. Tied low in the RTL and connected when the chains are
-       stitched after synthesis.
+     - Chain outputs, low while the scan lock is set. In the RTL each is the
+       lock mask with its chain input tied low, and the chains are connected
+       when they are stitched after synthesis.
 
 The north pins lie west of the 24 x 20 um keep-out at the north-east corner.
 
@@ -404,9 +412,9 @@ fields are sampled at the accepting edge only. The response holds the request
 tag, which lets the lane match responses to requests. The block does not check
 that the tags of outstanding requests differ.
 
-``xts_req_ready`` is low while ``rst_n`` is low, while CTRL.ENABLE is 0,
-during the 64-cycle tag clear walk after ``rst_n`` rises, until
-STATUS.KEY_READY is set, and while a replayed request is pending. The block
+``xts_req_ready`` is low while ``rst_n`` or ``rst_por_n`` is low, while
+CTRL.ENABLE is 0, during the clear walk after either reset rises (64 cycles
+after ``rst_n``, 256 after ``rst_por_n``), until STATUS.KEY_READY is set, and while a replayed request is pending. The block
 holds up to two accepted requests ahead of the pipeline, and
 ``xts_req_ready`` is also low while both are held. Two are held while the
 pipeline is stalled by a low ``xts_rsp_ready``, or when a fill, an answer to a
@@ -805,8 +813,8 @@ on ``clk_cfg``. Registers are 32 bits wide at word offsets.
      - STATUS
      - RO
      - 0
-     - Bit 0 KEY_READY (internal key taken and H computed). Bit 1 INIT_DONE
-       (tag clear walk finished). Bit 2 BUSY (a miss entry live or a spill in
+     - Bit 0 KEY_READY (internal key taken and H computed, and no scan since
+       the last power-on reset). Bit 1 INIT_DONE (clear walk finished). Bit 2 BUSY (a miss entry live or a spill in
        flight).
    * - 0x010
      - ERRORS
@@ -875,19 +883,31 @@ Internal key
 ------------
 
 The engine takes ``ikey_key`` in the first cycle with ``ikey_valid`` high after
-``rst_n`` rises, the tag clear walk included. Later ``ikey_valid`` cycles are
-ignored until the next ``rst_n``, and the key manager does not need to hold
+``rst_n`` rises, the tag clear walk included. After ``rst_por_n`` it takes no
+key until the 256-cycle power-on walk has ended, so the first cycle that can
+take one is the first cycle after the walk. Later ``ikey_valid`` cycles are
+ignored until the next reset, and the key manager does not need to hold
 ``ikey_valid`` for more than one cycle. If the key taken differs from the held
 key, the nonce counter is cleared. H is then computed (about 15 cycles) and
 STATUS.KEY_READY is set. The held key, the AES key schedule, H and the nonce
 counter are not reset by ``rst_n``. A core reset with an unchanged key
 therefore continues the nonce sequence and never reuses a nonce.
 
+``rst_por_n`` clears the held key, the AES key schedule, H and the nonce
+counter, so the first spill after a power-on reset uses nonce 0. The key
+manager must therefore deliver a new internal key after every ``rst_por_n``,
+the tester's included, or a nonce would be used twice under one key.
+
+While the scan-used flag is set (see Scan lock), the engine takes no internal
+key and STATUS.KEY_READY stays 0, so no port accepts a request or command and
+nothing is sealed. Only ``rst_por_n`` clears the flag.
+
 Resets
 ------
 
-Both resets are synchronous and active low, and both clocks must run while
-either is asserted. They can be asserted in any order, alone or together.
+The three resets are synchronous and active low, and both clocks must run
+while any of them is asserted. They can be asserted in any order, alone or
+together.
 
 .. list-table::
    :header-rows: 1
@@ -909,8 +929,18 @@ either is asserted. They can be asserted in any order, alone or together.
        ``cfg_bvalid`` and ``cfg_rvalid`` fall.
      - The register file and the engine.
      - 2 ``clk_cfg`` periods.
+   * - ``rst_por_n``
+     - Everything that ``rst_n`` clears, and the held internal key, the AES
+       key schedule, H, the nonce counter and the scan-used flag. Sets the
+       scan lock. After ``rst_por_n`` rises, a 256-cycle power-on walk
+       writes zero to every row of the four key SRAMs and, in its first 64
+       cycles, to every set of the four tag SRAMs.
+     - The AXI4-Lite front end.
+     - 2 ``clk_cfg`` periods (4 ``clk`` cycles).
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset or in a
+clear walk. Every rule below that names ``rst_n`` holds for ``rst_por_n`` in
+the same way, because the engine's reset is ``rst_n`` AND ``rst_por_n``.
 
 * While ``rst_n`` is low, ``xts_req_ready``, ``cmd_ready``,
   ``xts_rsp_valid`` and ``cmd_rsp_valid`` are low in every cycle, the first
@@ -943,9 +973,26 @@ and the AXI4-Lite interconnect with ``rst_cfg_n``.
 
 After ``rst_cfg_n`` rises, the front end accepts a transfer in the first
 ``clk_cfg`` cycle. After ``rst_n`` rises, it accepts one from the first
-``clk_cfg`` edge at which it samples ``rst_n`` high. The XTS and command ports
-accept in the first cycle in which their ready is high, once INIT_DONE,
-KEY_READY and ENABLE are set.
+``clk_cfg`` edge at which it samples ``rst_n`` high, and after ``rst_por_n`` in
+the same way. The register file is not in the walk, so AXI4-Lite accesses are
+served during it. The XTS and command ports accept in the first cycle in
+which their ready is high, once INIT_DONE, KEY_READY and ENABLE are set.
+
+Power-on walk
+~~~~~~~~~~~~~
+
+Walk cycle 0 is the first cycle after the last edge at which ``rst_por_n`` is
+sampled low, and the edge at the end of walk cycle n writes zero to row n of
+every key SRAM (row {way, set}, 0 to 255) and, for n below 64, to set n of
+every tag SRAM. STATUS.INIT_DONE rises at the edge that ends walk cycle 255,
+and ``xts_req_ready`` and ``cmd_ready`` stay low until then. An edge with
+``rst_n`` low during the walk restarts it at cycle 0, and it still covers all
+256 rows. A core reset with no power-on walk pending gives the 64-cycle tag
+walk only, and leaves the key SRAMs as they are.
+
+The first cycle in which the engine can take the internal key is the cycle
+after walk cycle 255. With ``ikey_valid`` high then, H is ready about 15
+cycles later, and KEY_READY with it.
 
 Reset lengths
 ~~~~~~~~~~~~~
@@ -954,8 +1001,9 @@ The engine clears in one ``clk`` edge, because every flop has a synchronous
 reset and the pipeline needs no draining. The lengths are set by the request
 and acknowledge handshake between the front end and the register file.
 
-* The front end samples ``rst_n`` through one ``clk_cfg`` register, because its
-  readies must not follow a ``clk`` port combinationally. It needs ``rst_n``
+* The front end samples ``rst_n`` AND ``rst_por_n`` through one ``clk_cfg``
+  register, because its readies must not follow a ``clk`` port
+  combinationally. It needs ``rst_n``
   low at two ``clk_cfg`` edges, the first to load that register and the second
   to drop its request and answer SLVERR. When ``rst_n`` falls just after a
   ``clk_cfg`` edge, two ``clk_cfg`` edges take 4 ``clk`` cycles. The request is
@@ -967,8 +1015,15 @@ and acknowledge handshake between the front end and the register file.
   sees the acknowledge low, so the front end leaves reset with the handshake
   idle and never takes a stale acknowledge as the answer to its next request.
 
-Both figures are at least one ``clk_cfg`` period, which the front end needs to
-see either reset at all.
+* ``rst_por_n`` needs what ``rst_n`` needs, 2 ``clk_cfg`` periods. Its own
+  work takes one ``clk`` edge: the secret registers clear at the first edge in
+  reset, because their clock gate is held open while ``rst_por_n`` is low, and
+  the lock and the scan-used flag take their reset values at that edge. The
+  ``clk_cfg`` copy of the lock follows at the next ``clk_cfg`` edge, and the
+  lock stays set through the walk.
+
+All three figures are at least one ``clk_cfg`` period, which the front end
+needs to see any reset at all.
 
 Clock skew at the ports
 -----------------------
@@ -990,36 +1045,94 @@ phase. Flops are scan flops with an inverting output, and each chain inverts
 data according to its own length. The scan insertion step reports the order,
 length and polarity of every chain. Chains never mix the two clocks.
 
-A shift leaves chain data in every flop but the secret registers. Before
-functional operation, both resets must be asserted, already low when
-``scan_en`` falls, and held for their minimum lengths after it falls.
+Scan works only while the scan lock is clear, which on the tester is after the
+power-on walk. The tester sequence is:
 
-These registers are secret and are kept off the chains:
+#. Hold ``rst_por_n`` low for at least 4 ``clk`` cycles, with ``scan_en``
+   low.
+#. Raise ``rst_por_n`` and run the 256-cycle power-on walk with ``scan_en``
+   low. Hold ``ikey_valid``, ``cmd_valid`` and ``dram_rvalid`` low from the
+   rise of ``rst_por_n`` for as long as scan is used.
+#. Keep ``scan_en`` low for at least 8 more ``clk`` cycles after the walk,
+   then shift and capture as usual.
+#. Before functional operation, assert ``rst_por_n`` again, because the
+   scan-used flag blocks the internal key until then.
+
+A shift leaves chain data in every flop but the secret registers and the lock
+flops. These registers are secret and are kept off the chains:
 
 * the held internal key (``secret_key_q``),
 * the AES round key schedule (``secret_round_key_q``),
 * H (``secret_hash_key_q``),
 * the nonce counter (``secret_nonce_q``).
 
-Their clock comes from a separate clock gate whose test enable is tied low and
-whose enable is the functional enable AND NOT ``scan_en``. They therefore hold
-their value through any shift, no key bit of theirs reaches ``scan_out``, and a
-spill after a shift and its resets uses the next nonce. Every other wide
-register is clocked through an ordinary clock gate whose test enable is
-``scan_en``.
+Their clock comes from a separate clock gate whose test enable is tied low
+and whose enable is the functional enable AND NOT the internal scan enable,
+forced on while ``rst_por_n`` is low. They therefore hold their value
+through any shift, clear in every power-on reset whatever ``scan_en`` does,
+and no key bit of theirs reaches ``scan_out``. Every other wide register is
+clocked through an ordinary clock gate whose test enable is the internal scan
+enable.
+
+Scan lock
+~~~~~~~~~
+
+The scan lock is a flop on ``clk`` that is kept off the chains. The internal
+scan enable is ``scan_en`` AND NOT lock. It drives the scan enable of every
+scan flop and the test enable of every ordinary clock gate, so while the lock
+is set no flop shifts and every clock gate follows its functional enable.
+``scan_out[0]`` to ``scan_out[14]`` are ANDed with NOT lock, and
+``scan_out[15]`` with NOT a copy of the lock that a flop on ``clk_cfg``, also
+off the chains, samples at every ``clk_cfg`` edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Flop
+     - Set at a ``clk`` edge
+     - Cleared at a ``clk`` edge
+   * - Scan lock
+     - ``rst_por_n`` low, or ``rst_por_n`` high with ``ikey_valid``,
+       ``cmd_valid`` or ``dram_rvalid`` high. This holds in the power-on walk
+       too.
+     - The edge that ends walk cycle 255, if none of ``ikey_valid``,
+       ``cmd_valid`` and ``dram_rvalid`` was high at an edge since
+       ``rst_por_n`` rose, that edge included.
+   * - Scan-used flag
+     - ``rst_por_n`` high, ``scan_en`` high and the lock clear before the
+       edge.
+     - ``rst_por_n`` low. This takes priority.
+
+``rst_n``, ``rst_cfg_n`` and register writes never change either flop. The
+three inputs that set the lock are the ways that key material enters the
+block, and they are sampled at the port, so the capture edge that first takes
+a key into any flop also sets the lock. A key therefore never leaves on
+``scan_out``, and a state loaded by scan has no effect while the lock is set,
+because nothing shifts. In the field, the first internal key, INSTALL or
+reload sets the lock until the next power-on reset.
+
+``scan_out[15]`` is masked from the first ``clk_cfg`` edge at which its copy
+samples the lock set, one ``clk`` cycle after the lock at most. No flop of
+chain 15 holds key material, and the lock stops the shift at its own edge.
+
+The scan-used flag stops a scanned device from serving keys under a state
+that scan may have loaded, such as one that marks the internal key as already
+taken. While it is set, the engine takes no internal key and STATUS.KEY_READY
+reads 0.
 
 Known weakness
 ~~~~~~~~~~~~~~
 
-The chains can read out plaintext keys. The S5 and S6 key registers, the
-response buffer, the spill and fill buffers and the AES state are ordinary
-scan flops, so a key held there leaves on ``scan_out`` during a shift. By
-loading an AES state through the chains, running one round and shifting the
-result out, you can also recover round keys, and two consecutive round keys
-give the internal key. Closing this needs a lock that masks ``scan_en`` once a
-key has been taken and that only a power-on reset input clears, and the block
-has no such input. Note also that a capture cycle is a functional cycle, in
-which the secret registers act as they would in operation.
+The power-on reset clears the secret registers and the walk clears the SRAMs,
+but the data registers that can hold a key (the S5 and S6 key registers, the
+response buffer, the spill and fill buffers, the command data and the AES
+state) have no reset. If ``rst_por_n`` is asserted on a running device, such a
+register keeps the key that it last held, and once the walk ends and the lock
+clears, a shift reads it out. ``rst_por_n`` must therefore be asserted only at
+power-up, when the flops hold no key, and by the tester on a device that was
+powered up for the test. Note also that a capture cycle is a functional
+cycle, in which the secret registers act as they would in operation.
 
 Performance
 -----------

@@ -166,7 +166,12 @@ A key index splits into its set (``index[5:0]``) and the rest. A tag word has
 
 Even parity makes the all-zero word that the clear walk writes a valid invalid
 entry. After ``rst_n`` the walk writes all 64 sets in 64 cycles, and
-STATUS.INIT_DONE is set when it ends.
+STATUS.INIT_DONE is set when it ends. After ``rst_por_n`` the walk runs 256
+cycles over every row ({way, set}) of the key SRAMs as well, the tags in its
+first 64, because a key SRAM row keeps its plaintext key through any reset.
+The walk counter and the flag of a pending power-on walk sit in the tag
+store, which drives the key SRAMs' address, data and write enables while the
+walk runs.
 
 Pinned bits and PLRU bits are flops. S2 reads the row of its set, with any
 update that S3 makes at the same edge merged in, and S3 updates the flops in
@@ -379,10 +384,15 @@ comes nearest the planned 48,000 cells, and the bound at the ports is 112
 cycles.
 
 The internal key register, the AES key schedule, H and the nonce counter are
-not reset by ``rst_n``. The engine takes ``ikey_key`` after each reset and
-clears the counter only when the key differs from the one it holds. The
-compare is written so that an unknown held key in a four-state simulation
-counts as different.
+not reset by ``rst_n``, and ``rst_por_n`` clears them. The engine takes
+``ikey_key`` after each reset and clears the counter only when the key differs
+from the one it holds. The compare is split in 16 groups of 16 bits, whose
+results are registered at the edge that takes the key and ORed in the next
+cycle, because the 256-bit compare from the port in one cycle left about
+11 ps at the slow corner. The counter therefore clears one cycle after the
+take, long before H is ready and the first seal can start. The compare is
+written so that an unknown held key in a four-state simulation counts as
+different.
 
 Configuration path
 ------------------
@@ -432,10 +442,12 @@ the clocks, for setup and hold in both directions.
 
 Clock gates guard the wide registers: the S5 and S6 key registers, the
 response buffer, the spill and fill buffers, the AES state and the GHASH
-accumulator. They use ``kse_clock_gate``, whose test enable is ``scan_en``. The
-secret registers use ``kse_clock_gate_secret``, whose test enable is tied low
-and whose enable is the functional enable AND NOT ``scan_en``, so their clock
-stops for the whole of a shift.
+accumulator. They use ``kse_clock_gate``, whose test enable is the internal
+scan enable (``scan_en`` masked by the scan lock). The secret registers use
+``kse_clock_gate_secret``, whose test enable is tied low and whose enable is
+the functional enable AND NOT the internal scan enable, OR NOT ``rst_por_n``,
+so their clock stops for the whole of a shift and runs for the whole of a
+power-on reset.
 
 A gated clock net that crosses a key SRAM is routed around it, and arrives
 late. The tree stage therefore gives a gate with at least 16 registers on
@@ -457,33 +469,55 @@ Resets
 ------
 
 ``rst_n`` clears the engine and the register file on ``clk``, and
-``rst_cfg_n`` clears only the AXI4-Lite front end. Both are synchronous and
-active low. Every flop on ``clk`` has a synchronous reset and the pipeline
-needs no draining. The engine clears in one edge. The minimum lengths (2
-``clk_cfg`` periods each) are set by the request and acknowledge handshake of
-the configuration path, and are derived with the rest of the reset behaviour
-in the Teramo-KSE interface, Resets.
+``rst_cfg_n`` clears only the AXI4-Lite front end. ``rst_por_n`` does all that
+``rst_n`` does, clears the secret registers and the scan-used flag, sets the
+scan lock and starts the 256-cycle power-on walk. All three are synchronous
+and active low. The engine's reset is ``rst_n`` AND ``rst_por_n``, formed by
+one AND cell (``kse_fixed_and``) next to the two pins, so that the placement
+step can still trace the port gates of the XTS and command outputs to one
+reset net. Every control flop on ``clk`` has a synchronous reset and the
+pipeline needs no draining. The engine clears in one edge. The minimum
+lengths (2 ``clk_cfg`` periods each) are set by the request and acknowledge
+handshake of the configuration path, and are derived with the rest of the
+reset behaviour in the Teramo-KSE interface, Resets.
 
 Scan
 ----
 
 Every flop is a scan flop (``SDFH*``, output QN, so chains invert) except the
-secret registers: ``secret_key_q``, ``secret_round_key_q``,
-``secret_hash_key_q`` and ``secret_nonce_q``. The flops are swapped after
-synthesis by a script that finds the secret registers by name, and the chains
-are stitched by placement and then ordered again, leaf by leaf, once the
-clock tree is built, so that most shift paths join two flops on one leaf. There are 16 chains. Chains 0 to 14 hold the
-``clk`` flops, split evenly, and chain 15 holds the ``clk_cfg`` flops. No
-chain mixes clocks. In the RTL ``scan_out`` is tied low.
+secret registers (``secret_key_q``, ``secret_round_key_q``,
+``secret_hash_key_q`` and ``secret_nonce_q``) and the four flops of the scan
+lock in ``kse_scan_lock`` (``noscan_*``). The flops are swapped after
+synthesis by a script that finds both groups by name, and the chains are
+stitched by placement and then ordered again, leaf by leaf, once the clock
+tree is built, so that most shift paths join two flops on one leaf. There are
+16 chains. Chains 0 to 14 hold the ``clk`` flops, split evenly, and chain 15
+holds the ``clk_cfg`` flops. No chain mixes clocks.
+
+The scan lock masks ``scan_en`` for as long as key material may be inside the
+block, and its rules are given in the Teramo-KSE interface, Scan lock. AND
+cells of ``kse_fixed_and``, which synthesis keeps, carry it into the netlist, so that the scan steps
+find them by connection: the scan enable mask, whose output is the internal
+scan enable that the swap connects to every SE pin, and the 16 ``scan_out``
+masks, whose chain input is tied low in the RTL and which the stitch connects
+to the end of each chain through a buffer. ``scan_out[15]`` is masked by a
+copy of the lock on ``clk_cfg``, so that no path runs from the ``clk`` lock
+flop into the 1170 ps output budget of that port.
+
+In the flow, where ``scan_en`` is free, the paths from the lock flop through
+the scan enable mask get the multicycle of ``scan_en`` itself (8 capture
+periods for setup). The lock changes only at the end of a power-on walk, where
+the tester holds ``scan_en`` low for 8 cycles after, or when it rises, and from
+that edge ``scan_out`` is held low, so a partial shift is never observed. The
+testbench asserts the first rule in every test. Sign-off holds ``scan_en`` at 0
+in ``func``, where the mask is constant, and at 1 in ``shift``, where the path
+from the lock to the SE pins is timed at 100 MHz.
 
 Mode ``shift`` runs both clock ports at 100 MHz with ``scan_en`` high. A scan
-shift simulation runs every chain and checks that the secret registers hold
-their value and that no bit of theirs appears at ``scan_out``.
-
-The chains still reach plaintext keys in the S5 and S6 registers, the response
-buffer, the spill and fill buffers and the AES state. Closing this would need a
-lock that only a power-on reset input clears, and the block has none. The
-weakness is listed in the Teramo-KSE interface, Scan.
+shift simulation runs the tester sequence, shifts through every chain, checks
+that the secret registers hold their value and that no bit of theirs appears
+at ``scan_out``, and shows that with the lock set a full shift leaves every
+``scan_out`` low.
 
 Floorplan
 ---------
