@@ -10,6 +10,7 @@
     "rtl/kse_clock_gate_secret.sv",
     "rtl/kse_cmd.sv",
     "rtl/kse_dram_axi.sv",
+    "rtl/kse_fixed_and.sv",
     "rtl/kse_gcm.sv",
     "rtl/kse_ghash.sv",
     "rtl/kse_key_sram.sv",
@@ -17,6 +18,7 @@
     "rtl/kse_lookup.sv",
     "rtl/kse_miss_table.sv",
     "rtl/kse_regs.sv",
+    "rtl/kse_scan_lock.sv",
     "rtl/kse_spill_ctrl.sv",
     "rtl/kse_tag_sram.sv",
     "rtl/kse_tag_store.sv"
@@ -42,6 +44,11 @@
   "more_resets": [
     {
       "port": "rst_cfg_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rst_por_n",
       "active": "low",
       "sync": true
     }

@@ -885,7 +885,10 @@ Internal key
 The engine takes ``ikey_key`` in the first cycle with ``ikey_valid`` high after
 ``rst_n`` rises, the tag clear walk included. After ``rst_por_n`` it takes no
 key until the 256-cycle power-on walk has ended, so the first cycle that can
-take one is the first cycle after the walk. Later ``ikey_valid`` cycles are
+take one is the first cycle after the walk. An ``ikey_valid`` pulse inside the
+walk is lost (and keeps the scan lock set), so after a power-on reset the key
+manager must hold ``ikey_valid`` until STATUS.KEY_READY is set, or raise it
+after the walk. Later ``ikey_valid`` cycles are
 ignored until the next reset, and the key manager does not need to hold
 ``ikey_valid`` for more than one cycle. If the key taken differs from the held
 key, the nonce counter is cleared. H is then computed (about 15 cycles) and

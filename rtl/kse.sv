@@ -7,6 +7,7 @@ module kse
   input  logic         clk_cfg,
   input  logic         rst_n,
   input  logic         rst_cfg_n,
+  input  logic         rst_por_n,
 
   input  logic         xts_req_valid,
   output logic         xts_req_ready,
@@ -76,8 +77,41 @@ module kse
   output logic [15:0]  scan_out
 );
 
-  // Chains are stitched after synthesis
-  assign scan_out = 16'd0;
+  // Engine reset
+  // One kept AND cell forms it next to the pins, and the placement step
+  // traces the port gates of the XTS and command outputs back to its output.
+  logic core_rst_n;
+
+  kse_fixed_and u_reset_gate (
+    .a (rst_n),
+    .b (rst_por_n),
+    .y (core_rst_n)
+  );
+
+  // Scan lock
+  // The chain inputs of the output masks are tied low here and connected to
+  // the chain ends when the chains are stitched after synthesis.
+  logic scan_en_internal;
+  logic scan_used;
+  logic power_walk;
+  logic walk_last;
+  logic walk_keys;
+  logic [7:0] walk_row;
+
+  kse_scan_lock u_scan_lock (
+    .clk              (clk),
+    .clk_cfg          (clk_cfg),
+    .rst_por_n        (rst_por_n),
+    .scan_en          (scan_en),
+    .ikey_valid       (ikey_valid),
+    .cmd_valid        (cmd_valid),
+    .dram_rvalid      (dram_rvalid),
+    .walk_last        (walk_last),
+    .scan_tail        (16'd0),
+    .scan_en_internal (scan_en_internal),
+    .scan_used        (scan_used),
+    .scan_out         (scan_out)
+  );
 
   // Register file and its AXI4-Lite front end
   logic        cfg_req;
@@ -111,7 +145,7 @@ module kse
   kse_cfg_axil u_cfg_axil (
     .clk_cfg       (clk_cfg),
     .rst_cfg_n     (rst_cfg_n),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .cfg_awvalid   (cfg_awvalid),
     .cfg_awready   (cfg_awready),
     .cfg_awaddr    (cfg_awaddr),
@@ -141,7 +175,7 @@ module kse
 
   kse_regs u_regs (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (core_rst_n),
     .cfg_req           (cfg_req),
     .cfg_req_write     (cfg_req_write),
     .cfg_req_addr      (cfg_req_addr),
@@ -201,9 +235,14 @@ module kse
 
   kse_tag_store u_tag_store (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
+    .rst_por_n       (rst_por_n),
     .init_done       (init_done),
     .init_done_next  (init_done_next),
+    .power_walk      (power_walk),
+    .walk_last       (walk_last),
+    .walk_keys       (walk_keys),
+    .walk_row        (walk_row),
     .access_read     (tag_read),
     .access_write    (tag_write),
     .access_set      (tag_set),
@@ -241,8 +280,10 @@ module kse
 
   kse_key_store u_key_store (
     .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en_internal),
+    .walk_keys      (walk_keys),
+    .walk_row       (walk_row),
     .access_read    (key_read),
     .access_write   (key_write),
     .access_address (key_address),
@@ -304,8 +345,8 @@ module kse
 
   kse_lookup u_lookup (
     .clk                     (clk),
-    .rst_n                   (rst_n),
-    .scan_en                 (scan_en),
+    .rst_n                   (core_rst_n),
+    .scan_en                 (scan_en_internal),
     .init_done               (init_done),
     .port_open_next          (port_open_next),
     .xts_req_valid           (xts_req_valid),
@@ -403,8 +444,8 @@ module kse
   // Command decoder
   kse_cmd u_cmd (
     .clk                     (clk),
-    .rst_n                   (rst_n),
-    .scan_en                 (scan_en),
+    .rst_n                   (core_rst_n),
+    .scan_en                 (scan_en_internal),
     .port_open_next          (port_open_next),
     .cmd_valid               (cmd_valid),
     .cmd_ready               (cmd_ready),
@@ -449,7 +490,7 @@ module kse
 
   kse_miss_table u_miss_table (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (core_rst_n),
     .s3_capture          (tag_capture),
     .s2_index            (tag_compare_index),
     .s2_set              (tag_compare_set),
@@ -543,8 +584,9 @@ module kse
 
   kse_spill_ctrl u_spill_ctrl (
     .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
+    .rst_n            (core_rst_n),
+    .rst_por_n        (rst_por_n),
+    .scan_en          (scan_en_internal),
     .spill_capture    (spill_capture),
     .spill_key        (s5_key),
     .spill_index      (spill_index),
@@ -600,8 +642,11 @@ module kse
   // AES-256-GCM unit
   kse_gcm u_gcm (
     .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
+    .rst_n          (core_rst_n),
+    .rst_por_n      (rst_por_n),
+    .scan_en        (scan_en_internal),
+    .power_walk     (power_walk),
+    .scan_used      (scan_used),
     .ikey_valid     (ikey_valid),
     .ikey_key       (ikey_key),
     .key_ready      (key_ready),
@@ -625,7 +670,7 @@ module kse
   // DRAM AXI4 manager
   kse_dram_axi u_dram_axi (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .table_base    (table_base),
     .wr_valid      (wr_valid),
     .wr_ready      (wr_ready),

@@ -3,6 +3,7 @@
 module kse_aes (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_por_n,
   input  logic         scan_en,
   input  logic [255:0] key,
   input  logic         start,
@@ -155,13 +156,14 @@ module kse_aes (
 
   kse_clock_gate_secret u_secret_round_key_gate (
     .clk       (clk),
+    .rst_por_n (rst_por_n),
     .enable    (start | busy_q),
     .scan_en   (scan_en),
     .gated_clk (round_key_clk)
   );
 
   always_ff @(posedge round_key_clk) begin
-    secret_round_key_q <= round_key_d;
+    secret_round_key_q <= rst_por_n ? round_key_d : 256'd0;
   end
 
 endmodule

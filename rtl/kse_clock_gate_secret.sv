@@ -2,6 +2,7 @@
 
 module kse_clock_gate_secret (
   input  logic clk,
+  input  logic rst_por_n,
   input  logic enable,
   input  logic scan_en,
   output logic gated_clk
@@ -9,9 +10,10 @@ module kse_clock_gate_secret (
 
   logic functional_enable;
 
-  // Mask the enable with scan_en and tie SE low. The test enable would
-  // force the clock on during shift and change the key and nonce registers.
-  assign functional_enable = enable & ~scan_en;
+  // Mask the enable with the scan enable and tie SE low. The test enable
+  // would force the clock on during shift and change the key and nonce
+  // registers. Open the gate during a power-on reset, which clears them.
+  assign functional_enable = (enable & ~scan_en) | ~rst_por_n;
 
   ICGx2_ASAP7_75t_L u_icg (
     .CLK  (clk),

@@ -3,7 +3,10 @@
 module kse_gcm (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_por_n,
   input  logic         scan_en,
+  input  logic         power_walk,
+  input  logic         scan_used,
   input  logic         ikey_valid,
   input  logic [255:0] ikey_key,
   output logic         key_ready,
@@ -27,6 +30,8 @@ module kse_gcm (
   localparam logic [127:0] LENGTH_BLOCK = {64'd16, 64'd512};
 
   logic         key_taken_q;
+  logic         key_take_q;
+  logic [15:0]  key_differs_q;
   logic         key_changed_q;
   logic         hash_start_q;
   logic         hash_busy_q;
@@ -61,35 +66,52 @@ module kse_gcm (
   logic [127:0] data_block;
 
   // Take the internal key once per reset
-  assign key_take = rst_n && ikey_valid && !key_taken_q;
+  // None is taken in the power-on walk, nor after a scan until the next
+  // power-on reset.
+  assign key_take = rst_n && ikey_valid && !key_taken_q && !power_walk && !scan_used;
 
   kse_clock_gate_secret u_secret_key_gate (
     .clk       (clk),
+    .rst_por_n (rst_por_n),
     .enable    (key_take),
     .scan_en   (scan_en),
     .gated_clk (key_clk)
   );
 
   always_ff @(posedge key_clk) begin
-    secret_key_q <= ikey_key;
+    secret_key_q <= rst_por_n ? ikey_key : 256'd0;
   end
 
   // Compute H = E(K, 0) after the key is taken
   // Hold the hash key during reset, for the same reason as the nonce gate
   assign hash_key_load = rst_n && hash_busy_q && !hash_start_q && aes_done;
 
+  // Compare the new key with the held one in 16-bit groups
+  // The groups are registered at the edge that takes the key and ORed in
+  // the next cycle, because the 256-bit compare from the port in one cycle
+  // left little slack. The case inequality lets a four-state simulation
+  // that starts from an unknown key register report a change instead of an
+  // unknown.
+  always_ff @(posedge clk) begin
+    if (key_take) begin
+      for (int group = 0; group < 16; group++) begin
+        key_differs_q[group] <= ikey_key[16*group +: 16] !== secret_key_q[16*group +: 16];
+      end
+    end
+  end
+
   // Track the key and H
-  // The case inequality lets a four-state simulation that starts from an
-  // unknown key register report a change instead of an unknown.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       key_taken_q   <= 1'b0;
+      key_take_q    <= 1'b0;
       key_changed_q <= 1'b0;
       hash_start_q  <= 1'b0;
       hash_busy_q   <= 1'b0;
       key_ready_q   <= 1'b0;
     end else begin
-      key_changed_q <= key_take && (ikey_key !== secret_key_q);
+      key_take_q    <= key_take;
+      key_changed_q <= key_take_q && (|key_differs_q);
       hash_start_q  <= key_take;
       if (key_take) begin
         key_taken_q <= 1'b1;
@@ -101,15 +123,16 @@ module kse_gcm (
     end
   end
 
-  assign key_ready   = key_ready_q;
-  assign key_ready_next = rst_n && (key_ready_q || (!key_take && hash_key_load));
+  // Hide the key after a scan, which may have loaded key_ready_q
+  assign key_ready   = key_ready_q && !scan_used;
+  assign key_ready_next = rst_n && !scan_used && (key_ready_q || (!key_take && hash_key_load));
   assign key_changed = key_changed_q;
 
   // Sequence the operation
   // AES runs the data counters 2 to 5 and then J0, and holds each result
   // until GHASH takes the matching ciphertext block. The tag mask E(K, J0)
   // stays in the AES state until the last multiply ends.
-  assign op_ready    = key_ready_q && !op_busy_q;
+  assign op_ready    = key_ready && !op_busy_q;
   assign op_accept   = op_valid && op_ready;
   assign block_step  = op_busy_q && aes_done && !aes_block_q[2] && ghash_ready;
   assign length_step = op_busy_q && aes_block_q[2] && !length_started_q && ghash_ready;
@@ -169,6 +192,7 @@ module kse_gcm (
   kse_aes u_aes (
     .clk       (clk),
     .rst_n     (rst_n),
+    .rst_por_n (rst_por_n),
     .scan_en   (scan_en),
     .key       (secret_key_q),
     .start     (aes_start),
@@ -203,6 +227,7 @@ module kse_gcm (
   kse_ghash u_ghash (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_por_n     (rst_por_n),
     .scan_en       (scan_en),
     .hash_key_load (hash_key_load),
     .hash_key      (aes_block_out),

@@ -3,6 +3,7 @@
 module kse_ghash (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_por_n,
   input  logic         scan_en,
   input  logic         hash_key_load,
   input  logic [127:0] hash_key,
@@ -63,13 +64,14 @@ module kse_ghash (
   // Hold the hash key
   kse_clock_gate_secret u_secret_hash_key_gate (
     .clk       (clk),
+    .rst_por_n (rst_por_n),
     .enable    (hash_key_load),
     .scan_en   (scan_en),
     .gated_clk (hash_key_clk)
   );
 
   always_ff @(posedge hash_key_clk) begin
-    secret_hash_key_q <= reflect(hash_key);
+    secret_hash_key_q <= rst_por_n ? reflect(hash_key) : 128'd0;
   end
 
   // Count digit steps

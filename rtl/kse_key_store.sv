@@ -5,6 +5,9 @@ module kse_key_store (
   input  logic         rst_n,
   input  logic         scan_en,
 
+  input  logic         walk_keys,
+  input  logic [7:0]   walk_row,
+
   input  logic         access_read,
   input  logic [3:0]   access_write,
   input  logic [7:0]   access_address,
@@ -15,20 +18,29 @@ module kse_key_store (
   output logic [511:0] s5_key
 );
 
+  // Clear every row in the power-on walk
+  logic [7:0]   sram_address;
+  logic [127:0] sram_data;
+
+  assign sram_address = walk_keys ? walk_row : access_address;
+  assign sram_data = walk_keys ? 128'd0 : write_data;
+
   for (genvar stripe = 0; stripe < 4; stripe++) begin : g_stripe
     logic         chip_enable;
+    logic         write_enable;
     logic [127:0] read_data;
     logic         key_clk;
     logic [127:0] key_q;
 
-    assign chip_enable = rst_n & (access_read | access_write[stripe]);
+    assign write_enable = walk_keys | access_write[stripe];
+    assign chip_enable = rst_n & (access_read | write_enable);
 
     kse_key_sram u_key_sram (
       .clk          (clk),
       .chip_enable  (chip_enable),
-      .write_enable (access_write[stripe]),
-      .address      (access_address),
-      .write_data   (write_data),
+      .write_enable (write_enable),
+      .address      (sram_address),
+      .write_data   (sram_data),
       .read_data    (read_data)
     );
 

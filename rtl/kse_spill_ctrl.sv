@@ -5,6 +5,7 @@ module kse_spill_ctrl
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_por_n,
   input  logic         scan_en,
 
   input  logic         spill_capture,
@@ -103,13 +104,14 @@ module kse_spill_ctrl
 
   kse_clock_gate_secret u_secret_nonce_gate (
     .clk       (clk),
+    .rst_por_n (rst_por_n),
     .enable    (nonce_enable),
     .scan_en   (scan_en),
     .gated_clk (nonce_clk)
   );
 
   always_ff @(posedge nonce_clk) begin
-    if (gcm_key_changed) begin
+    if (!rst_por_n || gcm_key_changed) begin
       secret_nonce_q <= 64'd0;
     end else begin
       secret_nonce_q <= secret_nonce_q + 64'd1;

@@ -5,8 +5,13 @@ module kse_tag_store
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_por_n,
   output logic        init_done,
   output logic        init_done_next,
+  output logic        power_walk,
+  output logic        walk_last,
+  output logic        walk_keys,
+  output logic [7:0]  walk_row,
 
   input  logic        access_read,
   input  logic [3:0]  access_write,
@@ -41,8 +46,11 @@ module kse_tag_store
   // Tag word {parity[1:0], state[2:0], index[15:0]}, even parity:
   // bit 19 covers the index and bit 20 the state, so word 0 is a valid
   // invalid entry.
-  logic [6:0]  walk_set_q;
+  logic [8:0]  walk_q;
+  logic        power_walk_q;
+  logic        walk_done;
   logic        walking;
+  logic        walk_tags;
   logic [5:0]  sram_address;
   logic [20:0] sram_word;
   logic [20:0] read_word [4];
@@ -58,27 +66,44 @@ module kse_tag_store
   logic        pick_three;
 
   // Clear walk after reset
-  assign walking = ~walk_set_q[6];
-  assign init_done = walk_set_q[6];
-  assign init_done_next = rst_n & (walk_set_q[6] | (walk_set_q == 7'd63));
+  // A core reset walks the 64 tag sets. A power-on reset walks the 256 key
+  // SRAM rows as well, the tags in its first 64 cycles, and a core reset in
+  // that walk starts it again with all 256 rows still to clear.
+  assign walk_done = walk_q[8] | (~power_walk_q & walk_q[6]);
+  assign walking = ~walk_done;
+  assign walk_tags = walking & ~walk_q[8] & ~walk_q[7] & ~walk_q[6];
+  assign walk_last = rst_n & power_walk_q & (walk_q == 9'd255);
+  assign init_done = walk_done;
+  assign init_done_next = rst_n & (walk_done | walk_last | (~power_walk_q & (walk_q == 9'd63)));
+  assign power_walk = power_walk_q;
+  assign walk_keys = power_walk_q & walking;
+  assign walk_row = walk_q[7:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walk_set_q <= 7'd0;
+      walk_q <= 9'd0;
     end else if (walking) begin
-      walk_set_q <= walk_set_q + 7'd1;
+      walk_q <= walk_q + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_por_n) begin
+      power_walk_q <= 1'b1;
+    end else if (walk_last) begin
+      power_walk_q <= 1'b0;
     end
   end
 
   // Drive the SRAM pins
-  assign sram_address = walking ? walk_set_q[5:0] : access_set;
-  assign sram_word = walking ? 21'd0 : {^access_state, ^access_index, access_state, access_index};
+  assign sram_address = walk_tags ? walk_q[5:0] : access_set;
+  assign sram_word = walk_tags ? 21'd0 : {^access_state, ^access_index, access_state, access_index};
 
   for (genvar way = 0; way < 4; way++) begin : g_way
     logic chip_enable;
     logic write_enable;
 
-    assign write_enable = walking | access_write[way];
+    assign write_enable = walk_tags | access_write[way];
     assign chip_enable = rst_n & (write_enable | access_read);
 
     kse_tag_sram u_tag_sram (
