@@ -387,9 +387,9 @@ The internal key register, the AES key schedule, H and the nonce counter are
 not reset by ``rst_n``, and ``rst_por_n`` clears them. The engine takes
 ``ikey_key`` after each reset and clears the counter only when the key differs
 from the one it holds. The compare is split in 16 groups of 16 bits, whose
-results are registered at the edge that takes the key and ORed in the next
-cycle, because the 256-bit compare from the port in one cycle left about
-11 ps at the slow corner. The counter therefore clears one cycle after the
+results are registered in every cycle and ORed in the cycle after a take,
+because the 256-bit compare from the port in one cycle left about 11 ps at the
+slow corner. The counter therefore clears one cycle after the
 take, long before H is ready and the first seal can start. The compare is
 written so that an unknown held key in a four-state simulation counts as
 different.
@@ -487,8 +487,8 @@ Scan
 Every flop is a scan flop (``SDFH*``, output QN, so chains invert) except the
 secret registers (``secret_key_q``, ``secret_round_key_q``,
 ``secret_hash_key_q`` and ``secret_nonce_q``) and the four flops of the scan
-lock in ``kse_scan_lock`` (``noscan_*``). The flops are swapped after
-synthesis by a script that finds both groups by name, and the chains are
+lock in ``kse_scan_lock``. The flops are swapped after synthesis by a script
+that finds both groups by name (``secret_`` and the unit ``u_scan_lock``), and the chains are
 stitched by placement and then ordered again, leaf by leaf, once the clock
 tree is built, so that most shift paths join two flops on one leaf. There are
 16 chains. Chains 0 to 14 hold the ``clk`` flops, split evenly, and chain 15

@@ -86,17 +86,14 @@ module kse_gcm (
   // Hold the hash key during reset, for the same reason as the nonce gate
   assign hash_key_load = rst_n && hash_busy_q && !hash_start_q && aes_done;
 
-  // Compare the new key with the held one in 16-bit groups
-  // The groups are registered at the edge that takes the key and ORed in
-  // the next cycle, because the 256-bit compare from the port in one cycle
-  // left little slack. The case inequality lets a four-state simulation
-  // that starts from an unknown key register report a change instead of an
-  // unknown.
+  // Compare the port with the held key in 16-bit groups
+  // The groups are registered in every cycle and ORed in the cycle after a
+  // take, because the 256-bit compare from the port in one cycle left little
+  // slack. The case inequality lets a four-state simulation that starts from
+  // an unknown key register report a change instead of an unknown.
   always_ff @(posedge clk) begin
-    if (key_take) begin
-      for (int group = 0; group < 16; group++) begin
-        key_differs_q[group] <= ikey_key[16*group +: 16] !== secret_key_q[16*group +: 16];
-      end
+    for (int group = 0; group < 16; group++) begin
+      key_differs_q[group] <= ikey_key[16*group +: 16] !== secret_key_q[16*group +: 16];
     end
   end
 
@@ -125,7 +122,9 @@ module kse_gcm (
 
   // Hide the key after a scan, which may have loaded key_ready_q
   assign key_ready   = key_ready_q && !scan_used;
-  assign key_ready_next = rst_n && !scan_used && (key_ready_q || (!key_take && hash_key_load));
+  // H is loaded only after a take, so no take can meet the load and the
+  // internal key port stays off the path to the port readies.
+  assign key_ready_next = rst_n && !scan_used && (key_ready_q || hash_key_load);
   assign key_changed = key_changed_q;
 
   // Sequence the operation

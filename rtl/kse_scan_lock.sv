@@ -15,7 +15,7 @@ module kse_scan_lock (
   output logic [15:0] scan_out
 );
 
-  // The noscan_ prefix keeps these flops off the chains
+  // Every flop of this unit is kept off the chains
   logic noscan_lock_q;
   logic noscan_relock_q;
   logic noscan_scan_used_q;
