@@ -265,6 +265,8 @@ class Check:
                     loads.append(inst)
                 elif re.match(r"^(BUF|INV|HB)", cell) and pin == "A":
                     pending.append(inst.findITerm("Y").getNet())
+                elif cell.startswith("AND2") and pin == "A":
+                    pending.append(inst.findITerm("Y").getNet())
             for bterm in current.getBTerms():
                 if bterm.getIoType() == "OUTPUT":
                     loads.append(bterm)
@@ -336,7 +338,7 @@ class Check:
             cell = inst.getMaster().getName()
             if cell.startswith("SDFH") and inst.getName() not in on_chain:
                 problems.append(f"scan flop {plain(inst.getName())} is on no chain")
-            if cell.startswith(("SDFH", "DFF")) and inst.getName() not in on_chain:
+            if cell.startswith(("SDFH", "DFF")) and inst.getName() not in on_chain and not inst.getName().startswith("u_scan_lock."):
                 if self.clock_port(inst.findITerm("CLK").getNet(), cache) == "clk_cfg":
                     problems.append(f"clk_cfg flop {plain(inst.getName())} is not on chain 15")
             if cell.startswith("SDFH") and "secret_" in inst.getName():
@@ -344,6 +346,95 @@ class Check:
         summary = f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, " \
                   f"{len(on_chain)} flops in all"
         self.report("scan chains", problems, summary)
+
+    def driver(self, net):
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                return iterm.getInst()
+        return None
+
+    def source_behind(self, net):
+        # Follow buffers and inverters back to a port name or a non-buffer cell
+        for _ in range(64):
+            if net is None:
+                return None
+            for bterm in net.getBTerms():
+                return plain(bterm.getName())
+            inst = self.driver(net)
+            if inst is None:
+                return None
+            if not re.match(r"^(BUF|INV|HB)", inst.getMaster().getName()):
+                return inst
+            net = inst.findITerm("A").getNet()
+        return None
+
+    def check_scan_lock(self):
+        problems = []
+        lock_flops = [inst for inst in self.block.getInsts() if inst.getName().startswith("u_scan_lock.")
+                      and inst.getMaster().getName().startswith(("DFF", "SDF"))]
+        for inst in lock_flops:
+            if not inst.getMaster().getName().startswith("DFF"):
+                problems.append(f"lock flop {plain(inst.getName())} is a {inst.getMaster().getName()}, not a plain flop")
+        if len(lock_flops) != 4:
+            problems.append(f"{len(lock_flops)} flops in the scan lock, not 4")
+
+        # Every SE pin and clock gate test enable hangs on the mask of scan_en
+        masks = set()
+        for inst in self.block.getInsts():
+            cell = inst.getMaster().getName()
+            if not cell.startswith(("SDFH", "ICG")):
+                continue
+            net = inst.findITerm("SE").getNet()
+            source = self.source_behind(net)
+            if cell.startswith("ICG") and isinstance(source, odb.dbInst) and source.getMaster().getName().startswith("TIELO"):
+                continue
+            if not isinstance(source, odb.dbInst) or not source.getMaster().getName().startswith("AND2"):
+                problems.append(f"SE of {plain(inst.getName())} comes from {source if isinstance(source, str) else 'no lock mask'}")
+                continue
+            masks.add(source.getName())
+        if len(masks) != 1:
+            problems.append(f"SE pins hang on {len(masks)} AND gates, not on one scan enable mask")
+        else:
+            mask = self.block.findInst(next(iter(masks)))
+            inputs = [self.source_behind(mask.findITerm(pin).getNet()) for pin in ("A", "B")]
+            if "scan_en" not in inputs or not any(isinstance(source, odb.dbInst) and "noscan_lock" in source.getName()
+                                                  for source in inputs):
+                problems.append(f"the scan enable mask {plain(mask.getName())} is not scan_en AND NOT lock")
+
+        # Every scan_out is masked by the lock, chain 15 by its clk_cfg copy
+        ports = {plain(bterm.getName()): bterm for bterm in self.block.getBTerms()}
+        for chain in range(CHAIN_COUNT):
+            bterm = ports.get(f"scan_out[{chain}]")
+            source = self.driver(bterm.getNet()) if bterm and bterm.getNet() else None
+            if source is not None and re.match(r"^(BUF|INV|HB)", source.getMaster().getName()):
+                source = self.source_behind(source.findITerm("A").getNet())
+            if not isinstance(source, odb.dbInst) or not source.getMaster().getName().startswith("AND2"):
+                problems.append(f"scan_out[{chain}] is not driven by a lock mask")
+                continue
+            lock = self.source_behind(source.findITerm("B").getNet())
+            expected = "noscan_cfg_lock" if chain == CHAIN_COUNT - 1 else "noscan_lock"
+            if not isinstance(lock, odb.dbInst) or expected not in lock.getName():
+                problems.append(f"scan_out[{chain}] mask is not gated by {expected}")
+        self.report("scan lock", problems, f"{len(lock_flops)} lock flops off the chains, "
+                    f"every SE pin behind the mask, {CHAIN_COUNT} scan_out masks")
+
+    def check_resets(self):
+        problems = []
+        boxes = {}
+        for name in ("rst_n", "rst_por_n"):
+            bterm = self.block.findBTerm(name)
+            if bterm is None or not bterm.getBPins():
+                problems.append(f"{name} is missing or not placed")
+                continue
+            box = bterm.getBPins()[0].getBoxes()[0]
+            boxes[name] = box
+            if "south" not in self.side_of(box):
+                problems.append(f"{name} is not on the south edge")
+        if len(boxes) == 2:
+            gap = abs(boxes["rst_n"].xMin() - boxes["rst_por_n"].xMin()) / self.dbu
+            if gap > 2.0:
+                problems.append(f"rst_por_n is {gap:.2f} um from rst_n, not beside it")
+        self.report("reset pins", problems, "rst_n and rst_por_n side by side on the south edge")
 
     def check_layers(self):
         problems = []
@@ -382,6 +473,8 @@ class Check:
         self.check_pins()
         self.check_macros()
         self.check_chains()
+        self.check_scan_lock()
+        self.check_resets()
         self.check_layers()
         if self.failures:
             print(f"check_floorplan: FAILED {self.failures} checks", flush=True)
@@ -455,7 +548,26 @@ def selftest(args):
         encoder.addPoint(die.xMax() - 10000, die.yMax() - 10000)
         encoder.end()
 
+    def scan_enable_unmasked(block):
+        flop = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))
+        port_net = block.findBTerm("scan_en").getNet()
+        flop.findITerm("SE").disconnect()
+        flop.findITerm("SE").connect(port_net)
+
+    def reset_pin_moved(block):
+        bterm = block.findBTerm("rst_por_n")
+        bpin = bterm.getBPins()[0]
+        box = bpin.getBoxes()[0]
+        layer = box.getTechLayer()
+        width = box.xMax() - box.xMin()
+        odb.dbBPin_destroy(bpin)
+        bpin = odb.dbBPin_create(bterm)
+        odb.dbBox_create(bpin, layer, box.xMin() + 20000, box.yMin(), box.xMin() + 20000 + width, box.yMax())
+        bpin.setPlacementStatus("PLACED")
+
     cases = [("macro flipped", flip_macro, "is R0, not MY"),
+             ("SE pin on the scan_en port", scan_enable_unmasked, "comes from scan_en"),
+             ("rst_por_n away from rst_n", reset_pin_moved, "not beside it"),
              ("wire in keep-out", wire_in_keepout, "has a wire in the keep-out"),
              ("cell in keep-out", cell_in_keepout, "  instance "),
              ("XTS pin on the east edge", pin_on_wrong_side, "edge, not west"),

@@ -248,11 +248,11 @@ set dram_pins [concat [ports dram_ar*] [ports dram_r*] [ports dram_aw*] [ports d
 place_pin_row $dram_pins east M4 $edge_margin [expr {$ky1 - $edge_margin}]
 
 # Place command pins on the south edge under the key SRAMs
-# The core clock and reset sit among them, at the middle of the key SRAM row, which is
+# The core clock and the two engine resets sit among them, at the middle of the key SRAM row, which is
 # near the centre of the flops that the tree must reach.
 set cmd_pins [ports cmd_*]
 set half [expr {[llength $cmd_pins] / 2}]
-set south_pins [concat [lrange $cmd_pins 0 [expr {$half - 1}]] clk rst_n [lrange $cmd_pins $half end]]
+set south_pins [concat [lrange $cmd_pins 0 [expr {$half - 1}]] clk rst_n rst_por_n [lrange $cmd_pins $half end]]
 place_pin_row $south_pins south M5 $m0_x $key_east
 
 # Place scan and AXI4-Lite pins on the south edge to the east

@@ -104,10 +104,10 @@ set_output_delay {*}$cfg -max 1000 $cfg_outputs
 set_output_delay {*}$cfg -min 0 $cfg_outputs
 
 # Resets come from the controller's reset flops on the same clocks. Give
-# rst_n 400 ps so that its buffer tree to every engine flop keeps about
-# 700 ps, and rst_cfg_n the AXI4-Lite budget of its own clock.
-set_input_delay {*}$core -max 400 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+# rst_n and rst_por_n 400 ps so that the engine's reset tree to every flop
+# keeps about 700 ps, and rst_cfg_n the AXI4-Lite budget of its own clock.
+set_input_delay {*}$core -max 400 [get_ports {rst_n rst_por_n}]
+set_input_delay {*}$core -min 0 [get_ports {rst_n rst_por_n}]
 set_input_delay {*}$cfg -max 1000 [get_ports rst_cfg_n]
 set_input_delay {*}$cfg -min 0 [get_ports rst_cfg_n]
 
@@ -127,6 +127,22 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 if {!([info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)])} {
   set_multicycle_path -setup -end 8 -from [get_ports scan_en]
   set_multicycle_path -hold -end 7 -from [get_ports scan_en]
+}
+
+# Give the scan lock's path into the same tree the same eight periods. The
+# internal scan enable is scan_en AND NOT lock, and the lock changes only at
+# the end of a power-on walk, where the tester holds scan_en low for 8 cycles
+# after, or when it rises, and then scan_out is held low from that edge, so a
+# partial shift is never observed. The testbench asserts the tester rule in
+# every run. Sign-off times this path in shift mode, at 100 MHz.
+if {!([info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)])} {
+  set scan_lock [get_cells *noscan_lock*]
+  set scan_enable_mask [get_pins {u_scan_lock.u_enable_gate.u_and/Y}]
+  if {[llength $scan_lock] != 1 || [llength $scan_enable_mask] != 1} {
+    error "kse_func.sdc: expected one scan lock flop and one scan enable mask, found [llength $scan_lock] and [llength $scan_enable_mask]"
+  }
+  set_multicycle_path -setup -end 8 -from $scan_lock -through $scan_enable_mask
+  set_multicycle_path -hold -end 7 -from $scan_lock -through $scan_enable_mask
 }
 
 # Scan ports. They carry nothing in this mode, but chain 15 holds the clk_cfg

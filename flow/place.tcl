@@ -72,24 +72,75 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
-# Give the reset-gated port outputs their own branch of rst_n
-# The XTS and command readies and valids are gated with rst_n right at the
-# port, so they are low in the first cycle of a reset.
+# Give the reset-gated port outputs their own branch of the engine reset
+# The XTS and command readies and valids are gated with the engine reset
+# (rst_n AND rst_por_n, one kept AND cell) right at the port, so they are low
+# in the first cycle of a reset.
 # Left on the main reset net, these gates sit at the far end of a tree of about
 # 7,700 loads and missed their budget by up to 390 ps. Each reset input of those
-# gates is moved to a buffer or an inverter fed straight from the port, keeping
-# the polarity of the buffers and inverters that synthesis put in between.
-proc reset_trace {iterm} {
+# gates is moved to a buffer or an inverter fed straight from the AND cell,
+# keeping the polarity of the buffers and inverters that synthesis put in between.
+proc port_behind {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set reset_gate ""
+foreach inst [$block getInsts] {
+  if {[string match AND2* [[$inst getMaster] getName]]} {
+    set inputs [lsort [list [port_behind [[$inst findITerm A] getNet]] [port_behind [[$inst findITerm B] getNet]]]]
+    if {$inputs eq {rst_n rst_por_n}} {
+      set reset_gate $inst
+    }
+  }
+}
+if {$reset_gate eq ""} {
+  puts "place: ERROR: found no AND cell of rst_n and rst_por_n"
+  exit 1
+}
+set reset_net [[$reset_gate findITerm Y] getNet]
+
+# Feed the AND cell straight from the two ports, ahead of their input
+# buffers. The buffer of rst_por_n also drives the clear of the 704 secret
+# flops, and behind it the port gates missed their budget by 270 ps at the
+# placement estimate.
+# An input buffer left with no load (that of rst_n) is removed.
+foreach pin {A B} {
+  set iterm [$reset_gate findITerm $pin]
+  set feed [$iterm getNet]
+  set port [$block findBTerm [port_behind $feed]]
+  $iterm disconnect
+  $iterm connect [$port getNet]
+  if {[llength [$feed getITerms]] == 1 && [llength [$feed getBTerms]] == 0} {
+    set buffer [[lindex [$feed getITerms] 0] getInst]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $feed
+  }
+}
+
+proc reset_trace {iterm reset_net} {
   set parity 0
   for {set depth 0} {$depth < 32} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       return {}
     }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "rst_n"} {
-        return [list $parity]
-      }
+    if {$net eq $reset_net} {
+      return [list $parity]
     }
     set driver ""
     foreach candidate [$net getITerms] {
@@ -112,16 +163,14 @@ proc reset_trace {iterm} {
   return {}
 }
 
-set reset_port [$block findBTerm rst_n]
-set reset_net [$reset_port getNet]
-set port_box [lindex [[lindex [$reset_port getBPins] 0] getBoxes] 0]
+lassign [$reset_gate getLocation] gate_x gate_y
 set branch_nets {}
 foreach {parity master_name} {0 BUFx4_ASAP7_75t_L 1 INVx3_ASAP7_75t_L} {
   set branch_inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] rst_n_port_branch_$parity]
   set branch_net [odb::dbNet_create $block rst_n_port_branch_net_$parity]
   [$branch_inst findITerm A] connect $reset_net
   [$branch_inst findITerm Y] connect $branch_net
-  $branch_inst setLocation [$port_box xMin] [expr {[$port_box yMax] + 1000}]
+  $branch_inst setLocation $gate_x [expr {$gate_y + 1000}]
   $branch_inst setPlacementStatus PLACED
   lappend branch_nets $branch_net
 }
@@ -141,7 +190,7 @@ foreach port_name {xts_req_ready xts_rsp_valid cmd_ready cmd_rsp_valid} {
       if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
         continue
       }
-      set trace [reset_trace $input]
+      set trace [reset_trace $input $reset_net]
       if {[llength $trace]} {
         $input disconnect
         $input connect [lindex $branch_nets [lindex $trace 0]]
@@ -161,7 +210,7 @@ if {$moved < 4} {
   puts "place: ERROR: only $moved reset-gated port inputs found"
   exit 1
 }
-puts "place: rst_n branch drives $moved port gate inputs"
+puts "place: engine reset branch drives $moved port gate inputs"
 
 # Give every tie load a tie cell of its own, since repair leaves tie nets alone
 foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {

@@ -128,7 +128,8 @@ lappend chains [list 15 clk_cfg [scan_serpentine [dict get $groups clk_cfg] 2]]
 
 # Stitch each chain from scan_in to scan_out. SDFH has only QN, so the
 # chain inverts at every flop and scan_out shows scan_in inverted when the
-# chain is odd in length.
+# chain is odd in length. The chain ends on the lock's mask gate, which holds
+# scan_out low while the lock is set.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set chain_lines {}
 set order_lines {}
@@ -146,33 +147,59 @@ foreach entry $chains {
     incr position
   }
 
-  # Free scan_out from its tie. A tie net shared with other loads keeps them
-  # and the port moves to a net of its own.
+  # Find the lock's mask gate on scan_out. Its chain input is tied low in
+  # the RTL and is freed from the tie here.
+  # Synthesis may have put a buffer between the gate and the port.
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set port_net [$port getNet]
-  set driver ""
-  set loads 0
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
+  set mask ""
+  set net [$port getNet]
+  for {set depth 0} {$depth < 4 && $mask eq ""} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set cell [[$driver getMaster] getName]
+    if {[string match AND2* $cell]} {
+      set mask $driver
+    } elseif {[regexp {^(BUF|HB)} $cell]} {
+      set net [[$driver findITerm A] getNet]
     } else {
-      incr loads
+      break
     }
   }
-  if {$loads > 0 || [llength [$port_net getBTerms]] > 1} {
-    $port disconnect
-    set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
-    $port connect $port_net
-  } elseif {$driver ne ""} {
-    $driver disconnect
-    scan_remove_idle [$driver getInst]
+  if {$mask eq ""} {
+    puts "scan_stitch: ERROR: scan_out\[$chain\] is not driven by the lock's AND gate"
+    exit 1
   }
+  set tail [$mask findITerm A]
+  set tie_net [$tail getNet]
+  set tie ""
+  if {$tie_net ne "NULL"} {
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tie [$iterm getInst]
+      }
+    }
+  }
+  if {$tie eq "" || ![string match TIELO* [[$tie getMaster] getName]]} {
+    puts "scan_stitch: ERROR: the chain input of [$mask getName] is not tied low"
+    exit 1
+  }
+  $tail disconnect
+  scan_remove_idle $tie
 
-  # Drive scan_out from the last flop through a buffer placed beside it
+  # Drive the mask from the last flop through a buffer placed beside it
   set last [lindex $flops end 0]
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  set tail_net [odb::dbNet_create $block "scan_tail_net_$chain"]
   [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $port_net
+  [$buffer findITerm Y] connect $tail_net
+  $tail connect $tail_net
   $buffer setLocation {*}[$last getLocation]
   $buffer setPlacementStatus PLACED
 

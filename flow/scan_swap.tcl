@@ -6,11 +6,44 @@ read_db $in_db
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set scan_en [$block findNet scan_en]
-if {$scan_en eq "NULL"} {
-  puts "scan_swap: ERROR: no scan_en net"
+# Find the internal scan enable, the output of the lock's mask on scan_en
+# Every test enable of the ordinary clock gates is on it already, and the SE
+# pins of the scan flops join it here.
+set scan_en_port [$block findBTerm scan_en]
+if {$scan_en_port eq "NULL" || [$scan_en_port getNet] eq "NULL"} {
+  puts "scan_swap: ERROR: no scan_en port net"
   exit 1
 }
+set scan_en ""
+foreach iterm [[$scan_en_port getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match AND2* [[$inst getMaster] getName]]} {
+    set output [[$inst findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[string match ICG* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "SE"} {
+        set scan_en $output
+      }
+    }
+  }
+}
+if {$scan_en eq ""} {
+  puts "scan_swap: ERROR: found no AND gate on scan_en that drives a clock gate's SE pin"
+  exit 1
+}
+set gate_enables 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable_net [[$inst findITerm SE] getNet]
+  if {$enable_net eq $scan_en} {
+    incr gate_enables
+  } elseif {$enable_net ne "NULL" && [llength [$enable_net getBTerms]]} {
+    puts "scan_swap: ERROR: clock gate [$inst getName] takes its test enable from a port"
+    exit 1
+  }
+}
+puts "scan_swap: internal scan enable [$scan_en getName] drives $gate_enables clock gate test enables"
 
 # Swap each plain flop for the scan flop of the same drive and Vt. SDFH has
 # the same CLK, D and QN pins as DFFHQN, so only SE and SI are new. SI takes
@@ -29,8 +62,8 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
 
-  # Keep the secret registers off the chains
-  if {[string match *secret_* $name]} {
+  # Keep the secret registers and the flops of the scan lock off the chains
+  if {[string match *secret_* $name] || [string match u_scan_lock.* $name]} {
     lappend kept $name
     continue
   }
@@ -73,13 +106,19 @@ dict for {pair count} $swapped {
   puts [format "scan_swap: %6d %s" $count $pair]
   incr total $count
 }
-puts [format "scan_swap: %d flops swapped, %.1f um2 added, %d secret flops kept plain" $total $added_area [llength $kept]]
+set lock_flops [llength [lsearch -all $kept u_scan_lock.*]]
+puts [format "scan_swap: %d flops swapped, %.1f um2 added, %d secret and %d lock flops kept plain" \
+  $total $added_area [expr {[llength $kept] - $lock_flops}] $lock_flops]
 if {$total == 0} {
   puts "scan_swap: ERROR: no flop was swapped"
   exit 1
 }
-if {[llength $kept] == 0} {
+if {[llength $kept] == $lock_flops} {
   puts "scan_swap: ERROR: found no secret_ register to keep off the chains"
+  exit 1
+}
+if {$lock_flops != 4} {
+  puts "scan_swap: ERROR: found $lock_flops flops in the scan lock, not 4"
   exit 1
 }
 

@@ -14,6 +14,7 @@ module scan_shift_tb;
   logic         shift_clocks = 1'b0;
   logic         rst_n = 1'b0;
   logic         rst_cfg_n = 1'b0;
+  logic         rst_por_n = 1'b0;
 
   logic         xts_req_valid = 1'b0;
   logic         xts_req_ready;
@@ -117,9 +118,48 @@ module scan_shift_tb;
     ikey_key = '0;
   endtask
 
+  // Power-on reset and the 256-cycle walk, with every key input held low
+  task automatic power_on_reset();
+    $display("scan_shift: power-on reset in cycle %0d", cycle);
+    rst_por_n = 1'b0;
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    repeat (8) @(negedge clk);
+    rst_por_n = 1'b1;
+    rst_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    repeat (256 + 16) @(negedge clk);
+    $display("scan_shift: power-on walk over in cycle %0d", cycle);
+  endtask
+
+  // Shift every chain from the pattern file and record scan_out
+  // Switch while clk_cfg is low, so that chain 15 also shifts at the first edge.
+  task automatic shift(input string label);
+    while (clk_cfg !== 1'b0) begin
+      @(negedge clk);
+    end
+    scan_en = 1'b1;
+    shift_clocks = 1'b1;
+    $display("scan_shift: %s shift of %0d cycles on %0d chains from cycle %0d", label, SHIFT_CYCLES, CHAIN_COUNT, cycle);
+    for (int step = 0; step < SHIFT_CYCLES; step++) begin
+      for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+        streams[chain][step] = scan_out[chain];
+      end
+      scan_in = patterns[step];
+      @(negedge clk);
+      if (step % 200 == 199) begin
+        $display("scan_shift: %0d shift cycles done", step + 1);
+      end
+    end
+    scan_en = 1'b0;
+    shift_clocks = 1'b0;
+    scan_in = '0;
+    repeat (16) @(negedge clk);
+  endtask
+
   // Stop a run that hangs
   initial begin
-    #(2 * HALF_PERIOD * (SHIFT_CYCLES + 2000));
+    #(2 * HALF_PERIOD * (2 * SHIFT_CYCLES + 3000));
     $display("scan_shift: ERROR: time-out in cycle %0d", cycle);
     $display("SCAN_SHIFT ERROR");
     $finish;
@@ -134,51 +174,25 @@ module scan_shift_tb;
     end
     $readmemh(pattern_file, patterns);
 
-    // Reset the block functionally
-    $display("scan_shift: functional reset, scan_en low");
-    repeat (8) @(negedge clk);
-    rst_n = 1'b1;
-    rst_cfg_n = 1'b1;
-    repeat (80) @(negedge clk);
-
-    // Load the internal key twice, with a core reset between. The netlist
-    // compares the new key with the held one by a plain inequality, so the
-    // first load from unknown flops leaves the nonce unknown. The second
-    // load differs from the first in every bit and clears it.
-    give_key(~INTERNAL_KEY);
-    repeat (60) @(negedge clk);
-    $display("scan_shift: core reset in cycle %0d", cycle);
-    rst_n = 1'b0;
-    repeat (8) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (80) @(negedge clk);
-    give_key(INTERNAL_KEY);
-    repeat (60) @(negedge clk);
+    // Tester sequence: power-on reset, walk, then shift with the lock clear
+    power_on_reset();
     $display("SECRET_BEFORE %b", secret_bits);
-
-    // Switch to shift clocks with scan_en high. Switch while clk_cfg is low,
-    // so that chain 15 also shifts at the first edge.
-    while (clk_cfg !== 1'b0) begin
-      @(negedge clk);
-    end
-    scan_en = 1'b1;
-    shift_clocks = 1'b1;
-    $display("scan_shift: shifting %0d cycles on %0d chains from cycle %0d", SHIFT_CYCLES, CHAIN_COUNT, cycle);
-
-    // Drive each pattern word before a rising edge and record scan_out first
-    for (int step = 0; step < SHIFT_CYCLES; step++) begin
-      for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
-        streams[chain][step] = scan_out[chain];
-      end
-      scan_in = patterns[step];
-      @(negedge clk);
-      if (step % 100 == 99) begin
-        $display("scan_shift: %0d shift cycles done", step + 1);
-      end
-    end
+    shift("unlocked");
     $display("SECRET_AFTER %b", secret_bits);
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
       $display("STREAM %0d %b", chain, streams[chain]);
+    end
+
+    // Power-on reset again, take the internal key, which sets the lock, and
+    // let H be computed. A full shift must then leave every scan_out low.
+    power_on_reset();
+    give_key(INTERNAL_KEY);
+    repeat (60) @(negedge clk);
+    $display("SECRET_LOCKED_BEFORE %b", secret_bits);
+    shift("locked");
+    $display("SECRET_LOCKED_AFTER %b", secret_bits);
+    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+      $display("LOCKED_STREAM %0d %b", chain, streams[chain]);
     end
     $display("SCAN_SHIFT DONE");
     $finish;

@@ -11,6 +11,7 @@ module xcheck_reset_tb;
   logic         clk_cfg = 1'b0;
   logic         rst_n = 1'b0;
   logic         rst_cfg_n = 1'b0;
+  logic         rst_por_n = 1'b0;
 
   logic         xts_req_valid = 1'b0;
   logic         xts_req_ready;
@@ -167,6 +168,16 @@ module xcheck_reset_tb;
     rst_n = 1'b1;
   endtask
 
+  // Hold rst_por_n low for exactly four clk edges, then let the walk run
+  task automatic power_on_reset();
+    @(negedge clk);
+    rst_por_n = 1'b0;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_por_n = 1'b1;
+    repeat (256) @(negedge clk);
+  endtask
+
   // Hold rst_cfg_n low for exactly two clk_cfg edges
   task automatic cfg_reset();
     @(negedge clk);
@@ -233,14 +244,15 @@ module xcheck_reset_tb;
   int          failures = 0;
 
   initial begin
-    // Power up with both resets low at their minimum lengths
-    $display("xcheck_reset: power-up, rst_n for 4 clk edges and rst_cfg_n for 2 clk_cfg edges");
+    // Power up with the three resets low at their minimum lengths
+    $display("xcheck_reset: power-up, rst_n and rst_por_n for 4 clk edges and rst_cfg_n for 2 clk_cfg edges");
     fork
       begin
         repeat (4) @(posedge clk);
         checking = 1'b1;
         @(negedge clk);
         rst_n = 1'b1;
+        rst_por_n = 1'b1;
       end
       begin
         repeat (2) @(posedge clk_cfg);
@@ -249,7 +261,7 @@ module xcheck_reset_tb;
       end
     join
     $display("xcheck_reset: resets released in cycle %0d, checking every cycle from the last reset edge", cycle);
-    run(100);
+    run(300);
 
     // Take the internal key, then enable the engine and read STATUS
     $display("xcheck_reset: ikey_valid in cycle %0d", cycle);
@@ -262,7 +274,7 @@ module xcheck_reset_tb;
       $display("xcheck_reset: FAIL: STATUS shows no KEY_READY and INIT_DONE, so the run did not reach an idle engine");
       failures++;
     end
-    run(RUN_CYCLES - 160);
+    run(RUN_CYCLES - 360);
     $display("xcheck_reset: %0d cycles after power-up reset", cycle);
 
     // Apply each reset alone at its minimum length, still checking
@@ -274,6 +286,18 @@ module xcheck_reset_tb;
     $display("xcheck_reset: rst_cfg_n alone in cycle %0d", cycle);
     cfg_reset();
     cfg_write(12'h000, 32'h1);
+    run(100);
+    $display("xcheck_reset: rst_por_n alone in cycle %0d, then the power-on walk", cycle);
+    power_on_reset();
+    give_key(256'h603deb10_15ca71be_2b73aef0_857d7781_1f352c07_3b6108d7_2d9810a3_0914dff4);
+    run(60);
+    cfg_write(12'h000, 32'h1);
+    cfg_read(12'h00C, status);
+    $display("xcheck_reset: STATUS 0x%08h in cycle %0d", status, cycle);
+    if (status[1:0] !== 2'b11) begin
+      $display("xcheck_reset: FAIL: STATUS shows no KEY_READY and INIT_DONE after the power-on reset");
+      failures++;
+    end
     run(100);
 
     if (ready_cycle < 0) begin

@@ -30,7 +30,7 @@ model = ["tb/models/fakeram7_64x21.sv", "tb/models/kse_sram_fault_pkg.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into 16 chains after global placement, so the RTL ties scan_out low"
+reason = "scan flops are swapped in and stitched into 16 chains after global placement, so in the RTL each scan_out is the scan lock mask of a chain input tied low"
 
 # Seven-metal technology, written into build/ by flow/make_platform.py
 [platform]
@@ -56,6 +56,11 @@ rcx = "build/platform/asap7_m7/rcx_patterns.rules"
 # Ports that the locked limits leave open
 [[timing.port]]
 name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "rst_por_n"
 modes = ["func"]
 input_ns = [0.0, 0.40]
 
