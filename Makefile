@@ -34,13 +34,33 @@ signoff: final
 # Each timing model is written in a session of its own, since a session with
 # several corners gives every model the slow clock to output.
 VIEW_DIR := build/kse/views
+VIEW_INPUTS := build/kse/6_final.odb build/kse/6_final.spef flow/views.tcl
+VIEW_SESSION = PLATFORM_DIR=build/platform/asap7_m7 IN_DB=build/kse/6_final.odb SPEF=build/kse/6_final.spef \
+  VIEW_DIR=$(VIEW_DIR) openroad -no_splash -exit -threads $(CORES) flow/views.tcl
 
-views: $(foreach corner,SS TT FF,$(VIEW_DIR)/kse_$(corner).lib) $(VIEW_DIR)/kse.gds
+views: $(foreach corner,SS TT FF,$(VIEW_DIR)/kse_$(corner).lib) $(VIEW_DIR)/kse.lef $(VIEW_DIR)/kse.sdc \
+  $(VIEW_DIR)/kse_shift.sdc $(VIEW_DIR)/kse.gds
 
-$(VIEW_DIR)/kse_%.lib: build/kse/6_final.odb build/kse/6_final.spef flow/views.tcl flow/kse_func.sdc
+$(VIEW_DIR)/kse_%.lib: $(VIEW_INPUTS) flow/kse_func.sdc
 	mkdir -p $(VIEW_DIR)
-	PLATFORM_DIR=build/platform/asap7_m7 VIEW_CORNER=$* IN_DB=build/kse/6_final.odb SPEF=build/kse/6_final.spef \
-	  SDC_FUNC=flow/kse_func.sdc VIEW_DIR=$(VIEW_DIR) openroad -no_splash -exit -threads $(CORES) flow/views.tcl
+	VIEW_KIND=model VIEW_CORNER=$* VIEW_SDC=flow/kse_func.sdc $(VIEW_SESSION)
+
+# The constraints are written at the slow corner, whose reference registers
+# they name, in the modes that sign-off reads.
+$(VIEW_DIR)/kse.sdc: $(VIEW_INPUTS) flow/kse_func.sdc
+	mkdir -p $(VIEW_DIR)
+	VIEW_KIND=sdc VIEW_MODE=func VIEW_CORNER=SS VIEW_SDC=flow/kse_func.sdc VIEW_SDC_OUT=$@ $(VIEW_SESSION)
+
+$(VIEW_DIR)/kse.v: $(VIEW_DIR)/kse.sdc
+
+$(VIEW_DIR)/kse_shift.sdc: $(VIEW_INPUTS) flow/kse_shift.sdc
+	mkdir -p $(VIEW_DIR)
+	VIEW_KIND=sdc VIEW_MODE=shift VIEW_CORNER=SS VIEW_SDC=flow/kse_shift.sdc VIEW_SDC_OUT=$@ $(VIEW_SESSION)
+
+# Abstract with the keep-out left free on every layer
+$(VIEW_DIR)/kse.lef: build/kse/6_final.odb flow/abstract.py
+	mkdir -p $(VIEW_DIR)
+	openroad -no_splash -exit -threads $(CORES) -python flow/abstract.py --db build/kse/6_final.odb --out $@
 
 $(VIEW_DIR)/kse.gds: build/kse/6_final.gds build/kse/6_final.spef
 	mkdir -p $(VIEW_DIR)

@@ -7,11 +7,12 @@ CHECK_PLATFORM ?= build/platform/asap7_m7
 CHECK_CHAINS ?= build/kse/scan_chains_final.txt
 CHECK_ORDER ?= build/kse/scan_order_final.txt
 CHECK_NETLIST ?= build/kse/synth.v
+CHECK_LEF ?= build/kse/views/kse.lef
 
 .PHONY: check-own check-scan-shift check-scan-shift-selftest check-xcheck-reset check-xcheck-reset-selftest check-vt-share check-vt-share-selftest \
-  check-grid-share check-grid-share-selftest check-gds-layers check-gds-layers-selftest
+  check-grid-share check-grid-share-selftest check-gds-layers check-gds-layers-selftest check-abstract check-abstract-selftest
 
-check-own: check-scan-shift check-xcheck-reset check-vt-share check-grid-share check-gds-layers
+check-own: check-scan-shift check-xcheck-reset check-vt-share check-grid-share check-gds-layers check-abstract
 
 # Scan shift through every chain of the layout
 check-scan-shift:
@@ -49,3 +50,11 @@ check-gds-layers:
 
 check-gds-layers-selftest:
 	scripts/check_gds_layers --selftest --layer-map $(CHECK_PLATFORM)/KLayout/asap7.lyt --work $(CHECKS_DIR)/selftest
+
+# Nothing of the abstract inside the keep-out
+check-abstract: $(CHECK_LEF)
+	scripts/check_abstract $(CHECK_LEF)
+
+# The stock abstract, bloated over the whole outline, must fail
+check-abstract-selftest:
+	scripts/check_abstract --selftest --db $(CHECK_DB) --work $(CHECKS_DIR)/abstract_selftest
