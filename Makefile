@@ -67,6 +67,15 @@ $(VIEW_DIR)/kse.gds: build/kse/6_final.gds build/kse/6_final.spef
 	cp build/kse/6_final.spef $(VIEW_DIR)/kse.spef
 	cp $< $@
 
+# Read the views as a top level would, and compare them with sign-off
+.PHONY: read-views read-views-selftest
+read-views: views
+	scripts/read_views --views $(VIEW_DIR) --signoff build/signoff/full --work build/views_read --jobs 3
+
+# A reference pin that matches nothing must stop the SDC read
+read-views-selftest: $(VIEW_DIR)/kse.sdc
+	scripts/read_views --selftest --views $(VIEW_DIR) --work build/views_read/selftest
+
 clean:
 	rm -rf build/kse build/platform build/signoff build/model
 
