@@ -27,6 +27,19 @@ puts "read_views_sdc: begin $sdc"
 read_sdc $sdc
 puts "read_views_sdc: end $sdc"
 
+# Take the derates off for a nominal read, to compare with a timing model
+# written without them
+if {[info exists ::env(VIEW_NOMINAL)] && $::env(VIEW_NOMINAL)} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  foreach macro {fakeram_256x128 fakeram7_64x21} {
+    set_timing_derate -cell_delay -early 1.0 [get_lib_cells */$macro]
+    set_timing_derate -cell_delay -late 1.0 [get_lib_cells */$macro]
+  }
+  set corner ${corner}_nominal
+  puts "read_views_sdc: derates set to 1.0"
+}
+
 # Report the clocks and the constraints that the timer finds wanting
 report_clock_properties
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
