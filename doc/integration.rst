@@ -5,8 +5,9 @@ Teramo-KSE is delivered as one hard block, ``kse``, for the controller's
 seven-metal ASAP7 stack (M1 to M7). It serves every XTS lane from one
 request port, reaches the key table in DRAM over an AXI4 manager, and is
 controlled by firmware over AXI4-Lite. These notes give what you need to place
-it on the chip and bring it up. The ports, the register map and every rule of
-behaviour are in the Teramo-KSE interface.
+it on the chip, connect its clocks, resets and supplies, and bring it up. The
+ports, the register map and every rule of behaviour are in the Teramo-KSE
+interface.
 
 Clocks
 ------
@@ -35,21 +36,137 @@ every corner. Check this in the chip's own timing, because the block's timing
 model contains no internal register-to-register paths and cannot show a
 larger skew. In scan shift both clock ports run at 100 MHz, in phase.
 
-Resets
-------
+Ports and budgets
+-----------------
 
-Both resets are synchronous and active low. Drive ``rst_n`` from a register on
-``clk`` and ``rst_cfg_n`` from a register on ``clk_cfg``, and keep both clocks
-running while either is asserted.
+Every port is sampled or launched at the rising edge of its clock. The budget
+is the part of the clock period that the chip may use outside the block, up
+to the pin for an input and from the pin for an output. It counts from the
+mean clock arrival at the block's registers, so your clock tree must reach
+the block's clock pins that much ahead of your registers at these ports. The
+mean arrival from the ``clk`` pin is given in the comment of each timing
+model (397.4 ps at SS, 300.4 ps at TT and 245.0 ps at FF for ``clk`` on the
+eighth run, with an ideal edge at the pin). The outside may change an input
+from the clock edge on, and the block holds every output until the edge
+(minimum delay 0 in both directions).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 20 48
+   :widths: 46 8 12 10 12
+
+   * - Ports
+     - Dir
+     - Clock
+     - Edge
+     - Budget (ps)
+   * - ``rst_n``, ``rst_por_n``
+     - in
+     - ``clk``
+     - south
+     - 400
+   * - ``rst_cfg_n``
+     - in
+     - ``clk_cfg``
+     - south
+     - 1000
+   * - ``xts_req_valid``, ``xts_req_index``, ``xts_req_tag``,
+       ``xts_rsp_ready``
+     - in
+     - ``clk``
+     - west
+     - 420
+   * - ``xts_req_ready``, ``xts_rsp_valid``, ``xts_rsp_tag``,
+       ``xts_rsp_status``, ``xts_rsp_key``
+     - out
+     - ``clk``
+     - west
+     - 450
+   * - ``cmd_valid``, ``cmd_op``, ``cmd_index``, ``cmd_pin``, ``cmd_data``,
+       ``cmd_last``, ``cmd_rsp_ready``
+     - in
+     - ``clk``
+     - south
+     - 530
+   * - ``cmd_ready``, ``cmd_rsp_valid``, ``cmd_rsp_status``
+     - out
+     - ``clk``
+     - south
+     - 530
+   * - ``dram_awready``, ``dram_wready``, ``dram_bvalid``, ``dram_bresp``,
+       ``dram_arready``, ``dram_rvalid``, ``dram_rdata``, ``dram_rresp``,
+       ``dram_rlast``
+     - in
+     - ``clk``
+     - east
+     - 600
+   * - ``dram_awvalid``, ``dram_awaddr``, ``dram_awlen``, ``dram_wvalid``,
+       ``dram_wdata``, ``dram_wlast``, ``dram_bready``, ``dram_arvalid``,
+       ``dram_araddr``, ``dram_arlen``, ``dram_rready``
+     - out
+     - ``clk``
+     - east
+     - 620
+   * - ``ikey_valid``, ``ikey_key``
+     - in
+     - ``clk``
+     - north
+     - 640
+   * - ``cfg_awvalid``, ``cfg_awaddr``, ``cfg_wvalid``, ``cfg_wdata``,
+       ``cfg_wstrb``, ``cfg_bready``, ``cfg_arvalid``, ``cfg_araddr``,
+       ``cfg_rready``
+     - in
+     - ``clk_cfg``
+     - south
+     - 1000
+   * - ``cfg_awready``, ``cfg_wready``, ``cfg_bvalid``, ``cfg_bresp``,
+       ``cfg_arready``, ``cfg_rvalid``, ``cfg_rdata``, ``cfg_rresp``
+     - out
+     - ``clk_cfg``
+     - south
+     - 1000
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - in, out
+     - ``clk``
+     - south
+     - 580 (2000 in shift)
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - in, out
+     - ``clk_cfg``
+     - south
+     - 1170 (2000 in shift)
+   * - ``scan_en``
+     - in
+     - both
+     - south
+     - held at 0 in functional operation, at 1 for a shift
+
+Four outputs follow ``rst_n`` and ``rst_por_n`` through a gate at the port
+(``xts_req_ready``, ``xts_rsp_valid``, ``cmd_ready`` and ``cmd_rsp_valid``),
+and the AXI4-Lite readies and valids follow ``rst_cfg_n`` and the AXI4-Lite
+valids in the same way. A path from such an input to such an output spends
+the input's and the output's budgets in one period, and the block is signed
+off with both.
+
+Resets and power-up
+-------------------
+
+The three resets are synchronous and active low. Drive ``rst_n`` and
+``rst_por_n`` from registers on ``clk`` and ``rst_cfg_n`` from a register on
+``clk_cfg``, and keep both clocks running while any of them is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
 
    * - Reset
      - Domain
      - Minimum length
      - Reset with it
+   * - ``rst_por_n``
+     - ``clk``
+     - 4 ``clk`` cycles (2 ``clk_cfg`` periods)
+     - Everything that ``rst_n`` resets. Assert it only at power-up or from
+       the tester.
    * - ``rst_n``
      - ``clk``
      - 4 ``clk`` cycles (2 ``clk_cfg`` periods)
@@ -59,27 +176,77 @@ running while either is asserted.
      - 2 ``clk_cfg`` periods
      - The AXI4-Lite interconnect.
 
-The resets can be asserted and released in any order. At power-up, assert
-both together for at least their minimum lengths. ``rst_n`` alone clears the
-engine and the register file, and every register returns to its reset value,
-so firmware must program the block again. ``rst_cfg_n`` alone clears only the
-AXI4-Lite front end and keeps the register settings.
+At power-up, follow this sequence:
 
-After every ``rst_n``, the key manager must present the internal key on
-``ikey_key`` with ``ikey_valid`` high for at least one cycle. Present the same
-key after a core reset within one boot. A different key clears the nonce
-counter, which is safe, but every entry sealed under the old key then fails its
-tag check.
+#. Start both clocks and assert all three resets together for at least 4
+   ``clk`` cycles.
+#. Release them. ``rst_por_n`` starts the 256-cycle power-on walk, which
+   clears every row of the key and tag SRAMs. ``xts_req_ready`` and
+   ``cmd_ready`` stay low until it ends, and AXI4-Lite is served during it.
+#. Have the key manager raise ``ikey_valid`` with a new internal key after
+   the walk, or hold it high from the release until STATUS.KEY_READY is set.
+   A pulse inside the walk is lost.
+#. Bring up the firmware as described under Firmware bring-up.
 
-Scan
-----
+``rst_n`` alone clears the engine and the register file, so firmware must
+program the block again, and ``rst_cfg_n`` alone clears only the AXI4-Lite
+front end. A core reset keeps the internal key and the nonce counter. After
+every ``rst_n`` the key manager must present the internal key again with
+``ikey_valid`` high for at least one cycle, and within one boot it must be
+the same key. A different key clears the nonce counter, which is safe, but
+every entry sealed under the old key then fails its tag check.
 
-``scan_en`` must be tied low, or driven low, in functional operation. The 16
-chains run from ``scan_in`` to ``scan_out``, and chain 15 holds the ``clk_cfg``
-flops. The plaintext key registers on the chains are a known weakness (see
-the Teramo-KSE interface, Scan). To avoid exposing keys, your test controller
-should give access to the chains only before the first internal key is
-presented after power-up.
+Requirement on the key manager
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_por_n`` clears the internal key and restarts the nonce counter at zero,
+so the first spill after it uses nonce 0. The key manager must therefore
+deliver a new internal key after every ``rst_por_n``, the tester's included.
+Presenting the key of an earlier boot after a power-on reset would seal new
+entries with nonces that entries of that boot already used under the same
+key.
+
+Tester sequence
+~~~~~~~~~~~~~~~
+
+Scan shifts only while the scan lock is clear, and the lock is set again by
+any cycle with ``ikey_valid``, ``cmd_valid`` or ``dram_rvalid`` high. Your
+test controller must therefore run this sequence:
+
+#. Hold ``rst_por_n`` low for at least 4 ``clk`` cycles, with ``scan_en``
+   low.
+#. Raise ``rst_por_n`` and let the 256-cycle power-on walk run with
+   ``scan_en`` low. From the rise of ``rst_por_n`` on, hold ``ikey_valid``,
+   ``cmd_valid`` and ``dram_rvalid`` low for as long as scan is used.
+#. Keep ``scan_en`` low for at least 8 more ``clk`` cycles after the walk,
+   then shift and capture.
+#. Before functional operation, assert ``rst_por_n`` again, because a
+   device that was scanned takes no internal key until then, and deliver a
+   new internal key after it.
+
+A device that was never scanned needs no second power-on reset. Never assert
+``rst_por_n`` on a running device outside the tester: the data registers that
+can hold a key have no reset, and a shift after the walk would read them out
+(see the Teramo-KSE interface, Known weakness).
+
+Firmware bring-up
+-----------------
+
+Follow these steps after power-up and after every core reset:
+
+1. Release the resets, and wait for the power-on walk after ``rst_por_n``.
+2. Read ID and check that it is 0x4B53_4501.
+3. Write the table base to TABLE_BASE_LO and TABLE_BASE_HI.
+4. Poll STATUS until INIT_DONE and KEY_READY are both set.
+5. Write 0x3F to ERRORS to clear any old error bits.
+6. Set CTRL.ENABLE.
+7. Install the keys that must be resident, pinned if needed, through the
+   command processor.
+
+To move the table, clear CTRL.ENABLE, poll STATUS until BUSY is clear, write
+the new base and set ENABLE again. Note that keys that are dirty in the cache
+are spilled to the old table only when they are replaced or evicted, so evict
+them first if the old table must be complete.
 
 DRAM key table
 --------------
@@ -96,29 +263,11 @@ and one read at a time, and it keeps ``dram_bready`` and ``dram_rready`` high
 outside reset. It needs no initialization of the table, because an entry that
 was never written fails its tag check and answers AUTH_FAIL.
 
-Firmware bring-up
------------------
-
-Follow these steps after power-up and after every core reset:
-
-1. Release both resets.
-2. Read ID and check that it is 0x4B53_4501.
-3. Write the table base to TABLE_BASE_LO and TABLE_BASE_HI.
-4. Poll STATUS until INIT_DONE and KEY_READY are both set.
-5. Write 0x3F to ERRORS to clear any old error bits.
-6. Set CTRL.ENABLE.
-7. Install the keys that must be resident, pinned if needed, through the
-   command processor.
-
-To move the table, clear CTRL.ENABLE, poll STATUS until BUSY is clear, write
-the new base and set ENABLE again. Note that keys that are dirty in the cache
-are spilled to the old table only when they are replaced or evicted, so evict
-them first if the old table must be complete.
-
 Floorplan
 ---------
 
-The block is a rectangle near 200 x 135 um. Its pins are on these edges:
+The block is a rectangle of 204.768 x 136.620 um, fixed at RTL freeze. Its
+pins are on these edges:
 
 .. list-table::
    :header-rows: 1
@@ -138,52 +287,130 @@ The block is a rectangle near 200 x 135 um. Its pins are on these edges:
      - ``ikey_``, west of the keep-out
    * - South
      - M5
-     - ``cmd_`` with ``clk`` and ``rst_n`` under the key SRAMs, then
-       ``scan_``, then ``clk_cfg``, ``rst_cfg_n`` and ``cfg_``
+     - ``cmd_`` with ``clk``, ``rst_n`` and ``rst_por_n`` under the key
+       SRAMs, then ``scan_``, then ``clk_cfg``, ``rst_cfg_n`` and ``cfg_``
 
-A 24 x 20 um area at the north-east corner of the block is kept free on every
-layer from M1 to M7 for the controller's eFuse bank. The block has no
-placement, routing or grid there, and you can place the bank over it.
+eFuse bank in the keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 24 x 20 um area at the north-east corner is kept free on every layer from
+M1 to M7 for the controller's eFuse bank. In the block's coordinates it runs
+from (180.768, 116.620) to (204.768, 136.620) um. The block has no cell,
+wire, grid strap or pin there. The abstract (``kse.lef``) shows this with
+obstructions that cover the outline less the keep-out on every layer that
+the block uses (the implant layers, M1 to M7 and V1 to V6), two rectangles a
+layer, and a comment line above them that gives the keep-out's corners.
+
+To place the bank, do the following:
+
+* Place it as a fixed macro whose outline lies inside the keep-out, before
+  global placement, and keep each of its shapes at least the layer's minimum
+  spacing inside the keep-out's edges, because the block's obstructions
+  reach those edges.
+* Let your placer accept the overlap of the two macro outlines. A placer or
+  checker that treats a block as a full rectangle reports the bank as
+  overlapping ``kse``. The router reads only the obstructions, so routing
+  sees the keep-out as free.
+* Reach the bank's pins from the north or the east edge of the block. The
+  ``ikey_`` pins end 4.32 um west of the keep-out and the ``dram_`` pins
+  4.32 um below it.
 
 Power
 -----
 
 The block draws VDD and VSS through supply pins at the ends of its M7 straps
-on the north and south edges and at the ends of its M6 straps on the west and
-east edges. Connect the chip grid at all four edges. The block's own drop is
-held within 3% per rail at 0.7 V, with 5 mW for each key SRAM and 0.6 mW for
-each tag SRAM. The chip's drop up to the block's pins adds to this, so budget
-the chip grid with what is left of your total.
+on the north and south edges and at the ends of its M6 straps on the west
+and east edges, which are its grid's feed points. The straps are 0.544 um
+wide, a VDD and VSS pair every 5.632 um, and each pin covers the last 1 um of
+its strap. In the abstract the pins are ``VDD`` (USE POWER) and ``VSS`` (USE
+GROUND), one port a feed point: 109 for VDD and 113 for VSS on the eighth
+run. No strap enters the keep-out, so the north pins stop west of it and the
+east pins below it.
 
-The block uses M6 and M7 for at most 25% of their tracks each and draws no
-shape on V7, M8, V8 or M9.
+Connect the chip grid at all four edges. Because the stack has no M8 or M9,
+the chip grid cannot cross the block from above: run your M7 straps into the
+block's M7 pins on the north and south edges and your M6 straps into its M6
+pins on the west and east edges, on the same tracks. Fed from the north and
+south edges only, the drop under the key SRAMs would be 3.1 to 3.6% by the
+specification's estimate.
+
+The block's own static drop is 2.80% on VDD and 2.61% on VSS of 0.7 V at the
+workload's power, with each SRAM's Liberty power plus 5 mW a key SRAM and
+0.6 mW a tag SRAM, which is more than the specification's load. Because the
+drops add, the chip's drop from its supply to the block's pins must stay
+within what is left of your total. If you hold the total to 3%, that is
+0.20% (1.4 mV) on VDD and 0.39% (2.7 mV) on VSS. The grid takes 24.2% of the
+M6 and 24.4% of the M7 tracks over the block and draws no shape on V7, M8, V8
+or M9 (see the grid and IR note).
 
 Hand-off views
 --------------
 
-``make views`` builds the views from a clean checkout and the installed tools.
-They are written under ``build/`` and are never committed.
+``make views`` writes the views from the final layout into
+``build/kse/views``. They are never committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 24 76
 
    * - View
      - Use
-   * - GDS
-     - Layout for the chip assembly, with nothing above M7.
-   * - LEF
-     - Abstract with pins, obstructions and the keep-out, for placement and
-       routing.
-   * - Liberty
-     - Timing model at the sign-off corners, for the chip's timing.
-   * - Netlist
-     - Gate-level Verilog with scan, for equivalence and simulation.
-   * - SPEF
+   * - ``kse.gds``
+     - Layout for the chip assembly, with nothing above M7 and nothing in
+       the keep-out.
+   * - ``kse.lef``
+     - Abstract for placement and routing: the signal pins, the VDD and VSS
+       feed points, and obstructions over the outline less the keep-out.
+   * - ``kse_SS.lib``, ``kse_TT.lib``, ``kse_FF.lib``
+     - Timing model at each sign-off corner, each written in a session of
+       its own.
+   * - ``kse.v``
+     - Gate-level netlist with scan. It also holds the filler and tap cells,
+       which have no Liberty view and read as empty cells.
+   * - ``kse.spef``
      - Extracted parasitics of the block.
-   * - SDC
-     - Constraints of the block in modes ``func`` and ``shift``, with the
-       clock definitions and the port budgets.
+   * - ``kse.sdc``, ``kse_shift.sdc``
+     - Constraints of modes ``func`` and ``shift`` as sign-off reads them.
 
-The seven-layer technology that the views are built on is written by a script
-from the installed kit at build time, and the chip must use the same stack.
+The seven-layer technology that the views are built on is written by
+``flow/make_platform.py`` from the installed kit at build time, and the chip
+must use the same stack.
+
+Using the timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Read each model in a session of its own, because with several corners loaded
+a fast view gets slow delays. Time the block with propagated clocks, with
+your tree reaching its clock pins the model's mean arrival ahead of your
+port registers. With ideal clocks the timer takes the model's clock tree
+path off every arc instead, the shortest at a capture and the longest at a
+launch, and reads most boundary paths better still, by up to 63 ps at SS and
+47 ps at FF.
+
+Note that the models carry no on-chip variation. ``write_timing_model``
+leaves the 5% derates of the block's constraints out of every arc, so the
+model reads boundary slack better than the block's own sign-off. On the
+eighth run the worst slack of a port group differed by up to 80 ps for
+setup and 46 ps for hold at the inputs, and by up to 31 ps for hold at the
+outputs, all at SS (the record
+``runs/views-read.rst`` gives every corner). Take the block's own boundary
+slack from its sign-off as your margin, or time the boundary flat with
+``kse.v``, ``kse.spef`` and ``kse.sdc``.
+
+Every timing view rests on the SRAMs' Liberty view, which is typical only.
+The timing models, the block's timing figures and its IR drop are therefore
+estimates. The SDC gives the SRAMs 10% of derate for this, which the models
+leave out like the rest.
+
+Using the SDC
+~~~~~~~~~~~~~
+
+``kse.sdc`` reads without a warning on ``kse.v`` and ``kse.spef`` in a fresh
+``sta`` session with the kit's Liberty of one corner, and needs nothing else.
+It carries the clocks, the uncertainty, the derates, the driving cell and load
+that sign-off assumes, the port budgets and ``scan_en`` held at 0. The budgets
+name the register nearest the mean clock arrival as their reference pin,
+which the views session chose at SS. At SS the SDC gives every port the slack
+that sign-off gives it. At TT and FF sign-off chooses its reference register
+at that corner, so the SDC's port slacks there differ from sign-off's by up
+to 3 ps at TT and 4 ps at FF, in either direction.

@@ -139,3 +139,9 @@ typical-only timing view are estimates.
      - 0
      - 53.1%
      - ``eighth-run.rst``
+
+Records of work on a finished layout, outside the table:
+
+* ``grid-and-ir.rst``: the grid's track share and static drop over the runs.
+* ``views-read.rst``: the eighth run's hand-off views read as a top level
+  would, against the block's sign-off.

@@ -1,0 +1,276 @@
+Hand-off views read as a top level
+==================================
+
+Run: ``make views``, ``make check-abstract``, ``make check-abstract-selftest``,
+``make read-views`` and ``make read-views-selftest`` on the eighth run's
+final layout (``runs/eighth-run.rst``, ``make signoff`` at commit 4e5081d,
+signed off at cb90d94), copied with its platform and its sign-off results
+into a build folder of its own. That layout predates the power-on reset, so
+it has no ``rst_por_n`` port. The scripts find ports, pins, the keep-out and
+the feed points by query, and will be run again on the next layout.
+
+Abstract
+--------
+
+``flow/abstract.py`` writes ``kse.lef`` from the final database. It found the
+keep-out as the floorplan's obstruction box at the north-east corner,
+(180.768, 116.620) to (204.768, 136.620) um, and checked that no instance,
+pin or grid shape lies in it. The abstract has the 1,474 signal pins as the
+ports, VDD with 109 and VSS with 113 feed points (USE POWER and GROUND, one
+port a strap end), and two obstruction rectangles on each of the 17 layers
+that the layout uses (four implant layers, M1 to M7, V1 to V6), covering the
+outline less the keep-out. OpenROAD reads it with no warning.
+
+The stock abstract (``write_abstract_lef -bloat_occupied_layers``) fails the
+new check, which passes on the new one:
+
+::
+
+    check_abstract: FAIL: obstruction on M7 (0 0 204.768 136.62), 480.000 um2 inside
+    check_abstract: FAILED: 11 shapes inside the keep-out on 11 layers (LVTN LVTP M1 M2 M3 M4 M5 M6 M7 SLVTN SLVTP)
+    check_abstract: pass: no obstruction or pin inside the 24 x 20 um keep-out on 17 obstructed layers
+    check_abstract: selftest 8 of 8 cases as expected
+
+SDC on the netlist and SPEF
+---------------------------
+
+``kse.sdc`` is now written in a session set up as sign-off's ``func`` mode
+(``scan_en`` at 0, the driving cell kept), and ``kse_shift.sdc`` likewise for
+``shift``. Read in a fresh ``sta`` session on ``kse.v`` and ``kse.spef``, it
+gave no warning or error at any corner besides STA-1062 (``clk_cfg`` is
+divided outside the block), and ``check_setup`` found nothing. At SS it gives
+every one of the 797 output ports sign-off's slack to 0.05 ps, and the worst
+setup and hold slack (11.0 and 23.2 ps) are sign-off's. At TT and FF the
+output slacks differ from sign-off's by -2.2 to +2.6 ps and -4.0 to +3.6 ps,
+because the SDC names the reference registers chosen at SS, where sign-off
+chooses them again at each corner. The selftest breaks one reference pin and
+the read stops, as it must:
+
+::
+
+    Warning 363: kse_broken.sdc line 32, pin 'u_cfg_axil.cfg_req_addr[7]$_SDFFE_PN0P_/CLK_missing' not found.
+    read_views: selftest broken SDC: refused as expected
+
+Timing models at the top
+------------------------
+
+``flow/read_views.tcl`` reads the technology, ``kse.lef`` and one model,
+writes a top with one ``kse`` instance whose pins all go to top ports, and
+sets both clocks at the block's periods with the specification's uncertainty
+and port budgets. With propagated clocks the budgets count from the mean
+clock arrival that the model's comment gives (397.4 ps at SS), as if the chip
+tree reached the block's ``clk`` pin that much ahead of the chip's registers.
+With ideal clocks the budgets stand as they are. ``flow/read_views_sdc.tcl``
+reads the written SDC on the netlist and SPEF, a second time with every
+derate at 1.0 (nominal). Sign-off's figures are from its endpoint table for
+mode ``func``.
+
+Worst slack of each port group at SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup, sign-off
+     - nominal
+     - model
+     - model, ideal
+     - Hold, sign-off
+     - nominal
+     - model
+     - model, ideal
+   * - ``xts_`` in
+     - 110.6
+     - 160.6
+     - 178.7
+     - 241.5
+     - 66.9
+     - 111.8
+     - 110.5
+     - 173.2
+   * - ``xts_`` out
+     - 68.5
+     - 79.1
+     - 78.2
+     - 78.2
+     - 63.2
+     - 67.0
+     - 91.5
+     - 154.4
+   * - ``dram_`` in
+     - 46.5
+     - 108.7
+     - 126.4
+     - 189.2
+     - 46.7
+     - 90.3
+     - 89.5
+     - 152.3
+   * - ``dram_`` out
+     - 156.3
+     - 173.7
+     - 152.0
+     - 214.7
+     - 63.8
+     - 67.5
+     - 92.0
+     - 154.9
+   * - ``cmd_`` in
+     - 50.8
+     - 106.8
+     - 125.4
+     - 188.2
+     - 43.7
+     - 88.4
+     - 87.6
+     - 150.4
+   * - ``cmd_`` out
+     - 55.5
+     - 62.9
+     - 62.5
+     - 62.5
+     - 87.4
+     - 92.5
+     - 118.6
+     - 119.3
+   * - ``ikey_`` in
+     - 11.0
+     - 70.1
+     - 88.9
+     - 151.8
+     - 32.1
+     - 79.7
+     - 78.2
+     - 141.0
+   * - ``cfg_`` in
+     - 65.3
+     - 77.3
+     - 72.1
+     - 72.1
+     - 29.3
+     - 72.1
+     - 66.8
+     - 79.5
+   * - ``cfg_`` out
+     - 53.5
+     - 66.0
+     - 60.0
+     - 60.0
+     - 89.9
+     - 95.0
+     - 120.2
+     - 118.0
+   * - ``rst_n``
+     - 37.3
+     - 62.9
+     - 62.5
+     - 62.5
+     - 73.4
+     - 109.5
+     - 115.8
+     - 119.3
+   * - ``rst_cfg_n``
+     - 53.5
+     - 66.0
+     - 60.0
+     - 60.0
+     - 33.1
+     - 76.8
+     - 71.7
+     - 84.4
+   * - ``scan_in``
+     - 308.5
+     - 362.4
+     - 380.6
+     - 443.4
+     - 36.9
+     - 81.1
+     - 76.0
+     - 88.7
+   * - ``scan_out``
+     - 254.2
+     - 268.8
+     - 246.7
+     - 309.5
+     - 95.1
+     - 100.5
+     - 125.7
+     - 147.6
+
+Sign-off's endpoint table lists an input only where its path is the worst
+at an endpoint, so an input group can read better there than it is. Only
+``xts_`` in hold does so here: the SDC read finds 64.2 ps where the table
+gives 66.9 ps. Over all groups, the model minus sign-off ranged as follows,
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Inputs, setup
+     - Inputs, hold
+     - Outputs, setup
+     - Outputs, hold
+   * - SS
+     - +6.5 to +80.0
+     - +37.5 to +46.1
+     - -7.4 to +9.8
+     - +28.3 to +31.2
+   * - TT
+     - +4.6 to +56.8
+     - +27.9 to +33.8
+     - -4.1 to +7.0
+     - +20.2 to +21.8
+   * - FF
+     - +3.2 to +46.2
+     - +22.5 to +30.3
+     - -2.9 to +5.3
+     - +14.7 to +15.9
+
+Causes
+------
+
+The model carries no on-chip variation. ``write_timing_model`` leaves
+``set_timing_derate`` out: in a probe on this layout at SS, a model written
+after setting every derate (cells, nets and both SRAMs) to 1.0 was the same
+as the derated one, line for line after its header. This probe ran in
+``sta`` outside the repository. The nominal read of the block shows the
+effect: at ``ikey_`` in, setup goes from 11.0 ps to 70.1 ps without the
+derates, and the model's input hold agrees with the nominal read within
+6.3 ps in every group. The gap is smaller where the worst path runs from an
+input to an output through a gate (``cfg_``, ``rst_n``, ``rst_cfg_n``, and
+the ``xts_`` and ``cmd_`` outputs), because it has no clock path to derate.
+
+The model's reference sits earlier than sign-off's. The model's comment takes
+the mean arrival from a session without the driving cell on ``clk`` (397.4 ps
+at SS), while sign-off's reference register (``u_lookup.g_buffer[0].key_q[305]``)
+gets its clock at 416.0 ps in the nominal read, with the BUFx2 that the SDC
+puts on the clock port. The model therefore reads the inputs about 19 ps
+better and the outputs that much worse than the nominal read (``ikey_`` in
+88.9 against 70.1 ps, ``dram_`` out 152.0 against 173.7 ps).
+
+The model has one clock-to-output arc per edge, the slow path, and the timer
+uses it for hold too, so output hold reads 24 to 31 ps better than the
+nominal read at SS.
+
+With ideal clocks the timer takes the model's clock tree path off each arc,
+the minimum (327.1 ps at SS) at a capture and the maximum (452.7 ps) at a
+launch. It then reads every register path on ``clk`` about 63 ps better at
+SS (49 to 53 ps at TT, 42 to 47 ps at FF), and those on ``clk_cfg`` by up to
+22 ps.
+
+What follows and what is open
+-----------------------------
+
+The integration notes tell the integrator to time the model with propagated
+clocks, and to take the block's own boundary slack as the margin, because the
+model is optimistic by up to 80 ps for setup and 46 ps for hold at SS. A model
+with the derates in its arcs would need a writer of the project's own, which
+has not been tried. The mean arrival in the comment could instead be taken
+with the driving cell, which would remove the 19 ps of reference offset but
+misstate the arrival for a chip tree that drives the pin with a sharp edge;
+this has not been changed.
+
+Not checked: the models at a top with a real chip tree, the abstract in a
+top-level placement and route with an eFuse bank in the keep-out, and the
+shift-mode SDC against sign-off's ``shift`` results.

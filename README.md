@@ -122,11 +122,14 @@ Open, outside sign-off:
 * The SDC sets no slew limit on clock paths, so the project's own clock-slew
   measurement is not required; sign-off's 60 ps limit at the typical corner
   stands instead, and the eighth run meets it.
-* `make views` ran on the eighth run's final layout. Each timing model
-  comes from a session with one corner, with the SDC read after the SPEF:
-  the clock to `xts_rsp_valid` at the smallest load reads 173.2 ps in the
-  SS model and 104.6 ps in the FF model. The views have not been read by a
-  top level.
+* The timing models carry no on-chip variation, because
+  `write_timing_model` leaves the derates out. Read at a top with one `kse`
+  instance (`make read-views`, `runs/views-read.rst`), they give port groups
+  up to 80 ps more setup and 46 ps more hold slack at the inputs than the
+  block's sign-off at SS, so the integration notes tell you to take the
+  block's own boundary slack as the margin. The written SDC reads cleanly on
+  the written netlist and SPEF and gives sign-off's port slacks at SS, and
+  within 4 ps at TT and FF.
 
 ## Using the repository
 
@@ -143,18 +146,29 @@ Icarus Verilog, KLayout and, for `make model`, the Debian package `rumur`.
 | `make place` | Floorplan, power grid, scan swap, placement and scan stitch |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed block to its floorplan and scan targets |
-| `make check-own` | The project's own checks (scan shift, reset X check, Vt share, grid share, GDS layers) |
-| `make views` | Hand-off views of the final layout in `build/kse/views`: GDS, LEF abstract, Liberty timing model at SS, TT and FF (each from a session with one corner), netlist, SPEF and SDC |
+| `make check-own` | The project's own checks (scan shift, reset X check, Vt share, grid share, GDS layers and keep-out, abstract keep-out) |
+| `make views` | Hand-off views of the final layout in `build/kse/views`: GDS, LEF abstract with the keep-out free, Liberty timing model at SS, TT and FF (each from a session with one corner), netlist, SPEF and SDC of both modes |
+| `make read-views` | Reads the abstract and each timing model at a top with one `kse` instance, and the SDC on the netlist and SPEF, and compares their port slack with sign-off's |
 | `make signoff` | Rebuilds to GDS, runs the full sign-off and then the project's own checks (hours; the tree and routing stages run at 14 threads and the ECO at 8, pinned by `TREE_THREADS` and `ECO_THREADS` because their results depend on the count) |
 
 CI (`.ci/run`) runs `make test`, `make place`, `make early` and
 `make check-floorplan`.
+
+## Hand-off
+
+| Item | Where |
+|---|---|
+| GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC | `make views`, in `build/kse/views` (`doc/integration.rst`, Hand-off views) |
+| Seven-layer technology script | `flow/make_platform.py` |
+| Grid track share and IR drop per rail | `doc/grid_and_ir.rst` (eighth run) |
+| Integration notes | `doc/integration.rst` |
 
 ## Documents
 
 * `doc/spec.rst`: the specification, with floorplan, clocking and budgets
 * `doc/interface.rst`: ports, protocols, registers and resets
 * `doc/integration.rst`: integration notes
+* `doc/grid_and_ir.rst`: grid track share and IR drop per rail
 * `doc/design_review.rst`: review findings and their fixes
 * `model/README.rst`: the protocol models and the reference model
 * `runs/README.rst`: the runs and their records
