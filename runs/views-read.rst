@@ -29,7 +29,12 @@ new check, which passes on the new one:
     check_abstract: FAIL: obstruction on M7 (0 0 204.768 136.62), 480.000 um2 inside
     check_abstract: FAILED: 11 shapes inside the keep-out on 11 layers (LVTN LVTP M1 M2 M3 M4 M5 M6 M7 SLVTN SLVTP)
     check_abstract: pass: no obstruction or pin inside the 24 x 20 um keep-out on 17 obstructed layers
-    check_abstract: selftest 8 of 8 cases as expected
+    check_abstract: pass: every supply pin is a feed point of signoff/kse_power.toml, and every feed point lies on a pin
+    check_abstract: selftest 12 of 12 cases as expected
+
+The same check holds the supply pins to the feed points that sign-off's
+configuration lists (218 for VDD and 226 for VSS, two boxes at each strap
+end, which the abstract merges into one port).
 
 SDC on the netlist and SPEF
 ---------------------------

@@ -8,6 +8,7 @@ CHECK_CHAINS ?= build/kse/scan_chains_final.txt
 CHECK_ORDER ?= build/kse/scan_order_final.txt
 CHECK_NETLIST ?= build/kse/synth.v
 CHECK_LEF ?= build/kse/views/kse.lef
+CHECK_FEEDS ?= signoff/kse_power.toml
 
 .PHONY: check-own check-scan-shift check-scan-shift-selftest check-xcheck-reset check-xcheck-reset-selftest check-vt-share check-vt-share-selftest \
   check-grid-share check-grid-share-selftest check-gds-layers check-gds-layers-selftest check-abstract check-abstract-selftest
@@ -51,9 +52,9 @@ check-gds-layers:
 check-gds-layers-selftest:
 	scripts/check_gds_layers --selftest --layer-map $(CHECK_PLATFORM)/KLayout/asap7.lyt --work $(CHECKS_DIR)/selftest
 
-# Nothing of the abstract inside the keep-out
+# Nothing of the abstract inside the keep-out, supply pins at the feed points
 check-abstract: $(CHECK_LEF)
-	scripts/check_abstract $(CHECK_LEF)
+	scripts/check_abstract $(CHECK_LEF) --feeds $(CHECK_FEEDS)
 
 # The stock abstract, bloated over the whole outline, must fail
 check-abstract-selftest:

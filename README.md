@@ -146,7 +146,7 @@ Icarus Verilog, KLayout and, for `make model`, the Debian package `rumur`.
 | `make place` | Floorplan, power grid, scan swap, placement and scan stitch |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed block to its floorplan and scan targets |
-| `make check-own` | The project's own checks (scan shift, reset X check, Vt share, grid share, GDS layers and keep-out, abstract keep-out) |
+| `make check-own` | The project's own checks (scan shift, reset X check, Vt share, grid share, GDS layers and keep-out, abstract keep-out and supply pins) |
 | `make views` | Hand-off views of the final layout in `build/kse/views`: GDS, LEF abstract with the keep-out free, Liberty timing model at SS, TT and FF (each from a session with one corner), netlist, SPEF and SDC of both modes |
 | `make read-views` | Reads the abstract and each timing model at a top with one `kse` instance, and the SDC on the netlist and SPEF, and compares their port slack with sign-off's |
 | `make signoff` | Rebuilds to GDS, runs the full sign-off and then the project's own checks (hours; the tree and routing stages run at 14 threads and the ECO at 8, pinned by `TREE_THREADS` and `ECO_THREADS` because their results depend on the count) |
