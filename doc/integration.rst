@@ -414,3 +414,10 @@ which the views session chose at SS. At SS the SDC gives every port the slack
 that sign-off gives it. At TT and FF sign-off chooses its reference register
 at that corner, so the SDC's port slacks there differ from sign-off's by up
 to 3 ps at TT and 4 ps at FF, in either direction.
+
+``kse_shift.sdc`` reads as cleanly, but the kit's Liberty view of the clock
+gates conditions their clock arc on the enables, and with the test enable
+held at 1 the timer then passes no clock edge through them. In a session with
+that view, 6,081 endpoints of mode ``shift`` are left unconstrained. To repeat
+the block's shift timing, read the clock gates from a copy of the view without
+that condition, as sign-off does.

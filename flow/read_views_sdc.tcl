@@ -5,6 +5,7 @@ set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
 set sdc $::env(VIEW_SDC)
 set out_dir $::env(OUT_DIR)
+set out_name $::env(OUT_NAME)
 file mkdir $out_dir
 
 # Read the cells and macros of one corner
@@ -36,7 +37,6 @@ if {[info exists ::env(VIEW_NOMINAL)] && $::env(VIEW_NOMINAL)} {
     set_timing_derate -cell_delay -early 1.0 [get_lib_cells */$macro]
     set_timing_derate -cell_delay -late 1.0 [get_lib_cells */$macro]
   }
-  set corner ${corner}_nominal
   puts "read_views_sdc: derates set to 1.0"
 }
 
@@ -47,7 +47,7 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -
 # Write each port's worst setup and hold slack
 # A port that the netlist leaves unconnected gets no figure, because the
 # timer's slack property is not defined there.
-set out [open $out_dir/sdc_$corner.tsv w]
+set out [open $out_dir/$out_name.tsv w]
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name in {clk clk_cfg scan_en}} {
@@ -61,7 +61,7 @@ foreach port [get_ports *] {
   puts $out "$name\t[get_property $port direction]\t[get_property $port slack_max]\t[get_property $port slack_min]"
 }
 close $out
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $out_dir/sdc_${corner}_setup.rpt
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $out_dir/sdc_${corner}_hold.rpt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $out_dir/${out_name}_setup.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $out_dir/${out_name}_hold.rpt
 report_worst_slack -max
 report_worst_slack -min

@@ -1,8 +1,9 @@
 Hand-off views read as a top level
 ==================================
 
-Run: ``make views``, ``make check-abstract``, ``make check-abstract-selftest``,
-``make read-views`` and ``make read-views-selftest`` on the eighth run's
+Run: ``make views``, ``make check-own`` (every check passed),
+``make check-abstract-selftest``, ``make read-views`` and
+``make read-views-selftest`` on the eighth run's
 final layout (``runs/eighth-run.rst``, ``make signoff`` at commit 4e5081d,
 signed off at cb90d94), copied with its platform and its sign-off results
 into a build folder of its own. That layout predates the power-on reset, so
@@ -48,8 +49,21 @@ every one of the 797 output ports sign-off's slack to 0.05 ps, and the worst
 setup and hold slack (11.0 and 23.2 ps) are sign-off's. At TT and FF the
 output slacks differ from sign-off's by -2.2 to +2.6 ps and -4.0 to +3.6 ps,
 because the SDC names the reference registers chosen at SS, where sign-off
-chooses them again at each corner. The selftest breaks one reference pin and
-the read stops, as it must:
+chooses them again at each corner.
+
+``kse_shift.sdc`` also reads without a warning, but ``check_setup`` then finds
+6,081 endpoints unconstrained, where sign-off times 14,801 register endpoints
+and every output in ``shift``. Sign-off reads the kit's clock gates from a
+copy of their Liberty view without the condition on the clock arc, because
+with it the timer passes no edge through a gate whose test enable is held at
+1. With the kit's view the shift constraints also name other reference
+registers (``u_tag_store.plru_q[6][1]`` at SS, against sign-off's
+``u_miss_table.victim_dirty_q[3]``), so the groups' worst slack differs from
+sign-off's by -16.2 to +54.2 ps for setup and -31.5 to +33.5 ps for hold over
+the three corners. ``make read-views`` prints this as a note.
+
+The selftest breaks one reference pin of ``kse.sdc`` and the read stops, as it
+must:
 
 ::
 
@@ -276,6 +290,9 @@ with the driving cell, which would remove the 19 ps of reference offset but
 misstate the arrival for a chip tree that drives the pin with a sharp edge;
 this has not been changed.
 
-Not checked: the models at a top with a real chip tree, the abstract in a
-top-level placement and route with an eFuse bank in the keep-out, and the
-shift-mode SDC against sign-off's ``shift`` results.
+The shift constraints are handed over as the mode's constraints, but they
+repeat sign-off's shift timing only with a clock gate view like sign-off's,
+which the views flow does not write.
+
+Not checked: the models at a top with a real chip tree, and the abstract in a
+top-level placement and route with an eFuse bank in the keep-out.
