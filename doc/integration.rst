@@ -384,14 +384,14 @@ a fast view gets slow delays. Time the block with propagated clocks, with
 your tree reaching its clock pins the model's mean arrival ahead of your
 port registers. With ideal clocks the timer takes the model's clock tree
 path off every arc instead, the shortest at a capture and the longest at a
-launch, and reads most boundary paths better still, by up to 63 ps at SS and
-47 ps at FF.
+launch, and reads every register path at the boundary better still, by up
+to 70 ps at SS and 46 ps at FF.
 
 Note that the models carry no on-chip variation. ``write_timing_model``
 leaves the 5% derates of the block's constraints out of every arc, so the
 model reads boundary slack better than the block's own sign-off. On the
-eighth run the worst slack of a port group differed by up to 80 ps for
-setup and 46 ps for hold at the inputs, and by up to 31 ps for hold at the
+eighth run the worst slack of a port group differed by up to 73 ps for
+setup and 54 ps for hold at the inputs, and by up to 24 ps for hold at the
 outputs, all at SS (the record
 ``runs/views-read.rst`` gives every corner). Take the block's own boundary
 slack from its sign-off as your margin, or time the boundary flat with

@@ -80,8 +80,16 @@ set_clock_uncertainty -hold 28 -from [get_clocks clk_cfg] -to [get_clocks clk]
 # Hold scan shift off, as in the functional mode
 set_case_analysis 0 [get_ports scan_en]
 
-# Drive and load as at the block's sign-off
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports * -filter "direction == input"]
+# Drive and load the data ports as at the block's sign-off
+# The clock ports get no driving cell, because the model's arcs and its mean
+# arrival both start from a sharp edge at the clock pin.
+set data_inputs {}
+foreach port [get_ports * -filter "direction == input"] {
+  if {[get_full_name $port] ni {clk clk_cfg}} {
+    lappend data_inputs $port
+  }
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
 set_load 3 [all_outputs]
 
 # Set the port budgets of the specification

@@ -76,13 +76,13 @@ Timing models at the top
 ``flow/read_views.tcl`` reads the technology, ``kse.lef`` and one model,
 writes a top with one ``kse`` instance whose pins all go to top ports, and
 sets both clocks at the block's periods with the specification's uncertainty
-and port budgets. With propagated clocks the budgets count from the mean
-clock arrival that the model's comment gives (397.4 ps at SS), as if the chip
-tree reached the block's ``clk`` pin that much ahead of the chip's registers.
-With ideal clocks the budgets stand as they are. ``flow/read_views_sdc.tcl``
-reads the written SDC on the netlist and SPEF, a second time with every
-derate at 1.0 (nominal). Sign-off's figures are from its endpoint table for
-mode ``func``.
+and port budgets, and sign-off's driving cell and load on the data ports.
+With propagated clocks the budgets count from the mean clock arrival that the
+model's comment gives (397.4 ps at SS), as if the chip tree reached the
+block's ``clk`` pin that much ahead of the chip's registers. With ideal
+clocks the budgets stand as they are. ``flow/read_views_sdc.tcl`` reads the
+written SDC on the netlist and SPEF, a second time with every derate at 1.0
+(nominal). Sign-off's figures are from its endpoint table for mode ``func``.
 
 Worst slack of each port group at SS, in ps:
 
@@ -101,11 +101,11 @@ Worst slack of each port group at SS, in ps:
    * - ``xts_`` in
      - 110.6
      - 160.6
-     - 178.7
+     - 171.3
      - 241.5
      - 66.9
      - 111.8
-     - 110.5
+     - 117.9
      - 173.2
    * - ``xts_`` out
      - 68.5
@@ -114,34 +114,34 @@ Worst slack of each port group at SS, in ps:
      - 78.2
      - 63.2
      - 67.0
-     - 91.5
+     - 84.1
      - 154.4
    * - ``dram_`` in
      - 46.5
      - 108.7
-     - 126.4
+     - 119.0
      - 189.2
      - 46.7
      - 90.3
-     - 89.5
+     - 97.0
      - 152.3
    * - ``dram_`` out
      - 156.3
      - 173.7
-     - 152.0
+     - 159.4
      - 214.7
      - 63.8
      - 67.5
-     - 92.0
+     - 84.6
      - 154.9
    * - ``cmd_`` in
      - 50.8
      - 106.8
-     - 125.4
+     - 118.0
      - 188.2
      - 43.7
      - 88.4
-     - 87.6
+     - 95.1
      - 150.4
    * - ``cmd_`` out
      - 55.5
@@ -150,16 +150,16 @@ Worst slack of each port group at SS, in ps:
      - 62.5
      - 87.4
      - 92.5
-     - 118.6
+     - 111.2
      - 119.3
    * - ``ikey_`` in
      - 11.0
      - 70.1
-     - 88.9
+     - 81.5
      - 151.8
      - 32.1
      - 79.7
-     - 78.2
+     - 85.6
      - 141.0
    * - ``cfg_`` in
      - 65.3
@@ -168,7 +168,7 @@ Worst slack of each port group at SS, in ps:
      - 72.1
      - 29.3
      - 72.1
-     - 66.8
+     - 74.6
      - 79.5
    * - ``cfg_`` out
      - 53.5
@@ -177,7 +177,7 @@ Worst slack of each port group at SS, in ps:
      - 60.0
      - 89.9
      - 95.0
-     - 120.2
+     - 112.5
      - 118.0
    * - ``rst_n``
      - 37.3
@@ -186,7 +186,7 @@ Worst slack of each port group at SS, in ps:
      - 62.5
      - 73.4
      - 109.5
-     - 115.8
+     - 119.3
      - 119.3
    * - ``rst_cfg_n``
      - 53.5
@@ -195,32 +195,32 @@ Worst slack of each port group at SS, in ps:
      - 60.0
      - 33.1
      - 76.8
-     - 71.7
+     - 79.5
      - 84.4
    * - ``scan_in``
      - 308.5
      - 362.4
-     - 380.6
+     - 373.1
      - 443.4
      - 36.9
      - 81.1
-     - 76.0
+     - 83.7
      - 88.7
    * - ``scan_out``
      - 254.2
      - 268.8
-     - 246.7
+     - 254.2
      - 309.5
      - 95.1
      - 100.5
-     - 125.7
+     - 118.3
      - 147.6
 
 Sign-off's endpoint table lists an input only where its path is the worst
 at an endpoint, so an input group can read better there than it is. Only
 ``xts_`` in hold does so here: the SDC read finds 64.2 ps where the table
-gives 66.9 ps. Over all groups, the model minus sign-off ranged as follows,
-in ps:
+gives 66.9 ps. Over all groups, the model (propagated clocks) minus sign-off
+ranged as follows, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -231,20 +231,25 @@ in ps:
      - Outputs, setup
      - Outputs, hold
    * - SS
-     - +6.5 to +80.0
-     - +37.5 to +46.1
-     - -7.4 to +9.8
-     - +28.3 to +31.2
+     - +6.5 to +72.5
+     - +45.3 to +53.6
+     - 0.0 to +9.8
+     - +20.8 to +23.8
    * - TT
-     - +4.6 to +56.8
-     - +27.9 to +33.8
-     - -4.1 to +7.0
-     - +20.2 to +21.8
+     - +4.6 to +51.4
+     - +28.8 to +39.3
+     - +1.4 to +7.0
+     - +14.8 to +16.4
    * - FF
-     - +3.2 to +46.2
-     - +22.5 to +30.3
-     - -2.9 to +5.3
-     - +14.7 to +15.9
+     - +3.2 to +42.0
+     - +24.2 to +34.5
+     - +1.3 to +5.3
+     - +10.5 to +11.7
+
+A first read put sign-off's BUFx2 on the clock ports of the top as well. It
+delayed the model's ``clk`` pin by 7.4 ps at SS against the outside
+registers, which the mean arrival in the comment does not allow for, so the
+clock ports now get no driving cell.
 
 Causes
 ------
@@ -254,41 +259,39 @@ The model carries no on-chip variation. ``write_timing_model`` leaves
 after setting every derate (cells, nets and both SRAMs) to 1.0 was the same
 as the derated one, line for line after its header. This probe ran in
 ``sta`` outside the repository. The nominal read of the block shows the
-effect: at ``ikey_`` in, setup goes from 11.0 ps to 70.1 ps without the
-derates, and the model's input hold agrees with the nominal read within
-6.3 ps in every group. The gap is smaller where the worst path runs from an
-input to an output through a gate (``cfg_``, ``rst_n``, ``rst_cfg_n``, and
-the ``xts_`` and ``cmd_`` outputs), because it has no clock path to derate.
+effect, and it is most of the difference: at ``ikey_`` in, setup goes from
+11.0 to 70.1 ps and hold from 32.1 to 79.7 ps without the derates, and the
+model reads 81.5 and 85.6 ps there. The gap is small where the worst path
+runs from an input to an output through a gate (``cfg_``, ``rst_n``,
+``rst_cfg_n``, and the ``xts_`` and ``cmd_`` outputs), because it has no
+clock path to derate.
 
-The model's reference sits earlier than sign-off's. The model's comment takes
-the mean arrival from a session without the driving cell on ``clk`` (397.4 ps
-at SS), while sign-off's reference register (``u_lookup.g_buffer[0].key_q[305]``)
-gets its clock at 416.0 ps in the nominal read, with the BUFx2 that the SDC
-puts on the clock port. The model therefore reads the inputs about 19 ps
-better and the outputs that much worse than the nominal read (``ikey_`` in
-88.9 against 70.1 ps, ``dram_`` out 152.0 against 173.7 ps).
-
-The model has one clock-to-output arc per edge, the slow path, and the timer
-uses it for hold too, so output hold reads 24 to 31 ps better than the
-nominal read at SS.
+The rest comes from the reference and from the output arcs. At the inputs
+the model reads up to 11.4 ps more setup and 9.8 ps more hold slack than the
+nominal read, and at the ``dram_`` and ``scan_out`` outputs about 14 ps less
+setup slack. Sign-off counts the budgets from one register's arrival with
+the BUFx2 that its SDC puts on the clock port (416.0 ps at
+``u_lookup.g_buffer[0].key_q[305]`` in the nominal read), and the model from
+the mean arrival at a sharp edge (397.4 ps), with arcs that also start from
+a sharp edge. The model also has one clock-to-output arc per edge, the slow
+path, which the timer uses for hold too, so output hold reads 17 to 19 ps
+better than the nominal read.
 
 With ideal clocks the timer takes the model's clock tree path off each arc,
 the minimum (327.1 ps at SS) at a capture and the maximum (452.7 ps) at a
-launch. It then reads every register path on ``clk`` about 63 ps better at
-SS (49 to 53 ps at TT, 42 to 47 ps at FF), and those on ``clk_cfg`` by up to
-22 ps.
+launch, instead of the mean arrival. Every register path on ``clk`` then
+reads better by the mean less the minimum at a capture (70.3 ps at SS) and
+by the maximum less the mean at a launch (55.3 ps), down to 46.1 and 42.5 ps
+at FF.
 
 What follows and what is open
 -----------------------------
 
 The integration notes tell the integrator to time the model with propagated
 clocks, and to take the block's own boundary slack as the margin, because the
-model is optimistic by up to 80 ps for setup and 46 ps for hold at SS. A model
+model is optimistic by up to 73 ps for setup and 54 ps for hold at SS. A model
 with the derates in its arcs would need a writer of the project's own, which
-has not been tried. The mean arrival in the comment could instead be taken
-with the driving cell, which would remove the 19 ps of reference offset but
-misstate the arrival for a chip tree that drives the pin with a sharp edge;
-this has not been changed.
+has not been tried.
 
 The shift constraints are handed over as the mode's constraints, but they
 repeat sign-off's shift timing only with a clock gate view like sign-off's,

@@ -125,7 +125,7 @@ Open, outside sign-off:
 * The timing models carry no on-chip variation, because
   `write_timing_model` leaves the derates out. Read at a top with one `kse`
   instance (`make read-views`, `runs/views-read.rst`), they give port groups
-  up to 80 ps more setup and 46 ps more hold slack at the inputs than the
+  up to 73 ps more setup and 54 ps more hold slack at the inputs than the
   block's sign-off at SS, so the integration notes tell you to take the
   block's own boundary slack as the margin. The written SDC reads cleanly on
   the written netlist and SPEF and gives sign-off's port slacks at SS, and
