@@ -165,8 +165,8 @@ The three resets are synchronous and active low. Drive ``rst_n`` and
    * - ``rst_por_n``
      - ``clk``
      - 4 ``clk`` cycles (2 ``clk_cfg`` periods)
-     - Everything that ``rst_n`` resets. Assert it only at power-up or from
-       the tester.
+     - The DRAM interconnect, as with ``rst_n``, because the engine is reset
+       by both. Assert it only at power-up or from the tester.
    * - ``rst_n``
      - ``clk``
      - 4 ``clk`` cycles (2 ``clk_cfg`` periods)

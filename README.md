@@ -45,7 +45,7 @@ figures rest on the SRAMs' typical-only view and are estimates.
 | Static IR drop per rail | at most 3% | VDD 2.80%, VSS 2.61% | eighth run, sign-off (`runs/grid-and-ir.rst`) |
 | Power | none | 56.9 mW | eighth run, sign-off |
 | Layers | nothing on V7, M8, V8, M9 | none | `make check-gds-layers`, eighth run |
-| Keep-out 24 x 20 um, north-east | empty on every layer | empty in the GDS | `make check-gds-layers`, eighth run |
+| Keep-out 24 x 20 um, north-east | empty on every layer | empty in the GDS and the abstract | `make check-gds-layers` and `make check-abstract`, eighth run |
 | Router markers | none | none | eighth run, sign-off |
 | Coverage | 90% of lines and branches | 99.1% / 97.3% | sign-off at cb90d94 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off at cb90d94 |
