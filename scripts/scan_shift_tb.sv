@@ -151,6 +151,10 @@ module scan_shift_tb;
         $display("scan_shift: %0d shift cycles done", step + 1);
       end
     end
+  endtask
+
+  // Leave shift mode after the secret flops have been read
+  task automatic end_shift();
     scan_en = 1'b0;
     shift_clocks = 1'b0;
     scan_in = '0;
@@ -179,6 +183,7 @@ module scan_shift_tb;
     $display("SECRET_BEFORE %b", secret_bits);
     shift("unlocked");
     $display("SECRET_AFTER %b", secret_bits);
+    end_shift();
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
       $display("STREAM %0d %b", chain, streams[chain]);
     end
@@ -191,6 +196,7 @@ module scan_shift_tb;
     $display("SECRET_LOCKED_BEFORE %b", secret_bits);
     shift("locked");
     $display("SECRET_LOCKED_AFTER %b", secret_bits);
+    end_shift();
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
       $display("LOCKED_STREAM %0d %b", chain, streams[chain]);
     end
