@@ -14,6 +14,118 @@ set_thread_count $::env(THREADS)
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 
+# Take the wires off nets that end on their own pin at a gcell line
+# The router works in boxes bounded by gcell lines. A box that holds the end
+# of a net's wire on one of the net's pins, but none of that pin's access
+# points, stops the route with DRT-1231. Detailed routing leaves such ends
+# where a gcell line crosses an M2 pin between its outermost access point
+# and its end, which on the scan flop's D, SI and SE pins are 5 to 49 nm
+# apart. In the sixth to eighth runs the ECO's route stopped so on the SE
+# pins of accumulator_q[12] and key_q[111], whose wires began on the line
+# 11 and 5 nm short of the pin's end. These nets are routed again from
+# their global routes.
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} {
+  puts "eco_route: ERROR: no gcell grid in $::env(IN_DB)"
+  exit 1
+}
+set grid_lines [dict create]
+foreach x [$grid getGridX] {
+  dict set grid_lines x$x 1
+}
+foreach y [$grid getGridY] {
+  dict set grid_lines y$y 1
+}
+# Orientations as {xx xy yx yy}, taking (x, y) to (xx x + xy y, yx x + yy y)
+set orients {R0 {1 0 0 1} R90 {0 -1 1 0} R180 {-1 0 0 -1} R270 {0 1 -1 0}
+             MX {1 0 0 -1} MY {-1 0 0 1} MXR90 {0 1 1 0} MYR90 {0 -1 -1 0}}
+set bottom_level [$block getMinRoutingLayer]
+set master_pins [dict create]
+set paths [odb::new_dbWirePathItr]
+set wire_path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set cut_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  # Place the net's pin shapes on the routing layers
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    set key "[[$mterm getMaster] getName]/[$mterm getName]"
+    if {![dict exists $master_pins $key]} {
+      set boxes {}
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getRoutingLevel] >= $bottom_level} {
+            lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+      dict set master_pins $key $boxes
+    }
+    set boxes [dict get $master_pins $key]
+    if {![llength $boxes]} {
+      continue
+    }
+    set transform [[$iterm getInst] getTransform]
+    lassign [dict get $orients [$transform getOrient]] xx xy yx yy
+    lassign [$transform getOffset] dx dy
+    foreach box $boxes {
+      lassign $box layer x1 y1 x2 y2
+      set ax [expr {$dx + $xx * $x1 + $xy * $y1}]
+      set ay [expr {$dy + $yx * $x1 + $yy * $y1}]
+      set bx [expr {$dx + $xx * $x2 + $xy * $y2}]
+      set by [expr {$dy + $yx * $x2 + $yy * $y2}]
+      lappend pins [list $layer [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] \
+        [expr {max($ay, $by)}] "[[$iterm getInst] getName]/[$mterm getName]"]
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
+
+  # Look for a segment end on a gcell line inside one of those shapes
+  $paths begin [$net getWire]
+  set found ""
+  while {$found eq "" && [$paths getNextPath $wire_path]} {
+    while {$found eq "" && [$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      set sx1 [$shape xMin]; set sy1 [$shape yMin]; set sx2 [$shape xMax]; set sy2 [$shape yMax]
+      foreach pin $pins {
+        lassign $pin pin_layer px1 py1 px2 py2 pin_name
+        if {$pin_layer ne $layer || $sx2 <= $px1 || $sx1 >= $px2 || $sy2 <= $py1 || $sy1 >= $py2} {
+          continue
+        }
+        if {$sx2 - $sx1 >= $sy2 - $sy1} {
+          set ends [list x $sx1 $px1 $px2 x $sx2 $px1 $px2]
+        } else {
+          set ends [list y $sy1 $py1 $py2 y $sy2 $py1 $py2]
+        }
+        foreach {axis end low high} $ends {
+          if {$end > $low && $end < $high && [dict exists $grid_lines $axis$end]} {
+            set found "$pin_name at $axis = [expr {double($end) / [$block getDbUnitsPerMicron]}] um"
+          }
+        }
+      }
+    }
+  }
+  if {$found ne ""} {
+    puts "eco_route: [$net getName] ends on $found"
+    lappend cut_nets $net
+  }
+}
+foreach net $cut_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco_route: [llength $cut_nets] nets ended on their own pin at a gcell line, their wires are off"
+
 if {![info exists ::env(MARKER_ROUND)]} {
   set ::env(MARKER_ROUND) 0
 }
