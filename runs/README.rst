@@ -139,6 +139,16 @@ typical-only timing view are estimates.
      - 0
      - 53.1%
      - ``eighth-run.rst``
+   * - pin access trial
+     - 12d73f3
+     - the eighth run's routed database, first ECO round at 4 threads with the ECO route taking off wires that end on their own pin at a gcell line (one route session, no stop)
+     - +9.6 (estimates)
+     - 0 (estimates)
+     - +25.1 (SS), +10.0 (FF), estimates
+     - not read
+     - 0
+     - not measured
+     - ``pin-access.rst``
 
 Records of work on a finished layout, outside the table:
 

@@ -96,11 +96,13 @@ Open, outside sign-off:
   the SDC read after the global-route estimates came out worse (setup
   -135.6 against -74.2 ps at the ECO's input), so the order stays; see
   `runs/seventh-run.rst`.
-* The ECO's detailed route stops on a scan enable pin without access point
-  (DRT-1231) twice, on the same two flops in the sixth, seventh and eighth
-  runs; it recovers by taking that cell's wires off, and from the second
-  stop those of its neighbours within 3 um, but each stop costs a session
-  (about 10 minutes).
+* The ECO's detailed route stopped on a scan enable pin without access
+  point (DRT-1231) twice, on the same two flops in the sixth, seventh and
+  eighth runs, at about 10 minutes a stop. Each of its sessions now first
+  takes off the wires of nets that end on their own pin at a gcell line,
+  which removed the stops on the eighth run's databases
+  (`runs/pin-access.rst`); a full run has not confirmed it yet, and the
+  recovery on DRT-1231 stays.
 * Icarus cannot elaborate one legal construct of `rtl/kse_lookup.sv` (line
   694), so the four-state reset check (`make check-xcheck-reset`) runs on the
   synthesised netlist with the kit's cell models, where it passes. The
