@@ -19,7 +19,7 @@ sdc = ["flow/kse_shift.sdc"]
 # Macros with the project's overwrite models
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["tb/models/fakeram_256x128.sv", "tb/models/kse_sram_fault_pkg.sv"]
 
 [[macro]]
 name = "fakeram7_64x21"

@@ -58,6 +58,7 @@ module kse_tb;
   // Block inputs
   logic         rst_n;
   logic         rst_cfg_n;
+  logic         rst_por_n;
   logic         xts_req_valid;
   logic [15:0]  xts_req_index;
   logic [7:0]   xts_req_tag;
@@ -102,6 +103,21 @@ module kse_tb;
   logic [1:0]   dram_rresp;
   logic         dram_rlast;
 
+  // A read beat that no burst asked for, which only the scan lock tests drive
+  logic         model_rvalid, model_rlast;
+  logic         stray_rvalid = 1'b0;
+
+  assign dram_rvalid = model_rvalid || stray_rvalid;
+  assign dram_rlast = model_rlast || stray_rvalid;
+
+  // The engine's reset, which the DRAM and AXI4-Lite models follow
+  logic         engine_rst_n;
+
+  assign engine_rst_n = rst_n && rst_por_n;
+
+  // A shift in progress: scan_en high while the scan lock is clear
+  logic         scan_shifting;
+
   // AXI4-Lite bus
   logic         cfg_awvalid, cfg_awready;
   logic [11:0]  cfg_awaddr;
@@ -121,6 +137,7 @@ module kse_tb;
     .clk_cfg        (clk_cfg),
     .rst_n          (rst_n),
     .rst_cfg_n      (rst_cfg_n),
+    .rst_por_n      (rst_por_n),
     .xts_req_valid  (xts_req_valid),
     .xts_req_ready  (xts_req_ready),
     .xts_req_index  (xts_req_index),
@@ -186,8 +203,8 @@ module kse_tb;
 
   kse_tb_dram u_dram (
     .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
+    .rst_n   (engine_rst_n),
+    .scan_en (scan_shifting),
     .awvalid (dram_awvalid),
     .awready (dram_awready),
     .awaddr  (dram_awaddr),
@@ -203,17 +220,17 @@ module kse_tb;
     .arready (dram_arready),
     .araddr  (dram_araddr),
     .arlen   (dram_arlen),
-    .rvalid  (dram_rvalid),
+    .rvalid  (model_rvalid),
     .rready  (dram_rready),
     .rdata   (dram_rdata),
     .rresp   (dram_rresp),
-    .rlast   (dram_rlast)
+    .rlast   (model_rlast)
   );
 
   kse_tb_axil u_cfg (
     .clk_cfg   (clk_cfg),
     .rst_cfg_n (rst_cfg_n),
-    .rst_n     (rst_n),
+    .rst_n     (engine_rst_n),
     .awvalid   (cfg_awvalid),
     .awready   (cfg_awready),
     .awaddr    (cfg_awaddr),

@@ -92,6 +92,7 @@
   value_t       values [int][$];
   logic [511:0] job_key [int];
   bit           job_key_valid [int];
+  logic [255:0] job_ikey [int];
   int           pin_state [int];
   int           tracked_indices [$];
   bit           strict_status;
@@ -201,12 +202,15 @@
     return !held;
   endfunction
 
-  // Value of an index as its DRAM entry gives it
+  // Value of an index as its DRAM entry gives it under the internal key now in use
   function automatic bit dram_value(int index, output logic [511:0] key);
     int job;
     key = '0;
     job = u_dram.entry_job(index);
     if (job < 0 || !job_key_valid.exists(job) || !job_key_valid[job]) begin
+      return 1'b0;
+    end
+    if (job_ikey.exists(job) && job_ikey[job] != internal_key) begin
       return 1'b0;
     end
     key = job_key[job];
@@ -238,6 +242,7 @@
       index = u_dram.job_index[job];
       if (u_dram.job_kind[job] == JOB_SEALED) begin
         sealed_jobs_seen++;
+        job_ikey[job] = held_ikey;
         if (install_key.exists(index)) begin
           job_key[job] = install_key[index];
           job_key_valid[job] = 1'b1;
@@ -361,7 +366,7 @@
   // Drive requests; a valid stays up with its payload until ready
   always @(posedge clk) begin
     bit accepted;
-    accepted = xts_req_valid && xts_req_ready && rst_n && xts_queue.size() > 0;
+    accepted = xts_req_valid && xts_req_ready && engine_rst_n && xts_queue.size() > 0;
     if (xts_flush) begin
       xts_flush = 1'b0;
       xts_req_valid <= 1'b0;
@@ -373,7 +378,7 @@
         outstanding++;
       end
       if (!xts_req_valid || accepted) begin
-        if (xts_queue.size() > 0 && !scan_en && (req_gap_pct == 0 || $urandom_range(99) >= req_gap_pct)) begin
+        if (xts_queue.size() > 0 && !scan_shifting && (req_gap_pct == 0 || $urandom_range(99) >= req_gap_pct)) begin
           xts_req_valid <= 1'b1;
           xts_req_index <= 16'(requests[xts_queue[0]].index);
           xts_req_tag <= 8'(requests[xts_queue[0]].tag);
@@ -438,12 +443,13 @@
   bit           after_first_reset;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_edges <= scan_en ? 0 : reset_edges + 1;
-      if ((reset_edges > 0 || after_first_reset) && !scan_en &&
+    if (!engine_rst_n) begin
+      reset_edges <= scan_shifting ? 0 : reset_edges + 1;
+      if ((reset_edges > 0 || after_first_reset) && !scan_shifting &&
           (xts_req_ready || cmd_ready || xts_rsp_valid || cmd_rsp_valid)) begin
-        fail($sformatf("with rst_n low (edge %0d of the reset): xts_req_ready %b, cmd_ready %b, xts_rsp_valid %b, cmd_rsp_valid %b",
-                       reset_edges + 1, xts_req_ready, cmd_ready, xts_rsp_valid, cmd_rsp_valid));
+        fail($sformatf("with %s low (edge %0d of the reset): xts_req_ready %b, cmd_ready %b, xts_rsp_valid %b, cmd_rsp_valid %b",
+                       rst_por_n ? "rst_n" : "rst_por_n", reset_edges + 1, xts_req_ready, cmd_ready, xts_rsp_valid,
+                       cmd_rsp_valid));
       end
       prev_rsp_valid <= 1'b0;
     end else begin
@@ -451,17 +457,17 @@
         after_first_reset <= 1'b1;
       end
       reset_edges <= 0;
-      if (!scan_en && prev_rsp_valid && !prev_rsp_ready &&
+      if (!scan_shifting && prev_rsp_valid && !prev_rsp_ready &&
           (!xts_rsp_valid || xts_rsp_tag != prev_rsp_tag || xts_rsp_status != prev_rsp_status ||
            xts_rsp_key != prev_rsp_key)) begin
         fail("xts_rsp_valid dropped or its payload changed before xts_rsp_ready");
       end
-      prev_rsp_valid <= xts_rsp_valid && !scan_en;
+      prev_rsp_valid <= xts_rsp_valid && !scan_shifting;
       prev_rsp_ready <= xts_rsp_ready;
       prev_rsp_tag <= xts_rsp_tag;
       prev_rsp_status <= xts_rsp_status;
       prev_rsp_key <= xts_rsp_key;
-      if (xts_rsp_valid && xts_rsp_ready && !scan_en) begin
+      if (xts_rsp_valid && xts_rsp_ready && !scan_shifting) begin
         int tag;
         int serial;
         tag = int'(xts_rsp_tag);
@@ -597,7 +603,7 @@
   always @(posedge clk) begin
     int serial;
     bit accepted;
-    accepted = cmd_valid && cmd_ready && rst_n && command_queue.size() > 0;
+    accepted = cmd_valid && cmd_ready && engine_rst_n && command_queue.size() > 0;
     if (cmd_flush) begin
       cmd_flush = 1'b0;
       cmd_valid <= 1'b0;
@@ -628,7 +634,7 @@
         if (cmd_pause_left > 0) begin
           cmd_pause_left--;
           cmd_valid <= 1'b0;
-        end else if (command_queue.size() > 0 && !scan_en) begin
+        end else if (command_queue.size() > 0 && !scan_shifting) begin
           serial = command_queue[0];
           cmd_valid <= 1'b1;
           cmd_op <= (cmd_beat_sent == 0) ? commands[serial].op : 2'(cmd_beat_sent);
@@ -682,7 +688,7 @@
 
   // Take command responses in order and update the scoreboard
   always @(posedge clk) begin
-    if (rst_n && cmd_rsp_valid && cmd_rsp_ready && !scan_en) begin
+    if (engine_rst_n && cmd_rsp_valid && cmd_rsp_ready && !scan_shifting) begin
       int serial;
       int index;
       logic [511:0] key;
@@ -791,6 +797,119 @@
                     what, addr, data, expected, mask));
   endtask
 
+  // Clear walks, scan lock and scan-used flag as the ports show them
+  // Walk cycle 0 is the cycle after the last edge with the engine reset low,
+  // and the edge that ends cycle 255 of a power-on walk ends the walk.
+  localparam int POR_WALK_CYCLES = 256;
+  localparam int TAG_WALK_CYCLES = 64;
+  localparam int SCAN_QUIET_CYCLES = 8;
+
+  int     walk_cycle = -1;
+  int     walk_length = 0;
+  bit     por_walk_pending = 1'b0;
+  int     cycles_after_por_walk = 0;
+  bit     lock_known = 1'b0;
+  bit     lock_model = 1'b0;
+  int     lock_age = 0;
+  bit     key_input_since_por = 1'b0;
+  bit     scan_used_model = 1'b0;
+  bit     tester_rule_check = 1'b1;
+
+  assign scan_shifting = scan_en && !(lock_known && lock_model);
+
+  always @(posedge clk) begin
+    bit key_input;
+    bit walk_ends;
+    bit lock_next;
+    key_input = ikey_valid || cmd_valid || dram_rvalid;
+    walk_ends = engine_rst_n && walk_cycle >= 0 && walk_cycle == walk_length - 1;
+
+    // No port accepts during a clear walk, and the engine starts no DRAM transfer
+    if (engine_rst_n && walk_cycle >= 0 && !scan_shifting &&
+        (xts_req_ready || cmd_ready || xts_rsp_valid || cmd_rsp_valid || dram_awvalid || dram_wvalid || dram_arvalid)) begin
+      fail($sformatf("in cycle %0d of the %0d-cycle clear walk: xts_req_ready %b, cmd_ready %b, xts_rsp_valid %b, cmd_rsp_valid %b, dram_awvalid %b, dram_wvalid %b, dram_arvalid %b",
+                     walk_cycle, walk_length, xts_req_ready, cmd_ready, xts_rsp_valid, cmd_rsp_valid, dram_awvalid,
+                     dram_wvalid, dram_arvalid));
+    end
+
+    // Tester rule behind the multicycle on the lock's paths: scan_en stays low
+    // from the rise of rst_por_n until 8 cycles after the power-on walk
+    if (tester_rule_check && rst_por_n && scan_en &&
+        (por_walk_pending || (cycles_after_por_walk >= 1 && cycles_after_por_walk <= SCAN_QUIET_CYCLES))) begin
+      fail($sformatf("scan_en high %s, where the tester holds it low",
+                     por_walk_pending ? $sformatf("in cycle %0d of the power-on walk", walk_cycle)
+                                      : $sformatf("in cycle %0d after the power-on walk", cycles_after_por_walk)));
+    end
+
+    // Every scan_out is low while the lock is set. The clk_cfg copy that masks
+    // chain 15 can take two more clk edges to follow.
+    if (lock_known && lock_model && (scan_out[14:0] != '0 || (lock_age >= 3 && scan_out[15]))) begin
+      fail($sformatf("scan_out 0x%04h with the scan lock set", scan_out));
+    end
+
+    // Scan lock and scan-used flag
+    lock_next = lock_model;
+    if (!rst_por_n) begin
+      lock_next = 1'b1;
+      key_input_since_por <= 1'b0;
+      scan_used_model <= 1'b0;
+    end else begin
+      if (key_input) begin
+        lock_next = 1'b1;
+        key_input_since_por <= 1'b1;
+      end else if (walk_ends && por_walk_pending && !key_input_since_por) begin
+        lock_next = 1'b0;
+      end
+      if (scan_en && lock_known && !lock_model) begin
+        scan_used_model <= 1'b1;
+      end
+    end
+    if (!rst_por_n) begin
+      lock_known <= 1'b1;
+    end
+    lock_age <= (lock_next && lock_known) ? lock_age + 1 : 0;
+    lock_model <= lock_next;
+
+    // Clear walks: 256 cycles after rst_por_n, restarted by any engine reset
+    // edge while pending, else 64 cycles after rst_n
+    if (!engine_rst_n) begin
+      walk_cycle <= 0;
+      walk_length <= (!rst_por_n || por_walk_pending) ? POR_WALK_CYCLES : TAG_WALK_CYCLES;
+      if (!rst_por_n) begin
+        por_walk_pending <= 1'b1;
+        cycles_after_por_walk <= 0;
+      end
+    end else if (walk_cycle >= 0) begin
+      if (walk_ends) begin
+        walk_cycle <= -1;
+        if (por_walk_pending) begin
+          por_walk_pending <= 1'b0;
+          cycles_after_por_walk <= 1;
+        end
+      end else begin
+        walk_cycle <= walk_cycle + 1;
+      end
+    end
+    if (rst_por_n && cycles_after_por_walk > 0 && cycles_after_por_walk < 1000000 &&
+        !(walk_ends && por_walk_pending)) begin
+      cycles_after_por_walk <= cycles_after_por_walk + 1;
+    end
+  end
+
+  // Ask the SRAM models for their contents at the next edge
+  task automatic query_srams(output int key_rows, output logic [127:0] key_digest, output int tag_rows);
+    kse_sram_fault_pkg::start_query();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    if (kse_sram_fault_pkg::key_answers != 4 || kse_sram_fault_pkg::tag_answers != 4) begin
+      fail($sformatf("SRAM contents query answered by %0d key and %0d tag models, not 4 each",
+                     kse_sram_fault_pkg::key_answers, kse_sram_fault_pkg::tag_answers));
+    end
+    key_rows = int'(kse_sram_fault_pkg::key_rows_nonzero);
+    key_digest = kse_sram_fault_pkg::key_digest;
+    tag_rows = int'(kse_sram_fault_pkg::tag_rows_nonzero);
+  endtask
+
   // Resets and bring-up
   logic [39:0] table_base;
   logic [255:0] internal_key;
@@ -800,6 +919,8 @@
   task automatic drive_idle();
     rst_n = 1'b0;
     rst_cfg_n = 1'b0;
+    rst_por_n = 1'b0;
+    stray_rvalid = 1'b0;
     xts_req_valid = 1'b0;
     xts_req_index = '0;
     xts_req_tag = '0;
@@ -840,6 +961,14 @@
     end
   endtask
 
+  // Note a power-on reset: cached keys are lost and the held key and the nonce counter cleared
+  function automatic void por_taken();
+    values_from_dram(cycle);
+    held_ikey_known = 1'b0;
+    nonce_next = '0;
+    nonce_known = 1'b1;
+  endfunction
+
   // Note a key change, which restarts the nonces at 0
   function automatic void key_taken();
     if (!held_ikey_known || held_ikey != internal_key) begin
@@ -851,7 +980,7 @@
   endfunction
 
   // Hold rst_n low for a number of clk cycles from the next edge
-  task automatic core_reset(input int length);
+  task automatic core_reset(input int length, input bit with_key = 1'b1);
     @(posedge clk);
     #(DRIVE_DELAY);
     rst_n = 1'b0;
@@ -860,11 +989,68 @@
     drop_in_flight();
     repeat (length - 1) @(posedge clk);
     values_from_dram(cycle);
-    key_taken();
+    if (with_key) begin
+      key_taken();
+    end
     #(DRIVE_DELAY);
     rst_n = 1'b1;
     reset_release_time = $realtime;
-    present_key();
+    if (with_key) begin
+      present_key();
+    end
+  endtask
+
+  // Present the internal key as a one-cycle pulse in the first cycle after the power-on walk
+  task automatic pulse_key_after_walk();
+    ikey_key = internal_key;
+    ikey_valid = 1'b0;
+    fork
+      begin
+        do begin
+          @(posedge clk);
+          #(DRIVE_DELAY);
+        end while (cycles_after_por_walk != 1);
+        ikey_valid = 1'b1;
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        ikey_valid = 1'b0;
+        ikey_key = ~internal_key;
+      end
+    join_none
+  endtask
+
+  // Hold rst_por_n low for a number of clk cycles from the next edge, with rst_n
+  // and rst_cfg_n over the same cycles when asked. The key is then presented
+  // not at all (0), held from the release (1), or as a pulse in the first
+  // cycle after the walk (2).
+  task automatic por_reset(input int length, input bit with_core = 1'b0, input bit with_cfg = 1'b0,
+                           input int key_mode = 1);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_por_n = 1'b0;
+    if (with_core) rst_n = 1'b0;
+    if (with_cfg) rst_cfg_n = 1'b0;
+    ikey_valid = 1'b0;
+    @(posedge clk);
+    drop_in_flight();
+    repeat (length - 1) @(posedge clk);
+    por_taken();
+    if (key_mode != 0) begin
+      key_taken();
+    end
+    #(DRIVE_DELAY);
+    rst_por_n = 1'b1;
+    if (with_core) rst_n = 1'b1;
+    if (with_cfg) rst_cfg_n = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+    reset_release_time = $realtime;
+    if (key_mode == 1) begin
+      ikey_pulse = 1'b0;
+      present_key();
+    end else if (key_mode == 2) begin
+      pulse_key_after_walk();
+    end
   endtask
 
   // Hold rst_cfg_n low for a number of clk_cfg cycles from the next clk_cfg edge
@@ -930,10 +1116,12 @@
     drive_idle();
     repeat (8) @(posedge clk);
     @(posedge clk_cfg);
+    por_taken();
     key_taken();
     #(DRIVE_DELAY);
     rst_n = 1'b1;
     rst_cfg_n = 1'b1;
+    rst_por_n = 1'b1;
     present_key();
     enable_engine();
   endtask
@@ -1040,7 +1228,7 @@
   int entry_reads [int];
 
   always @(posedge clk) begin
-    if (rst_n && dram_arvalid && dram_arready) begin
+    if (engine_rst_n && dram_arvalid && dram_arready) begin
       int index;
       index = u_dram.address_index(dram_araddr);
       if (index >= 0 && u_dram.address_beat(dram_araddr) == 0) begin

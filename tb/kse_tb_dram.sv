@@ -91,7 +91,6 @@ module kse_tb_dram (
   longint       error_cycles [$];
   int           protocol_errors = 0;
   int           reset_edges = 0;
-  bit           after_first_reset = 1'b0;
 
   // Activity seen on the bus
   longint       cycle = 0;
@@ -464,11 +463,14 @@ module kse_tb_dram (
       bvalid <= 1'b0;
       rvalid <= 1'b0;
       rlast <= 1'b0;
-      if (!rst_n && !scan_en && (reset_edges > 0 || after_first_reset)) begin
+      // Judge from the second reset edge, because the valids and readies are
+      // flops that the first edge in reset clears
+      if (!rst_n && !scan_en && reset_edges > 0) begin
         if (awvalid || wvalid || arvalid) begin
-          report_error("a DRAM valid is high while rst_n is low");
+          report_error($sformatf("a DRAM valid is high after the first edge of a reset (edge %0d: awvalid %b, wvalid %b, arvalid %b)",
+                                 reset_edges + 1, awvalid, wvalid, arvalid));
         end
-        if ((bready || rready) && reset_edges > 0) begin
+        if (bready || rready) begin
           report_error("dram_bready or dram_rready is high after the first edge of a reset");
         end
       end
@@ -476,17 +478,10 @@ module kse_tb_dram (
       prev_wvalid <= 1'b0;
       prev_arvalid <= 1'b0;
 
-      // Count functional reset edges only. A shift leaves the valid flops as
-      // arbitrary as power-up does, so the first reset edge after a shift is
-      // not judged either.
+      // Count functional reset edges only, since a shift leaves the valid
+      // flops as arbitrary as power-up does
       reset_edges <= (rst_n || scan_en) ? 0 : reset_edges + 1;
-      if (scan_en) begin
-        after_first_reset <= 1'b0;
-      end
     end else begin
-      if (reset_edges > 0) begin
-        after_first_reset <= 1'b1;
-      end
       reset_edges <= 0;
       // Check the manager's handshake rules
       if ((!bready || !rready) && reset_edges == 0) begin

@@ -395,11 +395,14 @@
     drive_idle();
     repeat (8) @(posedge clk);
     @(posedge clk_cfg);
+    por_taken();
     key_taken();
     #(DRIVE_DELAY);
     rst_n = 1'b1;
     rst_cfg_n = 1'b1;
+    rst_por_n = 1'b1;
     present_key();
+    reg_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS reads 0 during the power-on walk, which serves AXI4-Lite");
     reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL resets to 0");
     reg_expect(REG_TABLE_BASE_LO, 32'h0, 32'hFFFF_FFFF, "TABLE_BASE_LO resets to 0");
     reg_expect(REG_TABLE_BASE_HI, 32'h0, 32'hFFFF_FFFF, "TABLE_BASE_HI resets to 0");
@@ -410,7 +413,7 @@
     reg_expect(REG_RELOAD_COUNT, 32'h0, 32'hFFFF_FFFF, "RELOAD_COUNT resets to 0");
     reg_expect(REG_PARITY_SET, 32'h0, 32'hFFFF_FFFF, "PARITY_SET resets to 0");
     reg_expect(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID");
-    wait_cycles(200);
+    wait_cycles(300);
     reg_expect(REG_STATUS, 32'h3, 32'hFFFF_FFFF, "STATUS: KEY_READY and INIT_DONE set, BUSY clear");
     low_cycles = 0;
     for (int i = 0; i < 100; i++) begin
@@ -1791,6 +1794,357 @@
     expect_miss_ok(index_of(6, 3), "entry sealed under the new key");
   endtask
 
+  // Scan lock and power-on reset
+  localparam int CHAIN_SHIFT_CYCLES = 512;
+
+  // Shift with random chain inputs and count the cycles with any scan_out high
+  task automatic shift_chains(input int cycles, output int high_cycles);
+    high_cycles = 0;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    scan_en = 1'b1;
+    repeat (cycles) begin
+      scan_in = 16'($urandom());
+      @(posedge clk);
+      if (scan_out != '0) high_cycles++;
+      #(DRIVE_DELAY);
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+  endtask
+
+  // Shift with the lock clear, as a tester does. Both resets fall one edge
+  // ahead of scan_en, because on a netlist every flop holds shifted data until
+  // the first functional edge in reset; the reset clears neither lock flop.
+  task automatic shift_unlocked(input int cycles);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    scan_en = 1'b1;
+    repeat (cycles - 1) begin
+      scan_in = 16'($urandom());
+      @(posedge clk);
+      #(DRIVE_DELAY);
+    end
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    ikey_valid = 1'b0;
+    drop_in_flight();
+    scan_in = 16'($urandom());
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    scan_en = 1'b0;
+    scan_in = '0;
+    repeat (4) @(posedge clk);
+    values_from_dram(cycle);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // Wait for STATUS.INIT_DONE
+  task automatic wait_init_done(input string what);
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      reg_get(REG_STATUS, status);
+      reads++;
+    end while (!status[1] && reads < 100);
+    check(status[1], $sformatf("%s: STATUS.INIT_DONE set after the clear walk", what));
+  endtask
+
+  // Present the internal key held and show that it is refused
+  task automatic expect_key_refused(input string what);
+    logic [31:0] status;
+    if (!scan_used_model) begin
+      fail($sformatf("%s: the testbench's model has no scan-used flag set here", what));
+    end
+    ikey_key = internal_key;
+    ikey_valid = 1'b1;
+    wait_init_done(what);
+    wait_cycles(100);
+    reg_get(REG_STATUS, status);
+    check(status[1:0] == 2'b10, $sformatf("%s: the internal key is refused, STATUS 0x%08h (KEY_READY 0)", what, status));
+  endtask
+
+  // Take the internal key, now held, and enable the engine
+  task automatic take_key_and_enable();
+    key_taken();
+    ikey_pulse = 1'b0;
+    present_key();
+    enable_engine();
+  endtask
+
+  // Drive one of the three inputs that set the lock for a single cycle
+  task automatic pulse_lock_input(input int kind, input bit level);
+    case (kind)
+      0: begin
+        ikey_key = ~internal_key;
+        ikey_valid = level;
+      end
+      1: begin
+        cmd_op = OP_INSTALL;
+        cmd_index = 16'h1234;
+        cmd_data = {4{32'($urandom())}};
+        cmd_last = 1'b0;
+        cmd_valid = level;
+      end
+      default: stray_rvalid = level;
+    endcase
+  endtask
+
+  // S1: a lock input at one walk cycle keeps the lock past the walk, so a full shift changes nothing
+  task automatic lock_from_walk(input int kind, input int walk_at);
+    string name;
+    int high_cycles;
+    int index_a;
+    int index_b;
+    logic [31:0] status;
+    logic [63:0] nonce;
+    case (kind)
+      0: name = "ikey_valid";
+      1: name = "cmd_valid";
+      default: name = "dram_rvalid";
+    endcase
+    step($sformatf("scan_secret: %s high in walk cycle %0d only, then a full shift", name, walk_at));
+    internal_key = random_ikey();
+    por_reset(4, 1'b0, 1'b0, 0);
+
+    // Raise the input in walk cycle walk_at, sampled at the edge that ends it
+    repeat (walk_at) @(posedge clk);
+    if (walk_at > 0) #(DRIVE_DELAY);
+    pulse_lock_input(kind, 1'b1);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    pulse_lock_input(kind, 1'b0);
+    repeat (POR_WALK_CYCLES - walk_at - 1) @(posedge clk);
+
+    // A read beat with no read outstanding breaks the AXI rules, so a core
+    // reset clears whatever the manager took from it. It leaves the lock alone.
+    if (kind == 2) begin
+      core_reset(4, 1'b0);
+    end
+    if (!lock_model) begin
+      fail("the testbench's lock model is clear after the walk");
+    end
+    wait_cycles(SCAN_QUIET_CYCLES + 4);
+    shift_chains(CHAIN_SHIFT_CYCLES, high_cycles);
+    check(high_cycles == 0, $sformatf("every scan_out low through the shift (%0d cycles high)", high_cycles));
+    reg_get(REG_STATUS, status);
+    check(status[0] == 1'b0, $sformatf("no internal key taken in the walk, STATUS 0x%08h", status));
+
+    // The shift set no scan-used flag, so the key is taken and served as usual
+    take_key_and_enable();
+    reg_expect(REG_STATUS, 32'h3, 32'h3, "KEY_READY rises after the shift, so the scan-used flag is clear");
+    index_a = index_of(walk_at / 8, 20 + kind);
+    index_b = index_of(walk_at / 8 + 1, 20 + kind);
+    seal_in_dram(index_a, random_key());
+    check(u_dram.job_nonce[u_dram.job_count] == 64'd0, "first spill after the power-on reset uses nonce 0");
+    expect_install(index_b, random_key(), 1'b0, "dirty key held through a second shift");
+    shift_chains(CHAIN_SHIFT_CYCLES, high_cycles);
+    check(high_cycles == 0, $sformatf("every scan_out low through the shift with a key held (%0d cycles high)",
+                                      high_cycles));
+    expect_hit(index_b, "key held through the shift");
+    expect_miss_ok(index_a, "entry sealed before the shift");
+    nonce = nonce_next;
+    expect_command(OP_EVICT, index_b, STATUS_OK, "spill after the shift");
+    check(u_dram.job_nonce[u_dram.job_count] == nonce, $sformatf("the spill after the shift uses nonce %0d", nonce));
+  endtask
+
+  // S1 control and S5: with the lock clear a shift sets the scan-used flag
+  task automatic test_scan_used(input bit full);
+    int cmd_serial;
+    int serial;
+    int ready_cycles;
+    int dram_cycles;
+    int writes;
+    if (full) begin
+      step("scan_secret: no lock input in the walk, then a full shift and the key");
+    end else begin
+      step("scan_secret: no lock input in the walk, then a full shift");
+    end
+    internal_key = random_ikey();
+    por_reset(4, 1'b0, 1'b0, 0);
+    repeat (POR_WALK_CYCLES + SCAN_QUIET_CYCLES + 4) @(posedge clk);
+    if (lock_model) begin
+      fail("the testbench's lock model is set after a walk with no lock input");
+    end
+    shift_unlocked(CHAIN_SHIFT_CYCLES);
+    if (!full) begin
+      expect_key_refused("after a shift with the lock clear");
+      return;
+    end
+
+    step("scan_secret: after the shift the key is refused, no port is ready and nothing is sealed");
+    u_dram.table_base = table_base;
+    reg_set(REG_TABLE_BASE_LO, table_base[31:0]);
+    reg_set(REG_TABLE_BASE_HI, {24'h0, table_base[39:32]});
+    reg_set(REG_CTRL, 32'h1);
+    writes = u_dram.aw_count;
+    cmd_issue(OP_INSTALL, index_of(13, 3), random_key(), 1'b0, cmd_serial);
+    xts_issue(index_of(13, 3), serial);
+    expect_key_refused("scanned device");
+    ready_cycles = 0;
+    dram_cycles = 0;
+    repeat (200) begin
+      @(posedge clk);
+      if (xts_req_ready || cmd_ready) ready_cycles++;
+      if (dram_awvalid || dram_arvalid) dram_cycles++;
+    end
+    check(ready_cycles == 0 && requests[serial].req_cycle == FOREVER && commands[cmd_serial].beat0_cycle == FOREVER,
+          $sformatf("xts_req_ready and cmd_ready stay low with CTRL.ENABLE set (%0d cycles high)", ready_cycles));
+    check(dram_cycles == 0 && u_dram.aw_count == writes,
+          $sformatf("no DRAM transfer starts (%0d cycles with a valid)", dram_cycles));
+    reg_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL.ENABLE reads 1");
+
+    step("scan_secret: rst_por_n restores service");
+    internal_key = random_ikey();
+    por_reset(4, 1'b0, 1'b0, 1);
+    enable_engine();
+    seal_in_dram(index_of(14, 3), random_key());
+    check(u_dram.job_nonce[u_dram.job_count] == 64'd0, "first spill after the power-on reset uses nonce 0");
+    expect_miss_ok(index_of(14, 3), "reload after the power-on reset");
+    expect_install(index_of(15, 3), random_key(), 1'b0, "INSTALL after the power-on reset");
+    expect_hit(index_of(15, 3), "hit after the power-on reset");
+  endtask
+
+  // The lock clears at the edge that ends walk cycle 255, and not before
+  task automatic test_lock_edge();
+    step("scan_secret: scan_en in walk cycle 255 leaves the scan-used flag clear");
+    // These pulses break the tester's quiet cycles around the walk's end on purpose.
+    tester_rule_check = 1'b0;
+    internal_key = random_ikey();
+    por_reset(4, 1'b0, 1'b0, 0);
+    repeat (POR_WALK_CYCLES - 1) @(posedge clk);
+    #(DRIVE_DELAY);
+    scan_en = 1'b1;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    scan_en = 1'b0;
+    wait_cycles(20);
+    take_key_and_enable();
+    reg_expect(REG_STATUS, 32'h3, 32'h3, "KEY_READY rises, so the lock was still set at the last walk edge");
+    seal_in_dram(index_of(16, 3), random_key());
+    expect_miss_ok(index_of(16, 3), "reload after the walk");
+
+    step("scan_secret: scan_en in the first cycle after the walk sets the scan-used flag");
+    internal_key = random_ikey();
+    por_reset(4, 1'b0, 1'b0, 0);
+    repeat (POR_WALK_CYCLES) @(posedge clk);
+    #(DRIVE_DELAY);
+    scan_en = 1'b1;
+    @(posedge clk);
+
+    // Reset the engine and the front end from the next edge, as after a shift
+    #(DRIVE_DELAY);
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    drop_in_flight();
+    repeat (4) @(posedge clk);
+    values_from_dram(cycle);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    expect_key_refused("after scan_en in the first cycle after the walk");
+    tester_rule_check = 1'b1;
+  endtask
+
+  // S4: with the lock set, scan_en stops neither the nonce counter nor the power-on reset
+  task automatic test_scan_nonces();
+    int high_cycles;
+    int sealed [$];
+    int serial;
+    logic [63:0] first;
+
+    step("scan_secret: two spills with scan_en high and the lock set");
+    wait_until_idle();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    scan_en = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      seal_in_dram(index_of(8 + i, 3), random_key());
+      sealed.push_back(index_of(8 + i, 3));
+      if (i == 0) first = u_dram.job_nonce[u_dram.job_count];
+    end
+    check(u_dram.job_nonce[u_dram.job_count] == first + 1,
+          $sformatf("the spills take consecutive nonces %0d and %0d", first, u_dram.job_nonce[u_dram.job_count]));
+
+    step("scan_secret: rst_por_n with scan_en high, then the same internal key");
+    por_reset(4, 1'b0, 1'b0, 1);
+    enable_engine();
+    foreach (sealed[i]) expect_miss_ok(sealed[i], "entry sealed before, opened under the same key");
+    seal_in_dram(index_of(10, 3), random_key());
+    check(u_dram.job_nonce[u_dram.job_count] == 64'd0,
+          $sformatf("the same key after rst_por_n starts at nonce 0 (%0d)", u_dram.job_nonce[u_dram.job_count]));
+    sealed.push_back(index_of(10, 3));
+
+    step("scan_secret: rst_por_n with scan_en high, then a new internal key");
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    scan_en = 1'b1;
+    internal_key = random_ikey();
+    por_reset(4, 1'b0, 1'b0, 1);
+    enable_engine();
+    foreach (sealed[i]) request_expect(sealed[i], STATUS_AUTH_FAIL, "entry sealed under the old key", serial);
+    seal_in_dram(index_of(11, 3), random_key());
+    check(u_dram.job_nonce[u_dram.job_count] == 64'd0, "the first spill under the new key uses nonce 0");
+    expect_miss_ok(index_of(11, 3), "entry sealed under the new key");
+  endtask
+
+  // A full shift under a held hit response, with the lock set
+  task automatic test_scan_held_response();
+    int index;
+    int serial;
+    int waited;
+    int high_cycles;
+    logic [511:0] key;
+    logic [63:0] nonce;
+
+    step("scan_secret: a full shift while a hit response waits for xts_rsp_ready");
+    index = index_of(12, 3);
+    key = random_key();
+    expect_install(index, key, 1'b0, "key to serve");
+    rsp_ready_hold_low = 1'b1;
+    xts_issue(index, serial);
+    waited = 0;
+    while (!xts_rsp_valid && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(xts_rsp_valid, "the hit response waits at the port");
+    shift_chains(CHAIN_SHIFT_CYCLES, high_cycles);
+    check(high_cycles == 0, $sformatf("every scan_out low through the shift (%0d cycles high)", high_cycles));
+    check(xts_rsp_valid && !requests[serial].done, "the response still waits after the shift");
+    rsp_ready_hold_low = 1'b0;
+    xts_wait(serial);
+    check(requests[serial].done && requests[serial].status == STATUS_OK && requests[serial].key == key,
+          $sformatf("after scan_en falls the response carries the key (%s)", status_name(requests[serial].status)));
+
+    step("scan_secret: the state shifted in under the lock has no effect");
+    reg_expect(REG_STATUS, 32'h3, 32'h7, "STATUS after the shift");
+    reg_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after the shift");
+    reg_expect(REG_TABLE_BASE_LO, table_base[31:0] & 32'hFFFF_FFF0, 32'hFFFF_FFFF, "TABLE_BASE_LO after the shift");
+    reg_expect(REG_TABLE_BASE_HI, {24'h0, table_base[39:32]}, 32'hFFFF_FFFF, "TABLE_BASE_HI after the shift");
+    expect_hit(index, "key after the shift");
+    nonce = nonce_next;
+    expect_command(OP_EVICT, index, STATUS_OK, "spill after the shift");
+    check(u_dram.job_nonce[u_dram.job_count] == nonce, $sformatf("the spill after the shift uses nonce %0d", nonce));
+    expect_miss_ok(index, "reload after the shift");
+  endtask
+
+  task automatic test_scan_lock();
+    int walk_points [3] = '{0, 128, 255};
+    test_scan_nonces();
+    test_scan_held_response();
+    for (int kind = 0; kind < 3; kind++) begin
+      foreach (walk_points[i]) lock_from_walk(kind, walk_points[i]);
+    end
+    test_scan_used(1'b0);
+    test_lock_edge();
+    test_scan_used(1'b1);
+  endtask
+
   // Random traffic shared by the stress and reset runs
   int  pool [$];
   bit  traffic_stop;
@@ -1928,6 +2282,35 @@
   endtask
 
   // Resets: alone and together, at their minimum length, mid-transfer and mid-traffic
+  // Kinds 0 to 2 are rst_n, rst_cfg_n and both; 3 to 6 are rst_por_n alone,
+  // with rst_n, with rst_cfg_n and with both, each at its minimum length.
+  localparam int RESET_KINDS = 7;
+
+  function automatic string reset_name(int kind);
+    case (kind)
+      0: return "rst_n alone";
+      1: return "rst_cfg_n alone";
+      2: return "rst_n and rst_cfg_n";
+      3: return "rst_por_n alone";
+      4: return "rst_por_n and rst_n";
+      5: return "rst_por_n and rst_cfg_n";
+      default: return "all three resets";
+    endcase
+  endfunction
+
+  function automatic bit reset_has_cfg(int kind);
+    return kind inside {1, 2, 5, 6};
+  endfunction
+
+  task automatic apply_reset(input int kind, input int key_mode = 1);
+    case (kind)
+      0: core_reset(4);
+      1: cfg_reset(2);
+      2: both_reset(2);
+      default: por_reset(4, kind inside {4, 6}, kind inside {5, 6}, key_mode);
+    endcase
+  endtask
+
   task automatic cfg_access_with_reset(input int kind, input bit is_write, input int offset,
                                        input logic [31:0] old_value);
     logic [31:0] data;
@@ -1953,18 +2336,14 @@
       begin
         while (!u_cfg.busy) @(posedge clk);
         repeat (offset) @(posedge clk);
-        case (kind)
-          0: core_reset(4);
-          1: cfg_reset(2);
-          default: both_reset(2);
-        endcase
+        apply_reset(kind);
       end
     join
-    if (kind == 0) begin
+    if (!reset_has_cfg(kind)) begin
       check(done && (resp == RESP_OKAY || resp == RESP_SLVERR) &&
             (is_write || (resp == RESP_OKAY ? data == BLOCK_ID : data == 32'h0)),
-            $sformatf("rst_n at offset %0d of a %s: answered %b, data 0x%08h", offset, is_write ? "write" : "read",
-                      resp, data));
+            $sformatf("%s at offset %0d of a %s: answered %b, data 0x%08h", reset_name(kind), offset,
+                      is_write ? "write" : "read", resp, data));
     end
     // Access in the first clk_cfg cycle after the reset ends
     u_cfg.read(REG_TABLE_BASE_LO, value, resp, done);
@@ -1977,7 +2356,7 @@
       expected = (is_write && write_accept_time > reset_release_time) ? (written & 32'hFFFF_FFF0) : 32'h0;
       check(done && resp == RESP_OKAY && value == expected && u_cfg.accept_cycle - u_cfg.start_cycle <= 1,
             $sformatf("%s at offset %0d: first read after it accepted at once, 0x%08h (expected 0x%08h)",
-                      (kind == 0) ? "rst_n" : "both resets", offset, value, expected));
+                      reset_name(kind), offset, value, expected));
     end
   endtask
 
@@ -2001,6 +2380,141 @@
     check(commands[cmd_serial].done, $sformatf("%s: command in the first ready cycle answered", what));
   endtask
 
+
+  // rst_por_n in mid-traffic. A miss into a set of dirty keys outside the
+  // pool spills its victim while it reloads, and the DRAM model holds the R
+  // beats and the B response once each has started, so the reset meets both
+  // in flight, under a register read and among the pool's hits.
+  localparam int POR_SET = 50;
+  int por_busy_rounds = 0;
+  int por_miss_index;
+
+  task automatic prepare_por_set();
+    int keys [$];
+    por_miss_index = index_of(POR_SET, 40);
+    seal_in_dram(por_miss_index, random_key());
+    install_set(POR_SET, 41, 4, 1'b0, keys);
+  endtask
+
+  task automatic por_mid_traffic(input int kind, input int key_mode);
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit done;
+    bit busy;
+    int waited;
+    int serial;
+    xts_issue(por_miss_index, serial);
+    waited = 0;
+    while (!(u_dram.hold_r && u_dram.hold_b && u_dram.write_in_flight_index >= 0) && waited < 3000) begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      if (u_dram.read_in_flight_index == por_miss_index) u_dram.hold_r = 1'b1;
+      if (u_dram.hold_r && u_dram.write_in_flight_index >= 0) u_dram.hold_b = 1'b1;
+      waited++;
+    end
+    busy = u_dram.write_in_flight_index >= 0 && u_dram.read_in_flight_index >= 0;
+    por_busy_rounds += busy;
+    $display("  reset with %0d requests outstanding, a write %s and a reload %s", outstanding,
+             (u_dram.write_in_flight_index >= 0) ? "in flight" : "not in flight",
+             (u_dram.read_in_flight_index >= 0) ? "in flight" : "not in flight");
+    traffic_stop = 1'b1;
+    internal_key = random_ikey();
+    fork
+      u_cfg.read(REG_ID, value, resp, done);
+      begin
+        while (!u_cfg.busy) @(posedge clk);
+        repeat ($urandom_range(3)) @(posedge clk);
+        apply_reset(kind, key_mode);
+      end
+    join
+    u_dram.hold_b = 1'b0;
+    u_dram.hold_r = 1'b0;
+    if (!reset_has_cfg(kind)) begin
+      check(done && ((resp == RESP_OKAY && value == BLOCK_ID) || (resp == RESP_SLVERR && value == 32'h0)),
+            $sformatf("register read under %s answered %b with 0x%08h", reset_name(kind), resp, value));
+    end
+  endtask
+
+  // After rst_por_n the key is taken in the first cycle after the walk, and KEY_READY follows
+  task automatic key_ready_after_walk();
+    logic [31:0] status;
+    while (cycles_after_por_walk < 1) @(posedge clk);
+    reg_get(REG_STATUS, status);
+    check(status[1:0] == 2'b10 || status[1:0] == 2'b11,
+          $sformatf("INIT_DONE set when the power-on walk ends (STATUS 0x%08h)", status));
+    while (cycles_after_por_walk < 40) @(posedge clk);
+    reg_get(REG_STATUS, status);
+    check(status[1:0] == 2'b11, $sformatf("KEY_READY set within 40 cycles of the walk's end (STATUS 0x%08h)", status));
+  endtask
+
+  // S2: the power-on walk zeroes every key SRAM row, a core reset leaves them
+  task automatic key_sram_walks();
+    int key_rows;
+    int tag_rows;
+    int serial;
+    logic [127:0] digest;
+    logic [127:0] digest_after;
+    int filled [$];
+
+    step("resets: fill all 256 slots with INSTALLs");
+    dram_always_ready();
+    for (int set = 0; set < 64; set++) begin
+      for (int way = 0; way < 4; way++) begin
+        cmd_issue(OP_INSTALL, index_of(set, 100 + way), random_key(), 1'b0, serial);
+        filled.push_back(index_of(set, 100 + way));
+      end
+    end
+    wait_all_commands();
+    query_srams(key_rows, digest, tag_rows);
+    check(key_rows == 1024 && tag_rows == 256,
+          $sformatf("every key SRAM row holds a key (%0d of 1024 rows nonzero, %0d of 256 tag words)", key_rows, tag_rows));
+
+    step("resets: a core reset clears the tags and leaves the key SRAMs as they are");
+    core_reset(4);
+    repeat (TAG_WALK_CYCLES) @(posedge clk);
+    #(DRIVE_DELAY);
+    query_srams(key_rows, digest_after, tag_rows);
+    check(key_rows == 1024 && digest_after == digest && tag_rows == 0,
+          $sformatf("after rst_n: %0d key rows nonzero, digest %s, %0d tag words nonzero", key_rows,
+                    (digest_after == digest) ? "unchanged" : "changed", tag_rows));
+    enable_engine();
+    request_expect(filled[0], STATUS_AUTH_FAIL, "a key lost in the core reset answers its retired entry", serial);
+
+    step("resets: rst_por_n zeroes every key SRAM row by the end of the walk");
+    internal_key = random_ikey();
+    por_reset(4);
+    repeat (POR_WALK_CYCLES) @(posedge clk);
+    #(DRIVE_DELAY);
+    query_srams(key_rows, digest_after, tag_rows);
+    check(key_rows == 0 && tag_rows == 0,
+          $sformatf("after the power-on walk: %0d key rows and %0d tag words nonzero", key_rows, tag_rows));
+    enable_engine();
+    request_expect(filled[255], STATUS_AUTH_FAIL, "a key lost in the power-on reset", serial);
+    dram_random(85, 10, 10);
+  endtask
+
+  // An engine reset edge in the power-on walk restarts it, still 256 cycles long
+  task automatic por_walk_restart();
+    logic [31:0] status;
+    int key_rows;
+    int tag_rows;
+    logic [127:0] digest;
+    step("resets: rst_n in walk cycle 100 restarts the power-on walk");
+    internal_key = random_ikey();
+    por_reset(4);
+    repeat (100) @(posedge clk);
+    core_reset(4);
+    repeat (150) @(posedge clk);
+    reg_get(REG_STATUS, status);
+    check(status[1] == 1'b0, $sformatf("INIT_DONE still clear 150 cycles into the restarted walk (STATUS 0x%08h)",
+                                       status));
+    wait_init_done("restarted walk");
+    query_srams(key_rows, digest, tag_rows);
+    check(key_rows == 0 && tag_rows == 0, $sformatf("after the restarted walk: %0d key rows and %0d tag words nonzero",
+                                                    key_rows, tag_rows));
+    enable_engine();
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic [1:0] resp;
@@ -2022,9 +2536,9 @@
       check(length > 0, $sformatf("a register read takes %0d clk cycles", length));
     end
 
-    step("resets: each reset swept over the cycles of a register access");
+    step("resets: each reset and each pair with rst_por_n swept over the cycles of a register access");
     reg_set(REG_CTRL, 32'h0);
-    for (int kind = 0; kind < 3; kind++) begin
+    for (int kind = 0; kind < RESET_KINDS; kind++) begin
       for (int is_write = 0; is_write < 2; is_write++) begin
         for (int offset = 0; offset <= length; offset++) begin
           logic [31:0] old_value;
@@ -2054,24 +2568,31 @@
     core_reset(4);
     enable_engine();
 
+    key_sram_walks();
+    por_walk_restart();
+
     step("resets: install the traffic pool");
     strict_status = 1'b1;
     build_pool();
 
-    rounds = 9;
+    rounds = 2 * RESET_KINDS;
     for (int round = 0; round < rounds; round++) begin
       int kind;
       int run_cycles;
-      kind = (round + seed) % 3;
+      kind = (round + seed) % RESET_KINDS;
       run_cycles = $urandom_range(3000, 600);
       fails_before = fail_count;
-      step($sformatf("resets: round %0d, %s after %0d cycles of traffic", round,
-                     (kind == 0) ? "rst_n alone" : (kind == 1) ? "rst_cfg_n alone" : "both resets", run_cycles));
+      step($sformatf("resets: round %0d, %s after %0d cycles of traffic", round, reset_name(kind), run_cycles));
+      if (kind >= 3) begin
+        prepare_por_set();
+      end
       fork
         traffic(run_cycles + 400, 60);
         begin
           repeat (run_cycles) @(posedge clk);
-          if (kind == 1) begin
+          if (kind >= 3) begin
+            por_mid_traffic(kind, (round < RESET_KINDS) ? 1 : 2);
+          end else if (kind == 1) begin
             logic [31:0] value;
             logic [1:0] resp;
             bit done;
@@ -2094,11 +2615,18 @@
         check(fail_count == fails_before, "traffic ran through rst_cfg_n without a lost or wrong response");
       end else begin
         reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "the core reset cleared CTRL.ENABLE");
-        after_core_reset("after the core reset");
+        if (kind >= 3) begin
+          key_ready_after_walk();
+          after_core_reset("after the power-on reset");
+        end else begin
+          after_core_reset("after the core reset");
+        end
         wait_until_idle();
       end
       sweep_pool($sformatf("resets: sweep after round %0d", round));
     end
+    check(por_busy_rounds > 0, $sformatf("%0d of %0d power-on resets met a DRAM write and a reload in flight",
+                                         por_busy_rounds, 2 * (RESET_KINDS - 3)));
   endtask
 
   // Run selection
@@ -2122,7 +2650,10 @@
       "regs":          test_regs();
       "commands":      test_commands();
       "parity":        test_parity();
-      "scan_secret":   test_scan();
+      "scan_secret": begin
+        test_scan();
+        test_scan_lock();
+      end
       "stress":        test_stress();
       "gcm":           test_gcm();
       default:    fail($sformatf("unknown test %s", test_name));

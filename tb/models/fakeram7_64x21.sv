@@ -12,8 +12,20 @@ module fakeram7_64x21 (
   import kse_sram_fault_pkg::*;
 
   logic [20:0] mem [0:63];
+  int unsigned answered_serial = 0;
 
   always @(posedge clk) begin
+    // Report the rows to a contents query
+    if (query_serial != answered_serial) begin
+      answered_serial = query_serial;
+      for (int i = 0; i < 64; i++) begin
+        if (mem[i] !== '0) begin
+          tag_rows_nonzero++;
+        end
+      end
+      tag_answers++;
+    end
+
     // Flip one stored bit when the testbench asks. The request is cleared
     // at once, so only the first instance at this edge takes it.
     if (tag_flip_request) begin

@@ -9,9 +9,28 @@ module fakeram_256x128 (
   input  logic         ce_in
 );
 
+  import kse_sram_fault_pkg::*;
+
   logic [127:0] mem [0:255];
+  int unsigned  answered_serial = 0;
 
   always @(posedge clk) begin
+    // Report the rows to a contents query. The digest folds the rows in
+    // address order, so a moved row changes it as well.
+    if (query_serial != answered_serial) begin
+      logic [127:0] digest;
+      answered_serial = query_serial;
+      digest = '0;
+      for (int i = 0; i < 256; i++) begin
+        if (mem[i] !== '0) begin
+          key_rows_nonzero++;
+        end
+        digest = {digest[126:0], digest[127]} ^ mem[i];
+      end
+      key_digest ^= digest;
+      key_answers++;
+    end
+
     // Corrupt every word on an unknown control, as the macro would
     if (ce_in !== 1'b0 && ^{ce_in, we_in, addr_in} === 1'bx) begin
       for (int i = 0; i < 256; i++) begin
