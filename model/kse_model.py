@@ -270,26 +270,72 @@ class Slot:
 
 
 class Engine:
-    """Transaction-level model of what the ports show, one request or command at a time."""
+    """Transaction-level model of what the ports show, one request or command at a time.
+
+    A request or command that the ports would not accept (the readies low)
+    returns None and changes nothing.
+    """
 
     def __init__(self, table_base=0, dram=None):
         self.table_base = table_base
         self.dram = dram if dram is not None else Dram()
-        self.internal_key = None
-        self.nonce = 0
         self.counts = {"hit": 0, "miss": 0, "spill": 0, "reload": 0}
         self.errors = set()
         self.parity_set = 0
-        self.reset()
+        self.power_on_reset()
+        self.finish_walk()
 
     def reset(self):
-        """Core reset: the cache and the pins are lost, the key and the nonce counter stay."""
+        """Core reset: the cache and the pins are lost, the key and the nonce counter stay.
+
+        The key SRAM rows keep their contents, because the 64-cycle walk
+        clears the tags only.
+        """
         self.sets = [[Slot() for _ in range(WAYS)] for _ in range(SETS)]
         self.plru = [0] * SETS
         self.key_taken = False
 
+    def power_on_reset(self):
+        """Power-on reset: a core reset that also clears the held key and the nonce
+        counter, sets the scan lock and clears the scan-used flag. The power-on walk
+        then runs until finish_walk()."""
+        self.reset()
+        self.internal_key = None
+        self.nonce = 0
+        self.lock = True
+        self.lock_input_seen = False
+        self.scan_used = False
+        self.walk_pending = True
+
+    def finish_walk(self):
+        """End of the power-on walk: every key SRAM row is zero, and the lock
+        clears unless a lock input (internal key, command beat, read beat) came
+        since the power-on reset."""
+        self.key_rows = [0] * (SETS * WAYS)
+        self.walk_pending = False
+        self.lock = self.lock_input_seen
+
+    def _lock_input(self):
+        self.lock = True
+        self.lock_input_seen = True
+
+    def scan_shift(self):
+        """scan_en high for a shift: with the lock clear it sets the scan-used flag."""
+        if not self.lock:
+            self.scan_used = True
+
+    @property
+    def key_ready(self):
+        return self.key_taken and not self.scan_used
+
+    @property
+    def accepting(self):
+        """The XTS and command readies can be high (ENABLE aside)."""
+        return not self.walk_pending and self.key_ready
+
     def take_key(self, internal_key):
-        if self.key_taken:
+        self._lock_input()
+        if self.key_taken or self.walk_pending or self.scan_used:
             return
         if internal_key != self.internal_key:
             self.nonce = 0
@@ -369,6 +415,7 @@ class Engine:
         return True
 
     def _reload(self, index):
+        self._lock_input()
         address = entry_address(self.table_base, index)
         beats = self.dram.read(address, ENTRY_BEATS)
         if index in self.dram.read_errors:
@@ -391,6 +438,8 @@ class Engine:
 
     def request(self, index):
         """XTS request. Return (status, key); key is 0 unless status is OK."""
+        if not self.accepting:
+            return None
         set_index = index % SETS
         parity = self._check_parity(set_index)
         way = self._find(index)
@@ -416,10 +465,14 @@ class Engine:
         slot.state = TAG_CLEAN
         slot.index = index
         slot.key = key
+        self.key_rows[way * SETS + set_index] = key
         self.counts["reload"] += 1
         return OK, key
 
     def install(self, index, key, pin=False):
+        if not self.accepting:
+            return None
+        self._lock_input()
         set_index = index % SETS
         self._check_parity(set_index)
         way = self._find(index)
@@ -442,9 +495,13 @@ class Engine:
         slot.index = index
         slot.key = key
         slot.pinned = pin
+        self.key_rows[way * SETS + set_index] = key
         return OK
 
     def pin(self, index, value=True):
+        if not self.accepting:
+            return None
+        self._lock_input()
         set_index = index % SETS
         self._check_parity(set_index)
         way = self._find(index)
@@ -457,6 +514,9 @@ class Engine:
         return self.pin(index, False)
 
     def evict(self, index):
+        if not self.accepting:
+            return None
+        self._lock_input()
         set_index = index % SETS
         self._check_parity(set_index)
         way = self._find(index)
@@ -465,6 +525,9 @@ class Engine:
         return self._claim(set_index, way)
 
     def bad_command(self):
+        if not self.accepting:
+            return None
+        self._lock_input()
         self.errors.add("BAD_COMMAND")
         return BAD_COMMAND
 
@@ -593,6 +656,59 @@ def _engine_checks(failures):
     _check("parity error on a lookup", engine.request(7), (PARITY, 0), failures)
 
 
+def _reset_checks(failures):
+    internal_key = VECTOR_INTERNAL_KEY
+    other_key = internal_key ^ 1
+    engine = Engine(table_base=0x1000)
+    keys = {index: vector_key(index) for index in range(8)}
+    engine.take_key(internal_key)
+    engine.install(3, keys[3])
+    engine.evict(3)
+    engine.install(4, keys[4])
+
+    # Core reset
+    engine.reset()
+    engine.take_key(internal_key)
+    _check("a core reset keeps the key SRAM rows", engine.key_rows[4], keys[4], failures)
+    _check("a core reset keeps the nonce counter", engine.nonce, 1, failures)
+
+    # Power-on reset with a lock input in the walk, then the same key
+    engine.power_on_reset()
+    _check("no request accepted in the power-on walk", engine.request(3), None, failures)
+    engine.take_key(internal_key)
+    _check("a key in the walk is not taken", engine.key_ready, False, failures)
+    engine.finish_walk()
+    _check("a key in the walk keeps the lock set", engine.lock, True, failures)
+    _check("every key SRAM row is zero after the walk", any(engine.key_rows), False, failures)
+    engine.scan_shift()
+    _check("a shift under the lock leaves the scan-used flag clear", engine.scan_used, False, failures)
+    engine.take_key(internal_key)
+    _check("the key is taken after the walk", engine.key_ready, True, failures)
+    engine.install(5, keys[5])
+    engine.evict(5)
+    _check("the same key after a power-on reset starts at nonce 0",
+           engine.dram.read(entry_address(0x1000, 5), 1)[0], 0, failures)
+    _check("an entry sealed before opens under the same key", engine.request(3), (OK, keys[3]), failures)
+    _check("a key lost in the power-on reset answers its retired entry", engine.request(4), (AUTH_FAIL, 0), failures)
+
+    # Scan with the lock clear
+    engine.power_on_reset()
+    engine.finish_walk()
+    _check("the lock clears after a walk with no lock input", engine.lock, False, failures)
+    engine.scan_shift()
+    engine.take_key(other_key)
+    _check("a scanned device refuses the key", (engine.scan_used, engine.key_ready, engine.request(3)),
+           (True, False, None), failures)
+    engine.reset()
+    engine.take_key(other_key)
+    _check("a core reset keeps the scan-used flag", engine.key_ready, False, failures)
+    engine.power_on_reset()
+    engine.finish_walk()
+    engine.take_key(other_key)
+    _check("a power-on reset restores service, entries under the old key fail",
+           (engine.key_ready, engine.request(3)), (True, (AUTH_FAIL, 0)), failures)
+
+
 def selftest():
     failures = []
     print("selftest: AES-256")
@@ -603,6 +719,8 @@ def selftest():
     _entry_checks(failures)
     print("selftest: engine")
     _engine_checks(failures)
+    print("selftest: resets and scan lock")
+    _reset_checks(failures)
     if failures:
         print(f"selftest: {len(failures)} failed")
         return 1
