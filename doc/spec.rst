@@ -509,7 +509,7 @@ the scan enable mask get the multicycle of ``scan_en`` itself (8 capture
 periods for setup). The lock changes only at the end of a power-on walk, where
 the tester holds ``scan_en`` low for 8 cycles after, or when it rises, and from
 that edge ``scan_out`` is held low, so a partial shift is never observed. The
-testbench asserts the first rule in every test. Sign-off holds ``scan_en`` at 0
+testbench asserts the first rule in every run (see Verification). Sign-off holds ``scan_en`` at 0
 in ``func``, where the mask is constant, and at 1 in ``shift``, where the path
 from the lock to the SE pins is timed at 100 MHz.
 
@@ -960,10 +960,15 @@ DRAM entries. It has exactly twelve runs, each selected by its plusargs:
      - INSTALL against a reload, a spill and hits of its own index, the
        retired entry, a core reset after an INSTALL.
    * - ``+test=resets +seed=1``
-     - Each reset alone and both together in mid-traffic at their minimum
-       length, from a random start, in each cycle of a transfer between the
-       clocks, an access in the first cycle after each reset, and no port
-       ready in the first cycle of a reset.
+     - Each reset alone, ``rst_n`` with ``rst_cfg_n``, and ``rst_por_n`` with
+       each other reset, in mid-traffic at their minimum length, from a
+       random start, in each cycle of a transfer between the clocks, an access
+       in the first cycle after each reset, and no port ready in the first
+       cycle of a reset. ``rst_por_n`` falls with a spill and a reload in
+       flight, and the internal key is taken in the first cycle after the
+       walk. All 256 slots are filled, ``rst_n`` leaves every key SRAM row as
+       it was, and the power-on walk zeroes every row. ``rst_n`` in the walk
+       restarts it.
    * - ``+test=regs``
      - Register map, strobes, RW1C, counters, SLVERR offsets.
    * - ``+test=commands``
@@ -974,7 +979,14 @@ DRAM entries. It has exactly twelve runs, each selected by its plusargs:
      - Tag bit flips in each field, PARITY and PARITY_SET.
    * - ``+test=scan_secret``
      - Secret registers unchanged across a shift, the next nonce after a shift
-       and a core reset.
+       and a core reset. ``ikey_valid``, ``cmd_valid`` or ``dram_rvalid`` high
+       in walk cycle 0, 128 or 255 keeps the lock set through full shifts,
+       and with none of them a shift sets the scan-used flag, which refuses
+       the internal key and every port until ``rst_por_n``. ``scan_en`` in
+       walk cycle 255 sets no flag and in the next cycle does. With the lock
+       set and ``scan_en`` high, spills take consecutive nonces, a held hit
+       response survives a full shift, and ``rst_por_n`` restarts the nonce
+       at 0 under the same key.
    * - ``+test=stress +seed=1``
      - Random traffic with fills among hits, ``xts_rsp_ready`` low while ops
        are in S2, refills of one way.
@@ -983,6 +995,12 @@ DRAM entries. It has exactly twelve runs, each selected by its plusargs:
        and eight spills at nonces 0 to 7 whose six beats must equal the
        vectors exactly. Corrupted, moved, retired and never written entries
        answer AUTH_FAIL.
+
+Every run also checks that the readies and the DRAM valids are low in every
+cycle of a clear walk, that every ``scan_out`` is low while the scan lock is
+set, and that ``scan_en`` is low from the rise of ``rst_por_n`` until 8 cycles
+after the power-on walk, except in the test that moves ``scan_en`` across the
+walk's end.
 
 Results
 ~~~~~~~
