@@ -1869,6 +1869,8 @@
 
   // Take the internal key, now held, and enable the engine
   task automatic take_key_and_enable();
+    @(posedge clk);
+    #(DRIVE_DELAY);
     key_taken();
     ikey_pulse = 1'b0;
     present_key();
