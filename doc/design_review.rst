@@ -218,10 +218,12 @@ are numbered R14 to R19 here, in the order found.
        buffers and the AES state are scan flops. A shift after a hit sends the
        512-bit key out on ``scan_out``, and loading an AES state, running one
        round and shifting it out gives round keys and so the internal key.
-     - Open, listed as a known weakness. A lock that masks ``scan_en`` once a
-       key is taken needs a power-on reset input to clear it, and the port
-       list has none.
-     - none
+     - Fixed after the first sign-off by the power-on reset ``rst_por_n``
+       and the scan lock (Teramo-KSE interface, Scan lock), reviewed below
+       as S1 to S5. The lock masks the scan enable and every ``scan_out``
+       from the first edge at which a key can enter the block until the
+       next power-on reset.
+     - test=scan_secret (a held response through a full shift), scan shift simulation (locked shift)
 
 Review of the RTL changes
 -------------------------
@@ -276,3 +278,87 @@ flops.
        ``rst_n`` at the port, and these gates get their own branch of
        ``rst_n`` in placement.
      - test=install_order, test=scan_secret, test=resets
+
+Review of the scan lock and power-on reset
+------------------------------------------
+
+The power-on reset and the scan lock were added after the first sign-off to
+close R19, and the plan for them was reviewed in the same way before the RTL
+changed. The review worked the power-on walk, the lock's set and clear
+edges, the clock gates of the secret registers and the timing of the new
+paths through concrete cases. One more case (S6) was found while the RTL was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - The key manager pulses ``ikey_valid`` once in the power-on walk. If
+       only edges after the walk could set the lock, it would clear at the
+       walk's end with the key taken and H in the AES state, which is made
+       of scan flops, and a shift or a loaded state with one capture round
+       would give round keys and the key.
+     - The lock is set at every edge with ``rst_por_n`` high, the walk's
+       included, and a set in the walk keeps it set past the walk's end.
+     - test=scan_secret (each input at walk cycles 0, 128 and 255, then a full shift), scan shift simulation
+   * - S2
+     - serious
+     - Each key SRAM has 256 rows ({way, set}). A walk of 64 cycles leaves
+       192 slots with plaintext keys after a power-on reset of a running
+       device, and a scanned S4 read followed by an S5 shift returns a key
+       pair.
+     - The power-on walk runs 256 cycles over {way, set}, and the readies
+       stay low and the lock set until it ends.
+     - test=resets (all 256 slots filled, every key SRAM row zero after the walk)
+   * - S3
+     - serious
+     - ``scan_out[15]`` on ``clk_cfg`` has a 1170 ps output budget. Masked by
+       the ``clk`` lock flop it becomes a one-period ``clk`` path with
+       -49 ps before any cell delay. In the flow, the lock into the scan
+       enable tree of about 7,000 pins would be timed in one cycle, which
+       the same tree missed by 3.6 ns from the port.
+     - ``scan_out[15]`` is masked by a copy of the lock on ``clk_cfg``, and the
+       flow gives the lock's path through the scan enable mask the
+       multicycle of ``scan_en``, backed by the testbench's assertion of the
+       tester rule.
+     - sign-off timing in ``func`` and ``shift``, the early check on the placed database
+   * - S4
+     - serious
+     - With the lock set and ``scan_en`` high the engine runs normally, but a
+       secret gate closed by the raw port stops the nonce counter, so two
+       spills are sealed with one nonce under one key, which gives the XOR
+       of the two keys and H. With ``scan_en`` high in a power-on reset the
+       secret registers see no clock and keep the key past it.
+     - The secret gates close on the internal scan enable and are held open
+       while ``rst_por_n`` is low.
+     - test=scan_secret
+   * - S5
+     - serious
+     - After the walk, with the lock clear and no key yet, scan loads a state
+       in which the engine believes that a key was taken. ``ikey_valid`` is
+       then ignored, and every spill is sealed under the cleared key
+       register.
+     - A scan-used flop, off the chains, is set by ``scan_en`` high while the
+       lock is clear and cleared only by ``rst_por_n``. While it is set the
+       engine takes no internal key and KEY_READY stays low.
+     - test=scan_secret
+   * - S6
+     - moderate
+     - The data registers that can hold a key (the S5 and S6 key registers,
+       the response buffer, the spill and fill buffers, the command data and
+       the AES state) have no reset. A power-on reset of a running device
+       clears the secret registers and the SRAMs but not these, and once the
+       walk ends and the lock clears a shift reads the last key that each
+       held.
+     - Open, listed as a known weakness in the Teramo-KSE interface, Scan.
+       ``rst_por_n`` must be asserted only at power-up and by the tester on
+       a device powered up for the test. A clear of these registers adds an
+       AND gate to about 3,000 data paths and was not made in this change.
+     - none

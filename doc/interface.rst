@@ -1116,7 +1116,9 @@ because nothing shifts. In the field, the first internal key, INSTALL or
 reload sets the lock until the next power-on reset.
 
 ``scan_out[15]`` is masked from the first ``clk_cfg`` edge at which its copy
-samples the lock set, one ``clk`` cycle after the lock at most. No flop of
+samples the lock set. When the lock sets at an edge that ``clk_cfg`` shares,
+the copy still samples the old value there, so the mask follows two ``clk``
+cycles after the lock at most. No flop of
 chain 15 holds key material, and the lock stops the shift at its own edge.
 
 The scan-used flag stops a scanned device from serving keys under a state
