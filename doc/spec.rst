@@ -986,7 +986,9 @@ DRAM entries. It has exactly twelve runs, each selected by its plusargs:
        walk cycle 255 sets no flag and in the next cycle does. With the lock
        set and ``scan_en`` high, spills take consecutive nonces, a held hit
        response survives a full shift, and ``rst_por_n`` restarts the nonce
-       at 0 under the same key.
+       at 0 under the same key. A served key stays on ``xts_rsp_key``
+       through ``rst_por_n`` and the walk, and 8 cycles of ``scan_en`` with
+       the lock clear replace it.
    * - ``+test=stress +seed=1``
      - Random traffic with fills among hits, ``xts_rsp_ready`` low while ops
        are in S2, refills of one way.

@@ -2135,10 +2135,45 @@
     expect_miss_ok(index, "reload after the shift");
   endtask
 
+  // Response buffer through rst_por_n, then scan_en with the lock clear
+  task automatic test_scan_response_buffer();
+    int index;
+    logic [511:0] key;
+
+    step("scan_secret: a served key stays on xts_rsp_key through rst_por_n and the walk");
+    index = index_of(18, 3);
+    key = random_key();
+    expect_install(index, key, 1'b0, "key to serve");
+    expect_hit(index, "hit before the power-on reset");
+    check(xts_rsp_key == key, "xts_rsp_key shows the key served");
+    por_reset(4, 1'b0, 1'b0, 0);
+    repeat (POR_WALK_CYCLES + SCAN_QUIET_CYCLES + 4) @(posedge clk);
+    if (lock_model) begin
+      fail("the testbench's lock model is set after a walk with no lock input");
+    end
+    check(xts_rsp_key == key, "xts_rsp_key still shows the key after the walk, as the known weakness states");
+
+    // Any value but the key passes, because on a scan netlist the chains
+    // shift instead of the registers loading their D inputs
+    step("scan_secret: scan_en with the lock clear clocks the response buffer");
+    shift_unlocked(8);
+    check(xts_rsp_key != key, $sformatf("xts_rsp_key no longer shows the key after 8 cycles of scan_en (%s)",
+                                        key_text(xts_rsp_key)));
+    expect_key_refused("after scan_en with the lock clear");
+
+    step("scan_secret: rst_por_n and a new internal key restore service after the response buffer test");
+    internal_key = random_ikey();
+    por_reset(4, 1'b0, 1'b0, 1);
+    enable_engine();
+    expect_install(index_of(19, 3), random_key(), 1'b0, "INSTALL after the power-on reset");
+    expect_hit(index_of(19, 3), "hit after the power-on reset");
+  endtask
+
   task automatic test_scan_lock();
     int walk_points [3] = '{0, 128, 255};
     test_scan_nonces();
     test_scan_held_response();
+    test_scan_response_buffer();
     for (int kind = 0; kind < 3; kind++) begin
       foreach (walk_points[i]) lock_from_walk(kind, walk_points[i]);
     end
