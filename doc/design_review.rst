@@ -361,4 +361,5 @@ written.
        ``rst_por_n`` must be asserted only at power-up and by the tester on
        a device powered up for the test. A clear of these registers adds an
        AND gate to about 3,000 data paths and was not made in this change.
-     - none
+     - test=scan_secret shows the response buffer keeping a served key
+       through a power-on reset and its walk
