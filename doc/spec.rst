@@ -1007,7 +1007,7 @@ walk's end.
 Results
 ~~~~~~~
 
-All twelve runs pass on the RTL at commit 135afe2 (``signoff run --only
+All twelve runs pass on the RTL at commit 76f0d77 (``signoff run --only
 design,bench``). The workload run (``+test=workload``) gives these figures:
 
 .. list-table::
