@@ -114,22 +114,31 @@ if {$reset_gate eq ""} {
 }
 set reset_net [[$reset_gate findITerm Y] getNet]
 
-# Feed the AND cell straight from the two ports, ahead of their input
-# buffers. The buffer of rst_por_n also drives the clear of the 704 secret
+# Give the AND cell an input buffer of its own from each port
+# The input buffer of rst_por_n also drives the clear of the 704 secret
 # flops, and behind it the port gates missed their budget by 270 ps at the
-# placement estimate.
-# An input buffer left with no load (that of rst_n) is removed.
+# placement estimate. Wired straight to the ports, the AND cell failed
+# sign-off's check for a buffer between each port and its logic, so a port
+# whose input buffer has other loads gets a second buffer for the AND cell.
+lassign [$reset_gate getLocation] gate_x gate_y
 foreach pin {A B} {
   set iterm [$reset_gate findITerm $pin]
   set feed [$iterm getNet]
-  set port [$block findBTerm [port_behind $feed]]
-  $iterm disconnect
-  $iterm connect [$port getNet]
-  if {[llength [$feed getITerms]] == 1 && [llength [$feed getBTerms]] == 0} {
-    set buffer [[lindex [$feed getITerms] 0] getInst]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $feed
+  set port_name [port_behind $feed]
+  if {[llength [$feed getITerms]] <= 2} {
+    puts "place: $port_name reaches the reset AND cell through its own input buffer"
+    continue
   }
+  set port_net [[$block findBTerm $port_name] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] reset_gate_input_$pin]
+  set buffer_net [odb::dbNet_create $block reset_gate_input_net_$pin]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm disconnect
+  $iterm connect $buffer_net
+  $buffer setLocation $gate_x $gate_y
+  $buffer setPlacementStatus PLACED
+  puts "place: $port_name reaches the reset AND cell through a buffer of its own"
 }
 
 proc reset_trace {iterm reset_net} {
@@ -163,7 +172,6 @@ proc reset_trace {iterm reset_net} {
   return {}
 }
 
-lassign [$reset_gate getLocation] gate_x gate_y
 set branch_nets {}
 foreach {parity master_name} {0 BUFx4_ASAP7_75t_L 1 INVx3_ASAP7_75t_L} {
   set branch_inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] rst_n_port_branch_$parity]
