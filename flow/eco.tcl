@@ -65,6 +65,68 @@ puts "eco: $setup_ends setup and $hold_ends hold endpoints, $slew_pins slew and 
 set near_ends [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 10]]
 puts "eco: $near_ends setup endpoints under 10 ps"
 
+# Find port registers that the clock reaches far ahead of the mean
+# The tree stage holds every register of a port path within sign-off's
+# 58.8 ps of the mean arrival on estimates, and routing can push one over:
+# on the ninth run sign-off read u_tag_store.pinned_q[9][1] 59.1 ps early.
+# A register more than 50 ps early at the slow corner gets a clock buffer of
+# its own below, which delays it by about 20 ps. The mean is sign-off's own,
+# from the helper that the SDC sources. Sign-off sets the middle of each
+# register's early and late arrival against it. This session holds the fast
+# corner too, so the early arrival is the fast one, and the middle is taken
+# as the late arrival less 6.15% of it: on the ninth run's final layout that
+# half spread of the derates gave sign-off's figure within 0.5 ps at the
+# earliest and the latest port register (-59.1 and +58.2 ps).
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk clk_cfg scan_en}} {
+      lappend inputs $port
+    }
+  }
+  set names [dict create]
+  foreach cell [get_fanout -from $inputs -endpoints_only -flat -only_cells] {
+    dict set names [get_full_name $cell] 1
+  }
+  foreach cell [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells] {
+    dict set names [get_full_name $cell] 1
+  }
+  return [dict keys $names]
+}
+
+set early_clock_pins {}
+set skew_limit 50.0
+sta::worst_slack_cmd max
+foreach clock {clk clk_cfg} {
+  set clock_mean [mean_clock_arrival $clock slow]
+  set worst 0.0
+  foreach cell [port_registers] {
+    set pin [get_pins -quiet $cell/CLK]
+    if {![llength $pin] || [lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
+      continue
+    }
+    set master [get_property [get_cells $cell] ref_name]
+    if {[string match ICG* $master] || [string match fakeram* $master]} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} {
+      continue
+    }
+    set late [sta::time_sta_ui [$path arrival]]
+    set offset [expr {$late * (1.0 - 0.0615) - $clock_mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+    if {$offset < -$skew_limit} {
+      lappend early_clock_pins [get_full_name $pin]
+      puts [format "eco: port register clock %s arrives %.1f ps before the %s mean" [get_full_name $pin] [expr {-$offset}] $clock]
+    }
+  }
+  puts [format "eco: %s port registers reach at most %+.1f ps from the mean %.1f ps" $clock $worst $clock_mean]
+}
+puts "eco: [llength $early_clock_pins] port register clock pins more than $skew_limit ps early"
+
 # Read the router's markers on the input database
 # ECO_MARKERS names the detailed router's report of the database that this
 # round reads. Each marker between a supply and a signal net leads to a cell
@@ -204,6 +266,7 @@ if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY) == 1} {
   set slew_pins 0
   set cap_pins 0
   set marker_count 0
+  set early_clock_pins {}
 }
 
 # Mend the rest with new and resized cells
@@ -213,7 +276,8 @@ if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY) == 1} {
 # legalization move any cell left the detailed router 2.36 million
 # violations. Changed nets are timed on placement estimates, the rest on the
 # extracted parasitics.
-if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $marker_count > 0} {
+if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $marker_count > 0 ||
+    [llength $early_clock_pins] > 0} {
   proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -254,6 +318,18 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
   # Buffer removal merges nets, which the incremental global route cannot
   # follow (GRT-0013), so it is left out.
   repair_design -slew_margin 10 -cap_margin 10
+
+  # Delay each early port register by a clock buffer of its own, ahead of
+  # the timing repairs, which then time the paths with it
+  set delay_count 0
+  foreach pin_name $early_clock_pins {
+    set flop [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
+    lassign [$flop getLocation] flop_x flop_y
+    insert_buffer -load_pins [list $pin_name] -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list [expr {$flop_x / double([$block getDbUnitsPerMicron])}] [expr {$flop_y / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name clkskew_[incr delay_count] -net_name clkskew_net
+  }
+  puts "eco: $delay_count clock buffers put in front of early port registers"
   # Setup keeps 5 ps for the estimates of the nets that it changes.
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
   # The changed nets are timed on global-route estimates, which on the fourth
