@@ -149,6 +149,16 @@ typical-only timing view are estimates.
      - 0
      - not measured
      - ``pin-access.rst``
+   * - ninth run
+     - ae22bb2
+     - ``make signoff`` from a clean clone, the scan lock's first layout; sign-off at e305919 failed the port buffer check on the two reset pins and the port skew by 0.3 ps
+     - +3.9
+     - 0
+     - +25.6 (SS), +7.4 (FF)
+     - 0
+     - 0
+     - 53%
+     - ``ninth-run.rst``
 
 Records of work on a finished layout, outside the table:
 
