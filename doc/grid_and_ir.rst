@@ -6,8 +6,8 @@ core and dense M5 straps over the SRAMs, and M6 (horizontal) and M7
 (vertical) straps of 0.544 um in a VDD and VSS pair every 5.632 um. It is fed
 at the ends of the M7 straps on the north and south edges and of the M6
 straps on the west and east edges, which are the supply pins of the abstract.
-The figures below are from the eighth run's final layout, the one signed off
-(``runs/eighth-run.rst``).
+The figures below are from the tenth run's final layout, release 1.0
+(``runs/tenth-run.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -27,18 +27,18 @@ The figures below are from the eighth run's final layout, the one signed off
      - worst cut, 13.7 um from the south edge
    * - Static drop on VDD
      - at most 3%
-     - 2.80% (19.6 mV)
-     - ``delaybuf_10_clk``, (91.7, 78.6) um
+     - 2.84% (19.9 mV)
+     - ``clkbuf_5_11__f_clk_regs``, (91.7, 58.1) um
    * - Static drop on VSS
      - at most 3%
-     - 2.61% (18.3 mV)
-     - ``wire13659``, (91.7, 65.3) um
+     - 2.69% (18.8 mV)
+     - ``clkbuf_mend_36``, (96.0, 52.9) um
 
 A track counts as taken where a minimum-width wire on it would break the
 wide-metal spacing to a strap. The share is measured by ``make check-grid-share``
 (``scripts/check_grid_share``) on cuts across the whole die, and the worst
 cut is given. The drop is sign-off's static analysis at 0.7 V with the
-workload's power (56.9 mW in all). Both hot spots lie in the channel between
+workload's power (56.7 mW in all). Both hot spots lie in the channel between
 the key SRAM columns.
 
 The drop takes each SRAM's power from its typical-only Liberty view and adds

@@ -45,8 +45,8 @@ to the pin for an input and from the pin for an output. It counts from the
 mean clock arrival at the block's registers, so your clock tree must reach
 the block's clock pins that much ahead of your registers at these ports. The
 mean arrival from the ``clk`` pin is given in the comment of each timing
-model (397.4 ps at SS, 300.4 ps at TT and 245.0 ps at FF for ``clk`` on the
-eighth run, with an ideal edge at the pin). The outside may change an input
+model (396.0 ps at SS, 300.4 ps at TT and 245.9 ps at FF for ``clk`` on the
+tenth run, with an ideal edge at the pin). The outside may change an input
 from the clock edge on, and the block holds every output until the edge
 (minimum delay 0 in both directions).
 
@@ -323,7 +323,7 @@ on the north and south edges and at the ends of its M6 straps on the west
 and east edges, which are its grid's feed points. The straps are 0.544 um
 wide, a VDD and VSS pair every 5.632 um, and each pin covers the last 1 um of
 its strap. In the abstract the pins are ``VDD`` (USE POWER) and ``VSS`` (USE
-GROUND), one port a feed point: 109 for VDD and 113 for VSS on the eighth
+GROUND), one port a feed point: 109 for VDD and 113 for VSS on the tenth
 run. No strap enters the keep-out, so the north pins stop west of it and the
 east pins below it.
 
@@ -334,12 +334,12 @@ pins on the west and east edges, on the same tracks. Fed from the north and
 south edges only, the drop under the key SRAMs would be 3.1 to 3.6% by the
 specification's estimate.
 
-The block's own static drop is 2.80% on VDD and 2.61% on VSS of 0.7 V at the
+The block's own static drop is 2.84% on VDD and 2.69% on VSS of 0.7 V at the
 workload's power, with each SRAM's Liberty power plus 5 mW a key SRAM and
 0.6 mW a tag SRAM, which is more than the specification's load. Because the
 drops add, the chip's drop from its supply to the block's pins must stay
 within what is left of your total. If you hold the total to 3%, that is
-0.20% (1.4 mV) on VDD and 0.39% (2.7 mV) on VSS. The grid takes 24.2% of the
+0.16% (1.1 mV) on VDD and 0.31% (2.2 mV) on VSS. The grid takes 24.2% of the
 M6 and 24.4% of the M7 tracks over the block and draws no shape on V7, M8, V8
 or M9 (see the grid and IR note).
 

@@ -159,6 +159,16 @@ typical-only timing view are estimates.
      - 0
      - 53%
      - ``ninth-run.rst``
+   * - tenth run
+     - ae22bb2
+     - ``make signoff`` from a clean clone at f4a80ad (ECO at e167d27), then sign-off with ``--record`` at cbc2ee0: SIGNOFF PASS, release 1.0
+     - +8.3
+     - 0
+     - +26.7 (SS), +7.7 (FF)
+     - 0
+     - 0
+     - 53.6%
+     - ``tenth-run.rst``
 
 Records of work on a finished layout, outside the table:
 
