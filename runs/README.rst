@@ -150,7 +150,7 @@ typical-only timing view are estimates.
      - not measured
      - ``pin-access.rst``
    * - ninth run
-     - ae22bb2
+     - 7c428db
      - ``make signoff`` from a clean clone, the scan lock's first layout; sign-off at e305919 failed the port buffer check on the two reset pins and the port skew by 0.3 ps
      - +3.9
      - 0
@@ -160,7 +160,7 @@ typical-only timing view are estimates.
      - 53%
      - ``ninth-run.rst``
    * - tenth run
-     - ae22bb2
+     - 7c428db
      - ``make signoff`` from a clean clone at f4a80ad (ECO at e167d27), then sign-off with ``--record`` at cbc2ee0: SIGNOFF PASS, release 1.0
      - +8.3
      - 0

@@ -10,128 +10,137 @@ failed tag check never fills a slot. The block `kse` is built flat on ASAP7
 cut to seven metals (M1 to M7) at 850 MHz, with four 256x128 key SRAMs and
 four 64x21 tag SRAMs.
 
-![Final layout, eighth run](runs/final.png)
+![Final layout, tenth run](runs/final.png)
 
-The picture is the final layout of the eighth run (key SRAMs in the middle,
+The picture is the final layout of the tenth run (key SRAMs in the middle,
 tag SRAMs at the south-west, the eFuse keep-out at the north-east corner).
-The block is signed off: `signoff run signoff/kse.toml` gives SIGNOFF PASS
-on it (see Status for what stays open outside sign-off).
+It is release 1.0: `signoff run signoff/kse.toml` gives SIGNOFF PASS on it
+(see Status for what stays open outside sign-off).
 
 ## Targets and results
 
-Figures come from the eighth run (`runs/eighth-run.rst`): `make signoff`
-from a clean clone at commit 4e5081d, every stage rebuilt from committed
-files in 1 h 46 min, then `signoff run --record` in the main checkout at
-commit cb90d94 on its layout. The seventh run (`runs/seventh-run.rst`,
-the sixth run's routed database with the ECO of commit 36c7255) was the
-first to pass sign-off and gives nearly the same figures. Timing and power
-figures rest on the SRAMs' typical-only view and are estimates.
+Figures come from the tenth run (`runs/tenth-run.rst`): `make signoff` from
+a clean clone, every stage rebuilt from committed files, then
+`signoff run --record` in the main checkout at commit cbc2ee0 on its
+layout. Timing and power figures rest on the SRAMs' typical-only view and
+are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1176 ps, setup WNS >= 0 | +11.0 ps (`ikey_key[14]` to `u_gcm.key_changed`); TT +144.7, FF +207.7 | eighth run, sign-off |
-| Hold at SS / TT / FF | >= 0 | +23.2 / +14.5 / +6.4 ps | eighth run, sign-off |
-| Port registers from the mean arrival | at most 58.8 ps | 48.8 ps at SS (none over) | eighth run, sign-off |
-| Liberty slew and capacitance | each pin's Liberty limit | no pin over; worst 286.1 ps (limit 320 ps) and 12.9 fF (limit 23.04 fF at that pin), at SS | eighth run, sign-off |
-| Clock-pin slew at TT | at most 60 ps | 35.4 ps | eighth run, sign-off |
+| Core clock at SS, 0.63 V, 100 C | 1176 ps, setup WNS >= 0 | +8.3 ps (`rst_por_n` to the clock gate of H); TT +91.5, FF +118.9 | tenth run, sign-off |
+| Hold at SS / TT / FF | >= 0 | +26.7 / +15.3 / +7.7 ps | tenth run, sign-off |
+| Port registers from the mean arrival | at most 58.8 ps | 51.5 ps at SS (none over) | tenth run, sign-off |
+| Liberty slew and capacitance | each pin's Liberty limit | no pin over; worst 287.3 ps (limit 320 ps) and 17.3 fF (limit 23.04 fF) | tenth run, sign-off |
+| Clock-pin slew at TT | at most 60 ps | 37.2 ps | tenth run, sign-off |
 | Hit throughput | 1000 keys per 1000 cycles | 1000 | bench test=workload |
 | Hit latency | at most 6 cycles | 6 | bench test=workload |
 | GHASH digit | 4 to 16 | 16 | bench test=workload |
 | Wrap / unwrap | at most 64 + 768 / 16 = 112 cycles | 93 / 91 | bench test=workload |
-| Cells at synthesis | about 48,000 | 46,947 (7,756 flops, 28 clock gates) | `make synth` |
-| SLVT share | at most 35% of instances | 9.4% of logic cells | `make check-vt-share`, eighth run |
-| Die | about 3:2, fixed at RTL freeze | 204.768 x 136.620 um (1.50) | eighth run, sign-off |
-| Grid share of M6 / M7 tracks | at most 25% each | 24.2% / 24.4% | `make check-grid-share`, eighth run |
-| Static IR drop per rail | at most 3% | VDD 2.80%, VSS 2.61% | eighth run, sign-off (`runs/grid-and-ir.rst`) |
-| Power | none | 56.9 mW | eighth run, sign-off |
-| Layers | nothing on V7, M8, V8, M9 | none | `make check-gds-layers`, eighth run |
-| Keep-out 24 x 20 um, north-east | empty on every layer | empty in the GDS and the abstract | `make check-gds-layers` and `make check-abstract`, eighth run |
-| Router markers | none | none | eighth run, sign-off |
-| Coverage | 90% of lines and branches | 99.1% / 97.3% | sign-off at cb90d94 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off at cb90d94 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, the rest not applicable (frozen, antenna, rebuilt, levels, faults, and record on the run that wrote it) | eighth run, sign-off at cb90d94, and with `--release` (29 checks, record included) at 5f4a0cc |
+| Cells at synthesis | about 48,000 | 47,261 (7,779 flops, 28 clock gates) | `make synth`, tenth run |
+| SLVT share | at most 35% of instances | 9.5% of logic cells | `make check-vt-share`, tenth run |
+| Die | about 3:2, fixed at RTL freeze (27,975 to 27,976 um2) | 204.768 x 136.620 um (1.50), 27,975.4 um2 | tenth run, sign-off |
+| Grid share of M6 / M7 tracks | at most 25% each | 24.2% / 24.4% | `make check-grid-share`, tenth run |
+| Static IR drop per rail | at most 3% | VDD 2.84%, VSS 2.69% | tenth run, sign-off (`doc/grid_and_ir.rst`) |
+| Power | none | 56.7 mW | tenth run, sign-off |
+| Layers | nothing on V7, M8, V8, M9 | none | `make check-gds-layers`, tenth run |
+| Keep-out 24 x 20 um, north-east | empty on every layer | empty in the GDS and the abstract | `make check-gds-layers` and `make check-abstract`, tenth run |
+| Router markers | none | none | tenth run, sign-off |
+| Scan lock | every `scan_out` low while locked | low through a full 530-cycle shift with the key held | `make check-scan-shift`, tenth run |
+| Coverage | 90% of lines and branches | 99.1% / 97.6% | tenth run, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | tenth run, sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, the rest not applicable (frozen, antenna, rebuilt, levels, faults, and record on the run that wrote it) | tenth run, `--record` at cbc2ee0; `--release` at 5a70e8f: {RELEASE_VERDICT} |
 
 ## Status
 
-RTL freeze: the RTL was frozen at commit 3e65e5c. The third pass's
-gate-level run found one RTL fault, and its fix is the only change since
-(commit 12d73f3): the nonce and hash-key clock gates are closed while
-`rst_n` is low, because a scan shift could leave `key_changed_q` set and
-the nonce was then cleared on the first reset edge, so a spill reused nonce
-0 under an unchanged key. The outline fixed at RTL freeze (204.768 x
-136.620 um) is the floorplan's outline from commit 8210df9 on.
+Release 1.0 is commit {RELEASE}. Its layout is the tenth run
+(`runs/tenth-run.rst`): `make signoff CORES=6` from a clean clone,
+started at commit f4a80ad and moved to e167d27 before its ECO stage (that
+commit changes only `flow/eco.tcl`, which no earlier stage reads), every
+stage rebuilt from committed files. Sign-off then ran in the main checkout
+on that layout: `signoff run signoff/kse.toml --record` at commit cbc2ee0
+gave SIGNOFF PASS, and `signoff run signoff/kse.toml --release` at
+{RELEASE} gave {RELEASE_VERDICT}. The clone's own sign-off was stopped,
+because its `runs/signoff.csv` still held the eighth run's figures, which the
+record check compares against.
+
+RTL freeze and the change after it: the RTL was frozen at commit 3e65e5c,
+with one fix (12d73f3) from the third pass's gate-level run. After the first
+sign-off the RTL was opened again for the power-on reset and the scan lock
+(commits 073a3aa and 7c428db), which close the scan chains' access to key
+material (R19 in `doc/design_review.rst`). They add the input `rst_por_n`, a
+256-cycle power-on walk that zeroes every key SRAM row and tag, a scan lock
+and a scan-used flag kept off the chains, secret registers that clear in a
+power-on reset, and a key compare registered in 16-bit groups. The outline
+stays as frozen (204.768 x 136.620 um).
+
+The review cases of the scan lock, each with what covers it and the result
+on the tenth run's sign-off (bench, gate-level simulation and timing all
+passed):
+
+| Case | Covered by | Result |
+|---|---|---|
+| R19, chains reach key material | test=scan_secret (a held response through a full shift), scan shift simulation (locked shift) | pass: every `scan_out` low through a 530-cycle shift with the key taken |
+| S1, a key input inside the walk | test=scan_secret (each lock input at walk cycles 0, 128 and 255, then full shifts) | pass |
+| S2, 192 key SRAM rows left by a short walk | test=resets (all 256 slots filled, every key SRAM row zero after the walk) | pass |
+| S3, lock paths to `scan_out[15]` and the scan enable tree | sign-off timing in `func` and `shift`, the early check on the placed database | pass |
+| S4, secret gate on the raw `scan_en` | test=scan_secret (consecutive nonces with the lock set and `scan_en` high; `rst_por_n` with `scan_en` high clears the secret registers) | pass |
+| S5, scan after the walk makes the engine think a key was taken | test=scan_secret (no key taken, KEY_READY low, no spill; `rst_por_n` restores service) | pass |
 
 Closed: specification (`doc/`), protocol models (`make model`), reference
-model, RTL, testbench (every run passes on the RTL and on both netlists,
-from zero, random and all-ones starts), coverage, mutants (none survives since the PIN sweep of test=commands),
-seven-metal technology,
-synthesis (every flop keeps its RTL name), floorplan at the frozen outline,
-power grid (static drop within 3% on both rails), scan insertion and
-stitching (16 chains, ordered by clock leaf after the tree), placement, the
-clock tree (gates split across the key SRAMs, buffers kept out of the
-SRAMs, late gates and branches lifted; port registers within 48.8 ps of
-the mean), routing with no overflow, the routed ECO in two rounds (timed
-against sign-off's port reference, cells at the router's markers moved off
-the supply via stacks, its detailed route in sessions of its own), GDS,
-the views, the record of the main figures (`runs/signoff.csv`), the
-floorplan and early constraint checks, a clean rebuild to sign-off
-(`make signoff`, 1 h 46 min), and sign-off: SIGNOFF PASS on the seventh
-and eighth runs, with `signoff/pending` empty.
+model, RTL with the scan lock, testbench (every run passes on the RTL and
+on both netlists, from zero, random and all-ones starts), coverage,
+mutants, seven-metal technology, synthesis, floorplan at the frozen outline,
+power grid, scan insertion and stitching (16 chains ending on the lock's
+masks), placement, the clock tree, routing with no overflow, the routed ECO
+in two rounds (each detailed route now in one session, with the DRT-1231
+stops removed, and early port registers given a clock buffer of their own),
+GDS, the hand-off views with the keep-out free in the abstract, the record
+of the main figures (`runs/signoff.csv`), the floorplan and early
+constraint checks, and sign-off: SIGNOFF PASS on the tenth run, with
+`signoff/pending` empty. The project's own checks all pass on it: the scan
+shift through all 16 chains with the tester's sequence and a locked shift,
+the four-state reset check with `rst_por_n`, the Vt share, the grid share,
+the GDS layers and keep-out, and the abstract's keep-out and supply pins.
 
 Open, outside sign-off:
 
-* The scan chains can shift out the plaintext key registers (the second
-  design review's sixth case, `doc/design_review.rst`), because the fix
-  needs a power-on reset input that the port list does not have. The
-  project's scan shift check shows that the four secret registers (704
-  flops) stay off the chains and hold their values over a full shift, and
-  that no word of the internal key reaches a `scan_out`; the cached slot
-  keys (the key store's registers, for one) are on the chains.
-* The margins are thin: setup +11.0 ps at SS and hold +6.4 ps at FF, so a
-  top level's flat timing, which reads hold inside a block a few ps worse,
-  has little to spend.
-* The routing stage reads the SDC before it has parasitics, so its repairs
-  time the port paths against a reference register chosen on a tree
-  without wires; the ECO makes up the difference. A trial with
-  the SDC read after the global-route estimates came out worse (setup
-  -135.6 against -74.2 ps at the ECO's input), so the order stays; see
-  `runs/seventh-run.rst`.
-* The ECO's detailed route stopped on a scan enable pin without access
-  point (DRT-1231) twice, on the same two flops in the sixth, seventh and
-  eighth runs, at about 10 minutes a stop. Each of its sessions now first
-  takes off the wires of nets that end on their own pin at a gcell line,
-  which removed the stops on the eighth run's databases
-  (`runs/pin-access.rst`); a full run has not confirmed it yet, and the
-  recovery on DRT-1231 stays.
-* Icarus cannot elaborate one legal construct of `rtl/kse_lookup.sv` (line
-  694), so the four-state reset check (`make check-xcheck-reset`) runs on the
-  synthesised netlist with the kit's cell models, where it passes. The
-  project's own checks all pass on the eighth run: the scan shift through
-  all 16 chains, the reset check, the Vt share, the grid share and the GDS
-  layers and keep-out.
+* A power-on reset of a running device clears the secret registers and the
+  SRAMs, but not the data registers that can hold a key (the S5 and S6 key
+  registers, the response buffer, the spill and fill buffers, the command
+  data and the AES state). Once the walk ends and the lock clears, a shift
+  reads them (S6 in `doc/design_review.rst`, shown at the ports by
+  test=scan_secret). `rst_por_n` must therefore be asserted only at
+  power-up and by the tester; the integration notes say so.
+* One control mutant survives: the `clk_cfg` copy of the lock held at 1. It
+  only masks `scan_out[15]`, whose chain input the RTL ties low, so no port
+  of the RTL can show it; the scan shift simulation's selftest with the lock
+  removed shows the masks at work in the netlist.
+* The margins are thin: setup +8.3 ps at SS and hold +7.7 ps at FF.
+* The port registers' clock spread is held by the tree stage on estimates
+  and mended in the ECO with a clock buffer in front of each register more
+  than 50 ps early (12 on the tenth run); the ninth run, without that step,
+  failed the 58.8 ps limit by 0.3 ps (`runs/ninth-run.rst`).
+* The routing stage reads the SDC before it has parasitics; a trial with it
+  read after the global-route estimates came out worse, so the order stays
+  (`runs/seventh-run.rst`).
+* Detailed routing does not repeat exactly, so each clean rebuild gives its
+  own routed layout and ECO, and its figures differ by a few ps.
+* Icarus cannot elaborate one legal construct of `rtl/kse_lookup.sv`, so the
+  four-state reset check runs on the synthesised netlist.
 * The locked limits' `macro_mw` (5.0 and 0.6 mW) is added by sign-off to
-  each SRAM's Liberty power (about 2.4 mW), where the specification takes 5
-  and 0.6 mW a macro in all, so the power (56.9 mW) and IR figures rest on
-  more SRAM power than specified; both rails pass all the same.
-* Sign-off's DRC deck reads a draw of 59 of the die's 294 windows. The
-  default draw passes on the eighth run, and the default and three more
-  (seeds 11, 12 and 13) on the seventh; the rest of the die has not been
-  read by the deck.
-* Detailed routing does not repeat exactly: a clean rebuild gave the
-  sixth run's placement and tree byte for byte, but a different routed
-  layout (`runs/eighth-run.rst`), so each rebuild's ECO has its own work
-  and its figures differ by a few ps.
-* The SDC sets no slew limit on clock paths, so the project's own clock-slew
-  measurement is not required; sign-off's 60 ps limit at the typical corner
-  stands instead, and the eighth run meets it.
-* The timing models carry no on-chip variation, because
-  `write_timing_model` leaves the derates out. Read at a top with one `kse`
-  instance (`make read-views`, `runs/views-read.rst`), they give port groups
-  up to 73 ps more setup and 54 ps more hold slack at the inputs than the
-  block's sign-off at SS, so the integration notes tell you to take the
-  block's own boundary slack as the margin. The written SDC reads cleanly on
-  the written netlist and SPEF and gives sign-off's port slacks at SS, and
-  within 4 ps at TT and FF.
+  each SRAM's Liberty power, where the specification takes 5 and 0.6 mW a
+  macro in all, so the power and IR figures rest on more SRAM power than
+  specified; both rails pass all the same. Nothing fails under it, so no
+  pending row can stand for it.
+* Sign-off's DRC deck reads a draw of 59 of the die's 294 windows; the
+  default draw passes on the tenth run, and the rest of the die has not been
+  read by the deck on this layout.
+* The timing models carry no on-chip variation, because `write_timing_model`
+  leaves the derates out, so at a top they read port slack better than the
+  block's sign-off (`runs/views-read.rst`, on the eighth run's views); the
+  integration notes tell you to take the block's own boundary slack as the
+  margin. The views were written on the tenth run's layout (`make views`,
+  with the abstract check passing), and {VIEWS_READ}.
 
 ## Using the repository
 
@@ -162,7 +171,7 @@ CI (`.ci/run`) runs `make test`, `make place`, `make early` and
 |---|---|
 | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC | `make views`, in `build/kse/views` (`doc/integration.rst`, Hand-off views) |
 | Seven-layer technology script | `flow/make_platform.py` |
-| Grid track share and IR drop per rail | `doc/grid_and_ir.rst` (eighth run) |
+| Grid track share and IR drop per rail | `doc/grid_and_ir.rst` (tenth run) |
 | Integration notes | `doc/integration.rst` |
 
 ## Documents
