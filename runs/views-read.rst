@@ -299,3 +299,66 @@ which the views flow does not write.
 
 Not checked: the models at a top with a real chip tree, and the abstract in a
 top-level placement and route with an eFuse bank in the keep-out.
+
+Tenth run
+---------
+
+The same steps ran on the tenth run's final layout (release 1.0,
+``runs/tenth-run.rst``), the first with ``rst_por_n``: ``make views``,
+``make check-own`` (every check passed) and ``make read-views``, the last
+against the tenth run's sign-off in ``build/signoff/full``. The abstract has
+1,477 signal pins, VDD with 109 and VSS with 113 feed points, and nothing in
+the keep-out. All 15 sessions ran, and both SDC files read cleanly at every
+corner.
+
+Worst slack at SS by port group, in ps (``build/views_read/summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sign-off setup
+     - Model setup
+     - Sign-off hold
+     - Model hold
+   * - xts in / out
+     - 43.1 / 81.6
+     - 103.8 / 87.9
+     - 58.8 / 54.4
+     - 112.1 / 74.6
+   * - dram in / out
+     - 48.1 / 168.0
+     - 117.0 / 171.0
+     - 42.6 / 107.1
+     - 95.5 / 128.2
+   * - cmd in / out
+     - 82.4 / 44.0
+     - 145.9 / 47.2
+     - 46.9 / 116.9
+     - 103.2 / 137.6
+   * - ikey in
+     - 52.6
+     - 127.0
+     - 64.9
+     - 124.6
+   * - cfg in / out
+     - 60.0 / 59.4
+     - 67.1 / 65.7
+     - 29.2 / 89.1
+     - 72.2 / 111.1
+   * - rst_por_n in
+     - 8.3
+     - 47.2
+     - 58.9
+     - 115.4
+
+The written SDC gives sign-off's slack at every output within 0.05 ps at SS
+and within 1.8 ps at TT and FF. The models read the inputs up to 74.4 ps
+(``ikey_key[64]``) better for setup than the SDC does, for the same cause as
+on the eighth run: they carry no derate. At the outputs they read setup from
+11.2 ps worse (``xts_rsp_key[165]``) to 7.1 ps better than sign-off, and
+hold from 18.5 ps better upwards. The worst input of the block,
+``rst_por_n`` at +8.3 ps, is the path through the clear of the secret
+registers to the clock gate of H; the model shows it 38.9 ps better. The
+integration notes' advice stands: take the block's own boundary slack from
+its sign-off as your margin.

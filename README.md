@@ -48,18 +48,18 @@ are estimates.
 | Scan lock | every `scan_out` low while locked | low through a full 530-cycle shift with the key held | `make check-scan-shift`, tenth run |
 | Coverage | 90% of lines and branches | 99.1% / 97.6% | tenth run, sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | tenth run, sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, the rest not applicable (frozen, antenna, rebuilt, levels, faults, and record on the run that wrote it) | tenth run, `--record` at cbc2ee0; `--release` at 5a70e8f: {RELEASE_VERDICT} |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, the rest not applicable (frozen, antenna, rebuilt, levels, faults, and record on the run that wrote it) | tenth run, `--record` at cbc2ee0; `--release` at 5a70e8f: SIGNOFF PASS with 29 checks, record included |
 
 ## Status
 
-Release 1.0 is commit {RELEASE}. Its layout is the tenth run
+Release 1.0 is commit 5a70e8f. Its layout is the tenth run
 (`runs/tenth-run.rst`): `make signoff CORES=6` from a clean clone,
 started at commit f4a80ad and moved to e167d27 before its ECO stage (that
 commit changes only `flow/eco.tcl`, which no earlier stage reads), every
 stage rebuilt from committed files. Sign-off then ran in the main checkout
 on that layout: `signoff run signoff/kse.toml --record` at commit cbc2ee0
 gave SIGNOFF PASS, and `signoff run signoff/kse.toml --release` at
-{RELEASE} gave {RELEASE_VERDICT}. The clone's own sign-off was stopped,
+5a70e8f gave SIGNOFF PASS with 29 checks, record included. The clone's own sign-off was stopped,
 because its `runs/signoff.csv` still held the eighth run's figures, which the
 record check compares against.
 
@@ -136,11 +136,14 @@ Open, outside sign-off:
   default draw passes on the tenth run, and the rest of the die has not been
   read by the deck on this layout.
 * The timing models carry no on-chip variation, because `write_timing_model`
-  leaves the derates out, so at a top they read port slack better than the
-  block's sign-off (`runs/views-read.rst`, on the eighth run's views); the
-  integration notes tell you to take the block's own boundary slack as the
-  margin. The views were written on the tenth run's layout (`make views`,
-  with the abstract check passing), and {VIEWS_READ}.
+  leaves the derates out, so at a top they read the inputs up to 74 ps
+  better for setup than the block's sign-off (`runs/views-read.rst`, on the
+  eighth and the tenth run's views); the integration notes tell you to take
+  the block's own boundary slack as the margin. The views were written on
+  the tenth run's layout (`make views`, with the abstract check passing)
+  and read there as a top would (`make read-views`); the written SDC gives
+  sign-off's output slack within 0.05 ps at SS. No top level has placed the
+  abstract or an eFuse bank in the keep-out.
 
 ## Using the repository
 
