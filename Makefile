@@ -82,6 +82,7 @@ clean:
 include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/por_clear/por_clear.mk
 
 # Grid feed points for sign-off, regenerated after a floorplan or grid change
 power-sources: build/kse/3_pdn.odb
