@@ -27,3 +27,22 @@ test-por-clear: por-clear-sources platform
 
 test-bench-por-clear: por-clear-sources platform
 	signoff run $(POR_CONFIG) -j $(CORES) --only design,bench --out build/signoff/por_clear_bench
+
+# Synthesis of the patched copy, the ECO's equivalence reference
+POR_SOURCES = $(POR_DIR)/rtl/kse_pkg.sv $(filter-out %/kse_pkg.sv,$(sort $(wildcard $(POR_DIR)/rtl/*.sv)))
+POR_SYNTH_RESULTS := $(POR_DIR)/orfs/results/asap7/kse/base
+POR_SYNTH_REPORTS := $(POR_DIR)/orfs/reports/asap7/kse/base
+
+.PHONY: por-clear-synth
+
+por-clear-synth: $(POR_DIR)/synth.v
+
+$(POR_DIR)/synth.v: $(POR_DIR)/sources.done $(STAMP_DIR)/synth | $(PLATFORM_DONE)
+	rm -rf $(POR_DIR)/orfs
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(POR_DIR)/orfs NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(POR_SOURCES))" do-yosys-canonicalize do-yosys do-1_synth do-synth-report
+	SYNTH_DB=$(POR_SYNTH_RESULTS)/1_synth.odb SYNTH_SUMMARY=$(POR_DIR)/synth_summary.txt \
+	  openroad -no_splash -exit -threads $(FLOW_CORES) flow/synth_report.tcl
+	grep "worst slack" $(POR_SYNTH_REPORTS)/1_Post_synthesis.rpt | sed 's/^/por_clear synth: ORFS /'
+	cp $(POR_SYNTH_RESULTS)/1_2_yosys.v $@
