@@ -1,0 +1,484 @@
+# Power-on clear: edits on release 1.0's final database
+
+set platform $::env(PLATFORM_DIR)
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read the slow and fast corners, cell libraries first for the units
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+    }
+  }
+  foreach macro {fakeram_256x128 fakeram7_64x21} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+source [file join [file dirname [info script]] registers.tcl]
+set rows [read_register_list $::env(REGISTERS)]
+
+proc fail {text} {
+  puts "por_clear: ERROR: $text"
+  exit 1
+}
+
+proc master {name} {
+  set found [$::db findMaster $name]
+  if {$found eq "NULL"} {
+    fail "no cell $name in the libraries"
+  }
+  return $found
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  if {$net eq "NULL"} {
+    fail "cannot create the net $name"
+  }
+  return $net
+}
+
+# Create a cell at a point, in microns
+proc new_cell {master_name name x y} {
+  set inst [odb::dbInst_create $::block [master $master_name] $name]
+  if {$inst eq "NULL"} {
+    fail "cannot create the cell $name"
+  }
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc pin {inst name} {
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL"} {
+    fail "[$inst getName] has no pin $name"
+  }
+  return $iterm
+}
+
+# Centre of a cell, in microns
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# Record places and connections, to find what the edits change
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Take the fill out
+# Finishing fills every free site, and the new cells need those sites. The
+# fill is placed again after routing.
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    dict unset places [$inst getName]
+    odb::dbInst_destroy $inst
+    incr fill_count
+  }
+}
+puts "por_clear: $fill_count fill cells taken out"
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Route globally again and start an incremental global route
+# The global routes stored with a routed database no longer match every net,
+# as in the timing ECO, so a fresh global route comes first.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
+global_route -congestion_iterations 50
+global_route -start_incremental
+
+#
+# Registered copy of rst_por_n
+#
+
+# Find the input buffer of rst_por_n that feeds the engine's reset gate
+set reset_port [$block findBTerm rst_por_n]
+if {$reset_port eq "NULL" || [$reset_port getNet] eq "NULL"} {
+  fail "no port rst_por_n"
+}
+set reset_gate [$block findInst u_reset_gate.u_and]
+if {$reset_gate eq "NULL"} {
+  fail "no reset gate u_reset_gate.u_and"
+}
+set reset_buffer ""
+foreach iterm [[$reset_port getNet] getITerms] {
+  set inst [$iterm getInst]
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      foreach load [[$output getNet] getITerms] {
+        if {[$load getInst] eq $reset_gate} {
+          set reset_buffer $inst
+        }
+      }
+    }
+  }
+}
+if {$reset_buffer eq ""} {
+  fail "no input buffer of rst_por_n drives u_reset_gate.u_and"
+}
+set reset_net ""
+foreach output [$reset_buffer getITerms] {
+  if {[$output isOutputSignal]} {
+    set reset_net [$output getNet]
+  }
+}
+lassign [centre $reset_buffer] reset_x reset_y
+puts [format "por_clear: rst_por_n input buffer %s at (%.2f, %.2f) um, net %s" [$reset_buffer getName] $reset_x $reset_y [$reset_net getName]]
+
+# Walk up a clock net to its source
+# The copy must be clocked in every cycle, so its leaf must reach clk
+# through buffers and inverters only, never through a clock gate.
+proc reaches_clock_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "clk"}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master_name [[$driver getMaster] getName]
+    if {![string match BUF* $master_name] && ![string match INV* $master_name]} {
+      return 0
+    }
+    set net [[pin $driver A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Choose the copy's clock leaf
+# The copy is a port register, so its clock must arrive near the mean that
+# sign-off holds port registers to (58.8 ps either side). Among ungated leaf
+# nets of clk, the one with a flop nearest the input buffer whose middle
+# arrival lies within 20 ps of the mean is taken. The middle is the late
+# arrival less 6.15%, as in the timing ECO.
+set clock_mean [mean_clock_arrival clk slow]
+set best ""
+set best_distance 1e9
+set checked [dict create]
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set master_name [[$inst getMaster] getName]
+  if {![string match DFF* $master_name] && ![string match SDF* $master_name]} {
+    continue
+  }
+  lassign [centre $inst] x y
+  set distance [expr {abs($x - $reset_x) + abs($y - $reset_y)}]
+  if {$distance >= $best_distance} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {![dict exists $checked [$net getName]]} {
+    dict set checked [$net getName] [reaches_clock_port $net]
+  }
+  if {![dict get $checked [$net getName]]} {
+    continue
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins [$inst getName]/CLK] vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    continue
+  }
+  set middle [expr {[sta::time_sta_ui [$path arrival]] * (1.0 - 0.0615)}]
+  if {abs($middle - $clock_mean) > 20.0} {
+    continue
+  }
+  set best $inst
+  set best_distance $distance
+  set best_middle $middle
+}
+if {$best eq ""} {
+  fail "no ungated clk leaf within 20 ps of the mean arrival"
+}
+set clock_net [[$best findITerm CLK] getNet]
+puts [format "por_clear: copy clocked from %s (flop %s, %.1f um from the buffer, middle arrival %.1f ps, mean %.1f ps)" \
+  [$clock_net getName] [$best getName] $best_distance $best_middle $clock_mean]
+
+# Place the copy beside the input buffer
+set copy [new_cell DFFHQNx1_ASAP7_75t_L "u_scan_lock.noscan_por_q\$_DFF_P_" $reset_x $reset_y]
+[pin $copy D] connect $reset_net
+[pin $copy CLK] connect $clock_net
+set clear_net [new_net por_clear]
+[pin $copy QN] connect $clear_net
+
+# Invert it for the data gates
+set invert [new_cell INVx3_ASAP7_75t_L por_clear_invert $reset_x $reset_y]
+[pin $invert A] connect $clear_net
+set clear_n_net [new_net por_clear_n]
+[pin $invert Y] connect $clear_n_net
+
+#
+# Gates at the D pins and the test enables
+#
+
+set data_sinks {}
+set enable_sinks {}
+set gate_count 0
+set enable_count 0
+foreach row $rows {
+  lassign $row rtl_name netlist_name count load gate_name holds
+  set flops [find_flops $block $netlist_name]
+  if {[llength $flops] != $count} {
+    fail "$netlist_name matches [llength $flops] flops, the list gives $count"
+  }
+
+  # Clear each flop: D = d AND NOT por_clear
+  foreach flop $flops {
+    set data_pin [pin $flop D]
+    set data_net [$data_pin getNet]
+    if {$data_net eq "NULL"} {
+      fail "[$flop getName]/D is not connected"
+    }
+    lassign [centre $flop] x y
+    set gate [new_cell AND2x2_ASAP7_75t_L por_clear_d_[incr gate_count] $x $y]
+    [pin $gate A] connect $data_net
+    set gated_net [new_net por_clear_d_$gate_count]
+    [pin $gate Y] connect $gated_net
+    $data_pin disconnect
+    $data_pin connect $gated_net
+    lappend data_sinks [list $x $y [pin $gate B]]
+  }
+
+  # Hold each clock gate open at its test enable: SE = scan enable OR por_clear
+  if {$gate_name eq "-"} {
+    continue
+  }
+  set gates [find_gates $block $gate_name]
+  if {![llength $gates]} {
+    fail "no clock gate matches $gate_name"
+  }
+  foreach clock_gate $gates {
+    set enable_pin [pin $clock_gate SE]
+    set enable_net [$enable_pin getNet]
+    if {$enable_net eq "NULL"} {
+      fail "[$clock_gate getName]/SE is not connected"
+    }
+    lassign [centre $clock_gate] x y
+    set gate [new_cell OR2x2_ASAP7_75t_L por_clear_se_[incr enable_count] $x $y]
+    [pin $gate A] connect $enable_net
+    set opened_net [new_net por_clear_se_$enable_count]
+    [pin $gate Y] connect $opened_net
+    $enable_pin disconnect
+    $enable_pin connect $opened_net
+    lappend enable_sinks [list $x $y [pin $gate B]]
+  }
+}
+puts "por_clear: $gate_count data gates and $enable_count test enable gates"
+
+#
+# Buffer trees
+#
+
+# Split sinks into groups of at most limit sinks within span um
+# Each split halves a group across its longer side.
+proc split_sinks {sinks limit span} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
+}
+
+# Drive each group from a buffer placed at the group's sink nearest its
+# centre, which lies in the rows, and return the buffers' inputs as sinks
+proc buffer_level {sinks limit span master_name prefix} {
+  set next {}
+  set index 0
+  foreach group [split_sinks $sinks $limit $span] {
+    set cx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
+    set nearest [lindex [lsort -real -index 2 [lmap sink $group {
+      list [lindex $sink 0] [lindex $sink 1] [expr {abs([lindex $sink 0] - $cx) + abs([lindex $sink 1] - $cy)}]
+    }]] 0]
+    lassign $nearest x y
+    set buffer [new_cell $master_name ${prefix}_[incr index] $x $y]
+    set net [new_net ${prefix}_$index]
+    [pin $buffer Y] connect $net
+    foreach sink $group {
+      [lindex $sink 2] connect $net
+    }
+    lappend next [list $x $y [pin $buffer A]]
+  }
+  return $next
+}
+
+# Build a tree from a root net to its sinks
+# Leaves drive up to 16 gates within 30 um; each level above drives up to
+# 8 buffers, over a span that grows with the level, until the root can
+# drive what is left.
+proc build_tree {root_net sinks prefix} {
+  set level 0
+  set limit 16
+  set span 30.0
+  set master_name BUFx4f_ASAP7_75t_L
+  while {[llength $sinks] > 8} {
+    set sinks [buffer_level $sinks $limit $span $master_name ${prefix}_[incr level]]
+    puts "por_clear: $prefix level $level has [llength $sinks] buffers"
+    set limit 8
+    set span [expr {$span * 3.0}]
+    set master_name BUFx12f_ASAP7_75t_L
+  }
+  foreach sink $sinks {
+    [lindex $sink 2] connect $root_net
+  }
+  return $level
+}
+
+build_tree $clear_n_net $data_sinks por_clear_n
+build_tree $clear_net $enable_sinks por_clear
+
+#
+# Legalize the new cells only
+#
+
+set new_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $places [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend new_cells $inst
+  }
+}
+
+# Keep a site free on each side of every new cell, as the timing ECO does:
+# a new cell against an unchanged flop once stopped the detailed route with
+# DRT-1231 on that flop's scan enable pin.
+set targets [dict create]
+foreach inst $new_cells {
+  dict set targets [$inst getName] [$inst getLocation]
+  dpl::set_padding_inst $inst 1 1
+}
+puts "por_clear: [llength $new_cells] new cells, [llength $locked] cells locked"
+if {[catch {detailed_placement} message]} {
+  fail "legalizing the new cells around the locked ones failed: $message"
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Report how far the new cells moved from their targets
+set worst 0.0
+set total 0.0
+set worst_name ""
+foreach inst $new_cells {
+  lassign [dict get $targets [$inst getName]] tx ty
+  lassign [$inst getLocation] x y
+  set moved [expr {(abs($x - $tx) + abs($y - $ty)) / double($dbu)}]
+  set total [expr {$total + $moved}]
+  if {$moved > $worst} {
+    set worst $moved
+    set worst_name [$inst getName]
+  }
+}
+puts [format "por_clear: new cells moved %.2f um on average from their targets, at most %.2f um (%s)" \
+  [expr {$total / [llength $new_cells]}] $worst $worst_name]
+
+# Check that no unchanged cell moved
+set moved_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    puts "por_clear: ERROR: $name moved or changed"
+    incr moved_count
+  }
+}
+if {$moved_count} {
+  fail "$moved_count unchanged cells moved"
+}
+
+#
+# Route globally and write the database for the detailed route
+#
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "por_clear: [llength $new_cells] cells added, $rerouted nets to route"
+global_route -end_incremental -congestion_report_file $report_dir/edit_congestion.rpt
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+# Time the new nets on their global routes and the others on the SPEF
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+foreach corner {slow fast} {
+  puts [format "por_clear: %s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps (global routes on the new nets)" $corner \
+    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+    [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+}
+write_db $::env(OUT_DB)
+puts "por_clear: wrote $::env(OUT_DB)"
