@@ -269,6 +269,62 @@ foreach row $rows {
     fail "$netlist_name matches [llength $flops] flops, the list gives $count"
   }
 
+  # A register that release 1.1 loads only with a port's valid
+  # D = (d AND load AND NOT por_clear) OR (q AND NOT load AND NOT por_clear),
+  # made of one AND2 and one OR2 for the row and, for each flop, a NOR2 of
+  # (load OR por_clear) with QN and an AO21. The valid is taken after the
+  # port's input buffer.
+  set load_port [$block findBTerm $load]
+  if {$load_port ne "NULL"} {
+    set load_net ""
+    foreach iterm [[$load_port getNet] getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && $load_net eq ""} {
+        set load_net [[pin [$iterm getInst] Y] getNet]
+      }
+    }
+    if {$load_net eq ""} {
+      fail "no input buffer on the port $load"
+    }
+    set xs [lmap flop $flops {lindex [centre $flop] 0}]
+    set ys [lmap flop $flops {lindex [centre $flop] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set take [new_cell AND2x2_ASAP7_75t_L por_clear_take_[incr gate_count] $x $y]
+    [pin $take A] connect $load_net
+    set take_net [new_net por_clear_take_$gate_count]
+    [pin $take Y] connect $take_net
+    lappend data_sinks [list $x $y [pin $take B]]
+    set hold [new_cell OR2x2_ASAP7_75t_L por_clear_hold_[incr enable_count] $x $y]
+    [pin $hold A] connect $load_net
+    set hold_net [new_net por_clear_hold_$enable_count]
+    [pin $hold Y] connect $hold_net
+    lappend enable_sinks [list $x $y [pin $hold B]]
+    foreach flop $flops {
+      set data_pin [pin $flop D]
+      set data_net [$data_pin getNet]
+      set output_net [[pin $flop QN] getNet]
+      if {$data_net eq "NULL" || $output_net eq "NULL"} {
+        fail "[$flop getName] has no D or QN net"
+      }
+      lassign [centre $flop] x y
+      set keep [new_cell NOR2x1_ASAP7_75t_L por_clear_keep_[incr gate_count] $x $y]
+      [pin $keep A] connect $hold_net
+      [pin $keep B] connect $output_net
+      set keep_net [new_net por_clear_keep_$gate_count]
+      [pin $keep Y] connect $keep_net
+      set gate [new_cell AO21x1_ASAP7_75t_L por_clear_d_[incr gate_count] $x $y]
+      [pin $gate A1] connect $take_net
+      [pin $gate A2] connect $data_net
+      [pin $gate B] connect $keep_net
+      set gated_net [new_net por_clear_d_$gate_count]
+      [pin $gate Y] connect $gated_net
+      $data_pin disconnect
+      $data_pin connect $gated_net
+    }
+    puts "por_clear: [llength $flops] flops of $rtl_name load only with $load, from [$load_net getName]"
+    continue
+  }
+
   # Clear each flop: D = d AND NOT por_clear
   foreach flop $flops {
     set data_pin [pin $flop D]
