@@ -22,20 +22,25 @@ test-bench: platform
 early: build/kse/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --early build/kse/5_place.odb
 
-# Full sign-off from a clean build, then the project's own checks on the
-# final layout. Both always run; the target fails if either fails.
-signoff: final
+# Full sign-off from a clean build of release 1.0's layout and the power-on
+# clear ECO on it, then the project's own checks on both final layouts. Every
+# step always runs; the target fails if any fails.
+signoff: final por-clear-final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k check-own || status=1; \
+	signoff run $(POR_CONFIG) -j $(CORES) --out build/signoff/por_clear || status=1; \
+	$(MAKE) --no-print-directory -k check-own-por-clear || status=1; \
 	exit $$status
 
 # Hand-off views: GDS, abstract, timing model per corner, netlist, SPEF, SDC
-# Each timing model is written in a session of its own, since a session with
-# several corners gives every model the slow clock to output.
-VIEW_DIR := build/kse/views
-VIEW_INPUTS := build/kse/6_final.odb build/kse/6_final.spef flow/views.tcl
-VIEW_SESSION = PLATFORM_DIR=build/platform/asap7_m7 IN_DB=build/kse/6_final.odb SPEF=build/kse/6_final.spef \
+# They are written from release 1.1's layout. Each timing model is written
+# in a session of its own, since a session with several corners gives every
+# model the slow clock to output.
+VIEW_SOURCE := build/kse_por_clear
+VIEW_DIR := $(VIEW_SOURCE)/views
+VIEW_INPUTS := $(VIEW_SOURCE)/6_final.odb $(VIEW_SOURCE)/6_final.spef flow/views.tcl
+VIEW_SESSION = PLATFORM_DIR=build/platform/asap7_m7 IN_DB=$(VIEW_SOURCE)/6_final.odb SPEF=$(VIEW_SOURCE)/6_final.spef \
   VIEW_DIR=$(VIEW_DIR) openroad -no_splash -exit -threads $(CORES) flow/views.tcl
 
 views: $(foreach corner,SS TT FF,$(VIEW_DIR)/kse_$(corner).lib) $(VIEW_DIR)/kse.lef $(VIEW_DIR)/kse.sdc \
@@ -57,27 +62,27 @@ $(VIEW_DIR)/kse_shift.sdc: $(VIEW_INPUTS) flow/kse_shift.sdc
 	mkdir -p $(VIEW_DIR)
 	VIEW_KIND=sdc VIEW_MODE=shift VIEW_CORNER=SS VIEW_SDC=flow/kse_shift.sdc VIEW_SDC_OUT=$@ $(VIEW_SESSION)
 
-# Abstract with the keep-out left free on every layer
-$(VIEW_DIR)/kse.lef: build/kse/6_final.odb flow/abstract.py
-	mkdir -p $(VIEW_DIR)
-	openroad -no_splash -exit -threads $(CORES) -python flow/abstract.py --db build/kse/6_final.odb --out $@
+# Abstract with the keep-out left free on every layer, of either layout
+%/views/kse.lef: %/6_final.odb flow/abstract.py
+	mkdir -p $(dir $@)
+	openroad -no_splash -exit -threads $(CORES) -python flow/abstract.py --db $< --out $@
 
-$(VIEW_DIR)/kse.gds: build/kse/6_final.gds build/kse/6_final.spef
+$(VIEW_DIR)/kse.gds: $(VIEW_SOURCE)/6_final.gds $(VIEW_SOURCE)/6_final.spef
 	mkdir -p $(VIEW_DIR)
-	cp build/kse/6_final.spef $(VIEW_DIR)/kse.spef
+	cp $(VIEW_SOURCE)/6_final.spef $(VIEW_DIR)/kse.spef
 	cp $< $@
 
 # Read the views as a top level would, and compare them with sign-off
 .PHONY: read-views read-views-selftest
 read-views: views
-	scripts/read_views --views $(VIEW_DIR) --signoff build/signoff/full --work build/views_read --jobs 3
+	scripts/read_views --views $(VIEW_DIR) --signoff build/signoff/por_clear --work build/views_read --jobs 3
 
 # A reference pin that matches nothing must stop the SDC read
 read-views-selftest: $(VIEW_DIR)/kse.sdc
 	scripts/read_views --selftest --views $(VIEW_DIR) --work build/views_read/selftest
 
 clean:
-	rm -rf build/kse build/platform build/signoff build/model
+	rm -rf build/kse build/kse_por_clear build/platform build/signoff build/model build/checks build/checks_por_clear
 
 include model/model.mk
 include flow/flow.mk

@@ -114,3 +114,10 @@ reason = "the registers are 32-bit words, so the byte-offset bits of the AXI4-Li
 what = "unread_input"
 names = ["dram_bresp[0]", "dram_rresp[0]"]
 reason = "SLVERR and DECERR both count as a DRAM error, and OKAY and EXOKAY as success, so only the high bit of each response is read"
+
+# Release 1.0's final layout is the start of the ECO
+[frozen]
+start = "build/kse/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*", "u_scan_lock.noscan_por_q$_DFF_P_"]
+reason = "fill is taken out before the new cells are placed and filled again after routing; the registered copy of rst_por_n is a new flop, so it is a new sink of one clk leaf"

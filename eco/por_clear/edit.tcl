@@ -258,6 +258,8 @@ set clear_n_net [new_net por_clear_n]
 # Gates at the D pins and the test enables
 #
 
+# Two rows can share a clock gate, which is opened once
+set opened [dict create]
 set data_sinks {}
 set enable_sinks {}
 set gate_count 0
@@ -346,11 +348,15 @@ foreach row $rows {
   if {$gate_name eq "-"} {
     continue
   }
-  set gates [find_gates $block $gate_name]
+  set gates [find_gates $block $flops $gate_name]
   if {![llength $gates]} {
     fail "no clock gate matches $gate_name"
   }
   foreach clock_gate $gates {
+    if {[dict exists $opened [$clock_gate getName]]} {
+      continue
+    }
+    dict set opened [$clock_gate getName] 1
     set enable_pin [pin $clock_gate SE]
     set enable_net [$enable_pin getNet]
     if {$enable_net eq "NULL"} {
@@ -366,7 +372,7 @@ foreach row $rows {
     lappend enable_sinks [list $x $y [pin $gate B]]
   }
 }
-puts "por_clear: $gate_count data gates and $enable_count test enable gates"
+puts "por_clear: $gate_count data gates and $enable_count test enable gates, [dict size $opened] clock gates held open"
 
 #
 # Buffer trees

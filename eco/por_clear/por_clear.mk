@@ -133,3 +133,11 @@ $(POR_DIR)/6_final.gds: $(POR_DIR)/6_final.def $(POR_DIR)/6_final.odb flow/gds_l
 
 $(POR_REPORTS)/final.png: $(POR_DIR)/6_final.def $(POR_DIR)/6_final.odb flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py --def $< --platform $(PLATFORM_DIR) --out $@
+
+# Own checks on release 1.1's layout: those of release 1.0, and the
+# power-on clear's own. The chains are release 1.0's, which the ECO keeps.
+.PHONY: check-own-por-clear
+check-own-por-clear:
+	$(MAKE) --no-print-directory -k check-own check-scan-por-clear check-key-registers \
+	  CHECK_DB=$(POR_DIR)/6_final.odb CHECK_GDS=$(POR_DIR)/6_final.gds CHECK_NETLIST=$(POR_DIR)/synth.v \
+	  CHECK_LEF=$(POR_DIR)/views/kse.lef CHECKS_DIR=build/checks_por_clear

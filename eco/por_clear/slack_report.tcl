@@ -67,8 +67,8 @@ foreach row $rows {
   }
   set gate_slack "-"
   set gate_arrival "-"
+  set gates [find_gates $block $flops $gate_name]
   if {$gate_name ne "-"} {
-    set gates [find_gates $block $gate_name]
     if {[llength $gates] == 0} {
       puts "slack_report: ERROR: no clock gate matches $gate_name"
       set failed 1
