@@ -59,3 +59,18 @@ check-abstract: $(CHECK_LEF)
 # The stock abstract, bloated over the whole outline, must fail
 check-abstract-selftest:
 	scripts/check_abstract --selftest --db $(CHECK_DB) --work $(CHECKS_DIR)/abstract_selftest
+
+# Every flop that key material reaches is cleared by the power-on reset, secret,
+# or past the point where only ciphertext, tags or control remain
+CHECK_KEY_NETLIST ?= build/kse_por_clear/synth.v
+CHECK_KEY_LIST ?= eco/por_clear/cleared_registers.tsv
+
+.PHONY: check-key-registers check-key-registers-selftest
+
+check-key-registers: $(CHECK_KEY_NETLIST) | $(PLATFORM_DONE)
+	scripts/trace_key_registers --netlist $(CHECK_KEY_NETLIST) --list $(CHECK_KEY_LIST) --liberty $(CHECK_PLATFORM)/lib/NLDM
+
+# Each row of the list, dropped alone, must make the trace fail
+check-key-registers-selftest: $(CHECK_KEY_NETLIST) | $(PLATFORM_DONE)
+	scripts/trace_key_registers --selftest --netlist $(CHECK_KEY_NETLIST) --list $(CHECK_KEY_LIST) \
+	  --liberty $(CHECK_PLATFORM)/lib/NLDM
