@@ -34,6 +34,8 @@ SETS = 64
 WAYS = 4
 ENTRY_BYTES = 96
 ENTRY_BEATS = 6
+POWER_WALK_CYCLES = 257
+CORE_WALK_CYCLES = 64
 MASK64 = (1 << 64) - 1
 MASK128 = (1 << 128) - 1
 RETIRED_BEAT = 0xFFFF_FFFF_FFFF_FFFF << 64
@@ -288,17 +290,20 @@ class Engine:
     def reset(self):
         """Core reset: the cache and the pins are lost, the key and the nonce counter stay.
 
-        The key SRAM rows keep their contents, because the 64-cycle walk
-        clears the tags only.
+        The key SRAM rows and the key on xts_rsp_key are kept, because the
+        64-cycle walk clears the tags only. A core reset inside the power-on
+        walk starts that walk again with all its cycles.
         """
         self.sets = [[Slot() for _ in range(WAYS)] for _ in range(SETS)]
         self.plru = [0] * SETS
         self.key_taken = False
+        self.walk_cycles = POWER_WALK_CYCLES if getattr(self, "walk_pending", False) else CORE_WALK_CYCLES
 
     def power_on_reset(self):
         """Power-on reset: a core reset that also clears the held key and the nonce
-        counter, sets the scan lock and clears the scan-used flag. The power-on walk
-        then runs until finish_walk()."""
+        counter, sets the scan lock, clears the scan-used flag and clears every
+        register that can hold a key, so xts_rsp_key reads zero. The 257-cycle
+        power-on walk then runs until finish_walk()."""
         self.reset()
         self.internal_key = None
         self.nonce = 0
@@ -306,11 +311,13 @@ class Engine:
         self.lock_input_seen = False
         self.scan_used = False
         self.walk_pending = True
+        self.walk_cycles = POWER_WALK_CYCLES
+        self.rsp_key = 0
 
     def finish_walk(self):
         """End of the power-on walk: every key SRAM row is zero, and the lock
         clears unless a lock input (internal key, command beat, read beat) came
-        since the power-on reset."""
+        since the power-on reset, the walk's last cycle included."""
         self.key_rows = [0] * (SETS * WAYS)
         self.walk_pending = False
         self.lock = self.lock_input_seen
@@ -437,7 +444,15 @@ class Engine:
         return OK
 
     def request(self, index):
-        """XTS request. Return (status, key); key is 0 unless status is OK."""
+        """XTS request. Return (status, key); key is 0 unless status is OK.
+
+        The key stays on xts_rsp_key until the next response."""
+        result = self._lookup(index)
+        if result is not None:
+            self.rsp_key = result[1]
+        return result
+
+    def _lookup(self, index):
         if not self.accepting:
             return None
         set_index = index % SETS
@@ -665,16 +680,24 @@ def _reset_checks(failures):
     engine.install(3, keys[3])
     engine.evict(3)
     engine.install(4, keys[4])
+    engine.request(4)
 
     # Core reset
     engine.reset()
+    _check("a core reset walks the tags for 64 cycles", engine.walk_cycles, CORE_WALK_CYCLES, failures)
+    _check("a core reset keeps the key on xts_rsp_key", engine.rsp_key, keys[4], failures)
     engine.take_key(internal_key)
     _check("a core reset keeps the key SRAM rows", engine.key_rows[4], keys[4], failures)
     _check("a core reset keeps the nonce counter", engine.nonce, 1, failures)
 
     # Power-on reset with a lock input in the walk, then the same key
     engine.power_on_reset()
+    _check("the power-on walk runs 257 cycles", engine.walk_cycles, 257, failures)
+    _check("a power-on reset clears the key on xts_rsp_key", engine.rsp_key, 0, failures)
     _check("no request accepted in the power-on walk", engine.request(3), None, failures)
+    engine.reset()
+    _check("a core reset in the power-on walk restarts it with all its cycles",
+           (engine.walk_pending, engine.walk_cycles), (True, 257), failures)
     engine.take_key(internal_key)
     _check("a key in the walk is not taken", engine.key_ready, False, failures)
     engine.finish_walk()
