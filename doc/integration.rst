@@ -180,7 +180,7 @@ At power-up, follow this sequence:
 
 #. Start both clocks and assert all three resets together for at least 4
    ``clk`` cycles.
-#. Release them. ``rst_por_n`` starts the 256-cycle power-on walk, which
+#. Release them. ``rst_por_n`` starts the 257-cycle power-on walk, which
    clears every row of the key and tag SRAMs. ``xts_req_ready`` and
    ``cmd_ready`` stay low until it ends, and AXI4-Lite is served during it.
 #. Have the key manager raise ``ikey_valid`` with a new internal key after
@@ -215,7 +215,7 @@ test controller must therefore run this sequence:
 
 #. Hold ``rst_por_n`` low for at least 4 ``clk`` cycles, with ``scan_en``
    low.
-#. Raise ``rst_por_n`` and let the 256-cycle power-on walk run with
+#. Raise ``rst_por_n`` and let the 257-cycle power-on walk run with
    ``scan_en`` low. From the rise of ``rst_por_n`` on, hold ``ikey_valid``,
    ``cmd_valid`` and ``dram_rvalid`` low for as long as scan is used.
 #. Keep ``scan_en`` low for at least 8 more ``clk`` cycles after the walk,
@@ -224,10 +224,12 @@ test controller must therefore run this sequence:
    device that was scanned takes no internal key until then, and deliver a
    new internal key after it.
 
-A device that was never scanned needs no second power-on reset. Never assert
-``rst_por_n`` on a running device outside the tester: the data registers that
-can hold a key have no reset, and a shift after the walk would read them out
-(see the Teramo-KSE interface, Known weakness).
+A device that was never scanned needs no second power-on reset. A power-on
+reset also clears every data register that can hold a key, so a shift after
+the walk reads no key even when the device was running before (see the
+Teramo-KSE interface, Power-on clear). Release 1.0 had no such clear, and
+there ``rst_por_n`` must be asserted only at power-up and from the tester on a
+device that was powered up for the test.
 
 Firmware bring-up
 -----------------

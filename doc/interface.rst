@@ -108,7 +108,9 @@ All on ``clk``, west edge.
      - out
      - 512
      - Key pair, bits 511 to 0 exactly as installed. All zeros on any status
-       other than OK.
+       other than OK. Between responses it keeps the key of the last one.
+       ``rst_n`` keeps it, and ``rst_por_n`` clears it (see `Power-on
+       clear`_).
 
 Command port
 ~~~~~~~~~~~~
@@ -414,7 +416,7 @@ that the tags of outstanding requests differ.
 
 ``xts_req_ready`` is low while ``rst_n`` or ``rst_por_n`` is low, while
 CTRL.ENABLE is 0, during the clear walk after either reset rises (64 cycles
-after ``rst_n``, 256 after ``rst_por_n``), until STATUS.KEY_READY is set, and while a replayed request is pending. The block
+after ``rst_n``, 257 after ``rst_por_n``), until STATUS.KEY_READY is set, and while a replayed request is pending. The block
 holds up to two accepted requests ahead of the pipeline, and
 ``xts_req_ready`` is also low while both are held. Two are held while the
 pipeline is stalled by a low ``xts_rsp_ready``, or when a fill, an answer to a
@@ -884,7 +886,7 @@ Internal key
 
 The engine takes ``ikey_key`` in the first cycle with ``ikey_valid`` high after
 ``rst_n`` rises, the tag clear walk included. After ``rst_por_n`` it takes no
-key until the 256-cycle power-on walk has ended, so the first cycle that can
+key until the 257-cycle power-on walk has ended, so the first cycle that can
 take one is the first cycle after the walk. An ``ikey_valid`` pulse inside the
 walk is lost (and keeps the scan lock set), so after a power-on reset the key
 manager must hold ``ikey_valid`` until STATUS.KEY_READY is set, or raise it
@@ -925,7 +927,8 @@ together.
        spill and reload state, DRAM manager, every register (ENABLE returns to
        0). Cached keys are lost and the tag SRAMs are cleared by a 64-cycle
        walk after ``rst_n`` rises.
-     - Held internal key, AES key schedule, H, nonce counter.
+     - Held internal key, AES key schedule, H, nonce counter, and the data
+       registers that can hold a key (see `Power-on clear`_).
      - 2 ``clk_cfg`` periods (4 ``clk`` cycles).
    * - ``rst_cfg_n``
      - The AXI4-Lite front end only. The transfer in progress is dropped and
@@ -935,9 +938,12 @@ together.
    * - ``rst_por_n``
      - Everything that ``rst_n`` clears, and the held internal key, the AES
        key schedule, H, the nonce counter and the scan-used flag. Sets the
-       scan lock. After ``rst_por_n`` rises, a 256-cycle power-on walk
-       writes zero to every row of the four key SRAMs and, in its first 64
-       cycles, to every set of the four tag SRAMs.
+       scan lock. Through a registered copy, from the second ``clk`` edge of
+       the reset, it also clears every data register that can hold a key
+       (see `Power-on clear`_). After ``rst_por_n`` rises, a 257-cycle
+       power-on walk writes zero to every row of the four key SRAMs and, in
+       its first 64 cycles, to every set of the four tag SRAMs, and ends
+       with a read of row 0.
      - The AXI4-Lite front end.
      - 2 ``clk_cfg`` periods (4 ``clk`` cycles).
 
@@ -985,16 +991,25 @@ Power-on walk
 ~~~~~~~~~~~~~
 
 Walk cycle 0 is the first cycle after the last edge at which ``rst_por_n`` is
-sampled low, and the edge at the end of walk cycle n writes zero to row n of
-every key SRAM (row {way, set}, 0 to 255) and, for n below 64, to set n of
-every tag SRAM. STATUS.INIT_DONE rises at the edge that ends walk cycle 255,
-and ``xts_req_ready`` and ``cmd_ready`` stay low until then. An edge with
-``rst_n`` low during the walk restarts it at cycle 0, and it still covers all
-256 rows. A core reset with no power-on walk pending gives the 64-cycle tag
-walk only, and leaves the key SRAMs as they are.
+sampled low. The walk has 257 cycles:
+
+* The edge at the end of walk cycle n, for n from 0 to 255, writes zero to
+  row n of every key SRAM (row {way, set}) and, for n below 64, to set n of
+  every tag SRAM.
+* The edge at the end of walk cycle 256 reads row 0 of all four key SRAMs,
+  which was zeroed in cycle 0. From then on every key SRAM output shows zero
+  until the next access, because a macro's output can keep its last read
+  through any number of writes. The scan lock clears at this edge, unless a
+  lock input came since ``rst_por_n`` rose (see `Scan lock`_).
+
+STATUS.INIT_DONE rises at the edge that ends walk cycle 256, and
+``xts_req_ready`` and ``cmd_ready`` stay low until then. An edge with
+``rst_n`` low during the walk restarts it at cycle 0 with all 257 cycles, and
+so does a new ``rst_por_n``. A core reset with no power-on walk pending gives
+the 64-cycle tag walk only, and leaves the key SRAMs as they are.
 
 The first cycle in which the engine can take the internal key is the cycle
-after walk cycle 255. With ``ikey_valid`` high then, H is ready about 15
+after walk cycle 256. With ``ikey_valid`` high then, H is ready about 15
 cycles later, and KEY_READY with it.
 
 Reset lengths
@@ -1024,6 +1039,14 @@ and acknowledge handshake between the front end and the register file.
   the lock and the scan-used flag take their reset values at that edge. The
   ``clk_cfg`` copy of the lock follows at the next ``clk_cfg`` edge, and the
   lock stays set through the walk.
+* The data registers that can hold a key are cleared through one register
+  stage, a copy of ``rst_por_n`` taken at every ``clk`` edge, so their clear
+  starts and ends one edge later than the reset. One clearing edge is enough.
+  Counting the first edge that samples ``rst_por_n`` low as edge 1, a reset
+  of the minimum 4 cycles is sampled low at edges 1 to 4, and the registers
+  are loaded with zero at edges 2, 3, 4 and 5, four clearing edges. Edge 5 is
+  the one that ends walk cycle 0. The lock is set from edge 1 on, so no shift
+  can hold a clear off.
 
 All three figures are at least one ``clk_cfg`` period, which the front end
 needs to see any reset at all.
@@ -1053,7 +1076,7 @@ power-on walk. The tester sequence is:
 
 #. Hold ``rst_por_n`` low for at least 4 ``clk`` cycles, with ``scan_en``
    low.
-#. Raise ``rst_por_n`` and run the 256-cycle power-on walk with ``scan_en``
+#. Raise ``rst_por_n`` and run the 257-cycle power-on walk with ``scan_en``
    low. Hold ``ikey_valid``, ``cmd_valid`` and ``dram_rvalid`` low from the
    rise of ``rst_por_n`` for as long as scan is used.
 #. Keep ``scan_en`` low for at least 8 more ``clk`` cycles after the walk,
@@ -1075,7 +1098,7 @@ forced on while ``rst_por_n`` is low. They therefore hold their value
 through any shift, clear in every power-on reset whatever ``scan_en`` does,
 and no key bit of theirs reaches ``scan_out``. Every other wide register is
 clocked through an ordinary clock gate whose test enable is the internal scan
-enable.
+enable, ORed with the power-on clear for the registers that can hold a key.
 
 Scan lock
 ~~~~~~~~~
@@ -1083,7 +1106,9 @@ Scan lock
 The scan lock is a flop on ``clk`` that is kept off the chains. The internal
 scan enable is ``scan_en`` AND NOT lock. It drives the scan enable of every
 scan flop and the test enable of every ordinary clock gate, so while the lock
-is set no flop shifts and every clock gate follows its functional enable.
+is set no flop shifts and every clock gate follows its functional enable,
+except that the gates of the registers that can hold a key are held open
+during the power-on clear.
 ``scan_out[0]`` to ``scan_out[14]`` are ANDed with NOT lock, and
 ``scan_out[15]`` with NOT a copy of the lock that a flop on ``clk_cfg``, also
 off the chains, samples at every ``clk_cfg`` edge.
@@ -1099,7 +1124,7 @@ off the chains, samples at every ``clk_cfg`` edge.
      - ``rst_por_n`` low, or ``rst_por_n`` high with ``ikey_valid``,
        ``cmd_valid`` or ``dram_rvalid`` high. This holds in the power-on walk
        too.
-     - The edge that ends walk cycle 255, if none of ``ikey_valid``,
+     - The edge that ends walk cycle 256, if none of ``ikey_valid``,
        ``cmd_valid`` and ``dram_rvalid`` was high at an edge since
        ``rst_por_n`` rose, that edge included.
    * - Scan-used flag
@@ -1126,18 +1151,44 @@ that scan may have loaded, such as one that marks the internal key as already
 taken. While it is set, the engine takes no internal key and STATUS.KEY_READY
 reads 0.
 
-Known weakness
+Power-on clear
 ~~~~~~~~~~~~~~
 
-The power-on reset clears the secret registers and the walk clears the SRAMs,
-but the data registers that can hold a key (the S5 and S6 key registers, the
-response buffer, the spill and fill buffers, the command data and the AES
-state) have no reset. If ``rst_por_n`` is asserted on a running device, such a
-register keeps the key that it last held, and once the walk ends and the lock
-clears, a shift reads it out. ``rst_por_n`` must therefore be asserted only at
-power-up, when the flops hold no key, and by the tester on a device that was
-powered up for the test. Note also that a capture cycle is a functional
-cycle, in which the secret registers act as they would in operation.
+``rst_por_n`` clears every data register that can hold a plaintext key, the
+internal key, a round key or H: the S5 and S6 key registers (S6 drives
+``xts_rsp_key``), the two-entry response buffer, the command data of an
+INSTALL, the spill and fill buffers, the AES state, the GHASH operand and
+accumulator, and the registered compare of ``ikey_key`` with the held key.
+These 3,984 flops are listed with their load enables in the Teramo-KSE
+specification, Power-on clear. A flop off the chains copies ``rst_por_n`` at
+every ``clk`` edge, and while the copy is low each of these registers loads
+zero and its clock gate is held open. The clear therefore runs from the second
+edge of the reset to the first edge at which ``rst_por_n`` is sampled high
+(see `Reset lengths`_). ``rst_n`` alone clears none of them, and no register
+write does. At the ports, ``xts_rsp_key`` reads zero from the second edge of
+``rst_por_n`` until the next response.
+
+Each of these registers loads only on its own handshake or an internal
+enable, never by sampling a port in every cycle. The compare groups load only
+while ``ikey_valid`` is high. The edge that first brings key material into any
+of them therefore also sets the scan lock.
+
+With the power-on walk, which zeroes every key SRAM row and ends with a read
+of a zeroed row, no flop on a chain and no key SRAM output holds key material
+once ``rst_por_n`` and the walk are over, whatever the device held before. A
+shift after the walk, or a capture and then a shift, reads no key, also after
+a power-on reset of a running device. Note that a capture cycle is a
+functional cycle, in which the secret registers act as they would in
+operation.
+
+Release 1.0 differs in three ways. Its data registers that can hold a key had
+no reset, so a power-on reset of a running device left in each the key that it
+last held, and the last key served on ``xts_rsp_key``. Its compare groups
+sampled ``ikey_key`` in every cycle. Its power-on walk had 256 cycles with no
+final read, and the lock cleared and INIT_DONE rose at the edge that ended
+walk cycle 255. A shift after the walk could therefore read out keys, and release 1.0
+allowed ``rst_por_n`` only at power-up and from the tester on a device that
+was powered up for the test.
 
 Performance
 -----------
