@@ -166,12 +166,16 @@ A key index splits into its set (``index[5:0]``) and the rest. A tag word has
 
 Even parity makes the all-zero word that the clear walk writes a valid invalid
 entry. After ``rst_n`` the walk writes all 64 sets in 64 cycles, and
-STATUS.INIT_DONE is set when it ends. After ``rst_por_n`` the walk runs 256
-cycles over every row ({way, set}) of the key SRAMs as well, the tags in its
-first 64, because a key SRAM row keeps its plaintext key through any reset.
-The walk counter and the flag of a pending power-on walk sit in the tag
-store, which drives the key SRAMs' address, data and write enables while the
-walk runs.
+STATUS.INIT_DONE is set when it ends. After ``rst_por_n`` the walk writes
+every row ({way, set}) of the key SRAMs as well, in 256 cycles, the tags in
+its first 64, because a key SRAM row keeps its plaintext key through any
+reset. It then reads row 0 of every key SRAM in cycle 256, 257 cycles in all,
+because a macro's output can keep its last read through the writes, and a
+scan capture into S5 after the walk would otherwise take that key (see
+`Power-on clear`_). The walk counter (9 bits) and the flag of a pending
+power-on walk sit in the tag store, which drives the key SRAMs' address,
+data, chip and write enables while the walk runs. The power-on walk is done
+only once that flag has fallen, at the edge that ends cycle 256.
 
 Pinned bits and PLRU bits are flops. S2 reads the row of its set, with any
 update that S3 makes at the same edge merged in, and S3 updates the flops in
@@ -387,10 +391,14 @@ The internal key register, the AES key schedule, H and the nonce counter are
 not reset by ``rst_n``, and ``rst_por_n`` clears them. The engine takes
 ``ikey_key`` after each reset and clears the counter only when the key differs
 from the one it holds. The compare is split in 16 groups of 16 bits, whose
-results are registered in every cycle and ORed in the cycle after a take,
-because the 256-bit compare from the port in one cycle left about 11 ps at the
-slow corner. The counter therefore clears one cycle after the
-take, long before H is ready and the first seal can start. The compare is
+results are registered in every cycle with ``ikey_valid`` high and ORed in the
+cycle after a take, because the 256-bit compare from the port in one cycle
+left about 11 ps at the slow corner. A take needs ``ikey_valid`` high, so the
+take edge always loads the compare. The groups load nothing while
+``ikey_valid`` is low, because a register that samples a key-carrying port in
+every cycle would take key information at an edge that does not set the scan
+lock. The counter clears one cycle after the take, long before H is ready and
+the first seal can start. The compare is
 written so that an unknown held key in a four-state simulation counts as
 different.
 
@@ -443,7 +451,9 @@ the clocks, for setup and hold in both directions.
 Clock gates guard the wide registers: the S5 and S6 key registers, the
 response buffer, the spill and fill buffers, the AES state and the GHASH
 accumulator. They use ``kse_clock_gate``, whose test enable is the internal
-scan enable (``scan_en`` masked by the scan lock). The secret registers use
+scan enable (``scan_en`` masked by the scan lock), ORed with the power-on
+clear for the gates of the registers that can hold a key (see `Power-on
+clear`_). The secret registers use
 ``kse_clock_gate_secret``, whose test enable is tied low and whose enable is
 the functional enable AND NOT the internal scan enable, OR NOT ``rst_por_n``,
 so their clock stops for the whole of a shift and runs for the whole of a
@@ -470,8 +480,9 @@ Resets
 
 ``rst_n`` clears the engine and the register file on ``clk``, and
 ``rst_cfg_n`` clears only the AXI4-Lite front end. ``rst_por_n`` does all that
-``rst_n`` does, clears the secret registers and the scan-used flag, sets the
-scan lock and starts the 256-cycle power-on walk. All three are synchronous
+``rst_n`` does, clears the secret registers, the scan-used flag and, through a
+registered copy, the data registers that can hold a key, sets the scan lock
+and starts the 257-cycle power-on walk. All three are synchronous
 and active low. The engine's reset is ``rst_n`` AND ``rst_por_n``, formed by
 one AND cell (``kse_fixed_and``) next to the two pins, so that the placement
 step can still trace the port gates of the XTS and command outputs to one
@@ -481,13 +492,204 @@ lengths (2 ``clk_cfg`` periods each) are set by the request and acknowledge
 handshake of the configuration path, and are derived with the rest of the
 reset behaviour in the Teramo-KSE interface, Resets.
 
+Power-on clear
+--------------
+
+A power-on reset clears every flop that can hold a plaintext key, the internal
+key, a round key or H, so that no chain and no SRAM output holds key material
+after the power-on walk, also on a device that was running. The secret
+registers clear as before, on ``rst_por_n`` itself. The data registers listed
+below clear through ``noscan_por_q`` in ``kse_scan_lock``, a flop off the
+chains with no reset that takes ``rst_por_n`` at every ``clk`` edge. Its
+inverted output, ``por_clear``, goes to the units. In each listed register
+``por_clear`` is the first branch and loads zero, and it is ORed into the test
+enable of the register's clock gate, so the gate is open while it is high. The
+clear starts at the second edge of the reset and ends at the first edge that
+samples ``rst_por_n`` high, which gives four clearing edges at the minimum
+length (Teramo-KSE interface, Reset lengths). ``rst_n`` alone clears none of
+these registers.
+
+Cleared registers
+~~~~~~~~~~~~~~~~~
+
+The list is kept, with each register's netlist name and clock gate, in
+``eco/por_clear/cleared_registers.tsv``. Two
+registers carry another name in the netlist, because synthesis names a flop
+after the port that it drives: ``state_q`` is ``u_gcm.u_aes.block_out`` and
+``rsp_key_q`` is ``u_lookup.xts_rsp_key``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 25 36
+
+   * - Register
+     - Flops
+     - Load enable (clock gate)
+     - What it can hold
+   * - ``u_key_store.g_stripe[0..3].key_q``
+     - 4 x 128
+     - ``s4_capture`` (``u_key_gate``)
+     - S5: the key SRAM read data of a hit or of a victim's spill read.
+   * - ``u_lookup.g_buffer[0..1].key_q``
+     - 2 x 512
+     - ``buffer_load`` (``u_buffer_gate``)
+     - Response buffer: hit keys waiting for ``xts_rsp_ready``.
+   * - ``u_lookup.rsp_key_q``
+     - 512
+     - ``rsp_load`` (``u_rsp_gate``)
+     - S6: the key on ``xts_rsp_key``.
+   * - ``u_cmd.g_beat[0..3].data_q``
+     - 4 x 128
+     - ``beat_load``, the beat's handshake (``u_beat_gate``)
+     - INSTALL key beats from ``cmd_data``.
+   * - ``u_spill_ctrl.g_spill[0..3].block_q``
+     - 4 x 128
+     - ``block_load`` (``u_spill_gate``)
+     - Spill buffer: the victim key, then its ciphertext.
+   * - ``u_spill_ctrl.g_fill[0..3].block_q``
+     - 4 x 128
+     - ``block_load`` (``u_fill_gate``)
+     - Fill buffer: the reloaded ciphertext, then the opened key.
+   * - ``u_gcm.u_aes.state_q``
+     - 128
+     - ``start | busy_q`` (``u_state_gate``)
+     - AES state: round states, key stream blocks, E(K, J0) and H.
+   * - ``u_gcm.u_ghash.operand_q``
+     - 128
+     - ``start | busy_q`` (``u_datapath_gate``)
+     - GHASH operand: a block XOR the running product under H.
+   * - ``u_gcm.u_ghash.accumulator_q``
+     - 128
+     - ``start | busy_q`` (``u_datapath_gate``)
+     - GHASH accumulator: the running product under H.
+   * - ``u_gcm.key_differs_q``
+     - 16
+     - ``ikey_valid`` (no gate)
+     - Compare of ``ikey_key`` with the held internal key in 16-bit groups.
+   * - Total
+     - 3,984
+     -
+     -
+
+Every listed register loads only on its own handshake or an internal enable,
+never by sampling a port in every cycle (review case P2). A command beat loads
+at the edge of its ``cmd_valid`` handshake, and the fill buffer loads from the
+registered R beat one edge after ``dram_rvalid``. ``key_differs_q`` loads only
+with ``ikey_valid`` high. The edge that first brings key material into a
+listed register has therefore already set the scan lock, or sets it. The key
+SRAM write data has no register: it is a multiplexer from the command beats
+and the fill buffer, both listed.
+
+The trace
+~~~~~~~~~
+
+The list comes from a trace of the synthesized netlist, forward from every
+place where key material enters or appears: ``cmd_data``, ``ikey_key``, the
+read data of the four key SRAMs, the AES state (the opened key of a reload,
+the key stream and H), the key schedule and H. It runs through every cell, SRAM
+and flop until only ciphertext, tags or control remain. ``make
+check-key-registers`` runs it (``scripts/trace_key_registers``) and fails on
+any flop that it reaches that is neither listed, a secret register nor at one
+of its named stops. ``make check-key-registers-selftest`` drops each row of
+the list in turn and requires the trace to fail with exactly that row's flops
+reported.
+
+The trace also reaches these registers, which are not listed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 51
+
+   * - Register
+     - Flops
+     - Reason
+   * - ``secret_key_q``, ``secret_round_key_q``, ``secret_hash_key_q``
+     - 640
+     - Secret registers, off the chains and cleared by ``rst_por_n`` itself.
+   * - ``u_dram_axi`` W data register (``dram_wdata``)
+     - 128
+     - Ciphertext. A W beat is loaded only after the seal has replaced every
+       block of the spill buffer.
+   * - ``u_spill_ctrl.spill_tag_q``
+     - 128
+     - Tag of a spill.
+   * - ``u_gcm.key_changed_q``
+     - 1
+     - Control. One bit that tells a new internal key from the held one and
+       clears the nonce counter.
+   * - ``u_miss_table`` ``state_q``, ``reload_status_q``, ``answered_q``,
+       ``back_to_wait_q``, ``do_answer_q``, ``engine_read_key``,
+       ``engine_state``, ``engine_status``
+     - 14
+     - Control, reached only through the one-bit result of the tag check.
+   * - ``u_regs.errors_q`` (AUTH bit)
+     - 1
+     - Control, the sticky AUTH error, reached the same way.
+
+No nonce register is reached, because ``key_changed_q`` is the only path from
+key material toward the nonce counter. On the synthesized netlists of release
+1.0 and of the patched RTL the trace reaches the same 4,896 flops: the 3,984
+listed, the 640 secret and 272 at the stops above.
+
+Timing of the clear
+~~~~~~~~~~~~~~~~~~~
+
+``rst_por_n`` has a 400 ps input budget and already ends the worst setup path
+of release 1.0 (into the clock gate of H, +8.3 ps at SS). The clears therefore
+take the registered copy, whose buffer tree has a whole cycle to every D pin
+and test enable, and whose own D input is taken from the reset pin's input
+buffer beside the pin. The hold-open enters each listed clock gate at its test
+enable, because the functional enable paths already lose the gated branch's
+insertion delay (review case P4).
+
+The secret registers and every control flop keep their release 1.0 reset,
+straight from ``rst_por_n`` and ``rst_n``, so the worst path stays where it
+was. Moving only the secret gates to the copy would open them for one cycle
+after ``rst_por_n`` rises, while their D inputs already take the port value,
+and load ``ikey_key`` or the AES state without a take. Moving the D inputs as
+well would rewire about 700 pins of the routed database.
+
+Synthesis of the patched RTL maps the clears as follows, from the gate that
+drives each D pin in both netlists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 26 38
+
+   * - Register
+     - Release 1.0
+     - Release 1.1
+   * - S5 key registers, spill buffer
+     - ``AND2``, ``OAI21``
+     - The same gate, with the clear in its select term.
+   * - Response buffer, S6
+     - ``INV``, ``AO21``
+     - ``NOR2`` of the clear and the data or the multiplexer.
+   * - Command beats
+     - none (port)
+     - ``AND2`` of NOT clear and ``cmd_data``.
+   * - Fill buffer, GHASH accumulator
+     - ``AO21``, ``XNOR2``
+     - ``AND2`` or ``NOR2`` added after the old logic.
+   * - GHASH operand, AES state, compare groups
+     - mixed
+     - Rebuilt with the clear (and ``ikey_valid``) in the last gate.
+
+The ORs of the 21 listed clock gates' test enables are merged into one
+``OR2`` cell, and the copy's inverted output comes straight from the QN pin
+of its flop. The patched RTL synthesizes to 49,543 cells against 47,261 in
+release 1.0, 7,780 flops (one more, the copy) and 28 clock gates, with
+6,448.1 against 6,210.6 um\ :sup:`2` of cells.
+
 Scan
 ----
 
 Every flop is a scan flop (``SDFH*``, output QN, so chains invert) except the
 secret registers (``secret_key_q``, ``secret_round_key_q``,
-``secret_hash_key_q`` and ``secret_nonce_q``) and the four flops of the scan
-lock in ``kse_scan_lock``. The flops are swapped after synthesis by a script
+``secret_hash_key_q`` and ``secret_nonce_q``) and the five flops of
+``kse_scan_lock`` (the lock, the record of a lock input since the power-on
+reset, the scan-used flag, the ``clk_cfg`` copy of the lock and the
+registered copy of ``rst_por_n``). The flops are swapped after synthesis by a script
 that finds both groups by name (``secret_`` and the unit ``u_scan_lock``), and the chains are
 stitched by placement and then ordered again, leaf by leaf, once the clock
 tree is built, so that most shift paths join two flops on one leaf. There are
