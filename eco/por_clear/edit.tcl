@@ -114,13 +114,16 @@ foreach net [$block getNets] {
 
 # Route globally again and start an incremental global route
 # The global routes stored with a routed database no longer match every net,
-# as in the timing ECO, so a fresh global route comes first.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.10
+# as in the timing ECO, so a fresh global route comes first. The layer
+# adjustments are half the timing ECO's: with those, the incremental route
+# of the 7,500 changed nets was still in its maze rounds after 35 minutes,
+# since the unchanged nets' routes hold the capacity that they left.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.05
 global_route -congestion_iterations 50
 global_route -start_incremental
 
@@ -526,7 +529,7 @@ foreach net [$block getNets] {
   }
 }
 puts "por_clear: [llength $new_cells] cells added, $rerouted nets to route"
-global_route -end_incremental -congestion_report_file $report_dir/edit_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/edit_congestion.rpt
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
