@@ -261,6 +261,64 @@ set clear_n_net [new_net por_clear_n]
 # Gates at the D pins and the test enables
 #
 
+# Rows cleared through their data select
+# S5 loads s4_read ? read_data : 0, and its 512 flops stand at the key SRAMs'
+# pin faces, partly in the 12 um channel between two SRAMs. With a gate at
+# each D pin, the first route left 2,670 of its 2,939 markers on the new
+# nets there after five iterations, and 5,581 markers in all. One gate on the
+# select, ahead of its buffer tree, clears the row instead: the select then
+# reads 0 while por_clear is high, so each flop loads zero.
+set select_rows {u_key_store.g_stripe[*].key_q}
+
+# Driver of a net, a cell's or an SRAM's output
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  fail "the net [$net getName] has no driving cell"
+}
+
+# The input of a flop's AND2 data driver that does not come from an SRAM
+proc select_input {flop} {
+  set driver [driver_of [[pin $flop D] getNet]]
+  set gate [$driver getInst]
+  if {![string match AND2* [[$gate getMaster] getName]]} {
+    fail "[$flop getName]/D is driven by [[$gate getMaster] getName], not by an AND2 of its select and data"
+  }
+  set selects {}
+  foreach name {A B} {
+    set input [pin $gate $name]
+    lassign [walk_to_root $input] net load
+    if {![string match fakeram* [[[[driver_of $net] getInst] getMaster] getName]]} {
+      lappend selects $input
+    }
+  }
+  if {[llength $selects] != 1} {
+    fail "[$gate getName] has [llength $selects] inputs that do not come from an SRAM"
+  }
+  return [lindex $selects 0]
+}
+
+# Walk up from an input pin through buffers to the first net that another
+# cell drives; return that net and its load on the way to the pin
+proc walk_to_root {load} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$load getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      fail "[[$load getInst] getName]/[[$load getMTerm] getName] reaches a port or nothing"
+    }
+    set driver [driver_of $net]
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master_name]} {
+      return [list $net $load]
+    }
+    set load [pin [$driver getInst] A]
+  }
+  fail "no root within 32 buffers of [[$load getInst] getName]"
+}
+
 # Two rows can share a clock gate, which is opened once
 set opened [dict create]
 set data_sinks {}
@@ -272,6 +330,31 @@ foreach row $rows {
   set flops [find_flops $block $netlist_name]
   if {[llength $flops] != $count} {
     fail "$netlist_name matches [llength $flops] flops, the list gives $count"
+  }
+
+  # Hold each clock gate open at its test enable: SE = scan enable OR por_clear
+  set gates [find_gates $block $flops $gate_name]
+  if {$gate_name ne "-" && ![llength $gates]} {
+    fail "no clock gate matches $gate_name"
+  }
+  foreach clock_gate $gates {
+    if {[dict exists $opened [$clock_gate getName]]} {
+      continue
+    }
+    dict set opened [$clock_gate getName] 1
+    set enable_pin [pin $clock_gate SE]
+    set enable_net [$enable_pin getNet]
+    if {$enable_net eq "NULL"} {
+      fail "[$clock_gate getName]/SE is not connected"
+    }
+    lassign [centre $clock_gate] x y
+    set gate [new_cell OR2x2_ASAP7_75t_L por_clear_se_[incr enable_count] $x $y]
+    [pin $gate A] connect $enable_net
+    set opened_net [new_net por_clear_se_$enable_count]
+    [pin $gate Y] connect $opened_net
+    $enable_pin disconnect
+    $enable_pin connect $opened_net
+    lappend enable_sinks [list $x $y [pin $gate B]]
   }
 
   # A register that release 1.1 loads only with a port's valid
@@ -330,50 +413,85 @@ foreach row $rows {
     continue
   }
 
+  # Clear a row through its data select
+  if {$rtl_name in $select_rows} {
+    set roots [dict create]
+    foreach flop $flops {
+      set select_pin [select_input $flop]
+      lassign [walk_to_root $select_pin] root_net load
+      dict set roots [$root_net getName] [[$load getInst] getName]/[[$load getMTerm] getName] $load
+    }
+    foreach root_name [dict keys $roots] {
+      set root_net [$block findNet $root_name]
+      set loads [dict values [dict get $roots $root_name]]
+      set driver [driver_of $root_net]
+      lassign [centre [$driver getInst]] x y
+      set gate [new_cell AND2x2_ASAP7_75t_L por_clear_select_[incr gate_count] $x $y]
+      [pin $gate A] connect $root_net
+      set gated_net [new_net por_clear_select_$gate_count]
+      [pin $gate Y] connect $gated_net
+      foreach load $loads {
+        $load disconnect
+        $load connect $gated_net
+      }
+      lappend data_sinks [list $x $y [pin $gate B]]
+      puts "por_clear: $rtl_name cleared through its select $root_name at [llength $loads] loads"
+    }
+    continue
+  }
+
   # Clear each flop: D = d AND NOT por_clear
+  # Flops whose D net drives nothing but D pins of this row share one gate.
+  set groups [dict create]
   foreach flop $flops {
-    set data_pin [pin $flop D]
-    set data_net [$data_pin getNet]
+    set data_net [[pin $flop D] getNet]
     if {$data_net eq "NULL"} {
       fail "[$flop getName]/D is not connected"
     }
-    lassign [centre $flop] x y
-    set gate [new_cell AND2x2_ASAP7_75t_L por_clear_d_[incr gate_count] $x $y]
-    [pin $gate A] connect $data_net
-    set gated_net [new_net por_clear_d_$gate_count]
-    [pin $gate Y] connect $gated_net
-    $data_pin disconnect
-    $data_pin connect $gated_net
-    lappend data_sinks [list $x $y [pin $gate B]]
+    dict lappend groups [$data_net getName] $flop
+  }
+  set row_flops [dict create]
+  foreach flop $flops {
+    dict set row_flops [$flop getName] 1
+  }
+  set shared 0
+  foreach data_name [dict keys $groups] {
+    set data_net [$block findNet $data_name]
+    set group [dict get $groups $data_name]
+    set only_row 1
+    foreach iterm [$data_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ne "D" || ![dict exists $row_flops [[$iterm getInst] getName]]} {
+        set only_row 0
+      }
+    }
+    if {$only_row && [llength $group] > 1} {
+      set parts [list $group]
+      incr shared
+    } else {
+      set parts [lmap flop $group {list $flop}]
+    }
+    foreach part $parts {
+      set x [expr {[tcl::mathop::+ {*}[lmap flop $part {lindex [centre $flop] 0}]] / double([llength $part])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap flop $part {lindex [centre $flop] 1}]] / double([llength $part])}]
+      set gate [new_cell AND2x2_ASAP7_75t_L por_clear_d_[incr gate_count] $x $y]
+      [pin $gate A] connect $data_net
+      set gated_net [new_net por_clear_d_$gate_count]
+      [pin $gate Y] connect $gated_net
+      foreach flop $part {
+        set data_pin [pin $flop D]
+        $data_pin disconnect
+        $data_pin connect $gated_net
+      }
+      lappend data_sinks [list $x $y [pin $gate B]]
+    }
+  }
+  if {$shared} {
+    puts "por_clear: $rtl_name has $shared D nets that only its own flops read, each with one gate"
   }
 
-  # Hold each clock gate open at its test enable: SE = scan enable OR por_clear
-  if {$gate_name eq "-"} {
-    continue
-  }
-  set gates [find_gates $block $flops $gate_name]
-  if {![llength $gates]} {
-    fail "no clock gate matches $gate_name"
-  }
-  foreach clock_gate $gates {
-    if {[dict exists $opened [$clock_gate getName]]} {
-      continue
-    }
-    dict set opened [$clock_gate getName] 1
-    set enable_pin [pin $clock_gate SE]
-    set enable_net [$enable_pin getNet]
-    if {$enable_net eq "NULL"} {
-      fail "[$clock_gate getName]/SE is not connected"
-    }
-    lassign [centre $clock_gate] x y
-    set gate [new_cell OR2x2_ASAP7_75t_L por_clear_se_[incr enable_count] $x $y]
-    [pin $gate A] connect $enable_net
-    set opened_net [new_net por_clear_se_$enable_count]
-    [pin $gate Y] connect $opened_net
-    $enable_pin disconnect
-    $enable_pin connect $opened_net
-    lappend enable_sinks [list $x $y [pin $gate B]]
-  }
 }
 puts "por_clear: $gate_count data gates and $enable_count test enable gates, [dict size $opened] clock gates held open"
 
