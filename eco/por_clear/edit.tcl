@@ -589,9 +589,25 @@ foreach inst $new_cells {
   dict set targets [$inst getName] [$inst getLocation]
   dpl::set_padding_inst $inst 1 1
 }
-puts "por_clear: [llength $new_cells] new cells, [llength $locked] cells locked"
+# Keep the new cells 1 um clear of the SRAMs while they are legalized
+# In the third edit, a gate whose flop stands in the channel between two key
+# SRAMs went to a site against the SRAM's edge, and its M2 wire left two
+# spacing markers to the macro after routing.
+set halo [expr {round(1.0 * $dbu)}]
+set blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+puts "por_clear: [llength $new_cells] new cells, [llength $locked] cells locked, [llength $blockages] SRAMs kept 1 um clear"
 if {[catch {detailed_placement} message]} {
   fail "legalizing the new cells around the locked ones failed: $message"
+}
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED

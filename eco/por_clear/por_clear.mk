@@ -82,11 +82,11 @@ $(POR_DIR)/1_edit_unrouted.odb: $(POR_START) $(POR_START_SPEF) $(POR_REPORTS)/sl
 
 # Detailed route of the changed nets, with release 1.0's last markers as the
 # count not to exceed. The route retries on a copy, which it rewrites.
-$(POR_DIR)/1_edit.odb: $(POR_DIR)/1_edit_unrouted.odb build/kse/reports/9_eco_drc.rpt flow/eco_route.tcl flow/eco_route.sh
+$(POR_DIR)/1_edit.odb: $(POR_DIR)/1_edit_unrouted.odb build/kse/reports/9_eco_drc.rpt flow/eco_route.tcl eco/por_clear/route.sh
 	rm -f $@ $(POR_REPORTS)/eco_route_stops.txt $(POR_REPORTS)/eco_route_markers.txt
 	cp $< $(POR_DIR)/1_edit_routing.odb
 	@$(call route_stage,1_edit_route,env IN_DB=$(POR_DIR)/1_edit_routing.odb OUT_DB=$@ REPORT_DIR=$(POR_REPORTS) \
-	  ECO_MARKERS=build/kse/reports/9_eco_drc.rpt THREADS=$(ECO_THREADS) flow/eco_route.sh)
+	  ECO_MARKERS=build/kse/reports/9_eco_drc.rpt THREADS=$(ECO_THREADS) eco/por_clear/route.sh)
 	cp $(POR_REPORTS)/eco_drc.rpt $(POR_REPORTS)/1_edit_drc.rpt
 	rm -f $(POR_DIR)/1_edit_routing.odb
 

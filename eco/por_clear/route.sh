@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# Detailed route of the power-on clear's changed nets
+# Runs release 1.0's flow/eco_route.tcl in new sessions until it leaves no
+# marker. Each session that leaves markers writes its result to OUT_DB,
+# takes the wires of the markers' signal nets off in IN_DB and exits with
+# status 4; one that stops on a pin without access point exits with 3.
+# Release 1.0's flow/eco_route.sh allows one marker round only, and on the
+# third edit its second round left one marker where the first left three,
+# and kept neither. At most six sessions.
+set -u
+flow_dir="$(cd "$(dirname "$0")/../../flow" && pwd)"
+for attempt in 1 2 3 4 5 6; do
+  echo "por_clear_route: attempt $attempt"
+  MARKER_ROUND=0 openroad -no_splash -exit -threads "$THREADS" "$flow_dir/eco_route.tcl"
+  status=$?
+  case "$status" in
+    0) exit 0 ;;
+    3|4) ;;
+    *) echo "por_clear_route: ERROR: detailed route stopped with status $status"; exit 1 ;;
+  esac
+done
+echo "por_clear_route: ERROR: markers left after six sessions"
+rm -f "$OUT_DB"
+exit 1
