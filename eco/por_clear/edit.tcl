@@ -352,7 +352,7 @@ foreach row $rows {
     lassign [centre $clock_gate] x y
     set gate [new_cell OR2x2_ASAP7_75t_L por_clear_se_[incr enable_count] $x $y]
     [pin $gate A] connect $enable_net
-    set opened_net [new_net por_clear_se_$enable_count_y]
+    set opened_net [new_net por_clear_se_${enable_count}_y]
     [pin $gate Y] connect $opened_net
     $enable_pin disconnect
     $enable_pin connect $opened_net
@@ -381,12 +381,12 @@ foreach row $rows {
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set take [new_cell AND2x2_ASAP7_75t_L por_clear_take_[incr gate_count] $x $y]
     [pin $take A] connect $load_net
-    set take_net [new_net por_clear_take_$gate_count_y]
+    set take_net [new_net por_clear_take_${gate_count}_y]
     [pin $take Y] connect $take_net
     lappend data_sinks [list $x $y [pin $take B]]
     set hold [new_cell OR2x2_ASAP7_75t_L por_clear_hold_[incr enable_count] $x $y]
     [pin $hold A] connect $load_net
-    set hold_net [new_net por_clear_hold_$enable_count_y]
+    set hold_net [new_net por_clear_hold_${enable_count}_y]
     [pin $hold Y] connect $hold_net
     lappend enable_sinks [list $x $y [pin $hold B]]
     foreach flop $flops {
@@ -400,13 +400,13 @@ foreach row $rows {
       set keep [new_cell NOR2x1_ASAP7_75t_L por_clear_keep_[incr gate_count] $x $y]
       [pin $keep A] connect $hold_net
       [pin $keep B] connect $output_net
-      set keep_net [new_net por_clear_keep_$gate_count_y]
+      set keep_net [new_net por_clear_keep_${gate_count}_y]
       [pin $keep Y] connect $keep_net
       set gate [new_cell AO21x1_ASAP7_75t_L por_clear_d_[incr gate_count] $x $y]
       [pin $gate A1] connect $take_net
       [pin $gate A2] connect $data_net
       [pin $gate B] connect $keep_net
-      set gated_net [new_net por_clear_d_$gate_count_y]
+      set gated_net [new_net por_clear_d_${gate_count}_y]
       [pin $gate Y] connect $gated_net
       $data_pin disconnect
       $data_pin connect $gated_net
@@ -430,7 +430,7 @@ foreach row $rows {
       lassign [centre [$driver getInst]] x y
       set gate [new_cell AND2x2_ASAP7_75t_L por_clear_select_[incr gate_count] $x $y]
       [pin $gate A] connect $root_net
-      set gated_net [new_net por_clear_select_$gate_count_y]
+      set gated_net [new_net por_clear_select_${gate_count}_y]
       [pin $gate Y] connect $gated_net
       foreach load $loads {
         $load disconnect
@@ -480,7 +480,7 @@ foreach row $rows {
       set y [expr {[tcl::mathop::+ {*}[lmap flop $part {lindex [centre $flop] 1}]] / double([llength $part])}]
       set gate [new_cell AND2x2_ASAP7_75t_L por_clear_d_[incr gate_count] $x $y]
       [pin $gate A] connect $data_net
-      set gated_net [new_net por_clear_d_$gate_count_y]
+      set gated_net [new_net por_clear_d_${gate_count}_y]
       [pin $gate Y] connect $gated_net
       foreach flop $part {
         set data_pin [pin $flop D]
@@ -531,7 +531,7 @@ proc buffer_level {sinks limit span master_name prefix} {
     }]] 0]
     lassign $nearest x y
     set buffer [new_cell $master_name ${prefix}_[incr index] $x $y]
-    set net [new_net ${prefix}_$index_y]
+    set net [new_net ${prefix}_${index}_y]
     [pin $buffer Y] connect $net
     foreach sink $group {
       [lindex $sink 2] connect $net
