@@ -591,10 +591,11 @@ foreach inst $new_cells {
   dict set targets [$inst getName] [$inst getLocation]
   dpl::set_padding_inst $inst 1 1
 }
-# Keep the new cells 1 um clear of the SRAMs while they are legalized
-# In the third edit, a gate whose flop stands in the channel between two key
-# SRAMs went to a site against the SRAM's edge, and its M2 wire left two
-# spacing markers to the macro after routing.
+# Keep the new cells 1 um clear of the SRAMs while they are legalized, so
+# that no new pin sits against a macro's edge. In the third edit, the wire
+# of a gate whose flop stands in the channel between two key SRAMs ran along
+# an SRAM's edge and left two M2 spacing markers to the macro; that gate
+# stood 4 um from the edge, so the halo alone does not prevent such a wire.
 set halo [expr {round(1.0 * $dbu)}]
 set blockages {}
 foreach inst [$block getInsts] {
