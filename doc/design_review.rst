@@ -357,9 +357,77 @@ written.
        clears the secret registers and the SRAMs but not these, and once the
        walk ends and the lock clears a shift reads the last key that each
        held.
-     - Open, listed as a known weakness in the Teramo-KSE interface, Scan.
-       ``rst_por_n`` must be asserted only at power-up and by the tester on
-       a device powered up for the test. A clear of these registers adds an
-       AND gate to about 3,000 data paths and was not made in this change.
-     - test=scan_secret shows the response buffer keeping a served key
-       through a power-on reset and its walk
+     - Closed in release 1.1 by the power-on clear, reviewed below as P1
+       to P4. A registered copy of ``rst_por_n`` clears the 3,984 listed
+       flops from the second edge of the reset, each with its clock gate
+       held open (Teramo-KSE specification, Power-on clear).
+     - test=scan_secret and test=resets with the power-on clear checkers;
+       scan shift simulation of the power-on clear (``make
+       check-scan-por-clear``) on release 1.1's layout
+
+Review of the power-on clear
+----------------------------
+
+The plan's answer to S6 was reviewed before the RTL patch was written, by
+working cases through the power-on reset, the walk, the lock and the clock
+gates of the listed registers. Release 1.1 carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - A hit reads slot {2, 17} and ``rst_por_n`` clears the listed
+       registers. The walk writes zero to every row, but a key SRAM whose
+       output keeps its last read still shows the key pair. The lock clears
+       in the walk's last cycle, a scanned state enables the S5 clock gate,
+       one capture loads S5 from the SRAM outputs, and a second shift returns
+       512 key bits with no raw input ever high.
+     - The walk ends with one read of row 0, written zero in cycle 0, in all
+       four key SRAMs in cycle 256, and the lock clears at the edge of that
+       read (Teramo-KSE interface, Power-on walk).
+     - scan shift simulation of the power-on clear on release 1.1's layout,
+       with SRAM models that hold their last read: a capture into S5 after
+       the walk, then a shift, gives zero
+   * - P2
+     - moderate
+     - A listed register at the ``cmd_`` pins that samples ``cmd_data`` in
+       every cycle takes the last INSTALL beat, still driven with
+       ``cmd_valid`` low, in the walk's first cycle. No lock input rose, so a
+       shift after the walk reads 128 key bits. The ``ikey_key`` compare
+       groups sample their port in every cycle in the same way.
+     - Every listed register loads only on its own handshake or internal
+       enable (the specification's register list), and the compare groups
+       load only with ``ikey_valid``.
+     - test=resets and test=scan_secret with key bits held on ``cmd_data``
+       and ``ikey_key``, valids low, through the reset and walk; the scan
+       shift simulation holds key words on the ports in the same way
+   * - P3
+     - moderate
+     - A mutant that deletes the spill buffer's clear survives, because on
+       the RTL the scan ports are tied low and each listed register is
+       rewritten before its contents reach a port.
+     - A checker bound into the RTL testbench requires each listed register
+       to read zero in the cycle after ``rst_por_n`` rises. The netlist scan
+       shift simulation requires zero at each listed flop's chain position
+       after the power-on reset and walk.
+     - the checkers' extra bench (test=resets, test=scan_secret) with one
+       fault a row that removes that row's clear; mutants of the patched
+       RTL; scan shift simulation of the power-on clear
+   * - P4
+     - moderate
+     - Holding each listed clock gate open through its functional enable
+       adds an OR to a path that already loses the gated branch's insertion
+       delay. Release 1.0's worst path is such a path at +8.3 ps, less than
+       one gate at SS.
+     - The hold-open enters each listed clock gate at its test enable
+       (internal scan enable OR ``por_clear``), and the ECO's slack report
+       covers the D pins and the gates.
+     - sign-off timing of ``kse_por_clear`` in func and shift at SS and FF
+

@@ -681,6 +681,21 @@ of its flop. The patched RTL synthesizes to 49,543 cells against 47,261 in
 release 1.0, 7,780 flops (one more, the copy) and 28 clock gates, with
 6,448.1 against 6,210.6 um\ :sup:`2` of cells.
 
+In the layout, release 1.1 is an ECO on release 1.0's routed database, and
+the ECO builds the same functions with as few new cells as each register
+allows. Each listed flop gets an ``AND2`` of its old D net and NOT
+``por_clear`` beside it, and the four command beats of one ``cmd_data`` bit
+share one. S5 takes its clear in its data select instead: one ``AND2`` ahead
+of the select's buffer tree makes every S5 flop load zero, because gates at
+the 512 S5 D pins, which stand at the key SRAMs' pin faces, did not route.
+Each compare group gets a ``NOR2`` and an ``AO21`` for the ``ikey_valid``
+load, and the test enable of each listed clock gate cell gets an ``OR2``:
+30 cells, the 21 of the RTL and 9 copies that the clock tree stage made. The
+copy ``noscan_por_q`` stands beside the ``rst_por_n`` input buffer, on a clock
+leaf near the mean arrival, and drives two buffer trees of its own, one for
+NOT ``por_clear`` to the data gates and one for ``por_clear`` to the test
+enables.
+
 Scan
 ----
 
