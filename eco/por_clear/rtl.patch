@@ -1,15 +1,23 @@
 diff -ruN a/rtl/kse.sv b/rtl/kse.sv
---- a/rtl/kse.sv	2026-12-27 09:38:22.660824865 +0000
-+++ b/rtl/kse.sv	2026-12-27 09:38:48.057630430 +0000
-@@ -93,6 +93,7 @@
+--- a/rtl/kse.sv	2026-12-27 12:37:51.473402493 +0000
++++ b/rtl/kse.sv	2026-12-27 12:38:14.498122464 +0000
+@@ -93,8 +93,9 @@
    // the chain ends when the chains are stitched after synthesis.
    logic scan_en_internal;
    logic scan_used;
 +  logic por_clear;
    logic power_walk;
-   logic walk_last;
+-  logic walk_last;
++  logic walk_read;
    logic walk_keys;
-@@ -110,6 +111,7 @@
+   logic [7:0] walk_row;
+ 
+@@ -106,10 +107,11 @@
+     .ikey_valid       (ikey_valid),
+     .cmd_valid        (cmd_valid),
+     .dram_rvalid      (dram_rvalid),
+-    .walk_last        (walk_last),
++    .walk_read        (walk_read),
      .scan_tail        (16'd0),
      .scan_en_internal (scan_en_internal),
      .scan_used        (scan_used),
@@ -17,13 +25,22 @@ diff -ruN a/rtl/kse.sv b/rtl/kse.sv
      .scan_out         (scan_out)
    );
  
+@@ -240,7 +242,7 @@
+     .init_done       (init_done),
+     .init_done_next  (init_done_next),
+     .power_walk      (power_walk),
+-    .walk_last       (walk_last),
++    .walk_read       (walk_read),
+     .walk_keys       (walk_keys),
+     .walk_row        (walk_row),
+     .access_read     (tag_read),
 @@ -282,7 +284,9 @@
      .clk            (clk),
      .rst_n          (core_rst_n),
      .scan_en        (scan_en_internal),
 +    .por_clear      (por_clear),
      .walk_keys      (walk_keys),
-+    .walk_last      (walk_last),
++    .walk_read      (walk_read),
      .walk_row       (walk_row),
      .access_read    (key_read),
      .access_write   (key_write),
@@ -60,8 +77,8 @@ diff -ruN a/rtl/kse.sv b/rtl/kse.sv
      .scan_used      (scan_used),
      .ikey_valid     (ikey_valid),
 diff -ruN a/rtl/kse_aes.sv b/rtl/kse_aes.sv
---- a/rtl/kse_aes.sv	2026-12-27 09:38:22.660913697 +0000
-+++ b/rtl/kse_aes.sv	2026-12-27 09:40:05.062000919 +0000
+--- a/rtl/kse_aes.sv	2026-12-27 12:37:51.474245979 +0000
++++ b/rtl/kse_aes.sv	2026-12-27 12:37:51.479082205 +0000
 @@ -5,6 +5,7 @@
    input  logic         rst_n,
    input  logic         rst_por_n,
@@ -90,8 +107,8 @@ diff -ruN a/rtl/kse_aes.sv b/rtl/kse_aes.sv
  
    // Expand the key one round ahead
 diff -ruN a/rtl/kse_cmd.sv b/rtl/kse_cmd.sv
---- a/rtl/kse_cmd.sv	2026-12-27 09:38:22.661080206 +0000
-+++ b/rtl/kse_cmd.sv	2026-12-27 09:39:33.071827615 +0000
+--- a/rtl/kse_cmd.sv	2026-12-27 12:37:51.474617142 +0000
++++ b/rtl/kse_cmd.sv	2026-12-27 12:37:51.479148624 +0000
 @@ -6,6 +6,7 @@
    input  logic         clk,
    input  logic         rst_n,
@@ -120,8 +137,8 @@ diff -ruN a/rtl/kse_cmd.sv b/rtl/kse_cmd.sv
  
      assign install_data[128*beat +: 128] = data_q;
 diff -ruN a/rtl/kse_gcm.sv b/rtl/kse_gcm.sv
---- a/rtl/kse_gcm.sv	2026-12-27 09:38:22.661184090 +0000
-+++ b/rtl/kse_gcm.sv	2026-12-27 09:40:05.061581985 +0000
+--- a/rtl/kse_gcm.sv	2026-12-27 12:37:51.474814787 +0000
++++ b/rtl/kse_gcm.sv	2026-12-27 12:37:51.479314211 +0000
 @@ -5,6 +5,7 @@
    input  logic         rst_n,
    input  logic         rst_por_n,
@@ -172,8 +189,8 @@ diff -ruN a/rtl/kse_gcm.sv b/rtl/kse_gcm.sv
      .hash_key      (aes_block_out),
      .start         (ghash_start),
 diff -ruN a/rtl/kse_ghash.sv b/rtl/kse_ghash.sv
---- a/rtl/kse_ghash.sv	2026-12-27 09:38:22.661219864 +0000
-+++ b/rtl/kse_ghash.sv	2026-12-27 09:40:05.062310029 +0000
+--- a/rtl/kse_ghash.sv	2026-12-27 12:37:51.474867435 +0000
++++ b/rtl/kse_ghash.sv	2026-12-27 12:37:51.479416633 +0000
 @@ -5,6 +5,7 @@
    input  logic         rst_n,
    input  logic         rst_por_n,
@@ -205,8 +222,8 @@ diff -ruN a/rtl/kse_ghash.sv b/rtl/kse_ghash.sv
  
  endmodule
 diff -ruN a/rtl/kse_key_store.sv b/rtl/kse_key_store.sv
---- a/rtl/kse_key_store.sv	2026-12-27 09:38:22.661286553 +0000
-+++ b/rtl/kse_key_store.sv	2026-12-27 09:38:58.075177967 +0000
+--- a/rtl/kse_key_store.sv	2026-12-27 12:37:51.475116687 +0000
++++ b/rtl/kse_key_store.sv	2026-12-27 12:38:02.633082833 +0000
 @@ -4,8 +4,10 @@
    input  logic         clk,
    input  logic         rst_n,
@@ -214,38 +231,32 @@ diff -ruN a/rtl/kse_key_store.sv b/rtl/kse_key_store.sv
 +  input  logic         por_clear,
  
    input  logic         walk_keys,
-+  input  logic         walk_last,
++  input  logic         walk_read,
    input  logic [7:0]   walk_row,
  
    input  logic         access_read,
-@@ -18,10 +20,14 @@
+@@ -18,7 +20,10 @@
    output logic [511:0] s5_key
  );
  
 -  // Clear every row in the power-on walk
-+  // Clear every row in the power-on walk, then read row 0
-+  // The read in the walk's last cycle replaces each macro's output, which
-+  // can keep the last key read through all the writes.
-+  logic         walk_write;
++  // Clear every row in the power-on walk, then read once
++  // The read in the cycle after the walk replaces each macro's output, which
++  // can keep the last key read through all the writes. No access reaches
++  // the key SRAMs in that cycle, and every row is zero.
    logic [7:0]   sram_address;
    logic [127:0] sram_data;
  
-+  assign walk_write = walk_keys & ~walk_last;
-   assign sram_address = walk_keys ? walk_row : access_address;
-   assign sram_data = walk_keys ? 128'd0 : write_data;
- 
-@@ -32,8 +38,8 @@
-     logic         key_clk;
+@@ -33,7 +38,7 @@
      logic [127:0] key_q;
  
--    assign write_enable = walk_keys | access_write[stripe];
+     assign write_enable = walk_keys | access_write[stripe];
 -    assign chip_enable = rst_n & (access_read | write_enable);
-+    assign write_enable = walk_write | access_write[stripe];
-+    assign chip_enable = rst_n & (access_read | walk_keys | write_enable);
++    assign chip_enable = (rst_n & (access_read | write_enable)) | walk_read;
  
      kse_key_sram u_key_sram (
        .clk          (clk),
-@@ -48,12 +54,16 @@
+@@ -48,12 +53,16 @@
      kse_clock_gate u_key_gate (
        .clk       (clk),
        .enable    (s4_capture),
@@ -265,8 +276,8 @@ diff -ruN a/rtl/kse_key_store.sv b/rtl/kse_key_store.sv
  
      assign s5_key[128*stripe +: 128] = key_q;
 diff -ruN a/rtl/kse_lookup.sv b/rtl/kse_lookup.sv
---- a/rtl/kse_lookup.sv	2026-12-27 09:38:22.661322957 +0000
-+++ b/rtl/kse_lookup.sv	2026-12-27 09:39:33.071640046 +0000
+--- a/rtl/kse_lookup.sv	2026-12-27 12:37:51.475162745 +0000
++++ b/rtl/kse_lookup.sv	2026-12-27 12:37:51.479569882 +0000
 @@ -6,6 +6,7 @@
    input  logic         clk,
    input  logic         rst_n,
@@ -315,9 +326,14 @@ diff -ruN a/rtl/kse_lookup.sv b/rtl/kse_lookup.sv
  
      assign buffer_key[slot] = key_q;
 diff -ruN a/rtl/kse_scan_lock.sv b/rtl/kse_scan_lock.sv
---- a/rtl/kse_scan_lock.sv	2026-12-27 09:38:22.661479601 +0000
-+++ b/rtl/kse_scan_lock.sv	2026-12-27 09:38:39.440053689 +0000
-@@ -12,6 +12,7 @@
+--- a/rtl/kse_scan_lock.sv	2026-12-27 12:37:51.475566587 +0000
++++ b/rtl/kse_scan_lock.sv	2026-12-27 12:38:02.633199307 +0000
+@@ -8,10 +8,11 @@
+   input  logic        ikey_valid,
+   input  logic        cmd_valid,
+   input  logic        dram_rvalid,
+-  input  logic        walk_last,
++  input  logic        walk_read,
    input  logic [15:0] scan_tail,
    output logic        scan_en_internal,
    output logic        scan_used,
@@ -333,6 +349,15 @@ diff -ruN a/rtl/kse_scan_lock.sv b/rtl/kse_scan_lock.sv
    logic key_input;
  
    // Set the lock on every input that can bring key material in
+@@ -33,7 +35,7 @@
+       noscan_relock_q    <= 1'b0;
+       noscan_scan_used_q <= 1'b0;
+     end else begin
+-      noscan_lock_q      <= key_input | (noscan_lock_q & ~(walk_last & ~noscan_relock_q));
++      noscan_lock_q      <= key_input | (noscan_lock_q & ~(walk_read & ~noscan_relock_q));
+       noscan_relock_q    <= noscan_relock_q | key_input;
+       noscan_scan_used_q <= noscan_scan_used_q | (scan_en & ~noscan_lock_q);
+     end
 @@ -46,6 +48,16 @@
  
    assign scan_used = noscan_scan_used_q;
@@ -351,8 +376,8 @@ diff -ruN a/rtl/kse_scan_lock.sv b/rtl/kse_scan_lock.sv
    kse_fixed_and u_enable_gate (
      .a (scan_en),
 diff -ruN a/rtl/kse_spill_ctrl.sv b/rtl/kse_spill_ctrl.sv
---- a/rtl/kse_spill_ctrl.sv	2026-12-27 09:38:22.661509335 +0000
-+++ b/rtl/kse_spill_ctrl.sv	2026-12-27 09:39:33.071986802 +0000
+--- a/rtl/kse_spill_ctrl.sv	2026-12-27 12:37:51.475798873 +0000
++++ b/rtl/kse_spill_ctrl.sv	2026-12-27 12:37:51.479772143 +0000
 @@ -7,6 +7,7 @@
    input  logic         rst_n,
    input  logic         rst_por_n,
@@ -400,24 +425,41 @@ diff -ruN a/rtl/kse_spill_ctrl.sv b/rtl/kse_spill_ctrl.sv
  
      assign fill_data[128*block +: 128] = block_q;
 diff -ruN a/rtl/kse_tag_store.sv b/rtl/kse_tag_store.sv
---- a/rtl/kse_tag_store.sv	2026-12-27 09:38:22.661574262 +0000
-+++ b/rtl/kse_tag_store.sv	2026-12-27 09:39:33.071164217 +0000
-@@ -67,12 +67,14 @@
+--- a/rtl/kse_tag_store.sv	2026-12-27 12:37:51.476224878 +0000
++++ b/rtl/kse_tag_store.sv	2026-12-27 12:38:14.498572865 +0000
+@@ -9,7 +9,7 @@
+   output logic        init_done,
+   output logic        init_done_next,
+   output logic        power_walk,
+-  output logic        walk_last,
++  output logic        walk_read,
+   output logic        walk_keys,
+   output logic [7:0]  walk_row,
  
-   // Clear walk after reset
-   // A core reset walks the 64 tag sets. A power-on reset walks the 256 key
--  // SRAM rows as well, the tags in its first 64 cycles, and a core reset in
--  // that walk starts it again with all 256 rows still to clear.
--  assign walk_done = walk_q[8] | (~power_walk_q & walk_q[6]);
-+  // SRAM rows as well, the tags in its first 64 cycles, and then reads key
-+  // row 0 in cycle 256. A core reset in that walk starts it again with all
-+  // rows still to clear. The power-on walk is done only once power_walk_q
-+  // has fallen, at count 257.
-+  assign walk_done = ~power_walk_q & (walk_q[8] | walk_q[6]);
-   assign walking = ~walk_done;
-   assign walk_tags = walking & ~walk_q[8] & ~walk_q[7] & ~walk_q[6];
--  assign walk_last = rst_n & power_walk_q & (walk_q == 9'd255);
-+  assign walk_last = rst_n & power_walk_q & (walk_q == 9'd256);
-   assign init_done = walk_done;
-   assign init_done_next = rst_n & (walk_done | walk_last | (~power_walk_q & (walk_q == 9'd63)));
-   assign power_walk = power_walk_q;
+@@ -49,6 +49,7 @@
+   logic [8:0]  walk_q;
+   logic        power_walk_q;
+   logic        walk_done;
++  logic        walk_last;
+   logic        walking;
+   logic        walk_tags;
+   logic [5:0]  sram_address;
+@@ -95,6 +96,18 @@
+     end
+   end
+ 
++  // Read the key SRAMs once after the power-on walk
++  // A macro's output can keep the last key that it read through all the
++  // writes, so every key SRAM reads in the cycle after the walk's last write,
++  // when every row is zero. That is the cycle after power_walk_q falls.
++  logic power_walk_prev_n_q;
++
++  always_ff @(posedge clk) begin
++    power_walk_prev_n_q <= ~power_walk_q;
++  end
++
++  assign walk_read = ~power_walk_q & ~power_walk_prev_n_q;
++
+   // Drive the SRAM pins
+   assign sram_address = walk_tags ? walk_q[5:0] : access_set;
+   assign sram_word = walk_tags ? 21'd0 : {^access_state, ^access_index, access_state, access_index};
