@@ -119,5 +119,5 @@ reason = "SLVERR and DECERR both count as a DRAM error, and OKAY and EXOKAY as s
 [frozen]
 start = "build/kse/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_scan_lock.noscan_por_q$_DFF_P_"]
-reason = "fill is taken out before the new cells are placed and filled again after routing; the registered copy of rst_por_n is a new flop, so it is a new sink of one clk leaf"
+except = ["FILLER_*", "u_scan_lock.noscan_por_q$_DFF_P_", "u_tag_store.power_walk_prev_n_q$_DFF_P_", "_81397_", "_81399_"]
+reason = "fill is taken out before the new cells are placed and filled again after routing; the registered copy of rst_por_n and power_walk_prev_n_q are new flops, so each is a new sink of a clk leaf; _81397_ and _81399_ were the scan lock's old next-state gates, which read walk_last and drive nothing once the lock clears on walk_read"

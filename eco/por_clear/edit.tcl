@@ -80,6 +80,16 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
+# Driver of a net, a cell's or an SRAM's output
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  fail "the net [$net getName] has no driving cell"
+}
+
 # Record places and connections, to find what the edits change
 proc net_pins {net} {
   set pins {}
@@ -260,6 +270,161 @@ set clear_n_net [new_net por_clear_n]
 [pin $invert Y] connect $clear_n_net
 
 #
+# Key SRAM read after the power-on walk (review case P1)
+#
+
+# Net of a port after its input buffer
+proc port_net {name} {
+  set port [$::block findBTerm $name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "no port $name"
+  }
+  foreach iterm [[$port getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[pin [$iterm getInst] Y] getNet]
+    }
+  }
+  fail "no input buffer on the port $name"
+}
+
+proc find_one {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "no cell $name"
+  }
+  return $inst
+}
+
+# Take the cells off that drive nothing any more, back from a net
+# A cell whose outputs have no load goes, and so on up its inputs. Flops,
+# clock gates and macros stay.
+set removed_cells {}
+proc sweep_from {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq ""} {
+      continue
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[regexp {^(DFF|SDF|ICG|fakeram)} $master_name]} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    lappend ::removed_cells [$driver getName]
+    odb::dbInst_destroy $driver
+    if {![llength [$net getITerms]]} {
+      odb::dbNet_destroy $net
+    }
+    lappend queue {*}$inputs
+  }
+}
+
+# Register power_walk_q's inverse beside it: power_walk_prev_n_q
+# power_walk_q stands in a flop with only QN, whose net is the inverse that
+# the new flop stores.
+set power_walk [find_one "u_tag_store.power_walk\$_SDFFE_PN1P_"]
+set power_walk_n_net [[pin $power_walk QN] getNet]
+set walk_clock_net [[pin $power_walk CLK] getNet]
+if {![reaches_clock_port $walk_clock_net]} {
+  fail "power_walk_q is not clocked by an ungated clk leaf"
+}
+lassign [centre $power_walk] walk_x walk_y
+set walk_copy [new_cell DFFHQNx1_ASAP7_75t_L "u_tag_store.power_walk_prev_n_q\$_DFF_P_" $walk_x $walk_y]
+[pin $walk_copy D] connect $power_walk_n_net
+[pin $walk_copy CLK] connect $walk_clock_net
+set walk_copy_net [new_net power_walk_prev_q]
+[pin $walk_copy QN] connect $walk_copy_net
+
+# walk_read = previous power_walk_q AND NOT power_walk_q
+set walk_read_gate [new_cell AND2x2_ASAP7_75t_L walk_read $walk_x $walk_y]
+[pin $walk_read_gate A] connect $walk_copy_net
+[pin $walk_read_gate B] connect $power_walk_n_net
+set walk_read_net [new_net walk_read_y]
+[pin $walk_read_gate Y] connect $walk_read_net
+
+# Enable each key SRAM in that cycle: ce_in = old enable OR walk_read
+set key_srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend key_srams $inst
+  }
+}
+if {[llength $key_srams] != 4} {
+  fail "[llength $key_srams] key SRAMs, not 4"
+}
+set index 0
+foreach sram $key_srams {
+  set enable_pin [pin $sram ce_in]
+  set enable_net [$enable_pin getNet]
+  set driver [driver_of $enable_net]
+  lassign [centre [$driver getInst]] x y
+  set gate [new_cell OR2x2_ASAP7_75t_L walk_read_ce_[incr index] $x $y]
+  [pin $gate A] connect $enable_net
+  [pin $gate B] connect $walk_read_net
+  set read_net [new_net walk_read_ce_${index}_y]
+  [pin $gate Y] connect $read_net
+  $enable_pin disconnect
+  $enable_pin connect $read_net
+}
+
+# Clear the scan lock at the edge of that read
+# next lock = NOT rst_por_n OR a key input OR (lock AND NOT (walk_read AND
+# NOT relock)), rebuilt from new cells; the old next-state cone, which took
+# walk_last, is taken off where nothing else reads it.
+set lock [find_one "u_scan_lock.noscan_lock_q\$_SDFF_PN1_"]
+set relock [find_one "u_scan_lock.noscan_relock_q\$_SDFF_PN0_"]
+lassign [centre $lock] lock_x lock_y
+set keep [new_cell AOI21x1_ASAP7_75t_L scan_lock_keep $lock_x $lock_y]
+[pin $keep A1] connect $walk_read_net
+[pin $keep A2] connect [[pin $relock QN] getNet]
+[pin $keep B] connect [[pin $lock QN] getNet]
+set keep_net [new_net scan_lock_keep_y]
+[pin $keep Y] connect $keep_net
+set inputs [new_cell OR3x1_ASAP7_75t_L scan_lock_inputs $lock_x $lock_y]
+[pin $inputs A] connect [port_net ikey_valid]
+[pin $inputs B] connect [port_net cmd_valid]
+[pin $inputs C] connect [port_net dram_rvalid]
+set inputs_net [new_net scan_lock_inputs_y]
+[pin $inputs Y] connect $inputs_net
+set reset_invert [new_cell INVx1_ASAP7_75t_L scan_lock_reset $lock_x $lock_y]
+[pin $reset_invert A] connect $reset_net
+set reset_invert_net [new_net scan_lock_reset_y]
+[pin $reset_invert Y] connect $reset_invert_net
+set next [new_cell OR3x1_ASAP7_75t_L scan_lock_next $lock_x $lock_y]
+[pin $next A] connect $inputs_net
+[pin $next B] connect $keep_net
+[pin $next C] connect $reset_invert_net
+set next_net [new_net scan_lock_next_y]
+[pin $next Y] connect $next_net
+set old_next_net [[pin $lock D] getNet]
+[pin $lock D] disconnect
+[pin $lock D] connect $next_net
+sweep_from $old_next_net
+puts "por_clear: key SRAMs read in the cycle after the power-on walk; the scan lock's old next state took [llength $removed_cells] cells off: [join $removed_cells {, }]"
+set handle [open $report_dir/removed_cells.txt w]
+puts $handle [join $removed_cells \n]
+close $handle
+
+#
 # Gates at the D pins and the test enables
 #
 
@@ -271,16 +436,6 @@ set clear_n_net [new_net por_clear_n]
 # select, ahead of its buffer tree, clears the row instead: the select then
 # reads 0 while por_clear is high, so each flop loads zero.
 set select_rows {u_key_store.g_stripe[*].key_q}
-
-# Driver of a net, a cell's or an SRAM's output
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  fail "the net [$net getName] has no driving cell"
-}
 
 # The input of a flop's AND2 data driver that does not come from an SRAM
 proc select_input {flop} {
@@ -366,15 +521,7 @@ foreach row $rows {
   # port's input buffer.
   set load_port [$block findBTerm $load]
   if {$load_port ne "NULL"} {
-    set load_net ""
-    foreach iterm [[$load_port getNet] getITerms] {
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && $load_net eq ""} {
-        set load_net [[pin [$iterm getInst] Y] getNet]
-      }
-    }
-    if {$load_net eq ""} {
-      fail "no input buffer on the port $load"
-    }
+    set load_net [port_net $load]
     set xs [lmap flop $flops {lindex [centre $flop] 0}]
     set ys [lmap flop $flops {lindex [centre $flop] 1}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
