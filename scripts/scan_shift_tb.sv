@@ -100,7 +100,7 @@ module scan_shift_tb;
   logic [SECRET_COUNT-1:0] secret_bits;
   `include "scan_shift_taps.svh"
 
-  logic [15:0]             patterns [0:SHIFT_CYCLES-1];
+  logic [15:0]             patterns [0:PATTERN_WORDS-1];
   logic [SHIFT_CYCLES-1:0] streams [0:CHAIN_COUNT-1];
   int                      cycle = 0;
 
@@ -134,18 +134,23 @@ module scan_shift_tb;
 
   // Shift every chain from the pattern file and record scan_out
   // Switch while clk_cfg is low, so that chain 15 also shifts at the first edge.
-  task automatic shift(input string label);
+  // A held reset drops rst_n at the same time as scan_en rises, so that no
+  // functional edge sees it.
+  task automatic shift(input string label, input int first, input bit hold_reset);
     while (clk_cfg !== 1'b0) begin
       @(negedge clk);
     end
     scan_en = 1'b1;
     shift_clocks = 1'b1;
+    if (hold_reset) begin
+      rst_n = 1'b0;
+    end
     $display("scan_shift: %s shift of %0d cycles on %0d chains from cycle %0d", label, SHIFT_CYCLES, CHAIN_COUNT, cycle);
     for (int step = 0; step < SHIFT_CYCLES; step++) begin
       for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
         streams[chain][step] = scan_out[chain];
       end
-      scan_in = patterns[step];
+      scan_in = patterns[first + step];
       @(negedge clk);
       if (step % 200 == 199) begin
         $display("scan_shift: %0d shift cycles done", step + 1);
@@ -181,7 +186,7 @@ module scan_shift_tb;
     // Tester sequence: power-on reset, walk, then shift with the lock clear
     power_on_reset();
     $display("SECRET_BEFORE %b", secret_bits);
-    shift("unlocked");
+    shift("unlocked", 0, 1'b0);
     $display("SECRET_AFTER %b", secret_bits);
     end_shift();
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
@@ -194,7 +199,7 @@ module scan_shift_tb;
     give_key(INTERNAL_KEY);
     repeat (60) @(negedge clk);
     $display("SECRET_LOCKED_BEFORE %b", secret_bits);
-    shift("locked");
+    shift("locked", 0, 1'b0);
     $display("SECRET_LOCKED_AFTER %b", secret_bits);
     end_shift();
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
