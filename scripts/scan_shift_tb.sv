@@ -96,9 +96,11 @@ module scan_shift_tb;
     end
   end
 
+`ifndef POR_CLEAR
   // Tap the secret flops
   logic [SECRET_COUNT-1:0] secret_bits;
   `include "scan_shift_taps.svh"
+`endif
 
   logic [15:0]             patterns [0:PATTERN_WORDS-1];
   logic [SHIFT_CYCLES-1:0] streams [0:CHAIN_COUNT-1];
@@ -166,6 +168,7 @@ module scan_shift_tb;
     repeat (16) @(negedge clk);
   endtask
 
+`ifndef POR_CLEAR
   // Stop a run that hangs
   initial begin
     #(2 * HALF_PERIOD * (2 * SHIFT_CYCLES + 3000));
@@ -208,5 +211,169 @@ module scan_shift_tb;
     $display("SCAN_SHIFT DONE");
     $finish;
   end
+
+`else
+  // Taps on the listed flops, the capture state, the lock and the key SRAMs
+  logic [LISTED_COUNT-1:0]     listed_bits;
+  logic [CAPTURE_COUNT-1:0]    capture_bits;
+  logic                        lock_bit;
+  wire  [KEY_SRAMS-1:0]        key_ce;
+  wire  [KEY_SRAMS-1:0]        key_we;
+  wire  [KEY_SRAMS-1:0][7:0]   key_address;
+  wire  [KEY_SRAMS-1:0][127:0] key_read;
+  logic [127:0]                key_rows [0:KEY_SRAMS*256+KEY_SRAMS-1];
+  `include "scan_por_clear_taps.svh"
+
+  // Follow the key SRAMs and the lock from the power-on reset to the capture.
+  // Edge 0 is the first edge that samples rst_por_n high, so it ends walk cycle 0.
+  bit watching = 1'b0;
+  int walk_edge = -1;
+  int lock_clear_edge = -1;
+  int writes [0:KEY_SRAMS-1];
+  int reads [0:KEY_SRAMS-1];
+  int last_write_edge [0:KEY_SRAMS-1];
+  int last_read_edge [0:KEY_SRAMS-1];
+  int last_read_row [0:KEY_SRAMS-1];
+  int late_accesses [0:KEY_SRAMS-1];
+
+  always @(posedge clk) begin
+    if (watching) begin
+      if (rst_por_n !== 1'b1) begin
+        walk_edge = -1;
+        lock_clear_edge = -1;
+        for (int sram = 0; sram < KEY_SRAMS; sram++) begin
+          writes[sram] = 0;
+          reads[sram] = 0;
+          last_write_edge[sram] = -1;
+          last_read_edge[sram] = -1;
+          last_read_row[sram] = -1;
+          late_accesses[sram] = 0;
+        end
+      end else begin
+        if (lock_clear_edge < 0 && lock_bit === 1'b0) begin
+          lock_clear_edge = walk_edge;
+        end
+        walk_edge++;
+        for (int sram = 0; sram < KEY_SRAMS; sram++) begin
+          if (key_ce[sram] !== 1'b0) begin
+            if (lock_clear_edge >= 0) begin
+              late_accesses[sram]++;
+            end else if (key_we[sram] === 1'b1) begin
+              writes[sram]++;
+              last_write_edge[sram] = walk_edge;
+            end else begin
+              reads[sram]++;
+              last_read_edge[sram] = walk_edge;
+              last_read_row[sram] = key_address[sram];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Stop a run that hangs
+  initial begin
+    #(2 * HALF_PERIOD * (4 * SHIFT_CYCLES + WALK_CYCLES + 3000));
+    $display("scan_shift: ERROR: time-out in cycle %0d", cycle);
+    $display("SCAN_SHIFT ERROR");
+    $finish;
+  end
+
+  task automatic print_streams(input string label);
+    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+      $display("%s %0d %b", label, chain, streams[chain]);
+    end
+  endtask
+
+  task automatic print_key_reads(input string label);
+    for (int sram = 0; sram < KEY_SRAMS; sram++) begin
+      $display("%s %0d %h", label, sram, key_read[sram]);
+    end
+  endtask
+
+  initial begin
+    string pattern_file;
+    string row_file;
+    if (!$value$plusargs("patterns=%s", pattern_file) || !$value$plusargs("key_rows=%s", row_file)) begin
+      $display("scan_shift: ERROR: no +patterns= or +key_rows= file");
+      $display("SCAN_SHIFT ERROR");
+      $finish;
+    end
+    $readmemh(pattern_file, patterns);
+    $readmemh(row_file, key_rows);
+
+    // Bring the block up with the tester sequence
+    power_on_reset();
+    $display("LOCK_BRINGUP %b", lock_bit);
+
+    // Fill every listed flop with one, and every other flop with zero
+    shift("fill", 0, 1'b0);
+    scan_en = 1'b0;
+    shift_clocks = 1'b0;
+    scan_in = '0;
+    print_streams("FILL_STREAM");
+    $display("LISTED_FILLED %b", listed_bits);
+
+    // Write a key into every row and leave row LAST_READ_ROW on each output
+    for (int sram = 0; sram < KEY_SRAMS; sram++) begin
+      for (int row = 0; row < 256; row++) begin
+        set_key_row(sram, row, key_rows[256 * sram + row]);
+      end
+      set_key_read(sram, key_rows[256 * sram + LAST_READ_ROW]);
+    end
+    #1;
+    print_key_reads("KEY_READ_BEFORE_RESET");
+
+    // Power-on reset alone at its minimum length, then the walk
+    $display("scan_shift: rst_por_n low for %0d cycles from cycle %0d", POR_CYCLES, cycle);
+    watching = 1'b1;
+    rst_por_n = 1'b0;
+    repeat (POR_CYCLES) @(negedge clk);
+    rst_por_n = 1'b1;
+    repeat (WALK_CYCLES + 8) @(negedge clk);
+    $display("scan_shift: walk of %0d cycles and 8 more over in cycle %0d", WALK_CYCLES, cycle);
+    $display("LOCK_AFTER_WALK %b", lock_bit);
+
+    // Read every listed flop out, and shift in the capture state. rst_n is
+    // held low from here on, so that no key SRAM is accessed and each output
+    // keeps what the walk left on it.
+    shift("after the power-on reset", SHIFT_CYCLES, 1'b1);
+    print_streams("CLEAR_STREAM");
+
+    // Capture once into S5 from the key SRAM outputs
+    $display("CAPTURE_STATE %b", capture_bits);
+    print_key_reads("KEY_READ_AT_CAPTURE");
+    scan_en = 1'b0;
+    $display("scan_shift: capture in cycle %0d", cycle);
+    @(negedge clk);
+    watching = 1'b0;
+    $display("LOCK_CLEAR_EDGE %0d", lock_clear_edge);
+    for (int sram = 0; sram < KEY_SRAMS; sram++) begin
+      $display("WALK %0d %0d %0d %0d %0d %0d %0d", sram, writes[sram], last_write_edge[sram], reads[sram],
+               last_read_edge[sram], last_read_row[sram], late_accesses[sram]);
+    end
+    shift("after the capture", 2 * SHIFT_CYCLES, 1'b1);
+    print_streams("CAPTURE_STREAM");
+
+    // Capture again with a known word held on each output, to show that the
+    // state loads S5 from the key SRAMs
+    for (int sram = 0; sram < KEY_SRAMS; sram++) begin
+      set_key_read(sram, key_rows[256 * KEY_SRAMS + sram]);
+    end
+    #1;
+    $display("CONTROL_STATE %b", capture_bits);
+    print_key_reads("KEY_READ_AT_CONTROL");
+    scan_en = 1'b0;
+    $display("scan_shift: control capture in cycle %0d", cycle);
+    @(negedge clk);
+    shift("after the control capture", 3 * SHIFT_CYCLES, 1'b1);
+    print_streams("CONTROL_STREAM");
+    end_shift();
+    rst_n = 1'b1;
+    $display("SCAN_SHIFT DONE");
+    $finish;
+  end
+`endif
 
 endmodule
