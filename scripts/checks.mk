@@ -59,3 +59,19 @@ check-abstract: $(CHECK_LEF)
 # The stock abstract, bloated over the whole outline, must fail
 check-abstract-selftest:
 	scripts/check_abstract --selftest --db $(CHECK_DB) --work $(CHECKS_DIR)/abstract_selftest
+
+# Power-on clear of the listed registers and of the key SRAM outputs. The
+# check reads the ECO's layout, and the selftest reads release 1.0's layout,
+# which has neither the clear nor the walk's final read.
+CHECK_REGISTERS ?= eco/por_clear/cleared_registers.tsv
+
+.PHONY: check-scan-por-clear check-scan-por-clear-selftest
+
+check-scan-por-clear: CHECK_DB = build/kse_por_clear/6_final.odb
+check-scan-por-clear:
+	scripts/scan_shift_sim --por-clear --registers $(CHECK_REGISTERS) --db $(CHECK_DB) --chains $(CHECK_CHAINS) \
+	  --order $(CHECK_ORDER) --work $(CHECKS_DIR)/scan_por_clear
+
+check-scan-por-clear-selftest:
+	scripts/scan_shift_sim --por-clear --selftest --registers $(CHECK_REGISTERS) --db $(CHECK_DB) \
+	  --chains $(CHECK_CHAINS) --order $(CHECK_ORDER) --work $(CHECKS_DIR)/scan_por_clear_selftest
