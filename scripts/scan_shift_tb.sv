@@ -325,6 +325,14 @@ module scan_shift_tb;
     #1;
     print_key_reads("KEY_READ_BEFORE_RESET");
 
+    // Leave key words on the data inputs with their valids low, as a key
+    // manager or command processor may, so that a register that samples
+    // them in every cycle shows up
+    ikey_key = HELD_IKEY_KEY;
+    cmd_data = HELD_CMD_DATA;
+    dram_rdata = HELD_DRAM_DATA;
+    $display("scan_shift: key words held on ikey_key, cmd_data and dram_rdata with their valids low");
+
     // Power-on reset alone at its minimum length, then the walk
     $display("scan_shift: rst_por_n low for %0d cycles from cycle %0d", POR_CYCLES, cycle);
     watching = 1'b1;
@@ -371,6 +379,9 @@ module scan_shift_tb;
     print_streams("CONTROL_STREAM");
     end_shift();
     rst_n = 1'b1;
+    ikey_key = '0;
+    cmd_data = '0;
+    dram_rdata = '0;
     $display("SCAN_SHIFT DONE");
     $finish;
   end
