@@ -307,7 +307,7 @@ module scan_shift_tb;
     power_on_reset();
     $display("LOCK_BRINGUP %b", lock_bit);
 
-    // Fill every listed flop with one, and every other flop with zero
+    // Fill every listed flop with one, and every other flop at random
     shift("fill", 0, 1'b0);
     scan_en = 1'b0;
     shift_clocks = 1'b0;
