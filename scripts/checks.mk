@@ -60,7 +60,6 @@ check-abstract: $(CHECK_LEF)
 check-abstract-selftest:
 	scripts/check_abstract --selftest --db $(CHECK_DB) --work $(CHECKS_DIR)/abstract_selftest
 
-<<<<<<< HEAD
 # Every flop that key material reaches is cleared by the power-on reset, secret,
 # or past the point where only ciphertext, tags or control remain
 CHECK_KEY_NETLIST ?= build/kse_por_clear/synth.v
@@ -75,7 +74,7 @@ check-key-registers: $(CHECK_KEY_NETLIST) | $(PLATFORM_DONE)
 check-key-registers-selftest: $(CHECK_KEY_NETLIST) | $(PLATFORM_DONE)
 	scripts/trace_key_registers --selftest --netlist $(CHECK_KEY_NETLIST) --list $(CHECK_KEY_LIST) \
 	  --liberty $(CHECK_PLATFORM)/lib/NLDM
-=======
+
 # Power-on clear of the listed registers and of the key SRAM outputs. The
 # check reads the ECO's layout, and the selftest reads release 1.0's layout,
 # which has neither the clear nor the walk's final read.
@@ -91,4 +90,3 @@ check-scan-por-clear:
 check-scan-por-clear-selftest:
 	scripts/scan_shift_sim --por-clear --selftest --registers $(CHECK_REGISTERS) --db $(CHECK_DB) \
 	  --chains $(CHECK_CHAINS) --order $(CHECK_ORDER) --work $(CHECKS_DIR)/scan_por_clear_selftest
->>>>>>> helper-scan
