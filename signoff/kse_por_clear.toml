@@ -115,6 +115,96 @@ what = "unread_input"
 names = ["dram_bresp[0]", "dram_rresp[0]"]
 reason = "SLVERR and DECERR both count as a DRAM error, and OKAY and EXOKAY as success, so only the high bit of each response is read"
 
+# Power-on clear checkers bound into the RTL
+# The design check counts a bind into the RTL as reaching inside the design,
+# so the checkers stand in this second bench of the same runs. Coverage runs
+# it on the RTL, where they bind. Mutants run it on a flattened netlist, where
+# no module is left to bind to, and bench and releases leave it out.
+[[extra_bench]]
+top = "kse_tb"
+files = ["build/kse_por_clear/tb/models/kse_sram_fault_pkg.sv", "build/kse_por_clear/tb/kse_tb_dram.sv", "build/kse_por_clear/tb/kse_tb_axil.sv", "build/kse_por_clear/tb/kse_tb_clear_pkg.sv", "build/kse_por_clear/tb/kse_tb_clear_check.sv", "build/kse_por_clear/tb/kse_tb.sv"]
+inc = ["build/kse_por_clear/tb"]
+plusargs = ["+test=resets +seed=1", "+test=scan_secret"]
+
+# Power-on clear faults
+# Each build turns one listed register's clear into a hold in the patched
+# copy, so that the register keeps its value through rst_por_n. The response
+# register shows at xts_rsp_key and the S5 register reaches it under scan_en
+# on the RTL. The others show only to the bound checkers of the extra bench,
+# which no item of bench runs.
+
+# S5 key registers keep the last key read from the key SRAMs
+[[fault]]
+name = "por_clear_dropped_s5_key"
+build = "python3 eco/por_clear/faults/drop_clear.py 'u_key_store.g_stripe[*].key_q'"
+fails = "bench:run/test=scan_secret"
+
+# Response buffer keeps up to two hit keys
+[[fault]]
+name = "por_clear_dropped_response_buffer"
+build = "python3 eco/por_clear/faults/drop_clear.py 'u_lookup.g_buffer[*].key_q'"
+fails = "bench"
+
+# S6 response register keeps the key shown on xts_rsp_key
+[[fault]]
+name = "por_clear_dropped_response"
+build = "python3 eco/por_clear/faults/drop_clear.py 'u_lookup.rsp_key_q'"
+fails = "bench:run/test=scan_secret"
+
+# Command data keeps the INSTALL beats taken so far
+[[fault]]
+name = "por_clear_dropped_command_data"
+build = "python3 eco/por_clear/faults/drop_clear.py 'u_cmd.g_beat[*].data_q'"
+fails = "bench"
+
+# Spill buffer keeps the victim key or its ciphertext
+[[fault]]
+name = "por_clear_dropped_spill_buffer"
+build = "python3 eco/por_clear/faults/drop_clear.py 'u_spill_ctrl.g_spill[*].block_q'"
+fails = "bench"
+
+# Fill buffer keeps the reloaded ciphertext or the opened key
+[[fault]]
+name = "por_clear_dropped_fill_buffer"
+build = "python3 eco/por_clear/faults/drop_clear.py 'u_spill_ctrl.g_fill[*].block_q'"
+fails = "bench"
+
+# AES state keeps a round state, a key stream block or H
+[[fault]]
+name = "por_clear_dropped_aes_state"
+build = "python3 eco/por_clear/faults/drop_clear.py 'u_gcm.u_aes.state_q'"
+fails = "bench"
+
+# GHASH operand keeps a block XOR the running product
+[[fault]]
+name = "por_clear_dropped_ghash_operand"
+build = "python3 eco/por_clear/faults/drop_clear.py 'u_gcm.u_ghash.operand_q'"
+fails = "bench"
+
+# GHASH accumulator keeps the running product under H
+[[fault]]
+name = "por_clear_dropped_ghash_accumulator"
+build = "python3 eco/por_clear/faults/drop_clear.py 'u_gcm.u_ghash.accumulator_q'"
+fails = "bench"
+
+# Key compare groups keep the compare of ikey_key with the held key
+[[fault]]
+name = "por_clear_dropped_key_compare"
+build = "python3 eco/por_clear/faults/drop_clear.py 'u_gcm.key_differs_q'"
+fails = "bench"
+
+# Key compare groups sample ikey_key in every cycle, as in release 1.0
+[[fault]]
+name = "por_clear_key_compare_every_cycle"
+build = "python3 eco/por_clear/faults/edit_once.py build/kse_por_clear/rtl/kse_gcm.sv 'end else if \\(ikey_valid\\) begin' 'end else begin'"
+fails = "bench"
+
+# Power-on walk ends without the read of key row 0
+[[fault]]
+name = "por_clear_walk_without_read"
+build = "python3 eco/por_clear/faults/edit_once.py build/kse_por_clear/rtl/kse_key_store.sv 'access_read \\| walk_keys \\| write_enable' 'access_read | write_enable'"
+fails = "bench:run/test=resets,seed=1"
+
 # Release 1.0's final layout is the start of the ECO
 [frozen]
 start = "build/kse/6_final.odb"

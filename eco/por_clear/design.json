@@ -59,6 +59,7 @@
       "build/kse_por_clear/tb/models/kse_sram_fault_pkg.sv",
       "build/kse_por_clear/tb/kse_tb_dram.sv",
       "build/kse_por_clear/tb/kse_tb_axil.sv",
+      "build/kse_por_clear/tb/kse_tb_clear_pkg.sv",
       "build/kse_por_clear/tb/kse_tb.sv"
     ],
     "inc": [
