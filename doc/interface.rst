@@ -416,7 +416,7 @@ that the tags of outstanding requests differ.
 
 ``xts_req_ready`` is low while ``rst_n`` or ``rst_por_n`` is low, while
 CTRL.ENABLE is 0, during the clear walk after either reset rises (64 cycles
-after ``rst_n``, 257 after ``rst_por_n``), until STATUS.KEY_READY is set, and while a replayed request is pending. The block
+after ``rst_n``, 256 after ``rst_por_n``), until STATUS.KEY_READY is set, and while a replayed request is pending. The block
 holds up to two accepted requests ahead of the pipeline, and
 ``xts_req_ready`` is also low while both are held. Two are held while the
 pipeline is stalled by a low ``xts_rsp_ready``, or when a fill, an answer to a
@@ -886,7 +886,7 @@ Internal key
 
 The engine takes ``ikey_key`` in the first cycle with ``ikey_valid`` high after
 ``rst_n`` rises, the tag clear walk included. After ``rst_por_n`` it takes no
-key until the 257-cycle power-on walk has ended, so the first cycle that can
+key until the 256-cycle power-on walk has ended, so the first cycle that can
 take one is the first cycle after the walk. An ``ikey_valid`` pulse inside the
 walk is lost (and keeps the scan lock set), so after a power-on reset the key
 manager must hold ``ikey_valid`` until STATUS.KEY_READY is set, or raise it
@@ -940,10 +940,10 @@ together.
        key schedule, H, the nonce counter and the scan-used flag. Sets the
        scan lock. Through a registered copy, from the second ``clk`` edge of
        the reset, it also clears every data register that can hold a key
-       (see `Power-on clear`_). After ``rst_por_n`` rises, a 257-cycle
+       (see `Power-on clear`_). After ``rst_por_n`` rises, a 256-cycle
        power-on walk writes zero to every row of the four key SRAMs and, in
-       its first 64 cycles, to every set of the four tag SRAMs, and ends
-       with a read of row 0.
+       its first 64 cycles, to every set of the four tag SRAMs. All four key
+       SRAMs are then read once, in the cycle after the walk.
      - The AXI4-Lite front end.
      - 2 ``clk_cfg`` periods (4 ``clk`` cycles).
 
@@ -991,26 +991,31 @@ Power-on walk
 ~~~~~~~~~~~~~
 
 Walk cycle 0 is the first cycle after the last edge at which ``rst_por_n`` is
-sampled low. The walk has 257 cycles:
-
-* The edge at the end of walk cycle n, for n from 0 to 255, writes zero to
-  row n of every key SRAM (row {way, set}) and, for n below 64, to set n of
-  every tag SRAM.
-* The edge at the end of walk cycle 256 reads row 0 of all four key SRAMs,
-  which was zeroed in cycle 0. From then on every key SRAM output shows zero
-  until the next access, because a macro's output can keep its last read
-  through any number of writes. The scan lock clears at this edge, unless a
-  lock input came since ``rst_por_n`` rose (see `Scan lock`_).
-
-STATUS.INIT_DONE rises at the edge that ends walk cycle 256, and
-``xts_req_ready`` and ``cmd_ready`` stay low until then. An edge with
-``rst_n`` low during the walk restarts it at cycle 0 with all 257 cycles, and
+sampled low, which is the cycle in which ``rst_por_n`` rises. The edge at the
+end of walk cycle n is therefore the (n + 1)th edge after the rise. The walk
+has 256 cycles. The edge at the end of walk cycle n writes zero to row n of
+every key SRAM (row {way, set}, 0 to 255) and, for n below 64, to set n of
+every tag SRAM. STATUS.INIT_DONE rises at the edge that ends walk cycle 255,
+and ``xts_req_ready`` and ``cmd_ready`` stay low until then. An edge with
+``rst_n`` low during the walk restarts it at cycle 0 with all 256 cycles, and
 so does a new ``rst_por_n``. A core reset with no power-on walk pending gives
 the 64-cycle tag walk only, and leaves the key SRAMs as they are.
 
-The first cycle in which the engine can take the internal key is the cycle
-after walk cycle 256. With ``ikey_valid`` high then, H is ready about 15
-cycles later, and KEY_READY with it.
+In cycle 256, the first cycle with INIT_DONE set, all four key SRAMs are read
+once, with chip enable high and write enable low, at the address that the
+engine drives. A macro's output can keep its last read through any number of
+writes, and this read replaces it. No access can reach the key SRAMs in that
+cycle, and every row is zero by then, so from the edge that ends cycle 256
+every key SRAM output shows zero until the next access. The scan lock clears
+at that edge, unless ``ikey_valid``, ``cmd_valid`` or ``dram_rvalid`` was high
+at an edge since ``rst_por_n`` rose, that edge included (see `Scan lock`_).
+The lock therefore clears one edge after INIT_DONE rises, and cycle 257 is the
+first in which a shift is not locked. ``rst_n`` low in cycle 256 stops neither
+the read nor the clear, and the 64-cycle tag walk then follows.
+
+The first cycle in which the engine can take the internal key is cycle 256.
+With ``ikey_valid`` high then, the key is taken, the lock stays set, and H is
+ready about 15 cycles later, with KEY_READY.
 
 Reset lengths
 ~~~~~~~~~~~~~
@@ -1038,7 +1043,10 @@ and acknowledge handshake between the front end and the register file.
   reset, because their clock gate is held open while ``rst_por_n`` is low, and
   the lock and the scan-used flag take their reset values at that edge. The
   ``clk_cfg`` copy of the lock follows at the next ``clk_cfg`` edge, and the
-  lock stays set through the walk.
+  lock stays set through the walk and the read cycle after it. The flop that
+  times that read has no reset. It takes the inverse of the walk flag at
+  every edge, so it is low from the second edge of the reset and needs no
+  length of its own.
 * The data registers that can hold a key are cleared through one register
   stage, a copy of ``rst_por_n`` taken at every ``clk`` edge, so their clear
   starts and ends one edge later than the reset. One clearing edge is enough.
@@ -1071,16 +1079,21 @@ phase. Flops are scan flops with an inverting output, and each chain inverts
 data according to its own length. The scan insertion step reports the order,
 length and polarity of every chain. Chains never mix the two clocks.
 
-Scan works only while the scan lock is clear, which on the tester is after the
-power-on walk. The tester sequence is:
+Scan works only while the scan lock is clear, which on the tester is from
+walk cycle 257 on, the cycle after the read that follows the power-on walk
+(see `Power-on walk`_). The tester sequence is:
 
 #. Hold ``rst_por_n`` low for at least 4 ``clk`` cycles, with ``scan_en``
    low.
-#. Raise ``rst_por_n`` and run the 257-cycle power-on walk with ``scan_en``
-   low. Hold ``ikey_valid``, ``cmd_valid`` and ``dram_rvalid`` low from the
-   rise of ``rst_por_n`` for as long as scan is used.
-#. Keep ``scan_en`` low for at least 8 more ``clk`` cycles after the walk,
-   then shift and capture as usual.
+#. Raise ``rst_por_n`` and run the 256-cycle power-on walk and its read
+   cycle with ``scan_en`` low. Hold ``ikey_valid``, ``cmd_valid`` and
+   ``dram_rvalid`` low from the rise of ``rst_por_n`` for as long as scan is
+   used.
+#. Keep ``scan_en`` low for 8 more ``clk`` cycles after the lock clears,
+   then shift and capture as usual. Counting the cycle in which
+   ``rst_por_n`` rises as cycle 0, the lock clears at the 257th edge after
+   the rise (the end of cycle 256), ``scan_en`` must be low in cycles 0 to
+   264, and the first cycle in which it can be high is cycle 265.
 #. Before functional operation, assert ``rst_por_n`` again, because the
    scan-used flag blocks the internal key until then.
 
@@ -1124,12 +1137,14 @@ off the chains, samples at every ``clk_cfg`` edge.
      - ``rst_por_n`` low, or ``rst_por_n`` high with ``ikey_valid``,
        ``cmd_valid`` or ``dram_rvalid`` high. This holds in the power-on walk
        too.
-     - The edge that ends walk cycle 256, if none of ``ikey_valid``,
-       ``cmd_valid`` and ``dram_rvalid`` was high at an edge since
-       ``rst_por_n`` rose, that edge included.
+     - The edge that ends walk cycle 256, the key SRAM read one cycle after
+       the power-on walk, if none of ``ikey_valid``, ``cmd_valid`` and
+       ``dram_rvalid`` was high at an edge since ``rst_por_n`` rose, that
+       edge included.
    * - Scan-used flag
      - ``rst_por_n`` high, ``scan_en`` high and the lock clear before the
-       edge.
+       edge. After a power-on reset the first such edge is the one that
+       ends walk cycle 257.
      - ``rst_por_n`` low. This takes priority.
 
 ``rst_n``, ``rst_cfg_n`` and register writes never change either flop. The
@@ -1173,22 +1188,23 @@ enable, never by sampling a port in every cycle. The compare groups load only
 while ``ikey_valid`` is high. The edge that first brings key material into any
 of them therefore also sets the scan lock.
 
-With the power-on walk, which zeroes every key SRAM row and ends with a read
-of a zeroed row, no flop on a chain and no key SRAM output holds key material
-once ``rst_por_n`` and the walk are over, whatever the device held before. A
-shift after the walk, or a capture and then a shift, reads no key, also after
-a power-on reset of a running device. Note that a capture cycle is a
+With the power-on walk, which zeroes every key SRAM row, and the read of all
+four key SRAMs in the cycle after it, no flop on a chain and no key SRAM
+output holds key material once the lock clears, whatever the device held
+before. A shift after that, or a capture and then a shift, reads no key, also
+after a power-on reset of a running device. Note that a capture cycle is a
 functional cycle, in which the secret registers act as they would in
 operation.
 
 Release 1.0 differs in three ways. Its data registers that can hold a key had
 no reset, so a power-on reset of a running device left in each the key that it
 last held, and the last key served on ``xts_rsp_key``. Its compare groups
-sampled ``ikey_key`` in every cycle. Its power-on walk had 256 cycles with no
-final read, and the lock cleared and INIT_DONE rose at the edge that ended
-walk cycle 255. A shift after the walk could therefore read out keys, and release 1.0
-allowed ``rst_por_n`` only at power-up and from the tester on a device that
-was powered up for the test.
+sampled ``ikey_key`` in every cycle. Its power-on walk had the same 256 cycles
+and the same INIT_DONE edge, but no key SRAM read followed it, and its lock
+cleared one edge earlier, at the edge that ends walk cycle 255, so its tester
+could raise ``scan_en`` from cycle 264. A shift after the walk could
+therefore read out keys, and release 1.0 allowed ``rst_por_n`` only at
+power-up and from the tester on a device that was powered up for the test.
 
 Performance
 -----------
