@@ -180,7 +180,7 @@ At power-up, follow this sequence:
 
 #. Start both clocks and assert all three resets together for at least 4
    ``clk`` cycles.
-#. Release them. ``rst_por_n`` starts the 257-cycle power-on walk, which
+#. Release them. ``rst_por_n`` starts the 256-cycle power-on walk, which
    clears every row of the key and tag SRAMs. ``xts_req_ready`` and
    ``cmd_ready`` stay low until it ends, and AXI4-Lite is served during it.
 #. Have the key manager raise ``ikey_valid`` with a new internal key after
@@ -215,11 +215,14 @@ test controller must therefore run this sequence:
 
 #. Hold ``rst_por_n`` low for at least 4 ``clk`` cycles, with ``scan_en``
    low.
-#. Raise ``rst_por_n`` and let the 257-cycle power-on walk run with
+#. Raise ``rst_por_n`` and let the 256-cycle power-on walk run with
    ``scan_en`` low. From the rise of ``rst_por_n`` on, hold ``ikey_valid``,
    ``cmd_valid`` and ``dram_rvalid`` low for as long as scan is used.
-#. Keep ``scan_en`` low for at least 8 more ``clk`` cycles after the walk,
-   then shift and capture.
+#. Keep ``scan_en`` low for 8 more ``clk`` cycles after the scan lock
+   clears, then shift and capture. The lock clears one edge after the walk,
+   so with the cycle in which ``rst_por_n`` rises counted as cycle 0,
+   ``scan_en`` stays low up to cycle 264 and can rise in cycle 265 at the
+   earliest (Teramo-KSE interface, Scan).
 #. Before functional operation, assert ``rst_por_n`` again, because a
    device that was scanned takes no internal key until then, and deliver a
    new internal key after it.
