@@ -169,13 +169,23 @@ entry. After ``rst_n`` the walk writes all 64 sets in 64 cycles, and
 STATUS.INIT_DONE is set when it ends. After ``rst_por_n`` the walk writes
 every row ({way, set}) of the key SRAMs as well, in 256 cycles, the tags in
 its first 64, because a key SRAM row keeps its plaintext key through any
-reset. It then reads row 0 of every key SRAM in cycle 256, 257 cycles in all,
-because a macro's output can keep its last read through the writes, and a
-scan capture into S5 after the walk would otherwise take that key (see
-`Power-on clear`_). The walk counter (9 bits) and the flag of a pending
-power-on walk sit in the tag store, which drives the key SRAMs' address,
-data, chip and write enables while the walk runs. The power-on walk is done
-only once that flag has fallen, at the edge that ends cycle 256.
+reset. The walk counter (9 bits) and the flag of a pending power-on walk
+(``power_walk_q``) sit in the tag store, which drives the key SRAMs' address,
+data, chip and write enables while the walk runs. The flag falls at the edge
+that ends walk cycle 255, where INIT_DONE rises.
+
+In the cycle after the walk (cycle 256) every key SRAM is read once, because a
+macro's output can keep its last read through the writes, and a scan capture
+into S5 after the walk would otherwise take that key (see `Power-on clear`_).
+A flop in the tag store, ``power_walk_prev_n_q``, takes the inverse of
+``power_walk_q`` at every edge, and ``walk_read``, high while both are low,
+is high for that one cycle. It sets the chip enable of all four key SRAMs,
+with the write enable low, at the access address. No op can reach the key
+SRAMs in that cycle, because after a power-on reset none enters the pipeline
+before INIT_DONE and KEY_READY are set, and every row is zero by then, so the
+read puts zero on every macro's output. The scan lock clears on ``walk_read``,
+at the edge that ends this cycle. ``walk_read`` is not gated by ``rst_n``, so
+a core reset in that cycle stops neither the read nor the clear.
 
 Pinned bits and PLRU bits are flops. S2 reads the row of its set, with any
 update that S3 makes at the same edge merged in, and S3 updates the flops in
@@ -482,7 +492,7 @@ Resets
 ``rst_cfg_n`` clears only the AXI4-Lite front end. ``rst_por_n`` does all that
 ``rst_n`` does, clears the secret registers, the scan-used flag and, through a
 registered copy, the data registers that can hold a key, sets the scan lock
-and starts the 257-cycle power-on walk. All three are synchronous
+and starts the 256-cycle power-on walk. All three are synchronous
 and active low. The engine's reset is ``rst_n`` AND ``rst_por_n``, formed by
 one AND cell (``kse_fixed_and``) next to the two pins, so that the placement
 step can still trace the port gates of the XTS and command outputs to one
@@ -723,9 +733,10 @@ flop into the 1170 ps output budget of that port.
 
 In the flow, where ``scan_en`` is free, the paths from the lock flop through
 the scan enable mask get the multicycle of ``scan_en`` itself (8 capture
-periods for setup). The lock changes only at the end of a power-on walk, where
-the tester holds ``scan_en`` low for 8 cycles after, or when it rises, and from
-that edge ``scan_out`` is held low, so a partial shift is never observed. The
+periods for setup). The lock changes only at the edge of the key SRAM read
+one cycle after a power-on walk, where the tester holds ``scan_en`` low for 8
+cycles after, or when it rises, and from that edge ``scan_out`` is held low,
+so a partial shift is never observed. The
 testbench asserts the first rule in every run (see Verification). Sign-off holds ``scan_en`` at 0
 in ``func``, where the mask is constant, and at 1 in ``shift``, where the path
 from the lock to the SE pins is timed at 100 MHz.
