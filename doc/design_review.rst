@@ -389,9 +389,10 @@ gates of the listed registers. Release 1.1 carries each fix.
        in the walk's last cycle, a scanned state enables the S5 clock gate,
        one capture loads S5 from the SRAM outputs, and a second shift returns
        512 key bits with no raw input ever high.
-     - The walk ends with one read of row 0, written zero in cycle 0, in all
-       four key SRAMs in cycle 256, and the lock clears at the edge of that
-       read (Teramo-KSE interface, Power-on walk).
+     - All four key SRAMs are read once in cycle 256, the cycle after the
+       walk's last write, when every row is zero and no access can reach
+       them, and the lock clears at the edge of that read, one edge after
+       INIT_DONE rises (Teramo-KSE interface, Power-on walk).
      - scan shift simulation of the power-on clear on release 1.1's layout,
        with SRAM models that hold their last read: a capture into S5 after
        the walk, then a shift, gives zero
