@@ -34,7 +34,7 @@ SETS = 64
 WAYS = 4
 ENTRY_BYTES = 96
 ENTRY_BEATS = 6
-POWER_WALK_CYCLES = 257
+POWER_WALK_CYCLES = 256
 CORE_WALK_CYCLES = 64
 MASK64 = (1 << 64) - 1
 MASK128 = (1 << 128) - 1
@@ -284,6 +284,10 @@ class Engine:
         self.counts = {"hit": 0, "miss": 0, "spill": 0, "reload": 0}
         self.errors = set()
         self.parity_set = 0
+        self.key_rows = [0] * (SETS * WAYS)
+        self.key_output = 0
+        self.walk_pending = False
+        self.read_pending = False
         self.power_on_reset()
         self.finish_walk()
 
@@ -292,18 +296,27 @@ class Engine:
 
         The key SRAM rows and the key on xts_rsp_key are kept, because the
         64-cycle walk clears the tags only. A core reset inside the power-on
-        walk starts that walk again with all its cycles.
+        walk starts that walk again with all its cycles. A core reset in the
+        read cycle after the walk stops neither the read nor the lock clear,
+        which are taken at its first edge.
         """
+        if self.read_pending:
+            self._walk_read()
         self.sets = [[Slot() for _ in range(WAYS)] for _ in range(SETS)]
         self.plru = [0] * SETS
         self.key_taken = False
-        self.walk_cycles = POWER_WALK_CYCLES if getattr(self, "walk_pending", False) else CORE_WALK_CYCLES
+        if self.walk_pending:
+            self.walk_cycles = POWER_WALK_CYCLES
+            self.walk_cycle = 0
+        else:
+            self.walk_cycles = CORE_WALK_CYCLES
 
     def power_on_reset(self):
         """Power-on reset: a core reset that also clears the held key and the nonce
         counter, sets the scan lock, clears the scan-used flag and clears every
-        register that can hold a key, so xts_rsp_key reads zero. The 257-cycle
-        power-on walk then runs until finish_walk()."""
+        register that can hold a key, so xts_rsp_key reads zero. The key SRAM
+        outputs keep their last read. The 256-cycle power-on walk and the read
+        after it then run as clock() or finish_walk() advance."""
         self.reset()
         self.internal_key = None
         self.nonce = 0
@@ -312,15 +325,45 @@ class Engine:
         self.scan_used = False
         self.walk_pending = True
         self.walk_cycles = POWER_WALK_CYCLES
+        self.walk_cycle = 0
         self.rsp_key = 0
 
-    def finish_walk(self):
-        """End of the power-on walk: every key SRAM row is zero, and the lock
-        clears unless a lock input (internal key, command beat, read beat) came
-        since the power-on reset, the walk's last cycle included."""
-        self.key_rows = [0] * (SETS * WAYS)
-        self.walk_pending = False
+    @property
+    def init_done(self):
+        """STATUS.INIT_DONE after a power-on reset (the tag walk of a core reset is not timed)."""
+        return not self.walk_pending
+
+    def clock(self, cycles=1):
+        """Run clk cycles of the power-on walk, each ending with its edge.
+
+        Cycle 0 is the cycle in which rst_por_n rises. The edge that ends walk
+        cycle n writes zero to key SRAM row n ({way, set}), and INIT_DONE is
+        set from the cycle after the walk's last write. In that cycle every
+        key SRAM reads once, and the lock clears at its edge.
+        """
+        for _ in range(cycles):
+            if self.walk_pending:
+                self.key_rows[self.walk_cycle & 0xFF] = 0
+                if self.walk_cycle == self.walk_cycles - 1:
+                    self.walk_pending = False
+                    self.read_pending = True
+            elif self.read_pending:
+                self._walk_read()
+            self.walk_cycle += 1
+
+    def _walk_read(self):
+        # Every row is zero here, so the row at the access address reads zero.
+        self.key_output = self.key_rows[0]
+        self.read_pending = False
         self.lock = self.lock_input_seen
+
+    def finish_walk(self):
+        """Run the power-on walk and the key SRAM read after it. Every key SRAM
+        row and output is then zero, and the lock is clear unless a lock input
+        (internal key, command beat, read beat) came since the power-on reset,
+        the read cycle included."""
+        while self.walk_pending or self.read_pending:
+            self.clock()
 
     def _lock_input(self):
         self.lock = True
@@ -414,6 +457,7 @@ class Engine:
         return True
 
     def _spill(self, slot):
+        self.key_output = slot.key
         beats = seal_entry(self.internal_key, self.nonce, slot.index, slot.key)
         self.nonce = (self.nonce + 1) & MASK64
         if not self._write_entry(slot.index, beats):
@@ -461,7 +505,8 @@ class Engine:
         if way is not None:
             self.counts["hit"] += 1
             self._touch(set_index, way)
-            return OK, self.sets[set_index][way].key
+            self.key_output = self.sets[set_index][way].key
+            return OK, self.key_output
         if parity:
             return PARITY, 0
 
@@ -481,6 +526,7 @@ class Engine:
         slot.index = index
         slot.key = key
         self.key_rows[way * SETS + set_index] = key
+        self.key_output = key
         self.counts["reload"] += 1
         return OK, key
 
@@ -692,12 +738,12 @@ def _reset_checks(failures):
 
     # Power-on reset with a lock input in the walk, then the same key
     engine.power_on_reset()
-    _check("the power-on walk runs 257 cycles", engine.walk_cycles, 257, failures)
+    _check("the power-on walk runs 256 cycles", engine.walk_cycles, 256, failures)
     _check("a power-on reset clears the key on xts_rsp_key", engine.rsp_key, 0, failures)
     _check("no request accepted in the power-on walk", engine.request(3), None, failures)
     engine.reset()
     _check("a core reset in the power-on walk restarts it with all its cycles",
-           (engine.walk_pending, engine.walk_cycles), (True, 257), failures)
+           (engine.walk_pending, engine.walk_cycles), (True, 256), failures)
     engine.take_key(internal_key)
     _check("a key in the walk is not taken", engine.key_ready, False, failures)
     engine.finish_walk()
@@ -732,6 +778,88 @@ def _reset_checks(failures):
            (engine.key_ready, engine.request(3)), (True, (AUTH_FAIL, 0)), failures)
 
 
+def _first_cycles(engine):
+    """Power-on reset, then the first cycle with INIT_DONE and the first with the lock clear."""
+    engine.power_on_reset()
+    init_cycle = None
+    unlock_cycle = None
+    while unlock_cycle is None and engine.walk_cycle < 1000:
+        if init_cycle is None and engine.init_done:
+            init_cycle = engine.walk_cycle
+        if not engine.lock:
+            unlock_cycle = engine.walk_cycle
+        engine.clock()
+    return init_cycle, unlock_cycle
+
+
+def _walk_checks(failures):
+    internal_key = VECTOR_INTERNAL_KEY
+    engine = Engine(table_base=0x1000)
+    engine.take_key(internal_key)
+    key = vector_key(1)
+
+    # Cycle numbers from the rise of rst_por_n
+    init_cycle, unlock_cycle = _first_cycles(engine)
+    _check("INIT_DONE is first set in cycle 256", init_cycle, 256, failures)
+    _check("the lock is first clear in cycle 257", unlock_cycle, 257, failures)
+    _check("the tester can raise scan_en from cycle 265", unlock_cycle + 8, 265, failures)
+
+    # Rows in walk order, and the key SRAM output through the walk (review case P1)
+    engine.power_on_reset()
+    engine.finish_walk()
+    engine.take_key(internal_key)
+    engine.install(17, key)
+    way = engine._find(17)
+    row = way * SETS + 17
+    _check("a hit puts the key on the key SRAM outputs", (engine.request(17), engine.key_output),
+           ((OK, key), key), failures)
+    engine.power_on_reset()
+    engine.clock(row)
+    _check("the walk has not reached the key's row in cycle %d" % row, engine.key_rows[row], key, failures)
+    engine.clock(1)
+    _check("the edge that ends walk cycle %d zeroes row %d" % (row, row), engine.key_rows[row], 0, failures)
+    engine.clock(254 - row)
+    _check("cycle 255 is in the walk, with the lock set",
+           (engine.walk_cycle, engine.init_done, engine.lock), (255, False, True), failures)
+    engine.clock(1)
+    _check("cycle 256 has INIT_DONE, every row zero and the lock still set",
+           (engine.init_done, any(engine.key_rows), engine.lock), (True, False, True), failures)
+    _check("the key SRAM outputs keep the key through the writes", engine.key_output, key, failures)
+    engine.scan_shift()
+    _check("scan_en in cycle 256 leaves the scan-used flag clear", engine.scan_used, False, failures)
+    engine.clock(1)
+    _check("the read in cycle 256 zeroes the outputs and clears the lock",
+           (engine.key_output, engine.lock), (0, False), failures)
+    engine.scan_shift()
+    _check("scan_en in cycle 257 sets the scan-used flag", engine.scan_used, True, failures)
+
+    # Lock input and core reset in the read cycle
+    engine.power_on_reset()
+    engine.clock(256)
+    engine.take_key(internal_key)
+    engine.clock(1)
+    _check("a key taken in cycle 256 keeps the lock set", (engine.key_ready, engine.lock), (True, True),
+           failures)
+    engine.power_on_reset()
+    engine.finish_walk()
+    engine.take_key(internal_key)
+    engine.install(17, key)
+    engine.request(17)
+    engine.power_on_reset()
+    engine.clock(256)
+    engine.reset()
+    _check("a core reset in cycle 256 still reads and clears the lock, then walks the tags",
+           (engine.key_output, engine.lock, engine.walk_cycles), (0, False, CORE_WALK_CYCLES), failures)
+    engine.power_on_reset()
+    engine.clock(255)
+    engine.reset()
+    _check("a core reset in cycle 255 restarts the walk at cycle 0",
+           (engine.init_done, engine.lock, engine.walk_cycle, engine.walk_cycles),
+           (False, True, 0, POWER_WALK_CYCLES), failures)
+    engine.clock(256)
+    _check("the restarted walk sets INIT_DONE after 256 more cycles", engine.init_done, True, failures)
+
+
 def selftest():
     failures = []
     print("selftest: AES-256")
@@ -744,6 +872,8 @@ def selftest():
     _engine_checks(failures)
     print("selftest: resets and scan lock")
     _reset_checks(failures)
+    print("selftest: power-on walk timing")
+    _walk_checks(failures)
     if failures:
         print(f"selftest: {len(failures)} failed")
         return 1
