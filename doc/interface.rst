@@ -1080,8 +1080,7 @@ data according to its own length. The scan insertion step reports the order,
 length and polarity of every chain. Chains never mix the two clocks.
 
 Scan works only while the scan lock is clear, which on the tester is from
-walk cycle 257 on, the cycle after the read that follows the power-on walk
-(see `Power-on walk`_). The tester sequence is:
+walk cycle 257 on (see `Power-on walk`_). The tester sequence is:
 
 #. Hold ``rst_por_n`` low for at least 4 ``clk`` cycles, with ``scan_en``
    low.
