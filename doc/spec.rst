@@ -687,9 +687,10 @@ drives each D pin in both netlists:
 
 The ORs of the 21 listed clock gates' test enables are merged into one
 ``OR2`` cell, and the copy's inverted output comes straight from the QN pin
-of its flop. The patched RTL synthesizes to 49,543 cells against 47,261 in
-release 1.0, 7,780 flops (one more, the copy) and 28 clock gates, with
-6,448.1 against 6,210.6 um\ :sup:`2` of cells.
+of its flop. The patched RTL synthesizes to 49,416 cells against 47,261 in
+release 1.0, 7,781 flops (two more, the copy and ``power_walk_prev_n_q``)
+and 28 clock gates, with 6,446.6 against 6,210.6 um\ :sup:`2` of cells
+(``make por-clear-synth``).
 
 In the layout, release 1.1 is an ECO on release 1.0's routed database, and
 the ECO builds the same functions with as few new cells as each register
