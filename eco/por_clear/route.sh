@@ -15,7 +15,13 @@ for attempt in 1 2 3 4 5 6; do
   status=$?
   case "$status" in
     0) exit 0 ;;
-    3|4) ;;
+    3) ;;
+    4)
+      # From the second marker round on, free the nets around the markers too
+      if [ "$attempt" -ge 2 ]; then
+        openroad -no_splash -exit -threads "$THREADS" "$(dirname "$0")/free_markers.tcl" || exit 1
+      fi
+      ;;
     *) echo "por_clear_route: ERROR: detailed route stopped with status $status"; exit 1 ;;
   esac
 done
