@@ -1,30 +1,59 @@
 diff -ruN a/tb/kse_tb_checks.svh b/tb/kse_tb_checks.svh
---- a/tb/kse_tb_checks.svh	2026-12-27 09:46:08.169063716 +0000
-+++ b/tb/kse_tb_checks.svh	2026-12-27 12:17:54.724604563 +0000
-@@ -798,9 +798,10 @@
+--- a/tb/kse_tb_checks.svh	2026-12-27 13:06:14.738785216 +0000
++++ b/tb/kse_tb_checks.svh	2026-12-27 13:06:26.839293071 +0000
+@@ -798,9 +798,13 @@
    endtask
  
    // Clear walks, scan lock and scan-used flag as the ports show them
 -  // Walk cycle 0 is the cycle after the last edge with the engine reset low,
 -  // and the edge that ends cycle 255 of a power-on walk ends the walk.
--  localparam int POR_WALK_CYCLES = 256;
 +  // Walk cycle 0 is the cycle after the last edge with the engine reset low.
-+  // A power-on walk writes the key SRAM rows in cycles 0 to 255 and reads
-+  // row 0 in cycle 256, and the edge that ends cycle 256 ends the walk.
-+  localparam int POR_WALK_CYCLES = 257;
++  // A power-on walk writes the key SRAM rows in cycles 0 to 255, and the edge
++  // that ends cycle 255 ends it and sets INIT_DONE. Every key SRAM then reads
++  // once in the read cycle (cycle 256, the first after the walk), and the
++  // lock clears at the edge that ends it, one edge after the walk.
+   localparam int POR_WALK_CYCLES = 256;
++  localparam int POR_LOCK_CYCLES = POR_WALK_CYCLES + 1;
    localparam int TAG_WALK_CYCLES = 64;
    localparam int SCAN_QUIET_CYCLES = 8;
  
-@@ -870,7 +871,7 @@
-     lock_age <= (lock_next && lock_known) ? lock_age + 1 : 0;
-     lock_model <= lock_next;
+@@ -833,12 +837,13 @@
+     end
  
--    // Clear walks: 256 cycles after rst_por_n, restarted by any engine reset
-+    // Clear walks: 257 cycles after rst_por_n, restarted by any engine reset
-     // edge while pending, else 64 cycles after rst_n
-     if (!engine_rst_n) begin
-       walk_cycle <= 0;
-@@ -896,6 +897,56 @@
+     // Tester rule behind the multicycle on the lock's paths: scan_en stays low
+-    // from the rise of rst_por_n until 8 cycles after the power-on walk
++    // from the rise of rst_por_n until 8 cycles after the lock clears
+     if (tester_rule_check && rst_por_n && scan_en &&
+-        (por_walk_pending || (cycles_after_por_walk >= 1 && cycles_after_por_walk <= SCAN_QUIET_CYCLES))) begin
++        (por_walk_pending || (cycles_after_por_walk >= 1 && cycles_after_por_walk <= 1 + SCAN_QUIET_CYCLES))) begin
+       fail($sformatf("scan_en high %s, where the tester holds it low",
+                      por_walk_pending ? $sformatf("in cycle %0d of the power-on walk", walk_cycle)
+-                                      : $sformatf("in cycle %0d after the power-on walk", cycles_after_por_walk)));
++                     : (cycles_after_por_walk == 1) ? "in the read cycle after the power-on walk"
++                     : $sformatf("in cycle %0d after the lock cleared", cycles_after_por_walk - 1)));
+     end
+ 
+     // Every scan_out is low while the lock is set. The clk_cfg copy that masks
+@@ -847,7 +852,8 @@
+       fail($sformatf("scan_out 0x%04h with the scan lock set", scan_out));
+     end
+ 
+-    // Scan lock and scan-used flag
++    // Scan lock and scan-used flag. The lock clears at the edge that ends
++    // the read cycle, the first cycle after the power-on walk.
+     lock_next = lock_model;
+     if (!rst_por_n) begin
+       lock_next = 1'b1;
+@@ -857,7 +863,7 @@
+       if (key_input) begin
+         lock_next = 1'b1;
+         key_input_since_por <= 1'b1;
+-      end else if (walk_ends && por_walk_pending && !key_input_since_por) begin
++      end else if (cycles_after_por_walk == 1 && !key_input_since_por) begin
+         lock_next = 1'b0;
+       end
+       if (scan_en && lock_known && !lock_model) begin
+@@ -896,6 +902,56 @@
      end
    end
  
@@ -81,7 +110,7 @@ diff -ruN a/tb/kse_tb_checks.svh b/tb/kse_tb_checks.svh
    // Ask the SRAM models for their contents at the next edge
    task automatic query_srams(output int key_rows, output logic [127:0] key_digest, output int tag_rows);
      kse_sram_fault_pkg::start_query();
-@@ -1333,7 +1384,9 @@
+@@ -1333,7 +1389,9 @@
    // Finish the run
    task automatic finish_run();
      wait_cycles(20);
@@ -94,7 +123,7 @@ diff -ruN a/tb/kse_tb_checks.svh b/tb/kse_tb_checks.svh
        $display("BENCH PASS");
 diff -ruN a/tb/kse_tb_clear_check.sv b/tb/kse_tb_clear_check.sv
 --- a/tb/kse_tb_clear_check.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/kse_tb_clear_check.sv	2026-12-27 12:05:24.042732165 +0000
++++ b/tb/kse_tb_clear_check.sv	2026-12-27 13:06:14.741970757 +0000
 @@ -0,0 +1,120 @@
 +// Power-on clear checker
 +
@@ -218,7 +247,7 @@ diff -ruN a/tb/kse_tb_clear_check.sv b/tb/kse_tb_clear_check.sv
 +);
 diff -ruN a/tb/kse_tb_clear_pkg.sv b/tb/kse_tb_clear_pkg.sv
 --- a/tb/kse_tb_clear_pkg.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/kse_tb_clear_pkg.sv	2026-12-27 09:49:45.650819154 +0000
++++ b/tb/kse_tb_clear_pkg.sv	2026-12-27 13:06:14.742216954 +0000
 @@ -0,0 +1,19 @@
 +// Power-on clear checker flags
 +
@@ -240,21 +269,123 @@ diff -ruN a/tb/kse_tb_clear_pkg.sv b/tb/kse_tb_clear_pkg.sv
 +
 +endpackage
 diff -ruN a/tb/kse_tb_tests.svh b/tb/kse_tb_tests.svh
---- a/tb/kse_tb_tests.svh	2026-12-27 09:46:08.169170214 +0000
-+++ b/tb/kse_tb_tests.svh	2026-12-27 11:19:45.627099903 +0000
-@@ -2010,9 +2010,9 @@
+--- a/tb/kse_tb_tests.svh	2026-12-27 13:06:14.738900217 +0000
++++ b/tb/kse_tb_tests.svh	2026-12-27 13:07:14.545433380 +0000
+@@ -1895,9 +1895,12 @@
+     endcase
+   endtask
+ 
+-  // S1: a lock input at one walk cycle keeps the lock past the walk, so a full shift changes nothing
++  // S1: a lock input at one walk cycle, or in the read cycle after it, keeps
++  // the lock set, so a full shift changes nothing
+   task automatic lock_from_walk(input int kind, input int walk_at);
+     string name;
++    string when;
++    bit taken;
+     int high_cycles;
+     int index_a;
+     int index_b;
+@@ -1908,18 +1911,21 @@
+       1: name = "cmd_valid";
+       default: name = "dram_rvalid";
+     endcase
+-    step($sformatf("scan_secret: %s high in walk cycle %0d only, then a full shift", name, walk_at));
++    when = (walk_at < POR_WALK_CYCLES) ? $sformatf("walk cycle %0d", walk_at)
++                                       : $sformatf("the read cycle (cycle %0d)", walk_at);
++    step($sformatf("scan_secret: %s high in %s only, then a full shift", name, when));
+     internal_key = random_ikey();
+     por_reset(4, 1'b0, 1'b0, 0);
+ 
+-    // Raise the input in walk cycle walk_at, sampled at the edge that ends it
++    // Raise the input in cycle walk_at, sampled at the edge that ends it, and
++    // wait past the edge where the lock would clear
+     repeat (walk_at) @(posedge clk);
+     if (walk_at > 0) #(DRIVE_DELAY);
+     pulse_lock_input(kind, 1'b1);
+     @(posedge clk);
+     #(DRIVE_DELAY);
+     pulse_lock_input(kind, 1'b0);
+-    repeat (POR_WALK_CYCLES - walk_at - 1) @(posedge clk);
++    repeat (POR_LOCK_CYCLES - walk_at - 1) @(posedge clk);
+ 
+     // A read beat with no read outstanding breaks the AXI rules, so a core
+     // reset clears whatever the manager took from it. It leaves the lock alone.
+@@ -1932,8 +1938,17 @@
+     wait_cycles(SCAN_QUIET_CYCLES + 4);
+     shift_chains(CHAIN_SHIFT_CYCLES, high_cycles);
+     check(high_cycles == 0, $sformatf("every scan_out low through the shift (%0d cycles high)", high_cycles));
++
++    // INIT_DONE is set in the read cycle, so the engine takes a key pulsed
++    // there, at the edge that also keeps the lock set
++    taken = kind == 0 && walk_at >= POR_WALK_CYCLES;
+     reg_get(REG_STATUS, status);
+-    check(status[0] == 1'b0, $sformatf("no internal key taken in the walk, STATUS 0x%08h", status));
++    if (taken) begin
++      check(status[0] == 1'b1, $sformatf("the internal key pulsed in %s is taken, STATUS 0x%08h", when, status));
++      internal_key = ikey_key;
++    end else begin
++      check(status[0] == 1'b0, $sformatf("no internal key taken in %s, STATUS 0x%08h", when, status));
++    end
+ 
+     // The shift set no scan-used flag, so the key is taken and served as usual
+     take_key_and_enable();
+@@ -1967,7 +1982,7 @@
+     end
+     internal_key = random_ikey();
+     por_reset(4, 1'b0, 1'b0, 0);
+-    repeat (POR_WALK_CYCLES + SCAN_QUIET_CYCLES + 4) @(posedge clk);
++    repeat (POR_LOCK_CYCLES + SCAN_QUIET_CYCLES + 4) @(posedge clk);
+     if (lock_model) begin
+       fail("the testbench's lock model is set after a walk with no lock input");
+     end
+@@ -2010,14 +2025,15 @@
      expect_hit(index_of(15, 3), "hit after the power-on reset");
    endtask
  
 -  // The lock clears at the edge that ends walk cycle 255, and not before
-+  // The lock clears at the edge that ends the walk's last cycle, and not before
++  // The lock clears at the edge that ends the read cycle, and not before
    task automatic test_lock_edge();
 -    step("scan_secret: scan_en in walk cycle 255 leaves the scan-used flag clear");
-+    step($sformatf("scan_secret: scan_en in walk cycle %0d leaves the scan-used flag clear", POR_WALK_CYCLES - 1));
++    step($sformatf("scan_secret: scan_en in the read cycle (cycle %0d) leaves the scan-used flag clear",
++                   POR_LOCK_CYCLES - 1));
      // These pulses break the tester's quiet cycles around the walk's end on purpose.
      tester_rule_check = 1'b0;
      internal_key = random_ikey();
-@@ -2135,30 +2135,71 @@
+     por_reset(4, 1'b0, 1'b0, 0);
+-    repeat (POR_WALK_CYCLES - 1) @(posedge clk);
++    repeat (POR_LOCK_CYCLES - 1) @(posedge clk);
+     #(DRIVE_DELAY);
+     scan_en = 1'b1;
+     @(posedge clk);
+@@ -2025,14 +2041,15 @@
+     scan_en = 1'b0;
+     wait_cycles(20);
+     take_key_and_enable();
+-    reg_expect(REG_STATUS, 32'h3, 32'h3, "KEY_READY rises, so the lock was still set at the last walk edge");
++    reg_expect(REG_STATUS, 32'h3, 32'h3, "KEY_READY rises, so the lock was still set at the edge of the read cycle");
+     seal_in_dram(index_of(16, 3), random_key());
+     expect_miss_ok(index_of(16, 3), "reload after the walk");
+ 
+-    step("scan_secret: scan_en in the first cycle after the walk sets the scan-used flag");
++    step($sformatf("scan_secret: scan_en in cycle %0d, the first with the lock clear, sets the scan-used flag",
++                   POR_LOCK_CYCLES));
+     internal_key = random_ikey();
+     por_reset(4, 1'b0, 1'b0, 0);
+-    repeat (POR_WALK_CYCLES) @(posedge clk);
++    repeat (POR_LOCK_CYCLES) @(posedge clk);
+     #(DRIVE_DELAY);
+     scan_en = 1'b1;
+     @(posedge clk);
+@@ -2048,7 +2065,7 @@
+     #(DRIVE_DELAY);
+     rst_n = 1'b1;
+     rst_cfg_n = 1'b1;
+-    expect_key_refused("after scan_en in the first cycle after the walk");
++    expect_key_refused("after scan_en in the first cycle with the lock clear");
+     tester_rule_check = 1'b1;
+   endtask
+ 
+@@ -2135,30 +2152,71 @@
      expect_miss_ok(index, "reload after the shift");
    endtask
  
@@ -277,10 +408,11 @@ diff -ruN a/tb/kse_tb_tests.svh b/tb/kse_tb_tests.svh
      check(xts_rsp_key == key, "xts_rsp_key shows the key served");
 +    kse_sram_fault_pkg::key_hold_read = 1'b1;
      por_reset(4, 1'b0, 1'b0, 0);
+-    repeat (POR_WALK_CYCLES + SCAN_QUIET_CYCLES + 4) @(posedge clk);
 +    @(negedge clk);
 +    check(xts_rsp_key == '0, $sformatf("xts_rsp_key reads zero in walk cycle %0d (%s)", walk_cycle,
 +                                       key_text(xts_rsp_key)));
-     repeat (POR_WALK_CYCLES + SCAN_QUIET_CYCLES + 4) @(posedge clk);
++    repeat (POR_LOCK_CYCLES + SCAN_QUIET_CYCLES + 4) @(posedge clk);
      if (lock_model) begin
        fail("the testbench's lock model is set after a walk with no lock input");
      end
@@ -335,7 +467,7 @@ diff -ruN a/tb/kse_tb_tests.svh b/tb/kse_tb_tests.svh
      expect_key_refused("after scan_en with the lock clear");
  
      step("scan_secret: rst_por_n and a new internal key restore service after the response buffer test");
-@@ -2169,8 +2210,246 @@
+@@ -2169,8 +2227,246 @@
      expect_hit(index_of(19, 3), "hit after the power-on reset");
    endtask
  
@@ -431,7 +563,7 @@ diff -ruN a/tb/kse_tb_tests.svh b/tb/kse_tb_tests.svh
 +  // Check at the ports that the walk is over and the lock clear, then shift
 +  task automatic shift_after_walk(input string what);
 +    int found;
-+    repeat (POR_WALK_CYCLES + SCAN_QUIET_CYCLES + 4) @(posedge clk);
++    repeat (POR_LOCK_CYCLES + SCAN_QUIET_CYCLES + 4) @(posedge clk);
 +    if (lock_model) begin
 +      fail("the testbench's lock model is set after a walk with no lock input");
 +    end
@@ -579,11 +711,11 @@ diff -ruN a/tb/kse_tb_tests.svh b/tb/kse_tb_tests.svh
 +
    task automatic test_scan_lock();
 -    int walk_points [3] = '{0, 128, 255};
-+    int walk_points [4] = '{0, 128, POR_WALK_CYCLES - 2, POR_WALK_CYCLES - 1};
++    int walk_points [4] = '{0, 128, POR_WALK_CYCLES - 1, POR_WALK_CYCLES};
      test_scan_nonces();
      test_scan_held_response();
      test_scan_response_buffer();
-@@ -2180,6 +2459,8 @@
+@@ -2180,6 +2476,8 @@
      test_scan_used(1'b0);
      test_lock_edge();
      test_scan_used(1'b1);
@@ -592,11 +724,10 @@ diff -ruN a/tb/kse_tb_tests.svh b/tb/kse_tb_tests.svh
    endtask
  
    // Random traffic shared by the stress and reset runs
-@@ -2530,7 +2811,38 @@
+@@ -2530,6 +2828,44 @@
      dram_random(85, 10, 10);
    endtask
  
--  // An engine reset edge in the power-on walk restarts it, still 256 cycles long
 +  // P1: key SRAM outputs that keep their last read show zero after the walk
 +  task automatic key_sram_outputs();
 +    int index;
@@ -617,22 +748,28 @@ diff -ruN a/tb/kse_tb_tests.svh b/tb/kse_tb_tests.svh
 +          $sformatf("after the hit %0d of 4 key SRAM outputs show their stripe", kse_sram_fault_pkg::key_outputs_nonzero));
 +    internal_key = random_ikey();
 +    por_reset(4);
++
++    // Ask at the edge that ends the read cycle, before the read shows, and
++    // at the next edge
 +    repeat (POR_WALK_CYCLES) @(posedge clk);
 +    #(DRIVE_DELAY);
 +    query_srams(key_rows, digest, tag_rows);
++    check(kse_sram_fault_pkg::key_outputs_nonzero == 4 && key_rows == 0,
++          $sformatf("in the read cycle after the walk every row is zero (%0d nonzero) and %0d of 4 key SRAM outputs still show the hit",
++                    key_rows, kse_sram_fault_pkg::key_outputs_nonzero));
++    query_srams(key_rows, digest, tag_rows);
 +    check(kse_sram_fault_pkg::key_outputs_nonzero == 0 && key_rows == 0,
-+          $sformatf("after rst_por_n and the walk %0d of 4 key SRAM outputs are nonzero, %0d rows nonzero",
++          $sformatf("after the read cycle %0d of 4 key SRAM outputs are nonzero, %0d rows nonzero",
 +                    kse_sram_fault_pkg::key_outputs_nonzero, key_rows));
 +    kse_sram_fault_pkg::key_hold_read = 1'b0;
 +    enable_engine();
 +    request_expect(index, STATUS_AUTH_FAIL, "a key lost in the power-on reset", serial);
 +  endtask
 +
-+  // An engine reset edge in the power-on walk restarts it, still 257 cycles long
+   // An engine reset edge in the power-on walk restarts it, still 256 cycles long
    task automatic por_walk_restart();
      logic [31:0] status;
-     int key_rows;
-@@ -2606,6 +2918,7 @@
+@@ -2606,6 +2942,7 @@
      enable_engine();
  
      key_sram_walks();
@@ -641,8 +778,8 @@ diff -ruN a/tb/kse_tb_tests.svh b/tb/kse_tb_tests.svh
  
      step("resets: install the traffic pool");
 diff -ruN a/tb/models/fakeram_256x128.sv b/tb/models/fakeram_256x128.sv
---- a/tb/models/fakeram_256x128.sv	2026-12-27 09:46:08.169369952 +0000
-+++ b/tb/models/fakeram_256x128.sv	2026-12-27 11:19:45.626037710 +0000
+--- a/tb/models/fakeram_256x128.sv	2026-12-27 13:06:14.739152734 +0000
++++ b/tb/models/fakeram_256x128.sv	2026-12-27 13:06:14.742114051 +0000
 @@ -13,6 +13,13 @@
  
    logic [127:0] mem [0:255];
@@ -692,8 +829,8 @@ diff -ruN a/tb/models/fakeram_256x128.sv b/tb/models/fakeram_256x128.sv
  
  endmodule
 diff -ruN a/tb/models/kse_sram_fault_pkg.sv b/tb/models/kse_sram_fault_pkg.sv
---- a/tb/models/kse_sram_fault_pkg.sv	2026-12-27 09:46:08.169397804 +0000
-+++ b/tb/models/kse_sram_fault_pkg.sv	2026-12-27 11:19:45.625658645 +0000
+--- a/tb/models/kse_sram_fault_pkg.sv	2026-12-27 13:06:14.739188938 +0000
++++ b/tb/models/kse_sram_fault_pkg.sv	2026-12-27 13:06:14.742182353 +0000
 @@ -12,14 +12,27 @@
    int unsigned  key_answers = 0;
    int unsigned  key_rows_nonzero = 0;
