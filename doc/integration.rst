@@ -351,8 +351,8 @@ or M9 (see the grid and IR note).
 Hand-off views
 --------------
 
-``make views`` writes the views from the final layout into
-``build/kse/views``. They are never committed.
+``make views`` writes the views from release 1.1's final layout into
+``build/kse_por_clear/views``. They are never committed.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,103 @@
+Power-on clear ECO on the tenth run
+===================================
+
+Run: the ECO stage of release 1.1 (``eco/por_clear/por_clear.mk``) on
+release 1.0's final database, the tenth run's ``6_final.odb`` and its SPEF,
+in the main checkout, at the thread counts that the flow pins (eight for
+every ECO session). It edits the routed database by query, routes the
+changed nets, runs release 1.0's timing ECO twice, finishes and streams the
+GDS. This record covers the attempts made while the stage was written, the
+failed ones too, and the figures of the last one.
+
+Slack report
+------------
+
+The stage starts with the slack at the listed registers' D pins and at
+their clock gates, on the tenth run's layout (``reports/slack_before.rpt``):
+
+::
+
+  register                            flops     setup    median      hold   < 25  gate ENA  gate CLK  decision
+                                             worst ps        ps  worst ps     ps        ps        ps
+  u_key_store.g_stripe[*].key_q         512     499.1     676.4      74.1      0     699.1     278.0  gate at D
+  u_lookup.g_buffer[*].key_q           1024     667.1     862.8      26.8      0     123.5     217.6  gate at D
+  u_lookup.rsp_key_q                    512     589.0     760.4      10.5      0      43.1     220.4  gate at D
+  u_cmd.g_beat[*].data_q                512     336.4     373.1      10.4      0      82.4     331.4  gate at D
+  u_spill_ctrl.g_spill[*].block_q       512      73.3     199.2      11.3      0     427.2     282.6  gate at D
+  u_spill_ctrl.g_fill[*].block_q        512      91.9     242.8      17.4      0     390.8     282.7  gate at D
+  u_gcm.u_aes.state_q                   128      34.7      98.5      38.3      0     314.3     341.6  gate at D
+  u_gcm.u_ghash.operand_q               128     119.4     211.0      19.6      0     402.4     335.0  gate at D
+  u_gcm.u_ghash.accumulator_q           128     539.9     568.0      67.7      0     402.4     335.0  gate at D
+  u_gcm.key_differs_q                    16      52.6     129.2      30.5      0         -         -  gate at D
+
+Every D pin has at least 34.7 ps (the AES state), more than the 25 ps that
+an ``AND2x2`` beside its flop needs at SS, so by slack every row can take a
+gate at D. The clock gates reach their ``CLK`` at 218 to 342 ps, so the
+test enable path from the registered copy, launched at a leaf near the
+mean arrival (about 408 ps), has about a period less 190 ps.
+
+Decisions
+---------
+
+* The registered copy ``u_scan_lock.noscan_por_q`` stands beside the
+  ``rst_por_n`` input buffer that feeds the engine's reset gate, and takes
+  its D input from that buffer. Its clock is the ungated ``clk`` leaf with a
+  flop nearest the buffer whose middle arrival lies within 20 ps of
+  sign-off's mean (``clknet_leaf_185_clk_regs``, 387.8 ps against 407.8).
+  Release 1.0's worst path (``rst_por_n`` into the clock gate of H) stays
+  on the port, with the secret registers: moving only the gate would open it
+  for a cycle after the reset while its D inputs already take the port, and
+  moving the D inputs too would rewire about 700 pins.
+* Each listed flop gets an ``AND2x2`` of its old D net and NOT
+  ``por_clear`` at its D pin, placed at the flop and legalized with every
+  unchanged cell locked. The four command beats of one ``cmd_data`` bit
+  share their D net and one gate (128 gates for 512 flops).
+* S5 is cleared through its data select, one gate ahead of the select's
+  buffer tree, after the first route (below).
+* The compare groups load only with ``ikey_valid``: a shared ``AND2`` and
+  ``OR2`` of the valid and the clear, and a ``NOR2`` and ``AO21`` a flop.
+* The test enable of each listed clock gate cell gets an ``OR2`` of its old
+  net and ``por_clear``: 30 cells, the 21 of the RTL and 9 copies
+  (``u_icg_side1``) that release 1.0's clock tree stage made, which are
+  found by walking up each listed flop's clock. A gate that two rows share
+  (the GHASH datapath gate) gets one.
+* Two buffer trees from the copy, built by bisection: NOT ``por_clear`` to
+  the data gates (leaves of up to 16 gates within 30 um, then up to 8
+  buffers a level) and ``por_clear`` to the test enables.
+* The key SRAM read after the walk (review case P1) needs a flop
+  (``u_tag_store.power_walk_prev_n_q``), an ``AND2`` for ``walk_read``, an
+  ``OR2`` at each key SRAM's ``ce_in`` and the scan lock's next state
+  rebuilt from four new cells. Its old next-state gates (``_81397_``,
+  ``_81399_``) drive nothing after that and are taken off.
+
+What failed on the way
+----------------------
+
+* The first edit found the clock gates by name and missed the tree stage's
+  nine copies, whose flops would have kept their keys; the synthesized
+  patch's netlist showed them. It also opened the shared GHASH gate twice.
+* With the timing ECO's global-route layer adjustments (M2 0.5 to M7 0.1),
+  the incremental global route of the 7,500 changed nets was still in its
+  maze rounds after 35 minutes. With half of each it ends in minutes.
+* The first detailed route, with a gate at each of the 3,984 D pins, left
+  30,765, 10,527, 8,917, 6,166 and 5,766 markers in its first five
+  iterations, 2,670 of the 2,939 on new nets at S5, whose flops stand at
+  the key SRAMs' pin faces, partly in the 12 um channel between two
+  SRAMs. It was stopped, and S5 now takes its clear in the select.
+* The second route (13,237 markers after its first iteration, 14 after its
+  eleventh) ended with three, two of them M2 spacing to a key SRAM's edge.
+  Release 1.0's route script allows one marker round, whose result (one
+  marker) it discards when it still exceeds the input's count. The stage
+  now runs that script in up to six sessions.
+* The scan shift simulation found that the third edit lacked the walk's
+  final read, which the RTL patch then had as a 257-cycle walk. Building
+  that in the layout would have meant a new decode of the walk counter in
+  every consumer of the walk's end, so the RTL patch now keeps release
+  1.0's 256-cycle walk and reads every key SRAM once in the cycle after it,
+  which the layout builds with one flop and nine gates.
+* New gates and their output nets had the same names, which a Verilog
+  reader refuses; output nets now end in ``_y``.
+* In the fourth route, the marker rounds left three to four M2 spacing
+  markers against the same key SRAM edge in three sessions, on two nets in
+  the channel; from the second marker round on, the nets around each
+  marker lose their wires as well.

@@ -52,6 +52,26 @@ are estimates.
 
 ## Status
 
+Release 1.1, which closes S6 with a power-on clear of every register that
+can hold a key, is being built as a functional ECO on release 1.0's routed
+database and is not signed off yet. Its RTL and testbench changes are the
+patches in `eco/por_clear/`, which `make por-clear-sources` applies to a
+copy in `build/kse_por_clear/`; `make test-por-clear` runs the copy's
+function checks, and `signoff/kse_por_clear.toml` is its sign-off
+configuration, with a `[frozen]` table against release 1.0's final
+database. What stands, and what does not yet:
+
+| Item | State |
+|---|---|
+| Specification (`doc/spec.rst`, Power-on clear; `doc/interface.rst`, Resets and Power-on walk) and reference model | written for release 1.1: 3,984 flops cleared from the second edge of `rst_por_n` through a registered copy, the compare groups loaded only with `ikey_valid`, every key SRAM read once in the cycle after the 256-cycle walk with the lock clearing at that edge |
+| Design review (`doc/design_review.rst`) | S6 closed by P1 to P4, each with what covers it |
+| RTL patch, synthesis of the copy | 49,416 cells, 7,781 flops (`make por-clear-synth`) |
+| Testbench patch | every run passes on the patched RTL; the bound checkers stand in an extra bench, because the design check refuses a bind in the main bench |
+| Key register trace (`make check-key-registers`) | passes on release 1.0's and the patched netlist, selftest fails on each dropped row |
+| Scan shift simulation of the clear (`make check-scan-por-clear`) | fails on release 1.0's layout as it must (3,950 of 3,984 listed flops keep their values, S5 captures a key); not yet run on a finished ECO layout |
+| ECO stage (`make por-clear-final`) | edits, legalization and global route run; the detailed route of the changed nets leaves a few spacing markers in the channel between two key SRAMs (`runs/por-clear-eco.rst`); the repair rounds, finishing and sign-off of `kse_por_clear` have not run |
+| Release 1.1 run | not made: `make signoff` from a clean checkout with both levels |
+
 Release 1.0 is commit 5a70e8f. Its layout is the tenth run
 (`runs/tenth-run.rst`): `make signoff CORES=6` from a clean clone,
 started at commit f4a80ad and moved to e167d27 before its ECO stage (that
@@ -104,13 +124,12 @@ the GDS layers and keep-out, and the abstract's keep-out and supply pins.
 
 Open, outside sign-off:
 
-* A power-on reset of a running device clears the secret registers and the
-  SRAMs, but not the data registers that can hold a key (the S5 and S6 key
-  registers, the response buffer, the spill and fill buffers, the command
-  data and the AES state). Once the walk ends and the lock clears, a shift
-  reads them (S6 in `doc/design_review.rst`, shown at the ports by
-  test=scan_secret). `rst_por_n` must therefore be asserted only at
-  power-up and by the tester; the integration notes say so.
+* In release 1.0, a power-on reset of a running device clears the secret
+  registers and the SRAMs, but not the data registers that can hold a key.
+  Once the walk ends and the lock clears, a shift reads them (S6 in
+  `doc/design_review.rst`). Release 1.1 closes it and is not signed off
+  yet (above); until then `rst_por_n` must be asserted only at power-up and
+  by the tester.
 * One control mutant survives: the `clk_cfg` copy of the lock held at 1. It
   only masks `scan_out[15]`, whose chain input the RTL ties low, so no port
   of the RTL can show it; the scan shift simulation's selftest with the lock
@@ -123,8 +142,11 @@ Open, outside sign-off:
 * The routing stage reads the SDC before it has parasitics; a trial with it
   read after the global-route estimates came out worse, so the order stays
   (`runs/seventh-run.rst`).
-* Detailed routing does not repeat exactly, so each clean rebuild gives its
-  own routed layout and ECO, and its figures differ by a few ps.
+* A clean rebuild of release 1.0 at e976c57 on another machine (281 minutes
+  on 15 cores) gave the tenth run's figures to the tenth of a ps, with the
+  same 12 early port registers in its ECO, so the earlier statement that
+  detailed routing does not repeat does not hold for that rebuild. It is to
+  be checked again on release 1.1's own run.
 * Icarus cannot elaborate one legal construct of `rtl/kse_lookup.sv`, so the
   four-state reset check runs on the synthesised netlist.
 * The locked limits' `macro_mw` (5.0 and 0.6 mW) is added by sign-off to
@@ -161,18 +183,22 @@ Icarus Verilog, KLayout and, for `make model`, the Debian package `rumur`.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed block to its floorplan and scan targets |
 | `make check-own` | The project's own checks (scan shift, reset X check, Vt share, grid share, GDS layers and keep-out, abstract keep-out and supply pins) |
-| `make views` | Hand-off views of the final layout in `build/kse/views`: GDS, LEF abstract with the keep-out free, Liberty timing model at SS, TT and FF (each from a session with one corner), netlist, SPEF and SDC of both modes |
+| `make views` | Hand-off views of release 1.1's final layout in `build/kse_por_clear/views`: GDS, LEF abstract with the keep-out free, Liberty timing model at SS, TT and FF (each from a session with one corner), netlist, SPEF and SDC of both modes |
 | `make read-views` | Reads the abstract and each timing model at a top with one `kse` instance, and the SDC on the netlist and SPEF, and compares their port slack with sign-off's |
-| `make signoff` | Rebuilds to GDS, runs the full sign-off and then the project's own checks (hours; the tree and routing stages run at 14 threads and the ECO at 8, pinned by `TREE_THREADS` and `ECO_THREADS` because their results depend on the count) |
+| `make test-por-clear` | Release 1.1's function checks on the patched copy: `signoff run signoff/kse_por_clear.toml --only lock,design,bench,coverage,mutants` |
+| `make por-clear-synth` | Synthesis of the patched copy, the ECO's equivalence reference |
+| `make por-clear-final` | The power-on clear ECO on release 1.0's final database, to GDS, in `build/kse_por_clear` |
+| `make check-own-por-clear` | The own checks on release 1.1's layout, with the scan shift simulation of the clear and the key register trace |
+| `make signoff` | Rebuilds to GDS, runs the full sign-off and then the project's own checks, for release 1.0's layout and then release 1.1's ECO on it (hours; the tree and routing stages run at 14 threads and the ECO at 8, pinned by `TREE_THREADS` and `ECO_THREADS` because their results depend on the count) |
 
-CI (`.ci/run`) runs `make test`, `make place`, `make early` and
-`make check-floorplan`.
+CI (`.ci/run`) runs `make test`, `make test-por-clear`, `make place`,
+`make early` and `make check-floorplan`.
 
 ## Hand-off
 
 | Item | Where |
 |---|---|
-| GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC | `make views`, in `build/kse/views` (`doc/integration.rst`, Hand-off views) |
+| GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC | `make views`, in `build/kse_por_clear/views`, from release 1.1's layout (`doc/integration.rst`, Hand-off views); release 1.0's were read from the tenth run |
 | Seven-layer technology script | `flow/make_platform.py` |
 | Grid track share and IR drop per rail | `doc/grid_and_ir.rst` (tenth run) |
 | Integration notes | `doc/integration.rst` |
