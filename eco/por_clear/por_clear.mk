@@ -141,3 +141,24 @@ check-own-por-clear:
 	$(MAKE) --no-print-directory -k check-own check-scan-por-clear check-key-registers \
 	  CHECK_DB=$(POR_DIR)/6_final.odb CHECK_GDS=$(POR_DIR)/6_final.gds CHECK_NETLIST=$(POR_DIR)/synth.v \
 	  CHECK_LEF=$(POR_DIR)/views/kse.lef CHECKS_DIR=build/checks_por_clear
+
+#
+# Power-on clear checkers on the patched RTL
+#
+
+# The checkers are bound into the RTL in the extra bench, which no sign-off
+# item counts. The check builds that bench and runs it on the patched copy as
+# it stands, without remaking the copy, so that a fault planted there is
+# seen: run por-clear-sources first.
+POR_RTL_JOBS ?= 1
+
+.PHONY: check-por-clear-rtl check-por-clear-rtl-selftest
+
+check-por-clear-rtl:
+	scripts/check_por_clear_rtl --copy $(POR_DIR) --config $(POR_CONFIG) --work build/checks_por_clear/rtl \
+	  --jobs $(POR_RTL_JOBS)
+
+# A dropped clear of the spill buffer in a scratch copy must fail the check
+check-por-clear-rtl-selftest:
+	scripts/check_por_clear_rtl --selftest --copy $(POR_DIR) --config $(POR_CONFIG) \
+	  --work build/checks_por_clear/rtl_selftest --jobs $(POR_RTL_JOBS)
