@@ -131,7 +131,8 @@ plusargs = ["+test=resets +seed=1", "+test=scan_secret"]
 # copy, so that the register keeps its value through rst_por_n. The response
 # register shows at xts_rsp_key and the S5 register reaches it under scan_en
 # on the RTL. The others show only to the bound checkers of the extra bench,
-# which no item of bench runs.
+# which no item of sign-off counts, so make check-por-clear-rtl runs that
+# bench on the faulty copy and names the checker that reports.
 
 # S5 key registers keep the last key read from the key SRAMs
 [[fault]]
@@ -143,7 +144,8 @@ fails = "bench:run/test=scan_secret"
 [[fault]]
 name = "por_clear_dropped_response_buffer"
 build = "python3 eco/por_clear/faults/drop_clear.py 'u_lookup.g_buffer[*].key_q'"
-fails = "bench"
+command = "make check-por-clear-rtl"
+says = "checker u_clear_buffer_0 reports a nonzero register"
 
 # S6 response register keeps the key shown on xts_rsp_key
 [[fault]]
@@ -155,54 +157,62 @@ fails = "bench:run/test=scan_secret"
 [[fault]]
 name = "por_clear_dropped_command_data"
 build = "python3 eco/por_clear/faults/drop_clear.py 'u_cmd.g_beat[*].data_q'"
-fails = "bench"
+command = "make check-por-clear-rtl"
+says = "checker u_clear_command_data reports a nonzero register"
 
 # Spill buffer keeps the victim key or its ciphertext
 [[fault]]
 name = "por_clear_dropped_spill_buffer"
 build = "python3 eco/por_clear/faults/drop_clear.py 'u_spill_ctrl.g_spill[*].block_q'"
-fails = "bench"
+command = "make check-por-clear-rtl"
+says = "checker u_clear_spill_buffer reports a nonzero register"
 
 # Fill buffer keeps the reloaded ciphertext or the opened key
 [[fault]]
 name = "por_clear_dropped_fill_buffer"
 build = "python3 eco/por_clear/faults/drop_clear.py 'u_spill_ctrl.g_fill[*].block_q'"
-fails = "bench"
+command = "make check-por-clear-rtl"
+says = "checker u_clear_fill_buffer reports a nonzero register"
 
 # AES state keeps a round state, a key stream block or H
 [[fault]]
 name = "por_clear_dropped_aes_state"
 build = "python3 eco/por_clear/faults/drop_clear.py 'u_gcm.u_aes.state_q'"
-fails = "bench"
+command = "make check-por-clear-rtl"
+says = "checker u_clear_aes_state reports a nonzero register"
 
 # GHASH operand keeps a block XOR the running product
 [[fault]]
 name = "por_clear_dropped_ghash_operand"
 build = "python3 eco/por_clear/faults/drop_clear.py 'u_gcm.u_ghash.operand_q'"
-fails = "bench"
+command = "make check-por-clear-rtl"
+says = "checker u_clear_ghash_operand reports a nonzero register"
 
 # GHASH accumulator keeps the running product under H
 [[fault]]
 name = "por_clear_dropped_ghash_accumulator"
 build = "python3 eco/por_clear/faults/drop_clear.py 'u_gcm.u_ghash.accumulator_q'"
-fails = "bench"
+command = "make check-por-clear-rtl"
+says = "checker u_clear_ghash_accumulator reports a nonzero register"
 
 # Key compare groups keep the compare of ikey_key with the held key
 [[fault]]
 name = "por_clear_dropped_key_compare"
 build = "python3 eco/por_clear/faults/drop_clear.py 'u_gcm.key_differs_q'"
-fails = "bench"
+command = "make check-por-clear-rtl"
+says = "checker u_clear_key_compare reports a nonzero register"
 
 # Key compare groups sample ikey_key in every cycle, as in release 1.0
 [[fault]]
 name = "por_clear_key_compare_every_cycle"
 build = "python3 eco/por_clear/faults/edit_once.py build/kse_por_clear/rtl/kse_gcm.sv 'end else if \\(ikey_valid\\) begin' 'end else begin'"
-fails = "bench"
+command = "make check-por-clear-rtl"
+says = "checker u_clear_key_compare reports a nonzero register (before any ikey_valid"
 
-# Power-on walk ends without the read of key row 0
+# Key SRAMs miss the read in the cycle after the power-on walk
 [[fault]]
 name = "por_clear_walk_without_read"
-build = "python3 eco/por_clear/faults/edit_once.py build/kse_por_clear/rtl/kse_key_store.sv 'access_read \\| walk_keys \\| write_enable' 'access_read | write_enable'"
+build = "python3 eco/por_clear/faults/edit_once.py build/kse_por_clear/rtl/kse_key_store.sv 'chip_enable = (.*\\)) \\| walk_read;' 'chip_enable = \\1;'"
 fails = "bench:run/test=resets,seed=1"
 
 # Release 1.0's final layout is the start of the ECO
