@@ -138,7 +138,7 @@ $(POR_REPORTS)/final.png: $(POR_DIR)/6_final.def $(POR_DIR)/6_final.odb flow/lay
 # power-on clear's own. The chains are release 1.0's, which the ECO keeps.
 .PHONY: check-own-por-clear
 check-own-por-clear:
-	$(MAKE) --no-print-directory -k check-own check-scan-por-clear check-key-registers \
+	$(MAKE) --no-print-directory -k check-own check-scan-por-clear check-key-registers check-por-clear-rtl \
 	  CHECK_DB=$(POR_DIR)/6_final.odb CHECK_GDS=$(POR_DIR)/6_final.gds CHECK_NETLIST=$(POR_DIR)/synth.v \
 	  CHECK_LEF=$(POR_DIR)/views/kse.lef CHECKS_DIR=build/checks_por_clear
 
