@@ -169,6 +169,26 @@ typical-only timing view are estimates.
      - 0
      - 53.6%
      - ``tenth-run.rst``
+   * - power-on clear ECO, first route
+     - release 1.1 patch at 9cd50ce
+     - ECO on the tenth run's database, a gate at each of the 3,984 D pins; detailed route stopped after five iterations (5,766 markers, most on the S5 gates at the key SRAMs' pin faces)
+     - +8.3 (global route)
+     - 0
+     - -32.1 (SS), -16.8 (FF), before repair
+     - 0
+     - 5,766 (stopped)
+     - not measured
+     - ``por-clear-eco.rst``
+   * - power-on clear ECO, fourth route
+     - release 1.1 patch at dc4b698
+     - the same with S5 cleared through its select and the key SRAM read after the walk; detailed route of the 6,106 changed nets leaves 2 to 4 markers in the channel between two key SRAMs, still running at this record
+     - +8.3 (global route)
+     - 0
+     - -57.1 (SS), -76.3 (FF), before repair
+     - 0
+     - 2 to 4
+     - not measured
+     - ``por-clear-eco.rst``
 
 Records of work on a finished layout, outside the table:
 

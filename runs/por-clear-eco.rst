@@ -101,3 +101,33 @@ What failed on the way
   markers against the same key SRAM edge in three sessions, on two nets in
   the channel; from the second marker round on, the nets around each
   marker lose their wires as well.
+* With that, sessions of the resumed route (after the fourth route's third
+  session, whose nets around the markers had lost their wires) left 4, 4
+  and 2 markers, all in the channel between key SRAMs 1 and 2, at the
+  macro's edge on M2 or beside a supply via stack on M3 and M4. The route
+  was still running when this record was written.
+
+Where it stands
+---------------
+
+The edits, legalization and global route pass: 3,490 cells added and 6,106
+nets to route, new cells 1.19 um from their targets on average and at most
+12.69 um, no unchanged cell moved. On the global routes of the new nets and
+the SPEF of the others, setup is +8.3 ps at SS (release 1.0's worst path,
+unchanged) and +117.7 ps at FF; hold is -57.1 ps at SS and -76.3 ps at FF,
+on the paths from the ports into the copy and the rebuilt lock, which the
+timing ECO rounds are there to repair.
+
+The detailed route does not yet end clean. The markers sit where release
+1.0's route already filled the tracks: the channel between two key SRAMs
+holds spill and fill buffer flops, copies of their clock gates and their
+scan enable nets, and the ECO adds about 300 cells and 600 nets there. The
+next change should take load out of the channel rather than route it
+again: clear the spill and fill buffers there through the GCM block data,
+which both load from while no capture or beat is pending, or place their
+gates outside the channel, and give the last marker round the full 64
+router iterations of release 1.0's routing stage.
+
+Not run yet: the two timing ECO rounds, finishing, the GDS, sign-off of
+``kse_por_clear``, the project's own checks on its layout and the views.
+
