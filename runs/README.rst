@@ -170,7 +170,7 @@ typical-only timing view are estimates.
      - 53.6%
      - ``tenth-run.rst``
    * - power-on clear ECO, first route
-     - release 1.1 patch at 9cd50ce
+     - release 1.1 patch at 1b4819c
      - ECO on the tenth run's database, a gate at each of the 3,984 D pins; detailed route stopped after five iterations (5,766 markers, most on the S5 gates at the key SRAMs' pin faces)
      - +8.3 (global route)
      - 0
