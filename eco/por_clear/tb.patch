@@ -270,7 +270,7 @@ diff -ruN a/tb/kse_tb_clear_pkg.sv b/tb/kse_tb_clear_pkg.sv
 +endpackage
 diff -ruN a/tb/kse_tb_tests.svh b/tb/kse_tb_tests.svh
 --- a/tb/kse_tb_tests.svh	2026-12-27 13:06:14.738900217 +0000
-+++ b/tb/kse_tb_tests.svh	2026-12-27 13:07:14.545433380 +0000
++++ b/tb/kse_tb_tests.svh	2026-12-27 14:38:50.639687911 +0000
 @@ -1895,9 +1895,12 @@
      endcase
    endtask
@@ -769,14 +769,81 @@ diff -ruN a/tb/kse_tb_tests.svh b/tb/kse_tb_tests.svh
    // An engine reset edge in the power-on walk restarts it, still 256 cycles long
    task automatic por_walk_restart();
      logic [31:0] status;
-@@ -2606,6 +2942,7 @@
+@@ -2552,6 +2888,64 @@
+     enable_engine();
+   endtask
+ 
++  // INIT_DONE rises at the edge that ends the walk's last cycle, 256 cycles
++  // after rst_por_n as 64 after rst_n. A register read samples STATUS a fixed
++  // number of cycles after it starts, which the ports do not show, so the
++  // first start that reads INIT_DONE set is found for each walk and must lie
++  // at the same distance from the walk's end. The read samples on one clk
++  // phase of clk_cfg only, so the resets are released on both phases.
++  localparam int INIT_SWEEP_BEFORE = 16;
++  localparam int INIT_SWEEP_AFTER = 4;
++
++  task automatic first_init_done_read(input bit power_on, input int phase, output int first);
++    int walk;
++    bit set_before;
++    string name;
++    walk = power_on ? POR_WALK_CYCLES : TAG_WALK_CYCLES;
++    if (power_on) begin
++      name = "rst_por_n";
++    end else begin
++      name = "rst_n";
++    end
++    first = INIT_SWEEP_AFTER + 1;
++    set_before = 1'b0;
++    for (int offset = -INIT_SWEEP_BEFORE; offset <= INIT_SWEEP_AFTER; offset++) begin
++      logic [31:0] status;
++      @(posedge clk_cfg);
++      repeat (phase) @(posedge clk);
++      internal_key = random_ikey();
++      if (power_on) begin
++        por_reset(4);
++      end else begin
++        core_reset(4);
++      end
++      repeat (walk + offset) @(posedge clk);
++      reg_get(REG_STATUS, status);
++      if (status[1] && first > INIT_SWEEP_AFTER) begin
++        first = offset;
++      end else if (!status[1] && first <= INIT_SWEEP_AFTER) begin
++        set_before = 1'b1;
++      end
++    end
++    check(first > -INIT_SWEEP_BEFORE && first <= INIT_SWEEP_AFTER && !set_before,
++          $sformatf("%s, phase %0d: a STATUS read started %0d cycles from the walk's end is the first to read INIT_DONE set, and every later one reads it set",
++                    name, phase, first));
++  endtask
++
++  task automatic init_done_edge();
++    int first_core;
++    int first_power;
++    step("resets: INIT_DONE rises at the end of the walk's last cycle after rst_n and after rst_por_n");
++    for (int phase = 0; phase < 2; phase++) begin
++      first_init_done_read(1'b0, phase, first_core);
++      first_init_done_read(1'b1, phase, first_power);
++      check(first_power == first_core,
++            $sformatf("phase %0d: INIT_DONE rises at the edge that ends walk cycle %0d after rst_por_n (first read set at %0d, after rst_n at %0d from the end of walk cycle %0d)",
++                      phase, POR_WALK_CYCLES - 1, first_power, first_core, TAG_WALK_CYCLES - 1));
++    end
++    enable_engine();
++  endtask
++
+   task automatic test_resets();
+     logic [31:0] data;
+     logic [1:0] resp;
+@@ -2606,7 +3000,9 @@
      enable_engine();
  
      key_sram_walks();
 +    key_sram_outputs();
      por_walk_restart();
++    init_done_edge();
  
      step("resets: install the traffic pool");
+     strict_status = 1'b1;
 diff -ruN a/tb/models/fakeram_256x128.sv b/tb/models/fakeram_256x128.sv
 --- a/tb/models/fakeram_256x128.sv	2026-12-27 13:06:14.739152734 +0000
 +++ b/tb/models/fakeram_256x128.sv	2026-12-27 13:06:14.742114051 +0000
