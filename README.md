@@ -66,8 +66,8 @@ database. What stands, and what does not yet:
 | Specification (`doc/spec.rst`, Power-on clear; `doc/interface.rst`, Resets and Power-on walk) and reference model | written for release 1.1: 3,984 flops cleared from the second edge of `rst_por_n` through a registered copy, the compare groups loaded only with `ikey_valid`, every key SRAM read once in the cycle after the 256-cycle walk with the lock clearing at that edge |
 | Design review (`doc/design_review.rst`) | S6 closed by P1 to P4, each with what covers it |
 | RTL patch, synthesis of the copy | 49,416 cells, 7,781 flops (`make por-clear-synth`) |
-| Testbench patch | every run passes on the patched RTL; the bound checkers stand in an extra bench, because the design check refuses a bind in the main bench |
-| Bound checkers on the patched RTL (`make check-por-clear-rtl`) | pass: 11 checkers bound, none reported (111 s); nine of the twelve dropped-clear faults are caught only here, and the faults now run this check |
+| Testbench patch | every run passes on the patched RTL (coverage 99.1% / 97.6%, mutants 30 of 30 and 19 of 20, `make test-por-clear`); the bound checkers stand in an extra bench, because the design check refuses a bind in the main bench |
+| Bound checkers on the patched RTL (`make check-por-clear-rtl`) | pass: 11 checkers bound, none reported (111 s); nine of the twelve dropped-clear faults are caught only here, so those faults run this check; `signoff run signoff/kse_por_clear.toml --only faults` caught 12 of 12 |
 | Key register trace (`make check-key-registers`) | passes on release 1.0's and the patched netlist, selftest fails on each dropped row |
 | Scan shift simulation of the clear (`make check-scan-por-clear`) | fails on release 1.0's layout as it must (3,950 of 3,984 listed flops keep their values, S5 captures a key); not yet run on a finished ECO layout |
 | ECO stage (`make por-clear-final`) | edits, legalization and global route run; the detailed route of the changed nets leaves a few spacing markers in the channel between two key SRAMs (`runs/por-clear-eco.rst`); the repair rounds, finishing and sign-off of `kse_por_clear` have not run |
