@@ -692,7 +692,7 @@ proc buffer_level {sinks limit span master_name prefix} {
 # Leaves drive up to 16 gates within 30 um; each level above drives up to
 # 8 buffers, over a span that grows with the level, until the root can
 # drive what is left.
-proc build_tree {root_net sinks prefix} {
+proc build_tree {root_net sinks prefix root_x root_y} {
   set level 0
   set limit 16
   set span 30.0
@@ -704,14 +704,22 @@ proc build_tree {root_net sinks prefix} {
     set span [expr {$span * 3.0}]
     set master_name BUFx12f_ASAP7_75t_L
   }
+  # Drive what is left from one strong buffer beside the root
+  # On the fourth edit the top buffers hung on the copy's QN and on the
+  # inverter themselves: 95 and 87 fF, 1.2 ns of slew at SS, and every
+  # clear path missed setup by up to 590 ps once routed and extracted.
+  set root [new_cell BUFx16f_ASAP7_75t_L ${prefix}_root $root_x $root_y]
+  [pin $root A] connect $root_net
+  set net [new_net ${prefix}_root_y]
+  [pin $root Y] connect $net
   foreach sink $sinks {
-    [lindex $sink 2] connect $root_net
+    [lindex $sink 2] connect $net
   }
   return $level
 }
 
-build_tree $clear_n_net $data_sinks por_clear_n
-build_tree $clear_net $enable_sinks por_clear
+build_tree $clear_n_net $data_sinks por_clear_n $reset_x $reset_y
+build_tree $clear_net $enable_sinks por_clear $reset_x $reset_y
 
 #
 # Legalize the new cells only
