@@ -690,8 +690,8 @@ proc buffer_level {sinks limit span master_name prefix} {
 
 # Build a tree from a root net to its sinks
 # Leaves drive up to 16 gates within 30 um; each level above drives up to
-# 8 buffers, over a span that grows with the level, until the root can
-# drive what is left.
+# 8 buffers, over a span that grows with the level, until 8 or fewer are
+# left for a buffer beside the root.
 proc build_tree {root_net sinks prefix root_x root_y} {
   set level 0
   set limit 16
