@@ -37,7 +37,7 @@ POR_SYNTH_REPORTS := $(POR_DIR)/orfs/reports/asap7/kse/base
 
 por-clear-synth: $(POR_DIR)/synth.v
 
-$(POR_DIR)/synth.v: $(POR_DIR)/sources.done $(STAMP_DIR)/synth | $(PLATFORM_DONE)
+$(POR_DIR)/synth.v: $(POR_DIR)/sources.done $(STAMP_DIR)/synth eco/por_clear/match_names.py build/kse/synth.v | $(PLATFORM_DONE)
 	rm -rf $(POR_DIR)/orfs
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(CURDIR)/$(POR_DIR)/orfs NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
@@ -45,7 +45,7 @@ $(POR_DIR)/synth.v: $(POR_DIR)/sources.done $(STAMP_DIR)/synth | $(PLATFORM_DONE
 	SYNTH_DB=$(POR_SYNTH_RESULTS)/1_synth.odb SYNTH_SUMMARY=$(POR_DIR)/synth_summary.txt \
 	  openroad -no_splash -exit -threads $(FLOW_CORES) flow/synth_report.tcl
 	grep "worst slack" $(POR_SYNTH_REPORTS)/1_Post_synthesis.rpt | sed 's/^/por_clear synth: ORFS /'
-	cp $(POR_SYNTH_RESULTS)/1_2_yosys.v $@
+	python3 eco/por_clear/match_names.py --base build/kse/synth.v --netlist $(POR_SYNTH_RESULTS)/1_2_yosys.v --out $@
 
 #
 # ECO stage on release 1.0's final database
