@@ -432,9 +432,10 @@ close $handle
 # S5 loads s4_read ? read_data : 0, and its 512 flops stand at the key SRAMs'
 # pin faces, partly in the 12 um channel between two SRAMs. With a gate at
 # each D pin, the first route left 2,670 of its 2,939 markers on the new
-# nets there after five iterations, and 5,581 markers in all. One gate on the
-# select, ahead of its buffer tree, clears the row instead: the select then
-# reads 0 while por_clear is high, so each flop loads zero.
+# nets there after five iterations, and 5,581 markers in all. A gate on each
+# net of the select's buffer tree that reaches the data gates clears the
+# row instead: their select then reads 0 while por_clear is high, so each
+# flop loads zero.
 set select_rows {u_key_store.g_stripe[*].key_q}
 
 # The input of a flop's AND2 data driver that does not come from an SRAM
@@ -567,12 +568,14 @@ foreach row $rows {
     set roots [dict create]
     foreach flop $flops {
       set select_pin [select_input $flop]
-      lassign [walk_to_root $select_pin] root_net load
-      dict set roots [$root_net getName] [[$load getInst] getName]/[[$load getMTerm] getName] $load
+      dict set roots [[$select_pin getNet] getName] [[$select_pin getInst] getName]/[[$select_pin getMTerm] getName] $select_pin
     }
     foreach root_name [dict keys $roots] {
       set root_net [$block findNet $root_name]
       set loads [dict values [dict get $roots $root_name]]
+      # Only the row's data gates move to the gated net. The select's
+      # tree also feeds deeper buffers and the hold path of the select's
+      # own flop, which keep the ungated select.
       set driver [driver_of $root_net]
       lassign [centre [$driver getInst]] x y
       set gate [new_cell AND2x2_ASAP7_75t_L por_clear_select_[incr gate_count] $x $y]
@@ -584,8 +587,8 @@ foreach row $rows {
         $load connect $gated_net
       }
       lappend data_sinks [list $x $y [pin $gate B]]
-      puts "por_clear: $rtl_name cleared through its select $root_name at [llength $loads] loads"
     }
+    puts "por_clear: $rtl_name cleared through its select, one gate on each of the [dict size $roots] select nets that reach its data gates"
     continue
   }
 
