@@ -102,23 +102,62 @@ What failed on the way
   the channel; from the second marker round on, the nets around each
   marker lose their wires as well.
 * With that, sessions of the resumed route (after the fourth route's third
-  session, whose nets around the markers had lost their wires) left 4, 4
-  and 2 markers, all in the channel between key SRAMs 1 and 2, at the
-  macro's edge on M2 or beside a supply via stack on M3 and M4. The route
-  was still running when this record was written.
+  session, whose nets around the markers had lost their wires) left 4, 4,
+  2 and 1 markers, all in the channel between key SRAMs 1 and 2, at the
+  macro's edge on M2 or beside a supply via stack on M3 and M4, and the
+  fifth left none.
+
+* The first route that ended clean (the resumed one, after its fifth
+  session) went through release 1.0's two timing ECO rounds, and the first
+  round read setup at -590.5 ps at SS on 3,986 endpoints once the wires
+  were extracted: the top buffers of both clear trees hung on the copy's QN
+  and on the inverter, 95 and 87 fF, with 1.2 ns of slew. The round swapped
+  7,956 cells to SLVT and added 433 before it was stopped. Each tree's top
+  level now hangs on a ``BUFx16f`` beside the copy.
+* Equivalence (``signoff run --only equiv`` on the edited database, with
+  the patched synthesis as reference) first found no partner for 938
+  registers, because a clear changes a flop's generic cell and with it the
+  name that synthesis gives it; the reference netlist's flops now take
+  release 1.0's names (``match_names.py``, 1,920 flops). It then found one
+  register whose next state differed, ``u_lookup.key_capture_read``: the S5
+  gate sat on the root of the select's buffer tree, which also feeds that
+  flop's hold path. S5 now takes a gate on each of the 55 nets of the tree
+  that reach its data gates, and only those loads move.
+
+With both fixes, on the edited database before routing:
+
+::
+
+  PASS  equiv        6 of 6 items passed, 73 s
+          pass outputs: 801 of 801 outputs proved equal to the synthesised netlist
+          pass registers: 7781 of 7781 registers' next states proved equal to the synthesised netlist
+          pass macros: 676 of 676 macro inputs proved equal to the synthesised netlist
+          note: compared only with scan_en = 0
+  FAIL  frozen       6 of 7 items passed, 95 s
+          pass ports, pins, pin_order, outline, placement, clock_tree: 0 changes
+          fail listed: 1 frozen.except names that match no change: FILLER_*
+  figures: cells_added=3542 cells_removed=2 cells_resized=0 cells_moved=0 nets_rerouted=2672
+
+The fill exception matches nothing there because that database has no fill
+yet; the final database has it again.
 
 Where it stands
 ---------------
 
-The edits, legalization and global route pass: 3,490 cells added and 6,106
-nets to route, new cells 1.19 um from their targets on average and at most
-12.69 um, no unchanged cell moved. On the global routes of the new nets and
+The edits, legalization and global route pass. On the fourth edit: 3,490
+cells added and 6,106 nets to route, new cells 1.19 um from their targets
+on average and at most 12.69 um, no unchanged cell moved; the current edit
+adds 3,542 cells (55 select gates and two root buffers in place of one
+select gate). On the global routes of the new nets and
 the SPEF of the others, setup is +8.3 ps at SS (release 1.0's worst path,
 unchanged) and +117.7 ps at FF; hold is -57.1 ps at SS and -76.3 ps at FF,
 on the paths from the ports into the copy and the rebuilt lock, which the
-timing ECO rounds are there to repair.
+timing ECO rounds are there to repair. These estimates missed the trees'
+slew on the fourth edit (+8.3 ps here, -590.5 ps once routed and
+extracted), so they say nothing about the clear paths until the route.
 
-The detailed route does not yet end clean. The markers sit where release
+The detailed route of the fourth edit ended clean only in its resumed
+fifth session. The markers before that sat where release
 1.0's route already filled the tracks: the channel between two key SRAMs
 holds spill and fill buffer flops, copies of their clock gates and their
 scan enable nets, and the ECO adds about 300 cells and 600 nets there. The
@@ -128,6 +167,8 @@ which both load from while no capture or beat is pending, or place their
 gates outside the channel, and give the last marker round the full 64
 router iterations of release 1.0's routing stage.
 
-Not run yet: the two timing ECO rounds, finishing, the GDS, sign-off of
+The current edit's full stage (route, the two timing ECO rounds,
+finishing and GDS) was started last and had not finished when this record
+was written. Not run on any finished layout yet: sign-off of
 ``kse_por_clear``, the project's own checks on its layout and the views.
 

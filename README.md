@@ -70,7 +70,7 @@ database. What stands, and what does not yet:
 | Bound checkers on the patched RTL (`make check-por-clear-rtl`) | pass: 11 checkers bound, none reported (111 s); nine of the twelve dropped-clear faults are caught only here, so those faults run this check; `signoff run signoff/kse_por_clear.toml --only faults` caught 12 of 12 |
 | Key register trace (`make check-key-registers`) | passes on release 1.0's and the patched netlist, selftest fails on each dropped row |
 | Scan shift simulation of the clear (`make check-scan-por-clear`) | fails on release 1.0's layout as it must (3,950 of 3,984 listed flops keep their values, S5 captures a key); not yet run on a finished ECO layout |
-| ECO stage (`make por-clear-final`) | edits, legalization and global route run; the detailed route of the changed nets leaves a few spacing markers in the channel between two key SRAMs (`runs/por-clear-eco.rst`); the repair rounds, finishing and sign-off of `kse_por_clear` have not run |
+| ECO stage (`make por-clear-final`) | edits, legalization and global route run; on the edited database, equivalence with the patched synthesis passes (7,781 registers, 801 outputs, 676 macro inputs) and every frozen item holds, with 3,542 cells added and none moved (`runs/por-clear-eco.rst`). The detailed route ends clean only after several marker rounds in the channel between two key SRAMs; no ECO layout has been finished, so the repair rounds' result, finishing and sign-off of `kse_por_clear` are open |
 | Release 1.1 run | not made: `make signoff` from a clean checkout with both levels |
 
 Release 1.0 is commit 5a70e8f. Its layout is the tenth run
