@@ -168,7 +168,10 @@ gates outside the channel, and give the last marker round the full 64
 router iterations of release 1.0's routing stage.
 
 The current edit's full stage (route, the two timing ECO rounds,
-finishing and GDS) was started last and had not finished when this record
-was written. Not run on any finished layout yet: sign-off of
+finishing and GDS) was started last. Its route's first two sessions left one
+marker each, M3 spacing between VSS and the scan enable net ``net9175`` of
+the fill buffer in the channel (the same pair as in the second route), and
+its third session was running when this record was written, so the stage
+had not finished. Not run on any finished layout yet: sign-off of
 ``kse_por_clear``, the project's own checks on its layout and the views.
 
