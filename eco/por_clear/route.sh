@@ -6,9 +6,13 @@
 # status 4; one that stops on a pin without access point exits with 3.
 # Release 1.0's flow/eco_route.sh allows one marker round only, and on the
 # third edit its second round left one marker where the first left three,
-# and kept neither. At most six sessions.
+# and kept neither. After each marker round the new cells beside the
+# markers are legalized again away from them (nudge_markers.tcl), and from
+# the second round on the nets around the markers lose their wires too
+# (free_markers.tcl). At most six sessions.
 set -u
-flow_dir="$(cd "$(dirname "$0")/../../flow" && pwd)"
+script_dir="$(cd "$(dirname "$0")" && pwd)"
+flow_dir="$(cd "$script_dir/../../flow" && pwd)"
 for attempt in 1 2 3 4 5 6; do
   echo "por_clear_route: attempt $attempt"
   MARKER_ROUND=0 openroad -no_splash -exit -threads "$THREADS" "$flow_dir/eco_route.tcl"
@@ -17,9 +21,14 @@ for attempt in 1 2 3 4 5 6; do
     0) exit 0 ;;
     3) ;;
     4)
-      # From the second marker round on, free the nets around the markers too
+      openroad -no_splash -exit -threads "$THREADS" "$script_dir/nudge_markers.tcl"
+      nudge=$?
+      if [ "$nudge" -ne 0 ] && [ "$nudge" -ne 5 ]; then
+        echo "por_clear_route: ERROR: moving the new cells beside the markers failed"
+        exit 1
+      fi
       if [ "$attempt" -ge 2 ]; then
-        openroad -no_splash -exit -threads "$THREADS" "$(dirname "$0")/free_markers.tcl" || exit 1
+        openroad -no_splash -exit -threads "$THREADS" "$script_dir/free_markers.tcl" || exit 1
       fi
       ;;
     *) echo "por_clear_route: ERROR: detailed route stopped with status $status"; exit 1 ;;
