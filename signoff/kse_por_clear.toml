@@ -219,5 +219,26 @@ fails = "bench:run/test=resets,seed=1"
 [frozen]
 start = "build/kse/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_scan_lock.noscan_por_q$_DFF_P_", "u_tag_store.power_walk_prev_n_q$_DFF_P_", "_81397_", "_81399_"]
-reason = "fill is taken out before the new cells are placed and filled again after routing; the registered copy of rst_por_n and power_walk_prev_n_q are new flops, so each is a new sink of a clk leaf; _81397_ and _81399_ were the scan lock's old next-state gates, which read walk_last and drive nothing once the lock clears on walk_read"
+except = ["u_scan_lock.noscan_por_q$_DFF_P_", "u_tag_store.power_walk_prev_n_q$_DFF_P_", "_81397_", "_81399_"]
+reason = "the registered copy of rst_por_n and power_walk_prev_n_q are new flops, so each is a new sink of a clk leaf; _81397_ and _81399_ were the scan lock's old next-state gates, which read walk_last and drive nothing once the lock clears on walk_read"
+
+# Goals of the change, from the traced list of 3,984 cleared flops
+# The clear costs fewer new cells than the flops that it clears: data gates
+# (one per flop or per shared D net, two per flop in the compare groups),
+# the test enable gates, the two buffer trees, the walk's read and the
+# repair rounds' buffers together.
+[[goal]]
+figure = "cells_added"
+max = 3984
+
+# Release 1.0's placement stands: no unchanged cell moves
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The change reroutes at most a fifth of release 1.0's 60,804 nets: the
+# listed flops' D nets, the new gates' nets, the trees and the nets that the
+# router moves beside them, so that release 1.0's routing mostly stands.
+[[goal]]
+figure = "nets_rerouted"
+max = 12000
