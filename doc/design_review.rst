@@ -392,7 +392,9 @@ gates of the listed registers. Release 1.1 carries each fix.
      - All four key SRAMs are read once in cycle 256, the cycle after the
        walk's last write, when every row is zero and no access can reach
        them, and the lock clears at the edge of that read, one edge after
-       INIT_DONE rises (Teramo-KSE interface, Power-on walk).
+       INIT_DONE rises (Teramo-KSE interface, Power-on walk). The read
+       reaches the SRAMs only while the lock is set, so a later shift, which
+       moves the walk flag, cannot repeat it.
      - scan shift simulation of the power-on clear on release 1.1's layout,
        with SRAM models that hold their last read: a capture into S5 after
        the walk, then a shift, gives zero

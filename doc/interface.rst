@@ -1011,7 +1011,11 @@ at that edge, unless ``ikey_valid``, ``cmd_valid`` or ``dram_rvalid`` was high
 at an edge since ``rst_por_n`` rose, that edge included (see `Scan lock`_).
 The lock therefore clears one edge after INIT_DONE rises, and cycle 257 is the
 first in which a shift is not locked. ``rst_n`` low in cycle 256 stops neither
-the read nor the clear, and the 64-cycle tag walk then follows.
+the read nor the clear, and the 64-cycle tag walk then follows. The read
+reaches the key SRAMs only while the lock is set, so no later shift or capture
+repeats it. A shift with ``rst_n`` held low then does not access the key
+SRAMs at all, and a capture into S5 after such a shift takes the zero that
+the read left.
 
 The first cycle in which the engine can take the internal key is cycle 256.
 With ``ikey_valid`` high then, the key is taken, the lock stays set, and H is

@@ -187,6 +187,17 @@ read puts zero on every macro's output. The scan lock clears on ``walk_read``,
 at the edge that ends this cycle. ``walk_read`` is not gated by ``rst_n``, so
 a core reset in that cycle stops neither the read nor the clear.
 
+The read reaches the key SRAMs only while the scan lock is set
+(``walk_read_keys``, ``walk_read`` AND the lock, in the scan lock unit). The
+lock is set from the first edge that samples ``rst_por_n`` low until the edge
+of the read, so the read always passes. ``power_walk_q`` is a scan flop, and
+once the lock has cleared a shift can make ``walk_read`` pulse; with the
+tester's ``rst_n`` held low no other access reaches the key SRAMs in a shift,
+and the lock keeps the walk's read from doing so either, so a capture into
+S5 after the walk still takes the zero that the read left. The scan shift
+simulation on the layout of an edit without this gate found each key SRAM
+accessed 247 times in the shift that followed the walk.
+
 Pinned bits and PLRU bits are flops. S2 reads the row of its set, with any
 update that S3 makes at the same edge merged in, and S3 updates the flops in
 the cycle of its decision. Victim selection takes an invalid way first, then
@@ -629,17 +640,23 @@ The trace also reaches these registers, which are not listed:
        clears the nonce counter.
    * - ``u_miss_table`` ``state_q``, ``reload_status_q``, ``answered_q``,
        ``back_to_wait_q``, ``do_answer_q``, ``engine_read_key``,
-       ``engine_state``, ``engine_status``
-     - 14
+       ``engine_state``, ``engine_status``, ``restore_q``,
+       ``engine_pin_value``
+     - 16
      - Control, reached only through the one-bit result of the tag check.
    * - ``u_regs.errors_q`` (AUTH bit)
      - 1
      - Control, the sticky AUTH error, reached the same way.
 
 No nonce register is reached, because ``key_changed_q`` is the only path from
-key material toward the nonce counter. On the synthesized netlists of release
-1.0 and of the patched RTL the trace reaches the same 4,896 flops: the 3,984
-listed, the 640 secret and 272 at the stops above.
+key material toward the nonce counter. On the synthesized netlist of release
+1.0 the trace reaches 4,896 flops: the 3,984 listed, the 640 secret and 272 at
+the stops above. On the patched RTL's synthesized netlist it reaches 4,897,
+the one more being ``engine_pin_value`` in the miss table, and a synthesis of
+an earlier patch also reached ``restore_q``. Synthesis merges the tag
+compare's result into the miss table's next-state logic differently each
+time: with the single net of that one-bit result cut, the trace reaches no
+miss table flop on either patched netlist.
 
 Timing of the clear
 ~~~~~~~~~~~~~~~~~~~

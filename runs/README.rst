@@ -181,13 +181,23 @@ typical-only timing view are estimates.
      - ``por-clear-eco.rst``
    * - power-on clear ECO, fourth route
      - release 1.1 patch at dc4b698
-     - the same with S5 cleared through its select and the key SRAM read after the walk; detailed route of the 6,106 changed nets leaves 2 to 4 markers in the channel between two key SRAMs, still running at this record
-     - +8.3 (global route)
-     - 0
+     - the same with S5 cleared through its select and the key SRAM read after the walk; detailed route of the 6,106 changed nets ended clean in its resumed fifth session; the first timing ECO round then read -590.5 ps at SS on the clear trees (1.2 ns slew at their top buffers) and was stopped
+     - -590.5 (extracted)
+     - not measured
      - -57.1 (SS), -76.3 (FF), before repair
      - 0
-     - 2 to 4
+     - 0
      - not measured
+     - ``por-clear-eco.rst``
+   * - power-on clear ECO, fifth edit
+     - release 1.1 patch at dc4b698, stage at 78842a9
+     - the same with BUFx16f tree roots and S5's select gated on 55 nets; route, two timing ECO rounds, finishing and GDS in the main checkout; ``signoff run signoff/kse_por_clear.toml --record``: SIGNOFF PASS; the scan shift simulation then failed P1 (the walk's read repeated in a shift), fixed in the sixth edit
+     - +6.9
+     - 0
+     - +17.3 (SS), +8.0 (FF)
+     - 0
+     - 0
+     - 54.8%
      - ``por-clear-eco.rst``
 
 Records of work on a finished layout, outside the table:

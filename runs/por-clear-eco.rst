@@ -141,37 +141,125 @@ With both fixes, on the edited database before routing:
 The fill exception matches nothing there because that database has no fill
 yet; the final database has it again.
 
+The fifth edit: the first finished layout
+-----------------------------------------
+
+The fifth edit is the one described above, with both fixes (3,542 new
+cells, 6,212 nets to route at the edit, 2 cells removed). Its stage ran in
+the main checkout on the tenth run's database.
+
+* Detailed route: the first two sessions left one marker each, M3 spacing
+  between a VSS via stack under an M5 strap and ``net9175``, the scan enable
+  of an unchanged fill buffer flop in the channel between key SRAMs 1 and 2.
+  Release 1.0 had left that flop's scan enable pin on M2 beside the stack,
+  on the track where a new clear gate (``por_clear_d_2075``) now stands. The
+  third session was stopped by the end of a working session; run again from
+  its input, it left one marker of the same pair, and the session after it
+  (its nets around the marker freed) ended with none. ``nudge_markers.tcl``
+  was written from that marker: after each marker round the new cells within
+  1.5 um of a marker are legalized again outside it. Tried on the same
+  marker it moved 8 new cells and gave 17 nets to route (34 s); that route
+  itself used no nudge.
+* Timing ECO, first round: on the extracted route, setup -3.3 ps at SS on 2
+  endpoints and hold -24.7 ps at SS and -14.5 ps at FF on 1, with 35 slew
+  pins over; 69 cells swapped to SLVT, then ``repair_design`` added 16
+  buffers on 12 slew nets and hold repair the rest of the 38 new cells (its
+  table lists 21 buffers, its summary 1), on the copy's D input from
+  ``rst_por_n``, with 68 nets routed again (0 markers). After it: setup +7.3 ps at SS, hold +19.8 ps at SS and
+  +9.5 ps at FF on the global routes. The second round found nothing to do
+  (setup +8.9 ps at SS on the extracted route, 0 slew pins) and changed no
+  wire.
+* The BUFx16f roots removed the fourth edit's 1.2 ns slew: the worst clear
+  path is no longer among the worst paths (``reports/slack_after.rpt``
+  below).
+
+``signoff run signoff/kse_por_clear.toml`` on that layout failed only the
+frozen item for the fill exception, which matches no change (the frozen
+check counts no fill change), and the record, which had no row yet. With
+the exception taken out and the goals added, ``signoff run
+signoff/kse_por_clear.toml --record`` (``build/signoff/por_clear``, in the
+main checkout at commit 78842a9 plus the configuration change, committed as
+the next commit) gave::
+
+  PASS  frozen       7 of 7 items passed
+          figures: cells_added=3580 cells_removed=2 cells_resized=62 cells_moved=0 nets_rerouted=8635
+  PASS  slack        36 of 36 items passed
+          setup/func/SS: 0.00692 ns, rst_por_n to u_gcm.u_ghash.u_secret_hash_key_gate.u_icg/ENA
+          hold/func/FF: 0.008017 ns, rst_por_n to u_scan_lock.noscan_por_q$_DFF_P_/D
+  PASS  equiv        6 of 6 items passed (7,781 registers, 801 outputs, 676 macro inputs)
+  PASS  gatesim      24 of 24 items passed (every bench test on the synthesized and the final netlist)
+  PASS  goals        11 of 11 items passed
+  SIGNOFF PASS kse_por_clear: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Figures of that sign-off beside release 1.0's (tenth run): setup +6.9 /
++81.8 / +112.2 ps at SS / TT / FF (release 1.0: +8.3 / +91.5 / +118.9),
+hold +17.3 / +12.6 / +8.0 ps (+26.7 / +15.3 / +7.7), port registers 50.2 ps
+from the mean (51.5), clock-pin slew 37.4 ps at TT (37.2), worst slew
+290.1 ps against 320, IR drop 2.855% VDD and 2.699% VSS (2.84 / 2.69),
+power 57.11 mW (56.69), utilization 54.8% (53.6%), router and deck markers
+0. The SRAM timing views are typical only, so the timing figures are
+estimates. The worst setup path is release 1.0's, from ``rst_por_n`` into
+the clock gate of H, 1.4 ps worse than in release 1.0, and the worst hold
+path is the copy's D input from the reset pin.
+
+Slack at the listed registers after the ECO (``reports/slack_after.rpt``;
+its last column repeats the rule of the report before the edits and says
+nothing about the finished layout)::
+
+  register                            flops     setup    median      hold   < 25
+                                           worst ps        ps  worst ps     ps
+  u_key_store.g_stripe[*].key_q         512     383.2     587.2      83.7      0
+  u_lookup.g_buffer[*].key_q           1024     525.0     570.5      39.6      0
+  u_lookup.rsp_key_q                    512     533.1     555.0      21.0      0
+  u_cmd.g_beat[*].data_q                512     304.9     346.4      23.3      0
+  u_spill_ctrl.g_spill[*].block_q       512      19.0     170.5      20.7      4
+  u_spill_ctrl.g_fill[*].block_q        512      32.2     214.7      25.1      0
+  u_gcm.u_aes.state_q                   128      12.1      81.0      49.3      2
+  u_gcm.u_ghash.operand_q               128      96.1     188.9      30.4      0
+  u_gcm.u_ghash.accumulator_q           128     509.3     543.0      79.3      0
+  u_gcm.key_differs_q                    16      22.3      89.4      39.5      1
+
+The project's own checks on that layout (``make check-own-por-clear``'s
+items, with the views written by ``make views``): the scan shift through
+all 16 chains, the four-state reset check, the Vt share (SLVT 9.1% of the
+logic cells), the grid share (24.2% and 24.4%), the GDS layers and
+keep-out, the abstract (keep-out free, every supply pin a feed point) and
+the bound checkers on the patched RTL all passed. Two failed:
+
+* ``make check-scan-por-clear``: P3 passed, every one of the 3,984 listed
+  flops read zero at its chain position after ``rst_por_n`` and the walk.
+  P1 failed: the walk wrote every key SRAM row and read each SRAM once at
+  walk edge 256, where the lock cleared, as specified, but each key SRAM
+  was then accessed 247 times in the shift that followed, with ``rst_n``
+  held low, and S5 captured 22 ones. ``power_walk_q`` is a scan flop, so the
+  shift moved it and made ``walk_read`` pulse, and ``walk_read`` enabled the
+  SRAMs past the ``rst_n`` gate that holds every other access off in a
+  shift; the write enable then came from shifted flops. The words written
+  were chain data, not keys, but the capture no longer showed what the walk
+  left, and release 1.0 never accessed the key SRAMs in such a shift. The
+  RTL patch now passes the read to the SRAMs only while the scan lock is
+  set (``walk_read_keys``), which the layout builds with an inverter on the
+  lock flop's QN and an ``AND2``: the sixth edit.
+* ``make check-key-registers`` on the patched netlist reached two miss
+  table flops, ``restore_q`` and ``engine_pin_value``, that are in no row.
+  With the single net of the tag compare's one-bit result cut, the trace
+  reached no miss table flop, so both are control reached through the tag
+  check, like the miss table flops already at a stop, and they now stand
+  with them; the synthesis of the sixth edit's patch reaches only
+  ``engine_pin_value``.
+
+A route of the same edit from its start with the current ``route.sh``
+(``nudge_markers.tcl`` included), in a scratch folder at eight threads as
+the flow pins, left 1 marker in its first session (8 new cells then moved),
+3 in its second (1 moved, 593 nets freed) and none in its third. That is
+the sequence that a clean rebuild of this edit would run, if the router
+repeats at a fixed thread count.
+
 Where it stands
 ---------------
 
-The edits, legalization and global route pass. On the fourth edit: 3,490
-cells added and 6,106 nets to route, new cells 1.19 um from their targets
-on average and at most 12.69 um, no unchanged cell moved; the current edit
-adds 3,542 cells (55 select gates and two root buffers in place of one
-select gate). On the global routes of the new nets and
-the SPEF of the others, setup is +8.3 ps at SS (release 1.0's worst path,
-unchanged) and +117.7 ps at FF; hold is -57.1 ps at SS and -76.3 ps at FF,
-on the paths from the ports into the copy and the rebuilt lock, which the
-timing ECO rounds are there to repair. These estimates missed the trees'
-slew on the fourth edit (+8.3 ps here, -590.5 ps once routed and
-extracted), so they say nothing about the clear paths until the route.
-
-The detailed route of the fourth edit ended clean only in its resumed
-fifth session. The markers before that sat where release
-1.0's route already filled the tracks: the channel between two key SRAMs
-holds spill and fill buffer flops, copies of their clock gates and their
-scan enable nets, and the ECO adds about 300 cells and 600 nets there. The
-next change should take load out of the channel rather than route it
-again: clear the spill and fill buffers there through the GCM block data,
-which both load from while no capture or beat is pending, or place their
-gates outside the channel, and give the last marker round the full 64
-router iterations of release 1.0's routing stage.
-
-The current edit's full stage (route, the two timing ECO rounds,
-finishing and GDS) was started last. Its route's first two sessions left one
-marker each, M3 spacing between VSS and the scan enable net ``net9175`` of
-the fill buffer in the channel (the same pair as in the second route), and
-its third session was running when this record was written, so the stage
-had not finished. Not run on any finished layout yet: sign-off of
-``kse_por_clear``, the project's own checks on its layout and the views.
-
+The sixth edit (the fifth with ``walk_read_keys``: 3,544 new cells, 6,214
+nets to route) is being routed. Its global-route estimates: setup +8.3 ps
+at SS, hold -39.5 ps at SS and -66.6 ps at FF before repair. The fifth
+edit's layout, which SIGNOFF PASS above is for, does not match the patch on
+main any more.

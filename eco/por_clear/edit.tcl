@@ -361,7 +361,25 @@ set walk_read_gate [new_cell AND2x2_ASAP7_75t_L walk_read $walk_x $walk_y]
 set walk_read_net [new_net walk_read_y]
 [pin $walk_read_gate Y] connect $walk_read_net
 
-# Enable each key SRAM in that cycle: ce_in = old enable OR walk_read
+# The read reaches the key SRAMs only while the scan lock is set:
+# walk_read_keys = walk_read AND lock, from the lock flop's QN through an
+# inverter. power_walk_q is a scan flop, so after the lock has cleared a
+# shift can make walk_read pulse; in the fifth edit's scan shift simulation
+# each key SRAM took 247 accesses in the shift after the walk, with rst_n
+# held low, and its output no longer showed what the walk left.
+set lock [find_one "u_scan_lock.noscan_lock_q\$_SDFF_PN1_"]
+lassign [centre $lock] lock_x lock_y
+set lock_invert [new_cell INVx1_ASAP7_75t_L walk_read_lock $lock_x $lock_y]
+[pin $lock_invert A] connect [[pin $lock QN] getNet]
+set lock_net [new_net walk_read_lock_y]
+[pin $lock_invert Y] connect $lock_net
+set walk_keys_gate [new_cell AND2x2_ASAP7_75t_L walk_read_keys $walk_x $walk_y]
+[pin $walk_keys_gate A] connect $walk_read_net
+[pin $walk_keys_gate B] connect $lock_net
+set walk_keys_net [new_net walk_read_keys_y]
+[pin $walk_keys_gate Y] connect $walk_keys_net
+
+# Enable each key SRAM in that cycle: ce_in = old enable OR walk_read_keys
 set key_srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
@@ -379,7 +397,7 @@ foreach sram $key_srams {
   lassign [centre [$driver getInst]] x y
   set gate [new_cell OR2x2_ASAP7_75t_L walk_read_ce_[incr index] $x $y]
   [pin $gate A] connect $enable_net
-  [pin $gate B] connect $walk_read_net
+  [pin $gate B] connect $walk_keys_net
   set read_net [new_net walk_read_ce_${index}_y]
   [pin $gate Y] connect $read_net
   $enable_pin disconnect
@@ -390,9 +408,7 @@ foreach sram $key_srams {
 # next lock = NOT rst_por_n OR a key input OR (lock AND NOT (walk_read AND
 # NOT relock)), rebuilt from new cells; the old next-state cone, which took
 # walk_last, is taken off where nothing else reads it.
-set lock [find_one "u_scan_lock.noscan_lock_q\$_SDFF_PN1_"]
 set relock [find_one "u_scan_lock.noscan_relock_q\$_SDFF_PN0_"]
-lassign [centre $lock] lock_x lock_y
 set keep [new_cell AOI21x1_ASAP7_75t_L scan_lock_keep $lock_x $lock_y]
 [pin $keep A1] connect $walk_read_net
 [pin $keep A2] connect [[pin $relock QN] getNet]

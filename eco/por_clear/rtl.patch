@@ -1,7 +1,7 @@
 diff -ruN a/rtl/kse.sv b/rtl/kse.sv
---- a/rtl/kse.sv	2026-12-27 12:37:51.473402493 +0000
-+++ b/rtl/kse.sv	2026-12-27 12:38:14.498122464 +0000
-@@ -93,8 +93,9 @@
+--- a/rtl/kse.sv	2026-12-27 19:54:42.501703729 +0000
++++ b/rtl/kse.sv	2026-12-27 19:57:51.217913451 +0000
+@@ -93,8 +93,10 @@
    // the chain ends when the chains are stitched after synthesis.
    logic scan_en_internal;
    logic scan_used;
@@ -9,10 +9,11 @@ diff -ruN a/rtl/kse.sv b/rtl/kse.sv
    logic power_walk;
 -  logic walk_last;
 +  logic walk_read;
++  logic walk_read_keys;
    logic walk_keys;
    logic [7:0] walk_row;
  
-@@ -106,10 +107,11 @@
+@@ -106,10 +108,12 @@
      .ikey_valid       (ikey_valid),
      .cmd_valid        (cmd_valid),
      .dram_rvalid      (dram_rvalid),
@@ -22,10 +23,11 @@ diff -ruN a/rtl/kse.sv b/rtl/kse.sv
      .scan_en_internal (scan_en_internal),
      .scan_used        (scan_used),
 +    .por_clear        (por_clear),
++    .walk_read_keys   (walk_read_keys),
      .scan_out         (scan_out)
    );
  
-@@ -240,7 +242,7 @@
+@@ -240,7 +244,7 @@
      .init_done       (init_done),
      .init_done_next  (init_done_next),
      .power_walk      (power_walk),
@@ -34,17 +36,17 @@ diff -ruN a/rtl/kse.sv b/rtl/kse.sv
      .walk_keys       (walk_keys),
      .walk_row        (walk_row),
      .access_read     (tag_read),
-@@ -282,7 +284,9 @@
+@@ -282,7 +286,9 @@
      .clk            (clk),
      .rst_n          (core_rst_n),
      .scan_en        (scan_en_internal),
 +    .por_clear      (por_clear),
      .walk_keys      (walk_keys),
-+    .walk_read      (walk_read),
++    .walk_read      (walk_read_keys),
      .walk_row       (walk_row),
      .access_read    (key_read),
      .access_write   (key_write),
-@@ -347,6 +351,7 @@
+@@ -347,6 +353,7 @@
      .clk                     (clk),
      .rst_n                   (core_rst_n),
      .scan_en                 (scan_en_internal),
@@ -52,7 +54,7 @@ diff -ruN a/rtl/kse.sv b/rtl/kse.sv
      .init_done               (init_done),
      .port_open_next          (port_open_next),
      .xts_req_valid           (xts_req_valid),
-@@ -446,6 +451,7 @@
+@@ -446,6 +453,7 @@
      .clk                     (clk),
      .rst_n                   (core_rst_n),
      .scan_en                 (scan_en_internal),
@@ -60,7 +62,7 @@ diff -ruN a/rtl/kse.sv b/rtl/kse.sv
      .port_open_next          (port_open_next),
      .cmd_valid               (cmd_valid),
      .cmd_ready               (cmd_ready),
-@@ -587,6 +593,7 @@
+@@ -587,6 +595,7 @@
      .rst_n            (core_rst_n),
      .rst_por_n        (rst_por_n),
      .scan_en          (scan_en_internal),
@@ -68,7 +70,7 @@ diff -ruN a/rtl/kse.sv b/rtl/kse.sv
      .spill_capture    (spill_capture),
      .spill_key        (s5_key),
      .spill_index      (spill_index),
-@@ -645,6 +652,7 @@
+@@ -645,6 +654,7 @@
      .rst_n          (core_rst_n),
      .rst_por_n      (rst_por_n),
      .scan_en        (scan_en_internal),
@@ -77,8 +79,8 @@ diff -ruN a/rtl/kse.sv b/rtl/kse.sv
      .scan_used      (scan_used),
      .ikey_valid     (ikey_valid),
 diff -ruN a/rtl/kse_aes.sv b/rtl/kse_aes.sv
---- a/rtl/kse_aes.sv	2026-12-27 12:37:51.474245979 +0000
-+++ b/rtl/kse_aes.sv	2026-12-27 12:37:51.479082205 +0000
+--- a/rtl/kse_aes.sv	2026-12-27 19:54:42.502174961 +0000
++++ b/rtl/kse_aes.sv	2026-12-27 19:54:42.584715427 +0000
 @@ -5,6 +5,7 @@
    input  logic         rst_n,
    input  logic         rst_por_n,
@@ -107,8 +109,8 @@ diff -ruN a/rtl/kse_aes.sv b/rtl/kse_aes.sv
  
    // Expand the key one round ahead
 diff -ruN a/rtl/kse_cmd.sv b/rtl/kse_cmd.sv
---- a/rtl/kse_cmd.sv	2026-12-27 12:37:51.474617142 +0000
-+++ b/rtl/kse_cmd.sv	2026-12-27 12:37:51.479148624 +0000
+--- a/rtl/kse_cmd.sv	2026-12-27 19:54:42.502641756 +0000
++++ b/rtl/kse_cmd.sv	2026-12-27 19:54:42.584905570 +0000
 @@ -6,6 +6,7 @@
    input  logic         clk,
    input  logic         rst_n,
@@ -137,8 +139,8 @@ diff -ruN a/rtl/kse_cmd.sv b/rtl/kse_cmd.sv
  
      assign install_data[128*beat +: 128] = data_q;
 diff -ruN a/rtl/kse_gcm.sv b/rtl/kse_gcm.sv
---- a/rtl/kse_gcm.sv	2026-12-27 12:37:51.474814787 +0000
-+++ b/rtl/kse_gcm.sv	2026-12-27 12:37:51.479314211 +0000
+--- a/rtl/kse_gcm.sv	2026-12-27 19:54:42.502778550 +0000
++++ b/rtl/kse_gcm.sv	2026-12-27 19:54:42.585107661 +0000
 @@ -5,6 +5,7 @@
    input  logic         rst_n,
    input  logic         rst_por_n,
@@ -189,8 +191,8 @@ diff -ruN a/rtl/kse_gcm.sv b/rtl/kse_gcm.sv
      .hash_key      (aes_block_out),
      .start         (ghash_start),
 diff -ruN a/rtl/kse_ghash.sv b/rtl/kse_ghash.sv
---- a/rtl/kse_ghash.sv	2026-12-27 12:37:51.474867435 +0000
-+++ b/rtl/kse_ghash.sv	2026-12-27 12:37:51.479416633 +0000
+--- a/rtl/kse_ghash.sv	2026-12-27 19:54:42.502926491 +0000
++++ b/rtl/kse_ghash.sv	2026-12-27 19:54:42.585301480 +0000
 @@ -5,6 +5,7 @@
    input  logic         rst_n,
    input  logic         rst_por_n,
@@ -222,8 +224,8 @@ diff -ruN a/rtl/kse_ghash.sv b/rtl/kse_ghash.sv
  
  endmodule
 diff -ruN a/rtl/kse_key_store.sv b/rtl/kse_key_store.sv
---- a/rtl/kse_key_store.sv	2026-12-27 12:37:51.475116687 +0000
-+++ b/rtl/kse_key_store.sv	2026-12-27 12:38:02.633082833 +0000
+--- a/rtl/kse_key_store.sv	2026-12-27 19:54:42.503076234 +0000
++++ b/rtl/kse_key_store.sv	2026-12-27 19:54:42.585489700 +0000
 @@ -4,8 +4,10 @@
    input  logic         clk,
    input  logic         rst_n,
@@ -276,8 +278,8 @@ diff -ruN a/rtl/kse_key_store.sv b/rtl/kse_key_store.sv
  
      assign s5_key[128*stripe +: 128] = key_q;
 diff -ruN a/rtl/kse_lookup.sv b/rtl/kse_lookup.sv
---- a/rtl/kse_lookup.sv	2026-12-27 12:37:51.475162745 +0000
-+++ b/rtl/kse_lookup.sv	2026-12-27 12:37:51.479569882 +0000
+--- a/rtl/kse_lookup.sv	2026-12-27 19:54:42.503232987 +0000
++++ b/rtl/kse_lookup.sv	2026-12-27 19:54:42.585694936 +0000
 @@ -6,6 +6,7 @@
    input  logic         clk,
    input  logic         rst_n,
@@ -326,9 +328,9 @@ diff -ruN a/rtl/kse_lookup.sv b/rtl/kse_lookup.sv
  
      assign buffer_key[slot] = key_q;
 diff -ruN a/rtl/kse_scan_lock.sv b/rtl/kse_scan_lock.sv
---- a/rtl/kse_scan_lock.sv	2026-12-27 12:37:51.475566587 +0000
-+++ b/rtl/kse_scan_lock.sv	2026-12-27 12:38:02.633199307 +0000
-@@ -8,10 +8,11 @@
+--- a/rtl/kse_scan_lock.sv	2026-12-27 19:54:42.503599003 +0000
++++ b/rtl/kse_scan_lock.sv	2026-12-27 19:57:51.217436541 +0000
+@@ -8,10 +8,12 @@
    input  logic        ikey_valid,
    input  logic        cmd_valid,
    input  logic        dram_rvalid,
@@ -338,10 +340,11 @@ diff -ruN a/rtl/kse_scan_lock.sv b/rtl/kse_scan_lock.sv
    output logic        scan_en_internal,
    output logic        scan_used,
 +  output logic        por_clear,
++  output logic        walk_read_keys,
    output logic [15:0] scan_out
  );
  
-@@ -20,6 +21,7 @@
+@@ -20,6 +22,7 @@
    logic noscan_relock_q;
    logic noscan_scan_used_q;
    logic noscan_cfg_lock_q;
@@ -349,7 +352,7 @@ diff -ruN a/rtl/kse_scan_lock.sv b/rtl/kse_scan_lock.sv
    logic key_input;
  
    // Set the lock on every input that can bring key material in
-@@ -33,7 +35,7 @@
+@@ -33,7 +36,7 @@
        noscan_relock_q    <= 1'b0;
        noscan_scan_used_q <= 1'b0;
      end else begin
@@ -358,10 +361,19 @@ diff -ruN a/rtl/kse_scan_lock.sv b/rtl/kse_scan_lock.sv
        noscan_relock_q    <= noscan_relock_q | key_input;
        noscan_scan_used_q <= noscan_scan_used_q | (scan_en & ~noscan_lock_q);
      end
-@@ -46,6 +48,16 @@
+@@ -46,6 +49,25 @@
  
    assign scan_used = noscan_scan_used_q;
  
++  // The walk's read reaches the key SRAMs only while the lock is set
++  // The walk flag is a scan flop, so once the lock has cleared a shift can
++  // make walk_read pulse. With the tester's rst_n held low no other access
++  // reaches the key SRAMs in a shift, and this keeps the walk's read from
++  // doing so either. The lock is set from the first edge that samples
++  // rst_por_n low until the edge of the read, so the read itself always
++  // passes.
++  assign walk_read_keys = walk_read & noscan_lock_q;
++
 +  // Register the power-on reset for the data register clears
 +  // The clears take this copy rather than the port, whose input budget the
 +  // control flops already use up. It stays off the chains, so no shift can
@@ -376,8 +388,8 @@ diff -ruN a/rtl/kse_scan_lock.sv b/rtl/kse_scan_lock.sv
    kse_fixed_and u_enable_gate (
      .a (scan_en),
 diff -ruN a/rtl/kse_spill_ctrl.sv b/rtl/kse_spill_ctrl.sv
---- a/rtl/kse_spill_ctrl.sv	2026-12-27 12:37:51.475798873 +0000
-+++ b/rtl/kse_spill_ctrl.sv	2026-12-27 12:37:51.479772143 +0000
+--- a/rtl/kse_spill_ctrl.sv	2026-12-27 19:54:42.503633664 +0000
++++ b/rtl/kse_spill_ctrl.sv	2026-12-27 19:54:42.586131526 +0000
 @@ -7,6 +7,7 @@
    input  logic         rst_n,
    input  logic         rst_por_n,
@@ -425,8 +437,8 @@ diff -ruN a/rtl/kse_spill_ctrl.sv b/rtl/kse_spill_ctrl.sv
  
      assign fill_data[128*block +: 128] = block_q;
 diff -ruN a/rtl/kse_tag_store.sv b/rtl/kse_tag_store.sv
---- a/rtl/kse_tag_store.sv	2026-12-27 12:37:51.476224878 +0000
-+++ b/rtl/kse_tag_store.sv	2026-12-27 12:38:14.498572865 +0000
+--- a/rtl/kse_tag_store.sv	2026-12-27 19:54:42.503814684 +0000
++++ b/rtl/kse_tag_store.sv	2026-12-27 19:54:42.586343512 +0000
 @@ -9,7 +9,7 @@
    output logic        init_done,
    output logic        init_done_next,
