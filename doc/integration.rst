@@ -234,6 +234,12 @@ Teramo-KSE interface, Power-on clear). Release 1.0 had no such clear, and
 there ``rst_por_n`` must be asserted only at power-up and from the tester on a
 device that was powered up for the test.
 
+The key SRAMs' outputs show zero from the end of the walk's read cycle. With
+``rst_n`` held low while you shift, no access reaches the key SRAMs, so a
+capture into the key stage still takes that zero. With ``rst_n`` high, a
+shift drives their enables from chain data, as in release 1.0, and the rows
+then hold chain data and zero only.
+
 Firmware bring-up
 -----------------
 

@@ -199,6 +199,16 @@ typical-only timing view are estimates.
      - 0
      - 54.8%
      - ``por-clear-eco.rst``
+   * - power-on clear ECO, sixth edit
+     - release 1.1 patch at 30aaeff
+     - the fifth edit with the walk's read gated by the scan lock; detailed route clean in its third session; the first timing ECO round stopped in ``repair_design`` with RSZ-0074 on a clear tree net
+     - +3.0 (after the round's SLVT swap, extracted)
+     - 0
+     - -17.9 (SS), -11.1 (FF), before repair
+     - 0
+     - 0
+     - not measured
+     - ``por-clear-eco.rst``
 
 Records of work on a finished layout, outside the table:
 

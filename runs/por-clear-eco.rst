@@ -144,6 +144,10 @@ yet; the final database has it again.
 The fifth edit: the first finished layout
 -----------------------------------------
 
+Picture of its final layout: ``por-clear-fifth-edit.png`` (written by
+``flow/layout_image.py`` from its DEF); at this scale it shows release 1.0's
+layout, since the new cells stand among the old ones.
+
 The fifth edit is the one described above, with both fixes (3,542 new
 cells, 6,212 nets to route at the edit, 2 cells removed). Its stage ran in
 the main checkout on the tenth run's database.
@@ -255,11 +259,51 @@ the flow pins, left 1 marker in its first session (8 new cells then moved),
 the sequence that a clean rebuild of this edit would run, if the router
 repeats at a fixed thread count.
 
+The sixth edit
+--------------
+
+The sixth edit is the fifth with ``walk_read_keys``: an ``INVx1`` on the lock
+flop's QN and an ``AND2x2`` after ``walk_read``, whose output now feeds the
+four key SRAM enable gates (3,544 new cells, 6,214 nets to route). The
+patched synthesis has 49,354 cells and 7,781 flops. On the edited database,
+before routing (``signoff run --only equiv,frozen`` with a scratch copy of
+the configuration pointing ``files.odb`` at it, deleted after the run):
+equivalence PASS (7,781 registers, 801 outputs, 676 macro inputs) and every
+frozen item PASS. The patched copy's function checks (``make
+test-por-clear``) pass: design, bench 16 of 16, coverage, mutants. Its
+global-route estimates were setup +8.3 ps at SS and hold -39.5 ps at SS and
+-66.6 ps at FF before repair.
+
+The stage ran from the edit in the main checkout:
+
+* Detailed route, with ``route.sh`` as committed: 3 markers after the first
+  session (8 new cells moved by ``nudge_markers.tcl``), 2 after the second
+  (no new cell within 1.5 um; 497 nets around them freed), none after the
+  third. The markers of the second session were M2 spacing to key SRAM 1's
+  edge and M2 to M5 spacing among the fill and spill clock gates' side
+  copies and their test enable gates, again in the channel between key
+  SRAMs 1 and 2.
+* Timing ECO, first round: on the extracted route, setup 0.0 ps at SS and
+  hold -17.9 ps at SS and -11.1 ps at FF on 1 endpoint, 28 slew pins over;
+  69 cells swapped to SLVT (setup +3.0 ps at SS after the swap). The
+  round then stopped in ``repair_design`` with RSZ-0074 ("Failed to build
+  tree from global routes for pin 'por_clear_1_7/Y' and net
+  'por_clear_1_7_y': found route to 3 pins, expected 4") after the round's
+  own fresh global route. That net is the ``por_clear`` tree leaf that
+  drives the test enable gates ``por_clear_se_20``, ``_22``, ``_24`` and
+  ``_28``; two of them (``_20`` and ``_22``) were among the cells that the
+  nudge moved. The fifth edit's round, on a route without a nudge, did not
+  stop there. The cause is not found yet, and the round is release 1.0's
+  ``flow/eco.tcl``, which this work leaves as released.
+
 Where it stands
 ---------------
 
-The sixth edit (the fifth with ``walk_read_keys``: 3,544 new cells, 6,214
-nets to route) is being routed. Its global-route estimates: setup +8.3 ps
-at SS, hold -39.5 ps at SS and -66.6 ps at FF before repair. The fifth
-edit's layout, which SIGNOFF PASS above is for, does not match the patch on
-main any more.
+The sixth edit is routed clean but has no finished layout: its first timing
+ECO round stopped with RSZ-0074. The fifth edit's layout, which SIGNOFF PASS
+above is for, does not match the patch on main, because it lacks
+``walk_read_keys``, and its scan shift simulation fails P1 for that reason.
+Next: find why the round's global route leaves a load of
+``por_clear_1_7_y`` unconnected (whether it follows from the nudge's move),
+then finish the sixth edit, sign it off and run the own checks on it, and
+make the release 1.1 run.

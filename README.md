@@ -54,7 +54,9 @@ are estimates.
 
 Release 1.1, which closes S6 with a power-on clear of every register that
 can hold a key, is being built as a functional ECO on release 1.0's routed
-database and is not signed off yet. Its RTL and testbench changes are the
+database and is not released yet. Figures for it come from the fifth edit's
+run (`runs/por-clear-eco.rst`), in the main checkout at commits 78842a9 and
+56c2c41, whose patch lacks the last RTL fix. Its RTL and testbench changes are the
 patches in `eco/por_clear/`, which `make por-clear-sources` applies to a
 copy in `build/kse_por_clear/`; `make test-por-clear` runs the copy's
 function checks, and `signoff/kse_por_clear.toml` is its sign-off
@@ -63,14 +65,14 @@ database. What stands, and what does not yet:
 
 | Item | State |
 |---|---|
-| Specification (`doc/spec.rst`, Power-on clear; `doc/interface.rst`, Resets and Power-on walk) and reference model | written for release 1.1: 3,984 flops cleared from the second edge of `rst_por_n` through a registered copy, the compare groups loaded only with `ikey_valid`, every key SRAM read once in the cycle after the 256-cycle walk with the lock clearing at that edge |
+| Specification (`doc/spec.rst`, Power-on clear; `doc/interface.rst`, Resets and Power-on walk) and reference model | written for release 1.1: 3,984 flops cleared from the second edge of `rst_por_n` through a registered copy, the compare groups loaded only with `ikey_valid`, every key SRAM read once in the cycle after the 256-cycle walk with the lock clearing at that edge, and that read passed to the SRAMs only while the lock is set |
 | Design review (`doc/design_review.rst`) | S6 closed by P1 to P4, each with what covers it |
-| RTL patch, synthesis of the copy | 49,416 cells, 7,781 flops (`make por-clear-synth`) |
+| RTL patch, synthesis of the copy | 49,354 cells, 7,781 flops (`make por-clear-synth`) |
 | Testbench patch | every run passes on the patched RTL (coverage 99.1% / 97.6%, mutants 30 of 30 and 19 of 20, `make test-por-clear`); the bound checkers stand in an extra bench, because the design check refuses a bind in the main bench |
-| Bound checkers on the patched RTL (`make check-por-clear-rtl`) | pass: 11 checkers bound, none reported (111 s); nine of the twelve dropped-clear faults are caught only here, so those faults run this check; `signoff run signoff/kse_por_clear.toml --only faults` caught 12 of 12 |
-| Key register trace (`make check-key-registers`) | passes on release 1.0's and the patched netlist, selftest fails on each dropped row |
-| Scan shift simulation of the clear (`make check-scan-por-clear`) | fails on release 1.0's layout as it must (3,950 of 3,984 listed flops keep their values, S5 captures a key); not yet run on a finished ECO layout |
-| ECO stage (`make por-clear-final`) | edits, legalization and global route run; on the edited database, equivalence with the patched synthesis passes (7,781 registers, 801 outputs, 676 macro inputs) and every frozen item holds, with 3,542 cells added and none moved (`runs/por-clear-eco.rst`). The detailed route ends clean only after several marker rounds in the channel between two key SRAMs; no ECO layout has been finished, so the repair rounds' result, finishing and sign-off of `kse_por_clear` are open |
+| Bound checkers on the patched RTL (`make check-por-clear-rtl`) | pass: 11 checkers bound, none reported; nine of the twelve dropped-clear faults are caught only here, so those faults run this check; `signoff run signoff/kse_por_clear.toml --only faults` caught 12 of 12 (on the fifth edit's patch) |
+| Key register trace (`make check-key-registers`) | passes on release 1.0's and the current patched netlist; two miss table flops that patched syntheses reach only through the tag compare's one-bit result are stops, like the miss table's other control flops |
+| ECO stage (`make por-clear-final`) | the fifth edit ran to GDS and gave SIGNOFF PASS for `kse_por_clear` (30 checks, record written; setup +6.9 ps at SS, hold +8.0 ps at FF, 3,580 cells added, none moved, 8,635 nets rerouted; `runs/por-clear-eco.rst`), but its scan shift simulation failed P1: a shift after the walk moved the walk flag, a scan flop, and repeated the walk's read into the key SRAMs. The patch now passes that read only while the scan lock is set. The sixth edit, which builds that, routes clean, and its first timing ECO round stops with RSZ-0074 on a clear tree net; no layout matches the patch on main yet |
+| Own checks on a release 1.1 layout | on the fifth edit's layout all of release 1.0's own checks and P3 of the scan shift simulation (every listed flop zero at its chain position) passed; P1 failed as above; not run on the sixth edit |
 | Release 1.1 run | not made: `make signoff` from a clean checkout with both levels |
 
 Release 1.0 is commit 5a70e8f. Its layout is the tenth run
