@@ -270,7 +270,11 @@ before routing (``signoff run --only equiv,frozen`` with a scratch copy of
 the configuration pointing ``files.odb`` at it, deleted after the run):
 equivalence PASS (7,781 registers, 801 outputs, 676 macro inputs) and every
 frozen item PASS. The patched copy's function checks (``make
-test-por-clear``) pass: design, bench 16 of 16, coverage, mutants. Its
+test-por-clear``) pass: design, bench 16 of 16, coverage 99.1% / 97.6%,
+mutants 30 of 30 and 19 of 20 (survivor 91, as in release 1.0); ``make
+check-por-clear-rtl`` passes (11 checkers, none reported, 141 s), and
+``signoff run signoff/kse_por_clear.toml --only faults`` caught 12 of 12
+(477 s). Its
 global-route estimates were setup +8.3 ps at SS and hold -39.5 ps at SS and
 -66.6 ps at FF before repair.
 
@@ -293,8 +297,12 @@ The stage ran from the edit in the main checkout:
   drives the test enable gates ``por_clear_se_20``, ``_22``, ``_24`` and
   ``_28``; two of them (``_20`` and ``_22``) were among the cells that the
   nudge moved. The fifth edit's round, on a route without a nudge, did not
-  stop there. The cause is not found yet, and the round is release 1.0's
-  ``flow/eco.tcl``, which this work leaves as released.
+  stop there. The same round on the scratch route of the fifth edit above,
+  whose first nudge moved the same cells to the same places, stopped with
+  the same error on the same net, so the nudge's moves lead to it; why the
+  round's fresh global route misses one load of that net is not found yet.
+  The round is release 1.0's ``flow/eco.tcl``, which this work leaves as
+  released.
 
 Where it stands
 ---------------
@@ -304,6 +312,6 @@ ECO round stopped with RSZ-0074. The fifth edit's layout, which SIGNOFF PASS
 above is for, does not match the patch on main, because it lacks
 ``walk_read_keys``, and its scan shift simulation fails P1 for that reason.
 Next: find why the round's global route leaves a load of
-``por_clear_1_7_y`` unconnected (whether it follows from the nudge's move),
-then finish the sixth edit, sign it off and run the own checks on it, and
+``por_clear_1_7_y`` unconnected after the nudge's moves, and change the
+nudge or the edit so that it does not, then finish the sixth edit, sign it off and run the own checks on it, and
 make the release 1.1 run.
