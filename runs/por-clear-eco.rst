@@ -299,10 +299,13 @@ The stage ran from the edit in the main checkout:
   nudge moved. The fifth edit's round, on a route without a nudge, did not
   stop there. The same round on the scratch route of the fifth edit above,
   whose first nudge moved the same cells to the same places, stopped with
-  the same error on the same net, so the nudge's moves lead to it; why the
-  round's fresh global route misses one load of that net is not found yet.
-  The round is release 1.0's ``flow/eco.tcl``, which this work leaves as
-  released.
+  the same error on the same net, so the nudge's moves lead to it. A global
+  route of the sixth edit's routed database with the round's layer
+  adjustments, in a scratch session, gives that net guides on M3 and M4 only
+  in the gcell of ``por_clear_se_22``'s B pin (x 97.218, y 96.147 um, on
+  M1), and guides down to M1 at the other three loads, so the resizer, which
+  builds its tree from the guides, finds three of the four loads. The round
+  is release 1.0's ``flow/eco.tcl``, which this work leaves as released.
 
 Where it stands
 ---------------
@@ -311,7 +314,7 @@ The sixth edit is routed clean but has no finished layout: its first timing
 ECO round stopped with RSZ-0074. The fifth edit's layout, which SIGNOFF PASS
 above is for, does not match the patch on main, because it lacks
 ``walk_read_keys``, and its scan shift simulation fails P1 for that reason.
-Next: find why the round's global route leaves a load of
-``por_clear_1_7_y`` unconnected after the nudge's moves, and change the
-nudge or the edit so that it does not, then finish the sixth edit, sign it off and run the own checks on it, and
+Next: make the nudge check, after its incremental global route, that every
+pin of each net of a moved cell has a guide on its own layer, and move the
+cell again where one has none, then finish the sixth edit, sign it off and run the own checks on it, and
 make the release 1.1 run.
