@@ -307,6 +307,20 @@ The stage ran from the edit in the main checkout:
   builds its tree from the guides, finds three of the four loads. The round
   is release 1.0's ``flow/eco.tcl``, which this work leaves as released.
 
+``nudge_markers.tcl`` now checks its moves for this (``guide_check.tcl``).
+After moving cells and routing their nets' guides, it routes globally as the
+timing ECO round will (the round's layer adjustments, a fresh route) and
+requires a guide on each pin's own layer over every pin of the moved cells'
+nets; a new cell with a pin that has none is moved again, at most twice,
+and an unchanged cell's pin fails the step. Run on the sixth edit's routed
+database over the 17 nets of the eight cells that the nudge had moved, the
+check named ``por_clear_se_22``'s B pin on ``por_clear_1_7_y`` and nothing
+else; over all 62,610 signal nets it named that pin and the output of
+``load_slew10598``, whose net has no load. On a scratch copy of the fifth
+edit's database, with a marker set beside ``por_clear_se_22``, the step
+moved 18 new cells and found every pin of their 43 nets reached (51 s). The
+path that moves a cell a second time has not run yet.
+
 Where it stands
 ---------------
 
@@ -314,7 +328,6 @@ The sixth edit is routed clean but has no finished layout: its first timing
 ECO round stopped with RSZ-0074. The fifth edit's layout, which SIGNOFF PASS
 above is for, does not match the patch on main, because it lacks
 ``walk_read_keys``, and its scan shift simulation fails P1 for that reason.
-Next: make the nudge check, after its incremental global route, that every
-pin of each net of a moved cell has a guide on its own layer, and move the
-cell again where one has none, then finish the sixth edit, sign it off and run the own checks on it, and
+Next: run the sixth edit's stage again from its route with the checked
+nudge, then finish the sixth edit, sign it off and run the own checks on it, and
 make the release 1.1 run.
