@@ -318,8 +318,16 @@ check named ``por_clear_se_22``'s B pin on ``por_clear_1_7_y`` and nothing
 else; over all 62,610 signal nets it named that pin and the output of
 ``load_slew10598``, whose net has no load. On a scratch copy of the fifth
 edit's database, with a marker set beside ``por_clear_se_22``, the step
-moved 18 new cells and found every pin of their 43 nets reached (51 s). The
-path that moves a cell a second time has not run yet.
+moved 18 new cells and found every pin of their 43 nets reached (51 s).
+
+The sixth edit's stage was then started again from its route with this
+step. The first session repeated the earlier one exactly, at the same eight
+threads: the same marker counts after every iteration, 3 markers at its
+end, and the same eight cells moved to the same places. The check then
+named ``por_clear_se_22``'s B pin on ``por_clear_1_7_y``, moved that gate
+again, from (97.200, 96.120) to (94.230, 94.500) um, and found every pin of
+the 17 nets reached. The second session was running when this record was
+written, and the working session ended before the stage did.
 
 Where it stands
 ---------------
@@ -328,6 +336,6 @@ The sixth edit is routed clean but has no finished layout: its first timing
 ECO round stopped with RSZ-0074. The fifth edit's layout, which SIGNOFF PASS
 above is for, does not match the patch on main, because it lacks
 ``walk_read_keys``, and its scan shift simulation fails P1 for that reason.
-Next: run the sixth edit's stage again from its route with the checked
-nudge, then finish the sixth edit, sign it off and run the own checks on it, and
+Next: run the sixth edit's stage with the checked nudge to its end, then
+finish the sixth edit, sign it off and run the own checks on it, and
 make the release 1.1 run.

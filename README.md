@@ -71,7 +71,7 @@ database. What stands, and what does not yet:
 | Testbench patch | every run passes on the patched RTL (coverage 99.1% / 97.6%, mutants 30 of 30 and 19 of 20, `make test-por-clear`); the bound checkers stand in an extra bench, because the design check refuses a bind in the main bench |
 | Bound checkers on the patched RTL (`make check-por-clear-rtl`) | pass on the current patch: 11 checkers bound, none reported (141 s); nine of the twelve dropped-clear faults are caught only here, so those faults run this check; `signoff run signoff/kse_por_clear.toml --only faults` caught 12 of 12 on the current patch |
 | Key register trace (`make check-key-registers`) | passes on release 1.0's and the current patched netlist; two miss table flops that patched syntheses reach only through the tag compare's one-bit result are stops, like the miss table's other control flops |
-| ECO stage (`make por-clear-final`) | the fifth edit ran to GDS and gave SIGNOFF PASS for `kse_por_clear` (30 checks, record written; setup +6.9 ps at SS, hold +8.0 ps at FF, 3,580 cells added, none moved, 8,635 nets rerouted; `runs/por-clear-eco.rst`), but its scan shift simulation failed P1: a shift after the walk moved the walk flag, a scan flop, and repeated the walk's read into the key SRAMs. The patch now passes that read only while the scan lock is set. The sixth edit, which builds that, routes clean, and its first timing ECO round stops with RSZ-0074 on a clear tree net whose loads the route's marker step (`nudge_markers.tcl`) moved (the same round on a route of the fifth edit with the same moves stops the same way: the round's fresh global route leaves one moved gate's M1 pin without a guide on M1). The marker step now checks its moves against such a route and moves a gate again where a pin has no guide; the stage has not run again with it, so no layout matches the patch on main yet |
+| ECO stage (`make por-clear-final`) | the fifth edit ran to GDS and gave SIGNOFF PASS for `kse_por_clear` (30 checks, record written; setup +6.9 ps at SS, hold +8.0 ps at FF, 3,580 cells added, none moved, 8,635 nets rerouted; `runs/por-clear-eco.rst`), but its scan shift simulation failed P1: a shift after the walk moved the walk flag, a scan flop, and repeated the walk's read into the key SRAMs. The patch now passes that read only while the scan lock is set. The sixth edit, which builds that, routes clean, and its first timing ECO round stops with RSZ-0074 on a clear tree net whose loads the route's marker step (`nudge_markers.tcl`) moved (the same round on a route of the fifth edit with the same moves stops the same way: the round's fresh global route leaves one moved gate's M1 pin without a guide on M1). The marker step now checks its moves against such a route and moves a gate again where a pin has no guide; in the stage run again with it, the first route session repeated the earlier one exactly and the check moved that gate again, but the stage did not reach its end, so no layout matches the patch on main yet |
 | Own checks on a release 1.1 layout | on the fifth edit's layout all of release 1.0's own checks and P3 of the scan shift simulation (every listed flop zero at its chain position) passed; P1 failed as above; not run on the sixth edit |
 | Release 1.1 run | not made: `make signoff` from a clean checkout with both levels |
 
