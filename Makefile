@@ -24,11 +24,20 @@ early: build/kse/5_place.odb
 
 # Full sign-off from a clean build of release 1.0's layout and the power-on
 # clear ECO on it, then the project's own checks on both final layouts. Every
-# step always runs; the target fails if any fails.
-signoff: final por-clear-final
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory -k check-own || status=1; \
+# step always runs; the target fails if any fails. Release 1.0's sign-off and
+# own checks run beside the ECO stage, which reads only release 1.0's final
+# database; each side's output is prefixed with its level and kept in
+# build/logs.
+signoff: final
+	@mkdir -p build/logs; status=0; \
+	( set -o pipefail; \
+	  { rc=0; signoff run $(SIGNOFF_CONFIG) -j $(CORES) --out build/signoff/full || rc=1; \
+	    $(MAKE) --no-print-directory -k check-own || rc=1; exit $$rc; } 2>&1 | \
+	  tee build/logs/signoff_kse.log | sed -u 's/^/[kse] /' ) & kse_job=$$!; \
+	( set -o pipefail; $(MAKE) --no-print-directory por-clear-final 2>&1 | \
+	  tee build/logs/por_clear_final.log | sed -u 's/^/[kse_por_clear] /' ) & eco_job=$$!; \
+	wait $$kse_job || status=1; \
+	wait $$eco_job || status=1; \
 	signoff run $(POR_CONFIG) -j $(CORES) --out build/signoff/por_clear || status=1; \
 	$(MAKE) --no-print-directory -k check-own-por-clear || status=1; \
 	exit $$status

@@ -192,7 +192,7 @@ Icarus Verilog, KLayout and, for `make model`, the Debian package `rumur`.
 | `make por-clear-synth` | Synthesis of the patched copy, the ECO's equivalence reference |
 | `make por-clear-final` | The power-on clear ECO on release 1.0's final database, to GDS, in `build/kse_por_clear` |
 | `make check-own-por-clear` | The own checks on release 1.1's layout, with the scan shift simulation of the clear and the key register trace |
-| `make signoff` | Rebuilds to GDS, runs the full sign-off and then the project's own checks, for release 1.0's layout and then release 1.1's ECO on it (hours; the tree and routing stages run at 14 threads and the ECO at 8, pinned by `TREE_THREADS` and `ECO_THREADS` because their results depend on the count) |
+| `make signoff` | Rebuilds to GDS, runs the full sign-off and then the project's own checks, for release 1.0's layout and then release 1.1's ECO on it, with release 1.0's sign-off and own checks running beside the ECO stage (hours; each side's output is kept in `build/logs`; the tree and routing stages run at 14 threads and the ECO at 8, pinned by `TREE_THREADS` and `ECO_THREADS` because their results depend on the count) |
 
 CI (`.ci/run`) runs `make test`, `make test-por-clear`, `make place`,
 `make early` and `make check-floorplan`.
