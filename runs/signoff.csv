@@ -23,17 +23,17 @@ kse_por_clear,bench_hit_keys_per_kcycle,1000
 kse_por_clear,bench_hit_latency_cycles,6
 kse_por_clear,bench_unwrap_cycles,91
 kse_por_clear,bench_wrap_cycles,93
-kse_por_clear,cell_area_um2,8566
+kse_por_clear,cell_area_um2,8564.25
 kse_por_clear,core_area_um2,26519.3
 kse_por_clear,die_area_um2,27975.4
 kse_por_clear,excepted_endpoints,0
 kse_por_clear,exceptions,2
-kse_por_clear,hold_slack_ns,0.008017
+kse_por_clear,hold_slack_ns,0.008675
 kse_por_clear,period_ns,1.176
-kse_por_clear,power_mw,57.1096
-kse_por_clear,setup_slack_ns,0.00692
-kse_por_clear,synth_cells,49416
+kse_por_clear,power_mw,57.1094
+kse_por_clear,setup_slack_ns,0.008282
+kse_por_clear,synth_cells,49354
 kse_por_clear,timed_endpoints,39834
 kse_por_clear,unwrap_cycles_over_bound,-21
-kse_por_clear,wire_length_um,588053
+kse_por_clear,wire_length_um,587937
 kse_por_clear,wrap_cycles_over_bound,-19
