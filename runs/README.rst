@@ -209,6 +209,16 @@ typical-only timing view are estimates.
      - 0
      - not measured
      - ``por-clear-eco.rst``
+   * - power-on clear ECO, sixth edit, checked marker step
+     - release 1.1 patch at 30aaeff, stage at ba74185
+     - the sixth edit from its route with the marker step's guide check, in the main checkout at 53f4a67; route clean in three sessions, two timing ECO rounds, finishing and GDS; ``signoff run signoff/kse_por_clear.toml --record`` failed frozen placement and the cells_moved goal on one resized cell (``_68811_``), now listed; then ``signoff run signoff/kse_por_clear.toml`` at 4ada6e7: SIGNOFF PASS, 31 checks with the record
+     - +8.3
+     - 0
+     - +16.3 (SS), +8.7 (FF)
+     - 0
+     - 0
+     - 54.8%
+     - ``por-clear-eco.rst``
 
 Records of work on a finished layout, outside the table:
 

@@ -362,3 +362,28 @@ hold from 18.5 ps better upwards. The worst input of the block,
 registers to the clock gate of H; the model shows it 38.9 ps better. The
 integration notes' advice stands: take the block's own boundary slack from
 its sign-off as your margin.
+
+Release 1.1 patch, sixth edit
+-----------------------------
+
+``make views`` and ``make read-views`` on the sixth edit's layout of the
+power-on clear ECO (``runs/por-clear-eco.rst``), each timing model written
+in a session with one corner, and the comparison made against that
+layout's ``signoff run --record`` (``build/signoff/por_clear``). All
+sessions ran and both SDC files read cleanly at every corner. At SS in
+``func`` (``build/views_read/summary.txt``; sign-off, SDC, SDC nominal,
+model, model ideal, in ps)::
+
+  rst_por_n in   setup      8.3      8.3     39.1     34.3     34.3   hold     16.3     16.3     60.2     67.8    132.7
+  ikey in        setup     22.5     22.5     81.7     93.2    146.3   hold     63.0     63.0    115.5    123.2    188.0
+  cmd out        setup     30.5     30.5     39.1     34.3     34.3   hold    117.5    117.5    124.1    139.3    139.3
+  all inputs     setup      8.3      8.3     39.1     34.3     34.3
+  all outputs    hold      54.9     54.9     58.2     74.5    117.0
+  SDC minus sign-off at the 797 outputs, setup: -0.0 (cfg_rdata[11]) to +0.0 (cfg_rdata[16])
+  model minus SDC at 1446 ports, setup: -11.9 (xts_rsp_key[165]) to +76.6 (ikey_key[64])
+
+As on the tenth run, the written SDC gives sign-off's output slack at SS
+(within 0.05 ps; within 4.7 ps at TT and 6.1 ps at FF), and the models, which
+carry no derate, read the inputs up to 76.6 ps better for setup than the
+SDC. The abstract check passes on the written LEF (keep-out free, 109 VDD
+and 113 VSS ports, each a feed point).

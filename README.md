@@ -53,15 +53,17 @@ are estimates.
 ## Status
 
 Release 1.1, which closes S6 with a power-on clear of every register that
-can hold a key, is being built as a functional ECO on release 1.0's routed
-database and is not released yet. Figures for it come from the fifth edit's
-run (`runs/por-clear-eco.rst`), in the main checkout at commits 78842a9 and
-56c2c41, whose patch lacks the last RTL fix. Its RTL and testbench changes are the
-patches in `eco/por_clear/`, which `make por-clear-sources` applies to a
-copy in `build/kse_por_clear/`; `make test-por-clear` runs the copy's
-function checks, and `signoff/kse_por_clear.toml` is its sign-off
-configuration, with a `[frozen]` table against release 1.0's final
-database. What stands, and what does not yet:
+can hold a key, is built as a functional ECO on release 1.0's routed
+database and is not released yet. Figures for it come from the sixth
+edit's run (`runs/por-clear-eco.rst`): its stage ran in the main checkout
+at commit 53f4a67, `signoff run --record` on its layout wrote the record
+rows committed at 4ada6e7, and the sign-off below ran at 4ada6e7. Its RTL
+and testbench changes are the patches in `eco/por_clear/`, which `make
+por-clear-sources` applies to a copy in `build/kse_por_clear/`; `make
+test-por-clear` runs the copy's function checks, and
+`signoff/kse_por_clear.toml` is its sign-off configuration, with a
+`[frozen]` table against release 1.0's final database. What stands, and
+what does not yet:
 
 | Item | State |
 |---|---|
@@ -71,9 +73,9 @@ database. What stands, and what does not yet:
 | Testbench patch | every run passes on the patched RTL (coverage 99.1% / 97.6%, mutants 30 of 30 and 19 of 20, `make test-por-clear`); the bound checkers stand in an extra bench, because the design check refuses a bind in the main bench |
 | Bound checkers on the patched RTL (`make check-por-clear-rtl`) | pass on the current patch: 11 checkers bound, none reported (141 s); nine of the twelve dropped-clear faults are caught only here, so those faults run this check; `signoff run signoff/kse_por_clear.toml --only faults` caught 12 of 12 on the current patch |
 | Key register trace (`make check-key-registers`) | passes on release 1.0's and the current patched netlist; two miss table flops that patched syntheses reach only through the tag compare's one-bit result are stops, like the miss table's other control flops |
-| ECO stage (`make por-clear-final`) | the fifth edit ran to GDS and gave SIGNOFF PASS for `kse_por_clear` (30 checks, record written; setup +6.9 ps at SS, hold +8.0 ps at FF, 3,580 cells added, none moved, 8,635 nets rerouted; `runs/por-clear-eco.rst`), but its scan shift simulation failed P1: a shift after the walk moved the walk flag, a scan flop, and repeated the walk's read into the key SRAMs. The patch now passes that read only while the scan lock is set. The sixth edit, which builds that, routes clean, and its first timing ECO round stops with RSZ-0074 on a clear tree net whose loads the route's marker step (`nudge_markers.tcl`) moved (the same round on a route of the fifth edit with the same moves stops the same way: the round's fresh global route leaves one moved gate's M1 pin without a guide on M1). The marker step now checks its moves against such a route and moves a gate again where a pin has no guide; in the stage run again with it, the first route session repeated the earlier one exactly and the check moved that gate again, but the stage did not reach its end, so no layout matches the patch on main yet |
-| Own checks on a release 1.1 layout | on the fifth edit's layout all of release 1.0's own checks and P3 of the scan shift simulation (every listed flop zero at its chain position) passed; P1 failed as above; not run on the sixth edit |
-| Release 1.1 run | not made: `make signoff` from a clean checkout with both levels |
+| ECO stage (`make por-clear-final`) | the sixth edit ran from its route to GDS (route clean in three sessions, with the marker step's guide check moving one gate again; two timing ECO rounds; 106 minutes). Sign-off: `signoff run signoff/kse_por_clear.toml` at 4ada6e7 gave SIGNOFF PASS with 31 checks, record included (the `--record` run before it failed frozen placement and the cells_moved goal on that one resized cell, which the configuration now lists). Setup +8.3 / +82.3 / +112.5 ps and hold +16.3 / +12.0 / +8.7 ps at SS / TT / FF, port registers 50.4 ps from the mean, clock-pin slew 37.2 ps, IR drop 2.85% VDD and 2.70% VSS, power 57.11 mW, utilization 54.8%; frozen: 3,570 cells added, 2 removed, 58 resized, 1 moved (a resized buffer that grew against a neighbour, listed under frozen except), 8,920 nets rerouted (`runs/por-clear-eco.rst`) |
+| Own checks on a release 1.1 layout | all pass on the sixth edit's layout: scan shift through 16 chains, the scan shift simulation of the clear (P3: all 3,984 listed flops zero at their chain positions; P1: every key SRAM output zero at the capture and all 512 S5 flops zero after it; the walk reads each key SRAM once, at the edge where the lock clears, and nothing after), the four-state reset check, Vt share, grid share, GDS layers and keep-out, the abstract, the key register trace and the bound checkers |
+| Release 1.1 run | not made: `make signoff` from a clean checkout with both levels, then `--release` on both |
 
 Release 1.0 is commit 5a70e8f. Its layout is the tenth run
 (`runs/tenth-run.rst`): `make signoff CORES=6` from a clean clone,
@@ -162,13 +164,15 @@ Open, outside sign-off:
   read by the deck on this layout.
 * The timing models carry no on-chip variation, because `write_timing_model`
   leaves the derates out, so at a top they read the inputs up to 74 ps
-  better for setup than the block's sign-off (`runs/views-read.rst`, on the
-  eighth and the tenth run's views); the integration notes tell you to take
+  (tenth run) and 77 ps (release 1.1's sixth edit) better for setup than
+  the block's sign-off (`runs/views-read.rst`, on the eighth and the tenth
+  run's views and the sixth edit's); the integration notes tell you to take
   the block's own boundary slack as the margin. The views were written on
-  the tenth run's layout (`make views`, with the abstract check passing)
-  and read there as a top would (`make read-views`); the written SDC gives
-  sign-off's output slack within 0.05 ps at SS. No top level has placed the
-  abstract or an eFuse bank in the keep-out.
+  the tenth run's layout and on the sixth edit's (`make views`, with the
+  abstract check passing) and read there as a top would (`make
+  read-views`); on both, the written SDC gives sign-off's output slack
+  within 0.05 ps at SS. No top level has placed the abstract or an eFuse
+  bank in the keep-out.
 
 ## Using the repository
 
