@@ -27,14 +27,16 @@ early: build/kse/5_place.odb
 # step always runs; the target fails if any fails. Release 1.0's sign-off and
 # own checks run beside the ECO stage, which reads only release 1.0's final
 # database; each side's output is prefixed with its level and kept in
-# build/logs.
+# build/logs. The ECO side also builds the patched copy and its synthesis,
+# which the ECO stage does not read but its sign-off does (files.synth and
+# the copy's bench).
 signoff: final
 	@mkdir -p build/logs; status=0; \
 	( set -o pipefail; \
 	  { rc=0; signoff run $(SIGNOFF_CONFIG) -j $(CORES) --out build/signoff/full || rc=1; \
 	    $(MAKE) --no-print-directory -k check-own || rc=1; exit $$rc; } 2>&1 | \
 	  tee build/logs/signoff_kse.log | sed -u 's/^/[kse] /' ) & kse_job=$$!; \
-	( set -o pipefail; $(MAKE) --no-print-directory por-clear-final 2>&1 | \
+	( set -o pipefail; $(MAKE) --no-print-directory por-clear-synth por-clear-final 2>&1 | \
 	  tee build/logs/por_clear_final.log | sed -u 's/^/[kse_por_clear] /' ) & eco_job=$$!; \
 	wait $$kse_job || status=1; \
 	wait $$eco_job || status=1; \
