@@ -57,6 +57,15 @@ gives its own routed layout. This one left one router marker, at the
 west tag SRAM spot of ``runs/seventh-run.rst``, where the sixth run left
 two.
 
+Later rebuilds do not bear out the general statement above. A clean
+rebuild of release 1.0 at e976c57 on another machine gave the tenth run's
+figures to the tenth of a ps, and a clean clone at 4df3f4f on this machine,
+at the pinned thread counts, printed the tenth run's marker count after
+each of the detailed router's 54 iterations and wrote a final DEF and
+netlist equal to the tenth run's (the Teramo-KSE README, Status). The difference
+seen here began in the globally routed database, ahead of the detailed
+router, and its cause was not found.
+
 ECO
 ---
 

@@ -389,6 +389,14 @@ typical only, so the timing and power figures are estimates. The worst
 setup path is release 1.0's, from ``rst_por_n`` into the clock gate of H,
 and the worst hold path is the copy's D input from the reset pin.
 
+Sign-off's DRC deck reads a draw of 59 of the die's 294 windows. Four more
+draws on the sixth edit's layout (``signoff run signoff/kse_por_clear.toml
+--only drc --seed N`` for N = 21 to 24, each in its own folder) passed,
+each with 0 violations of the judged rules. Counted by the lower-left
+corner of each window's M3 shapes, the five draws together read 131
+distinct windows of the 294; the rest of the die has not been read by the
+deck on this layout.
+
 Picture of the final layout: ``por-clear-sixth-edit.png`` (written by
 ``flow/layout_image.py`` from its DEF); at this scale it shows release 1.0's
 layout, since the new cells stand among the old ones.
@@ -429,6 +437,33 @@ views and the abstract written from it first) all passed:
   free, 109 VDD and 113 VSS ports, every supply pin a feed point);
 * the key register trace on the patched netlist, and the bound checkers
   on the patched RTL (11 checkers bound, none reported, 124 s).
+
+A trial of the release run
+--------------------------
+
+``make signoff CORES=6`` ran in a clean clone at commit 4df3f4f on this
+machine, with ``build/`` empty, beside the sign-off work above:
+
+* Release 1.0's layout was rebuilt in about two hours (synthesis to GDS,
+  00:56 to 02:56). The detailed router printed the tenth run's marker count
+  after each of its 54 iterations, and the final DEF and netlist equal the
+  tenth run's. ``kse``'s sign-off gave SIGNOFF PASS with 28 checks (lock
+  not applicable, because the clone stood outside the project's folder),
+  and every own check passed, beside the ECO stage.
+* The ECO stage's slack report and edited database equal the sixth edit's
+  byte for byte. The patched synthesis, built in the clone with ``make
+  por-clear-synth`` while the trial ran (see below), differs from the
+  sixth edit's only in its ``src`` attributes, which hold the folder's
+  path. Its detailed route printed the sixth edit's marker counts after
+  each of its 51 iterations over three sessions, with the same cells moved
+  by the marker step and the guide check, its extracted SPEF equals the
+  sixth edit's (the date aside), and its first timing ECO round printed the
+  sixth edit's 21 summary lines.
+* The recipe did not build the patched copy or its synthesis, which the
+  ECO stage does not read and ``kse_por_clear``'s sign-off does; ``make
+  signoff`` now builds them on the ECO side (commit e84a14b).
+* The trial was stopped before its ECO stage ended, so that this work
+  could land within its session.
 
 Where it stands
 ---------------

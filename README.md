@@ -75,7 +75,7 @@ what does not yet:
 | Key register trace (`make check-key-registers`) | passes on release 1.0's and the current patched netlist; two miss table flops that patched syntheses reach only through the tag compare's one-bit result are stops, like the miss table's other control flops |
 | ECO stage (`make por-clear-final`) | the sixth edit ran from its route to GDS (route clean in three sessions, with the marker step's guide check moving one gate again; two timing ECO rounds; 106 minutes). Sign-off: `signoff run signoff/kse_por_clear.toml` at 4ada6e7 gave SIGNOFF PASS with 31 checks, record included (the `--record` run before it failed frozen placement and the cells_moved goal on that one resized cell, which the configuration now lists). Setup +8.3 / +82.3 / +112.5 ps and hold +16.3 / +12.0 / +8.7 ps at SS / TT / FF, port registers 50.4 ps from the mean, clock-pin slew 37.2 ps, IR drop 2.85% VDD and 2.70% VSS, power 57.11 mW, utilization 54.8%; frozen: 3,570 cells added, 2 removed, 58 resized, 1 moved (a resized buffer that grew against a neighbour, listed under frozen except), 8,920 nets rerouted (`runs/por-clear-eco.rst`) |
 | Own checks on a release 1.1 layout | all pass on the sixth edit's layout: scan shift through 16 chains, the scan shift simulation of the clear (P3: all 3,984 listed flops zero at their chain positions; P1: every key SRAM output zero at the capture and all 512 S5 flops zero after it; the walk reads each key SRAM once, at the edge where the lock clears, and nothing after), the four-state reset check, Vt share, grid share, GDS layers and keep-out, the abstract, the key register trace and the bound checkers |
-| Release 1.1 run | not made: `make signoff` from a clean checkout with both levels, then `--release` on both |
+| Release 1.1 run | not made: `make signoff` from a clean checkout with both levels, then `--release` on both. Before it, `signoff run signoff/kse_por_clear.toml --release` on the sixth edit's layout at e84a14b gave SIGNOFF PASS with 31 checks, record included. A trial of `make signoff CORES=6` from a clean clone at 4df3f4f, with `build/` empty, rebuilt release 1.0's layout in two hours with a final DEF and netlist equal to the tenth run's, gave SIGNOFF PASS for `kse` (28 checks; lock not applicable outside the project's folder) with every own check passing, and its ECO stage wrote an edited database equal byte for byte to the sixth edit's and repeated the sixth edit's route sessions exactly (the same marker counts after all 51 router iterations, the same moves, an equal SPEF) and its first timing ECO round. It also showed that the recipe did not build the patched copy's synthesis, which `kse_por_clear`'s sign-off reads (mended at e84a14b). It was stopped before its ECO stage ended, so the run stays to be made; on this machine it takes about five hours (by the trial: two for release 1.0, two for the ECO stage beside its sign-off, then the second sign-off and own checks) |
 
 Release 1.0 is commit 5a70e8f. Its layout is the tenth run
 (`runs/tenth-run.rst`): `make signoff CORES=6` from a clean clone,
@@ -149,9 +149,11 @@ Open, outside sign-off:
   (`runs/seventh-run.rst`).
 * A clean rebuild of release 1.0 at e976c57 on another machine (281 minutes
   on 15 cores) gave the tenth run's figures to the tenth of a ps, with the
-  same 12 early port registers in its ECO, so the earlier statement that
-  detailed routing does not repeat does not hold for that rebuild. It is to
-  be checked again on release 1.1's own run.
+  same 12 early port registers in its ECO, and the trial above, on this
+  machine, gave a final DEF equal to the tenth run's, so the earlier
+  statement that detailed routing does not repeat does not hold: at the
+  pinned thread counts the flow repeats. It is to be checked again on
+  release 1.1's own run.
 * Icarus cannot elaborate one legal construct of `rtl/kse_lookup.sv`, so the
   four-state reset check runs on the synthesised netlist.
 * The locked limits' `macro_mw` (5.0 and 0.6 mW) is added by sign-off to
@@ -161,7 +163,9 @@ Open, outside sign-off:
   pending row can stand for it.
 * Sign-off's DRC deck reads a draw of 59 of the die's 294 windows; the
   default draw passes on the tenth run, and the rest of the die has not been
-  read by the deck on this layout.
+  read by the deck on that layout. On the sixth edit's layout of release
+  1.1 the default draw and four more (seeds 21 to 24) passed, together
+  reading 131 distinct windows of the 294 (`runs/por-clear-eco.rst`).
 * The timing models carry no on-chip variation, because `write_timing_model`
   leaves the derates out, so at a top they read the inputs up to 74 ps
   (tenth run) and 77 ps (release 1.1's sixth edit) better for setup than
