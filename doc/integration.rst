@@ -9,6 +9,36 @@ it on the chip, connect its clocks, resets and supplies, and bring it up. The
 ports, the register map and every rule of behaviour are in the Teramo-KSE
 interface.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 is a functional ECO on release 1.0's layout. For a chip that
+integrates release 1.0:
+
+* Ports: none changed. Names, directions, widths, pin order and pin places,
+  the outline, the keep-out and the supply pins are release 1.0's, which the
+  sign-off's frozen check holds against release 1.0's final database.
+  Replace the GDS, the abstract, the netlist, the SPEF and the timing models
+  with release 1.1's; the SDC reads as before.
+* Reset sequence: no minimum length changed. ``rst_por_n`` now also clears
+  every data register that can hold a key, through a registered copy, from
+  the second ``clk`` edge of the reset (see Resets and power-up, below).
+  After the 256-cycle walk, all four key SRAMs are read once, in walk cycle
+  256, and the scan lock clears at the edge that ends that cycle, one edge
+  later than in release 1.0. A tester therefore raises ``scan_en`` from
+  cycle 265 after the rise of ``rst_por_n``, not 264 (see Tester sequence,
+  below). The first cycle in which the engine can take the internal key is
+  cycle 256, as before. A power-on reset of a running device now leaves no
+  key material that a shift after the walk could read, so ``rst_por_n`` may
+  also be asserted on a running device to clear every key.
+* Behaviour at the ports: ``xts_rsp_key`` reads zero from the second edge
+  of ``rst_por_n`` until the next response, where release 1.0 kept the
+  last key served. The Teramo-KSE interface (Power-on clear) lists no other
+  difference at the ports beyond the lock's edge above.
+* Timing at the boundary: the timing models are written from release
+  1.1's layout, and the block's own slack at each port is its sign-off's;
+  take that as the margin, as before (see Using the timing models).
+
 Clocks
 ------
 
@@ -166,7 +196,9 @@ The three resets are synchronous and active low. Drive ``rst_n`` and
      - ``clk``
      - 4 ``clk`` cycles (2 ``clk_cfg`` periods)
      - The DRAM interconnect, as with ``rst_n``, because the engine is reset
-       by both. Assert it only at power-up or from the tester.
+       by both. Assert it at power-up, from the tester, or to clear every
+       key from a running device; the key manager then delivers a new
+       internal key (below).
    * - ``rst_n``
      - ``clk``
      - 4 ``clk`` cycles (2 ``clk_cfg`` periods)

@@ -219,6 +219,16 @@ typical-only timing view are estimates.
      - 0
      - 54.8%
      - ``por-clear-eco.rst``
+   * - release 1.1 run
+     - 06dc02d (release 1.0 and the release 1.1 patch)
+     - ``make signoff CORES=6`` in a clean clone, uninterrupted, 311 minutes: ``kse`` rebuilt with the tenth run's final DEF, SIGNOFF PASS with 29 checks; the ECO rebuilt the sixth edit's final DEF, ``kse_por_clear`` SIGNOFF PASS with 31 checks; every own check passed on both; ``--release`` passed on both
+     - +8.3
+     - 0
+     - +16.3 (SS), +8.7 (FF)
+     - 0
+     - 0
+     - 54.8%
+     - ``release-1.1.rst``
 
 Records of work on a finished layout, outside the table:
 

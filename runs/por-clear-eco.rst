@@ -389,13 +389,21 @@ typical only, so the timing and power figures are estimates. The worst
 setup path is release 1.0's, from ``rst_por_n`` into the clock gate of H,
 and the worst hold path is the copy's D input from the reset pin.
 
-Sign-off's DRC deck reads a draw of 59 of the die's 294 windows. Four more
+Sign-off's DRC deck reads a draw of 59 of the die's 294 windows. More
 draws on the sixth edit's layout (``signoff run signoff/kse_por_clear.toml
---only drc --seed N`` for N = 21 to 24, each in its own folder) passed,
-each with 0 violations of the judged rules. Counted by the lower-left
-corner of each window's M3 shapes, the five draws together read 131
-distinct windows of the 294; the rest of the die has not been read by the
-deck on this layout.
+--only drc --seed N`` for N = 21 to 40, each in its own folder) all passed,
+each with 0 violations of the judged rules.
+``scripts/drc_windows_read`` finds each window file's square (the one of
+the 21 x 14 grid that the most of its shapes touch) and counts the
+distinct squares: the default draw and these 20 together read 224
+of the 294 windows. An earlier count of the first five draws, by the
+lower-left corner of each window's M3 shapes, gave 131; it merged windows
+whose M3 wires reach beyond them, and the script gives 155 for those five.
+Of the 70 windows not read, 27 lie mostly over an SRAM, 4 mostly
+in the keep-out, 16 along the die's edges and 23 among the logic, most
+of them in the north-west quarter; the draw favours windows with more
+wires. The deck has not read them on this layout, which the release 1.1
+run's final DEF equals (``release-1.1.rst``).
 
 Picture of the final layout: ``por-clear-sixth-edit.png`` (written by
 ``flow/layout_image.py`` from its DEF); at this scale it shows release 1.0's
@@ -468,8 +476,7 @@ machine, with ``build/`` empty, beside the sign-off work above:
 Where it stands
 ---------------
 
-The sixth edit, the patch on main, has a finished layout that is signed
-off and passes every own check (above). Release 1.1 is not made yet: that
-is ``make signoff`` from a clean checkout, in which both levels must give
-SIGNOFF PASS with their record checks and the own checks must pass on both
-layouts, then ``--release`` on both.
+The sixth edit is release 1.1's layout. The release 1.1 run
+(``release-1.1.rst``) rebuilt it from a clean clone with an equal final
+DEF, gave SIGNOFF PASS for both levels with their record checks, passed
+every own check on both layouts, and ``--release`` passed on both.

@@ -10,72 +10,114 @@ failed tag check never fills a slot. The block `kse` is built flat on ASAP7
 cut to seven metals (M1 to M7) at 850 MHz, with four 256x128 key SRAMs and
 four 64x21 tag SRAMs.
 
-![Final layout, tenth run](runs/final.png)
+![Final layout of release 1.1](runs/por-clear-sixth-edit.png)
 
-The picture is the final layout of the tenth run (key SRAMs in the middle,
-tag SRAMs at the south-west, the eFuse keep-out at the north-east corner).
-It is release 1.0: `signoff run signoff/kse.toml` gives SIGNOFF PASS on it
-(see Status for what stays open outside sign-off).
+The picture is the final layout of release 1.1 (key SRAMs in the middle,
+tag SRAMs at the south-west, the eFuse keep-out at the north-east corner),
+drawn by `flow/layout_image.py` from the sixth edit's final DEF, which the
+release 1.1 run's equals. Release 1.1 is release 1.0's layout with a
+power-on clear of every register that can hold a key, added as a
+functional ECO on its routed database; `signoff run` gives SIGNOFF PASS on
+both (see Status for what stays open outside sign-off).
 
 ## Targets and results
 
-Figures come from the tenth run (`runs/tenth-run.rst`): `make signoff` from
-a clean clone, every stage rebuilt from committed files, then
-`signoff run --record` in the main checkout at commit cbc2ee0 on its
-layout. Timing and power figures rest on the SRAMs' typical-only view and
+Release 1.1's figures come from the release 1.1 run (`runs/release-1.1.rst`):
+`make signoff CORES=6` in a clean clone at commit 06dc02d, with `build/`
+empty, which rebuilt release 1.0's layout (`kse`), ran the ECO on it
+(`kse_por_clear`) and signed off both, every stage from committed files.
+Release 1.0's figures come from the tenth run (`runs/tenth-run.rst`), which
+the release 1.1 run rebuilt with an equal final DEF, netlist and sign-off
+figures. Timing and power figures rest on the SRAMs' typical-only view and
 are estimates.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1176 ps, setup WNS >= 0 | +8.3 ps (`rst_por_n` to the clock gate of H); TT +91.5, FF +118.9 | tenth run, sign-off |
-| Hold at SS / TT / FF | >= 0 | +26.7 / +15.3 / +7.7 ps | tenth run, sign-off |
-| Port registers from the mean arrival | at most 58.8 ps | 51.5 ps at SS (none over) | tenth run, sign-off |
-| Liberty slew and capacitance | each pin's Liberty limit | no pin over; worst 287.3 ps (limit 320 ps) and 17.3 fF (limit 23.04 fF) | tenth run, sign-off |
-| Clock-pin slew at TT | at most 60 ps | 37.2 ps | tenth run, sign-off |
-| Hit throughput | 1000 keys per 1000 cycles | 1000 | bench test=workload |
-| Hit latency | at most 6 cycles | 6 | bench test=workload |
-| GHASH digit | 4 to 16 | 16 | bench test=workload |
-| Wrap / unwrap | at most 64 + 768 / 16 = 112 cycles | 93 / 91 | bench test=workload |
-| Cells at synthesis | about 48,000 | 47,261 (7,779 flops, 28 clock gates) | `make synth`, tenth run |
-| SLVT share | at most 35% of instances | 9.5% of logic cells | `make check-vt-share`, tenth run |
-| Die | about 3:2, fixed at RTL freeze (27,975 to 27,976 um2) | 204.768 x 136.620 um (1.50), 27,975.4 um2 | tenth run, sign-off |
-| Grid share of M6 / M7 tracks | at most 25% each | 24.2% / 24.4% | `make check-grid-share`, tenth run |
-| Static IR drop per rail | at most 3% | VDD 2.84%, VSS 2.69% | tenth run, sign-off (`doc/grid_and_ir.rst`) |
-| Power | none | 56.7 mW | tenth run, sign-off |
-| Layers | nothing on V7, M8, V8, M9 | none | `make check-gds-layers`, tenth run |
-| Keep-out 24 x 20 um, north-east | empty on every layer | empty in the GDS and the abstract | `make check-gds-layers` and `make check-abstract`, tenth run |
-| Router markers | none | none | tenth run, sign-off |
-| Scan lock | every `scan_out` low while locked | low through a full 530-cycle shift with the key held | `make check-scan-shift`, tenth run |
-| Coverage | 90% of lines and branches | 99.1% / 97.6% | tenth run, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | tenth run, sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, the rest not applicable (frozen, antenna, rebuilt, levels, faults, and record on the run that wrote it) | tenth run, `--record` at cbc2ee0; `--release` at 5a70e8f: SIGNOFF PASS with 29 checks, record included |
+| Target | Limit | Release 1.1 (`kse_por_clear`) | Release 1.0 (`kse`) | Run |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 1176 ps, setup WNS >= 0 | +8.3 ps (`rst_por_n` to the clock gate of H); TT +82.3, FF +112.5 | +8.3 ps (the same path); TT +91.5, FF +118.9 | sign-off |
+| Hold at SS / TT / FF | >= 0 | +16.3 / +12.0 / +8.7 ps | +26.7 / +15.3 / +7.7 ps | sign-off |
+| Port registers from the mean arrival | at most 58.8 ps | 50.4 ps at SS (none over) | 51.5 ps | sign-off |
+| Liberty slew and capacitance | each pin's Liberty limit | no pin over; worst 291.2 ps (limit 320 ps) and 17.3 fF (limit 23.04 fF) | no pin over; worst 287.3 ps and 17.3 fF | sign-off |
+| Clock-pin slew at TT | at most 60 ps | 37.2 ps | 37.2 ps | sign-off |
+| Hit throughput | 1000 keys per 1000 cycles | 1000 | 1000 | bench test=workload |
+| Hit latency | at most 6 cycles | 6 | 6 | bench test=workload |
+| GHASH digit | 4 to 16 | 16 | 16 | bench test=workload |
+| Wrap / unwrap | at most 64 + 768 / 16 = 112 cycles | 93 / 91 | 93 / 91 | bench test=workload |
+| Cells at synthesis | about 48,000 | 49,354 (7,781 flops, 28 clock gates), the patched copy | 47,261 (7,779 flops, 28 clock gates) | `make por-clear-synth`, `make synth` |
+| SLVT share | at most 35% of instances | 9.0% of logic cells | 9.5% | `make check-vt-share` |
+| Die | about 3:2, fixed at RTL freeze (27,975 to 27,976 um2) | 204.768 x 136.620 um (1.50), 27,975.4 um2, unchanged by the ECO | the same | sign-off |
+| ECO footprint | `kse_por_clear`'s goals: at most 3,984 cells added, 1 moved, 12,000 nets rerouted | 3,570 added, 2 removed, 58 resized, 1 moved, 8,920 nets rerouted; ports, pins, pin order, outline and clock tree unchanged | - | sign-off, frozen and goals |
+| Grid share of M6 / M7 tracks | at most 25% each | 24.2% / 24.4% | 24.2% / 24.4% | `make check-grid-share` |
+| Static IR drop per rail | at most 3% | VDD 2.85%, VSS 2.70% | VDD 2.84%, VSS 2.69% | sign-off (`doc/grid_and_ir.rst`) |
+| Power | none | 57.1 mW | 56.7 mW | sign-off |
+| Utilization | none | 54.8% | 53.6% | sign-off |
+| Layers | nothing on V7, M8, V8, M9 | none | none | `make check-gds-layers` |
+| Keep-out 24 x 20 um, north-east | empty on every layer | empty in the GDS and the abstract | the same | `make check-gds-layers` and `make check-abstract` |
+| Router markers | none | none | none | sign-off |
+| Scan lock | every `scan_out` low while locked | low through a full 530-cycle shift with the key held | the same | `make check-scan-shift` |
+| Power-on clear (S6) | no key word at any `scan_out` after a power-on reset in mid-traffic, the walk and a shift | none: all 3,984 listed flops zero at their chain positions, every key SRAM output zero at the capture | not met: a shift after the walk reads the last keys | `make check-own-por-clear` (scan shift simulation of the clear) |
+| Coverage | 90% of lines and branches | 99.1% / 97.6% | 99.1% / 97.6% | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 31 checks pass (record included), the rest not applicable (antenna, rebuilt, levels) | SIGNOFF PASS: 29 checks pass (record included), the rest not applicable (frozen, antenna, rebuilt, levels, faults) | release 1.1 run; `--release` at 06dc02d on both |
 
 ## Status
 
-Release 1.1, which closes S6 with a power-on clear of every register that
-can hold a key, is built as a functional ECO on release 1.0's routed
-database and is not released yet. Figures for it come from the sixth
-edit's run (`runs/por-clear-eco.rst`): its stage ran in the main checkout
-at commit 53f4a67, `signoff run --record` on its layout wrote the record
-rows committed at 4ada6e7, and the sign-off below ran at 4ada6e7. Its RTL
-and testbench changes are the patches in `eco/por_clear/`, which `make
-por-clear-sources` applies to a copy in `build/kse_por_clear/`; `make
-test-por-clear` runs the copy's function checks, and
-`signoff/kse_por_clear.toml` is its sign-off configuration, with a
-`[frozen]` table against release 1.0's final database. What stands, and
-what does not yet:
+Release 1.1 is the commit that adds `runs/release-1.1.rst` (tag v1.1 in this repository). It closes S6: a power-on reset of a running
+device now clears every data register that can hold a key, and the walk
+ends with a read of a zeroed row in all four key SRAMs at the edge where
+the scan lock clears, so a shift after the walk reads no key. It is a
+functional ECO on release 1.0's routed database, by the ECO stage in
+`eco/por_clear/` (`runs/por-clear-eco.rst`), with `signoff/kse_por_clear.toml`
+holding release 1.0's ports, pins, pin order, outline, placement and clock
+tree as its `[frozen]` table. Release 1.0's RTL, testbench, flow scripts
+and `signoff/kse.toml` are unchanged; the patches in `eco/por_clear/` are
+applied by `make por-clear-sources` to a copy in `build/kse_por_clear/`.
 
-| Item | State |
-|---|---|
-| Specification (`doc/spec.rst`, Power-on clear; `doc/interface.rst`, Resets and Power-on walk) and reference model | written for release 1.1: 3,984 flops cleared from the second edge of `rst_por_n` through a registered copy, the compare groups loaded only with `ikey_valid`, every key SRAM read once in the cycle after the 256-cycle walk with the lock clearing at that edge, and that read passed to the SRAMs only while the lock is set |
-| Design review (`doc/design_review.rst`) | S6 closed by P1 to P4, each with what covers it |
-| RTL patch, synthesis of the copy | 49,354 cells, 7,781 flops (`make por-clear-synth`) |
-| Testbench patch | every run passes on the patched RTL (coverage 99.1% / 97.6%, mutants 30 of 30 and 19 of 20, `make test-por-clear`); the bound checkers stand in an extra bench, because the design check refuses a bind in the main bench |
-| Bound checkers on the patched RTL (`make check-por-clear-rtl`) | pass on the current patch: 11 checkers bound, none reported (141 s); nine of the twelve dropped-clear faults are caught only here, so those faults run this check; `signoff run signoff/kse_por_clear.toml --only faults` caught 12 of 12 on the current patch |
-| Key register trace (`make check-key-registers`) | passes on release 1.0's and the current patched netlist; two miss table flops that patched syntheses reach only through the tag compare's one-bit result are stops, like the miss table's other control flops |
-| ECO stage (`make por-clear-final`) | the sixth edit ran from its route to GDS (route clean in three sessions, with the marker step's guide check moving one gate again; two timing ECO rounds; 106 minutes). Sign-off: `signoff run signoff/kse_por_clear.toml` at 4ada6e7 gave SIGNOFF PASS with 31 checks, record included (the `--record` run before it failed frozen placement and the cells_moved goal on that one resized cell, which the configuration now lists). Setup +8.3 / +82.3 / +112.5 ps and hold +16.3 / +12.0 / +8.7 ps at SS / TT / FF, port registers 50.4 ps from the mean, clock-pin slew 37.2 ps, IR drop 2.85% VDD and 2.70% VSS, power 57.11 mW, utilization 54.8%; frozen: 3,570 cells added, 2 removed, 58 resized, 1 moved (a resized buffer that grew against a neighbour, listed under frozen except), 8,920 nets rerouted (`runs/por-clear-eco.rst`) |
-| Own checks on a release 1.1 layout | all pass on the sixth edit's layout: scan shift through 16 chains, the scan shift simulation of the clear (P3: all 3,984 listed flops zero at their chain positions; P1: every key SRAM output zero at the capture and all 512 S5 flops zero after it; the walk reads each key SRAM once, at the edge where the lock clears, and nothing after), the four-state reset check, Vt share, grid share, GDS layers and keep-out, the abstract, the key register trace and the bound checkers |
-| Release 1.1 run | not made: `make signoff` from a clean checkout with both levels, then `--release` on both. Before it, `signoff run signoff/kse_por_clear.toml --release` on the sixth edit's layout at e84a14b gave SIGNOFF PASS with 31 checks, record included. A trial of `make signoff CORES=6` from a clean clone at 4df3f4f, with `build/` empty, rebuilt release 1.0's layout in two hours with a final DEF and netlist equal to the tenth run's, gave SIGNOFF PASS for `kse` (28 checks; lock not applicable outside the project's folder) with every own check passing, and its ECO stage wrote an edited database equal byte for byte to the sixth edit's and repeated the sixth edit's route sessions exactly (the same marker counts after all 51 router iterations, the same moves, an equal SPEF) and its first timing ECO round. It also showed that the recipe did not build the patched copy's synthesis, which `kse_por_clear`'s sign-off reads (mended at e84a14b). It was stopped before its ECO stage ended, so the run stays to be made; on this machine it takes about five hours (by the trial: two for release 1.0, two for the ECO stage beside its sign-off, then the second sign-off and own checks) |
+Its layouts are the release 1.1 run (`runs/release-1.1.rst`): `make signoff
+CORES=6` in a clean clone beside the project's folder at commit 06dc02d, with
+`build/` empty, uninterrupted, in 311 minutes. In that one run:
+
+* `kse` (release 1.0's layout, rebuilt): SIGNOFF PASS with 29 checks, record
+  21 of 21, and every own check passing. Its final DEF, netlist and
+  sign-off figures equal the tenth run's, and every router iteration
+  repeated, so at the pinned thread counts the flow repeats.
+* `kse_por_clear` (release 1.1's layout): the ECO stage rebuilt the sixth
+  edit's layout (the same edit, route sessions and timing ECO rounds, an
+  equal final DEF), SIGNOFF PASS with 31 checks, record included, and every
+  own check passing, the scan shift simulation of the clear included.
+
+`signoff run --release` then passed on both in the clone at 06dc02d:
+`kse` SIGNOFF PASS with 29 checks, `kse_por_clear` SIGNOFF PASS with 31.
+The release commit differs from 06dc02d only in documents and
+`scripts/drc_windows_read`, which no stage or check reads. `make views` wrote the hand-off views of the 1.1 layout with the
+abstract check passing, and `make read-views` read them as a top would
+(`runs/views-read.rst`).
+
+The review cases of the power-on clear, each with what covers it and its
+result in the release 1.1 run:
+
+| Case | Covered by | Result |
+|---|---|---|
+| S6, a power-on reset of a running device leaves key material that a shift after the walk reads | scan shift simulation on the ECO's netlist (`make check-own-por-clear`): a power-on reset at its minimum length in mid-traffic (a hit held on `xts_rsp_key`, a spill and a reload in flight, an INSTALL between beats, the AES unit mid-round, GHASH mid-block), the walk, the tester's sequence and a full shift, and a locked shift; bench test=resets and test=scan_secret on the patched RTL | pass: no key word at any `scan_out` |
+| P1, the key SRAMs' outputs keep their last read | the walk's read of all four key SRAMs in the cycle after the walk, with the lock clearing at that edge; SRAM models that hold their last read in the scan shift simulation, then a capture into S5 and a shift | pass: every key SRAM output zero at the capture, all 512 S5 flops zero after it; each key SRAM read once, at the edge where the lock clears, and no access after it |
+| P2, key bits held on a port with its valid low | the compare groups load only with `ikey_valid`; the scan shift simulation holds key words on `ikey_key`, `cmd_data` and `dram_rdata` with their valids low through the walk, then shifts | pass: no key bit at any `scan_out` |
+| P3, a listed register that the clear misses | bound checkers on the patched RTL (`make check-por-clear-rtl`: every listed register zero in the cycle after `rst_por_n` rises), the scan shift simulation (zero at each listed flop's chain position), and twelve dropped-clear faults (`signoff run signoff/kse_por_clear.toml --only faults`) | pass: 11 checkers bound, none reported; all 3,984 listed flops zero at their chain positions; 12 of 12 faults caught |
+| P4, the clear's test enable and its timing | the registered copy holds the clock gates open at the test enable (internal scan enable OR the copy); sign-off timing in `func` and `shift` at SS, TT and FF | pass: setup +8.3 ps and hold +8.7 ps worst over the corners, the copy's own D input the worst hold path |
+
+Open, outside sign-off:
+
+* One control mutant survives: the `clk_cfg` copy of the lock held at 1. It
+  only masks `scan_out[15]`, whose chain input the RTL ties low, so no port
+  of the RTL can show it; the scan shift simulation's selftest with the lock
+  removed shows the masks at work in the netlist.
+* The margins are thin: setup +8.3 ps at SS on both releases; hold +8.7 ps
+  at FF on release 1.1 (+7.7 ps on release 1.0).
+* Sign-off's DRC deck reads a draw of 59 of the die's 294 windows. On
+  release 1.1's layout the default draw and 20 more draws (seeds 21 to 40)
+  passed, together reading 224 distinct windows of the 294, counted by
+  `scripts/drc_windows_read`. Of the 70 not read, 27 lie mostly over an
+  SRAM, 4 in the keep-out, 16 on the die's edge and 23 among the logic,
+  most in the north-west quarter; the deck has not read them. On release
+  1.0's layout only the default draw was read (`runs/por-clear-eco.rst`).
 
 Release 1.0 is commit 5a70e8f. Its layout is the tenth run
 (`runs/tenth-run.rst`): `make signoff CORES=6` from a clean clone,
@@ -127,19 +169,8 @@ shift through all 16 chains with the tester's sequence and a locked shift,
 the four-state reset check with `rst_por_n`, the Vt share, the grid share,
 the GDS layers and keep-out, and the abstract's keep-out and supply pins.
 
-Open, outside sign-off:
+Also open, outside sign-off:
 
-* In release 1.0, a power-on reset of a running device clears the secret
-  registers and the SRAMs, but not the data registers that can hold a key.
-  Once the walk ends and the lock clears, a shift reads them (S6 in
-  `doc/design_review.rst`). Release 1.1 closes it and is not signed off
-  yet (above); until then `rst_por_n` must be asserted only at power-up and
-  by the tester.
-* One control mutant survives: the `clk_cfg` copy of the lock held at 1. It
-  only masks `scan_out[15]`, whose chain input the RTL ties low, so no port
-  of the RTL can show it; the scan shift simulation's selftest with the lock
-  removed shows the masks at work in the netlist.
-* The margins are thin: setup +8.3 ps at SS and hold +7.7 ps at FF.
 * The port registers' clock spread is held by the tree stage on estimates
   and mended in the ECO with a clock buffer in front of each register more
   than 50 ps early (12 on the tenth run); the ninth run, without that step,
@@ -147,13 +178,11 @@ Open, outside sign-off:
 * The routing stage reads the SDC before it has parasitics; a trial with it
   read after the global-route estimates came out worse, so the order stays
   (`runs/seventh-run.rst`).
-* A clean rebuild of release 1.0 at e976c57 on another machine (281 minutes
-  on 15 cores) gave the tenth run's figures to the tenth of a ps, with the
-  same 12 early port registers in its ECO, and the trial above, on this
-  machine, gave a final DEF equal to the tenth run's, so the earlier
-  statement that detailed routing does not repeat does not hold: at the
-  pinned thread counts the flow repeats. It is to be checked again on
-  release 1.1's own run.
+* The release 1.1 run rebuilt release 1.0's layout with a final DEF equal
+  to the tenth run's, and the ECO with a final DEF equal to the sixth
+  edit's (`runs/release-1.1.rst`): at the pinned thread counts the flow
+  repeats. An earlier statement that detailed routing does not repeat was
+  wrong and is withdrawn.
 * Icarus cannot elaborate one legal construct of `rtl/kse_lookup.sv`, so the
   four-state reset check runs on the synthesised netlist.
 * The locked limits' `macro_mw` (5.0 and 0.6 mW) is added by sign-off to
@@ -161,11 +190,6 @@ Open, outside sign-off:
   macro in all, so the power and IR figures rest on more SRAM power than
   specified; both rails pass all the same. Nothing fails under it, so no
   pending row can stand for it.
-* Sign-off's DRC deck reads a draw of 59 of the die's 294 windows; the
-  default draw passes on the tenth run, and the rest of the die has not been
-  read by the deck on that layout. On the sixth edit's layout of release
-  1.1 the default draw and four more (seeds 21 to 24) passed, together
-  reading 131 distinct windows of the 294 (`runs/por-clear-eco.rst`).
 * The timing models carry no on-chip variation, because `write_timing_model`
   leaves the derates out, so at a top they read the inputs up to 74 ps
   (tenth run) and 77 ps (release 1.1's sixth edit) better for setup than
@@ -175,7 +199,10 @@ Open, outside sign-off:
   the tenth run's layout and on the sixth edit's (`make views`, with the
   abstract check passing) and read there as a top would (`make
   read-views`); on both, the written SDC gives sign-off's output slack
-  within 0.05 ps at SS. No top level has placed the abstract or an eFuse
+  within 0.05 ps at SS. In the release 1.1 run's clone, `make views` wrote
+  views equal to the sixth edit's (the abstract and the SS model compared
+  byte for byte, the abstract check passing) and `make read-views` gave the
+  sixth edit's summary. No top level has placed the abstract or an eFuse
   bank in the keep-out.
 
 ## Using the repository
