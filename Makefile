@@ -22,33 +22,20 @@ test-bench: platform
 early: build/kse/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --early build/kse/5_place.odb
 
-# Full sign-off from a clean build of release 1.0's layout and the power-on
-# clear ECO on it, then the project's own checks on both final layouts. Every
-# step always runs; the target fails if any fails. Release 1.0's sign-off and
-# own checks run beside the ECO stage, which reads only release 1.0's final
-# database; each side's output is prefixed with its level and kept in
-# build/logs. The ECO side also builds the patched copy and its synthesis,
-# which the ECO stage does not read but its sign-off does (files.synth and
-# the copy's bench).
+# Full sign-off from a clean build, then the project's own checks on the
+# final layout. Every step always runs; the target fails if any fails.
 signoff: final
 	@mkdir -p build/logs; status=0; \
 	( set -o pipefail; \
 	  { rc=0; signoff run $(SIGNOFF_CONFIG) -j $(CORES) --out build/signoff/full || rc=1; \
 	    $(MAKE) --no-print-directory -k check-own || rc=1; exit $$rc; } 2>&1 | \
-	  tee build/logs/signoff_kse.log | sed -u 's/^/[kse] /' ) & kse_job=$$!; \
-	( set -o pipefail; $(MAKE) --no-print-directory por-clear-synth por-clear-final 2>&1 | \
-	  tee build/logs/por_clear_final.log | sed -u 's/^/[kse_por_clear] /' ) & eco_job=$$!; \
-	wait $$kse_job || status=1; \
-	wait $$eco_job || status=1; \
-	signoff run $(POR_CONFIG) -j $(CORES) --out build/signoff/por_clear || status=1; \
-	$(MAKE) --no-print-directory -k check-own-por-clear || status=1; \
+	  tee build/logs/signoff_kse.log | sed -u 's/^/[kse] /' ) || status=1; \
 	exit $$status
 
 # Hand-off views: GDS, abstract, timing model per corner, netlist, SPEF, SDC
-# They are written from release 1.1's layout. Each timing model is written
-# in a session of its own, since a session with several corners gives every
-# model the slow clock to output.
-VIEW_SOURCE := build/kse_por_clear
+# Each timing model is written in a session of its own, since a session with
+# several corners gives every model the slow clock to output.
+VIEW_SOURCE := build/kse
 VIEW_DIR := $(VIEW_SOURCE)/views
 VIEW_INPUTS := $(VIEW_SOURCE)/6_final.odb $(VIEW_SOURCE)/6_final.spef flow/views.tcl
 VIEW_SESSION = PLATFORM_DIR=build/platform/asap7_m7 IN_DB=$(VIEW_SOURCE)/6_final.odb SPEF=$(VIEW_SOURCE)/6_final.spef \
@@ -86,19 +73,18 @@ $(VIEW_DIR)/kse.gds: $(VIEW_SOURCE)/6_final.gds $(VIEW_SOURCE)/6_final.spef
 # Read the views as a top level would, and compare them with sign-off
 .PHONY: read-views read-views-selftest
 read-views: views
-	scripts/read_views --views $(VIEW_DIR) --signoff build/signoff/por_clear --work build/views_read --jobs 3
+	scripts/read_views --views $(VIEW_DIR) --signoff build/signoff/full --work build/views_read --jobs 3
 
 # A reference pin that matches nothing must stop the SDC read
 read-views-selftest: $(VIEW_DIR)/kse.sdc
 	scripts/read_views --selftest --views $(VIEW_DIR) --work build/views_read/selftest
 
 clean:
-	rm -rf build/kse build/kse_por_clear build/platform build/signoff build/model build/checks build/checks_por_clear
+	rm -rf build/kse build/platform build/signoff build/model build/checks
 
 include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
-include eco/por_clear/por_clear.mk
 
 # Grid feed points for sign-off, regenerated after a floorplan or grid change
 power-sources: build/kse/3_pdn.odb

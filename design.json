@@ -21,7 +21,8 @@
     "rtl/kse_scan_lock.sv",
     "rtl/kse_spill_ctrl.sv",
     "rtl/kse_tag_sram.sv",
-    "rtl/kse_tag_store.sv"
+    "rtl/kse_tag_store.sv",
+    "rtl/kse_tie_pair.sv"
   ],
   "inc": [],
   "clocks": [
@@ -59,6 +60,7 @@
       "tb/models/kse_sram_fault_pkg.sv",
       "tb/kse_tb_dram.sv",
       "tb/kse_tb_axil.sv",
+      "tb/kse_tb_clear_pkg.sv",
       "tb/kse_tb.sv"
     ],
     "inc": [

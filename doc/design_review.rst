@@ -434,3 +434,81 @@ gates of the listed registers. Release 1.1 carries each fix.
        covers the D pins and the gates.
      - sign-off timing of ``kse_por_clear`` in func and shift at SS and FF
 
+
+Review of the all-layer respin
+------------------------------
+
+The plan for release 2.0 was reviewed against the requirements, the plan and
+the project's documents, flow scripts and run records, by working cases
+through operation, limits, mode changes and the budgets. Release 2.0 carries
+each fix. Cases S1 to S6 and P1 to P4 above are covered on release 2.0's RTL
+and layout by the same tests: the bench with the power-on clear checkers in
+its extra bench, the faults of ``signoff/kse.toml`` (one a listed register,
+the compare groups loading in every cycle and the walk without its read),
+the scan shift simulation of the clear (``make check-scan-clear``) and
+sign-off timing in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Q1
+     - serious
+     - The timing model writer gives one clock-to-output arc per edge, the
+       slow one, which the timer also uses for hold, so output hold at FF
+       reads 10.5 to 11.7 ps better than sign-off before any derate, and the
+       models leave the derates out.
+     - The models are written from the block's own timing with the sign-off
+       derates, per port a late and an early arc, and each port is compared
+       with the written SDC on the netlist and SPEF with the same derates.
+       A port that reads better fails, and more than 10 ps worse is reported
+       with its cause.
+     - ``make read-views`` per port, setup at SS and hold at FF, with a
+       selftest that drops one arc's derate
+   * - Q2
+     - moderate
+     - The testbench holds the ID as a constant and as two literals, so a
+       metal change's netlist reads 0x4B53_4521 against 0x4B53_4520 and
+       cannot pass the bench.
+     - The testbench takes the expected ID from ``BLOCK_ID`` alone, and a
+       metal change carries a testbench patch of that one line.
+     - test=regs on the RTL (0x4B53_4520) and on the metal change's copy
+       and netlist (0x4B53_4521)
+   * - Q3
+     - moderate
+     - With the registered copy of ``rst_por_n`` in the RTL the scan swap
+       finds five plain flops in the scan lock and stops, and the floorplan
+       check rejects the listed clock gates whose test enable is the
+       internal scan enable OR the copy.
+     - The scan swap allows five lock flops, and the floorplan check accepts
+       the OR at the listed gates only.
+     - ``make place`` and ``make check-floorplan`` in CI; the check's
+       selftest with a gate whose test enable bypasses the mask
+   * - Q4
+     - moderate
+     - An incremental route of a metal change also moves neighbouring nets
+       and clock trunks, which the frozen clock tree (cells, places, sinks)
+       does not compare, and no cell may change to repair a shifted leaf.
+     - The changed nets are routed with every other net held, and the goal
+       on nets rerouted is the number of nets that the change connects.
+     - sign-off of ``kse_metal_rev1``: frozen and goals
+   * - Q5
+     - moderate
+     - The DRC draw reads about a fifth of the windows, so a change touching
+       four windows is often missed entirely by one draw.
+     - Further draws run until every window that holds a changed wire has
+       been read, counted by ``scripts/drc_windows_read``.
+     - the count in the metal change's run record
+   * - Q6
+     - minor
+     - Releases 1.0 and 1.1 read 0x01 in the ID's low byte, which the new
+       fields decode as all-layer revision 0 and metal revision 1, although
+       release 1.1 changed every layer.
+     - The integration notes give a table from ID value to release, and the
+       fields hold from 0x4B53_4520 on.
+     - test=regs; integration notes, Releases

@@ -9,35 +9,60 @@ it on the chip, connect its clocks, resets and supplies, and bring it up. The
 ports, the register map and every rule of behaviour are in the Teramo-KSE
 interface.
 
-Changes in release 1.1
+Releases
+--------
+
+Each release reads its own value in the ID register. Bits 7 to 4 of the
+value are the all-layer revision and bits 3 to 0 the metal revision, from
+0x4B53_4520 on. The earlier value, 0x4B53_4501, must not be decoded into
+fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - ID
+     - Release
+     - Layout
+   * - 0x4B53_4501
+     - 1.0 or 1.1
+     - Release 1.0, or release 1.1 (a functional ECO on it, every layer
+       changed). The two cannot be told apart by the ID.
+   * - 0x4B53_4520
+     - 2.0
+     - All-layer respin with release 1.1's function, spare cells and the
+       metal revision.
+   * - 0x4B53_452N
+     - 2.0, metal revision N
+     - A metal-only change on release 2.0's layout, with its base layers.
+
+Changes in release 2.0
 ----------------------
 
-Release 1.1 is a functional ECO on release 1.0's layout. For a chip that
+Release 2.0 is laid out again from synthesis, with release 1.1's function
+in the RTL. For a chip that integrates release 1.1:
+
+* Ports: none changed. The outline, the pin order and pin places, the
+  keep-out and the supply feed points are release 1.1's. Replace every view
+  with release 2.0's.
+* Register map: ID reads 0x4B53_4520 instead of 0x4B53_4501. Firmware that
+  compares the whole value must take the new one (see Releases, above).
+* Reset sequence: no minimum length changed and the tester sequence is
+  release 1.1's. The held internal key, the key schedule, H and the nonce
+  counter now clear through the registered copy of ``rst_por_n``, one edge
+  later than before, which is not visible at the ports.
+* Spare cells: about 1% of the instances are spares, so a fault found after
+  tape-out can be mended by a change of metal and vias alone (see Spare
+  cells and metal-only changes, below).
+
+Release 1.1 changed from release 1.0 as follows, for a chip that still
 integrates release 1.0:
 
-* Ports: none changed. Names, directions, widths, pin order and pin places,
-  the outline, the keep-out and the supply pins are release 1.0's, which the
-  sign-off's frozen check holds against release 1.0's final database.
-  Replace the GDS, the abstract, the netlist, the SPEF and the timing models
-  with release 1.1's; the SDC reads as before.
-* Reset sequence: no minimum length changed. ``rst_por_n`` now also clears
-  every data register that can hold a key, through a registered copy, from
-  the second ``clk`` edge of the reset (see Resets and power-up, below).
-  After the 256-cycle walk, all four key SRAMs are read once, in walk cycle
-  256, and the scan lock clears at the edge that ends that cycle, one edge
-  later than in release 1.0. A tester therefore raises ``scan_en`` from
-  cycle 265 after the rise of ``rst_por_n``, not 264 (see Tester sequence,
-  below). The first cycle in which the engine can take the internal key is
-  cycle 256, as before. A power-on reset of a running device now leaves no
-  key material that a shift after the walk could read, so ``rst_por_n`` may
-  also be asserted on a running device to clear every key.
-* Behaviour at the ports: ``xts_rsp_key`` reads zero from the second edge
-  of ``rst_por_n`` until the next response, where release 1.0 kept the
-  last key served. The Teramo-KSE interface (Power-on clear) lists no other
-  difference at the ports beyond the lock's edge above.
-* Timing at the boundary: the timing models are written from release
-  1.1's layout, and the block's own slack at each port is its sign-off's;
-  take that as the margin, as before (see Using the timing models).
+* The scan lock clears one edge later, so a tester raises ``scan_en`` from
+  cycle 265 after the rise of ``rst_por_n``, not 264.
+* ``xts_rsp_key`` reads zero from the second edge of ``rst_por_n`` until the
+  next response, where release 1.0 kept the last key served.
+* ``rst_por_n`` may be asserted on a running device to clear every key.
 
 Clocks
 ------
@@ -278,7 +303,7 @@ Firmware bring-up
 Follow these steps after power-up and after every core reset:
 
 1. Release the resets, and wait for the power-on walk after ``rst_por_n``.
-2. Read ID and check that it is 0x4B53_4501.
+2. Read ID and check that it is 0x4B53_4520 (see Releases).
 3. Write the table base to TABLE_BASE_LO and TABLE_BASE_HI.
 4. Poll STATUS until INIT_DONE and KEY_READY are both set.
 5. Write 0x3F to ERRORS to clear any old error bits.
@@ -386,11 +411,30 @@ within what is left of your total. If you hold the total to 3%, that is
 M6 and 24.4% of the M7 tracks over the block and draws no shape on V7, M8, V8
 or M9 (see the grid and IR note).
 
+Spare cells and metal-only changes
+----------------------------------
+
+The layout holds clusters of spare cells (inverters and buffers of two
+strengths, NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, AO22 and a non-scan
+flop) with every logic cell within about 20 um of a cluster, and four tie
+pairs that set the metal revision. A fault found after tape-out can
+therefore be mended with new masks for the routing and via layers only (V1
+and M2 to M7), while the base layers and M1 stay as they are.
+
+To ask for a metal-only fix, give the failing case as a test on the RTL.
+The fix is made as an RTL patch, synthesized as the reference for
+equivalence, and built on release 2.0's final database with the spares and
+existing cells only, every cell in its place and every other net held. It is
+signed off under the same locked limits, with release 2.0's base layers,
+ports, pins, outline and clock tree frozen, and its metal revision is set in
+the same change, so the ID tells the parts apart. The Teramo-KSE
+specification (Metal-only changes) gives the rules.
+
 Hand-off views
 --------------
 
-``make views`` writes the views from release 1.1's final layout into
-``build/kse_por_clear/views``. They are never committed.
+``make views`` writes the views from the final layout into
+``build/kse/views``. They are never committed.
 
 .. list-table::
    :header-rows: 1

@@ -852,8 +852,17 @@ on ``clk_cfg``. Registers are 32 bits wide at word offsets.
    * - 0x028
      - ID
      - RO
-     - 0x4B53_4501
-     - Block identifier.
+     - 0x4B53_4520
+     - Bits 31 to 8 are the block name, 0x4B5345. Bits 7 to 4 are the
+       all-layer revision (2). Bits 3 to 0 are the metal revision (0).
+
+The all-layer revision counts releases that change every mask, and the metal
+revision counts metal-only changes on top of one. Each metal revision bit is
+driven by a tie pair, a tie-high and a tie-low cell side by side with the
+bit's net on one of them, so a change of metal and vias alone can set it.
+Releases 1.0 and 1.1 read 0x4B53_4501, from before the two fields were
+defined, and that value must not be decoded into fields. The fields hold from
+0x4B53_4520 on. The integration notes give the value of each release.
 
 Unused bits read 0 and ignore writes. The rules of access are:
 
@@ -936,11 +945,11 @@ together.
      - The register file and the engine.
      - 2 ``clk_cfg`` periods.
    * - ``rst_por_n``
-     - Everything that ``rst_n`` clears, and the held internal key, the AES
-       key schedule, H, the nonce counter and the scan-used flag. Sets the
+     - Everything that ``rst_n`` clears, and the scan-used flag. Sets the
        scan lock. Through a registered copy, from the second ``clk`` edge of
-       the reset, it also clears every data register that can hold a key
-       (see `Power-on clear`_). After ``rst_por_n`` rises, a 256-cycle
+       the reset, it also clears the held internal key, the AES key schedule,
+       H, the nonce counter and every data register that can hold a key (see
+       `Power-on clear`_). After ``rst_por_n`` rises, a 256-cycle
        power-on walk writes zero to every row of the four key SRAMs and, in
        its first 64 cycles, to every set of the four tag SRAMs. All four key
        SRAMs are then read once, in the cycle after the walk.
@@ -1043,22 +1052,28 @@ and acknowledge handshake between the front end and the register file.
   idle and never takes a stale acknowledge as the answer to its next request.
 
 * ``rst_por_n`` needs what ``rst_n`` needs, 2 ``clk_cfg`` periods. Its own
-  work takes one ``clk`` edge: the secret registers clear at the first edge in
-  reset, because their clock gate is held open while ``rst_por_n`` is low, and
-  the lock and the scan-used flag take their reset values at that edge. The
-  ``clk_cfg`` copy of the lock follows at the next ``clk_cfg`` edge, and the
-  lock stays set through the walk and the read cycle after it. The flop that
-  times that read has no reset. It takes the inverse of the walk flag at
-  every edge, so it is low from the second edge of the reset and needs no
-  length of its own.
-* The data registers that can hold a key are cleared through one register
-  stage, a copy of ``rst_por_n`` taken at every ``clk`` edge, so their clear
-  starts and ends one edge later than the reset. One clearing edge is enough.
-  Counting the first edge that samples ``rst_por_n`` low as edge 1, a reset
-  of the minimum 4 cycles is sampled low at edges 1 to 4, and the registers
-  are loaded with zero at edges 2, 3, 4 and 5, four clearing edges. Edge 5 is
-  the one that ends walk cycle 0. The lock is set from edge 1 on, so no shift
-  can hold a clear off.
+  work at the port takes one ``clk`` edge: the lock and the scan-used flag
+  take their reset values at the first edge in reset. The ``clk_cfg`` copy of
+  the lock follows at the next ``clk_cfg`` edge, and the lock stays set
+  through the walk and the read cycle after it. The flop that times that read
+  has no reset. It takes the inverse of the walk flag at every edge, so it is
+  low from the second edge of the reset and needs no length of its own.
+* The secret registers (held internal key, AES key schedule, H and nonce
+  counter) and the data registers that can hold a key are cleared through one
+  register stage, a copy of ``rst_por_n`` taken at every ``clk`` edge, so
+  their clear starts and ends one edge later than the reset. The clock gates
+  of the secret registers are held open while the copy is low. One clearing
+  edge is enough. Counting the first edge that samples ``rst_por_n`` low as
+  edge 1, a reset of the minimum 4 cycles is sampled low at edges 1 to 4, and
+  the registers are loaded with zero at edges 2, 3, 4 and 5, four clearing
+  edges. Edge 5 is the one that ends walk cycle 0. No key can be taken before
+  walk cycle 256, so the last clearing edge never meets a take. The lock is
+  set from edge 1 on, so no shift can hold a clear off.
+* In releases 1.0 and 1.1 the secret registers took ``rst_por_n`` itself and
+  cleared from edge 1. They take the copy from release 2.0 on, because the
+  path from the port through their clear to the clock gate of H was the
+  block's worst setup path in both releases, and the copy gives it a whole
+  cycle. Nothing visible at the ports changes.
 
 All three figures are at least one ``clk_cfg`` period, which the front end
 needs to see any reset at all.

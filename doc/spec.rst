@@ -501,9 +501,9 @@ Resets
 
 ``rst_n`` clears the engine and the register file on ``clk``, and
 ``rst_cfg_n`` clears only the AXI4-Lite front end. ``rst_por_n`` does all that
-``rst_n`` does, clears the secret registers, the scan-used flag and, through a
-registered copy, the data registers that can hold a key, sets the scan lock
-and starts the 256-cycle power-on walk. All three are synchronous
+``rst_n`` does, clears the scan-used flag and, through a registered copy, the
+secret registers and the data registers that can hold a key, sets the scan
+lock and starts the 256-cycle power-on walk. All three are synchronous
 and active low. The engine's reset is ``rst_n`` AND ``rst_por_n``, formed by
 one AND cell (``kse_fixed_and``) next to the two pins, so that the placement
 step can still trace the port gates of the XTS and command outputs to one
@@ -519,12 +519,14 @@ Power-on clear
 A power-on reset clears every flop that can hold a plaintext key, the internal
 key, a round key or H, so that no chain and no SRAM output holds key material
 after the power-on walk, also on a device that was running. The secret
-registers clear as before, on ``rst_por_n`` itself. The data registers listed
-below clear through ``noscan_por_q`` in ``kse_scan_lock``, a flop off the
-chains with no reset that takes ``rst_por_n`` at every ``clk`` edge. Its
-inverted output, ``por_clear``, goes to the units. In each listed register
-``por_clear`` is the first branch and loads zero, and it is ORed into the test
-enable of the register's clock gate, so the gate is open while it is high. The
+registers and the data registers listed below clear through ``noscan_por_q``
+in ``kse_scan_lock``, a flop off the chains with no reset that takes
+``rst_por_n`` at every ``clk`` edge. Its inverted output, ``por_clear``, goes
+to the units. In each listed register ``por_clear`` is the first branch and
+loads zero, and it is ORed into the test enable of the register's clock gate,
+so the gate is open while it is high. The secret registers' gates
+(``kse_clock_gate_secret``) take it into their functional enable instead,
+because their test enable is tied low. The
 clear starts at the second edge of the reset and ends at the first edge that
 samples ``rst_por_n`` high, which gives four clearing edges at the minimum
 length (Teramo-KSE interface, Reset lengths). ``rst_n`` alone clears none of
@@ -534,7 +536,7 @@ Cleared registers
 ~~~~~~~~~~~~~~~~~
 
 The list is kept, with each register's netlist name and clock gate, in
-``eco/por_clear/cleared_registers.tsv``. Two
+``tests/cases/cleared_registers.tsv``, which the checks read. Two
 registers carry another name in the netlist, because synthesis names a flop
 after the port that it drives: ``state_q`` is ``u_gcm.u_aes.block_out`` and
 ``rsp_key_q`` is ``u_lookup.xts_rsp_key``.
@@ -626,7 +628,7 @@ The trace also reaches these registers, which are not listed:
      - Reason
    * - ``secret_key_q``, ``secret_round_key_q``, ``secret_hash_key_q``
      - 640
-     - Secret registers, off the chains and cleared by ``rst_por_n`` itself.
+     - Secret registers, off the chains and cleared through the copy.
    * - ``u_dram_axi`` W data register (``dram_wdata``)
      - 128
      - Ciphertext. A W beat is loaded only after the seal has replaced every
@@ -649,80 +651,40 @@ The trace also reaches these registers, which are not listed:
      - Control, the sticky AUTH error, reached the same way.
 
 No nonce register is reached, because ``key_changed_q`` is the only path from
-key material toward the nonce counter. On the synthesized netlist of release
-1.0 the trace reaches 4,896 flops: the 3,984 listed, the 640 secret and 272 at
-the stops above. On the patched RTL's synthesized netlist it reaches 4,897,
-the one more being ``engine_pin_value`` in the miss table, and a synthesis of
-an earlier patch also reached ``restore_q``. Synthesis merges the tag
-compare's result into the miss table's next-state logic differently each
-time: with the single net of that one-bit result cut, the trace reaches no
-miss table flop on either patched netlist.
+key material toward the nonce counter. On release 2.0's synthesized netlist
+the trace reaches 4,896 flops: the 3,984 listed, the 640 secret and 272 at
+the stops above (``make check-key-registers``). Synthesis merges the tag
+compare's result into the miss table's next-state logic differently from one
+netlist to the next, so the miss table flops that the trace reaches vary (one
+of the release 1.1 netlists also reached ``engine_pin_value``). With the
+single net of that one-bit result cut, the trace reaches no miss table flop.
 
 Timing of the clear
 ~~~~~~~~~~~~~~~~~~~
 
-``rst_por_n`` has a 400 ps input budget and already ends the worst setup path
-of release 1.0 (into the clock gate of H, +8.3 ps at SS). The clears therefore
-take the registered copy, whose buffer tree has a whole cycle to every D pin
-and test enable, and whose own D input is taken from the reset pin's input
-buffer beside the pin. The hold-open enters each listed clock gate at its test
-enable, because the functional enable paths already lose the gated branch's
-insertion delay (review case P4).
+``rst_por_n`` has a 400 ps input budget. In releases 1.0 and 1.1 it ended the
+block's worst setup path, through the clear of the secret registers into the
+clock gate of H (+8.3 ps at SS in both). Every clear therefore takes the
+registered copy, whose buffer tree has a whole cycle to every D pin and
+enable, and the port drives only the engine reset's AND cell, the scan lock
+and the copy's D input. The hold-open enters each listed clock gate at its
+test enable, because the functional enable paths already lose the gated
+branch's insertion delay (review case P4).
 
-The secret registers and every control flop keep their release 1.0 reset,
-straight from ``rst_por_n`` and ``rst_n``, so the worst path stays where it
-was. Moving only the secret gates to the copy would open them for one cycle
-after ``rst_por_n`` rises, while their D inputs already take the port value,
-and load ``ikey_key`` or the AES state without a take. Moving the D inputs as
-well would rewire about 700 pins of the routed database.
+Release 1.1 kept the secret registers on ``rst_por_n``, because it was an
+ECO on a routed database. Moving only their gates to the copy would have
+opened them for one cycle after ``rst_por_n`` rose while their D inputs took
+the port, and moving the D inputs too would have rewired about 700 pins. In
+release 2.0 both move in the RTL. The extra clearing edge falls in walk cycle
+0, long before the first cycle that can take a key (cycle 256).
 
-Synthesis of the patched RTL maps the clears as follows, from the gate that
-drives each D pin in both netlists:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 26 38
-
-   * - Register
-     - Release 1.0
-     - Release 1.1
-   * - S5 key registers, spill buffer
-     - ``AND2``, ``OAI21``
-     - The same gate, with the clear in its select term.
-   * - Response buffer, S6
-     - ``INV``, ``AO21``
-     - ``NOR2`` of the clear and the data or the multiplexer.
-   * - Command beats
-     - none (port)
-     - ``AND2`` of NOT clear and ``cmd_data``.
-   * - Fill buffer, GHASH accumulator
-     - ``AO21``, ``XNOR2``
-     - ``AND2`` or ``NOR2`` added after the old logic.
-   * - GHASH operand, AES state, compare groups
-     - mixed
-     - Rebuilt with the clear (and ``ikey_valid``) in the last gate.
-
-The ORs of the 21 listed clock gates' test enables are merged into one
-``OR2`` cell, and the copy's inverted output comes straight from the QN pin
-of its flop. The patched RTL synthesizes to 49,416 cells against 47,261 in
-release 1.0, 7,781 flops (two more, the copy and ``power_walk_prev_n_q``)
-and 28 clock gates, with 6,446.6 against 6,210.6 um\ :sup:`2` of cells
-(``make por-clear-synth``).
-
-In the layout, release 1.1 is an ECO on release 1.0's routed database, and
-the ECO builds the same functions with as few new cells as each register
-allows. Each listed flop gets an ``AND2`` of its old D net and NOT
-``por_clear`` beside it, and the four command beats of one ``cmd_data`` bit
-share one. S5 takes its clear in its data select instead: one ``AND2`` ahead
-of the select's buffer tree makes every S5 flop load zero, because gates at
-the 512 S5 D pins, which stand at the key SRAMs' pin faces, did not route.
-Each compare group gets a ``NOR2`` and an ``AO21`` for the ``ikey_valid``
-load, and the test enable of each listed clock gate cell gets an ``OR2``:
-30 cells, the 21 of the RTL and 9 copies that the clock tree stage made. The
-copy ``noscan_por_q`` stands beside the ``rst_por_n`` input buffer, on a clock
-leaf near the mean arrival, and drives two buffer trees of its own, one for
-NOT ``por_clear`` to the data gates and one for ``por_clear`` to the test
-enables.
+The 21 listed clock gates' test enables share one ``OR2`` of the internal
+scan enable and ``por_clear``. The scan swap counts five plain flops in the
+scan lock (the lock, the relock flag, the scan-used flag, the ``clk_cfg``
+copy of the lock and ``noscan_por_q``), and the floorplan check accepts the
+OR at those gates only. Release 2.0's RTL synthesizes to 49,282 cells, 7,781
+flops and 28 clock gates, with 6,434.9 um\ :sup:`2` of cells (``make
+synth``).
 
 Scan
 ----
@@ -1174,6 +1136,82 @@ Cells and Vt
 
 SLVT cells may make up at most 35% of the instances. Flops and clock buffers
 are LVT.
+
+Spare cells
+~~~~~~~~~~~
+
+About 1% of the instances are spare cells, so that a fault found after
+tape-out can be mended by a change of metal and vias alone. They stand in
+clusters of about a dozen cells spread over the standard-cell area, so that
+every logic cell has a cluster within 20 um. No cluster stands in a macro
+halo or in the keep-out. Every cell is LVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - ``INVx2``, ``INVx4``, ``BUFx2``, ``BUFx4``
+     - 1 each
+     - Inversion, buffering and load splitting at two strengths.
+   * - ``NAND2``, ``NOR2``, ``AND2``, ``OR2``, ``XOR2``
+     - 1 each
+     - Two-input functions.
+   * - ``AOI21``, ``OAI21``, ``AO22``
+     - 1 each
+     - Compound gates for a changed select or enable.
+   * - ``DFFHQNx1``
+     - 1
+     - A non-scan flop for a changed state bit.
+   * - ``TIELOx1``
+     - 1
+     - The cluster's own tie, on which every spare input rests.
+
+Every spare input, the flop's clock and D included, is on its cluster's
+tie-low cell and every spare output is open. The flop's clock pin is tied, so
+the clock tree does not reach it, and the scan swap and stitch leave it out,
+so it is on no chain. Spares are created after global placement and before
+detailed placement, so that legalization, the clock tree and the router see
+them. Every spare except the flop is ``dont_touch``, so no repair step sizes,
+moves or removes it; a ``dont_touch`` flop would stop the clock tree builder.
+``make check-spares`` lists the spares of a layout by kind and cluster,
+gives the largest distance from a logic cell to its nearest cluster, and
+fails on a spare input that is not tied, a spare output with a load or a
+spare inside a halo or the keep-out.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+The four metal revision bits of the ID register are each driven by a tie
+pair (``kse_tie_pair``), a ``TIEHIx1`` and a ``TIELOx1`` cell placed side by
+side with the bit's net on one of them and the other output open. The pairs
+stand beside the register file's read data select. Their cells and nets are
+``dont_touch`` from synthesis on, so tie repair neither copies nor removes
+them. ``make check-spares`` also decodes the revision from the pairs and
+requires every bit's net on exactly one cell of its pair.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change starts from the final database of the all-layer release
+and keeps every cell where it is. It may reconnect spare cells, tie pairs
+and existing cells, and it changes routing and via layers only (V1 and M2 to
+M7, since the signal routes start at M2). It must add, remove, resize or move
+no cell, so every base layer and M1, which carries the cell pins and the
+rails, stays as it is. The changed nets are routed with every other net held,
+because the router otherwise moves neighbouring wires and clock trunks.
+
+The change is signed off with its own configuration, which includes the
+locked limits and freezes the release's base layers, ports, pins, pin order,
+outline and clock tree, with goals of no cell added, removed, resized or
+moved and no more nets rerouted than the change connects. Its RTL change is a
+patch on a copy of the RTL, synthesized as the reference for equivalence, and
+every change of the metal revision also patches the testbench's one expected
+ID constant. The first such change, which sets the metal revision to 1 and
+moves the far loads of one wide net onto a spare buffer, is described with
+its results in the run records.
 
 Verification
 ------------

@@ -93,8 +93,10 @@ module kse
   // the chain ends when the chains are stitched after synthesis.
   logic scan_en_internal;
   logic scan_used;
+  logic por_clear;
   logic power_walk;
-  logic walk_last;
+  logic walk_read;
+  logic walk_read_keys;
   logic walk_keys;
   logic [7:0] walk_row;
 
@@ -106,10 +108,12 @@ module kse
     .ikey_valid       (ikey_valid),
     .cmd_valid        (cmd_valid),
     .dram_rvalid      (dram_rvalid),
-    .walk_last        (walk_last),
+    .walk_read        (walk_read),
     .scan_tail        (16'd0),
     .scan_en_internal (scan_en_internal),
     .scan_used        (scan_used),
+    .por_clear        (por_clear),
+    .walk_read_keys   (walk_read_keys),
     .scan_out         (scan_out)
   );
 
@@ -240,7 +244,7 @@ module kse
     .init_done       (init_done),
     .init_done_next  (init_done_next),
     .power_walk      (power_walk),
-    .walk_last       (walk_last),
+    .walk_read       (walk_read),
     .walk_keys       (walk_keys),
     .walk_row        (walk_row),
     .access_read     (tag_read),
@@ -282,7 +286,9 @@ module kse
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en_internal),
+    .por_clear      (por_clear),
     .walk_keys      (walk_keys),
+    .walk_read      (walk_read_keys),
     .walk_row       (walk_row),
     .access_read    (key_read),
     .access_write   (key_write),
@@ -347,6 +353,7 @@ module kse
     .clk                     (clk),
     .rst_n                   (core_rst_n),
     .scan_en                 (scan_en_internal),
+    .por_clear               (por_clear),
     .init_done               (init_done),
     .port_open_next          (port_open_next),
     .xts_req_valid           (xts_req_valid),
@@ -446,6 +453,7 @@ module kse
     .clk                     (clk),
     .rst_n                   (core_rst_n),
     .scan_en                 (scan_en_internal),
+    .por_clear               (por_clear),
     .port_open_next          (port_open_next),
     .cmd_valid               (cmd_valid),
     .cmd_ready               (cmd_ready),
@@ -585,8 +593,8 @@ module kse
   kse_spill_ctrl u_spill_ctrl (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .rst_por_n        (rst_por_n),
     .scan_en          (scan_en_internal),
+    .por_clear        (por_clear),
     .spill_capture    (spill_capture),
     .spill_key        (s5_key),
     .spill_index      (spill_index),
@@ -643,8 +651,8 @@ module kse
   kse_gcm u_gcm (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .rst_por_n      (rst_por_n),
     .scan_en        (scan_en_internal),
+    .por_clear      (por_clear),
     .power_walk     (power_walk),
     .scan_used      (scan_used),
     .ikey_valid     (ikey_valid),

@@ -3,8 +3,8 @@
 module kse_aes (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_por_n,
   input  logic         scan_en,
+  input  logic         por_clear,
   input  logic [255:0] key,
   input  logic         start,
   input  logic [127:0] block_in,
@@ -120,12 +120,16 @@ module kse_aes (
   kse_clock_gate u_state_gate (
     .clk       (clk),
     .enable    (start | busy_q),
-    .scan_en   (scan_en),
+    .scan_en   (scan_en | por_clear),
     .gated_clk (state_clk)
   );
 
   always_ff @(posedge state_clk) begin
-    state_q <= state_d;
+    if (por_clear) begin
+      state_q <= '0;
+    end else begin
+      state_q <= state_d;
+    end
   end
 
   // Expand the key one round ahead
@@ -156,14 +160,14 @@ module kse_aes (
 
   kse_clock_gate_secret u_secret_round_key_gate (
     .clk       (clk),
-    .rst_por_n (rst_por_n),
+    .por_clear (por_clear),
     .enable    (start | busy_q),
     .scan_en   (scan_en),
     .gated_clk (round_key_clk)
   );
 
   always_ff @(posedge round_key_clk) begin
-    secret_round_key_q <= rst_por_n ? round_key_d : 256'd0;
+    secret_round_key_q <= por_clear ? 256'd0 : round_key_d;
   end
 
 endmodule

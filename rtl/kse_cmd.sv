@@ -6,6 +6,7 @@ module kse_cmd
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         por_clear,
   input  logic         port_open_next,
 
   input  logic         cmd_valid,
@@ -190,12 +191,16 @@ module kse_cmd
     kse_clock_gate u_beat_gate (
       .clk       (clk),
       .enable    (beat_load),
-      .scan_en   (scan_en),
+      .scan_en   (scan_en | por_clear),
       .gated_clk (beat_clk)
     );
 
     always_ff @(posedge beat_clk) begin
-      data_q <= cmd_data;
+      if (por_clear) begin
+        data_q <= '0;
+      end else begin
+        data_q <= cmd_data;
+      end
     end
 
     assign install_data[128*beat +: 128] = data_q;

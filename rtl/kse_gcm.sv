@@ -3,8 +3,8 @@
 module kse_gcm (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_por_n,
   input  logic         scan_en,
+  input  logic         por_clear,
   input  logic         power_walk,
   input  logic         scan_used,
   input  logic         ikey_valid,
@@ -72,14 +72,14 @@ module kse_gcm (
 
   kse_clock_gate_secret u_secret_key_gate (
     .clk       (clk),
-    .rst_por_n (rst_por_n),
+    .por_clear (por_clear),
     .enable    (key_take),
     .scan_en   (scan_en),
     .gated_clk (key_clk)
   );
 
   always_ff @(posedge key_clk) begin
-    secret_key_q <= rst_por_n ? ikey_key : 256'd0;
+    secret_key_q <= por_clear ? 256'd0 : ikey_key;
   end
 
   // Compute H = E(K, 0) after the key is taken
@@ -87,13 +87,19 @@ module kse_gcm (
   assign hash_key_load = rst_n && hash_busy_q && !hash_start_q && aes_done;
 
   // Compare the port with the held key in 16-bit groups
-  // The groups are registered in every cycle and ORed in the cycle after a
-  // take, because the 256-bit compare from the port in one cycle left little
-  // slack. The case inequality lets a four-state simulation that starts from
+  // The groups are registered and ORed in the cycle after a take, because
+  // the 256-bit compare from the port in one cycle left little slack. They
+  // load only while ikey_valid is high, so the edge that first brings key
+  // information into them also sets the scan lock, and a take always loads
+  // them. The case inequality lets a four-state simulation that starts from
   // an unknown key register report a change instead of an unknown.
   always_ff @(posedge clk) begin
-    for (int group = 0; group < 16; group++) begin
-      key_differs_q[group] <= ikey_key[16*group +: 16] !== secret_key_q[16*group +: 16];
+    if (por_clear) begin
+      key_differs_q <= '0;
+    end else if (ikey_valid) begin
+      for (int group = 0; group < 16; group++) begin
+        key_differs_q[group] <= ikey_key[16*group +: 16] !== secret_key_q[16*group +: 16];
+      end
     end
   end
 
@@ -191,8 +197,8 @@ module kse_gcm (
   kse_aes u_aes (
     .clk       (clk),
     .rst_n     (rst_n),
-    .rst_por_n (rst_por_n),
     .scan_en   (scan_en),
+    .por_clear (por_clear),
     .key       (secret_key_q),
     .start     (aes_start),
     .block_in  (aes_block_in),
@@ -226,8 +232,8 @@ module kse_gcm (
   kse_ghash u_ghash (
     .clk           (clk),
     .rst_n         (rst_n),
-    .rst_por_n     (rst_por_n),
     .scan_en       (scan_en),
+    .por_clear     (por_clear),
     .hash_key_load (hash_key_load),
     .hash_key      (aes_block_out),
     .start         (ghash_start),

@@ -3,8 +3,8 @@
 module kse_ghash (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_por_n,
   input  logic         scan_en,
+  input  logic         por_clear,
   input  logic         hash_key_load,
   input  logic [127:0] hash_key,
   input  logic         start,
@@ -64,14 +64,14 @@ module kse_ghash (
   // Hold the hash key
   kse_clock_gate_secret u_secret_hash_key_gate (
     .clk       (clk),
-    .rst_por_n (rst_por_n),
+    .por_clear (por_clear),
     .enable    (hash_key_load),
     .scan_en   (scan_en),
     .gated_clk (hash_key_clk)
   );
 
   always_ff @(posedge hash_key_clk) begin
-    secret_hash_key_q <= rst_por_n ? reflect(hash_key) : 128'd0;
+    secret_hash_key_q <= por_clear ? 128'd0 : reflect(hash_key);
   end
 
   // Count digit steps
@@ -147,13 +147,18 @@ module kse_ghash (
   kse_clock_gate u_datapath_gate (
     .clk       (clk),
     .enable    (start | busy_q),
-    .scan_en   (scan_en),
+    .scan_en   (scan_en | por_clear),
     .gated_clk (datapath_clk)
   );
 
   always_ff @(posedge datapath_clk) begin
-    operand_q     <= operand_d;
-    accumulator_q <= accumulator_d;
+    if (por_clear) begin
+      operand_q     <= '0;
+      accumulator_q <= '0;
+    end else begin
+      operand_q     <= operand_d;
+      accumulator_q <= accumulator_d;
+    end
   end
 
 endmodule

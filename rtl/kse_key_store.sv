@@ -4,8 +4,10 @@ module kse_key_store (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         por_clear,
 
   input  logic         walk_keys,
+  input  logic         walk_read,
   input  logic [7:0]   walk_row,
 
   input  logic         access_read,
@@ -18,7 +20,10 @@ module kse_key_store (
   output logic [511:0] s5_key
 );
 
-  // Clear every row in the power-on walk
+  // Clear every row in the power-on walk, then read once
+  // The read in the cycle after the walk replaces each macro's output, which
+  // can keep the last key read through all the writes. No access reaches
+  // the key SRAMs in that cycle, and every row is zero.
   logic [7:0]   sram_address;
   logic [127:0] sram_data;
 
@@ -33,7 +38,7 @@ module kse_key_store (
     logic [127:0] key_q;
 
     assign write_enable = walk_keys | access_write[stripe];
-    assign chip_enable = rst_n & (access_read | write_enable);
+    assign chip_enable = (rst_n & (access_read | write_enable)) | walk_read;
 
     kse_key_sram u_key_sram (
       .clk          (clk),
@@ -48,12 +53,16 @@ module kse_key_store (
     kse_clock_gate u_key_gate (
       .clk       (clk),
       .enable    (s4_capture),
-      .scan_en   (scan_en),
+      .scan_en   (scan_en | por_clear),
       .gated_clk (key_clk)
     );
 
     always_ff @(posedge key_clk) begin
-      key_q <= s4_read ? read_data : 128'd0;
+      if (por_clear) begin
+        key_q <= '0;
+      end else begin
+        key_q <= s4_read ? read_data : 128'd0;
+      end
     end
 
     assign s5_key[128*stripe +: 128] = key_q;

@@ -6,6 +6,7 @@ module kse_lookup
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         por_clear,
   input  logic         init_done,
   input  logic         port_open_next,
 
@@ -661,7 +662,7 @@ module kse_lookup
   kse_clock_gate u_rsp_gate (
     .clk       (clk),
     .enable    (rsp_load),
-    .scan_en   (scan_en),
+    .scan_en   (scan_en | por_clear),
     .gated_clk (rsp_clk)
   );
 
@@ -690,7 +691,9 @@ module kse_lookup
 
   for (genvar stripe = 0; stripe < 4; stripe++) begin : g_rsp_key
     always_ff @(posedge rsp_clk) begin
-      if (rsp_from_buffer_q[stripe]) begin
+      if (por_clear) begin
+        rsp_key_q[128*stripe +: 128] <= '0;
+      end else if (rsp_from_buffer_q[stripe]) begin
         rsp_key_q[128*stripe +: 128] <= buffer_key[rsp_slot_q[stripe]][128*stripe +: 128];
       end else begin
         rsp_key_q[128*stripe +: 128] <= s5_key[128*stripe +: 128];
@@ -708,12 +711,16 @@ module kse_lookup
     kse_clock_gate u_buffer_gate (
       .clk       (clk),
       .enable    (buffer_load),
-      .scan_en   (scan_en),
+      .scan_en   (scan_en | por_clear),
       .gated_clk (buffer_clk)
     );
 
     always_ff @(posedge buffer_clk) begin
-      key_q <= s5_key;
+      if (por_clear) begin
+        key_q <= '0;
+      end else begin
+        key_q <= s5_key;
+      end
     end
 
     assign buffer_key[slot] = key_q;

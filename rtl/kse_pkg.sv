@@ -7,6 +7,15 @@ package kse_pkg;
   // nearest the planned 48,000. The wrap bound is then 112 cycles.
   localparam int GHASH_DIGIT = 16;
 
+  // Revision, the low byte of the ID register
+  // Bits 7 to 4 are the all-layer revision, set here for each all-layer
+  // release. Bits 3 to 0 are the metal revision, which four tie pairs drive
+  // (kse_tie_pair), so that a metal-only change sets it; this constant gives
+  // the tie pairs their values. Release 2.0 reads 0x4B53_4520. Releases 1.0
+  // and 1.1 read 0x4B53_4501, before the fields were defined.
+  localparam logic [3:0] ALL_LAYER_REVISION = 4'd2;
+  localparam logic [3:0] METAL_REVISION     = 4'd0;
+
   // Response status codes
   localparam logic [2:0] STATUS_OK          = 3'd0;
   localparam logic [2:0] STATUS_PINNED_SET  = 3'd1;

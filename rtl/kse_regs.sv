@@ -1,6 +1,8 @@
 // Register file
 
-module kse_regs (
+module kse_regs
+  import kse_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -42,7 +44,18 @@ module kse_regs (
   localparam logic [11:0] ADDR_RELOAD_COUNT  = 12'h020;
   localparam logic [11:0] ADDR_PARITY_SET    = 12'h024;
   localparam logic [11:0] ADDR_ID            = 12'h028;
-  localparam logic [31:0] BLOCK_ID           = 32'h4B53_4501;
+  localparam logic [23:0] BLOCK_NAME         = 24'h4B_5345;
+
+  // Metal revision from four tie pairs, beside the read data select
+  logic [3:0] metal_revision;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_metal_revision
+    kse_tie_pair #(
+      .VALUE (METAL_REVISION[bit_index])
+    ) u_tie_pair (
+      .y (metal_revision[bit_index])
+    );
+  end
 
   // Decode a new request
   logic        ack_q;
@@ -188,7 +201,7 @@ module kse_regs (
       ADDR_SPILL_COUNT:   read_data = spill_count_q;
       ADDR_RELOAD_COUNT:  read_data = reload_count_q;
       ADDR_PARITY_SET:    read_data = {26'h0, parity_set_q};
-      ADDR_ID:            read_data = BLOCK_ID;
+      ADDR_ID:            read_data = {BLOCK_NAME, ALL_LAYER_REVISION, metal_revision};
       default:            read_data = 32'h0;
     endcase
   end

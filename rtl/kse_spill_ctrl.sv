@@ -5,8 +5,8 @@ module kse_spill_ctrl
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_por_n,
   input  logic         scan_en,
+  input  logic         por_clear,
 
   input  logic         spill_capture,
   input  logic [511:0] spill_key,
@@ -104,14 +104,14 @@ module kse_spill_ctrl
 
   kse_clock_gate_secret u_secret_nonce_gate (
     .clk       (clk),
-    .rst_por_n (rst_por_n),
+    .por_clear (por_clear),
     .enable    (nonce_enable),
     .scan_en   (scan_en),
     .gated_clk (nonce_clk)
   );
 
   always_ff @(posedge nonce_clk) begin
-    if (!rst_por_n || gcm_key_changed) begin
+    if (por_clear || gcm_key_changed) begin
       secret_nonce_q <= 64'd0;
     end else begin
       secret_nonce_q <= secret_nonce_q + 64'd1;
@@ -221,12 +221,16 @@ module kse_spill_ctrl
     kse_clock_gate u_spill_gate (
       .clk       (clk),
       .enable    (block_load),
-      .scan_en   (scan_en),
+      .scan_en   (scan_en | por_clear),
       .gated_clk (block_clk)
     );
 
     always_ff @(posedge block_clk) begin
-      block_q <= spill_capture ? spill_key[128*block +: 128] : gcm_blk_data;
+      if (por_clear) begin
+        block_q <= '0;
+      end else begin
+        block_q <= spill_capture ? spill_key[128*block +: 128] : gcm_blk_data;
+      end
     end
 
     assign spill_data[128*block +: 128] = block_q;
@@ -321,12 +325,16 @@ module kse_spill_ctrl
     kse_clock_gate u_fill_gate (
       .clk       (clk),
       .enable    (block_load),
-      .scan_en   (scan_en),
+      .scan_en   (scan_en | por_clear),
       .gated_clk (block_clk)
     );
 
     always_ff @(posedge block_clk) begin
-      block_q <= beat_load ? rd_beat_data : gcm_blk_data;
+      if (por_clear) begin
+        block_q <= '0;
+      end else begin
+        block_q <= beat_load ? rd_beat_data : gcm_blk_data;
+      end
     end
 
     assign fill_data[128*block +: 128] = block_q;

@@ -9,7 +9,7 @@ module kse_tag_store
   output logic        init_done,
   output logic        init_done_next,
   output logic        power_walk,
-  output logic        walk_last,
+  output logic        walk_read,
   output logic        walk_keys,
   output logic [7:0]  walk_row,
 
@@ -49,6 +49,7 @@ module kse_tag_store
   logic [8:0]  walk_q;
   logic        power_walk_q;
   logic        walk_done;
+  logic        walk_last;
   logic        walking;
   logic        walk_tags;
   logic [5:0]  sram_address;
@@ -94,6 +95,18 @@ module kse_tag_store
       power_walk_q <= 1'b0;
     end
   end
+
+  // Read the key SRAMs once after the power-on walk
+  // A macro's output can keep the last key that it read through all the
+  // writes, so every key SRAM reads in the cycle after the walk's last write,
+  // when every row is zero. That is the cycle after power_walk_q falls.
+  logic power_walk_prev_n_q;
+
+  always_ff @(posedge clk) begin
+    power_walk_prev_n_q <= ~power_walk_q;
+  end
+
+  assign walk_read = ~power_walk_q & ~power_walk_prev_n_q;
 
   // Drive the SRAM pins
   assign sram_address = walk_tags ? walk_q[5:0] : access_set;

@@ -13,7 +13,8 @@ CHECK_FEEDS ?= signoff/kse_power.toml
 .PHONY: check-own check-scan-shift check-scan-shift-selftest check-xcheck-reset check-xcheck-reset-selftest check-vt-share check-vt-share-selftest \
   check-grid-share check-grid-share-selftest check-gds-layers check-gds-layers-selftest check-abstract check-abstract-selftest
 
-check-own: check-scan-shift check-xcheck-reset check-vt-share check-grid-share check-gds-layers check-abstract
+check-own: check-scan-shift check-xcheck-reset check-vt-share check-grid-share check-gds-layers check-abstract \
+  check-scan-clear check-key-registers check-clear-rtl check-spares
 
 # Scan shift through every chain of the layout
 check-scan-shift:
@@ -62,8 +63,8 @@ check-abstract-selftest:
 
 # Every flop that key material reaches is cleared by the power-on reset, secret,
 # or past the point where only ciphertext, tags or control remain
-CHECK_KEY_NETLIST ?= build/kse_por_clear/synth.v
-CHECK_KEY_LIST ?= eco/por_clear/cleared_registers.tsv
+CHECK_KEY_NETLIST ?= build/kse/synth.v
+CHECK_KEY_LIST ?= tests/cases/cleared_registers.tsv
 
 .PHONY: check-key-registers check-key-registers-selftest
 
@@ -75,18 +76,46 @@ check-key-registers-selftest: $(CHECK_KEY_NETLIST) | $(PLATFORM_DONE)
 	scripts/trace_key_registers --selftest --netlist $(CHECK_KEY_NETLIST) --list $(CHECK_KEY_LIST) \
 	  --liberty $(CHECK_PLATFORM)/lib/NLDM
 
-# Power-on clear of the listed registers and of the key SRAM outputs. The
-# check reads the ECO's layout, and the selftest reads release 1.0's layout,
-# which has neither the clear nor the walk's final read.
-CHECK_REGISTERS ?= eco/por_clear/cleared_registers.tsv
+# Power-on clear of the listed registers and of the key SRAM outputs, in a
+# scan shift after the power-on reset and the walk
+CHECK_REGISTERS ?= tests/cases/cleared_registers.tsv
 
-.PHONY: check-scan-por-clear check-scan-por-clear-selftest
+.PHONY: check-scan-clear check-scan-clear-selftest
 
-check-scan-por-clear: CHECK_DB = build/kse_por_clear/6_final.odb
-check-scan-por-clear:
+check-scan-clear:
 	scripts/scan_shift_sim --por-clear --registers $(CHECK_REGISTERS) --db $(CHECK_DB) --chains $(CHECK_CHAINS) \
-	  --order $(CHECK_ORDER) --work $(CHECKS_DIR)/scan_por_clear
+	  --order $(CHECK_ORDER) --work $(CHECKS_DIR)/scan_clear
 
-check-scan-por-clear-selftest:
+check-scan-clear-selftest:
 	scripts/scan_shift_sim --por-clear --selftest --registers $(CHECK_REGISTERS) --db $(CHECK_DB) \
-	  --chains $(CHECK_CHAINS) --order $(CHECK_ORDER) --work $(CHECKS_DIR)/scan_por_clear_selftest
+	  --chains $(CHECK_CHAINS) --order $(CHECK_ORDER) --work $(CHECKS_DIR)/scan_clear_selftest
+
+# Power-on clear checkers bound into the RTL, in the extra bench of the
+# sign-off configuration. The check runs that bench on rtl/ and tb/ as they
+# stand, so that a fault planted there is seen.
+CLEAR_RTL_JOBS ?= 1
+
+.PHONY: check-clear-rtl check-clear-rtl-selftest
+
+check-clear-rtl:
+	scripts/check_clear_rtl --config $(SIGNOFF_CONFIG) --work $(CHECKS_DIR)/clear_rtl --jobs $(CLEAR_RTL_JOBS)
+
+# A dropped clear of the spill buffer in a scratch copy must fail the check
+check-clear-rtl-selftest:
+	scripts/check_clear_rtl --selftest --config $(SIGNOFF_CONFIG) --work $(CHECKS_DIR)/clear_rtl_selftest \
+	  --jobs $(CLEAR_RTL_JOBS)
+
+# Spare clusters and metal revision tie pairs. A metal change sets
+# CHECK_METAL_REVISION to its value and names the spares it used in
+# CHECK_SPARES_USED.
+CHECK_METAL_REVISION ?= 0
+CHECK_SPARES_USED ?=
+
+.PHONY: check-spares check-spares-selftest
+
+check-spares:
+	scripts/check_spares --db $(CHECK_DB) --metal-revision $(CHECK_METAL_REVISION) $(addprefix --used ,$(CHECK_SPARES_USED))
+
+# Break copies of the database, where the check must fail
+check-spares-selftest:
+	scripts/check_spares --db $(CHECK_DB) --metal-revision $(CHECK_METAL_REVISION) --selftest $(CHECKS_DIR)/spares_selftest

@@ -113,3 +113,103 @@ reason = "the registers are 32-bit words, so the byte-offset bits of the AXI4-Li
 what = "unread_input"
 names = ["dram_bresp[0]", "dram_rresp[0]"]
 reason = "SLVERR and DECERR both count as a DRAM error, and OKAY and EXOKAY as success, so only the high bit of each response is read"
+
+# Power-on clear checkers bound into the RTL
+# The design check counts a bind into the RTL as reaching inside the design,
+# so the checkers stand in this second bench of the same runs. Coverage runs
+# it on the RTL, where they bind. Mutants run it on a flattened netlist, where
+# no module is left to bind to, and bench and releases leave it out.
+[[extra_bench]]
+top = "kse_tb"
+files = ["tb/models/kse_sram_fault_pkg.sv", "tb/kse_tb_dram.sv", "tb/kse_tb_axil.sv", "tb/kse_tb_clear_pkg.sv", "tb/kse_tb_clear_check.sv", "tb/kse_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=resets +seed=1", "+test=scan_secret"]
+
+# Power-on clear faults
+# Each build turns one listed register's clear into a hold, so that the
+# register keeps its value through rst_por_n. The response register shows at
+# xts_rsp_key and the S5 register reaches it under scan_en on the RTL. The
+# others show only to the bound checkers of the extra bench, which no item of
+# sign-off counts, so make check-clear-rtl runs that bench on the faulty copy
+# and names the checker that reports.
+
+# S5 key registers keep the last key read from the key SRAMs
+[[fault]]
+name = "clear_dropped_s5_key"
+build = "python3 tests/faults/drop_clear.py 'u_key_store.g_stripe[*].key_q'"
+fails = "bench:run/test=scan_secret"
+
+# Response buffer keeps up to two hit keys
+[[fault]]
+name = "clear_dropped_response_buffer"
+build = "python3 tests/faults/drop_clear.py 'u_lookup.g_buffer[*].key_q'"
+command = "make check-clear-rtl"
+says = "checker u_clear_buffer_0 reports a nonzero register"
+
+# S6 response register keeps the key shown on xts_rsp_key
+[[fault]]
+name = "clear_dropped_response"
+build = "python3 tests/faults/drop_clear.py 'u_lookup.rsp_key_q'"
+fails = "bench:run/test=scan_secret"
+
+# Command data keeps the INSTALL beats taken so far
+[[fault]]
+name = "clear_dropped_command_data"
+build = "python3 tests/faults/drop_clear.py 'u_cmd.g_beat[*].data_q'"
+command = "make check-clear-rtl"
+says = "checker u_clear_command_data reports a nonzero register"
+
+# Spill buffer keeps the victim key or its ciphertext
+[[fault]]
+name = "clear_dropped_spill_buffer"
+build = "python3 tests/faults/drop_clear.py 'u_spill_ctrl.g_spill[*].block_q'"
+command = "make check-clear-rtl"
+says = "checker u_clear_spill_buffer reports a nonzero register"
+
+# Fill buffer keeps the reloaded ciphertext or the opened key
+[[fault]]
+name = "clear_dropped_fill_buffer"
+build = "python3 tests/faults/drop_clear.py 'u_spill_ctrl.g_fill[*].block_q'"
+command = "make check-clear-rtl"
+says = "checker u_clear_fill_buffer reports a nonzero register"
+
+# AES state keeps a round state, a key stream block or H
+[[fault]]
+name = "clear_dropped_aes_state"
+build = "python3 tests/faults/drop_clear.py 'u_gcm.u_aes.state_q'"
+command = "make check-clear-rtl"
+says = "checker u_clear_aes_state reports a nonzero register"
+
+# GHASH operand keeps a block XOR the running product
+[[fault]]
+name = "clear_dropped_ghash_operand"
+build = "python3 tests/faults/drop_clear.py 'u_gcm.u_ghash.operand_q'"
+command = "make check-clear-rtl"
+says = "checker u_clear_ghash_operand reports a nonzero register"
+
+# GHASH accumulator keeps the running product under H
+[[fault]]
+name = "clear_dropped_ghash_accumulator"
+build = "python3 tests/faults/drop_clear.py 'u_gcm.u_ghash.accumulator_q'"
+command = "make check-clear-rtl"
+says = "checker u_clear_ghash_accumulator reports a nonzero register"
+
+# Key compare groups keep the compare of ikey_key with the held key
+[[fault]]
+name = "clear_dropped_key_compare"
+build = "python3 tests/faults/drop_clear.py 'u_gcm.key_differs_q'"
+command = "make check-clear-rtl"
+says = "checker u_clear_key_compare reports a nonzero register"
+
+# Key compare groups sample ikey_key in every cycle, as in release 1.0
+[[fault]]
+name = "clear_key_compare_every_cycle"
+build = "python3 tests/faults/edit_once.py rtl/kse_gcm.sv 'end else if \\(ikey_valid\\) begin' 'end else begin'"
+command = "make check-clear-rtl"
+says = "checker u_clear_key_compare reports a nonzero register (before any ikey_valid"
+
+# Key SRAMs miss the read in the cycle after the power-on walk
+[[fault]]
+name = "clear_walk_without_read"
+build = "python3 tests/faults/edit_once.py rtl/kse_key_store.sv 'chip_enable = (.*\\)) \\| walk_read;' 'chip_enable = \\1;'"
+fails = "bench:run/test=resets,seed=1"

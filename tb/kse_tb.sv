@@ -24,7 +24,9 @@ module kse_tb;
   localparam logic [11:0] REG_RELOAD_COUNT  = 12'h020;
   localparam logic [11:0] REG_PARITY_SET    = 12'h024;
   localparam logic [11:0] REG_ID            = 12'h028;
-  localparam logic [31:0] BLOCK_ID          = 32'h4B53_4501;
+  // Expected ID register, the one constant that a metal revision changes:
+  // 0x4B5345, then the all-layer revision (2) and the metal revision (0)
+  localparam logic [31:0] BLOCK_ID          = 32'h4B53_4520;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;

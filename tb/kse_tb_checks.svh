@@ -798,9 +798,13 @@
   endtask
 
   // Clear walks, scan lock and scan-used flag as the ports show them
-  // Walk cycle 0 is the cycle after the last edge with the engine reset low,
-  // and the edge that ends cycle 255 of a power-on walk ends the walk.
+  // Walk cycle 0 is the cycle after the last edge with the engine reset low.
+  // A power-on walk writes the key SRAM rows in cycles 0 to 255, and the edge
+  // that ends cycle 255 ends it and sets INIT_DONE. Every key SRAM then reads
+  // once in the read cycle (cycle 256, the first after the walk), and the
+  // lock clears at the edge that ends it, one edge after the walk.
   localparam int POR_WALK_CYCLES = 256;
+  localparam int POR_LOCK_CYCLES = POR_WALK_CYCLES + 1;
   localparam int TAG_WALK_CYCLES = 64;
   localparam int SCAN_QUIET_CYCLES = 8;
 
@@ -833,12 +837,13 @@
     end
 
     // Tester rule behind the multicycle on the lock's paths: scan_en stays low
-    // from the rise of rst_por_n until 8 cycles after the power-on walk
+    // from the rise of rst_por_n until 8 cycles after the lock clears
     if (tester_rule_check && rst_por_n && scan_en &&
-        (por_walk_pending || (cycles_after_por_walk >= 1 && cycles_after_por_walk <= SCAN_QUIET_CYCLES))) begin
+        (por_walk_pending || (cycles_after_por_walk >= 1 && cycles_after_por_walk <= 1 + SCAN_QUIET_CYCLES))) begin
       fail($sformatf("scan_en high %s, where the tester holds it low",
                      por_walk_pending ? $sformatf("in cycle %0d of the power-on walk", walk_cycle)
-                                      : $sformatf("in cycle %0d after the power-on walk", cycles_after_por_walk)));
+                     : (cycles_after_por_walk == 1) ? "in the read cycle after the power-on walk"
+                     : $sformatf("in cycle %0d after the lock cleared", cycles_after_por_walk - 1)));
     end
 
     // Every scan_out is low while the lock is set. The clk_cfg copy that masks
@@ -847,7 +852,8 @@
       fail($sformatf("scan_out 0x%04h with the scan lock set", scan_out));
     end
 
-    // Scan lock and scan-used flag
+    // Scan lock and scan-used flag. The lock clears at the edge that ends
+    // the read cycle, the first cycle after the power-on walk.
     lock_next = lock_model;
     if (!rst_por_n) begin
       lock_next = 1'b1;
@@ -857,7 +863,7 @@
       if (key_input) begin
         lock_next = 1'b1;
         key_input_since_por <= 1'b1;
-      end else if (walk_ends && por_walk_pending && !key_input_since_por) begin
+      end else if (cycles_after_por_walk == 1 && !key_input_since_por) begin
         lock_next = 1'b0;
       end
       if (scan_en && lock_known && !lock_model) begin
@@ -893,6 +899,56 @@
     if (rst_por_n && cycles_after_por_walk > 0 && cycles_after_por_walk < 1000000 &&
         !(walk_ends && por_walk_pending)) begin
       cycles_after_por_walk <= cycles_after_por_walk + 1;
+    end
+  end
+
+  // Cycle flags for the power-on clear checkers
+  // The cycle after rst_por_n rises is checked, and each one after it until
+  // a lock input or a shift shows at the ports, that cycle included.
+  bit por_low_sampled = 1'b0;
+  bit clear_window = 1'b0;
+
+  always @(posedge clk) begin
+    por_low_sampled <= !rst_por_n;
+  end
+
+  always @(negedge clk) begin
+    bit first;
+    first = rst_por_n && por_low_sampled;
+    if (first) begin
+      clear_window = 1'b1;
+    end else if (!rst_por_n) begin
+      clear_window = 1'b0;
+    end
+    kse_tb_clear_pkg::cleared_cycle = first;
+    kse_tb_clear_pkg::quiet_cycle = clear_window;
+    kse_tb_clear_pkg::reset_first_edge = !rst_por_n && !por_low_sampled;
+    kse_tb_clear_pkg::shifting = scan_shifting;
+    if (ikey_valid || cmd_valid || dram_rvalid || scan_shifting) begin
+      clear_window = 1'b0;
+    end
+  end
+
+  // xts_rsp_key reads zero from the second edge of rst_por_n until the next
+  // response. A shift on a netlist moves chain data through it, so a shift
+  // ends the check too.
+  int por_low_edges = 0;
+  bit rsp_key_window = 1'b0;
+
+  always @(posedge clk) begin
+    por_low_edges = rst_por_n ? 0 : por_low_edges + 1;
+    if (por_low_edges == 2) begin
+      rsp_key_window = 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (xts_rsp_valid || scan_shifting) begin
+      rsp_key_window = 1'b0;
+    end else if (rsp_key_window && xts_rsp_key != '0) begin
+      fail($sformatf("xts_rsp_key reads %s from the second edge of rst_por_n, before any response",
+                     key_text(xts_rsp_key)));
+      rsp_key_window = 1'b0;
     end
   end
 
@@ -1333,7 +1389,9 @@
   // Finish the run
   task automatic finish_run();
     wait_cycles(20);
-    fail_count += u_dram.protocol_errors + u_cfg.errors;
+    $display("power-on clear checkers: %0d bound, %0d register cycles checked, %0d nonzero",
+             kse_tb_clear_pkg::bound, kse_tb_clear_pkg::checks, kse_tb_clear_pkg::failures);
+    fail_count += u_dram.protocol_errors + u_cfg.errors + kse_tb_clear_pkg::failures;
     if (fail_count == 0) begin
       $display("%0d checks passed", check_count);
       $display("BENCH PASS");

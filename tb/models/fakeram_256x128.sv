@@ -13,6 +13,13 @@ module fakeram_256x128 (
 
   logic [127:0] mem [0:255];
   int unsigned  answered_serial = 0;
+  int unsigned  output_serial = 0;
+
+  initial begin
+    if ($test$plusargs("key_sram_hold_read")) begin
+      key_hold_read = 1'b1;
+    end
+  end
 
   always @(posedge clk) begin
     // Report the rows to a contents query. The digest folds the rows in
@@ -27,6 +34,9 @@ module fakeram_256x128 (
         end
         digest = {digest[126:0], digest[127]} ^ mem[i];
       end
+      if (rd_out !== '0) begin
+        key_outputs_nonzero++;
+      end
       key_digest ^= digest;
       key_answers++;
     end
@@ -39,12 +49,20 @@ module fakeram_256x128 (
       rd_out <= 'x;
     end else if (ce_in) begin
       // Read the old word, replace it on a write
-      rd_out <= mem[addr_in];
+      if (!(we_in && key_hold_read)) begin
+        rd_out <= mem[addr_in];
+      end
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
-    end else begin
+    end else if (!key_hold_read) begin
       rd_out <= 'x;
+    end
+
+    // Show the requested word
+    if (key_output_serial != output_serial) begin
+      output_serial = key_output_serial;
+      rd_out <= key_output_word;
     end
   end
 

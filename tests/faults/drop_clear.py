@@ -23,7 +23,7 @@ def module_of(rtl, parent, instance):
 def main():
     parser = argparse.ArgumentParser(description="Make one listed register keep its value through rst_por_n.")
     parser.add_argument("register", help="the register's RTL name as in cleared_registers.tsv")
-    parser.add_argument("--rtl", default="build/kse_por_clear/rtl", help="the patched copy of the RTL")
+    parser.add_argument("--rtl", default="rtl", help="the RTL folder to change")
     args = parser.parse_args()
 
     # Follow the instance path from the top to the register's module
