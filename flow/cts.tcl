@@ -156,7 +156,6 @@ proc report_trees {label} {
     puts $report $line
   }
   close $report
-  report_clock_skew >> $::report_dir/cts_$label.rpt
 }
 
 # Report setup and hold at each corner

@@ -94,6 +94,8 @@ foreach clock {clk clk_cfg} {
   }
   puts [format "finish: %s worst register clock slew %.1f ps at %s" $clock $worst $worst_pin]
 }
-report_clock_skew > $report_dir/final_skew.rpt
+# report_clock_skew is left out: on the release 2.0 database it stopped
+# OpenROAD 26Q2 on an assertion in ClkSkews::reportClkSkew, and the flow's
+# own clock reports above stand in for it.
 report_clock_latency > $report_dir/final_latency.rpt
 report_design_area
