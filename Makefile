@@ -23,13 +23,21 @@ early: build/kse/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --early build/kse/5_place.odb
 
 # Full sign-off from a clean build, then the project's own checks on the
-# final layout. Every step always runs; the target fails if any fails.
+# final layout, and beside them the metal-only change on that layout with its
+# own sign-off and checks. Every step always runs; the target fails if any
+# fails. Each side's output is prefixed with its level and kept in build/logs.
 signoff: final
 	@mkdir -p build/logs; status=0; \
 	( set -o pipefail; \
 	  { rc=0; signoff run $(SIGNOFF_CONFIG) -j $(CORES) --out build/signoff/full || rc=1; \
 	    $(MAKE) --no-print-directory -k check-own || rc=1; exit $$rc; } 2>&1 | \
-	  tee build/logs/signoff_kse.log | sed -u 's/^/[kse] /' ) || status=1; \
+	  tee build/logs/signoff_kse.log | sed -u 's/^/[kse] /' ) & kse_job=$$!; \
+	( set -o pipefail; $(MAKE) --no-print-directory metal-rev1-synth metal-rev1-final 2>&1 | \
+	  tee build/logs/metal_rev1_final.log | sed -u 's/^/[kse_metal_rev1] /' ) & metal_job=$$!; \
+	wait $$kse_job || status=1; \
+	wait $$metal_job || status=1; \
+	signoff run $(METAL_CONFIG) -j $(CORES) --out build/signoff/metal_rev1 || status=1; \
+	$(MAKE) --no-print-directory -k check-own-metal-rev1 metal-rev1-selftest metal-rev1-drc-draws || status=1; \
 	exit $$status
 
 # Hand-off views: GDS, abstract, timing model per corner, netlist, SPEF, SDC
@@ -80,11 +88,12 @@ read-views-selftest: $(VIEW_DIR)/kse.sdc
 	scripts/read_views --selftest --views $(VIEW_DIR) --work build/views_read/selftest
 
 clean:
-	rm -rf build/kse build/platform build/signoff build/model build/checks
+	rm -rf build/kse build/kse_metal_rev1 build/platform build/signoff build/model build/checks build/checks_metal_rev1
 
 include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/metal_rev1/metal_rev1.mk
 
 # Grid feed points for sign-off, regenerated after a floorplan or grid change
 power-sources: build/kse/3_pdn.odb

@@ -418,8 +418,8 @@ The layout holds clusters of spare cells (inverters and buffers of two
 strengths, NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, AO22 and a non-scan
 flop) with every logic cell within about 20 um of a cluster, and four tie
 pairs that set the metal revision. A fault found after tape-out can
-therefore be mended with new masks for the routing and via layers only (V1
-and M2 to M7), while the base layers and M1 stay as they are.
+therefore be mended with new masks for the metal and via layers only (M1 to
+M7 and V1 to V6), while every base layer below M1 stays as it is.
 
 To ask for a metal-only fix, give the failing case as a test on the RTL.
 The fix is made as an RTL patch, synthesized as the reference for

@@ -1197,10 +1197,11 @@ Metal-only changes
 
 A metal-only change starts from the final database of the all-layer release
 and keeps every cell where it is. It may reconnect spare cells, tie pairs
-and existing cells, and it changes routing and via layers only (V1 and M2 to
-M7, since the signal routes start at M2). It must add, remove, resize or move
-no cell, so every base layer and M1, which carries the cell pins and the
-rails, stays as it is. The changed nets are routed with every other net held,
+and existing cells, and it changes metal and via layers only (M1 to M7 and
+V1 to V6). Signal routes run on M2 to M7, but the router can add short M1
+pieces where it reaches a cell pin, so M1 can change as well. The change
+must add, remove, resize or move no cell, so every base layer below M1
+stays as it is. The changed nets are routed with every other net held,
 because the router otherwise moves neighbouring wires and clock trunks.
 
 The change is signed off with its own configuration, which includes the

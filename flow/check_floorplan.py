@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 import argparse
+import fnmatch
 import os
 import re
 import shutil
@@ -18,10 +19,49 @@ PIN_SIDES = {"xts_": "west", "dram_": "east", "cmd_": "south", "cfg_": "south", 
 PIN_LAYERS = {"west": "M4", "east": "M4", "south": "M5", "north": "M5"}
 KEY_ORIENTS = ["R0", "MY", "R0", "MY"]
 CHAIN_COUNT = 16
+LOCK_FLOPS = 5
+
+# Clock gates whose test enable is the internal scan enable OR the registered
+# copy of rst_por_n. The power-on clear holds them open through the test enable,
+# because their functional enables already lose the gated branch's insertion
+# delay. Every other gate must take the mask alone.
+CLEAR_GATES = ["u_gcm.u_aes.u_state_gate.*", "u_gcm.u_ghash.u_datapath_gate.*", "u_cmd.g_beat[[]?[]].u_beat_gate.*",
+               "u_key_store.g_stripe[[]?[]].u_key_gate.*", "u_lookup.u_rsp_gate.*", "u_lookup.g_buffer[[]?[]].u_buffer_gate.*",
+               "u_spill_ctrl.g_spill[[]?[]].u_spill_gate.*", "u_spill_ctrl.g_fill[[]?[]].u_fill_gate.*"]
+
+# Logic functions of the cells that synthesis may use for that OR, by pin
+CELL_FUNCTIONS = {
+    "INV": lambda p: not p["A"],
+    "BUF": lambda p: p["A"],
+    "HB1": lambda p: p["A"], "HB2": lambda p: p["A"], "HB3": lambda p: p["A"], "HB4": lambda p: p["A"],
+    "AND2": lambda p: p["A"] and p["B"],
+    "AND3": lambda p: p["A"] and p["B"] and p["C"],
+    "OR2": lambda p: p["A"] or p["B"],
+    "OR3": lambda p: p["A"] or p["B"] or p["C"],
+    "NAND2": lambda p: not (p["A"] and p["B"]),
+    "NAND3": lambda p: not (p["A"] and p["B"] and p["C"]),
+    "NOR2": lambda p: not (p["A"] or p["B"]),
+    "NOR3": lambda p: not (p["A"] or p["B"] or p["C"]),
+    "XOR2": lambda p: p["A"] != p["B"],
+    "XNOR2": lambda p: p["A"] == p["B"],
+    "AO21": lambda p: (p["A1"] and p["A2"]) or p["B"],
+    "AOI21": lambda p: not ((p["A1"] and p["A2"]) or p["B"]),
+    "OA21": lambda p: (p["A1"] or p["A2"]) and p["B"],
+    "OAI21": lambda p: not ((p["A1"] or p["A2"]) and p["B"]),
+    "AO22": lambda p: (p["A1"] and p["A2"]) or (p["B1"] and p["B2"]),
+    "AOI22": lambda p: not ((p["A1"] and p["A2"]) or (p["B1"] and p["B2"])),
+    "OA22": lambda p: (p["A1"] or p["A2"]) and (p["B1"] or p["B2"]),
+    "OAI22": lambda p: not ((p["A1"] or p["A2"]) and (p["B1"] or p["B2"])),
+}
 
 
 def plain(name):
     return name.replace("\\", "")
+
+
+def cell_function(master_name):
+    match = re.match(r"^([A-Z0-9]+?)x(p?\d+)(p\d+)?[a-z]*_ASAP7", master_name)
+    return CELL_FUNCTIONS.get(match.group(1)) if match else None
 
 
 def natural(name):
@@ -368,6 +408,28 @@ class Check:
             net = inst.findITerm("A").getNet()
         return None
 
+    def clear_enable(self, net, mask_net, copy_net, values, depth=0):
+        # Evaluate a test enable cone over the mask output and the copy's QN
+        if net is None or depth > 16:
+            raise ValueError("a cone deeper than 16 cells")
+        if net.getName() == mask_net.getName():
+            return values["mask"]
+        if copy_net is not None and net.getName() == copy_net.getName():
+            return values["copy_qn"]
+        if net.getBTerms():
+            raise ValueError(f"the port {plain(net.getBTerms()[0].getName())}")
+        inst = self.driver(net)
+        if inst is None:
+            raise ValueError(f"the undriven net {plain(net.getName())}")
+        function = cell_function(inst.getMaster().getName())
+        if function is None or inst.getMaster().getName().startswith(("DFF", "SDF", "TIE", "ICG")):
+            raise ValueError(f"{plain(inst.getName())} ({inst.getMaster().getName()})")
+        pins = {}
+        for iterm in inst.getITerms():
+            if iterm.isInputSignal():
+                pins[iterm.getMTerm().getName()] = self.clear_enable(iterm.getNet(), mask_net, copy_net, values, depth + 1)
+        return function(pins)
+
     def check_scan_lock(self):
         problems = []
         lock_flops = [inst for inst in self.block.getInsts() if inst.getName().startswith("u_scan_lock.")
@@ -375,11 +437,17 @@ class Check:
         for inst in lock_flops:
             if not inst.getMaster().getName().startswith("DFF"):
                 problems.append(f"lock flop {plain(inst.getName())} is a {inst.getMaster().getName()}, not a plain flop")
-        if len(lock_flops) != 4:
-            problems.append(f"{len(lock_flops)} flops in the scan lock, not 4")
+        if len(lock_flops) != LOCK_FLOPS:
+            problems.append(f"{len(lock_flops)} flops in the scan lock, not {LOCK_FLOPS}")
+        copies = [inst for inst in lock_flops if "noscan_por_q" in inst.getName()]
+        if len(copies) != 1:
+            problems.append(f"{len(copies)} registered copies of rst_por_n (noscan_por_q) in the scan lock, not 1")
+        copy_net = copies[0].findITerm("QN").getNet() if len(copies) == 1 else None
 
         # Every SE pin and clock gate test enable hangs on the mask of scan_en
+        # The listed gates take the mask OR the copy, checked below.
         masks = set()
+        clear_gates = []
         for inst in self.block.getInsts():
             cell = inst.getMaster().getName()
             if not cell.startswith(("SDFH", "ICG")):
@@ -388,10 +456,14 @@ class Check:
             source = self.source_behind(net)
             if cell.startswith("ICG") and isinstance(source, odb.dbInst) and source.getMaster().getName().startswith("TIELO"):
                 continue
+            if cell.startswith("ICG") and any(fnmatch.fnmatchcase(plain(inst.getName()), pattern) for pattern in CLEAR_GATES):
+                clear_gates.append(inst)
+                continue
             if not isinstance(source, odb.dbInst) or not source.getMaster().getName().startswith("AND2"):
                 problems.append(f"SE of {plain(inst.getName())} comes from {source if isinstance(source, str) else 'no lock mask'}")
                 continue
             masks.add(source.getName())
+        mask = None
         if len(masks) != 1:
             problems.append(f"SE pins hang on {len(masks)} AND gates, not on one scan enable mask")
         else:
@@ -400,6 +472,27 @@ class Check:
             if "scan_en" not in inputs or not any(isinstance(source, odb.dbInst) and "noscan_lock" in source.getName()
                                                   for source in inputs):
                 problems.append(f"the scan enable mask {plain(mask.getName())} is not scan_en AND NOT lock")
+
+        # The listed gates take exactly the mask OR the copy of rst_por_n
+        # noscan_por_q is rst_por_n registered, so the clear is its QN.
+        for inst in clear_gates:
+            if mask is None or copy_net is None:
+                problems.append(f"SE of {plain(inst.getName())} cannot be traced without the mask and noscan_por_q")
+                continue
+            mask_net = mask.findITerm("Y").getNet()
+            try:
+                table = {(m, q): self.clear_enable(inst.findITerm("SE").getNet(), mask_net, copy_net,
+                                                   {"mask": m, "copy_qn": q}) for m in (False, True) for q in (False, True)}
+            except ValueError as error:
+                problems.append(f"SE of {plain(inst.getName())} is not the scan enable mask OR noscan_por_q: "
+                                f"its cone reaches {error}")
+                continue
+            if any(bool(value) != (m or q) for (m, q), value in table.items()):
+                problems.append(f"SE of {plain(inst.getName())} is not the scan enable mask OR noscan_por_q: "
+                                f"its truth table is {sorted(table.items())}")
+        for pattern in CLEAR_GATES:
+            if not any(fnmatch.fnmatchcase(plain(inst.getName()), pattern) for inst in clear_gates):
+                problems.append(f"found no clock gate {pattern} that the power-on clear holds open")
 
         # Every scan_out is masked by the lock, chain 15 by its clk_cfg copy
         ports = {plain(bterm.getName()): bterm for bterm in self.block.getBTerms()}
@@ -416,7 +509,8 @@ class Check:
             if not isinstance(lock, odb.dbInst) or expected not in lock.getName():
                 problems.append(f"scan_out[{chain}] mask is not gated by {expected}")
         self.report("scan lock", problems, f"{len(lock_flops)} lock flops off the chains, "
-                    f"every SE pin behind the mask, {CHAIN_COUNT} scan_out masks")
+                    f"every SE pin behind the mask, {len(clear_gates)} listed clock gates on the mask OR noscan_por_q, "
+                    f"{CHAIN_COUNT} scan_out masks")
 
     def check_resets(self):
         problems = []
@@ -554,6 +648,29 @@ def selftest(args):
         flop.findITerm("SE").disconnect()
         flop.findITerm("SE").connect(port_net)
 
+    def clear_gate_bypass(block):
+        gate = next(inst for inst in block.getInsts() if plain(inst.getName()).startswith("u_lookup.u_rsp_gate.")
+                    and inst.getMaster().getName().startswith("ICG"))
+        copy = next(inst for inst in block.getInsts() if "noscan_por_q" in inst.getName())
+        master = block.getDataBase().findMaster("OR2x2_ASAP7_75t_L")
+        bypass = odb.dbInst_create(block, master, "selftest_bypass_or")
+        bypass_net = odb.dbNet_create(block, "selftest_bypass_net")
+        bypass.findITerm("A").connect(block.findBTerm("scan_en").getNet())
+        bypass.findITerm("B").connect(copy.findITerm("QN").getNet())
+        bypass.findITerm("Y").connect(bypass_net)
+        bypass.setLocation(*gate.getLocation())
+        bypass.setPlacementStatus("PLACED")
+        gate.findITerm("SE").disconnect()
+        gate.findITerm("SE").connect(bypass_net)
+
+    def other_gate_on_clear(block):
+        gate = next(inst for inst in block.getInsts() if plain(inst.getName()).startswith("u_gcm.u_nonce_gate.")
+                    and inst.getMaster().getName().startswith("ICG"))
+        listed = next(inst for inst in block.getInsts() if plain(inst.getName()).startswith("u_lookup.u_rsp_gate.")
+                      and inst.getMaster().getName().startswith("ICG"))
+        gate.findITerm("SE").disconnect()
+        gate.findITerm("SE").connect(listed.findITerm("SE").getNet())
+
     def reset_pin_moved(block):
         bterm = block.findBTerm("rst_por_n")
         bpin = bterm.getBPins()[0]
@@ -567,6 +684,8 @@ def selftest(args):
 
     cases = [("macro flipped", flip_macro, "is R0, not MY"),
              ("SE pin on the scan_en port", scan_enable_unmasked, "comes from scan_en"),
+             ("listed clock gate bypassing the mask", clear_gate_bypass, "is not the scan enable mask OR noscan_por_q"),
+             ("unlisted clock gate on the clear", other_gate_on_clear, "u_nonce_gate.u_icg comes from"),
              ("rst_por_n away from rst_n", reset_pin_moved, "not beside it"),
              ("wire in keep-out", wire_in_keepout, "has a wire in the keep-out"),
              ("cell in keep-out", cell_in_keepout, "  instance "),

@@ -105,7 +105,7 @@ $(PNR_DIR)/4_scan.odb: $(PNR_DIR)/3_pdn.odb flow/scan_swap.tcl
 	@$(call pnr_stage,4_scan,env $(call scan_swap,$<,$@))
 
 # Global placement, scan stitch, repair and detailed placement in one session
-$(PNR_DIR)/5_place.odb: $(PNR_DIR)/4_scan.odb $(PNR_SDC) flow/place.tcl flow/scan_stitch.tcl flow/layout_image.py
+$(PNR_DIR)/5_place.odb: $(PNR_DIR)/4_scan.odb $(PNR_SDC) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/layout_image.py
 	@$(call pnr_stage,5_place,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< OUT_DB=$@ \
 	  OUT_DEF=$(PNR_DIR)/5_place.def REPORT_DIR=$(PNR_REPORTS) SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt \
 	  openroad -no_splash -exit -threads $(FLOW_CORES) flow/place.tcl)
@@ -232,7 +232,7 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.odb flow/gds_l
 	mv $(PNR_DIR)/6_final.part.gds $@
 
 $(PNR_REPORTS)/final.png: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.odb flow/layout_image.py
-	$(PYTHON_EXE) flow/layout_image.py --def $< --platform $(PNR_PLATFORM) --out $@
+	$(PYTHON_EXE) flow/layout_image.py --def $< --platform $(PNR_PLATFORM) --mark '^spare_' --out $@
 
 # Add one M8 box to a copy of the GDS, which the layer check must refuse
 gds-layers-selftest: $(PNR_DIR)/6_final.gds

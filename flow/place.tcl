@@ -68,6 +68,9 @@ global_placement -timing_driven -routability_driven -density 0.62 -keep_resize_b
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
+# Add the spare clusters and fix the metal revision tie pairs
+source flow/spares.tcl
+
 # Buffer ports
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
@@ -115,11 +118,12 @@ if {$reset_gate eq ""} {
 set reset_net [[$reset_gate findITerm Y] getNet]
 
 # Give the AND cell an input buffer of its own from each port
-# The input buffer of rst_por_n also drives the clear of the 704 secret
-# flops, and behind it the port gates missed their budget by 270 ps at the
-# placement estimate. Wired straight to the ports, the AND cell failed
-# sign-off's check for a buffer between each port and its logic, so a port
-# whose input buffer has other loads gets a second buffer for the AND cell.
+# In release 1.0 the input buffer of rst_por_n also drove the clear of the
+# 704 secret flops, and behind it the port gates missed their budget by 270
+# ps at the placement estimate. Wired straight to the ports, the AND cell
+# failed sign-off's check for a buffer between each port and its logic, so a
+# port whose input buffer has other loads gets a second buffer for the AND
+# cell.
 lassign [$reset_gate getLocation] gate_x gate_y
 foreach pin {A B} {
   set iterm [$reset_gate findITerm $pin]
@@ -221,6 +225,8 @@ if {$moved < 4} {
 puts "place: engine reset branch drives $moved port gate inputs"
 
 # Give every tie load a tie cell of its own, since repair leaves tie nets alone
+# The spares' tie-low cells and the metal revision tie pairs are dont_touch,
+# which repair_tie_fanout honours, so they keep their cells and nets.
 foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation 0.5 $library/$cell/$port

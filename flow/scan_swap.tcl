@@ -31,6 +31,7 @@ if {$scan_en eq ""} {
   exit 1
 }
 set gate_enables 0
+set other_enables 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -41,9 +42,12 @@ foreach inst [$block getInsts] {
   } elseif {$enable_net ne "NULL" && [llength [$enable_net getBTerms]]} {
     puts "scan_swap: ERROR: clock gate [$inst getName] takes its test enable from a port"
     exit 1
+  } else {
+    incr other_enables
   }
 }
 puts "scan_swap: internal scan enable [$scan_en getName] drives $gate_enables clock gate test enables"
+puts "scan_swap: $other_enables clock gates take another test enable (the power-on clear's OR, or a tie)"
 
 # Swap each plain flop for the scan flop of the same drive and Vt. SDFH has
 # the same CLK, D and QN pins as DFFHQN, so only SE and SI are new. SI takes
@@ -117,8 +121,16 @@ if {[llength $kept] == $lock_flops} {
   puts "scan_swap: ERROR: found no secret_ register to keep off the chains"
   exit 1
 }
-if {$lock_flops != 4} {
-  puts "scan_swap: ERROR: found $lock_flops flops in the scan lock, not 4"
+
+# Require the five flops of the scan lock
+# The fifth is the registered copy of rst_por_n (noscan_por_q), which drives
+# the power-on clear and holds the listed clock gates open.
+if {$lock_flops != 5} {
+  puts "scan_swap: ERROR: found $lock_flops flops in the scan lock, not 5"
+  exit 1
+}
+if {[llength [lsearch -all -glob $kept {u_scan_lock.noscan_por_q*}]] != 1} {
+  puts "scan_swap: ERROR: found no registered copy u_scan_lock.noscan_por_q among the lock flops"
   exit 1
 }
 
