@@ -119,3 +119,18 @@ check-spares:
 # Break copies of the database, where the check must fail
 check-spares-selftest:
 	scripts/check_spares --db $(CHECK_DB) --metal-revision $(CHECK_METAL_REVISION) --selftest $(CHECKS_DIR)/spares_selftest
+
+# Abstract against release 1.1's, less the changes listed with their reasons.
+# The reference is written from release 1.1's abstract by the command in its
+# header.
+CHECK_ABSTRACT_REFERENCE ?= tests/cases/abstract_release_1.1.txt
+CHECK_ABSTRACT_CHANGES ?= tests/cases/abstract_changes.tsv
+
+.PHONY: check-abstract-compare check-abstract-compare-selftest
+
+check-abstract-compare: $(CHECK_LEF)
+	scripts/compare_abstract $(CHECK_LEF) --reference $(CHECK_ABSTRACT_REFERENCE) --changes $(CHECK_ABSTRACT_CHANGES)
+
+# Damaged copies of the abstract must fail, a listed change must pass
+check-abstract-compare-selftest: $(CHECK_LEF)
+	scripts/compare_abstract --selftest $(CHECK_LEF) --work $(CHECKS_DIR)/abstract_compare_selftest
