@@ -448,9 +448,9 @@ Hand-off views
    * - ``kse.lef``
      - Abstract for placement and routing: the signal pins, the VDD and VSS
        feed points, and obstructions over the outline less the keep-out.
-   * - ``kse_SS.lib``, ``kse_TT.lib``, ``kse_FF.lib``
-     - Timing model at each sign-off corner, each written in a session of
-       its own.
+   * - ``kse_SS_max.lib``, ``kse_SS_min.lib`` and the same at TT and FF
+     - Late and early timing model at each sign-off corner, with the
+       sign-off derates in every arc.
    * - ``kse.v``
      - Gate-level netlist with scan. It also holds the filler and tap cells,
        which have no Liberty view and read as empty cells.
@@ -466,28 +466,34 @@ must use the same stack.
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Read each model in a session of its own, because with several corners loaded
-a fast view gets slow delays. Time the block with propagated clocks, with
-your tree reaching its clock pins the model's mean arrival ahead of your
-port registers. With ideal clocks the timer takes the model's clock tree
-path off every arc instead, the shortest at a capture and the longest at a
-launch, and reads every register path at the boundary better still, by up
-to 70 ps at SS and 46 ps at FF.
+Each corner has two models, ``kse_<corner>_max.lib`` with the late values and
+``kse_<corner>_min.lib`` with the early ones. Read both in a session of its
+own, with ``read_liberty -max`` and ``read_liberty -min``, because a top that
+reads the late model alone reads output hold better than the block gives.
+The models are written by ``flow/timing_model.tcl`` from the block's own
+timing of ``kse.v``, ``kse.spef`` and ``kse.sdc`` with the sign-off derates
+(5% on cells and nets, 10% on the SRAMs) already in every arc: setup and hold
+at each input, maximum and minimum clock to output at each output, and the
+combinational arcs of the reset-gated readies and the AXI4-Lite front end.
+Set the derate of the ``kse`` instance's own arcs to 1.0 at the top, or the
+derates are applied twice and the boundary reads more pessimistic than it is.
 
-Note that the models carry no on-chip variation. ``write_timing_model``
-leaves the 5% derates of the block's constraints out of every arc, so the
-model reads boundary slack better than the block's own sign-off. On the
-eighth run the worst slack of a port group differed by up to 73 ps for
-setup and 54 ps for hold at the inputs, and by up to 24 ps for hold at the
-outputs, all at SS (the record
-``runs/views-read.rst`` gives every corner). Take the block's own boundary
-slack from its sign-off as your margin, or time the boundary flat with
-``kse.v``, ``kse.spef`` and ``kse.sdc``.
+The arcs count from the mean clock arrival of the SDC's reference registers,
+which each library gives as the clock pin's tree path, so a top with ideal
+clocks reads the same slack as one with propagated clocks. Time the block
+with your tree reaching its clock pins that arrival ahead of your port
+registers.
+
+``make read-views`` reads each model at a top with one ``kse`` instance and
+compares every port with the written SDC on the block's netlist and SPEF
+under the same derates. No port may read better in the model, and the
+figures of the latest layout are in the README. The input arcs are exact for
+the sign-off driver (``BUFx2``); a stronger driver reads them a little
+pessimistic.
 
 Every timing view rests on the SRAMs' Liberty view, which is typical only.
 The timing models, the block's timing figures and its IR drop are therefore
-estimates. The SDC gives the SRAMs 10% of derate for this, which the models
-leave out like the rest.
+estimates.
 
 Using the SDC
 ~~~~~~~~~~~~~

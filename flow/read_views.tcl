@@ -1,4 +1,4 @@
-# Top-level read of the abstract and one timing model
+# Top-level read of the abstract and the timing models of one corner
 
 set views $::env(VIEW_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -7,25 +7,28 @@ set clocks $::env(VIEW_CLOCKS)
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 
-# Read the technology, the abstract and the model of one corner
+# Read the technology, the abstract and the late and early model of one corner
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $views/kse.lef
 read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_*.lib*]
-set model $views/kse_$corner.lib
-read_liberty $model
+set model_dir [expr {[info exists ::env(MODEL_DIR)] ? $::env(MODEL_DIR) : $views}]
+set model_name [expr {[info exists ::env(MODEL_NAME)] ? $::env(MODEL_NAME) : "kse_$corner"}]
+set model $model_dir/${model_name}_max.lib
+read_liberty -max $model
+read_liberty -min $model_dir/${model_name}_min.lib
 
-# Take the block's mean clock arrival from the model's comment
+# Take the block's reference clock arrival from the model's comment
 set file [open $model r]
 set header [read $file 2000]
 close $file
 foreach clock {clk clk_cfg} {
-  if {![regexp "$clock (\[0-9.\]+) ps" $header -> value]} {
-    puts "read_views: ERROR: $model gives no mean arrival for $clock"
+  if {![regexp "reference clock arrival:\[^\"\]* $clock (\[0-9.\]+) ps" $header -> value]} {
+    puts "read_views: ERROR: $model gives no reference arrival for $clock"
     exit 1
   }
   set arrival($clock) $value
 }
-puts "read_views: $model, mean clock arrival clk $arrival(clk) ps, clk_cfg $arrival(clk_cfg) ps"
+puts "read_views: $model, reference clock arrival clk $arrival(clk) ps, clk_cfg $arrival(clk_cfg) ps"
 
 # Write a top with one kse instance, every pin on a top port of its name
 set master [[ord::get_db] findMaster kse]
@@ -77,12 +80,20 @@ set_clock_uncertainty -setup 55 -from [get_clocks clk_cfg] -to [get_clocks clk]
 set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks clk_cfg]
 set_clock_uncertainty -hold 28 -from [get_clocks clk_cfg] -to [get_clocks clk]
 
+# Derate the top level as the block, but not the model
+# The model's arcs already carry the block's derates.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 1.0 [get_lib_cells */kse]
+set_timing_derate -cell_delay -late 1.0 [get_lib_cells */kse]
+sta::set_analysis_type_cmd on_chip_variation
+
 # Hold scan shift off, as in the functional mode
 set_case_analysis 0 [get_ports scan_en]
 
 # Drive and load the data ports as at the block's sign-off
-# The clock ports get no driving cell, because the model's arcs and its mean
-# arrival both start from a sharp edge at the clock pin.
+# The clock ports get no driving cell, because the model's arcs and its
+# reference arrival both start from a sharp edge at the clock pin.
 set data_inputs {}
 foreach port [get_ports * -filter "direction == input"] {
   if {[get_full_name $port] ni {clk clk_cfg}} {
@@ -93,12 +104,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
 set_load 3 [all_outputs]
 
 # Set the port budgets of the specification
-# The budgets count from the mean clock arrival at the block's registers,
-# and the model's arcs from its clock pin. With propagated clocks, a chip
-# register outside therefore sees its edge that much after the clock pin, so
-# each input arrives later by the arrival and each output is captured later
-# by it. With ideal clocks the timer takes the model's clock tree path off
-# instead, and the budgets stand as they are.
+# The budgets count from the reference register's clock arrival, and the
+# model's arcs from its clock pin. With propagated clocks, a chip register
+# outside therefore sees its edge that much after the clock pin, so each
+# input arrives later by the arrival and each output is captured later by
+# it. With ideal clocks the timer takes the model's clock tree path, which is
+# that arrival, off each arc instead, and the budgets stand as they are.
 set budgeted {}
 proc budget {clock direction budget ports} {
   global arrival clocks budgeted
@@ -156,7 +167,8 @@ if {[llength $missing]} {
 puts "read_views: [llength $budgeted] ports budgeted, clocks $clocks"
 
 # Write each port's worst setup and hold slack
-set out [open $out_dir/model_${corner}_$clocks.tsv w]
+set out_name [expr {[info exists ::env(OUT_NAME)] ? $::env(OUT_NAME) : "model_${corner}_$clocks"}]
+set out [open $out_dir/$out_name.tsv w]
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name in {clk clk_cfg scan_en}} {
@@ -166,7 +178,7 @@ foreach port [get_ports *] {
   puts $out "$name\t[get_property $port direction]\t[get_property $pin slack_max]\t[get_property $pin slack_min]"
 }
 close $out
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $out_dir/model_${corner}_${clocks}_setup.rpt
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $out_dir/model_${corner}_${clocks}_hold.rpt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $out_dir/${out_name}_setup.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $out_dir/${out_name}_hold.rpt
 report_worst_slack -max
 report_worst_slack -min

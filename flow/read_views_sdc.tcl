@@ -19,26 +19,21 @@ foreach macro {fakeram_256x128 fakeram7_64x21} {
 }
 
 # Read the netlist and its parasitics
-read_verilog $views/kse.v
+set netlist [expr {[info exists ::env(VIEW_NETLIST)] ? $::env(VIEW_NETLIST) : "$views/kse.v"}]
+set spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$views/kse.spef"}]
+read_verilog $netlist
 link_design kse
-read_spef $views/kse.spef
+read_spef $spef
 
 # Read the constraints between markers, so that every message of theirs is seen
 puts "read_views_sdc: begin $sdc"
 read_sdc $sdc
 puts "read_views_sdc: end $sdc"
 
-# Take the derates off for a nominal read, to compare with a timing model
-# written without them
-if {[info exists ::env(VIEW_NOMINAL)] && $::env(VIEW_NOMINAL)} {
-  set_timing_derate -early 1.0
-  set_timing_derate -late 1.0
-  foreach macro {fakeram_256x128 fakeram7_64x21} {
-    set_timing_derate -cell_delay -early 1.0 [get_lib_cells */$macro]
-    set_timing_derate -cell_delay -late 1.0 [get_lib_cells */$macro]
-  }
-  puts "read_views_sdc: derates set to 1.0"
-}
+# Time as sign-off does
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 # Report the clocks and the constraints that the timer finds wanting
 report_clock_properties
