@@ -95,6 +95,7 @@ proc port_registers {} {
 }
 
 set early_clock_pins {}
+set late_clock_pins {}
 set skew_limit 50.0
 sta::worst_slack_cmd max
 foreach clock {clk clk_cfg} {
@@ -121,11 +122,15 @@ foreach clock {clk clk_cfg} {
     if {$offset < -$skew_limit} {
       lappend early_clock_pins [get_full_name $pin]
       puts [format "eco: port register clock %s arrives %.1f ps before the %s mean" [get_full_name $pin] [expr {-$offset}] $clock]
+    } elseif {$offset > $skew_limit} {
+      lappend late_clock_pins [list [get_full_name $pin] $clock_mean]
+      puts [format "eco: port register clock %s arrives %.1f ps after the %s mean" [get_full_name $pin] $offset $clock]
     }
   }
   puts [format "eco: %s port registers reach at most %+.1f ps from the mean %.1f ps" $clock $worst $clock_mean]
 }
 puts "eco: [llength $early_clock_pins] port register clock pins more than $skew_limit ps early"
+puts "eco: [llength $late_clock_pins] port register clock pins more than $skew_limit ps late"
 
 # Read the router's markers on the input database
 # ECO_MARKERS names the detailed router's report of the database that this
@@ -158,7 +163,8 @@ close $handle
 set marker_count [llength $markers]
 puts "eco: $marker_count router markers on the input database"
 
-if {$near_ends == 0 && $hold_ends == 0 && $slew_pins == 0 && $cap_pins == 0 && $marker_count == 0} {
+if {$near_ends == 0 && $hold_ends == 0 && $slew_pins == 0 && $cap_pins == 0 && $marker_count == 0 &&
+    [llength $early_clock_pins] == 0 && [llength $late_clock_pins] == 0} {
   write_db $::env(OUT_DB)
   puts "eco: nothing to mend, wrote $::env(OUT_DB) unchanged"
   exit 0
@@ -277,7 +283,7 @@ if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY) == 1} {
 # violations. Changed nets are timed on placement estimates, the rest on the
 # extracted parasitics.
 if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $marker_count > 0 ||
-    [llength $early_clock_pins] > 0} {
+    [llength $early_clock_pins] > 0 || [llength $late_clock_pins] > 0} {
   proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -330,6 +336,71 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
       -buffer_name clkskew_[incr delay_count] -net_name clkskew_net
   }
   puts "eco: $delay_count clock buffers put in front of early port registers"
+
+  # Lift each leaf of late port registers onto a clock buffer of its own
+  # The tree stage's delay chains can leave a leaf of port registers late:
+  # on the first release 2.0 layout sign-off read 59 registers of one leaf up
+  # to 73.8 ps after the mean. The late registers of a leaf move to a new
+  # buffer fed from the latest net up their clock path that the clock reaches
+  # at least one buffer delay ahead of the mean, so they land near it.
+  set lift_delay 30.0
+  set leaves [dict create]
+  foreach entry $late_clock_pins {
+    lassign $entry pin_name clock_mean
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    dict lappend leaves [[$iterm getNet] getName] [list $iterm $clock_mean]
+  }
+  set lift_count 0
+  dict for {leaf_name entries} $leaves {
+    set target [expr {[lindex $entries 0 1] / (1.0 - 0.0615) - $lift_delay}]
+    set net [$block findNet $leaf_name]
+    set source ""
+    for {set depth 0} {$depth < 40 && $source eq ""} {incr depth} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin "[[$driver getInst] getName]/A"] vertices] 0] rise max]
+      if {$path eq "NULL" || $path eq ""} {
+        break
+      }
+      set net [$input getNet]
+      if {[sta::time_sta_ui [$path arrival]] <= $target} {
+        set source $net
+      }
+    }
+    if {$source eq ""} {
+      puts "eco: no net ahead of $leaf_name reaches [format %.1f $target] ps, its late registers stay"
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+      lassign [[[lindex $entry 0] getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set name clkbuf_lift_[incr lift_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block clknet_$name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    foreach entry $entries {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {round($sum_x / double([llength $entries]))}] [expr {round($sum_y / double([llength $entries]))}]
+    $buffer setPlacementStatus PLACED
+    puts "eco: [llength $entries] late port registers of $leaf_name moved to $name on [$source getName]"
+  }
   # Setup keeps 5 ps for the estimates of the nets that it changes.
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
   # The changed nets are timed on global-route estimates, which on the fourth

@@ -65,16 +65,27 @@ def compare(start_path, final_path, changed, markers):
         if added or removed or differing:
             fault(f"{name} differ: {', '.join(sorted(added | removed)[:5] + differing[:5])}")
 
-    # Nets: connections and wiring, statement by statement
+    # Nets: connections over both sections, and wiring statement by statement
+    # A supply net's pins can stand in NETS one by one in one DEF and under
+    # its SPECIALNETS wildcard (* VDD) in the other, so a pin that a wildcard
+    # of the same net covers counts once, as the wildcard.
+    def effective(sections, net):
+        pins = set()
+        for name in NET_SECTIONS:
+            pins |= set(def_sections.connections(sections.get(name, (0, 0, {}))[2].get(net, "")))
+        wild = {pin for instance, pin in pins if instance == "*"}
+        return {(instance, pin) for instance, pin in pins if instance == "*" or pin not in wild}
+
     rewired, rerouted = set(), set()
+    every_net = set().union(*(part.get(name, (0, 0, {}))[2].keys() for part in (start, final) for name in NET_SECTIONS))
+    for net in every_net:
+        if effective(start, net) != effective(final, net):
+            rewired.add(net)
     for name in NET_SECTIONS:
         was = start.get(name, (0, 0, {}))[2]
         now = final.get(name, (0, 0, {}))[2]
         for net in was.keys() | now.keys():
-            old, new = was.get(net, ""), now.get(net, "")
-            if def_sections.connections(old) != def_sections.connections(new):
-                rewired.add(net)
-            if wiring(old) != wiring(new):
+            if wiring(was.get(net, "")) != wiring(now.get(net, "")):
                 rerouted.add(net)
     say(f"nets with other pins: {len(rewired)} ({', '.join(sorted(rewired))})")
     say(f"nets rerouted: {len(rerouted)} ({', '.join(sorted(rerouted))})")

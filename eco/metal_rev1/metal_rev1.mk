@@ -69,8 +69,9 @@ metal_stage = mkdir -p $(METAL_LOGS) $(METAL_REPORTS) && set -o pipefail && \
 
 # The high-fanout net needs at least this many loads, and this much slack
 # at its driver (setup at SS, hold at FF) for the spare buffer's delay and
-# the new wire.
-METAL_MIN_LOADS ?= 16
+# the new wire. On release 2.0's layout every net of 16 loads or more is on
+# the scan enable tree, because repair buffered the rest, so 8 is the bound.
+METAL_MIN_LOADS ?= 8
 METAL_SETUP_MARGIN_PS ?= 150
 METAL_HOLD_MARGIN_PS ?= 20
 
