@@ -351,6 +351,10 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
     dict lappend leaves [[$iterm getNet] getName] [list $iterm $clock_mean]
   }
   set lift_count 0
+  # The clock buffers put in above leave the arrivals stale, and a stale
+  # vertex has no arrival path: time the design again before the walk (on
+  # the release 2.0 layout the walk found no path after 43 such buffers).
+  sta::worst_slack_cmd max
   dict for {leaf_name entries} $leaves {
     set target [expr {[lindex $entries 0 1] / (1.0 - 0.0615) - $lift_delay}]
     set net [$block findNet $leaf_name]
@@ -368,6 +372,7 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
       set input [[$driver getInst] findITerm A]
       set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin "[[$driver getInst] getName]/A"] vertices] 0] rise max]
       if {$path eq "NULL" || $path eq ""} {
+        puts "eco: no arrival at [[$driver getInst] getName]/A, the walk up from $leaf_name stops"
         break
       }
       set net [$input getNet]
