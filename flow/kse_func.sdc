@@ -45,7 +45,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x21]
 
 # Hold scan shift off at sign-off, which sets SIGNOFF_MODE. The flow leaves
 # scan_en free so that repair also fixes hold on the shift paths, and the
-# shift mode times the chains with scan_en at 1.
+# shift mode times the chains and the scan enable tree with scan_en as a
+# tester input.
 if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -122,8 +123,9 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 # capture periods (-end) like the setup one, which puts the hold edge back on
 # the launch edge for the clk flops and the clk_cfg flops alike; counted in
 # launch periods it would sit 8,232 ps early for the clk_cfg flops and ask
-# hold repair for 8 ns of delay. Sign-off holds scan_en constant in both
-# modes, so it never reads these two lines.
+# hold repair for 8 ns of delay. Sign-off holds scan_en at 0 in this mode
+# and times the tree in the shift mode at 100 MHz, so it never reads these
+# two lines.
 if {!([info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)])} {
   set_multicycle_path -setup -end 8 -from [get_ports scan_en]
   set_multicycle_path -hold -end 7 -from [get_ports scan_en]

@@ -38,9 +38,6 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x21]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x21]
 
-# Hold every scan flop on its SI input, which is what this mode times
-set_case_analysis 1 [get_ports scan_en]
-
 # Drive and load at the boundary, left out for a views run
 if {!([info exists ::kse_no_driving_cell] && $::kse_no_driving_cell) &&
     !([info exists ::env(KSE_NO_DRIVING_CELL)] && $::env(KSE_NO_DRIVING_CELL))} {
@@ -65,6 +62,15 @@ set_input_delay {*}$cfg -max 2000 [get_ports {scan_in[15]}]
 set_input_delay {*}$cfg -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$cfg -max 2000 [get_ports {scan_out[15]}]
 set_output_delay {*}$cfg -min 0 [get_ports {scan_out[15]}]
+
+# Time scan_en as a tester input, like the chain ports. The tester changes
+# it only between shift and capture cycles, so the scan enable tree, and the
+# lock's path into it through the mask, must reach every scan enable and
+# clock-gate test enable within one 10 ns period less the tester's 2 ns.
+# No case analysis holds it, so this mode times the chains and the tree on
+# the final layout, and the functional paths at 100 MHz beside them.
+set_input_delay {*}$core -max 2000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Functional ports get the same relaxed 2 ns. In this mode they only reach
 # the SRAM pins and the outputs, and a false path would drop their hold check.

@@ -322,6 +322,7 @@ module kse
   logic         command_valid;
   logic [1:0]   command_code;
   logic [15:0]  command_index;
+  logic         command_waiting;
   logic         command_grant;
   logic         command_result_valid;
   logic         command_result_wait;
@@ -417,6 +418,7 @@ module kse
     .command_valid           (command_valid),
     .command_code            (command_code),
     .command_index           (command_index),
+    .command_waiting         (command_waiting),
     .command_grant           (command_grant),
     .command_result_valid    (command_result_valid),
     .command_result_wait     (command_result_wait),
@@ -468,6 +470,7 @@ module kse
     .command_valid           (command_valid),
     .command_code            (command_code),
     .command_index           (command_index),
+    .command_waiting         (command_waiting),
     .command_grant           (command_grant),
     .command_result_valid    (command_result_valid),
     .command_result_wait     (command_result_wait),

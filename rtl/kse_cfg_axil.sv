@@ -37,9 +37,9 @@ module kse_cfg_axil (
   localparam logic [1:0] PHASE_WAIT   = 2'd1;
   localparam logic [1:0] PHASE_ANSWER = 2'd2;
 
-  // Take the core reset through a register so that no ready output follows
-  // a clk port combinationally. The register ignores rst_cfg_n, so the front
-  // end knows the core state in its first cycle after its own reset.
+  // Take the core reset through a register, which fails a transfer in flight
+  // The register ignores rst_cfg_n, so the front end knows the core state in
+  // its first cycle after its own reset.
   logic core_reset_q;
 
   always_ff @(posedge clk_cfg) begin
@@ -58,19 +58,40 @@ module kse_cfg_axil (
   logic        error_q;
 
   // Choose one transfer, alternating when a read and a write meet
-  logic accept_ok;
+  // The readies come from flops, raised for the valids seen in the cycle
+  // before. A valid stays high until its handshake, so the transfer chosen
+  // here is taken at the next edge. The flops read rst_n itself, as the
+  // core reset register does, so that the readies can rise at the first
+  // edge that samples rst_n high.
+  logic offer_ok;
   logic write_offered;
+  logic offer_write;
+  logic offer_read;
+  logic write_ready_q;
+  logic read_ready_q;
   logic take_write;
   logic take_read;
 
-  assign accept_ok     = rst_cfg_n && (phase_q == PHASE_IDLE) && !core_reset_q;
+  assign offer_ok      = (phase_q == PHASE_IDLE) && !write_ready_q && !read_ready_q && rst_n;
   assign write_offered = cfg_awvalid && cfg_wvalid;
-  assign take_write    = accept_ok && write_offered && !(cfg_arvalid && last_write_q);
-  assign take_read     = accept_ok && cfg_arvalid && !(write_offered && !last_write_q);
+  assign offer_write   = offer_ok && write_offered && !(cfg_arvalid && last_write_q);
+  assign offer_read    = offer_ok && cfg_arvalid && !(write_offered && !last_write_q);
 
-  assign cfg_awready = take_write;
-  assign cfg_wready  = take_write;
-  assign cfg_arready = take_read;
+  always_ff @(posedge clk_cfg) begin
+    if (!rst_cfg_n) begin
+      write_ready_q <= 1'b0;
+      read_ready_q  <= 1'b0;
+    end else begin
+      write_ready_q <= offer_write;
+      read_ready_q  <= offer_read;
+    end
+  end
+
+  assign cfg_awready = rst_cfg_n && write_ready_q;
+  assign cfg_wready  = rst_cfg_n && write_ready_q;
+  assign cfg_arready = rst_cfg_n && read_ready_q;
+  assign take_write  = cfg_awready && cfg_awvalid && cfg_wvalid;
+  assign take_read   = cfg_arready && cfg_arvalid;
 
   // Pass the transfer to the register file
   // The acknowledge falls one clk edge after the request, and a new request

@@ -23,6 +23,7 @@ module kse_cmd
   output logic         command_valid,
   output logic [1:0]   command_code,
   output logic [15:0]  command_index,
+  output logic         command_waiting,
   input  logic         command_grant,
   input  logic         command_result_valid,
   input  logic         command_result_wait,
@@ -53,6 +54,8 @@ module kse_cmd
   logic        pin_q;
   logic        freed_q;
   logic        freed_next;
+  logic        waiting_q;
+  logic        waiting_next;
   logic [2:0]  status_q;
   logic [2:0]  status_next;
   logic        ready_q;
@@ -87,6 +90,7 @@ module kse_cmd
     state_next = state_q;
     beat_next = beat_q;
     freed_next = freed_q;
+    waiting_next = waiting_q;
     status_next = status_q;
     case (state_q)
       COLLECT: begin
@@ -121,6 +125,7 @@ module kse_cmd
           freed_next = 1'b1;
         end
         if (command_result_valid) begin
+          waiting_next = command_result_wait & ~command_result_accepted;
           if (command_result_accepted) begin
             state_next = PENDING;
           end else if (command_result_wait) begin
@@ -158,6 +163,7 @@ module kse_cmd
       state_q <= COLLECT;
       beat_q <= 2'd0;
       freed_q <= 1'b0;
+      waiting_q <= 1'b0;
       status_q <= STATUS_OK;
       ready_q <= 1'b0;
       rsp_valid_q <= 1'b0;
@@ -165,6 +171,7 @@ module kse_cmd
       state_q <= state_next;
       beat_q <= beat_next;
       freed_q <= freed_next;
+      waiting_q <= waiting_next;
       status_q <= status_next;
       ready_q <= port_open_next & ((state_next == COLLECT) | (state_next == DRAIN));
       rsp_valid_q <= state_next == RESPOND;
@@ -209,6 +216,7 @@ module kse_cmd
   assign command_valid = state_q == ISSUE;
   assign command_code = code_q;
   assign command_index = index_q;
+  assign command_waiting = waiting_q;
   assign install_pin = pin_q;
   assign cmd_rsp_valid = rsp_valid_q & rst_n;
   assign cmd_rsp_status = status_q;

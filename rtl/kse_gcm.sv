@@ -108,13 +108,11 @@ module kse_gcm (
     if (!rst_n) begin
       key_taken_q   <= 1'b0;
       key_take_q    <= 1'b0;
-      key_changed_q <= 1'b0;
       hash_start_q  <= 1'b0;
       hash_busy_q   <= 1'b0;
       key_ready_q   <= 1'b0;
     end else begin
       key_take_q    <= key_take;
-      key_changed_q <= key_take_q && (|key_differs_q);
       hash_start_q  <= key_take;
       if (key_take) begin
         key_taken_q <= 1'b1;
@@ -123,6 +121,20 @@ module kse_gcm (
         hash_busy_q <= 1'b0;
         key_ready_q <= 1'b1;
       end
+    end
+  end
+
+  // Hold a key change until the nonce counter has cleared
+  // A core reset can follow a take before the clear, so the flag ignores
+  // rst_n and falls at the first edge with rst_n high, which is where the
+  // spill controller clears the nonce.
+  always_ff @(posedge clk) begin
+    if (por_clear) begin
+      key_changed_q <= 1'b0;
+    end else if (key_take_q && (|key_differs_q)) begin
+      key_changed_q <= 1'b1;
+    end else if (rst_n) begin
+      key_changed_q <= 1'b0;
     end
   end
 

@@ -75,6 +75,7 @@ module kse_lookup
   input  logic         command_valid,
   input  logic [1:0]   command_code,
   input  logic [15:0]  command_index,
+  input  logic         command_waiting,
   output logic         command_grant,
   output logic         command_result_valid,
   output logic         command_result_wait,
@@ -225,6 +226,8 @@ module kse_lookup
   logic        request_replay;
   logic        request_squashed;
   logic        command_wait;
+  logic [3:0]  way_claimed;
+  logic        index_claimed;
   logic        command_done;
   logic        command_alloc;
   logic [2:0]  command_status;
@@ -411,6 +414,18 @@ module kse_lookup
   assign victim_valid = |(s3_victim & good_way);
   assign victim_dirty = |(s3_victim & good_way & s3_dirty);
 
+  // Keep the index of a waiting command free
+  // A request that would allocate an entry for that index, or take a slot
+  // holding it as a victim, is replayed instead. Otherwise requests issued
+  // ahead of the command could meet it with a new entry at every retry.
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      way_claimed[way] = s3_way_index[way] == command_index;
+    end
+  end
+
+  assign index_claimed = command_waiting & ((s3_index == command_index) | |(s3_victim & good_way & way_claimed));
+
   // Decide a request
   assign respond_hit = request_op & hit;
   assign respond_parity = request_op & ~hit & suspect;
@@ -418,7 +433,8 @@ module kse_lookup
   assign request_merge = request_op & ~hit & ~suspect & entry_index_match & ~entry_failed & waiter_free;
   assign respond_pinned = request_op & ~hit & ~suspect & ~entry_index_match & s3_all_pinned;
   assign request_alloc = request_op & ~hit & ~suspect & ~entry_index_match & ~s3_all_pinned
-                         & s3_victim_found & ~entry_full & waiter_free & ~(victim_dirty & spill_pending);
+                         & s3_victim_found & ~entry_full & waiter_free & ~(victim_dirty & spill_pending)
+                         & ~index_claimed;
   assign request_replay = advance & request_op & ~(respond_hit | respond_parity | respond_failed
                                                   | request_merge | respond_pinned | request_alloc);
 

@@ -245,6 +245,7 @@ module kse_miss_table
 
   // Add and remove waiters
   logic [2:0] merge_entry;
+  logic       merge_to_head;
   logic       waiter_add;
   logic [2:0] waiter_add_entry;
 
@@ -257,6 +258,7 @@ module kse_miss_table
     end
   end
 
+  assign merge_to_head = merge_valid & (merge_entry == head_q);
   assign waiter_add = merge_valid | (alloc_valid & (alloc_kind == ENTRY_MISS));
   assign waiter_add_entry = merge_valid ? merge_entry : tail_q;
 
@@ -377,6 +379,10 @@ module kse_miss_table
       end
       if ((state_q == HEAD_TAG_WAIT) & engine_tag_passed & (tag_state_q != TAG_INVALID)) begin
         holding_q[head_q] <= 1'b0;
+        open_q[head_q] <= 1'b0;
+      end
+      // Close the head to merges from its last answer cycles on
+      if ((state_q == HEAD_ANSWER) & ~back_to_wait_q) begin
         open_q[head_q] <= 1'b0;
       end
       if (free_entry) begin
@@ -571,8 +577,10 @@ module kse_miss_table
           end
         end
 
+        // Leave only with no waiter left, counting one merged at this edge.
+        // From here the entry is failed or closed, so no later merge can reach it.
         HEAD_ANSWER: begin
-          if (~answer_pending) begin
+          if (~answer_pending & ~merge_to_head) begin
             if (back_to_wait_q) begin
               state_q <= HEAD_WAIT;
             end else begin
