@@ -197,10 +197,10 @@ from the clock edge on, and the block holds every output until the edge
 
 Four outputs follow ``rst_n`` and ``rst_por_n`` through a gate at the port
 (``xts_req_ready``, ``xts_rsp_valid``, ``cmd_ready`` and ``cmd_rsp_valid``),
-and the AXI4-Lite readies and valids follow ``rst_cfg_n`` and the AXI4-Lite
-valids in the same way. A path from such an input to such an output spends
-the input's and the output's budgets in one period, and the block is signed
-off with both.
+and the AXI4-Lite readies and valids follow ``rst_cfg_n`` in the same way.
+A path from such a reset to such an output spends the input's and the
+output's budgets in one period, and the block is signed off with both. No
+AXI4-Lite output depends combinationally on an AXI4-Lite input.
 
 Resets and power-up
 -------------------
@@ -249,9 +249,10 @@ At power-up, follow this sequence:
 program the block again, and ``rst_cfg_n`` alone clears only the AXI4-Lite
 front end. A core reset keeps the internal key and the nonce counter. After
 every ``rst_n`` the key manager must present the internal key again with
-``ikey_valid`` high for at least one cycle, and within one boot it must be
-the same key. A different key clears the nonce counter, which is safe, but
-every entry sealed under the old key then fails its tag check.
+``ikey_valid`` high for at least one cycle. Within one boot it must be the
+same key. A different key clears the nonce counter, and every entry sealed
+under the old key then fails its tag check. A key presented again after
+another one would reuse its nonces.
 
 Requirement on the key manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -474,7 +475,8 @@ The models are written by ``flow/timing_model.tcl`` from the block's own
 timing of ``kse.v``, ``kse.spef`` and ``kse.sdc`` with the sign-off derates
 (5% on cells and nets, 10% on the SRAMs) already in every arc: setup and hold
 at each input, maximum and minimum clock to output at each output, and the
-combinational arcs of the reset-gated readies and the AXI4-Lite front end.
+combinational arcs from ``rst_n``, ``rst_por_n`` and ``rst_cfg_n`` to the
+readies and valids that they gate at the port.
 Set the derate of the ``kse`` instance's own arcs to 1.0 at the top, or the
 derates are applied twice and the boundary reads more pessimistic than it is.
 

@@ -109,8 +109,9 @@ All on ``clk``, west edge.
      - 512
      - Key pair, bits 511 to 0 exactly as installed. All zeros on any status
        other than OK. Between responses it keeps the key of the last one.
-       ``rst_n`` keeps it, and ``rst_por_n`` clears it (see `Power-on
-       clear`_).
+       ``rst_n`` keeps it, except that the first edge of a core reset can
+       load the key of a response that the reset cut. ``rst_por_n`` clears
+       it (see `Power-on clear`_).
 
 Command port
 ~~~~~~~~~~~~
@@ -416,8 +417,12 @@ that the tags of outstanding requests differ.
 
 ``xts_req_ready`` is low while ``rst_n`` or ``rst_por_n`` is low, while
 CTRL.ENABLE is 0, during the clear walk after either reset rises (64 cycles
-after ``rst_n``, 256 after ``rst_por_n``), until STATUS.KEY_READY is set, and while a replayed request is pending. The block
-holds up to two accepted requests ahead of the pipeline, and
+after ``rst_n``, 256 after ``rst_por_n``), until STATUS.KEY_READY is set,
+and while a replayed request is pending. After ``rst_n``, walk cycle 0 is the
+cycle in which ``rst_n`` rises, and INIT_DONE rises at the edge that ends walk
+cycle 63.
+
+The block holds up to two accepted requests ahead of the pipeline, and
 ``xts_req_ready`` is also low while both are held. Two are held while the
 pipeline is stalled by a low ``xts_rsp_ready``, or when a fill, an answer to a
 waiter or a command takes the pipeline ahead of a held request. The ready is
@@ -463,8 +468,9 @@ ahead of it has decided, even in the cycle right after.
        by a live miss entry. The reload is described under `Spill and
        reload`_.
    * - Live miss entry for the index (reload in flight)
-     - Merged as a waiter, even in the cycle right after the allocation.
-       Answered with the fill's key and status.
+     - Merged as a waiter, even in the cycle right after the allocation,
+       until the entry starts its final answers. Answered with the fill's key
+       and status.
    * - Failed miss entry for the index
      - Answered at once with that entry's error status, until the entry is
        freed.
@@ -505,6 +511,10 @@ cached and merges into its live entry. A request behind the fill's tag write
 hits. Both get the same key with OK, and only the latency differs. In the same
 way, a request for a victim index that is ahead of the miss which selects the
 victim hits, and one behind misses and reloads the victim from DRAM.
+
+Once an entry that has not failed starts its final answers, a request that
+reaches the compare stage sees no live entry for its index. It hits the slot,
+or starts a new reload if the index is not cached.
 
 A PIN, UNPIN or EVICT meets a victim in the same way. Ahead of the miss, a PIN
 pins the way, and the miss then takes another way or, if none is left, is
@@ -558,8 +568,12 @@ Command outcomes
 
 A command acts when its op reaches the compare stage, after all of its beats
 have been accepted and checked. It waits while a live miss entry or a spill in
-flight holds its index, and then acts on the state that it finds. A pinned index behaves as the clean or dirty index that it is, except
-where the table says otherwise.
+flight holds its index, and then acts on the state that it finds. While it
+waits, a request that would allocate a miss entry for its index, or take a
+slot that holds its index as a victim, is replayed, so the command completes
+within a bounded time once the entries that it waits on are freed. A pinned
+index behaves as the clean or dirty index that it is, except where the table
+says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -631,18 +645,15 @@ Spill and reload
 ----------------
 
 A miss reserves its victim slot in the cycle that it allocates its miss
-entry. An invalid or clean victim is dropped. A dirty victim is read into the
-spill buffer, sealed with the next nonce and written to DRAM. The reload of the
-missing index starts its DRAM read at once, unless a spill of that same index
-is still in flight, in which case the read waits for that spill's write
-response. The fill waits for the victim's write response, is opened and
-checked, and is written to the slot only when the tag matches. A slot that is
-being spilled is never chosen as a victim until its write response.
-
-Only one victim or EVICT spill is in flight at a time, because there is one
-spill buffer.
-There is one fill buffer, which belongs to the reload read in flight from its
-address until its fill or failure. The next reload read waits for it.
+entry. Miss entries do their DRAM work and answer their waiters one at a time,
+in the order in which they were allocated, so a miss can wait for every
+earlier entry. An invalid or clean victim is dropped. A dirty victim is read
+into the spill buffer, sealed with the next nonce and written to DRAM. The
+reload of the missing index reads its entry from DRAM, and the read waits for
+the write response of any spill of that same index still in flight. The fill
+waits for the victim's write response, is opened and checked, and is written
+to the slot only when the tag matches. A slot that is being spilled is never
+chosen as a victim until its write response.
 
 .. list-table::
    :header-rows: 1
@@ -777,9 +788,11 @@ the ports and inside GCM. Written out, with E the AES-256 encryption under K:
   x\ :sup:`2` + x + 1, with bit 127 of a vector as the coefficient of
   x\ :sup:`0`, as in the GCM standard.
 
-The nonce counter is 64 bits and advances by one for every sealed write. It is
-cleared when the engine takes an internal key that differs from the one it
-holds. The first spill under a new key uses nonce 0.
+The nonce counter is 64 bits and advances by one for every sealed write. A
+take of an internal key that differs from the held one clears it, and the
+first spill under the new key uses nonce 0. If a core reset follows the take
+before the clear, the counter is still cleared, at the first ``clk`` edge at
+which ``rst_n`` is sampled high.
 
 Registers
 ---------
@@ -868,6 +881,10 @@ Unused bits read 0 and ignore writes. The rules of access are:
 
 * A write changes only the bytes whose strobe is set, except that a write of
   any strobes to a counter clears the whole counter.
+* ERRORS.DRAM_READ is set by a reload read error, DRAM_WRITE by a spill or
+  retire write error, AUTH by AUTH_FAIL, and PINNED_SET and BAD_COMMAND by the
+  statuses of the same name. Each ERRORS bit is set no later than the edge at
+  which the response that reports its event becomes valid.
 * ERRORS bits are cleared by writing 1. An error in the same cycle as the
   clearing write leaves its bit set.
 * Counters are 32 bits and wrap. SPILL_COUNT does not count retire writes.
@@ -876,13 +893,15 @@ Unused bits read 0 and ignore writes. The rules of access are:
 * A write to a read-only register is ignored and answered OKAY.
 * An access to any other offset is answered SLVERR, with read data 0, and a
   write there changes nothing.
-* ERRORS.DRAM_READ is set by a reload read error, DRAM_WRITE by a spill or
-  retire write error, AUTH by AUTH_FAIL, and PINNED_SET and BAD_COMMAND by the
-  statuses of the same name.
 
-The front end handles one transfer at a time. It takes the address and data of
-a write in the same cycle. When a read and a write are presented together,
-their order is free.
+The front end handles one transfer at a time, and its readies come from
+flops. While it is idle, it raises the readies of a transfer at the first
+``clk_cfg`` edge at which it samples that transfer's valids high
+(``cfg_awvalid`` and ``cfg_wvalid`` together for a write, ``cfg_arvalid`` for
+a read), and the handshake is at the next ``clk_cfg`` edge. ``cfg_awready``
+and ``cfg_wready`` rise together, so the address and data of a write are
+taken at the same edge. When a read and a write are offered together, they are
+taken in turn, and which goes first is free.
 
 ``xts_req_ready`` and ``cmd_ready`` are low while CTRL.ENABLE is 0. Clearing
 ENABLE stops new requests and commands, and work already accepted completes
@@ -899,13 +918,13 @@ key until the 256-cycle power-on walk has ended, so the first cycle that can
 take one is the first cycle after the walk. An ``ikey_valid`` pulse inside the
 walk is lost (and keeps the scan lock set), so after a power-on reset the key
 manager must hold ``ikey_valid`` until STATUS.KEY_READY is set, or raise it
-after the walk. Later ``ikey_valid`` cycles are
-ignored until the next reset, and the key manager does not need to hold
-``ikey_valid`` for more than one cycle. If the key taken differs from the held
-key, the nonce counter is cleared. H is then computed (about 15 cycles) and
-STATUS.KEY_READY is set. The held key, the AES key schedule, H and the nonce
-counter are not reset by ``rst_n``. A core reset with an unchanged key
-therefore continues the nonce sequence and never reuses a nonce.
+after the walk. Later ``ikey_valid`` cycles are ignored until the next reset,
+and the key manager does not need to hold ``ikey_valid`` for more than one
+cycle. H is computed after each take. STATUS.KEY_READY is set, and the XTS and
+command readies can rise, at the 16th ``clk`` edge after the edge that takes
+the key. The held key, the AES key schedule, H and the nonce counter are not
+reset by ``rst_n``. A core reset with an unchanged key therefore continues
+the nonce sequence and never reuses a nonce (see `Sealing`_).
 
 ``rst_por_n`` clears the held key, the AES key schedule, H and the nonce
 counter, so the first spill after a power-on reset uses nonce 0. The key
@@ -962,11 +981,11 @@ the same way, because the engine's reset is ``rst_n`` AND ``rst_por_n``.
 
 * While ``rst_n`` is low, ``xts_req_ready``, ``cmd_ready``,
   ``xts_rsp_valid`` and ``cmd_rsp_valid`` are low in every cycle, the first
-  one included, because they are gated by ``rst_n`` at the port. These four
-  and the AXI4-Lite outputs are the only outputs with a combinational path
-  from an input port. On AXI4-Lite, ``cfg_awready``, ``cfg_wready`` and
-  ``cfg_arready`` follow the valids and ``rst_cfg_n`` in the same cycle, and
-  ``cfg_bvalid`` and ``cfg_rvalid`` follow ``rst_cfg_n``.
+  one included, because they are gated by ``rst_n`` at the port. The only
+  other outputs with a combinational path from an input port are
+  ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
+  ``cfg_rvalid``, which are gated by ``rst_cfg_n`` at the port. No AXI4-Lite
+  output depends combinationally on an AXI4-Lite input.
 * ``dram_bready`` and ``dram_rready`` come from a flop. They are low from the
   first ``clk`` edge at which ``rst_n`` is sampled low until the first edge at
   which it is sampled high, and high at every other time. The DRAM
@@ -974,9 +993,10 @@ the same way, because the engine's reset is ``rst_n`` AND ``rst_por_n``.
   they are low.
 * Every DRAM valid is low from the first ``clk`` edge at which ``rst_n`` is
   sampled low, and ``ikey_valid`` is ignored while ``rst_n`` is low.
-* While ``rst_n`` is low, the front end holds ``cfg_awready``, ``cfg_wready``
-  and ``cfg_arready`` low and answers any transfer that it already holds with
-  SLVERR and read data 0, without an access.
+* From the first ``clk_cfg`` edge at which it samples ``rst_n`` low, the
+  front end holds ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low and
+  answers any transfer that it already holds with SLVERR and read data 0,
+  without an access.
 * While ``rst_cfg_n`` is low, every ``cfg_`` ready and valid output is low. A
   request that the front end had already passed to the register file is
   completed there (a write takes effect), and its answer is discarded.
@@ -989,12 +1009,13 @@ INSTALL that was not answered before the reset must be repeated. The DRAM interc
 must be reset with ``rst_n``, because an AXI4 manager cannot abandon a burst,
 and the AXI4-Lite interconnect with ``rst_cfg_n``.
 
-After ``rst_cfg_n`` rises, the front end accepts a transfer in the first
-``clk_cfg`` cycle. After ``rst_n`` rises, it accepts one from the first
-``clk_cfg`` edge at which it samples ``rst_n`` high, and after ``rst_por_n`` in
-the same way. The register file is not in the walk, so AXI4-Lite accesses are
-served during it. The XTS and command ports accept in the first cycle in
-which their ready is high, once INIT_DONE, KEY_READY and ENABLE are set.
+After ``rst_n`` rises, the front end's readies can rise after the first
+``clk_cfg`` edge at which it samples ``rst_n`` high, and the first handshake
+is at the next ``clk_cfg`` edge. The same holds after ``rst_por_n``, and
+after ``rst_cfg_n`` from the first edge that samples ``rst_cfg_n`` high. The
+register file is not in the walk, so AXI4-Lite accesses are served during it.
+The XTS and command ports accept in the first cycle in which their ready is
+high, once INIT_DONE, KEY_READY and ENABLE are set.
 
 Power-on walk
 ~~~~~~~~~~~~~
@@ -1027,8 +1048,8 @@ SRAMs at all, and a capture into S5 after such a shift takes the zero that
 the read left.
 
 The first cycle in which the engine can take the internal key is cycle 256.
-With ``ikey_valid`` high then, the key is taken, the lock stays set, and H is
-ready about 15 cycles later, with KEY_READY.
+With ``ikey_valid`` high then, the key is taken and the lock stays set.
+KEY_READY follows as given under `Internal key`_.
 
 Reset lengths
 ~~~~~~~~~~~~~
@@ -1038,9 +1059,8 @@ reset and the pipeline needs no draining. The lengths are set by the request
 and acknowledge handshake between the front end and the register file.
 
 * The front end samples ``rst_n`` AND ``rst_por_n`` through one ``clk_cfg``
-  register, because its readies must not follow a ``clk`` port
-  combinationally. It needs ``rst_n``
-  low at two ``clk_cfg`` edges, the first to load that register and the second
+  register to fail a transfer in flight. It needs ``rst_n`` low at two
+  ``clk_cfg`` edges, the first to load that register and the second
   to drop its request and answer SLVERR. When ``rst_n`` falls just after a
   ``clk_cfg`` edge, two ``clk_cfg`` edges take 4 ``clk`` cycles. The request is
   then low before the register file leaves reset, so the register file never

@@ -221,9 +221,9 @@ Reload
    rewritten as reserved by a tag write op.
 2. A dirty victim is read into the spill buffer, sealed with the next nonce and
    written to DRAM. A clean or invalid victim is dropped.
-3. The reload read starts at once, unless a spill of the same index is in
-   flight. The spill-order flag then holds it until that spill's write
-   response.
+3. The reload read starts when the entry reaches the head of the miss table,
+   unless a spill of the same index is in flight. The spill-order flag then
+   holds it until that spill's write response.
 4. The read beats are opened into the fill buffer. The fill waits for the
    victim's write response and is written to the slot only when the tag
    matches.
@@ -315,6 +315,14 @@ Failed entries:
 * An entry whose slot was given back to its victim while its own read is still
   in flight stays live until the last R beat, then drops the data and is freed.
   Freeing it earlier lets read beats arrive for a free entry.
+* An entry that has not failed is closed to merges in its last answer cycle,
+  and leaves its answers only when no waiter is left, one merged at that edge
+  included. A later request for its index hits the slot or allocates a new
+  entry, so no waiter is ever left on a freed entry.
+* While a command waits on a live entry, a request that would allocate an
+  entry for the command's index, or take a slot holding it as a victim, is
+  replayed. Without this, requests issued ahead of the command can meet it
+  with a new entry at every retry.
 
 Install:
 
@@ -367,7 +375,9 @@ GCM unit
 ``kse_aes`` computes one AES-256 round per cycle, with the round key computed
 one round ahead. A block takes 15 cycles (the initial key addition and 14
 rounds). It uses 16 S-boxes for the state and 4 for the key schedule. H =
-E(K, 0) is computed once after each key is taken, in about 15 cycles.
+E(K, 0) is computed once after each key is taken. STATUS.KEY_READY is set, and
+the XTS and command readies can rise, at the 16th ``clk`` edge after the edge
+that takes the key.
 ``kse_ghash`` multiplies by H one digit of ``GHASH_DIGIT`` bits per cycle, and
 a multiplication takes 128 / d cycles (8 at d = 16).
 
@@ -419,9 +429,11 @@ take edge always loads the compare. The groups load nothing while
 ``ikey_valid`` is low, because a register that samples a key-carrying port in
 every cycle would take key information at an edge that does not set the scan
 lock. The counter clears one cycle after the take, long before H is ready and
-the first seal can start. The compare is
-written so that an unknown held key in a four-state simulation counts as
-different.
+the first seal can start. The flag that carries the change to the counter
+(``key_changed_q``) ignores ``rst_n``, so that a core reset between the take
+and the clear only delays the clear to the first edge with ``rst_n`` high. The
+compare is written so that an unknown held key in a four-state simulation
+counts as different.
 
 Configuration path
 ------------------
@@ -434,8 +446,10 @@ the answer and drops ``cfg_req``, and the register file then drops
 ``cfg_ack``. Because the two clocks come from one source with aligned edges,
 both directions are timed as synchronous paths of one ``clk`` period, and no
 synchronizer is used. The front end also takes ``rst_n`` through one
-``clk_cfg`` register, to hold its readies low and answer SLVERR while the core
-is in reset.
+``clk_cfg`` register, to answer SLVERR while the core is in reset. Its readies
+come from flops that take ``rst_n`` directly at their D input, so they can
+rise at the first ``clk_cfg`` edge that samples ``rst_n`` high. ``rst_cfg_n``
+gates the readies and valids at the port, as the AXI reset rules require.
 
 Clocking
 --------
@@ -1119,9 +1133,12 @@ one register, a little logic and a short wire. The DRAM side is the tightest,
 which is why its register slices sit at the east edge.
 
 No path runs combinationally from an input port to an output port, except from
-``rst_n`` to ``xts_req_ready``, ``xts_rsp_valid``, ``cmd_ready`` and
-``cmd_rsp_valid``. Each is its flop ANDed with ``rst_n`` at the port, so that
-no port is ready and no response is valid in any cycle of a reset, the first
+the resets to the readies and valids that they gate at the port: ``rst_n`` and
+``rst_por_n`` (through their AND cell) to ``xts_req_ready``,
+``xts_rsp_valid``, ``cmd_ready`` and ``cmd_rsp_valid``, and ``rst_cfg_n`` to
+``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
+``cfg_rvalid``. Each is its flop ANDed with the reset at the port, so that no
+port is ready and no response is valid in any cycle of a reset, the first
 one included. ``rst_n`` has an input budget of 400 ps, which leaves
 1176 - 400 - 450 - 35 = 291 ps before derate for the path to the XTS outputs
 and 211 ps to the command outputs. At the end of the main reset tree of about
@@ -1129,7 +1146,8 @@ and 211 ps to the command outputs. At the end of the main reset tree of about
 (``flow/place.tcl``) gives them their own branch of ``rst_n`` from the port.
 The DRAM readies come from a flop that rises one edge after reset, because a
 path from ``rst_n`` to the east edge would have only 121 ps and missed by
-114 ps after placement.
+114 ps after placement. The path from ``rst_cfg_n`` to the AXI4-Lite outputs
+has 2352 - 1000 - 1000 - 35 = 317 ps before derate.
 
 Cells and Vt
 ~~~~~~~~~~~~
