@@ -77,12 +77,12 @@
       "+test=dram_errors",
       "+test=install_order",
       "+test=resets +seed=1",
-      "+test=regs",
+      "+test=regs,parity",
       "+test=commands",
-      "+test=parity",
       "+test=scan_secret",
       "+test=stress +seed=1",
-      "+test=gcm"
+      "+test=gcm",
+      "+test=corners"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1237,7 +1237,8 @@ Verification
 
 The testbench under ``tb/`` checks the block at its ports against the
 Teramo-KSE interface, with a reference model in ``model/`` for the keys and
-DRAM entries. It has exactly twelve runs, each selected by its plusargs:
+DRAM entries. It has exactly twelve runs, each selected by its plusargs. One
+run can take several tests, separated by commas.
 
 .. list-table::
    :header-rows: 1
@@ -1272,14 +1273,13 @@ DRAM entries. It has exactly twelve runs, each selected by its plusargs:
        walk. All 256 slots are filled, ``rst_n`` leaves every key SRAM row as
        it was, and the power-on walk zeroes every row. ``rst_n`` in the walk
        restarts it.
-   * - ``+test=regs``
-     - Register map, strobes, RW1C, counters, SLVERR offsets.
+   * - ``+test=regs,parity``
+     - Register map, strobes, RW1C, counters, SLVERR offsets. Tag bit flips
+       in each field, PARITY and PARITY_SET.
    * - ``+test=commands``
      - Every command in every state of its index, BAD_COMMAND, and a PIN one
        edge behind a request swept across the end of a reload on each miss
        entry, which must act in its first pass once the request hits.
-   * - ``+test=parity``
-     - Tag bit flips in each field, PARITY and PARITY_SET.
    * - ``+test=scan_secret``
      - Secret registers unchanged across a shift, the next nonce after a shift
        and a core reset. ``ikey_valid``, ``cmd_valid`` or ``dram_rvalid`` high
@@ -1300,6 +1300,15 @@ DRAM entries. It has exactly twelve runs, each selected by its plusargs:
        and eight spills at nonces 0 to 7 whose six beats must equal the
        vectors exactly. Corrupted, moved, retired and never written entries
        answer AUTH_FAIL.
+   * - ``+test=corners``
+     - A late request swept one edge at a time across the answer of a reload
+       cancelled by a failed spill, whose slot a miss takes again as its
+       dirty victim. A request swept across the SLVERR of an INSTALL's
+       retire write. An INSTALL and a PIN that wait on their index while
+       requests keep coming, each answered within 2,000 cycles. A core reset
+       sampled 1 to 3 edges after the engine takes a new internal key, after
+       which the first spill uses nonce 0. AXI4-Lite valids raised between
+       two ``clk_cfg`` edges with the front end idle, which move no ready.
 
 Every run also checks that the readies and the DRAM valids are low in every
 cycle of a clear walk, that every ``scan_out`` is low while the scan lock is

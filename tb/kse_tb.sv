@@ -254,5 +254,6 @@ module kse_tb;
 
   `include "kse_tb_checks.svh"
   `include "kse_tb_tests.svh"
+  `include "kse_tb_corners.svh"
 
 endmodule

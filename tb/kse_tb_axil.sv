@@ -213,6 +213,104 @@ module kse_tb_axil (
     busy = 1'b0;
   endtask
 
+  // Readies and response valids, as {awready, wready, arready, bvalid, rvalid}
+  function automatic logic [4:0] outputs();
+    return {awready, wready, arready, bvalid, rvalid};
+  endfunction
+
+  // Raise valids between two clk_cfg edges, sample the outputs just before,
+  // just after and just before the next edge, then finish the transfers. A
+  // ready may come in any later cycle.
+  task automatic probe(input bit offer_write, input bit offer_read, input real raise_at, input real last_at,
+                       input logic [11:0] write_addr, input logic [31:0] write_data, input logic [11:0] read_addr,
+                       output logic [4:0] idle_view, output logic [4:0] raised_view, output logic [4:0] closing_view,
+                       output logic [1:0] write_resp, output logic [31:0] read_data, output logic [1:0] read_resp,
+                       output bit finished);
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit b_done;
+    bit r_done;
+    bit aw_taken;
+    bit w_taken;
+    bit ar_taken;
+    bit b_taken;
+    bit r_taken;
+    int waited;
+    busy = 1'b1;
+    accesses++;
+    finished = 1'b0;
+    write_resp = 2'b11;
+    read_resp = 2'b11;
+    read_data = '0;
+    @(posedge clk_cfg);
+    #(raise_at);
+    idle_view = outputs();
+    awvalid = offer_write;
+    awaddr = write_addr;
+    wvalid = offer_write;
+    wdata = write_data;
+    wstrb = 4'hF;
+    arvalid = offer_read;
+    araddr = read_addr;
+    #(0.01);
+    raised_view = outputs();
+    #(last_at - raise_at - 0.01);
+    closing_view = outputs();
+
+    // Finish both transfers
+    bready = 1'b1;
+    rready = 1'b1;
+    aw_done = !offer_write;
+    w_done = !offer_write;
+    b_done = !offer_write;
+    ar_done = !offer_read;
+    r_done = !offer_read;
+    waited = 0;
+    while (!(b_done && r_done)) begin
+      @(posedge clk_cfg);
+      aw_taken = awvalid && awready;
+      w_taken = wvalid && wready;
+      ar_taken = arvalid && arready;
+      b_taken = aw_done && w_done && bvalid && bready;
+      r_taken = ar_done && rvalid && rready;
+      if (b_taken) write_resp = bresp;
+      if (r_taken) begin
+        read_resp = rresp;
+        read_data = rdata;
+      end
+      #(DRIVE_DELAY);
+      if (aw_taken) begin
+        aw_done = 1'b1;
+        awvalid = 1'b0;
+      end
+      if (w_taken) begin
+        w_done = 1'b1;
+        wvalid = 1'b0;
+      end
+      if (ar_taken) begin
+        ar_done = 1'b1;
+        arvalid = 1'b0;
+      end
+      if (b_taken) begin
+        b_done = 1'b1;
+        bready = 1'b0;
+      end
+      if (r_taken) begin
+        r_done = 1'b1;
+        rready = 1'b0;
+      end
+      waited++;
+      if (waited > TIMEOUT_CYCLES) begin
+        report_error($sformatf("probe transfers not answered in %0d cycles", TIMEOUT_CYCLES));
+        break;
+      end
+    end
+    drop_valids();
+    finished = b_done && r_done;
+    busy = 1'b0;
+  endtask
+
   // Hold one transfer while the other channel offers a stream back to back
   // The next stream transfer is offered in the cycle after the previous one
   // is accepted, so the front end sees both kinds every time it goes idle.
