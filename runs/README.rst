@@ -229,6 +229,16 @@ typical-only timing view are estimates.
      - 0
      - 54.8%
      - ``release-1.1.rst``
+   * - release 2.0 at c9e8152
+     - 954cc97 (release 2.0)
+     - synthesis to detailed route at 954cc97 and two ECO rounds with the late port registers lifted at c9e8152, in the main checkout; ``signoff run signoff/kse.toml --record``: SIGNOFF PASS, 29 checks; every own check passed; superseded by the RTL change that followed, so no commit hands it off
+     - +22.6
+     - 0
+     - +24.4 (SS), +9.3 (FF)
+     - 0
+     - 0
+     - 51.06% at placement
+     - ``release-2.0-c9e8152.rst``
 
 Records of work on a finished layout, outside the table:
 

@@ -4,20 +4,39 @@ kse,bench_hit_keys_per_kcycle,1000
 kse,bench_hit_latency_cycles,6
 kse,bench_unwrap_cycles,91
 kse,bench_wrap_cycles,93
-kse,cell_area_um2,8230.86
+kse,cell_area_um2,8448.94
 kse,core_area_um2,26519.3
 kse,die_area_um2,27975.4
 kse,excepted_endpoints,0
 kse,exceptions,2
-kse,hold_slack_ns,0.007746
+kse,hold_slack_ns,0.009315
 kse,period_ns,1.176
-kse,power_mw,56.6885
-kse,setup_slack_ns,0.008258
-kse,synth_cells,47261
-kse,timed_endpoints,39800
+kse,power_mw,56.6538
+kse,setup_slack_ns,0.022647
+kse,synth_cells,49278
+kse,timed_endpoints,39837
 kse,unwrap_cycles_over_bound,-21
-kse,wire_length_um,568708
+kse,wire_length_um,595615
 kse,wrap_cycles_over_bound,-19
+kse_metal_rev1,bench_ghash_digit,16
+kse_metal_rev1,bench_hit_keys_per_kcycle,1000
+kse_metal_rev1,bench_hit_latency_cycles,6
+kse_metal_rev1,bench_unwrap_cycles,91
+kse_metal_rev1,bench_wrap_cycles,93
+kse_metal_rev1,cell_area_um2,8448.94
+kse_metal_rev1,core_area_um2,26519.3
+kse_metal_rev1,die_area_um2,27975.4
+kse_metal_rev1,excepted_endpoints,0
+kse_metal_rev1,exceptions,2
+kse_metal_rev1,hold_slack_ns,0.009315
+kse_metal_rev1,period_ns,1.176
+kse_metal_rev1,power_mw,56.6538
+kse_metal_rev1,setup_slack_ns,0.022647
+kse_metal_rev1,synth_cells,49278
+kse_metal_rev1,timed_endpoints,39837
+kse_metal_rev1,unwrap_cycles_over_bound,-21
+kse_metal_rev1,wire_length_um,595639
+kse_metal_rev1,wrap_cycles_over_bound,-19
 kse_por_clear,bench_ghash_digit,16
 kse_por_clear,bench_hit_keys_per_kcycle,1000
 kse_por_clear,bench_hit_latency_cycles,6
