@@ -6,8 +6,11 @@ core and dense M5 straps over the SRAMs, and M6 (horizontal) and M7
 (vertical) straps of 0.544 um in a VDD and VSS pair every 5.632 um. It is fed
 at the ends of the M7 straps on the north and south edges and of the M6
 straps on the west and east edges, which are the supply pins of the abstract.
-The figures below are from the tenth run's final layout, release 1.0
-(``runs/tenth-run.rst``).
+The figures below are from the tenth run's final layout, release 1.0 at
+commit 5a70e8f (``runs/tenth-run.rst``). Release 1.1 (commit 4ade680) keeps
+that grid and measured the same shares, with a drop of 2.85% on VDD and
+2.70% on VSS (``runs/release-1.1.rst``). The layout of the RTL at this
+commit has not been made, so none of these figures is measured on it.
 
 .. list-table::
    :header-rows: 1

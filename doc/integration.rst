@@ -51,6 +51,16 @@ in the RTL. For a chip that integrates release 1.1:
   release 1.1's. The held internal key, the key schedule, H and the nonce
   counter now clear through the registered copy of ``rst_por_n``, one edge
   later than before, which is not visible at the ports.
+* AXI4-Lite: the readies come from flops, so a transfer is taken at the
+  second ``clk_cfg`` edge after its valids rise, one cycle later than in
+  release 1.1. A manager that keeps to the AXI rules needs no change.
+* Miss entries and commands: a request that meets an entry in its last
+  answers is now served from the slot or by a new reload, where release 1.1
+  could leave it unanswered or answer it with another index's key. A command
+  that waits on its index now completes while requests for the index keep
+  coming.
+* Nonce: a core reset right after a key change no longer keeps the old
+  nonce count, so the first spill under the new key uses nonce 0.
 * Spare cells: about 1% of the instances are spares, so a fault found after
   tape-out can be mended by a change of metal and vias alone (see Spare
   cells and metal-only changes, below).

@@ -994,9 +994,11 @@ the same way, because the engine's reset is ``rst_n`` AND ``rst_por_n``.
 * Every DRAM valid is low from the first ``clk`` edge at which ``rst_n`` is
   sampled low, and ``ikey_valid`` is ignored while ``rst_n`` is low.
 * From the first ``clk_cfg`` edge at which it samples ``rst_n`` low, the
-  front end holds ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low and
-  answers any transfer that it already holds with SLVERR and read data 0,
-  without an access.
+  front end holds ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low.
+  A transfer that it already holds and that the register file has not
+  answered is answered with SLVERR and read data 0, without an access, and
+  its response valid rises at the second ``clk_cfg`` edge that samples
+  ``rst_n`` low.
 * While ``rst_cfg_n`` is low, every ``cfg_`` ready and valid output is low. A
   request that the front end had already passed to the register file is
   completed there (a write takes effect), and its answer is discarded.
