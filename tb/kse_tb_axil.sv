@@ -40,6 +40,12 @@ module kse_tb_axil (
   bit     first_reset_done;
   int     cfg_reset_edges;
 
+  // Core reset edge at which the last response valid rose (0 outside a reset)
+  // A task reads core_reset_edges at the edge after the rise, before the
+  // count updates, so it still holds the number of the rising edge.
+  int     core_reset_edges;
+  int     answer_edge;
+
   initial begin
     awvalid = 1'b0;
     awaddr = '0;
@@ -78,6 +84,9 @@ module kse_tb_axil (
       end
     end
     rst_n_seen <= rst_n;
+
+    // Number the edges of a core reset that sample rst_n low
+    core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
   end
 
   task automatic drop_valids();
@@ -102,6 +111,7 @@ module kse_tb_axil (
     accesses++;
     done = 1'b0;
     resp = 2'b11;
+    answer_edge = -1;
     @(posedge clk_cfg);
     while (!rst_cfg_n) begin
       @(posedge clk_cfg);
@@ -124,6 +134,7 @@ module kse_tb_axil (
       w_taken = wvalid && wready;
       b_taken = aw_done && w_done && bvalid && bready;
       resp = bresp;
+      if (bvalid && answer_edge < 0) answer_edge = core_reset_edges;
       #(DRIVE_DELAY);
       if (in_reset) begin
         drop_valids();
@@ -167,6 +178,7 @@ module kse_tb_axil (
     done = 1'b0;
     data = '0;
     resp = 2'b11;
+    answer_edge = -1;
     @(posedge clk_cfg);
     while (!rst_cfg_n) begin
       @(posedge clk_cfg);
@@ -185,6 +197,7 @@ module kse_tb_axil (
       r_taken = (ar_done || ar_taken) && rvalid && rready;
       data = rdata;
       resp = rresp;
+      if (rvalid && answer_edge < 0) answer_edge = core_reset_edges;
       #(DRIVE_DELAY);
       if (in_reset) begin
         drop_valids();

@@ -2650,6 +2650,9 @@
   // after a reset may be accepted one clk_cfg cycle after it is offered
   localparam int FIRST_ACCESS_CYCLES = 2;
 
+  // Transfers of the sweep failed by a core reset
+  int reset_slverr_transfers = 0;
+
   task automatic cfg_access_with_reset(input int kind, input bit is_write, input int offset,
                                        input logic [31:0] old_value);
     logic [31:0] data;
@@ -2683,7 +2686,16 @@
             (is_write || (resp == RESP_OKAY ? data == BLOCK_ID : data == 32'h0)),
             $sformatf("%s at offset %0d of a %s: answered %b, data 0x%08h", reset_name(kind), offset,
                       is_write ? "write" : "read", resp, data));
+
+      // Check when a failed transfer is answered
+      if (done && resp == RESP_SLVERR) begin
+        reset_slverr_transfers++;
+        check(u_cfg.answer_edge == 2,
+              $sformatf("%s at offset %0d of a %s: SLVERR valid rose at clk_cfg edge %0d of the reset (expected 2)",
+                        reset_name(kind), offset, is_write ? "write" : "read", u_cfg.answer_edge));
+      end
     end
+
     // Access in the first clk_cfg cycle after the reset ends
     u_cfg.read(REG_TABLE_BASE_LO, value, resp, done);
     if (kind == 1) begin
@@ -2983,6 +2995,8 @@
         end
       end
     end
+    check(reset_slverr_transfers > 0,
+          $sformatf("%0d transfers of the sweep answered SLVERR by a core reset", reset_slverr_transfers));
     step("resets: rst_n held for 20 cycles under a register read");
     for (int offset = 0; offset <= length; offset += 2) begin
       logic [31:0] value;
