@@ -239,6 +239,16 @@ typical-only timing view are estimates.
      - 0
      - 51.06% at placement
      - ``release-2.0-c9e8152.rst``
+   * - release 2.0 mended, first layout
+     - d258ecc
+     - ``make place`` and ``make final`` in the main checkout from an empty ``build/``, one ECO round mending (29 late port registers lifted), the second with nothing to mend; ``signoff run signoff/kse.toml``: every check passes its own items but the record (power 58.2 mW against 56.7 mW recorded, one exception fewer); every own check passes; views written and read
+     - +12.7
+     - 0
+     - +21.8 (SS), +9.2 (FF)
+     - 0
+     - 0
+     - 54.6%
+     - ``release-2.0-mended.rst``
 
 Records of work on a finished layout, outside the table:
 

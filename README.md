@@ -10,13 +10,14 @@ failed tag check never fills a slot. The block `kse` is built flat on ASAP7
 cut to seven metals (M1 to M7) at 850 MHz, with four 256x128 key SRAMs and
 four 64x21 tag SRAMs.
 
-![Final layout of release 1.1](runs/por-clear-sixth-edit.png)
+![Final layout of the mended release 2.0 RTL](runs/release-2.0-mended.png)
 
-The picture is the final layout of release 1.1 (key SRAMs in the middle,
-tag SRAMs at the south-west, the eFuse keep-out at the north-east corner),
-drawn by `flow/layout_image.py` from the release 1.1 run's final DEF. It is
-the last layout that a commit hands off with SIGNOFF PASS. The RTL at this
-commit has not been laid out and is not signed off (see Status).
+The picture is the first layout of the RTL at this commit (key SRAMs in the
+middle, tag SRAMs at the south-west, the eFuse keep-out at the north-east
+corner, the 39 spare clusters in red), drawn by `flow/layout_image.py` from
+its final DEF (`runs/release-2.0-mended.rst`). It was built in the main
+checkout and signed off there, not yet by `make signoff` from a clean
+checkout (see Status).
 
 ## Releases
 
@@ -24,7 +25,7 @@ commit has not been laid out and is not signed off (see Status).
 |---|---|---|---|
 | 1.0 | 5a70e8f | The block with the scan lock and the power-on walk | SIGNOFF PASS on the tenth run's layout (`runs/tenth-run.rst`), rebuilt equal by the release 1.1 run |
 | 1.1 | 4ade680 | Release 1.0's layout with a power-on clear of every register that can hold a key, as a functional ECO on its routed database | SIGNOFF PASS for both layouts in the release 1.1 run (`runs/release-1.1.rst`) |
-| 2.0 | this commit | A new layout from synthesis, with release 1.1's clear in the RTL, spare cells, a metal revision field in ID, timing models with the sign-off derates, and a rehearsal of a metal-only change; the RTL mends four defects at the ports (see Status) | not signed off: no layout of this RTL yet |
+| 2.0 | this commit | A new layout from synthesis, with release 1.1's clear in the RTL, spare cells, a metal revision field in ID, timing models with the sign-off derates, and a rehearsal of a metal-only change; the RTL mends four defects at the ports (see Status) | not released: its first layout passes every sign-off check but the record, in the main checkout; no clean-checkout run yet |
 
 To rebuild a release, check out its commit and run `make signoff` there.
 At 4ade680 that builds release 1.0's layout and the ECO on it and signs off
@@ -33,33 +34,37 @@ build at this commit does not read.
 
 ## Targets and results
 
-The release 1.1 column comes from the release 1.1 run (`runs/release-1.1.rst`):
-`make signoff CORES=6` in a clean clone at commit 06dc02d, with `build/`
-empty. Layout figures for this commit are those of its placed database only
-(`make place`, estimates before the clock tree). Timing and power figures
-rest on the SRAMs' typical-only view and are estimates.
+This commit's layout figures come from its first layout
+(`runs/release-2.0-mended.rst`): `make place` and `make final` in the main
+checkout with `build/` empty, then `signoff run signoff/kse.toml` and `make
+-k check-own` on it. The release 1.1 column comes from the release 1.1 run
+(`runs/release-1.1.rst`), `make signoff CORES=6` in a clean clone at commit
+06dc02d. Timing and power figures rest on the SRAMs' typical-only view and
+are estimates.
 
 | Target | Limit | This commit | Release 1.1 (4ade680) | Where |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1176 ps, setup WNS >= 0 | not laid out; -69.5 ps at placement (estimate) | +8.3 ps; TT +82.3, FF +112.5 | sign-off |
-| Hold at SS / TT / FF | >= 0 | not laid out | +16.3 / +12.0 / +8.7 ps | sign-off |
-| Port registers from the mean arrival | at most 58.8 ps | not laid out | 50.4 ps at SS | sign-off |
-| Liberty slew and capacitance | each pin's Liberty limit | not laid out | worst 291.2 ps (limit 320) and 17.3 fF (limit 23.04) | sign-off |
-| Clock-pin slew at TT | at most 60 ps | not laid out | 37.2 ps | sign-off |
-| Scan enable tree | every SE and test-enable pin within 8 ns of `scan_en` at 100 MHz | passes the early check on the placed database | not timed at sign-off (`scan_en` was held constant in both modes) | sign-off, mode `shift` |
+| Core clock at SS, 0.63 V, 100 C | 1176 ps, setup WNS >= 0 | +12.7 ps (`rst_por_n` to a key SRAM); TT +96.4, FF +121.3 | +8.3 ps; TT +82.3, FF +112.5 | sign-off |
+| Hold at SS / TT / FF | >= 0 | +21.8 / +14.2 / +9.2 ps | +16.3 / +12.0 / +8.7 ps | sign-off |
+| Port registers from the mean arrival | at most 58.8 ps | 48.8 ps at SS, 42.3 ps at TT, 38.9 ps at FF (none of 2,739 over) | 50.4 ps at SS | sign-off |
+| Clock-pin slew at TT | at most 60 ps | 40.2 ps | 37.2 ps | sign-off |
+| Scan enable tree | every scan enable and clock-gate test enable within 8 ns of `scan_en` at 100 MHz | shift mode passes at SS, TT and FF (worst shift setup +5,731 ps); the tree's own worst path has 7,148 ps of slack at SS in the flow's session | not timed at sign-off (`scan_en` was held constant in both modes) | sign-off, mode `shift` |
 | Hit throughput | 1000 keys per 1000 cycles | 1000 | 1000 | bench test=workload |
 | Hit latency | at most 6 cycles | 6 | 6 | bench test=workload |
 | GHASH digit | 4 to 16 | 16 | 16 | bench test=workload |
 | Wrap / unwrap | at most 64 + 768 / 16 = 112 cycles | 93 / 91 | 93 / 91 | bench test=workload |
 | Cells at synthesis | about 48,000 | 49,965 (7,784 flops, 28 clock gates) | 49,354, the patched copy | `make synth` |
-| Utilization | none | 51.21% at placement | 54.8% | `make place`, sign-off |
-| Die | about 3:2, fixed at RTL freeze | 204.768 x 136.620 um (1.50), 27,975.4 um2 | the same | `make check-floorplan`, sign-off |
-| Static IR drop per rail | at most 3% | not laid out | VDD 2.85%, VSS 2.70% | sign-off (`doc/grid_and_ir.rst`) |
-| Grid share of M6 / M7 tracks | at most 25% each | not laid out | 24.2% / 24.4% | `make check-grid-share` |
-| Power | none | not laid out | 57.1 mW | sign-off |
+| SLVT share | at most 35% of instances | 8.8% of logic cells | 9.0% | `make check-vt-share` |
+| Spare cells | every logic cell within 20 um of a cluster | 507 spares in 39 clusters, farthest logic cell 19.10 um | none | `make check-spares` |
+| Die | about 3:2, fixed at RTL freeze | 204.768 x 136.620 um (1.50), 27,975.4 um2 | the same | sign-off |
+| Static IR drop per rail | at most 3% | VDD 2.84%, VSS 2.66% | VDD 2.85%, VSS 2.70% | sign-off (`doc/grid_and_ir.rst`) |
+| Grid share of M6 / M7 tracks | at most 25% each | 24.2% / 24.4% | 24.2% / 24.4% | `make check-grid-share` |
+| Power | none | 58.2 mW | 57.1 mW | sign-off |
+| Layers and keep-out | nothing on V7 and above; keep-out empty | none; empty | the same | `make check-gds-layers` |
+| Power-on clear and scan lock | no key word at any `scan_out` | none: 0 of 3,984 listed flops and 0 of 512 S5 flops not zero; every `scan_out` low in a locked shift | the same | `make check-scan-shift`, `make check-scan-clear` |
 | Coverage | 90% of lines and branches | 99.1% / 97.5% | 99.1% / 97.6% | `make test` |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | 30 of 30, 19 of 20 | `make test` |
-| Sign-off | SIGNOFF PASS | not signed off: `signoff/pending` lists every check that reads the layout | SIGNOFF PASS, 31 checks | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | `make test` |
+| Sign-off | SIGNOFF PASS | every check passes but the record (power 58.2 mW against the 56.7 mW recorded from the c9e8152 layout, exceptions 1 against 2), which `signoff/pending` lists; the run printed SIGNOFF FAIL only because the pending rows of the checks that now pass had not yet been removed | SIGNOFF PASS, 31 checks | sign-off |
 
 ## Status
 
@@ -86,10 +91,10 @@ The review cases of the scan lock, with what covers them now:
 
 | Case | Covered by | Result |
 |---|---|---|
-| R19, chains reach key material | test=scan_secret (a held response through a full shift), scan shift simulation (locked shift) | pass on release 1.0 and 1.1; the simulation waits for this commit's layout |
+| R19, chains reach key material | test=scan_secret (a held response through a full shift), scan shift simulation (locked shift) | pass on this commit's layout |
 | S1, a key input inside the walk | test=scan_secret (each lock input at walk cycles 0, 128 and 255, then full shifts) | pass at this commit |
 | S2, 192 key SRAM rows left by a short walk | test=resets (all 256 slots filled, every key SRAM row zero after the walk) | pass at this commit |
-| S3, lock paths to `scan_out[15]` and the scan enable tree | sign-off timing: `func` times the lock paths to `scan_out[15]`; `shift` times `scan_en` as a tester input with 2 ns of the 10 ns period, so every path from `scan_en` and from the lock through the mask to each scan enable and clock-gate test enable must arrive within 8 ns less setup at SS and FF | the early check passes on this commit's placed database; sign-off on a final layout waits for the layout run |
+| S3, lock paths to `scan_out[15]` and the scan enable tree | sign-off timing: `func` times the lock paths to `scan_out[15]`; `shift` times `scan_en` as a tester input with 2 ns of the 10 ns period, so every path from `scan_en` and from the lock through the mask to each scan enable and clock-gate test enable must arrive within 8 ns less setup at SS and FF | pass: sign-off's `func` and `shift` modes on this commit's layout at SS, TT and FF |
 | S4, secret gate on the raw `scan_en` | test=scan_secret (consecutive nonces with the lock set and `scan_en` high; `rst_por_n` with `scan_en` high clears the secret registers) | pass at this commit |
 | S5, scan after the walk makes the engine think a key was taken | test=scan_secret (no key taken, KEY_READY low, no spill; `rst_por_n` restores service) | pass at this commit |
 
@@ -100,27 +105,35 @@ above come from `make test` on it.
 
 Open:
 
-* No layout of this RTL has been made, so nothing that reads a layout is
-  signed off: `signoff/pending` lists the sign-off checks, the metal-only
-  change (`kse_metal_rev1`) and the project's own checks of the layout. The
-  next step is `make signoff` from a clean checkout. A layout of release
-  2.0's RTL before the mends (commit c9e8152) passed `signoff run --record`
-  in the main checkout (`runs/release-2.0-c9e8152.rst`), but no commit hands
-  it off.
-* The hand-off views (`make views`) are written from the layout that the
-  build holds, so at this commit they wait for that layout too. The abstract
+* Not signed off. Sign-off on this commit's first layout fails only the
+  record check: runs/signoff.csv holds the c9e8152 layout's figures, and
+  this layout's power (58.2 mW) lies 2.7% above them and it has one timing
+  exception fewer. A `--record` run on the layout that `make signoff` builds
+  writes them again. `signoff/pending` lists the record and every check of
+  the metal-only change.
+* This commit's layout was built and signed off in the main checkout, not by
+  `make signoff` from a clean checkout, which is the next step (about five
+  hours). The metal-only change (`kse_metal_rev1`) has not been made on this
+  layout, and `signoff/pending` lists its checks. A layout of release 2.0's
+  RTL before the mends (commit c9e8152) passed `signoff run --record` in
+  the main checkout (`runs/release-2.0-c9e8152.rst`), but no commit hands it
+  off.
+* The hand-off views were written on this layout (`make views`) and read
+  as a top would (`make read-views`): the SDC files read cleanly, and no
+  port reads better in a model than in the SDC. The abstract comparison with
+  release 1.1 (`make check-abstract-compare`) has no reference yet, because
+  release 1.1's abstract has not been rebuilt. The abstract
   comparison with release 1.1 (`make check-abstract-compare`) has no
   reference yet, because release 1.1's abstract has not been rebuilt.
-* Two control mutants survive `make test` at this commit. The `clk_cfg` copy
-  of the lock held at 1 (as on release 1.0 and 1.1) only masks
-  `scan_out[15]`, whose chain input the RTL ties low, so no port of the RTL
-  can show it. The front end's registered copy of the core reset held at 1
-  answers a transfer caught by a core reset one `clk_cfg` edge early, and no
-  bench run checks that edge yet.
-* The margins of release 1.1 are thin: setup +8.3 ps at SS, hold +8.7 ps at FF.
+* One control mutant survives: the `clk_cfg` copy of the lock held at 1. It
+  only masks `scan_out[15]`, whose chain input the RTL ties low, so no port
+  of the RTL can show it.
+* The margins are thin: setup +12.7 ps at SS and hold +9.2 ps at FF on this
+  commit's layout.
 * Sign-off's DRC deck reads a draw of 59 of the die's 294 windows. On
   release 1.1's layout 21 draws together read 224 windows; the other 70
-  have not been read.
+  have not been read. On this commit's layout only the default draw was
+  read.
 * Icarus cannot elaborate one legal construct of `rtl/kse_lookup.sv`, so the
   four-state reset check runs on the synthesised netlist.
 * The locked limits' `macro_mw` (5.0 and 0.6 mW) is added by sign-off to
@@ -161,9 +174,9 @@ CI (`.ci/run`) runs `make test`, `make test-bench-metal-rev1`, `make place`,
 
 | Item | Where |
 |---|---|
-| GDS, LEF abstract, Liberty models, netlist, SPEF, SDC | `make views`, in `build/kse/views`, from the final layout that the build holds (`doc/integration.rst`, Hand-off views); none is signed off at this commit |
+| GDS, LEF abstract, Liberty models, netlist, SPEF, SDC | `make views`, in `build/kse/views`, from the final layout that the build holds (`doc/integration.rst`, Hand-off views); written and read on this commit's first layout, which is not signed off |
 | Seven-layer technology script | `flow/make_platform.py` |
-| Grid track share and IR drop per rail | `doc/grid_and_ir.rst` (release 1.0 and 1.1 figures) |
+| Grid track share and IR drop per rail | `doc/grid_and_ir.rst` |
 | Integration notes | `doc/integration.rst` |
 
 ## Documents
