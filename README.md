@@ -122,9 +122,7 @@ Open:
   as a top would (`make read-views`): the SDC files read cleanly, and no
   port reads better in a model than in the SDC. The abstract comparison with
   release 1.1 (`make check-abstract-compare`) has no reference yet, because
-  release 1.1's abstract has not been rebuilt. The abstract
-  comparison with release 1.1 (`make check-abstract-compare`) has no
-  reference yet, because release 1.1's abstract has not been rebuilt.
+  release 1.1's abstract has not been rebuilt.
 * One control mutant survives: the `clk_cfg` copy of the lock held at 1. It
   only masks `scan_out[15]`, whose chain input the RTL ties low, so no port
   of the RTL can show it.
