@@ -495,7 +495,9 @@ sign-off timing in both modes.
        and clock trunks, which the frozen clock tree (cells, places, sinks)
        does not compare, and no cell may change to repair a shifted leaf.
      - The changed nets are routed with every other net held, and the goal
-       on nets rerouted is the number of nets that the change connects.
+       on nets rerouted is the number of nets that the change connects and
+       the signal nets that the route ripped up to clear a fault against a
+       changed net, which the stage lists; clock nets are never ripped up.
      - sign-off of ``kse_metal_rev1``: frozen and goals
    * - Q5
      - moderate

@@ -1221,14 +1221,18 @@ pieces where it reaches a cell pin, so M1 can change as well. The change
 must add, remove, resize or move no cell, so every base layer below M1
 stays as it is. The changed nets are routed with every other net held,
 because the router otherwise moves neighbouring wires and clock trunks.
+Where the router leaves a fault between a changed net and a held signal net,
+the held net is ripped up and rerouted with the changed nets in the next
+round; clock nets and nets with a non-default rule are never ripped up, and
+the stage lists every rerouted net.
 
 The change is signed off with its own configuration, which includes the
 locked limits and freezes the release's base layers, ports, pins, pin order,
 outline and clock tree, with goals of no cell added, removed, resized or
-moved and no more nets rerouted than the change connects. Its RTL change is a
-patch on a copy of the RTL, synthesized as the reference for equivalence, and
-every change of the metal revision also patches the testbench's one expected
-ID constant. The first such change, which sets the metal revision to 1 and
+moved and no more nets rerouted than the change connects and the route
+ripped up. Its RTL change is a patch on a copy of the RTL, synthesized as
+the reference for equivalence, and every change of the metal revision also
+patches the testbench's one expected ID constant. The first such change, which sets the metal revision to 1 and
 moves the far loads of one wide net onto a spare buffer, is described with
 its results in the run records.
 

@@ -61,6 +61,7 @@ METAL_START_SPEF := build/kse/6_final.spef
 METAL_START_DEF := build/kse/6_final.def
 METAL_START_GDS := build/kse/6_final.gds
 METAL_CHANGED := $(METAL_DIR)/changed_nets.txt
+METAL_REROUTED := $(METAL_DIR)/rerouted_nets.txt
 
 # Run one stage with its log, run time and peak memory: $(call metal_stage,NAME,COMMAND)
 metal_stage = mkdir -p $(METAL_LOGS) $(METAL_REPORTS) && set -o pipefail && \
@@ -94,11 +95,15 @@ $(METAL_DIR)/1_edit.def $(METAL_CHANGED) $(METAL_DIR)/dont_touch.txt $(METAL_DIR
 
 # Route of the changed nets in a scratch session with every other net held,
 # their wiring spliced into the patched DEF, and a rule check with every net
-# regular, in rounds until that check is clean
+# regular, in rounds until that check is clean. A held net that the router's
+# markers name is ripped up and rerouted in the next round; the rerouted
+# nets, changed and ripped up, are listed in $(METAL_REROUTED).
 $(METAL_DIR)/3_splice.def: $(METAL_DIR)/1_edit.def $(METAL_CHANGED) eco/metal_rev1/route.sh eco/metal_rev1/route.tcl \
-    eco/metal_rev1/splice_def.py eco/metal_rev1/def_sections.py eco/metal_rev1/marker_check.tcl
+    eco/metal_rev1/splice_def.py eco/metal_rev1/rip_nets.py eco/metal_rev1/def_sections.py eco/metal_rev1/marker_check.tcl
 	@$(call metal_stage,2_route,env LEFS="$(FINAL_LEFS)" IN_DEF=$(METAL_DIR)/1_edit.def CHANGED_NETS=$(METAL_CHANGED) \
-	  OUT_DEF=$@ REPORT_DIR=$(METAL_REPORTS) THREADS=$(ECO_THREADS) eco/metal_rev1/route.sh)
+	  OUT_DEF=$@ REROUTED=$(METAL_REROUTED) REPORT_DIR=$(METAL_REPORTS) THREADS=$(ECO_THREADS) eco/metal_rev1/route.sh)
+
+$(METAL_REROUTED): $(METAL_DIR)/3_splice.def
 
 # Final database, DEF, netlist and SPEF
 $(METAL_DIR)/6_final.odb: $(METAL_DIR)/3_splice.def $(METAL_DIR)/dont_touch.txt eco/metal_rev1/final.tcl
@@ -109,13 +114,13 @@ $(METAL_DIR)/6_final.odb: $(METAL_DIR)/3_splice.def $(METAL_DIR)/dont_touch.txt 
 
 $(METAL_DIR)/6_final.def $(METAL_DIR)/6_final.v $(METAL_DIR)/6_final.spef: $(METAL_DIR)/6_final.odb
 
-# Check that only the changed nets differ from release 2.0 and that no
+# Check that only the rerouted nets differ from release 2.0 and that no
 # marker is left
 metal-rev1-check: $(METAL_REPORTS)/change.rpt
 
-$(METAL_REPORTS)/change.rpt: $(METAL_START_DEF) $(METAL_DIR)/6_final.def $(METAL_CHANGED) eco/metal_rev1/check_change.py
+$(METAL_REPORTS)/change.rpt: $(METAL_START_DEF) $(METAL_DIR)/6_final.def $(METAL_REROUTED) eco/metal_rev1/check_change.py
 	set -o pipefail && python3 eco/metal_rev1/check_change.py --start $(METAL_START_DEF) --final $(METAL_DIR)/6_final.def \
-	  --changed $(METAL_CHANGED) --markers $(METAL_REPORTS)/metal_route_drc.rpt $(METAL_REPORTS)/metal_check.rpt | tee $@.part
+	  --changed $(METAL_REROUTED) --markers $(METAL_REPORTS)/metal_route_drc.rpt $(METAL_REPORTS)/metal_check.rpt | tee $@.part
 	mv $@.part $@
 
 # Stream the GDS as release 2.0's finishing does (see flow/flow.mk)
@@ -145,7 +150,7 @@ $(METAL_REPORTS)/gds_diff.rpt: $(METAL_START_GDS) $(METAL_DIR)/6_final.gds eco/m
 # Each check must refuse a damaged copy
 metal-rev1-selftest: $(METAL_DIR)/6_final.gds $(METAL_REPORTS)/change.rpt
 	python3 eco/metal_rev1/check_change.py --selftest --start $(METAL_START_DEF) --final $(METAL_DIR)/6_final.def \
-	  --changed $(METAL_CHANGED) --markers $(METAL_REPORTS)/metal_route_drc.rpt $(METAL_REPORTS)/metal_check.rpt
+	  --changed $(METAL_REROUTED) --markers $(METAL_REPORTS)/metal_route_drc.rpt $(METAL_REPORTS)/metal_check.rpt
 	$(PYTHON_EXE) eco/metal_rev1/gds_diff.py --selftest --before $(METAL_DIR)/6_final.gds --top kse --lyt $(METAL_LYT)
 	$(PYTHON_EXE) eco/metal_rev1/changed_windows.py --selftest --before $(METAL_START_GDS) --after $(METAL_DIR)/6_final.gds \
 	  --top kse --lyt $(METAL_LYT)

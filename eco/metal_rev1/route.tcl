@@ -165,7 +165,66 @@ foreach net [$block getNets] {
 
 write_def $::env(OUT_DEF)
 puts "metal_route: wrote $::env(OUT_DEF)"
+
+# Rip up the held nets that the router's markers name, for the next round
+# The router cannot move a held net, so a fault between a changed net and a
+# held one can stay through every iteration; a blockage on the fault's box
+# only moved the faults onto the blockage. Each held signal net that a marker
+# names is added to the RIPPED list: the next round takes its wires off and
+# routes it with the changed nets. A marker that names no held net, or a
+# held net that is not a plain signal net, stops the stage.
 if {$markers > 0} {
-  puts "metal_route: ERROR: $markers DRC markers, see $drc_file"
-  exit 1
+  set plain_changed [dict create]
+  dict for {name unused} $changed {
+    dict set plain_changed [string map {\\ ""} $name] 1
+  }
+  set ripped [dict create]
+  if {[file exists $::env(RIPPED)]} {
+    set handle [open $::env(RIPPED)]
+    foreach name [split [string trim [read $handle]] \n] {
+      if {$name ne ""} {
+        dict set ripped $name 1
+      }
+    }
+    close $handle
+  }
+  set handle [open $drc_file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set read_markers 0
+  set names {}
+  foreach line $lines {
+    if {[regexp {violation type: (.*)} $line -> rule]} {
+      set names {}
+    } elseif {[regexp {srcs: (.*)} $line -> sources]} {
+      set names [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> bx1 by1 bx2 by2 layer]} {
+      incr read_markers
+      set held_names [lmap name $names {expr {[dict exists $plain_changed [string map {\\ ""} $name]] ? [continue] : $name}}]
+      if {![llength $held_names]} {
+        puts "metal_route: ERROR: $rule on $layer at ($bx1, $by1) um names no held net ([join $names { and }])"
+        exit 1
+      }
+      foreach name $held_names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+          puts "metal_route: ERROR: $rule on $layer at ($bx1, $by1) um names $name, which is not a plain signal net"
+          exit 1
+        }
+        if {![dict exists $ripped $name]} {
+          puts "metal_route: $rule on $layer at ($bx1, $by1) um: $name is ripped up for the next round"
+          dict set ripped $name 1
+        }
+      }
+    }
+  }
+  if {$read_markers != $markers} {
+    puts "metal_route: ERROR: read $read_markers of $markers markers in $drc_file"
+    exit 1
+  }
+  set handle [open $::env(RIPPED) w]
+  puts $handle [join [dict keys $ripped] \n]
+  close $handle
+  puts "metal_route: $markers DRC markers, [dict size $ripped] held nets ripped up for the next round"
+  exit 4
 }
