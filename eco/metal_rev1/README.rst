@@ -16,7 +16,7 @@ The stage reads ``build/kse/6_final.odb`` and finds everything by query:
   ``u_regs.g_metal_revision[0].u_tie_pair.g_cells.u_low`` to the ``TIEHIx1``
   output of ``u_high`` beside it.
 * The high-fanout net. It is the signal net with the most loads among those
-  with at least 16 loads, 150 ps of setup slack at SS and 20 ps of hold
+  with at least 8 loads, 150 ps of setup slack at SS and 20 ps of hold
   slack at FF at its driver. A net is left out when its name, or a name on
   its buffer chain back to the source, points at a reset, scan, clock, tie
   or spare, or when it reaches a macro, a clock gate, or a CLK, SE or SI pin.
@@ -28,7 +28,7 @@ The stage reads ``build/kse/6_final.odb`` and finds everything by query:
   buffer. The buffer's input leaves the tie-low net for the high-fanout net,
   and its output drives the moved loads on a new net.
 
-This connects four nets, which are the only nets that the stage routes:
+This connects four nets, which the stage routes:
 
 ========================  ==================================================
 Net                       Change
@@ -40,7 +40,9 @@ cluster's tie-low net     loses the buffer's input
 ========================  ==================================================
 
 The run's choice is written to ``reports/edit.rpt`` and the four net names to
-``changed_nets.txt``.
+``changed_nets.txt``. The route can add held signal nets that it has to rip
+up (see below); every net that the stage rerouted is listed in
+``rerouted_nets.txt``.
 
 Running it
 ----------
@@ -71,16 +73,23 @@ Command                         What it does
    session (``route.tcl``), in which every other net, clock nets included,
    becomes a special net whose wires, vias and patches are special shapes,
    which the router never moves. Global and detailed routing then see only
-   the four nets. ``splice_def.py`` copies their wiring into ``1_edit.def``,
-   and ``marker_check.tcl`` checks the result with every net regular again,
-   around each changed net. A fault found there becomes a routing blockage
-   and the round is repeated, four rounds at most.
+   the four nets. If the router leaves a marker, each held net that the
+   marker names is ripped up: the next round takes its wires off
+   (``rip_nets.py``) and routes it with the four. A clock net, a net with a
+   non-default rule or a marker that names no held net stops the stage.
+   ``splice_def.py`` copies the routed nets' wiring into ``1_edit.def``, and
+   ``marker_check.tcl`` checks the result with every net regular again,
+   around each routed net. A fault found there becomes a routing blockage
+   and the round is repeated, four rounds at most. On the mended release
+   2.0 layout the first round left five markers between bit 0's net at the
+   tie-high cell's output and the end of held net ``_20482_`` on M2; the
+   second round, with that net ripped up, was clean.
 #. ``final.tcl`` reads the spliced DEF and writes ``6_final.odb``, ``.def``,
    ``.v`` and ``.spef``. The GDS is streamed as release 2.0's is.
 #. ``check_change.py`` compares ``6_final.def`` with release 2.0's. It
-   requires every statement outside the nets to be equal, every net but the
-   four to have equal pins and wiring, each of the four to be rerouted, and
-   no marker in the router's or the check's report.
+   requires every statement outside the nets to be equal, every net not in
+   ``rerouted_nets.txt`` to have equal pins and wiring, each listed net to
+   be rerouted, and no marker in the router's or the check's report.
 #. ``gds_diff.py`` lists the layers of the GDS that differ from release
    2.0's. Each metal or via layer in the list is a mask of the change, and a
    layer off the metal stack fails the step.
@@ -118,7 +127,9 @@ Sign-off
 sources as release 2.0's configuration does, with the patched copy's
 netlist, models and bench. Its ``[frozen]`` table holds release 2.0's
 ``base_layers``, ports, pins, pin order, outline and clock tree. Its goals
-allow no cell resized or moved and at most four nets rerouted. The figures
+allow no cell resized or moved and at most five nets rerouted: the four
+that the change connects and the one that the route ripped up on the mended
+layout. The figures
 for cells added and removed count a cell only while one of its signal pins
 is connected, so the tie swap reads as one cell added and one removed, and
 those two goals allow one each. ``base_layers`` holds both cells in their
