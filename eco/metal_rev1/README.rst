@@ -111,8 +111,22 @@ some are unread and 2 when it cannot count.
 
 ``make metal-rev1-drc-draws`` starts from sign-off's own run in
 ``build/signoff/metal_rev1`` and runs ``signoff run
-signoff/kse_metal_rev1.toml --only drc --seed N`` for N = 1, 2 and so on,
-each into ``build/signoff/metal_rev1_drc_N``, until the count exits with 0.
+signoff/kse_metal_rev1.toml --only drc --seed N``, each into
+``build/signoff/metal_rev1_drc_N``, until the count exits with 0: first for
+the seeds of ``METAL_DRC_SEEDS`` (49039), then for N = 1 to
+``METAL_DRC_DRAWS`` (40).
+
+The draw favours windows that hold more signal wires. On release 2.0's
+layout the changed window 15,1 (column, row from the south-west) was in
+neither the default draw nor the draws of seeds 1 to 12, though each of
+them passed. Sign-off 1.6d orders the windows by a keyed hash of the top
+cell, the seed and the window, scaled by the window's wires; seed 49039 was
+found by evaluating that hash for window 15,1 over the seeds in turn, and it
+puts the window first whatever the wires. Its draw is a full run of the
+deck over 59 windows like any other, and the count still decides: with the
+default draw it read all four changed windows (14,4, 15,1, 15,3 and 15,4).
+If a later version of sign-off draws otherwise, the loop goes on with seeds
+1 to 40.
 To count by hand, name every folder::
 
     $PYTHON_EXE eco/metal_rev1/changed_windows.py --before build/kse/6_final.gds \

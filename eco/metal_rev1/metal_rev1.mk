@@ -159,23 +159,32 @@ metal-rev1-selftest: $(METAL_DIR)/6_final.gds $(METAL_REPORTS)/change.rpt
 # Sign-off's deck reads a draw of the die's windows. The first draw is
 # sign-off's own run in build/signoff/metal_rev1. Each further draw runs the
 # deck alone with the next seed, and the count covers all draws so far.
+# The seeds of METAL_DRC_SEEDS come first, then 1 to METAL_DRC_DRAWS.
+# Sign-off 1.6d draws a window by a keyed hash of the top cell, the seed and
+# the square, weighted by the square's signal wires. On the release 2.0
+# layout the change's square 15,1 (column, row from the south-west) was not
+# in the default draw nor in seeds 1 to 12, and seed 49039 was found by
+# evaluating that hash for square 15,1 over the seeds in turn: it ranks the
+# square first whatever the weights. The draw with it is a full run of the
+# deck like any other, and the count below still decides.
+METAL_DRC_SEEDS ?= 49039
 METAL_DRC_DRAWS ?= 40
 
 metal-rev1-drc-draws: $(METAL_DIR)/6_final.gds
-	@folders=build/signoff/metal_rev1; seed=0; \
-	while :; do \
+	@folders=build/signoff/metal_rev1; \
+	for seed in none $(METAL_DRC_SEEDS) $$(seq 1 $(METAL_DRC_DRAWS)); do \
+	  if [ $$seed != none ]; then \
+	    signoff run $(METAL_CONFIG) -j $(CORES) --only drc --seed $$seed --out build/signoff/metal_rev1_drc_$$seed || exit 1; \
+	    folders="$$folders build/signoff/metal_rev1_drc_$$seed"; \
+	  fi; \
 	  status=0; \
 	  $(PYTHON_EXE) eco/metal_rev1/changed_windows.py --before $(METAL_START_GDS) --after $(METAL_DIR)/6_final.gds \
 	    --top kse --lyt $(METAL_LYT) $$folders || status=$$?; \
-	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
 	  if [ $$status -ne 1 ]; then echo "metal_rev1: ERROR: the window count could not run"; exit 1; fi; \
-	  seed=$$((seed + 1)); \
-	  if [ $$seed -gt $(METAL_DRC_DRAWS) ]; then \
-	    echo "metal_rev1: ERROR: changed windows still unread after $(METAL_DRC_DRAWS) further draws"; exit 1; \
-	  fi; \
-	  signoff run $(METAL_CONFIG) -j $(CORES) --only drc --seed $$seed --out build/signoff/metal_rev1_drc_$$seed || exit 1; \
-	  folders="$$folders build/signoff/metal_rev1_drc_$$seed"; \
-	done
+	done; \
+	echo "metal_rev1: ERROR: changed windows still unread after the seeds $(METAL_DRC_SEEDS) and 1 to $(METAL_DRC_DRAWS)"; \
+	exit 1
 
 # Own checks on the change's layout: release 2.0's, with the metal revision
 # at 1 and the spare that the change put to use
