@@ -4,6 +4,13 @@ SHELL := /bin/bash
 CORES ?= 4
 SIGNOFF_CONFIG := signoff/kse.toml
 
+# Content stamps of committed sources: a rule that names $(call src,FILE)
+# runs again when FILE's content changes, never for its date alone, so a
+# fresh checkout over an earlier build keeps that build's results. The
+# stamp rule is in flow/flow.mk.
+SRC_STAMPS ?= build/stamps/src
+src = $(addprefix $(SRC_STAMPS)/,$(1))
+
 .PHONY: all test test-bench model signoff early views power-sources clean
 
 all: place
@@ -54,13 +61,13 @@ views: $(VIEW_MODELS) $(VIEW_DIR)/kse.lef $(VIEW_DIR)/kse.sdc $(VIEW_DIR)/kse_sh
 
 # The constraints are written at the slow corner, whose reference registers
 # they name, in the modes that sign-off reads.
-$(VIEW_DIR)/kse.sdc: $(VIEW_INPUTS) flow/kse_func.sdc
+$(VIEW_DIR)/kse.sdc: $(VIEW_INPUTS) $(call src,flow/kse_func.sdc)
 	mkdir -p $(VIEW_DIR)
 	VIEW_MODE=func VIEW_CORNER=SS VIEW_SDC=flow/kse_func.sdc VIEW_SDC_OUT=$@ $(VIEW_SESSION)
 
 $(VIEW_DIR)/kse.v: $(VIEW_DIR)/kse.sdc
 
-$(VIEW_DIR)/kse_shift.sdc: $(VIEW_INPUTS) flow/kse_shift.sdc
+$(VIEW_DIR)/kse_shift.sdc: $(VIEW_INPUTS) $(call src,flow/kse_shift.sdc)
 	mkdir -p $(VIEW_DIR)
 	VIEW_MODE=shift VIEW_CORNER=SS VIEW_SDC=flow/kse_shift.sdc VIEW_SDC_OUT=$@ $(VIEW_SESSION)
 
@@ -70,12 +77,12 @@ $(VIEW_DIR)/kse.spef: $(VIEW_SOURCE)/6_final.spef
 
 # Late and early model of one corner, from the block's own timing of the
 # written netlist, SPEF and SDC with the sign-off derates
-$(VIEW_DIR)/kse_%_max.lib $(VIEW_DIR)/kse_%_min.lib: $(VIEW_DIR)/kse.sdc $(VIEW_DIR)/kse.v $(VIEW_DIR)/kse.spef flow/timing_model.tcl
+$(VIEW_DIR)/kse_%_max.lib $(VIEW_DIR)/kse_%_min.lib: $(VIEW_DIR)/kse.sdc $(VIEW_DIR)/kse.v $(VIEW_DIR)/kse.spef $(call src,flow/timing_model.tcl)
 	PLATFORM_DIR=build/platform/asap7_m7 VIEW_CORNER=$* MODEL_DIR=$(VIEW_DIR) MODEL_NETLIST=$(VIEW_DIR)/kse.v \
 	  MODEL_SPEF=$(VIEW_DIR)/kse.spef MODEL_SDC=$(VIEW_DIR)/kse.sdc sta -no_splash -exit -threads 4 flow/timing_model.tcl
 
 # Abstract with the keep-out left free on every layer, of either layout
-%/views/kse.lef: %/6_final.odb flow/abstract.py
+%/views/kse.lef: %/6_final.odb $(call src,flow/abstract.py)
 	mkdir -p $(dir $@)
 	openroad -no_splash -exit -threads 4 -python flow/abstract.py --db $< --out $@
 

@@ -4,11 +4,16 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 4
 STAMP := flow/stamp.sh
 STAMP_DIR := build/stamps
+SRC_STAMPS ?= build/stamps/src
 
 .PHONY: platform synth kse_inputs_changed kse_synth_locked
 
 # Run every stamp recipe. A stamp file changes only with its inputs' content.
 kse_inputs_changed:
+
+# One committed source's content stamp, named by $(call src,FILE)
+$(SRC_STAMPS)/%: % kse_inputs_changed
+	@set -o pipefail; $(STAMP) $@ $< | { grep -v ' unchanged$$' || true; }
 
 #
 # Platform and synthesis
@@ -93,19 +98,19 @@ pnr_stage = mkdir -p $(PNR_LOGS) $(PNR_REPORTS) && set -o pipefail && \
   /usr/bin/time -f "$(1): %e s, %M kB peak" -o $(PNR_LOGS)/$(1).time $(2) 2>&1 | tee $(PNR_LOGS)/$(1).log | \
   { grep -E '^(floorplan|pdn|scan_swap|scan_stitch|place|wns|tns)|ERROR' || true; } && cat $(PNR_LOGS)/$(1).time
 
-$(PNR_DIR)/2_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC) flow/floorplan.tcl
+$(PNR_DIR)/2_floorplan.odb: $(PNR_NETLIST) $(call src,$(PNR_SDC)) $(call src,flow/floorplan.tcl)
 	@$(call pnr_stage,2_floorplan,env PLATFORM_DIR=$(PNR_PLATFORM) NETLIST=$(PNR_NETLIST) SDC_FUNC=$(PNR_SDC) \
 	  OUT_DB=$@ REPORT_DIR=$(PNR_REPORTS) openroad -no_splash -exit -threads $(FLOW_CORES) flow/floorplan.tcl)
 
-$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_floorplan.odb flow/pdn.tcl
+$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_floorplan.odb $(call src,flow/pdn.tcl)
 	@$(call pnr_stage,3_pdn,env IN_DB=$< OUT_DB=$@ REPORT_DIR=$(PNR_REPORTS) \
 	  openroad -no_splash -exit -threads $(FLOW_CORES) flow/pdn.tcl)
 
-$(PNR_DIR)/4_scan.odb: $(PNR_DIR)/3_pdn.odb flow/scan_swap.tcl
+$(PNR_DIR)/4_scan.odb: $(PNR_DIR)/3_pdn.odb $(call src,flow/scan_swap.tcl)
 	@$(call pnr_stage,4_scan,env $(call scan_swap,$<,$@))
 
 # Global placement, scan stitch, repair and detailed placement in one session
-$(PNR_DIR)/5_place.odb: $(PNR_DIR)/4_scan.odb $(PNR_SDC) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/layout_image.py
+$(PNR_DIR)/5_place.odb: $(PNR_DIR)/4_scan.odb $(call src,$(PNR_SDC)) $(call src,flow/place.tcl) $(call src,flow/scan_stitch.tcl) $(call src,flow/spares.tcl) $(call src,flow/layout_image.py)
 	@$(call pnr_stage,5_place,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< OUT_DB=$@ \
 	  OUT_DEF=$(PNR_DIR)/5_place.def REPORT_DIR=$(PNR_REPORTS) SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt \
 	  openroad -no_splash -exit -threads $(FLOW_CORES) flow/place.tcl)
@@ -155,16 +160,16 @@ route_stage = mkdir -p $(PNR_LOGS) $(PNR_REPORTS) && set -o pipefail && \
   /usr/bin/time -f "$(1): %e s, %M kB peak" -o $(PNR_LOGS)/$(1).time $(2) 2>&1 | tee $(PNR_LOGS)/$(1).log | \
   { grep -E '^(cts|route|extract|eco|eco_route|finish|gds_layers):|ERROR|GRT-0116' || true; } && cat $(PNR_LOGS)/$(1).time
 
-$(PNR_DIR)/6_cts.odb: $(PNR_DIR)/5_place.odb $(PNR_SDC) flow/cts.tcl
+$(PNR_DIR)/6_cts.odb: $(PNR_DIR)/5_place.odb $(call src,$(PNR_SDC)) $(call src,flow/cts.tcl)
 	@$(call route_stage,6_cts,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< OUT_DB=$@ \
 	  REPORT_DIR=$(PNR_REPORTS) SCAN_CHAINS=$(PNR_DIR)/scan_chains_final.txt SCAN_ORDER=$(PNR_DIR)/scan_order_final.txt \
 	  THREADS=$(TREE_THREADS) openroad -no_splash -exit -threads $(TREE_THREADS) flow/cts.tcl)
 
-$(PNR_DIR)/7_route.odb: $(PNR_DIR)/6_cts.odb $(PNR_SDC) flow/route.tcl
+$(PNR_DIR)/7_route.odb: $(PNR_DIR)/6_cts.odb $(call src,$(PNR_SDC)) $(call src,flow/route.tcl)
 	@$(call route_stage,7_route,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< OUT_DB=$@ \
 	  REPORT_DIR=$(PNR_REPORTS) THREADS=$(TREE_THREADS) openroad -no_splash -exit -threads $(TREE_THREADS) flow/route.tcl)
 
-$(PNR_DIR)/7_route.spef: $(PNR_DIR)/7_route.odb flow/extract.tcl
+$(PNR_DIR)/7_route.spef: $(PNR_DIR)/7_route.odb $(call src,flow/extract.tcl)
 	@$(call route_stage,7_extract,env PLATFORM_DIR=$(PNR_PLATFORM) IN_DB=$< OUT_SPEF=$@ THREADS=$(ECO_THREADS) \
 	  openroad -no_splash -exit -threads $(ECO_THREADS) flow/extract.tcl)
 
@@ -188,22 +193,22 @@ eco_round = rm -f $(3) $(PNR_DIR)/$(4)_unrouted.odb $(PNR_REPORTS)/$(4)_drc.rpt 
 $(PNR_REPORTS)/route_drc.rpt: $(PNR_DIR)/7_route.odb
 
 $(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb $(if $(ECO_SPEF),,$(PNR_DIR)/7_route.spef) $(PNR_REPORTS)/route_drc.rpt \
-    $(PNR_SDC) flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh
+    $(call src,$(PNR_SDC)) $(call src,flow/eco.tcl) $(call src,flow/eco_route.tcl) $(call src,flow/eco_route.sh)
 	@$(call eco_round,$<,$(or $(ECO_SPEF),$(PNR_DIR)/7_route.spef),$@,8_eco,$(PNR_REPORTS)/route_drc.rpt)
 
 # A second round on the first round's routed and extracted database
 # On the sixth run the first round's estimates read setup +0.7 ps where
 # sign-off read -3.3 ps, on a path whose cells were not failing when the
 # first round swapped flavours.
-$(PNR_DIR)/8_eco.spef: $(PNR_DIR)/8_eco.odb flow/extract.tcl
+$(PNR_DIR)/8_eco.spef: $(PNR_DIR)/8_eco.odb $(call src,flow/extract.tcl)
 	@$(call route_stage,8_extract,env PLATFORM_DIR=$(PNR_PLATFORM) IN_DB=$< OUT_SPEF=$@ THREADS=$(ECO_THREADS) \
 	  openroad -no_splash -exit -threads $(ECO_THREADS) flow/extract.tcl)
 
-$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.spef $(PNR_SDC) flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh
+$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.spef $(call src,$(PNR_SDC)) $(call src,flow/eco.tcl) $(call src,flow/eco_route.tcl) $(call src,flow/eco_route.sh)
 	@$(call eco_round,$<,$(PNR_DIR)/8_eco.spef,$@,9_eco,$(PNR_REPORTS)/8_eco_drc.rpt)
 
 # Fill, final database, DEF, netlist and SPEF
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/9_eco.odb $(PNR_SDC) flow/finish.tcl
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/9_eco.odb $(call src,$(PNR_SDC)) $(call src,flow/finish.tcl)
 	@$(call route_stage,6_final,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< \
 	  OUT_PREFIX=$(PNR_DIR)/6_final REPORT_DIR=$(PNR_REPORTS) THREADS=$(ECO_THREADS) \
 	  openroad -no_splash -exit -threads $(ECO_THREADS) flow/finish.tcl)
@@ -216,7 +221,7 @@ $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef: $(PNR_DIR)/
 # The .lyt names its LEFs relative to the DEF's folder, or the signal vias go
 # missing with only a warning. The SRAMs have no layout in the kit and stay
 # empty cells, which sign-off takes as black boxes.
-$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.odb flow/gds_layers.py
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.odb $(call src,flow/gds_layers.py)
 	mkdir -p $(dir $(FINAL_LYT)) $(PNR_LOGS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(FINAL_LYT) --reference-dir $(PNR_DIR) --lef-files $(FINAL_LEFS)
@@ -231,7 +236,7 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.odb flow/gds_l
 	set -o pipefail && $(PYTHON_EXE) flow/gds_layers.py --gds $(PNR_DIR)/6_final.part.gds --top kse --lyt $(FINAL_LYT) | tee $(PNR_REPORTS)/final_gds_layers.rpt
 	mv $(PNR_DIR)/6_final.part.gds $@
 
-$(PNR_REPORTS)/final.png: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.odb flow/layout_image.py
+$(PNR_REPORTS)/final.png: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.odb $(call src,flow/layout_image.py)
 	$(PYTHON_EXE) flow/layout_image.py --def $< --platform $(PNR_PLATFORM) --mark '^spare_' --out $@
 
 # Add one M8 box to a copy of the GDS, which the layer check must refuse

@@ -82,7 +82,7 @@ metal-rev1-final: $(METAL_DIR)/6_final.gds $(METAL_REPORTS)/change.rpt $(METAL_R
 
 # Edit the connections of bit 0's tie pair and the spare buffer, and take
 # the changed nets' wires off
-$(METAL_DIR)/1_edit.odb: $(METAL_START) $(METAL_START_SPEF) $(PNR_SDC) eco/metal_rev1/edit.tcl
+$(METAL_DIR)/1_edit.odb: $(METAL_START) $(METAL_START_SPEF) $(call src,$(PNR_SDC)) $(call src,eco/metal_rev1/edit.tcl)
 	@$(call metal_stage,1_edit,env PLATFORM_DIR=$(PLATFORM_DIR) IN_DB=$(METAL_START) SPEF=$(METAL_START_SPEF) \
 	  SDC_FUNC=$(PNR_SDC) LIB_FLAVOURS="LVT SLVT" MACROS="fakeram_256x128 fakeram7_64x21" \
 	  MIN_LOADS=$(METAL_MIN_LOADS) SETUP_MARGIN_PS=$(METAL_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(METAL_HOLD_MARGIN_PS) \
@@ -98,15 +98,15 @@ $(METAL_DIR)/1_edit.def $(METAL_CHANGED) $(METAL_DIR)/dont_touch.txt $(METAL_DIR
 # regular, in rounds until that check is clean. A held net that the router's
 # markers name is ripped up and rerouted in the next round; the rerouted
 # nets, changed and ripped up, are listed in $(METAL_REROUTED).
-$(METAL_DIR)/3_splice.def: $(METAL_DIR)/1_edit.def $(METAL_CHANGED) eco/metal_rev1/route.sh eco/metal_rev1/route.tcl \
-    eco/metal_rev1/splice_def.py eco/metal_rev1/rip_nets.py eco/metal_rev1/def_sections.py eco/metal_rev1/marker_check.tcl
+$(METAL_DIR)/3_splice.def: $(METAL_DIR)/1_edit.def $(METAL_CHANGED) $(call src,eco/metal_rev1/route.sh) $(call src,eco/metal_rev1/route.tcl) \
+    $(call src,eco/metal_rev1/splice_def.py) $(call src,eco/metal_rev1/rip_nets.py) $(call src,eco/metal_rev1/def_sections.py) $(call src,eco/metal_rev1/marker_check.tcl)
 	@$(call metal_stage,2_route,env LEFS="$(FINAL_LEFS)" IN_DEF=$(METAL_DIR)/1_edit.def CHANGED_NETS=$(METAL_CHANGED) \
 	  OUT_DEF=$@ REROUTED=$(METAL_REROUTED) REPORT_DIR=$(METAL_REPORTS) THREADS=$(ECO_THREADS) eco/metal_rev1/route.sh)
 
 $(METAL_REROUTED): $(METAL_DIR)/3_splice.def
 
 # Final database, DEF, netlist and SPEF
-$(METAL_DIR)/6_final.odb: $(METAL_DIR)/3_splice.def $(METAL_DIR)/dont_touch.txt eco/metal_rev1/final.tcl
+$(METAL_DIR)/6_final.odb: $(METAL_DIR)/3_splice.def $(METAL_DIR)/dont_touch.txt $(call src,eco/metal_rev1/final.tcl)
 	@$(call metal_stage,6_final,env PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(FINAL_LEFS)" IN_DEF=$< \
 	  DONT_TOUCH=$(METAL_DIR)/dont_touch.txt \
 	  OUT_PREFIX=$(METAL_DIR)/6_final THREADS=$(ECO_THREADS) \
@@ -118,7 +118,7 @@ $(METAL_DIR)/6_final.def $(METAL_DIR)/6_final.v $(METAL_DIR)/6_final.spef: $(MET
 # marker is left
 metal-rev1-check: $(METAL_REPORTS)/change.rpt
 
-$(METAL_REPORTS)/change.rpt: $(METAL_START_DEF) $(METAL_DIR)/6_final.def $(METAL_REROUTED) eco/metal_rev1/check_change.py
+$(METAL_REPORTS)/change.rpt: $(METAL_START_DEF) $(METAL_DIR)/6_final.def $(METAL_REROUTED) $(call src,eco/metal_rev1/check_change.py)
 	set -o pipefail && python3 eco/metal_rev1/check_change.py --start $(METAL_START_DEF) --final $(METAL_DIR)/6_final.def \
 	  --changed $(METAL_REROUTED) --markers $(METAL_REPORTS)/metal_route_drc.rpt $(METAL_REPORTS)/metal_check.rpt | tee $@.part
 	mv $@.part $@
@@ -126,7 +126,7 @@ $(METAL_REPORTS)/change.rpt: $(METAL_START_DEF) $(METAL_DIR)/6_final.def $(METAL
 # Stream the GDS as release 2.0's finishing does (see flow/flow.mk)
 METAL_LYT := $(METAL_DIR)/objects/klayout.lyt
 
-$(METAL_DIR)/6_final.gds: $(METAL_DIR)/6_final.def $(METAL_DIR)/6_final.odb flow/gds_layers.py
+$(METAL_DIR)/6_final.gds: $(METAL_DIR)/6_final.def $(METAL_DIR)/6_final.odb $(call src,flow/gds_layers.py)
 	mkdir -p $(dir $(METAL_LYT)) $(METAL_LOGS) $(METAL_REPORTS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(METAL_LYT) --reference-dir $(METAL_DIR) --lef-files $(FINAL_LEFS)
@@ -142,7 +142,7 @@ $(METAL_DIR)/6_final.gds: $(METAL_DIR)/6_final.def $(METAL_DIR)/6_final.odb flow
 
 # List the metal and via layers that differ from release 2.0's GDS, each of
 # them a mask of the change
-$(METAL_REPORTS)/gds_diff.rpt: $(METAL_START_GDS) $(METAL_DIR)/6_final.gds eco/metal_rev1/gds_diff.py
+$(METAL_REPORTS)/gds_diff.rpt: $(METAL_START_GDS) $(METAL_DIR)/6_final.gds $(call src,eco/metal_rev1/gds_diff.py)
 	set -o pipefail && $(PYTHON_EXE) eco/metal_rev1/gds_diff.py --before $(METAL_START_GDS) --after $(METAL_DIR)/6_final.gds \
 	  --top kse --lyt $(METAL_LYT) | tee $@.part
 	mv $@.part $@
