@@ -9,9 +9,10 @@ straps on the west and east edges, which are the supply pins of the abstract.
 The figures below are from the tenth run's final layout, release 1.0 at
 commit 5a70e8f (``runs/tenth-run.rst``). Release 1.1 (commit 4ade680) keeps
 that grid and measured the same shares, with a drop of 2.85% on VDD and
-2.70% on VSS (``runs/release-1.1.rst``). The first layout of the RTL at
-this commit, which is not signed off, measured the same shares and a drop
-of 2.84% on VDD and 2.66% on VSS at 58.2 mW (``runs/release-2.0-mended.rst``).
+2.70% on VSS (``runs/release-1.1.rst``). Release 2.0's layout, signed off
+in its clean run, measured the same shares and a drop of 2.84% on VDD and
+2.66% on VSS at 58.2 mW (``runs/release-2.0-clean.rst``; the same layout as
+``runs/release-2.0-mended.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -12,12 +12,13 @@ four 64x21 tag SRAMs.
 
 ![Final layout of the mended release 2.0 RTL](runs/release-2.0-mended.png)
 
-The picture is the first layout of the RTL at this commit (key SRAMs in the
-middle, tag SRAMs at the south-west, the eFuse keep-out at the north-east
-corner, the 39 spare clusters in red), drawn by `flow/layout_image.py` from
-its final DEF (`runs/release-2.0-mended.rst`). It was built in the main
-checkout and signed off there, not yet by `make signoff` from a clean
-checkout (see Status).
+The picture is release 2.0's final layout (key SRAMs in the middle, tag
+SRAMs at the south-west, the eFuse keep-out at the north-east corner, the
+39 spare clusters in red), drawn by `flow/layout_image.py` from its final
+DEF. It was drawn from the first layout of this RTL in the main checkout
+(`runs/release-2.0-mended.rst`); the clean run's `make signoff` rebuilt
+that final DEF and drew this picture again, both byte for byte
+(`runs/release-2.0-clean.rst`).
 
 ## Releases
 
@@ -25,7 +26,7 @@ checkout (see Status).
 |---|---|---|---|
 | 1.0 | 5a70e8f | The block with the scan lock and the power-on walk | SIGNOFF PASS on the tenth run's layout (`runs/tenth-run.rst`), rebuilt equal by the release 1.1 run |
 | 1.1 | 4ade680 | Release 1.0's layout with a power-on clear of every register that can hold a key, as a functional ECO on its routed database | SIGNOFF PASS for both layouts in the release 1.1 run (`runs/release-1.1.rst`) |
-| 2.0 | this commit | A new layout from synthesis, with release 1.1's clear in the RTL, spare cells, a metal revision field in ID, timing models with the sign-off derates, and a rehearsal of a metal-only change; the RTL mends four defects at the ports (see Status) | not released: its first layout passes every sign-off check but the record, in the main checkout; no clean-checkout run yet |
+| 2.0 | this commit | A new layout from synthesis, with release 1.1's clear in the RTL, spare cells, a metal revision field in ID, timing models with the sign-off derates, and a metal-only change (metal revision 1) rehearsed on it; the RTL mends four defects at the ports (see Status) | SIGNOFF PASS for both layouts, `kse` and `kse_metal_rev1`, with `--record` on the clean run's layout (`runs/release-2.0-clean.rst`) |
 
 To rebuild a release, check out its commit and run `make signoff` there.
 At 4ade680 that builds release 1.0's layout and the ECO on it and signs off
@@ -34,10 +35,13 @@ build at this commit does not read.
 
 ## Targets and results
 
-This commit's layout figures come from its first layout
-(`runs/release-2.0-mended.rst`): `make place` and `make final` in the main
-checkout with `build/` empty, then `signoff run signoff/kse.toml` and `make
--k check-own` on it. The release 1.1 column comes from the release 1.1 run
+This commit's layout figures come from the release 2.0 clean run
+(`runs/release-2.0-clean.rst`): `make signoff CORES=8` in a clean clone at
+commit 80b4aa1, then `signoff run --record` on both levels. The commits
+since then change the metal-only change's DRC draw order, the make rules'
+stamps and documents, which no stage's result depends on. That layout is
+byte for byte the first layout of this RTL in the main checkout
+(`runs/release-2.0-mended.rst`), and every figure is the same. The release 1.1 column comes from the release 1.1 run
 (`runs/release-1.1.rst`), `make signoff CORES=6` in a clean clone at commit
 06dc02d. Timing and power figures rest on the SRAMs' typical-only view and
 are estimates.
@@ -64,7 +68,7 @@ are estimates.
 | Power-on clear and scan lock | no key word at any `scan_out` | none: 0 of 3,984 listed flops and 0 of 512 S5 flops not zero; every `scan_out` low in a locked shift | the same | `make check-scan-shift`, `make check-scan-clear` |
 | Coverage | 90% of lines and branches | 99.1% / 97.5% | 99.1% / 97.6% | `make test` |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | `make test` |
-| Sign-off | SIGNOFF PASS | every check passes but the record (power 58.2 mW against the 56.7 mW recorded from the c9e8152 layout, exceptions 1 against 2), which `signoff/pending` lists; the run printed SIGNOFF FAIL only because the pending rows of the checks that now pass had not yet been removed | SIGNOFF PASS, 31 checks | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: `kse` 29 checks, `kse_metal_rev1` 29 checks, both with `--record` | SIGNOFF PASS, 31 checks | sign-off |
 
 ## Status
 
@@ -105,33 +109,40 @@ above come from `make test` on it.
 
 Open:
 
-* Not signed off. Sign-off on this commit's first layout fails only the
-  record check: runs/signoff.csv holds the c9e8152 layout's figures, and
-  this layout's power (58.2 mW) lies 2.7% above them and it has one timing
-  exception fewer. A `--record` run on the layout that `make signoff` builds
-  writes them again. `signoff/pending` lists the record and every check of
-  the metal-only change.
-* This commit's layout was built and signed off in the main checkout, not by
-  `make signoff` from a clean checkout, which is the next step (about five
-  hours). The metal-only change (`kse_metal_rev1`) has not been made on this
-  layout, and `signoff/pending` lists its checks. A layout of release 2.0's
-  RTL before the mends (commit c9e8152) passed `signoff run --record` in
-  the main checkout (`runs/release-2.0-c9e8152.rst`), but no commit hands it
-  off.
-* The hand-off views were written on this layout (`make views`) and read
-  as a top would (`make read-views`): the SDC files read cleanly, and no
-  port reads better in a model than in the SDC. The abstract comparison with
-  release 1.1 (`make check-abstract-compare`) has no reference yet, because
-  release 1.1's abstract has not been rebuilt.
+* Release 2.0 is signed off on the clean run's layout at commit 80b4aa1;
+  the later commits change no stage's input that its result depends on
+  (`runs/release-2.0-clean.rst`). That run's `make signoff` did not end by
+  itself: the session ended in the metal-only change's DRC draws, after
+  every other step had passed, and the further draws and the `--record`
+  runs were made by hand in the same clone. The draw loop now tries the
+  seed that reads every changed window first. A `make signoff` from a
+  clean checkout that ends by itself has not been run at this commit, nor
+  has `signoff run --release` on either level.
+* The abstract comparison with release 1.1 (`make
+  check-abstract-compare`) has no reference yet, because release 1.1's
+  abstract has not been rebuilt.
 * One control mutant survives: the `clk_cfg` copy of the lock held at 1. It
   only masks `scan_out[15]`, whose chain input the RTL ties low, so no port
   of the RTL can show it.
 * The margins are thin: setup +12.7 ps at SS and hold +9.2 ps at FF on this
   commit's layout.
-* Sign-off's DRC deck reads a draw of 59 of the die's 294 windows. On
-  release 1.1's layout 21 draws together read 224 windows; the other 70
-  have not been read. On this commit's layout only the default draw was
-  read.
+* Sign-off's DRC deck reads a draw of 59 of the die's 294 windows. On this
+  commit's layout five draws read 163 windows, and on the metal-only
+  change's layout fifteen draws read 211, with every window that the change
+  touched; every draw passed. The other windows have not been read (on
+  `kse`: 46 over an SRAM, 4 in the keep-out, 35 on the die's edge, 46
+  among the logic).
+* The rtl check compares 8 of 24,872 points (bit 2 of each miss entry's
+  fail status) on 20,000 random cycles, not by proof.
+* Bench test=corners has limits of its own: the cancelled-reload and
+  INSTALL cases sweep one request over the answer edges of one set-up
+  each; the waiting INSTALL case replays one request stream at four DRAM
+  latencies, and the waiting PIN case is one trial that takes OK or
+  NOT_PRESENT, since the specification does not say which a PIN gets when
+  its index was evicted while it waited; the key-change case tries core
+  resets 1 to 3 edges after the take; and the 2,000-cycle bound on a
+  waiting command is derived from eight queued reloads, not given by the
+  specification.
 * Icarus cannot elaborate one legal construct of `rtl/kse_lookup.sv`, so the
   four-state reset check runs on the synthesised netlist.
 * The locked limits' `macro_mw` (5.0 and 0.6 mW) is added by sign-off to
@@ -144,7 +155,10 @@ Open:
 The project needs the `signoff` command (the sign-off tool installed on the
 build machine), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator,
 Icarus Verilog, KLayout and, for `make model`, the Debian package `rumur`.
-`build/` holds every result and is made by the build.
+`build/` holds every result and is made by the build. A stage runs again
+when the content of the RTL, scripts or constraints that it names changes,
+not for their dates alone (content stamps in `build/stamps`), so a fresh
+checkout over an earlier `build/` keeps that build's results.
 
 | Command | What it does |
 |---|---|
@@ -163,7 +177,7 @@ Icarus Verilog, KLayout and, for `make model`, the Debian package `rumur`.
 | `make test-bench-metal-rev1` | The bench on the metal-only change's patched copy, which reads ID 0x4B53_4521 |
 | `make metal-rev1-synth metal-rev1-final` | The metal-only change on the final layout, in `build/kse_metal_rev1` |
 | `make check-own-metal-rev1` | The own checks on the metal-only change's layout |
-| `make signoff` | Rebuilds to GDS, runs the full sign-off, the own checks and the views' reading on `kse`, makes the metal-only change beside them, and signs it off and checks it (hours; each side's output is kept in `build/logs`; the tree and routing stages run at 14 threads and the ECO at 8, pinned by `TREE_THREADS` and `ECO_THREADS` because their results depend on the count) |
+| `make signoff` | Rebuilds to GDS, runs the full sign-off, the own checks and the views' reading on `kse`, makes the metal-only change beside them, and signs it off, checks it and runs DRC draws until every window that it changed has been read (hours; each side's output is kept in `build/logs`; the tree and routing stages run at 14 threads and the ECO at 8, pinned by `TREE_THREADS` and `ECO_THREADS` because their results depend on the count) |
 
 CI (`.ci/run`) runs `make test`, `make test-bench-metal-rev1`, `make place`,
 `make early` and `make check-floorplan`.
@@ -172,7 +186,7 @@ CI (`.ci/run`) runs `make test`, `make test-bench-metal-rev1`, `make place`,
 
 | Item | Where |
 |---|---|
-| GDS, LEF abstract, Liberty models, netlist, SPEF, SDC | `make views`, in `build/kse/views`, from the final layout that the build holds (`doc/integration.rst`, Hand-off views); written and read on this commit's first layout, which is not signed off |
+| GDS, LEF abstract, Liberty models, netlist, SPEF, SDC | `make views`, in `build/kse/views`, from the final layout that the build holds (`doc/integration.rst`, Hand-off views); written and read on the release 2.0 clean run's layout, which is signed off: the SDC files read cleanly, and no port reads better in a model than in the SDC (SS setup, FF hold) |
 | Seven-layer technology script | `flow/make_platform.py` |
 | Grid track share and IR drop per rail | `doc/grid_and_ir.rst` |
 | Integration notes | `doc/integration.rst` |
