@@ -251,7 +251,7 @@ typical-only timing view are estimates.
      - ``release-2.0-mended.rst``
    * - release 2.0 clean run
      - 80b4aa1
-     - ``make signoff CORES=8`` in a clean clone, started again at detailed routing after an out-of-memory stop; the same layout as the first layout of this RTL, byte for byte; the session ended in the metal-only change's DRC draws, which were finished by hand; ``signoff run --record``: SIGNOFF PASS for ``kse`` (29 checks) and ``kse_metal_rev1`` (29 checks)
+     - ``make signoff CORES=8`` in a clean clone, started again at detailed routing after an out-of-memory stop; the same layout as the first layout of this RTL, byte for byte; the session ended in the metal-only change's DRC draws, which were finished by hand; ``signoff run --record`` and ``--release``: SIGNOFF PASS for ``kse`` and ``kse_metal_rev1`` (30 checks each at ``--release``)
      - +12.7
      - 0
      - +21.8 (SS), +9.2 (FF)

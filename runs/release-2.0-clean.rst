@@ -65,6 +65,12 @@ Verdicts
   ``signoff run signoff/kse_metal_rev1.toml --record -j 5`` gave
   SIGNOFF PASS with 29 checks (record not compared, figures written), and
   ``signoff run signoff/kse.toml --record -j 5`` gave SIGNOFF PASS with 29 checks (record not compared, figures written).
+* Then, in the same clone: ``signoff run signoff/kse_metal_rev1.toml
+  --release -j 6`` gave SIGNOFF PASS with 30 checks, and ``signoff run
+  signoff/kse.toml --release -j 6`` SIGNOFF PASS with 30 checks (faults 12
+  of 12); each compared the record 21 of 21 against the rows just
+  written. The two ran side by side, started at 17:09 and 17:32 and ended
+  by 18:08 and 18:53, with ``.ci/run`` in another clone beside them.
 
 Excerpt of the logs::
 
@@ -79,6 +85,8 @@ Excerpt of the logs::
   changed_windows: 4 of them read by the draws given, 0 not read
   SIGNOFF PASS kse_metal_rev1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
   SIGNOFF PASS kse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  SIGNOFF PASS kse_metal_rev1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS kse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Repeatability
 -------------

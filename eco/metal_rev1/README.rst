@@ -154,7 +154,7 @@ ended clean in its second round with five nets rerouted, one of them ripped
 up; the change check found every other net and every cell equal to the
 start, and the GDS differs on M1 to M4 and V1 to V3 only, in four DRC
 windows. ``signoff run signoff/kse_metal_rev1.toml --record`` gave SIGNOFF
-PASS with 29 checks; ``make check-own-metal-rev1`` (metal revision 1, the
+PASS with 29 checks, and ``--release`` with 30; ``make check-own-metal-rev1`` (metal revision 1, the
 spare buffer in use) and ``make metal-rev1-selftest`` passed; the default
 draw and seeds 1 to 12 and 49039 each passed, and together read all four
 changed windows and 211 of the die's 294.

@@ -26,7 +26,7 @@ that final DEF and drew this picture again, both byte for byte
 |---|---|---|---|
 | 1.0 | 5a70e8f | The block with the scan lock and the power-on walk | SIGNOFF PASS on the tenth run's layout (`runs/tenth-run.rst`), rebuilt equal by the release 1.1 run |
 | 1.1 | 4ade680 | Release 1.0's layout with a power-on clear of every register that can hold a key, as a functional ECO on its routed database | SIGNOFF PASS for both layouts in the release 1.1 run (`runs/release-1.1.rst`) |
-| 2.0 | this commit | A new layout from synthesis, with release 1.1's clear in the RTL, spare cells, a metal revision field in ID, timing models with the sign-off derates, and a metal-only change (metal revision 1) rehearsed on it; the RTL mends four defects at the ports (see Status) | SIGNOFF PASS for both layouts, `kse` and `kse_metal_rev1`, with `--record` on the clean run's layout (`runs/release-2.0-clean.rst`) |
+| 2.0 | this commit | A new layout from synthesis, with release 1.1's clear in the RTL, spare cells, a metal revision field in ID, timing models with the sign-off derates, and a metal-only change (metal revision 1) rehearsed on it; the RTL mends four defects at the ports (see Status) | SIGNOFF PASS for both layouts, `kse` and `kse_metal_rev1`, with `--record` and with `--release` on the clean run's layout (`runs/release-2.0-clean.rst`) |
 
 To rebuild a release, check out its commit and run `make signoff` there.
 At 4ade680 that builds release 1.0's layout and the ECO on it and signs off
@@ -68,7 +68,7 @@ are estimates.
 | Power-on clear and scan lock | no key word at any `scan_out` | none: 0 of 3,984 listed flops and 0 of 512 S5 flops not zero; every `scan_out` low in a locked shift | the same | `make check-scan-shift`, `make check-scan-clear` |
 | Coverage | 90% of lines and branches | 99.1% / 97.5% | 99.1% / 97.6% | `make test` |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | `make test` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: `kse` 29 checks, `kse_metal_rev1` 29 checks, both with `--record` | SIGNOFF PASS, 31 checks | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: `kse` and `kse_metal_rev1`, 29 checks each with `--record` and 30 with `--release` | SIGNOFF PASS, 31 checks | sign-off |
 
 ## Status
 
@@ -115,9 +115,10 @@ Open:
   itself: the session ended in the metal-only change's DRC draws, after
   every other step had passed, and the further draws and the `--record`
   runs were made by hand in the same clone. The draw loop now tries the
-  seed that reads every changed window first. A `make signoff` from a
-  clean checkout that ends by itself has not been run at this commit, nor
-  has `signoff run --release` on either level.
+  seed that reads every changed window first. `signoff run --release` then
+  gave SIGNOFF PASS on both levels (30 checks each, the record compared
+  21 of 21). A `make signoff` from a clean checkout that ends by itself has
+  not been run at this commit.
 * The abstract comparison with release 1.1 (`make
   check-abstract-compare`) has no reference yet, because release 1.1's
   abstract has not been rebuilt.
