@@ -22,11 +22,11 @@ What happened, in order:
   reading, with the metal-only change (``kse_metal_rev1``) beside them,
   then the metal-only change's sign-off, own checks, self-tests and DRC
   draws.
-* The session ended during the DRC draws of the metal-only change, after
+* The run was stopped during the DRC draws of the metal-only change, after
   the default draw and seeds 1 to 9 (each passed, none read changed window
   15,1), so ``make signoff`` itself did not end. Every other step of it had
   ended, and passed.
-* In a new session the clone was made again at 80b4aa1 over the same
+* Later the clone was made again at 80b4aa1 over the same
   ``build/``. Seeds 10 to 12 were run by hand with the loop's own command
   (``signoff run signoff/kse_metal_rev1.toml --only drc --seed N``); each
   passed and none read window 15,1. Seed 49039 was then found by

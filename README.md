@@ -112,7 +112,7 @@ Open:
 * Release 2.0 is signed off on the clean run's layout at commit 80b4aa1;
   the later commits change no stage's input that its result depends on
   (`runs/release-2.0-clean.rst`). That run's `make signoff` did not end by
-  itself: the session ended in the metal-only change's DRC draws, after
+  itself: it was stopped in the metal-only change's DRC draws, after
   every other step had passed, and the further draws and the `--record`
   runs were made by hand in the same clone. The draw loop now tries the
   seed that reads every changed window first. `signoff run --release` then
