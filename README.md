@@ -37,7 +37,7 @@ build at this commit does not read.
 
 This commit's layout figures come from the release 2.0 clean run
 (`runs/release-2.0-clean.rst`): `make signoff CORES=8` in a clean clone at
-commit 80b4aa1, then `signoff run --record` on both levels. The commits
+commit 80b4aa1, then `signoff run --record` and `--release` on both levels. The commits
 since then change the metal-only change's DRC draw order, the make rules'
 stamps and documents, which no stage's result depends on. That layout is
 byte for byte the first layout of this RTL in the main checkout
