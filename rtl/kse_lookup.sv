@@ -228,6 +228,10 @@ module kse_lookup
   logic        command_wait;
   logic [3:0]  way_claimed;
   logic        index_claimed;
+  logic        alloc_held;
+  logic        wait_entry_q;
+  logic        wait_way_q;
+  logic        wait_spill_q;
   logic        command_done;
   logic        command_alloc;
   logic [2:0]  command_status;
@@ -414,17 +418,40 @@ module kse_lookup
   assign victim_valid = |(s3_victim & good_way);
   assign victim_dirty = |(s3_victim & good_way & s3_dirty);
 
-  // Keep the index of a waiting command free
-  // A request that would allocate an entry for that index, or take a slot
-  // holding it as a victim, is replayed instead. Otherwise requests issued
-  // ahead of the command could meet it with a new entry at every retry.
+  // Keep for a waiting command what it waits on
+  // A request that would take it is replayed instead: a miss entry for the
+  // command's index, a slot that holds the index as a victim, and, once the
+  // command has waited for one, any miss entry, a way of its set or a dirty
+  // victim. Otherwise the requests in S1 and S2 take each freed entry or way
+  // before the command reaches S3 again, without bound.
   always_comb begin
     for (int way = 0; way < 4; way++) begin
       way_claimed[way] = s3_way_index[way] == command_index;
     end
   end
 
-  assign index_claimed = command_waiting & ((s3_index == command_index) | |(s3_victim & good_way & way_claimed));
+  assign index_claimed = (s3_index == command_index) | |(s3_victim & good_way & way_claimed);
+  assign alloc_held = command_waiting & (index_claimed | wait_entry_q | (wait_way_q & (s3_set == command_index[5:0]))
+                                         | (wait_spill_q & victim_dirty));
+
+  // Record what the command waited for, until it acts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_entry_q <= 1'b0;
+      wait_way_q <= 1'b0;
+      wait_spill_q <= 1'b0;
+    end else if (command_op) begin
+      if (command_result_wait & ~command_wait) begin
+        wait_entry_q <= wait_entry_q | entry_full;
+        wait_way_q <= wait_way_q | (~hit & ~s3_victim_found);
+        wait_spill_q <= wait_spill_q | (spill_pending & alloc_victim_dirty);
+      end else if (~command_result_wait) begin
+        wait_entry_q <= 1'b0;
+        wait_way_q <= 1'b0;
+        wait_spill_q <= 1'b0;
+      end
+    end
+  end
 
   // Decide a request
   assign respond_hit = request_op & hit;
@@ -434,7 +461,7 @@ module kse_lookup
   assign respond_pinned = request_op & ~hit & ~suspect & ~entry_index_match & s3_all_pinned;
   assign request_alloc = request_op & ~hit & ~suspect & ~entry_index_match & ~s3_all_pinned
                          & s3_victim_found & ~entry_full & waiter_free & ~(victim_dirty & spill_pending)
-                         & ~index_claimed;
+                         & ~alloc_held;
   assign request_replay = advance & request_op & ~(respond_hit | respond_parity | respond_failed
                                                   | request_merge | respond_pinned | request_alloc);
 
