@@ -317,7 +317,17 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
   set_global_routing_layer_adjustment M7 0.10
   global_route -congestion_iterations 50
   global_route -start_incremental
-  estimate_parasitics -global_routing
+
+  # Fall back to placement estimates when a global route misses a pin
+  # On the first layout with held command waits, the second round's fresh
+  # global route left one load of net10286, a flop that the first round had
+  # moved off a supply via stack, outside its route, and the estimate stopped
+  # with RSZ-0074. Every net keeps its extracted parasitics below either way,
+  # so only the nets that the round changes are timed on placement estimates.
+  if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "eco: global route estimates stopped ($message), so the nets changed here are timed on placement estimates"
+    estimate_parasitics -placement
+  }
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
