@@ -306,9 +306,13 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
   # Route globally again, then repair inside an incremental global route
   # The global routes stored with a routed database no longer matched every
   # net (RSZ-0074), and without any the resizer crashed in the router's
-  # callback on its first resize. A fresh global route gives the resizer
-  # routes of its own for the nets it changes. The other nets keep their
-  # extracted parasitics, read again over the estimates.
+  # callback on its first resize. A fresh global route gives the router
+  # routes of its own for the nets that the resizer changes. Those nets are
+  # timed on placement estimates, because on the first layout with held
+  # command waits the second round's fresh global route also left one load
+  # of net10286 outside its route, and repair_design stopped there with
+  # RSZ-0074. The other nets keep their extracted parasitics, read again
+  # over the estimates.
   set_global_routing_layer_adjustment M2 0.50
   set_global_routing_layer_adjustment M3 0.30
   set_global_routing_layer_adjustment M4 0.20
@@ -317,17 +321,7 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
   set_global_routing_layer_adjustment M7 0.10
   global_route -congestion_iterations 50
   global_route -start_incremental
-
-  # Fall back to placement estimates when a global route misses a pin
-  # On the first layout with held command waits, the second round's fresh
-  # global route left one load of net10286, a flop that the first round had
-  # moved off a supply via stack, outside its route, and the estimate stopped
-  # with RSZ-0074. Every net keeps its extracted parasitics below either way,
-  # so only the nets that the round changes are timed on placement estimates.
-  if {[catch {estimate_parasitics -global_routing} message]} {
-    puts "eco: global route estimates stopped ($message), so the nets changed here are timed on placement estimates"
-    estimate_parasitics -placement
-  }
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
