@@ -498,6 +498,8 @@ ahead of it has decided, even in the cycle right after.
    * - All 32 waiter slots in use
      - Replayed until one is freed. Every waiting request holds one slot, the
        request that allocated the entry included.
+   * - The allocation would take what a waiting command waits on
+     - Replayed until the command acts (see `Command outcomes`_).
    * - Parity error in a way of the set
      - See `Tag parity`_.
 
@@ -568,12 +570,16 @@ Command outcomes
 
 A command acts when its op reaches the compare stage, after all of its beats
 have been accepted and checked. It waits while a live miss entry or a spill in
-flight holds its index, and then acts on the state that it finds. While it
-waits, a request that would allocate a miss entry for its index, or take a
-slot that holds its index as a victim, is replayed, so the command completes
-within a bounded time once the entries that it waits on are freed. A pinned
-index behaves as the clean or dirty index that it is, except where the table
-says otherwise.
+flight holds its index, and then acts on the state that it finds. While a
+command waits, a request is replayed instead of allocating a miss entry that
+would take what the command waits on: an entry for the command's index, a
+slot that holds that index as a victim, and, from the first time that the
+command has waited for one until it acts, any miss entry, a way of its set or
+a dirty victim. The command therefore takes what the table frees ahead of
+replays and new requests, and completes within a bounded time once the
+entries that it waits on are freed, whatever requests follow. A pinned index
+behaves as the clean or dirty index that it is, except where the table says
+otherwise.
 
 .. list-table::
    :header-rows: 1

@@ -319,10 +319,14 @@ Failed entries:
   and leaves its answers only when no waiter is left, one merged at that edge
   included. A later request for its index hits the slot or allocates a new
   entry, so no waiter is ever left on a freed entry.
-* While a command waits on a live entry, a request that would allocate an
-  entry for the command's index, or take a slot holding it as a victim, is
-  replayed. Without this, requests issued ahead of the command can meet it
-  with a new entry at every retry.
+* A waiting command keeps what it waits on. A request allocation for the
+  command's index, or one that would take a slot holding that index as a
+  victim, is replayed. The compare stage also records each resource that the
+  command has waited for (a miss entry, a way of its set, the spill buffer)
+  and replays every allocation that would take one until the command acts.
+  Without this, requests already in S1 and S2 when an entry is freed reach
+  the compare stage ahead of the command and take the entry or way again,
+  at every retry.
 
 Install:
 

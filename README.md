@@ -79,9 +79,12 @@ the scan enable tree timed at sign-off:
   left on the freed entry, unanswered or later answered OK with another
   index's key. An entry now closes to merges in its last answer cycles and
   leaves them only when no waiter is left.
-* A command that waited on its index could wait without bound while
-  requests for the index kept coming. Requests that would allocate an entry
-  for a waiting command's index, or take it as a victim, are now replayed.
+* A command that waited could wait without bound while requests kept
+  missing: on its index while requests for the index kept coming, and for a
+  free miss entry, a way of its set or the spill buffer while requests
+  already in the pipeline took each one that was freed. A waiting command
+  now keeps what it waits on, and request allocations that would take it
+  are replayed until the command acts.
 * A core reset right after a key change lost the nonce clear. The change is
   now held through `rst_n` until the clear.
 * The AXI4-Lite readies followed the valids combinationally. They now come
