@@ -449,6 +449,186 @@
     end
   endtask
 
+  // Reloads and spills seen at the DRAM model
+  function automatic int stream_reads();
+    int count;
+    count = 0;
+    foreach (stream_indices[i]) begin
+      count += reads_of(stream_indices[i]);
+    end
+    return count;
+  endfunction
+
+  function automatic int sealed_jobs_after(int first_job, int set = -1);
+    int count;
+    count = 0;
+    for (int job = first_job + 1; job <= u_dram.job_count; job++) begin
+      if (u_dram.job_kind[job] == JOB_SEALED && (set < 0 || u_dram.job_index[job][5:0] == set)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // An INSTALL that waits for a resource of the table while requests keep missing
+  // The port must be held by a replay, with at least busy_floor requests
+  // taken and unanswered, when the INSTALL's last beat is accepted.
+  task automatic install_behind_misses(input string what, input int target, input int indices [$], input int spacing,
+                                       input int busy_floor, output int cmd_serial, output int first_job);
+    int busy;
+    int reads;
+    int issued;
+    int blocked_cycles;
+    bit blocked;
+    bit done;
+    longint issued_at;
+    longint waited;
+
+    start_stream(indices, spacing);
+    wait_cycles(400);
+    cmd_issue(OP_INSTALL, target, random_key(), 1'b0, cmd_serial);
+    while (commands[cmd_serial].last_cycle == FOREVER) @(posedge clk);
+    #(DRIVE_DELAY);
+    issued_at = commands[cmd_serial].last_cycle;
+    busy = outstanding;
+    blocked = xts_req_valid && !xts_req_ready;
+    reads = stream_reads();
+    issued = stream_issued;
+    first_job = u_dram.job_count;
+
+    // Count the cycles in which a request waits at the port
+    blocked_cycles = 0;
+    while (!commands[cmd_serial].done && cycle - issued_at < COMMAND_WAIT_BOUND) begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      blocked_cycles += (xts_req_valid && !xts_req_ready) ? 1 : 0;
+    end
+    done = commands[cmd_serial].done;
+    waited = done ? commands[cmd_serial].rsp_cycle - issued_at : cycle - issued_at;
+    $display("  %s: %0d requests unanswered at the last beat, port %s; in the %0d cycles after it %0d requests taken, %0d reloads and %0d spills for the stream, port held for %0d cycles, %s",
+             what, busy, blocked ? "held by a replay" : "open", waited, stream_issued - issued, stream_reads() - reads,
+             sealed_jobs_after(first_job) - sealed_jobs_after(first_job, target[5:0]), blocked_cycles,
+             done ? $sformatf("answered %s", status_name(commands[cmd_serial].status)) : "no response");
+    check(busy >= busy_floor && blocked,
+          $sformatf("%s: %0d requests unanswered and a replay holding the port when the INSTALL's last beat was taken",
+                    what, busy));
+    check(done && commands[cmd_serial].status == STATUS_OK,
+          $sformatf("%s: INSTALL of 0x%04h answered OK within %0d cycles of its last beat while requests kept missing (%0d cycles, %s)",
+                    what, target, COMMAND_WAIT_BOUND, waited,
+                    done ? status_name(commands[cmd_serial].status) : "no response"));
+
+    // Keep the requests going a little longer, then let the INSTALL finish
+    wait_cycles(300);
+    stop_stream();
+    if (!done) begin
+      await_command(cmd_serial, 4 * COMMAND_WAIT_BOUND, done);
+      $display("  %s: with the requests stopped the INSTALL %s", what,
+               done ? $sformatf("answered %s %0d cycles after its last beat", status_name(commands[cmd_serial].status),
+                                commands[cmd_serial].rsp_cycle - issued_at)
+                    : "is still unanswered");
+    end
+    wait_all_requests(4 * COMMAND_WAIT_BOUND);
+    if (!done) begin
+      recover("an unanswered command");
+    end else begin
+      wait_until_idle(4 * COMMAND_WAIT_BOUND);
+      // The requests after the answer can evict the installed slot, so its key may come from a reload
+      if (commands[cmd_serial].status == STATUS_OK) begin
+        expect_key(target, $sformatf("%s: the installed key", what));
+      end
+    end
+  endtask
+
+  task automatic resource_waits();
+    int stream [$];
+    int dirty_sets [$];
+    int dirty [$];
+    int target;
+    int spacing;
+    int busy_floor;
+    int cmd_serial;
+    int first_job;
+    string part_name;
+
+    for (int part = 0; part < 3; part++) begin
+      stream.delete();
+      dirty_sets.delete();
+      case (part)
+        0: begin
+          part_name = "5A";
+          step("corners: 5A, INSTALL while requests keep all 8 miss entries live");
+          for (int set = 1; set < 64; set++) begin
+            stream.push_back(index_of(set, 100));
+          end
+          target = index_of(0, 20);
+          spacing = 0;
+          busy_floor = 9;
+        end
+        1: begin
+          part_name = "5B";
+          step("corners: 5B, INSTALL while requests keep every way of its set reserved");
+          for (int upper = 101; upper < 106; upper++) begin
+            stream.push_back(index_of(50, upper));
+          end
+          target = index_of(50, 106);
+          spacing = 4;
+          busy_floor = 5;
+        end
+        default: begin
+          // Fill the target's set and the requested sets with dirty keys, so
+          // that every miss and the INSTALL spill, one at a time
+          part_name = "5C";
+          step("corners: 5C, INSTALL with a dirty victim while requests keep spilling dirty victims");
+          for (int upper = 115; upper < 119; upper++) begin
+            for (int set = 57; set < 63; set++) begin
+              stream.push_back(index_of(set, upper));
+            end
+          end
+          for (int set = 56; set < 63; set++) begin
+            dirty_sets.push_back(set);
+          end
+          target = index_of(56, 114);
+          spacing = 0;
+          busy_floor = 2;
+        end
+      endcase
+
+      // Seal the requested keys, then fill
+      wait_until_idle();
+      dram_always_ready();
+      foreach (stream[i]) begin
+        seal_in_dram(stream[i], random_key());
+      end
+      foreach (dirty_sets[i]) begin
+        install_set(dirty_sets[i], 110, 4, 1'b0, dirty);
+      end
+
+      u_dram.r_latency_min = 10;
+      u_dram.r_latency_max = 10;
+      install_behind_misses(part_name, target, stream, spacing, busy_floor, cmd_serial, first_job);
+      if (dirty_sets.size() > 0) begin
+        check(sealed_jobs_after(first_job, target[5:0]) == 1,
+              $sformatf("%s: the INSTALL spilled one dirty key of set %0d (%0d spills)", part_name, target[5:0],
+                        sealed_jobs_after(first_job, target[5:0])));
+      end
+    end
+    dram_always_ready();
+  endtask
+
+  // Run the resource waits in a process of the module
+  // The simulator inlines every task that the test calls into one C++
+  // function, and a few more cases there took its build from minutes to over
+  // an hour.
+  bit resource_waits_start;
+  bit resource_waits_done;
+
+  initial forever begin
+    wait (resource_waits_start);
+    resource_waits_start = 1'b0;
+    resource_waits();
+    resource_waits_done = 1'b1;
+  end
+
   // A second core reset right after the engine takes a new internal key
   task automatic double_core_reset(input logic [255:0] new_key, input int gap, output longint take_edge,
                                    output longint second_edge);
@@ -569,7 +749,12 @@
       1: nonce_after_key_change();
       2: starved_commands();
       3: failed_install_merge();
-      default: cancelled_entry_merge();
+      4: cancelled_entry_merge();
+      default: begin
+        resource_waits_done = 1'b0;
+        resource_waits_start = 1'b1;
+        wait (resource_waits_done);
+      end
     endcase
     $display("corners: case %s %s", name,
              (fail_count == failures_before) ? "passed"
@@ -581,6 +766,7 @@
     step("corners: power up");
     power_up(random_ikey(), DEFAULT_BASE);
     run_case("4 (AXI4-Lite readies)", 0);
+    run_case("5A to 5C (INSTALL waiting for a miss entry, a way or the spill buffer)", 5);
     run_case("3 (nonce after a core reset)", 1);
     run_case("2A and 2B (waiting commands)", 2);
     run_case("1B (failed INSTALL)", 3);
