@@ -251,7 +251,7 @@ typical-only timing view are estimates.
      - ``release-2.0-mended.rst``
    * - release 2.0 clean run
      - 80b4aa1
-     - ``make signoff CORES=8`` in a clean clone, started again at detailed routing after an out-of-memory stop; the same layout as the first layout of this RTL, byte for byte; the session ended in the metal-only change's DRC draws, which were finished by hand; ``signoff run --record`` and ``--release``: SIGNOFF PASS for ``kse`` and ``kse_metal_rev1`` (30 checks each at ``--release``)
+     - ``make signoff CORES=8`` in a clean clone, started again at detailed routing after an out-of-memory stop; the same layout as the first layout of this RTL, byte for byte; the run was stopped in the metal-only change's DRC draws, which were finished by hand; ``signoff run --record`` and ``--release``: SIGNOFF PASS for ``kse`` and ``kse_metal_rev1`` (30 checks each at ``--release``)
      - +12.7
      - 0
      - +21.8 (SS), +9.2 (FF)
@@ -259,6 +259,16 @@ typical-only timing view are estimates.
      - 0
      - 54.6%
      - ``release-2.0-clean.rst``
+   * - release 2.0, held command waits
+     - 952c5c3
+     - ``make signoff CORES=8`` in a clean clone from 1fd4cea, the lookup mend for waiting commands; the second ECO round stopped on RSZ-0074 twice and the rounds were changed to time their changed nets on placement estimates; sign-off: SIGNOFF FAIL for ``kse`` and ``kse_metal_rev1`` on signal slew (52 pins over 320 ps at SS) and one clock pin (70.4 ps at TT)
+     - +17.7
+     - 0
+     - +27.1 (SS), +8.7 (FF)
+     - 0
+     - 0
+     - not read
+     - ``release-2.0-held-waits.rst``
 
 Records of work on a finished layout, outside the table:
 

@@ -10,15 +10,13 @@ failed tag check never fills a slot. The block `kse` is built flat on ASAP7
 cut to seven metals (M1 to M7) at 850 MHz, with four 256x128 key SRAMs and
 four 64x21 tag SRAMs.
 
-![Final layout of the mended release 2.0 RTL](runs/release-2.0-mended.png)
+![Final layout of release 2.0 with held command waits](runs/release-2.0-held-waits.png)
 
-The picture is release 2.0's final layout (key SRAMs in the middle, tag
+The picture is the final layout of this RTL (key SRAMs in the middle, tag
 SRAMs at the south-west, the eFuse keep-out at the north-east corner, the
-39 spare clusters in red), drawn by `flow/layout_image.py` from its final
-DEF. It was drawn from the first layout of this RTL in the main checkout
-(`runs/release-2.0-mended.rst`); the clean run's `make signoff` rebuilt
-that final DEF and drew this picture again, both byte for byte
-(`runs/release-2.0-clean.rst`).
+39 spare clusters in red), drawn by `flow/layout_image.py` from the final
+DEF of the clean run at commit 952c5c3 (`runs/release-2.0-held-waits.rst`).
+That layout is not signed off.
 
 ## Releases
 
@@ -26,7 +24,7 @@ that final DEF and drew this picture again, both byte for byte
 |---|---|---|---|
 | 1.0 | 5a70e8f | The block with the scan lock and the power-on walk | SIGNOFF PASS on the tenth run's layout (`runs/tenth-run.rst`), rebuilt equal by the release 1.1 run |
 | 1.1 | 4ade680 | Release 1.0's layout with a power-on clear of every register that can hold a key, as a functional ECO on its routed database | SIGNOFF PASS for both layouts in the release 1.1 run (`runs/release-1.1.rst`) |
-| 2.0 | this commit | A new layout from synthesis, with release 1.1's clear in the RTL, spare cells, a metal revision field in ID, timing models with the sign-off derates, and a metal-only change (metal revision 1) rehearsed on it; the RTL mends four defects at the ports (see Status) | SIGNOFF PASS for both layouts, `kse` and `kse_metal_rev1`, with `--record` and with `--release` on the clean run's layout (`runs/release-2.0-clean.rst`) |
+| 2.0 | this commit | A new layout from synthesis, with release 1.1's clear in the RTL, spare cells, a metal revision field in ID, timing models with the sign-off derates, and a metal-only change (metal revision 1) rehearsed on it; the RTL mends four defects at the ports (see Status) | Not signed off: the layout of this RTL fails signal slew (52 pins over 320 ps at SS) and one clock pin's slew (70.4 ps at TT) on both levels (`runs/release-2.0-held-waits.rst`). The layout of commit 80b4aa1, whose RTL lacks the held command waits, had SIGNOFF PASS on both levels with `--record` and `--release` (`runs/release-2.0-clean.rst`) |
 
 To rebuild a release, check out its commit and run `make signoff` there.
 At 4ade680 that builds release 1.0's layout and the ECO on it and signs off
@@ -35,18 +33,20 @@ build at this commit does not read.
 
 ## Targets and results
 
-This commit's layout figures come from the release 2.0 clean run
+The release 2.0 column comes from the release 2.0 clean run
 (`runs/release-2.0-clean.rst`): `make signoff CORES=8` in a clean clone at
-commit 80b4aa1, then `signoff run --record` and `--release` on both levels. The commits
-since then change the metal-only change's DRC draw order, the make rules'
-stamps and documents, which no stage's result depends on. That layout is
-byte for byte the first layout of this RTL in the main checkout
-(`runs/release-2.0-mended.rst`), and every figure is the same. The release 1.1 column comes from the release 1.1 run
+commit 80b4aa1, then `signoff run --record` and `--release` on both levels.
+That RTL lacks the held command waits of this commit. The layout of this
+commit's RTL (`runs/release-2.0-held-waits.rst`, clean run at 952c5c3)
+gives setup +17.7 ps at SS, hold +8.7 ps at FF, port registers within 50.1
+ps at SS, IR drop 2.89 / 2.77 %, power 58.7 mW and 49,443 cells at
+synthesis, and fails signal slew on 52 pins at SS (worst 485.9 ps, limit
+320 ps) and clock-pin slew at TT (70.4 ps, limit 60 ps). The release 1.1 column comes from the release 1.1 run
 (`runs/release-1.1.rst`), `make signoff CORES=6` in a clean clone at commit
 06dc02d. Timing and power figures rest on the SRAMs' typical-only view and
 are estimates.
 
-| Target | Limit | This commit | Release 1.1 (4ade680) | Where |
+| Target | Limit | Release 2.0 clean run (80b4aa1) | Release 1.1 (4ade680) | Where |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1176 ps, setup WNS >= 0 | +12.7 ps (`rst_por_n` to a key SRAM); TT +96.4, FF +121.3 | +8.3 ps; TT +82.3, FF +112.5 | sign-off |
 | Hold at SS / TT / FF | >= 0 | +21.8 / +14.2 / +9.2 ps | +16.3 / +12.0 / +8.7 ps | sign-off |
@@ -73,7 +73,8 @@ are estimates.
 ## Status
 
 This commit is release 2.0's RTL with four defects at the ports mended, and
-the scan enable tree timed at sign-off:
+the scan enable tree timed at sign-off. Its layout is not signed off (see
+Open):
 
 * A request that merged into a miss entry in its last answer cycles could be
   left on the freed entry, unanswered or later answered OK with another
@@ -112,16 +113,19 @@ above come from `make test` on it.
 
 Open:
 
-* Release 2.0 is signed off on the clean run's layout at commit 80b4aa1;
-  the later commits change no stage's input that its result depends on
-  (`runs/release-2.0-clean.rst`). That run's `make signoff` did not end by
-  itself: it was stopped in the metal-only change's DRC draws, after
-  every other step had passed, and the further draws and the `--record`
-  runs were made by hand in the same clone. The draw loop now tries the
-  seed that reads every changed window first. `signoff run --release` then
-  gave SIGNOFF PASS on both levels (30 checks each, the record compared
-  21 of 21). A `make signoff` from a clean checkout that ends by itself has
-  not been run at this commit.
+* This commit's layout is not signed off. The clean run at 952c5c3
+  (`runs/release-2.0-held-waits.rst`) gave SIGNOFF FAIL on `kse` and
+  `kse_metal_rev1` on signal slew (52 pins over 320 ps at SS) and on one
+  clock pin (70.4 ps at TT), listed in `signoff/pending`. Both ECO rounds
+  now time the nets that they change on placement estimates, because the
+  second round's fresh global route left a pin of net10286 outside its
+  route and `repair_design` stopped there (RSZ-0074). Those estimates hide
+  the slow nets. The rounds must go back to global route estimates with a
+  mend for that pin, and the run must be made again. `--record`,
+  `--release` and the views have not been run on this layout.
+* The bench's corner cases 5A to 5C (an INSTALL that waits for a miss
+  entry, a way or the spill buffer) were added after that run's sign-off,
+  so its bench check ran without them. `make test` runs them.
 * The abstract comparison with release 1.1 (`make
   check-abstract-compare`) has no reference yet, because release 1.1's
   abstract has not been rebuilt.
