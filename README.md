@@ -106,10 +106,15 @@ The review cases of the scan lock, with what covers them now:
 | S4, secret gate on the raw `scan_en` | test=scan_secret (consecutive nonces with the lock set and `scan_en` high; `rst_por_n` with `scan_en` high clears the secret registers) | pass at this commit |
 | S5, scan after the walk makes the engine think a key was taken | test=scan_secret (no key taken, KEY_READY low, no spill; `rst_por_n` restores service) | pass at this commit |
 
-Bench test=corners covers each defect. At commit c9e8152, before the mends,
-19 of its 367 checks fail, every case among them. At this commit every
-bench run passes, and the bench figures, coverage and mutants in the table
-above come from `make test` on it.
+Bench test=corners covers each defect. Its cases 5A to 5C, an INSTALL
+that waits for a free miss entry, a way of its set or the spill buffer
+while requests keep missing, leave the INSTALL unanswered for 2,000 cycles
+at commit 90b4fee, and at this commit it is answered after 807, 375 and 228
+cycles. `make test` at this commit passes: bench 16 of 16, coverage 99.15 %
+of lines and 97.68 % of branches, mutants 30 of 30 and 19 of 20 in
+control. At commit c9e8152, before the mends, 19 of the 367 checks that
+the test then had failed, in every case that it then had. At this commit
+every bench run passes.
 
 Open:
 
