@@ -280,7 +280,7 @@ if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY) == 1} {
 # and only nets that gained or lost a pin, or whose cells moved or changed,
 # lose their wires and are routed again. An earlier version that let
 # legalization move any cell left the detailed router 2.36 million
-# violations. Changed nets are timed on placement estimates, the rest on the
+# violations. Changed nets are timed on global-route estimates, the rest on the
 # extracted parasitics.
 if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $marker_count > 0 ||
     [llength $early_clock_pins] > 0 || [llength $late_clock_pins] > 0} {
@@ -306,12 +306,9 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
   # Route globally again, then repair inside an incremental global route
   # The global routes stored with a routed database no longer matched every
   # net (RSZ-0074), and without any the resizer crashed in the router's
-  # callback on its first resize. A fresh global route gives the router
-  # routes of its own for the nets that the resizer changes. Those nets are
-  # timed on placement estimates, because on the first layout with held
-  # command waits the second round's fresh global route also left one load
-  # of net10286 outside its route, and repair_design stopped there with
-  # RSZ-0074. The other nets keep their extracted parasitics, read again
+  # callback on its first resize. A fresh global route gives the resizer
+  # routes of its own for the nets it changes, timed on global-route
+  # estimates. The other nets keep their extracted parasitics, read again
   # over the estimates.
   set_global_routing_layer_adjustment M2 0.50
   set_global_routing_layer_adjustment M3 0.30
@@ -319,15 +316,146 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
   set_global_routing_layer_adjustment M5 0.20
   set_global_routing_layer_adjustment M6 0.10
   set_global_routing_layer_adjustment M7 0.10
+  # Nets with a pin outside their fresh global route lose their wires
+  # On the first layout with held command waits, the second round's fresh
+  # global route left the pins of the three flops that the first round's
+  # marker step had moved outside the routes of their nets (EST-0026 on
+  # nine nets), and repair_design stopped on one of them with RSZ-0074
+  # (net10286, 18 of 19 pins). With those nets' detailed wires taken off
+  # ahead of the global route, every pin lay on its route. Such nets are
+  # found by the estimate's own warning, lose their wires, and are routed
+  # again below with the changed nets; the global route is then made again
+  # and must reach every pin. The resizer's tree builder found one more net
+  # that the estimate had passed (_42814_, 1 of 2 loads, on the same
+  # database): a repair that stops with RSZ-0074 ends the session with
+  # status 5, and flow/eco.sh starts the round again with that net listed
+  # in ECO_UNWIRE_FILE, whose nets lose their wires here first.
+  proc pins_off_routes {} {
+    tee -variable log -quiet {estimate_parasitics -global_routing}
+    set nets [dict create]
+    foreach line [split $log \n] {
+      if {[regexp {EST-0026\] Missing route to pin (\S+) in net (\S+)\.$} $line -> pin net]} {
+        dict lappend nets $net $pin
+      } elseif {[string match *EST-0026* $line]} {
+        puts "eco: ERROR: unread estimate warning: $line"
+        exit 1
+      }
+    }
+    return $nets
+  }
+  # A repair that stops on RSZ-0074 ends the session with status 5
+  proc repair {args} {
+    if {[catch {uplevel 1 $args} message]} {
+      if {[string match *RSZ-0074* $message]} {
+        puts "eco: [lindex $args 0] stopped on RSZ-0074, the session ends for flow/eco.sh"
+        exit 5
+      }
+      puts "eco: ERROR: [lindex $args 0] stopped: $message"
+      exit 1
+    }
+  }
+  set ::eco_unwired [dict create]
+  if {![info exists ::env(ECO_UNWIRE_FILE)] || ![file exists $::env(ECO_UNWIRE_FILE)]} {
+    puts "eco: ERROR: no list of nets to take the wires off in ECO_UNWIRE_FILE (run flow/eco.sh)"
+    exit 1
+  }
+  set handle [open $::env(ECO_UNWIRE_FILE)]
+  foreach name [split [string trim [read $handle]] \n] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      puts "eco: ERROR: no net $name from $::env(ECO_UNWIRE_FILE)"
+      exit 1
+    }
+    puts "eco: net $name stopped an earlier session's repair with RSZ-0074, its wires come off"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set ::eco_unwired $name 1
+  }
+  close $handle
   global_route -congestion_iterations 50
+  set stranded [pins_off_routes]
+  if {[dict size $stranded]} {
+    foreach name [lsort [dict keys $stranded]] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        puts "eco: ERROR: no net $name from the estimate's warning"
+        exit 1
+      }
+      puts "eco: net $name has [join [lsort -unique [dict get $stranded $name]] {, }] outside its global route, its wires come off"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set ::eco_unwired $name 1
+    }
+    global_route -congestion_iterations 50
+  }
   global_route -start_incremental
-  estimate_parasitics -placement
+  set stranded [pins_off_routes]
+  if {[dict size $stranded]} {
+    puts "eco: ERROR: pins outside the global route of [join [lsort [dict keys $stranded]] {, }] with their wires off"
+    exit 1
+  }
+  puts "eco: [dict size $::eco_unwired] nets lost their wires for pins outside their global route, every pin now lies on its route"
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
+  # Repair design on the nets that violate only
+  # repair_design builds a tree from the global route of every net that it
+  # checks, and on the second round of the first layout with held command
+  # waits eight sessions in turn stopped with RSZ-0074, each on another
+  # net (_42814_, _38047_, _18341_, ...) with one load outside its
+  # tree, while the round read slew over the limit on the pins of a single
+  # net and no capacitance over it. Every signal net but those with a pin
+  # over the slew or capacitance limit on the extracted parasitics is set
+  # dont_touch for this repair alone, so that only those are checked; with
+  # that the round passed in its first session and buffered its one slow
+  # net. The sessions and the unwire list of flow/eco.sh stay for a net
+  # that still stops the resizer.
+  tee -variable violations -quiet {report_check_types -max_slew -max_capacitance -violators}
+  set repair_nets [dict create]
+  foreach line [split $violations \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s} $line -> name]} {
+      puts "eco: ERROR: unread line of the limit report: $line"
+      exit 1
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+      puts "eco: ERROR: no pin or port $name from the limit report: $line"
+      exit 1
+    }
+    foreach net [get_nets -quiet -of_objects $pin] {
+      dict set repair_nets [get_full_name $net] 1
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [dict exists $repair_nets [$net getName]]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+  puts "eco: repair_design checks [dict size $repair_nets] nets with pins over a limit, [llength $held_nets] other signal nets held"
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 && [dict size $repair_nets] == 0} {
+    puts "eco: ERROR: slew or capacitance pins violate, and the limit report named no net"
+    exit 1
+  }
   # Buffer removal merges nets, which the incremental global route cannot
   # follow (GRT-0013), so it is left out.
-  repair_design -slew_margin 10 -cap_margin 10
+  repair repair_design -slew_margin 10 -cap_margin 10
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
 
   # Delay each early port register by a clock buffer of its own, ahead of
   # the timing repairs, which then time the paths with it
@@ -411,14 +539,14 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
     puts "eco: [llength $entries] late port registers of $leaf_name moved to $name on [$source getName]"
   }
   # Setup keeps 5 ps for the estimates of the nets that it changes.
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
+  repair repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
   # The changed nets are timed on global-route estimates, which on the fourth
   # pass read fast-corner hold 14.5 ps better than the extracted wires did
   # (+6.0 against -8.5 ps), so hold is repaired with 10 ps to spare.
   # Setup keeps 10 ps too: in the sixth run, hold buffers that this repair
   # put on the trunk of ikey_key[15], ahead of its branch to the key compare,
   # left that compare 3.3 ps short at sign-off where the estimate read +0.7.
-  repair_timing -hold -hold_margin 10 -setup_margin 10 -verbose
+  repair repair_timing -hold -hold_margin 10 -setup_margin 10 -verbose
 
   # Move the cells at the markers off the supply via stacks
   # The sixth run's routing stage left one M3 spacing marker between VSS and
@@ -710,7 +838,8 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
       continue
     }
     set name [$net getName]
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] ||
+                       [dict exists $::eco_unwired $name]}]
     if {!$changed} {
       foreach iterm [$net getITerms] {
         if {[dict exists $changed_insts [[$iterm getInst] getName]]} {

@@ -179,7 +179,7 @@ $(PNR_DIR)/7_route.spef: $(PNR_DIR)/7_route.odb $(call src,flow/extract.tcl)
 eco_round = rm -f $(3) $(PNR_DIR)/$(4)_unrouted.odb $(PNR_REPORTS)/$(4)_drc.rpt && \
   $(call route_stage,$(4),env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$(1) OUT_DB=$(3) \
     ROUTE_DB=$(PNR_DIR)/$(4)_unrouted.odb ECO_SPEF=$(2) ECO_MARKERS=$(5) \
-    REPORT_DIR=$(PNR_REPORTS) THREADS=$(ECO_THREADS) openroad -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl) && \
+    REPORT_DIR=$(PNR_REPORTS) THREADS=$(ECO_THREADS) flow/eco.sh) && \
   if [ -f $(PNR_DIR)/$(4)_unrouted.odb ]; then \
     ( $(call route_stage,$(4)_route,env IN_DB=$(PNR_DIR)/$(4)_unrouted.odb OUT_DB=$(3) REPORT_DIR=$(PNR_REPORTS) \
       ECO_MARKERS=$(5) THREADS=$(ECO_THREADS) flow/eco_route.sh) ) || { rm -f $(3); exit 1; }; \
@@ -193,7 +193,7 @@ eco_round = rm -f $(3) $(PNR_DIR)/$(4)_unrouted.odb $(PNR_REPORTS)/$(4)_drc.rpt 
 $(PNR_REPORTS)/route_drc.rpt: $(PNR_DIR)/7_route.odb
 
 $(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb $(if $(ECO_SPEF),,$(PNR_DIR)/7_route.spef) $(PNR_REPORTS)/route_drc.rpt \
-    $(call src,$(PNR_SDC)) $(call src,flow/eco.tcl) $(call src,flow/eco_route.tcl) $(call src,flow/eco_route.sh)
+    $(call src,$(PNR_SDC)) $(call src,flow/eco.tcl) $(call src,flow/eco.sh) $(call src,flow/eco_route.tcl) $(call src,flow/eco_route.sh)
 	@$(call eco_round,$<,$(or $(ECO_SPEF),$(PNR_DIR)/7_route.spef),$@,8_eco,$(PNR_REPORTS)/route_drc.rpt)
 
 # A second round on the first round's routed and extracted database
@@ -204,7 +204,7 @@ $(PNR_DIR)/8_eco.spef: $(PNR_DIR)/8_eco.odb $(call src,flow/extract.tcl)
 	@$(call route_stage,8_extract,env PLATFORM_DIR=$(PNR_PLATFORM) IN_DB=$< OUT_SPEF=$@ THREADS=$(ECO_THREADS) \
 	  openroad -no_splash -exit -threads $(ECO_THREADS) flow/extract.tcl)
 
-$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.spef $(call src,$(PNR_SDC)) $(call src,flow/eco.tcl) $(call src,flow/eco_route.tcl) $(call src,flow/eco_route.sh)
+$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.spef $(call src,$(PNR_SDC)) $(call src,flow/eco.tcl) $(call src,flow/eco.sh) $(call src,flow/eco_route.tcl) $(call src,flow/eco_route.sh)
 	@$(call eco_round,$<,$(PNR_DIR)/8_eco.spef,$@,9_eco,$(PNR_REPORTS)/8_eco_drc.rpt)
 
 # Fill, final database, DEF, netlist and SPEF
