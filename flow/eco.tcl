@@ -132,6 +132,43 @@ foreach clock {clk clk_cfg} {
 puts "eco: [llength $early_clock_pins] port register clock pins more than $skew_limit ps early"
 puts "eco: [llength $late_clock_pins] port register clock pins more than $skew_limit ps late"
 
+# Find register clock pins with slow slew
+# Sign-off holds registers' clock pins to 60 ps at the typical corner. On the
+# clean run of the held-wait RTL at 952c5c3 it read 70.4 ps at TT on
+# u_spill_ctrl.g_fill[2].block_q[119]/CLK and 56.4 ps on block_q[118], the
+# far loads of one 44 um leaf; the slow corner read 76.6 and 63.0 ps there,
+# 1.09 to 1.12 times as much, and every other register clock pin was under
+# 36 ps at SS. A register clock pin over 55 ps at the slow corner (about 50
+# ps at TT) moves below, with the other pins of its leaf over that slew, onto
+# a clock buffer of its own at their centre, fed from the leaf.
+set clock_slew_limit 55.0
+# Register clock pins over the limit, worst first, as {pin slew}
+proc slow_register_clock_pins {limit} {
+  set slow {}
+  set worst {"" 0.0}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || [string match fakeram* $master]} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > [lindex $worst 1]} {
+      set worst [list [get_full_name $pin] $slew]
+    }
+    if {$slew > $limit} {
+      lappend slow [list [get_full_name $pin] $slew]
+    }
+  }
+  puts [format "eco: %d register clock pins over %.1f ps of slew at the slow corner, worst %.1f ps at %s" \
+    [llength $slow] $limit [lindex $worst 1] [lindex $worst 0]]
+  return [lsort -real -decreasing -index 1 $slow]
+}
+set slow_clock_pins {}
+foreach entry [slow_register_clock_pins $clock_slew_limit] {
+  lappend slow_clock_pins [lindex $entry 0]
+  puts [format "eco: register clock pin %s has %.1f ps of slew at the slow corner" {*}$entry]
+}
+
 # Read the router's markers on the input database
 # ECO_MARKERS names the detailed router's report of the database that this
 # round reads. Each marker between a supply and a signal net leads to a cell
@@ -164,7 +201,7 @@ set marker_count [llength $markers]
 puts "eco: $marker_count router markers on the input database"
 
 if {$near_ends == 0 && $hold_ends == 0 && $slew_pins == 0 && $cap_pins == 0 && $marker_count == 0 &&
-    [llength $early_clock_pins] == 0 && [llength $late_clock_pins] == 0} {
+    [llength $early_clock_pins] == 0 && [llength $late_clock_pins] == 0 && [llength $slow_clock_pins] == 0} {
   write_db $::env(OUT_DB)
   puts "eco: nothing to mend, wrote $::env(OUT_DB) unchanged"
   exit 0
@@ -273,6 +310,8 @@ if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY) == 1} {
   set cap_pins 0
   set marker_count 0
   set early_clock_pins {}
+  set late_clock_pins {}
+  set slow_clock_pins {}
 }
 
 # Mend the rest with new and resized cells
@@ -283,7 +322,7 @@ if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY) == 1} {
 # violations. Changed nets are timed on global-route estimates, the rest on the
 # extracted parasitics.
 if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $marker_count > 0 ||
-    [llength $early_clock_pins] > 0 || [llength $late_clock_pins] > 0} {
+    [llength $early_clock_pins] > 0 || [llength $late_clock_pins] > 0 || [llength $slow_clock_pins] > 0} {
   proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -538,6 +577,38 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
     $buffer setPlacementStatus PLACED
     puts "eco: [llength $entries] late port registers of $leaf_name moved to $name on [$source getName]"
   }
+  # Give the slow register clock pins of each leaf a clock buffer of their own
+  set slow_leaves [dict create]
+  foreach pin_name $slow_clock_pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    dict lappend slow_leaves [[$iterm getNet] getName] $iterm
+  }
+  set slew_count 0
+  dict for {leaf_name iterms} $slow_leaves {
+    set leaf [$block findNet $leaf_name]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set name clkbuf_slew_[incr slew_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block clknet_$name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $output
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {round($sum_x / double([llength $iterms]))}] [expr {round($sum_y / double([llength $iterms]))}]
+    $buffer setPlacementStatus PLACED
+    puts "eco: [llength $iterms] slow register clock pins of $leaf_name moved to $name"
+  }
+  puts "eco: $slew_count clock buffers put in front of slow register clock pins"
+
   # Setup keeps 5 ps for the estimates of the nets that it changes.
   repair repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
   # The changed nets are timed on global-route estimates, which on the fourth
@@ -872,6 +943,7 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
   # 1,293 markers between untouched nets over twenty iterations.
   set route_db $::env(ROUTE_DB)
   report_slack mended
+  slow_register_clock_pins $clock_slew_limit
 }
 
 foreach corner {slow fast} {
