@@ -121,13 +121,17 @@ Open:
 * This commit's layout is not signed off. The clean run at 952c5c3
   (`runs/release-2.0-held-waits.rst`) gave SIGNOFF FAIL on `kse` and
   `kse_metal_rev1` on signal slew (52 pins over 320 ps at SS) and on one
-  clock pin (70.4 ps at TT), listed in `signoff/pending`. Both ECO rounds
-  now time the nets that they change on placement estimates, because the
-  second round's fresh global route left a pin of net10286 outside its
-  route and `repair_design` stopped there (RSZ-0074). Those estimates hide
-  the slow nets. The rounds must go back to global route estimates with a
-  mend for that pin, and the run must be made again. `--record`,
-  `--release` and the views have not been run on this layout.
+  clock pin (70.4 ps at TT), listed in `signoff/pending`. Its ECO rounds
+  timed the nets that they changed on placement estimates, which hid the
+  slow nets, and no step mended a slow register clock pin. Since then the
+  rounds time changed nets on global route estimates again: nets whose
+  pins lie outside their fresh global route lose their wires ahead of it,
+  `repair_design` checks only the nets with pins over a limit, and
+  register clock pins over 55 ps at SS get a clock buffer of their own.
+  On a copy of that run's first-round database the second round then
+  passed in one session; the whole flow has not yet been run to sign-off
+  with these rounds. `--record`, `--release` and the views have not been
+  run on a layout of this RTL.
 * The bench's corner cases 5A to 5C (an INSTALL that waits for a miss
   entry, a way or the spill buffer) were added after that run's sign-off,
   so its bench check ran without them. `make test` runs them.
