@@ -364,7 +364,7 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
   # ahead of the global route, every pin lay on its route. Such nets are
   # found by the estimate's own warning, lose their wires, and are routed
   # again below with the changed nets; the global route is then made again
-  # and must reach every pin. The resizer's tree builder found one more net
+  # and read again. The resizer's tree builder found one more net
   # that the estimate had passed (_42814_, 1 of 2 loads, on the same
   # database): a repair that stops with RSZ-0074 ends the session with
   # status 5, and flow/eco.sh starts the round again with that net listed
@@ -415,30 +415,72 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
     dict set ::eco_unwired $name 1
   }
   close $handle
-  global_route -congestion_iterations 50
-  set stranded [pins_off_routes]
-  if {[dict size $stranded]} {
+  # Take the wires off the signal nets of a warning; a clock net's warning
+  # is only logged, since the resizer leaves clock nets alone
+  proc unwire_stranded {stranded} {
+    set block [ord::get_db_block]
+    set count 0
     foreach name [lsort [dict keys $stranded]] {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         puts "eco: ERROR: no net $name from the estimate's warning"
         exit 1
       }
-      puts "eco: net $name has [join [lsort -unique [dict get $stranded $name]] {, }] outside its global route, its wires come off"
+      set pins [join [lsort -unique [dict get $stranded $name]] {, }]
+      if {[$net getSigType] eq "CLOCK"} {
+        puts "eco: clock net $name has $pins outside its global route, the repairs leave it alone"
+        continue
+      }
+      puts "eco: net $name has $pins outside its global route, its wires come off"
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       dict set ::eco_unwired $name 1
+      incr count
     }
-    global_route -congestion_iterations 50
+    return $count
   }
-  global_route -start_incremental
-  set stranded [pins_off_routes]
-  if {[dict size $stranded]} {
-    puts "eco: ERROR: pins outside the global route of [join [lsort [dict keys $stranded]] {, }] with their wires off"
-    exit 1
+  # The estimate outside the incremental route and the one inside it can
+  # name different nets: on the clean run's routed database at 952c5c3 the
+  # first named none and the second a leaf clock net and net10515. Both are
+  # read, the second up to three times; a signal net that it still names
+  # with its wires off is held dont_touch through the repairs, so that no
+  # repair builds its tree.
+  global_route -congestion_iterations 50
+  set unwired_now [unwire_stranded [pins_off_routes]]
+  set ::eco_stranded_held {}
+  for {set pass 1} {1} {incr pass} {
+    if {$unwired_now > 0} {
+      global_route -congestion_iterations 50
+    }
+    global_route -start_incremental
+    set stranded [pins_off_routes]
+    set again [dict create]
+    foreach name [dict keys $stranded] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        puts "eco: ERROR: no net $name from the estimate's warning"
+        exit 1
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        puts "eco: clock net $name has pins outside its global route, the repairs leave it alone"
+      } elseif {[dict exists $::eco_unwired $name] || $pass == 3} {
+        puts "eco: net $name has pins outside its global route with its wires off, it is held dont_touch through the repairs"
+        if {![$net isDoNotTouch]} {
+          $net setDoNotTouch 1
+          lappend ::eco_stranded_held $net
+        }
+      } else {
+        dict set again $name [dict get $stranded $name]
+      }
+    }
+    if {![dict size $again]} {
+      break
+    }
+    global_route -end_incremental
+    set unwired_now [unwire_stranded $again]
   }
-  puts "eco: [dict size $::eco_unwired] nets lost their wires for pins outside their global route, every pin now lies on its route"
+  puts "eco: [dict size $::eco_unwired] nets lost their wires and [llength $::eco_stranded_held] are held for pins outside their global route"
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
@@ -618,6 +660,9 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
   # put on the trunk of ikey_key[15], ahead of its branch to the key compare,
   # left that compare 3.3 ps short at sign-off where the estimate read +0.7.
   repair repair_timing -hold -hold_margin 10 -setup_margin 10 -verbose
+  foreach net $::eco_stranded_held {
+    $net setDoNotTouch 0
+  }
 
   # Move the cells at the markers off the supply via stacks
   # The sixth run's routing stage left one M3 spacing marker between VSS and
