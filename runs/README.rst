@@ -269,6 +269,16 @@ typical-only timing view are estimates.
      - 0
      - not read
      - ``release-2.0-held-waits.rst``
+   * - release 2.0, held command waits, second run
+     - 30c85d0
+     - ``make signoff CORES=8`` in a clean clone from d641f65, brought forward to 30c85d0 before the ECO (rounds on global route estimates, unwiring of nets with pins outside the fresh global route, clock buffers for slow register clock pins); routing ran a third time after two makes were stopped; sign-off: SIGNOFF FAIL for ``kse`` on signal slew alone (37 pins over 320 ps at SS), 29 checks passed
+     - +5.1
+     - 0
+     - +25.5 (SS), +7.5 (FF)
+     - 0
+     - 0
+     - 55.1%
+     - ``release-2.0-held-waits-2.rst``
 
 Records of work on a finished layout, outside the table:
 

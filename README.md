@@ -10,13 +10,13 @@ failed tag check never fills a slot. The block `kse` is built flat on ASAP7
 cut to seven metals (M1 to M7) at 850 MHz, with four 256x128 key SRAMs and
 four 64x21 tag SRAMs.
 
-![Final layout of release 2.0 with held command waits](runs/release-2.0-held-waits.png)
+![Final layout of release 2.0 with held command waits](runs/release-2.0-held-waits-2.png)
 
 The picture is the final layout of this RTL (key SRAMs in the middle, tag
 SRAMs at the south-west, the eFuse keep-out at the north-east corner, the
 39 spare clusters in red), drawn by `flow/layout_image.py` from the final
-DEF of the clean run at commit 952c5c3 (`runs/release-2.0-held-waits.rst`).
-That layout is not signed off.
+DEF of the second clean run of this RTL, at commit 30c85d0
+(`runs/release-2.0-held-waits-2.rst`). That layout is not signed off.
 
 ## Releases
 
@@ -24,7 +24,7 @@ That layout is not signed off.
 |---|---|---|---|
 | 1.0 | 5a70e8f | The block with the scan lock and the power-on walk | SIGNOFF PASS on the tenth run's layout (`runs/tenth-run.rst`), rebuilt equal by the release 1.1 run |
 | 1.1 | 4ade680 | Release 1.0's layout with a power-on clear of every register that can hold a key, as a functional ECO on its routed database | SIGNOFF PASS for both layouts in the release 1.1 run (`runs/release-1.1.rst`) |
-| 2.0 | this commit | A new layout from synthesis, with release 1.1's clear in the RTL, spare cells, a metal revision field in ID, timing models with the sign-off derates, and a metal-only change (metal revision 1) rehearsed on it; the RTL mends four defects at the ports (see Status) | Not signed off: the layout of this RTL fails signal slew (52 pins over 320 ps at SS) and one clock pin's slew (70.4 ps at TT) on both levels (`runs/release-2.0-held-waits.rst`). The layout of commit 80b4aa1, whose RTL lacks the held command waits, had SIGNOFF PASS on both levels with `--record` and `--release` (`runs/release-2.0-clean.rst`) |
+| 2.0 | this commit | A new layout from synthesis, with release 1.1's clear in the RTL, spare cells, a metal revision field in ID, timing models with the sign-off derates, and a metal-only change (metal revision 1) rehearsed on it; the RTL mends four defects at the ports (see Status) | Not signed off: the second clean run of this RTL (`runs/release-2.0-held-waits-2.rst`, 30c85d0) fails signal slew on `kse` (37 pins over 320 ps at SS) and passes the other 29 checks; the first (`runs/release-2.0-held-waits.rst`, 952c5c3) also failed one clock pin's slew. The layout of commit 80b4aa1, whose RTL lacks the held command waits, had SIGNOFF PASS on both levels with `--record` and `--release` (`runs/release-2.0-clean.rst`) |
 
 To rebuild a release, check out its commit and run `make signoff` there.
 At 4ade680 that builds release 1.0's layout and the ECO on it and signs off
@@ -36,12 +36,12 @@ build at this commit does not read.
 The release 2.0 column comes from the release 2.0 clean run
 (`runs/release-2.0-clean.rst`): `make signoff CORES=8` in a clean clone at
 commit 80b4aa1, then `signoff run --record` and `--release` on both levels.
-That RTL lacks the held command waits of this commit. The layout of this
-commit's RTL (`runs/release-2.0-held-waits.rst`, clean run at 952c5c3)
-gives setup +17.7 ps at SS, hold +8.7 ps at FF, port registers within 50.1
-ps at SS, IR drop 2.89 / 2.77 %, power 58.7 mW and 49,443 cells at
-synthesis, and fails signal slew on 52 pins at SS (worst 485.9 ps, limit
-320 ps) and clock-pin slew at TT (70.4 ps, limit 60 ps). The release 1.1 column comes from the release 1.1 run
+That RTL lacks the held command waits of this commit. The second clean
+run of this commit's RTL (`runs/release-2.0-held-waits-2.rst`, at 30c85d0)
+gives setup +5.1 ps at SS, hold +7.5 ps at FF, register clock-pin slew
+31.9 ps at TT, IR drop 2.89 %, power 58.7 mW and 49,443 cells at
+synthesis, passes 29 checks and fails signal slew on 37 pins at SS
+(worst 560.9 ps, limit 320 ps). The release 1.1 column comes from the release 1.1 run
 (`runs/release-1.1.rst`), `make signoff CORES=6` in a clean clone at commit
 06dc02d. Timing and power figures rest on the SRAMs' typical-only view and
 are estimates.
@@ -118,39 +118,39 @@ every bench run passes.
 
 Open:
 
-* This commit's layout is not signed off. The clean run at 952c5c3
-  (`runs/release-2.0-held-waits.rst`) gave SIGNOFF FAIL on `kse` and
-  `kse_metal_rev1` on signal slew (52 pins over 320 ps at SS) and on one
-  clock pin (70.4 ps at TT), listed in `signoff/pending`. Its ECO rounds
-  timed the nets that they changed on placement estimates, which hid the
-  slow nets, and no step mended a slow register clock pin. Since then the
-  rounds time changed nets on global route estimates again: nets whose
-  pins lie outside their fresh global route lose their wires ahead of it,
-  `repair_design` checks only the nets with pins over a limit, and
-  register clock pins over 55 ps at SS get a clock buffer of their own.
-  On a copy of that run's first-round database the second round then
-  passed in one session; the whole flow has not yet been run to sign-off
-  with these rounds. `--record`, `--release` and the views have not been
-  run on a layout of this RTL.
-* The bench's corner cases 5A to 5C (an INSTALL that waits for a miss
-  entry, a way or the spill buffer) were added after that run's sign-off,
-  so its bench check ran without them. `make test` runs them.
+* This commit's layout is not signed off. The second clean run of this
+  RTL (`runs/release-2.0-held-waits-2.rst`, 30c85d0) gave SIGNOFF FAIL on
+  `kse` on signal slew alone: 37 pins over 320 ps at SS, the loads of a
+  few nets that cross the east key SRAM column (a BUFx2 with 10 loads and
+  49.1 fF of extracted wire, worst 560.9 ps), listed in
+  `signoff/pending`. Both ECO rounds passed these nets to `repair_design`,
+  which judged them on global route estimates within the limit and left
+  them. The estimates' wire capacitance over the SRAM column is still to
+  be compared with the extraction, and those nets repaired against the
+  extracted figures. The clock-pin slew of the first run (70.4 ps at TT)
+  is mended (31.9 ps). `--record`, `--release` and the views have not
+  been run on a signed-off layout of this RTL.
+* The ECO rounds' mends for pins outside a fresh global route (nets
+  unwired, `flow/eco.sh` sessions) were needed on this RTL's layouts only;
+  why the fresh global route leaves those pins has not been traced.
 * The abstract comparison with release 1.1 (`make
   check-abstract-compare`) has no reference yet, because release 1.1's
   abstract has not been rebuilt.
 * One control mutant survives: the `clk_cfg` copy of the lock held at 1. It
   only masks `scan_out[15]`, whose chain input the RTL ties low, so no port
   of the RTL can show it.
-* The margins are thin: setup +12.7 ps at SS and hold +9.2 ps at FF on this
-  commit's layout.
-* Sign-off's DRC deck reads a draw of 59 of the die's 294 windows. On this
-  commit's layout five draws read 163 windows, and on the metal-only
+* The margins are thin: setup +5.1 ps at SS and hold +7.5 ps at FF on the
+  second run of this RTL (+12.7 and +9.2 ps on the 80b4aa1 layout).
+* Sign-off's DRC deck reads a draw of 59 of the die's 294 windows. On the
+  80b4aa1 layout five draws read 163 windows, and on the metal-only
   change's layout fifteen draws read 211, with every window that the change
   touched; every draw passed. The other windows have not been read (on
   `kse`: 46 over an SRAM, 4 in the keep-out, 35 on the die's edge, 46
   among the logic).
-* The rtl check compares 8 of 24,872 points (bit 2 of each miss entry's
-  fail status) on 20,000 random cycles, not by proof.
+* The rtl check compares 9 of 24,881 points on the second run of this
+  RTL (among them bit 2 of miss entries' fail status and bit 72 of the
+  GHASH accumulator) on 20,000 random cycles, not by proof; on the
+  80b4aa1 layout it was 8 of 24,872.
 * Bench test=corners has limits of its own: the cancelled-reload and
   INSTALL cases sweep one request over the answer edges of one set-up
   each; the waiting INSTALL case replays one request stream at four DRAM
