@@ -52,8 +52,12 @@ Verdicts
   failed on signal slew.
 * The clock-pin slew of the 952c5c3 layout is mended: the worst register
   clock pin reads 31.9 ps at TT (limit 60).
-* The results of the own checks, the views' reading and the metal-only
-  change are in the closing section below.
+* Own checks on ``kse`` read from the run's log: the scan shift
+  simulations, the reset X check, Vt share, grid share, GDS layers and
+  keep-out, abstract and spares passed, and the views' self-tests refused
+  their broken inputs as expected. The views' comparison, the metal-only
+  change's sign-off, its own checks and its DRC draws had not ended, or
+  had not been read, when this record was written.
 
 Failures::
 
@@ -80,14 +84,34 @@ Read on the final database with its SPEF at SS:
   with 10 loads, x = 97.3 to 160.2 um) are of the same kind.
 
 The second round read 36 of these pins over the limit on the extracted
-wires and passed their nets to ``repair_design``, which left them: it
-judges each net on its global-route estimate, and these estimates read
-the nets within the limit. Placement estimates hid them in the same way
-on the 952c5c3 layout (52 pins). The estimates' wire capacitance over
-the SRAM column has not been compared with the extraction's; the next
-step is to do so and to repair the nets that fail on the extracted wires
-against the extracted figures (for example a larger slew margin for
-exactly those nets, or their drivers sized from the extracted load).
+wires and passed their nets to ``repair_design``. Its log reads "Found 7
+slew violations", 7 nets repaired, and no cell resized or added, so the
+nets stayed as they were.
+
+Two scratch sessions after the run, on the second round's routed
+database (``9_eco.odb``) with the final SPEF, at SS:
+
+* Wire capacitance of ``_26678_``: 13.3 fF on placement estimates, 42.2
+  fF on global route estimates, 49.1 fF extracted; slew at
+  ``_63463_/A2`` 127.5, 441.1 and 498.6 ps. The whole block: 0, 28 and
+  37 slew pins over the limit. Placement estimates are thus about a
+  quarter of the extracted wire on these nets, which is why the 952c5c3
+  layout's rounds left them; global route estimates see them.
+* ``repair_design -slew_margin 10 -cap_margin 10`` on global route
+  estimates, with every signal net but the 9 over a limit held
+  dont_touch as the round does, found 8 violations and inserted 11
+  buffers in 8 nets; on its estimates 3 pins stayed over the limit, the
+  loads of ``u_key_store.g_stripe[0].u_key_sram.write_data[64]``, whose
+  AND3x1 at x = 96 um drives a repeater at x = 138 um across the SRAM
+  column. ``_26678_`` and ``_40630_`` got BUFx12f and BUFx16f repeaters
+  (37.6 and 38.5 ps at their worst loads, estimates). The same repair with
+  no net held stopped on RSZ-0074 (``_06631_``).
+
+So a third round on the second round's extracted result would mend most
+of the slow nets, but not the SRAM write data net, and why the second
+round's own repair did nothing has not been traced. Not yet done: a third
+ECO round in the flow, a mend for nets whose driver and loads lie on both
+sides of an SRAM column, and the layout and sign-off that follow.
 
 Figures
 -------
