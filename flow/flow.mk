@@ -151,7 +151,7 @@ FINAL_CELL_GDS = $(addprefix $(PNR_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds a
 
 cts: $(PNR_DIR)/6_cts.odb
 route: $(PNR_DIR)/7_route.odb
-eco: $(PNR_DIR)/9_eco.odb
+eco: $(PNR_DIR)/10_eco.odb
 finish: $(PNR_DIR)/6_final.odb
 final: $(PNR_DIR)/6_final.gds $(PNR_REPORTS)/final.png
 
@@ -207,8 +207,18 @@ $(PNR_DIR)/8_eco.spef: $(PNR_DIR)/8_eco.odb $(call src,flow/extract.tcl)
 $(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.spef $(call src,$(PNR_SDC)) $(call src,flow/eco.tcl) $(call src,flow/eco.sh) $(call src,flow/eco_route.tcl) $(call src,flow/eco_route.sh)
 	@$(call eco_round,$<,$(PNR_DIR)/8_eco.spef,$@,9_eco,$(PNR_REPORTS)/8_eco_drc.rpt)
 
+# A third round on the second round's routed and extracted database, which
+# checks again on the extracted wires what the second round mended on its
+# estimates, and writes its input unchanged when nothing is left to mend
+$(PNR_DIR)/9_eco.spef: $(PNR_DIR)/9_eco.odb $(call src,flow/extract.tcl)
+	@$(call route_stage,9_extract,env PLATFORM_DIR=$(PNR_PLATFORM) IN_DB=$< OUT_SPEF=$@ THREADS=$(ECO_THREADS) \
+	  openroad -no_splash -exit -threads $(ECO_THREADS) flow/extract.tcl)
+
+$(PNR_DIR)/10_eco.odb: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.spef $(call src,$(PNR_SDC)) $(call src,flow/eco.tcl) $(call src,flow/eco.sh) $(call src,flow/eco_route.tcl) $(call src,flow/eco_route.sh)
+	@$(call eco_round,$<,$(PNR_DIR)/9_eco.spef,$@,10_eco,$(PNR_REPORTS)/9_eco_drc.rpt)
+
 # Fill, final database, DEF, netlist and SPEF
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/9_eco.odb $(call src,$(PNR_SDC)) $(call src,flow/finish.tcl)
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/10_eco.odb $(call src,$(PNR_SDC)) $(call src,flow/finish.tcl)
 	@$(call route_stage,6_final,env PLATFORM_DIR=$(PNR_PLATFORM) SDC_FUNC=$(PNR_SDC) IN_DB=$< \
 	  OUT_PREFIX=$(PNR_DIR)/6_final REPORT_DIR=$(PNR_REPORTS) THREADS=$(ECO_THREADS) \
 	  openroad -no_splash -exit -threads $(ECO_THREADS) flow/finish.tcl)
