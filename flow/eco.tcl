@@ -342,6 +342,228 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
     dict set pins_before [$net getName] [net_pins $net]
   }
 
+  # Size up the drivers of nets over the slew limit on the extracted wires
+  # repair_design times the nets that it checks on global-route estimates,
+  # which can read less wire than the extraction, most of all on nets that
+  # run round an SRAM column, and then leaves a slow net as it is. So the
+  # driver of each net with a pin over the slew limit is sized up here
+  # first, judged on the extracted wires, which stay on the net while only
+  # its driver's master changes: the smallest larger drive of the same
+  # function and flavour that brings every pin of the net within 90% of
+  # the limit (the margin that repair_design keeps below), without taking
+  # a pin of the driver's input nets over that share. A net that no size
+  # brings to that share takes the smallest size within the limit, or else
+  # the smallest within 5% of the lowest worst pin that a size gives. This
+  # runs on the extracted parasitics alone, ahead of the global route and
+  # its estimates, which edits made after them leave stale (EST-0104 in
+  # repair_design). The next round checks the result on its own extraction.
+  proc limit_violators {} {
+    tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
+    set found {}
+    set kind ""
+    foreach line [split $report \n] {
+      if {[regexp {^\s*max (slew|capacitance)\s*$} $line -> kind]} {
+        continue
+      }
+      if {![string match *VIOLATED* $line]} {
+        continue
+      }
+      if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> name limit value slack] ||
+          $kind eq ""} {
+        puts "eco: ERROR: unread line of the limit report: $line"
+        exit 1
+      }
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+      }
+      if {![llength $pin]} {
+        puts "eco: ERROR: no pin or port $name from the limit report: $line"
+        exit 1
+      }
+      lappend found [list $kind $pin $limit $value]
+    }
+    return $found
+  }
+  proc pin_slew {pin} {
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  proc worst_net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set worst [expr {max($worst, [pin_slew $pin])}]
+    }
+    return $worst
+  }
+  # Masters of one function and flavour, by drive, as {drive name}
+  set ::eco_drives [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(L|SL)$} $name -> function drive fast flavour] &&
+          ![string match SDF* $name] && ![string match ICG* $name] && ![string match DFFHQx4* $name]} {
+        dict lappend ::eco_drives "$function $flavour" [list [expr {$drive + ($fast eq "f" ? 0.5 : 0.0)}] $name]
+      }
+    }
+  }
+  set violators [limit_violators]
+  set slew_limit ""
+  set slow_nets [dict create]
+  foreach entry $violators {
+    lassign $entry kind pin limit value
+    if {$kind ne "slew"} {
+      continue
+    }
+    set slew_limit [expr {$slew_limit eq "" ? $limit : min($slew_limit, $limit)}]
+    foreach net [get_nets -quiet -of_objects $pin] {
+      dict set slow_nets [get_full_name $net] $net
+    }
+  }
+  set sized 0
+  set unmended {}
+  dict for {net_name net} $slow_nets {
+    set target [expr {0.9 * $slew_limit}]
+    set driver ""
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      }
+    }
+    set before_slew [worst_net_slew $net]
+    if {$before_slew <= $target} {
+      puts [format "eco: slow net %s is within %.1f ps after the sizes above (worst pin %.1f ps)" $net_name $target $before_slew]
+      continue
+    }
+    if {$driver eq ""} {
+      puts [format "eco: slow net %s (worst pin %.1f ps) has no cell driver, left to repair_design" $net_name $before_slew]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $driver]
+    set inst [$iterm getInst]
+    set old_master [$inst getMaster]
+    set db_net [$iterm getNet]
+    if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(L|SL)$} [$old_master getName] -> function drive fast flavour] ||
+        [$inst isDoNotTouch] || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL" ||
+        ![dict exists $::eco_drives "$function $flavour"]} {
+      puts [format "eco: slow net %s (worst pin %.1f ps) has a driver %s of %s that is not sized here, left to repair_design" \
+        $net_name $before_slew [$inst getName] [$old_master getName]]
+      continue
+    }
+    set old_drive [expr {$drive + ($fast eq "f" ? 0.5 : 0.0)}]
+    set inputs {}
+    foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $driver]] {
+      if {[get_property $pin direction] eq "input"} {
+        foreach input_net [get_nets -quiet -of_objects $pin] {
+          lappend inputs $input_net
+        }
+      }
+    }
+    set input_before 0.0
+    foreach input_net $inputs {
+      set input_before [expr {max($input_before, [worst_net_slew $input_net])}]
+    }
+    set chosen ""
+    set trials {}
+    foreach candidate [lsort -real -index 0 [dict get $::eco_drives "$function $flavour"]] {
+      lassign $candidate candidate_drive candidate_name
+      if {$candidate_drive <= $old_drive} {
+        continue
+      }
+      set master [[ord::get_db] findMaster $candidate_name]
+      $inst swapMaster $master
+      set slew [worst_net_slew $net]
+      set input_slew 0.0
+      foreach input_net $inputs {
+        set input_slew [expr {max($input_slew, [worst_net_slew $input_net])}]
+      }
+      if {$input_slew > max($input_before, $target)} {
+        continue
+      }
+      lappend trials [list $slew $master]
+      if {$slew <= $target} {
+        set chosen $master
+        break
+      }
+    }
+    # Short of the target: the smallest size within the limit itself, or
+    # else the smallest within 5% of the lowest worst pin that a size gives
+    set best [list $before_slew $old_master]
+    if {$chosen ne ""} {
+      set best [lindex $trials end]
+    } elseif {[llength $trials]} {
+      set lowest [lindex [lsort -real -index 0 $trials] 0 0]
+      if {$lowest < $before_slew} {
+        foreach trial $trials {
+          if {[lindex $trial 0] <= max($slew_limit, 1.05 * $lowest)} {
+            set best $trial
+            break
+          }
+        }
+      }
+    }
+    $inst swapMaster [lindex $best 1]
+    if {[lindex $best 1] ne $old_master} {
+      incr sized
+    }
+    if {$chosen eq ""} {
+      lappend unmended [list $net_name $net $driver]
+    }
+    puts [format "eco: slow net %s: driver %s from %s to %s, worst pin %.1f to %.1f ps on the extracted wires (target %.1f ps)%s" \
+      $net_name [$inst getName] [$old_master getName] [[lindex $best 1] getName] $before_slew [lindex $best 0] $target \
+      [expr {$chosen eq "" ? ", left to repair_design" : ""}]]
+  }
+  puts "eco: [dict size $slow_nets] nets with a pin over the slew limit on the extracted wires, $sized drivers sized up"
+  # Give the slow loads of a net that no size mends a buffer of their own
+  # A net whose driver and loads lie on both sides of an SRAM column stays
+  # slow on its far loads at any drive, since their wire runs round or over
+  # the column. The loads still over 90% of the limit move to a new buffer
+  # placed at the one of them nearest the driver, so that the driver's wire
+  # ends at one input and the buffer drives the far loads' short wires. The
+  # next round times both nets on their own extraction.
+  set split_count 0
+  foreach entry $unmended {
+    lassign $entry net_name net driver
+    set target [expr {0.9 * $slew_limit}]
+    set iterm [sta::sta_to_db_pin $driver]
+    set db_net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] driver_x driver_y
+    set slow_loads {}
+    set nearest ""
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne "input" || [pin_slew $pin] <= $target} {
+        continue
+      }
+      set load [sta::sta_to_db_pin $pin]
+      lappend slow_loads $load
+      lassign [[$load getInst] getLocation] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $x $y]
+      }
+    }
+    if {![llength $slow_loads]} {
+      continue
+    }
+    set n [incr split_count]
+    while {[$block findInst split_slew_$n] ne "NULL" || [$block findNet net_split_slew_$n] ne "NULL"} {
+      incr n 1000
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] split_slew_$n]
+    set output [odb::dbNet_create $block net_split_slew_$n]
+    [$buffer findITerm A] connect $db_net
+    [$buffer findITerm Y] connect $output
+    foreach load $slow_loads {
+      $load disconnect
+      $load connect $output
+    }
+    $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: slow net %s: %d loads over %.1f ps moved to split_slew_%d at (%.1f, %.1f) um" $net_name \
+      [llength $slow_loads] $target $n [expr {[lindex $nearest 1] / double([$block getDbUnitsPerMicron])}] \
+      [expr {[lindex $nearest 2] / double([$block getDbUnitsPerMicron])}]]
+  }
+  puts "eco: $split_count slow nets split by a buffer at their far loads"
+
   # Route globally again, then repair inside an incremental global route
   # The global routes stored with a routed database no longer matched every
   # net (RSZ-0074), and without any the resizer crashed in the router's
@@ -484,173 +706,6 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
-  # Size up the drivers of nets over the slew limit on the extracted wires
-  # repair_design times the nets that it checks on global-route estimates,
-  # which can read less wire than the extraction, most of all on nets that
-  # run round an SRAM column, and then leaves a slow net as it is. So the
-  # driver of each net with a pin over the slew limit is sized up here
-  # first, judged on the extracted wires, which stay on the net while only
-  # its driver's master changes: the smallest larger drive of the same
-  # function and flavour that brings every pin of the net within 90% of
-  # the limit (the margin that repair_design keeps below), without taking
-  # a pin of the driver's input nets over that share. A net that no size
-  # brings to that share takes the smallest size within the limit, or else
-  # the smallest within 5% of the lowest worst pin that a size gives, and
-  # goes on to repair_design with the nets still over a limit. The next round checks
-  # the result on its own extraction.
-  proc limit_violators {} {
-    tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
-    set found {}
-    set kind ""
-    foreach line [split $report \n] {
-      if {[regexp {^\s*max (slew|capacitance)\s*$} $line -> kind]} {
-        continue
-      }
-      if {![string match *VIOLATED* $line]} {
-        continue
-      }
-      if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> name limit value slack] ||
-          $kind eq ""} {
-        puts "eco: ERROR: unread line of the limit report: $line"
-        exit 1
-      }
-      set pin [get_pins -quiet $name]
-      if {![llength $pin]} {
-        set pin [get_ports -quiet $name]
-      }
-      if {![llength $pin]} {
-        puts "eco: ERROR: no pin or port $name from the limit report: $line"
-        exit 1
-      }
-      lappend found [list $kind $pin $limit $value]
-    }
-    return $found
-  }
-  proc pin_slew {pin} {
-    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  }
-  proc worst_net_slew {net} {
-    set worst 0.0
-    foreach pin [get_pins -quiet -of_objects $net] {
-      set worst [expr {max($worst, [pin_slew $pin])}]
-    }
-    return $worst
-  }
-  # Masters of one function and flavour, by drive, as {drive name}
-  set ::eco_drives [dict create]
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      set name [$master getName]
-      if {[regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(L|SL)$} $name -> function drive fast flavour] &&
-          ![string match SDF* $name] && ![string match ICG* $name] && ![string match DFFHQx4* $name]} {
-        dict lappend ::eco_drives "$function $flavour" [list [expr {$drive + ($fast eq "f" ? 0.5 : 0.0)}] $name]
-      }
-    }
-  }
-  set violators [limit_violators]
-  set slew_limit ""
-  set slow_nets [dict create]
-  foreach entry $violators {
-    lassign $entry kind pin limit value
-    if {$kind ne "slew"} {
-      continue
-    }
-    set slew_limit [expr {$slew_limit eq "" ? $limit : min($slew_limit, $limit)}]
-    foreach net [get_nets -quiet -of_objects $pin] {
-      dict set slow_nets [get_full_name $net] $net
-    }
-  }
-  set sized 0
-  dict for {net_name net} $slow_nets {
-    set target [expr {0.9 * $slew_limit}]
-    set driver ""
-    foreach pin [get_pins -quiet -of_objects $net] {
-      if {[get_property $pin direction] eq "output"} {
-        set driver $pin
-      }
-    }
-    set before_slew [worst_net_slew $net]
-    if {$before_slew <= $target} {
-      puts [format "eco: slow net %s is within %.1f ps after the sizes above (worst pin %.1f ps)" $net_name $target $before_slew]
-      continue
-    }
-    if {$driver eq ""} {
-      puts [format "eco: slow net %s (worst pin %.1f ps) has no cell driver, left to repair_design" $net_name $before_slew]
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $driver]
-    set inst [$iterm getInst]
-    set old_master [$inst getMaster]
-    set db_net [$iterm getNet]
-    if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(L|SL)$} [$old_master getName] -> function drive fast flavour] ||
-        [$inst isDoNotTouch] || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL" ||
-        ![dict exists $::eco_drives "$function $flavour"]} {
-      puts [format "eco: slow net %s (worst pin %.1f ps) has a driver %s of %s that is not sized here, left to repair_design" \
-        $net_name $before_slew [$inst getName] [$old_master getName]]
-      continue
-    }
-    set old_drive [expr {$drive + ($fast eq "f" ? 0.5 : 0.0)}]
-    set inputs {}
-    foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $driver]] {
-      if {[get_property $pin direction] eq "input"} {
-        foreach input_net [get_nets -quiet -of_objects $pin] {
-          lappend inputs $input_net
-        }
-      }
-    }
-    set input_before 0.0
-    foreach input_net $inputs {
-      set input_before [expr {max($input_before, [worst_net_slew $input_net])}]
-    }
-    set chosen ""
-    set trials {}
-    foreach candidate [lsort -real -index 0 [dict get $::eco_drives "$function $flavour"]] {
-      lassign $candidate candidate_drive candidate_name
-      if {$candidate_drive <= $old_drive} {
-        continue
-      }
-      set master [[ord::get_db] findMaster $candidate_name]
-      $inst swapMaster $master
-      set slew [worst_net_slew $net]
-      set input_slew 0.0
-      foreach input_net $inputs {
-        set input_slew [expr {max($input_slew, [worst_net_slew $input_net])}]
-      }
-      if {$input_slew > max($input_before, $target)} {
-        continue
-      }
-      lappend trials [list $slew $master]
-      if {$slew <= $target} {
-        set chosen $master
-        break
-      }
-    }
-    # Short of the target: the smallest size within the limit itself, or
-    # else the smallest within 5% of the lowest worst pin that a size gives
-    set best [list $before_slew $old_master]
-    if {$chosen ne ""} {
-      set best [lindex $trials end]
-    } elseif {[llength $trials]} {
-      set lowest [lindex [lsort -real -index 0 $trials] 0 0]
-      if {$lowest < $before_slew} {
-        foreach trial $trials {
-          if {[lindex $trial 0] <= max($slew_limit, 1.05 * $lowest)} {
-            set best $trial
-            break
-          }
-        }
-      }
-    }
-    $inst swapMaster [lindex $best 1]
-    if {[lindex $best 1] ne $old_master} {
-      incr sized
-    }
-    puts [format "eco: slow net %s: driver %s from %s to %s, worst pin %.1f to %.1f ps on the extracted wires (target %.1f ps)%s" \
-      $net_name [$inst getName] [$old_master getName] [[lindex $best 1] getName] $before_slew [lindex $best 0] $target \
-      [expr {$chosen eq "" ? ", left to repair_design" : ""}]]
-  }
-  puts "eco: [dict size $slow_nets] nets with a pin over the slew limit on the extracted wires, $sized drivers sized up"
-
   # Repair design on the nets that violate only
   # repair_design builds a tree from the global route of every net that it
   # checks, and on the second round of the first layout with held command
