@@ -421,6 +421,7 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
   }
   set sized 0
   set unmended {}
+  set isolated {}
   dict for {net_name net} $slow_nets {
     set target [expr {0.9 * $slew_limit}]
     set driver ""
@@ -445,8 +446,14 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
     if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(L|SL)$} [$old_master getName] -> function drive fast flavour] ||
         [$inst isDoNotTouch] || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL" ||
         ![dict exists $::eco_drives "$function $flavour"]} {
-      puts [format "eco: slow net %s (worst pin %.1f ps) has a driver %s of %s that is not sized here, left to repair_design" \
-        $net_name $before_slew [$inst getName] [$old_master getName]]
+      if {![$inst isDoNotTouch] && ![$db_net isDoNotTouch] && [$db_net getSigType] eq "SIGNAL"} {
+        lappend isolated [list $net_name $iterm]
+        puts [format "eco: slow net %s (worst pin %.1f ps) has a driver %s of %s that is not sized here, it gets a buffer beside it" \
+          $net_name $before_slew [$inst getName] [$old_master getName]]
+      } else {
+        puts [format "eco: slow net %s (worst pin %.1f ps) has a driver %s of %s that is not sized here, left to repair_design" \
+          $net_name $before_slew [$inst getName] [$old_master getName]]
+      }
       continue
     }
     set old_drive [expr {$drive + ($fast eq "f" ? 0.5 : 0.0)}]
@@ -563,6 +570,46 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
       [expr {[lindex $nearest 2] / double([$block getDbUnitsPerMicron])}]]
   }
   puts "eco: $split_count slow nets split by a buffer at their far loads"
+  # Drive each slow net whose driver has no larger size (a scan flop, say)
+  # from a strong buffer beside that driver, which takes all its loads; the
+  # next round sizes or splits the buffer's net like any other.
+  set isolate_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  if {$isolate_master eq "NULL"} {
+    puts "eco: ERROR: no master BUFx12f_ASAP7_75t_L"
+    exit 1
+  }
+  set isolate_count 0
+  foreach entry $isolated {
+    lassign $entry net_name iterm
+    set db_net [$iterm getNet]
+    set xy [$iterm getAvgXY]
+    set n [incr isolate_count]
+    while {[$block findInst drive_slew_$n] ne "NULL" || [$block findNet net_drive_slew_$n] ne "NULL"} {
+      incr n 1000
+    }
+    set buffer [odb::dbInst_create $block $isolate_master drive_slew_$n]
+    set output [odb::dbNet_create $block net_drive_slew_$n]
+    set loads {}
+    foreach load [$db_net getITerms] {
+      if {$load ne $iterm} {
+        lappend loads $load
+      }
+    }
+    foreach bterm [$db_net getBTerms] {
+      puts "eco: ERROR: slow net $net_name drives port [$bterm getName], which is not moved here"
+      exit 1
+    }
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm A] connect $db_net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [lindex $xy end-1] [lindex $xy end]
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: slow net %s: its %d loads moved to drive_slew_%d beside its driver" $net_name [llength $loads] $n]
+  }
+  puts "eco: $isolate_count slow nets with a driver of no larger size driven from a buffer beside it"
 
   # Route globally again, then repair inside an incremental global route
   # The global routes stored with a routed database no longer matched every
