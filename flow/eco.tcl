@@ -353,7 +353,9 @@ if {$setup_ends > 0 || $hold_ends > 0 || $slew_pins > 0 || $cap_pins > 0 || $mar
   # the limit (the margin that repair_design keeps below), without taking
   # a pin of the driver's input nets over that share. A net that no size
   # brings to that share takes the smallest size within the limit, or else
-  # the smallest within 5% of the lowest worst pin that a size gives. This
+  # the smallest within 5% of the lowest worst pin that a size gives, and
+  # its far loads are split off below; a net whose driver has no larger
+  # size is driven from a buffer beside that driver. This
   # runs on the extracted parasitics alone, ahead of the global route and
   # its estimates, which edits made after them leave stale (EST-0104 in
   # repair_design). The next round checks the result on its own extraction.
