@@ -279,6 +279,16 @@ typical-only timing view are estimates.
      - 0
      - 55.1%
      - ``release-2.0-held-waits-2.rst``
+   * - release 2.0, held command waits, third run
+     - 7e63a9e
+     - ``make build/kse/7_route.spef CORES=8`` in a clean clone at 686994f, then the clone brought forward to 7e63a9e (ECO rounds that size slow nets' drivers and split far loads on the extracted wires, a third round) and ``make signoff CORES=8``; the first make at c513bc8 stopped in the ECO on EST-0104; slow pins on the extracted wires 62, 6 and 3 at the three rounds; ``signoff run --only electrical,slack``: SIGNOFF FAIL on signal slew (3 pins over 320 ps at SS, one net driven by a scan flop), slack passed; the full sign-off had not ended at the record
+     - +3.7
+     - 0
+     - +9.2 (worst, FF)
+     - 0
+     - 0
+     - not read
+     - ``release-2.0-held-waits-3.rst``
 
 Records of work on a finished layout, outside the table:
 

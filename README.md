@@ -10,13 +10,13 @@ failed tag check never fills a slot. The block `kse` is built flat on ASAP7
 cut to seven metals (M1 to M7) at 850 MHz, with four 256x128 key SRAMs and
 four 64x21 tag SRAMs.
 
-![Final layout of release 2.0 with held command waits](runs/release-2.0-held-waits-2.png)
+![Final layout of release 2.0 with held command waits](runs/release-2.0-held-waits-3.png)
 
 The picture is the final layout of this RTL (key SRAMs in the middle, tag
 SRAMs at the south-west, the eFuse keep-out at the north-east corner, the
 39 spare clusters in red), drawn by `flow/layout_image.py` from the final
-DEF of the second clean run of this RTL, at commit 30c85d0
-(`runs/release-2.0-held-waits-2.rst`). That layout is not signed off.
+DEF of the third clean run of this RTL, at commit 7e63a9e
+(`runs/release-2.0-held-waits-3.rst`). That layout is not signed off.
 
 ## Releases
 
@@ -24,7 +24,7 @@ DEF of the second clean run of this RTL, at commit 30c85d0
 |---|---|---|---|
 | 1.0 | 5a70e8f | The block with the scan lock and the power-on walk | SIGNOFF PASS on the tenth run's layout (`runs/tenth-run.rst`), rebuilt equal by the release 1.1 run |
 | 1.1 | 4ade680 | Release 1.0's layout with a power-on clear of every register that can hold a key, as a functional ECO on its routed database | SIGNOFF PASS for both layouts in the release 1.1 run (`runs/release-1.1.rst`) |
-| 2.0 | this commit | A new layout from synthesis, with release 1.1's clear in the RTL, spare cells, a metal revision field in ID, timing models with the sign-off derates, and a metal-only change (metal revision 1) rehearsed on it; the RTL mends four defects at the ports (see Status) | Not signed off: the second clean run of this RTL (`runs/release-2.0-held-waits-2.rst`, 30c85d0) fails signal slew on `kse` (37 pins over 320 ps at SS) and passes the other 29 checks; the first (`runs/release-2.0-held-waits.rst`, 952c5c3) also failed one clock pin's slew. The layout of commit 80b4aa1, whose RTL lacks the held command waits, had SIGNOFF PASS on both levels with `--record` and `--release` (`runs/release-2.0-clean.rst`) |
+| 2.0 | this commit | A new layout from synthesis, with release 1.1's clear in the RTL, spare cells, a metal revision field in ID, timing models with the sign-off derates, and a metal-only change (metal revision 1) rehearsed on it; the RTL keeps the held command waits (see Status) | Not signed off: the third clean run of this RTL (`runs/release-2.0-held-waits-3.rst`, 7e63a9e) fails signal slew on `kse` (3 pins over 320 ps at SS, on one net), and this commit's ECO rounds have a mend for that net that no layout has yet been built with. The last signed-off layout is that of commit 80b4aa1, whose RTL lacks the held command waits: SIGNOFF PASS on both levels with `--record` and `--release` (`runs/release-2.0-clean.rst`) |
 
 To rebuild a release, check out its commit and run `make signoff` there.
 At 4ade680 that builds release 1.0's layout and the ECO on it and signs off
@@ -36,12 +36,12 @@ build at this commit does not read.
 The release 2.0 column comes from the release 2.0 clean run
 (`runs/release-2.0-clean.rst`): `make signoff CORES=8` in a clean clone at
 commit 80b4aa1, then `signoff run --record` and `--release` on both levels.
-That RTL lacks the held command waits of this commit. The second clean
-run of this commit's RTL (`runs/release-2.0-held-waits-2.rst`, at 30c85d0)
-gives setup +5.1 ps at SS, hold +7.5 ps at FF, register clock-pin slew
-31.9 ps at TT, IR drop 2.89 %, power 58.7 mW and 49,443 cells at
-synthesis, passes 29 checks and fails signal slew on 37 pins at SS
-(worst 560.9 ps, limit 320 ps). The release 1.1 column comes from the release 1.1 run
+That RTL lacks the held command waits of this commit. The third clean
+run of this commit's RTL (`runs/release-2.0-held-waits-3.rst`, at
+7e63a9e) gives, in a sign-off run of the electrical and slack checks
+alone, setup +3.7 ps at SS and hold +9.2 ps at FF, and fails signal slew
+on 3 pins at SS (worst 456.6 ps, limit 320 ps) and 1 at TT; its full
+sign-off had not ended when this was written. The release 1.1 column comes from the release 1.1 run
 (`runs/release-1.1.rst`), `make signoff CORES=6` in a clean clone at commit
 06dc02d. Timing and power figures rest on the SRAMs' typical-only view and
 are estimates.
@@ -72,28 +72,16 @@ are estimates.
 
 ## Status
 
-This commit is release 2.0's RTL with four defects at the ports mended, and
-the scan enable tree timed at sign-off. Its layout is not signed off (see
-Open):
-
-* A request that merged into a miss entry in its last answer cycles could be
-  left on the freed entry, unanswered or later answered OK with another
-  index's key. An entry now closes to merges in its last answer cycles and
-  leaves them only when no waiter is left.
-* A command that waited could wait without bound while requests kept
-  missing: on its index while requests for the index kept coming, and for a
-  free miss entry, a way of its set or the spill buffer while requests
-  already in the pipeline took each one that was freed. A waiting command
-  now keeps what it waits on, and request allocations that would take it
-  are replayed until the command acts.
-* A core reset right after a key change lost the nonce clear. The change is
-  now held through `rst_n` until the clear.
-* The AXI4-Lite readies followed the valids combinationally. They now come
-  from flops.
-* The shift mode times `scan_en` as a tester input instead of holding it at 1,
-  so sign-off times the scan enable tree and the scan lock's path through the
-  mask to every scan enable and clock-gate test enable at SS and FF, and a
-  slow tree fails `make signoff`.
+This commit is release 2.0's RTL. The interface (`doc/interface.rst`)
+states the rules that it keeps at its ports: what a merged request meets
+near the end of its entry's answer (What a request meets), that a waiting
+command keeps what it waits on and is answered while requests keep missing
+(Command outcomes), that a core reset right after a key change still
+clears the nonce counter (Sealing), and that the AXI4-Lite readies come from flops
+(AXI4-Lite subordinate). Sign-off's `shift` mode times `scan_en` as a
+tester input, so the scan enable tree and the scan lock's path through the
+mask to every scan enable and clock-gate test enable are timed at SS, TT
+and FF.
 
 The review cases of the scan lock, with what covers them now:
 
@@ -106,30 +94,31 @@ The review cases of the scan lock, with what covers them now:
 | S4, secret gate on the raw `scan_en` | test=scan_secret (consecutive nonces with the lock set and `scan_en` high; `rst_por_n` with `scan_en` high clears the secret registers) | pass at this commit |
 | S5, scan after the walk makes the engine think a key was taken | test=scan_secret (no key taken, KEY_READY low, no spill; `rst_por_n` restores service) | pass at this commit |
 
-Bench test=corners covers each defect. Its cases 5A to 5C, an INSTALL
-that waits for a free miss entry, a way of its set or the spill buffer
-while requests keep missing, leave the INSTALL unanswered for 2,000 cycles
-at commit 90b4fee, and at this commit it is answered after 807, 375 and 228
-cycles. `make test` at this commit passes: bench 16 of 16, coverage 99.15 %
-of lines and 97.68 % of branches, mutants 30 of 30 and 19 of 20 in
-control. At commit c9e8152, before the mends, 19 of the 367 checks that
-the test then had failed, in every case that it then had. At this commit
-every bench run passes.
+Bench test=corners has a case for each of these rules. Its cases 5A to
+5C hold an INSTALL that waits for a free miss entry, a way of its set or
+the spill buffer while requests keep missing, and require an answer within
+2,000 cycles; at this commit it is answered after 807, 375 and 228 cycles.
+`make test` at this commit passes: bench 16 of 16, coverage 99.15 % of
+lines and 97.68 % of branches, mutants 30 of 30 and 19 of 20 in control.
 
 Open:
 
-* This commit's layout is not signed off. The second clean run of this
-  RTL (`runs/release-2.0-held-waits-2.rst`, 30c85d0) gave SIGNOFF FAIL on
-  `kse` on signal slew alone: 37 pins over 320 ps at SS, the loads of a
-  few nets that cross the east key SRAM column (a BUFx2 with 10 loads and
-  49.1 fF of extracted wire, worst 560.9 ps), listed in
-  `signoff/pending`. Both ECO rounds passed these nets to `repair_design`,
-  which judged them on global route estimates within the limit and left
-  them. The estimates' wire capacitance over the SRAM column is still to
-  be compared with the extraction, and those nets repaired against the
-  extracted figures. The clock-pin slew of the first run (70.4 ps at TT)
-  is mended (31.9 ps). `--record`, `--release` and the views have not
-  been run on a signed-off layout of this RTL.
+* This commit's layout is not signed off. The third clean run of this
+  RTL (`runs/release-2.0-held-waits-3.rst`, 7e63a9e) fails sign-off's
+  electrical check on 3 pins over 320 ps at SS and 1 at TT, in both
+  modes, listed in `signoff/pending`: the loads of `_05794_`, which the
+  scan flop `u_spill_ctrl.spill_tag_q[118]` drives across the east key
+  SRAM column. The ECO rounds size up each slow net's driver on the
+  extracted wires and split off the far loads of a net that no size
+  mends; they skipped that net because a scan flop has no larger size
+  here, and `repair_design` found it on its estimates and left it. This
+  commit drives such a net from a BUFx12f beside its driver; that was
+  tried in one scratch ECO session and has not been routed, built into a
+  layout or signed off. The rest of that run's sign-off, the metal-only
+  change's sign-off, own checks and DRC draws, `--record`, `--release`,
+  `make views` and `make read-views` have not run on a layout of this
+  RTL. The next `make signoff` from a clean checkout takes about five
+  hours on the machine of that run.
 * The ECO rounds' mends for pins outside a fresh global route (nets
   unwired, `flow/eco.sh` sessions) were needed on this RTL's layouts only;
   why the fresh global route leaves those pins has not been traced.
@@ -139,8 +128,8 @@ Open:
 * One control mutant survives: the `clk_cfg` copy of the lock held at 1. It
   only masks `scan_out[15]`, whose chain input the RTL ties low, so no port
   of the RTL can show it.
-* The margins are thin: setup +5.1 ps at SS and hold +7.5 ps at FF on the
-  second run of this RTL (+12.7 and +9.2 ps on the 80b4aa1 layout).
+* The margins are thin: setup +3.7 ps at SS and hold +9.2 ps at FF on the
+  third run of this RTL (+12.7 and +9.2 ps on the 80b4aa1 layout).
 * Sign-off's DRC deck reads a draw of 59 of the die's 294 windows. On the
   80b4aa1 layout five draws read 163 windows, and on the metal-only
   change's layout fifteen draws read 211, with every window that the change
@@ -148,7 +137,7 @@ Open:
   `kse`: 46 over an SRAM, 4 in the keep-out, 35 on the die's edge, 46
   among the logic).
 * The rtl check compares 9 of 24,881 points on the second run of this
-  RTL (among them bit 2 of miss entries' fail status and bit 72 of the
+  RTL (30c85d0; among them bit 2 of miss entries' fail status and bit 72 of the
   GHASH accumulator) on 20,000 random cycles, not by proof; on the
   80b4aa1 layout it was 8 of 24,872.
 * Bench test=corners has limits of its own: the cancelled-reload and
@@ -203,9 +192,9 @@ CI (`.ci/run`) runs `make test`, `make test-bench-metal-rev1`, `make place`,
 
 | Item | Where |
 |---|---|
-| GDS, LEF abstract, Liberty models, netlist, SPEF, SDC | `make views`, in `build/kse/views`, from the final layout that the build holds (`doc/integration.rst`, Hand-off views); written and read on the release 2.0 clean run's layout, which is signed off: the SDC files read cleanly, and no port reads better in a model than in the SDC (SS setup, FF hold) |
+| GDS, LEF abstract, Liberty models, netlist, SPEF, SDC | `make views`, in `build/kse/views`, from the final layout that the build holds (`doc/integration.rst`, Hand-off views); the views handed off are those of the 80b4aa1 layout (release 2.0 clean run), the last one signed off, whose RTL lacks the held command waits: written and read there, the SDC files read cleanly, and no port reads better in a model than in the SDC (SS setup, FF hold). They have not been written from a layout of this RTL |
 | Seven-layer technology script | `flow/make_platform.py` |
-| Grid track share and IR drop per rail | `doc/grid_and_ir.rst` |
+| Grid track share and IR drop per rail | `doc/grid_and_ir.rst`, of the 80b4aa1 layout |
 | Integration notes | `doc/integration.rst` |
 
 ## Documents
