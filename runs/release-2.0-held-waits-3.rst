@@ -58,10 +58,12 @@ What happened, in order:
   change beside it. Beside them, ``signoff run signoff/kse.toml -j 3
   --only electrical,slack --out build/signoff/quick`` gave the figures
   below. This record was written while the full sign-off was still
-  running: at that time lock, size, structure, placement, design,
-  crossings, grid, lvs, parasitics, slack and corners had passed and
-  electrical had failed as below; the other checks, the own checks, the
-  metal-only change's sign-off, checks and DRC draws had not ended.
+  running: after 3,594 s lock, size, structure, placement, design,
+  crossings, grid, lvs, parasitics, slack, corners, equiv, macros,
+  exceptions, clocks, constrained, sdc, coverage, power, routing, bench
+  (16 of 16), gatesim (24 of 24), ir and drc had passed and electrical
+  had failed as below; the other checks, the own checks, the metal-only
+  change's sign-off, checks and DRC draws had not ended.
 
 Verdicts
 --------
