@@ -1267,7 +1267,9 @@ run can take several tests, separated by commas.
    * - ``+test=dram_errors``
      - Error responses on reads and writes, a reload error before the
        victim's write response, a spill error with a reload of the same index
-       waiting, requests that meet a failed entry.
+       waiting, a reload cancelled by a failed spill with a miss of another
+       set freed between the cancel and its answer, requests that meet a
+       failed entry.
    * - ``+test=install_order``
      - INSTALL against a reload, a spill and hits of its own index, the
        retired entry, a core reset after an INSTALL.
@@ -1444,7 +1446,8 @@ runs above:
      - test=conflicts
    * - Failed spill cancels the waiting reload
      - Spill SLVERR with a reload of the same index waiting and an older
-       entry in DRAM
+       entry in DRAM; the same with an entry of another set, on another way,
+       freed before the cancelled reload answers
      - test=dram_errors
    * - Fill waits for the victim's write response
      - Victim B response delayed past the reload's last R beat

@@ -213,3 +213,11 @@ says = "checker u_clear_key_compare reports a nonzero register (before any ikey_
 name = "clear_walk_without_read"
 build = "python3 tests/faults/edit_once.py rtl/kse_key_store.sv 'chip_enable = (.*\\)) \\| walk_read;' 'chip_enable = \\1;'"
 fails = "bench:run/test=resets,seed=1"
+
+# Miss table: every freed entry overwrites the recorded way of each entry,
+# so a reload cancelled by a failed spill answers from the way of the last
+# entry freed before it rather than from the restored victim's way
+[[fault]]
+name = "cancel_way_taken_at_every_free"
+build = "python3 tests/faults/edit_once.py rtl/kse_miss_table.sv 'if \\(free_entry & restore_q & live_q' 'if (free_entry | restore_q & live_q'"
+fails = "bench:run/test=dram_errors"

@@ -1532,6 +1532,82 @@
       wait_until_idle();
     end
 
+    // The same in set 33, with a miss of set 34 taking an entry between the spill's
+    // entry and the cancelled reload, so that one more entry is freed after the
+    // cancel and before the cancelled reload reaches the head. V takes way 0 of the
+    // empty set 33 and the miss between takes way 1 of set 34 (way 0 holds a key),
+    // so the cancelled reload is answered with V's key only from the way that the
+    // cancel recorded.
+    step("dram_errors: a cancelled reload answers from the restored victim's way after an entry of another set frees");
+    begin
+      int miss_index;
+      int victim_index;
+      int clean_index;
+      int filler_index;
+      int between_index;
+      int between;
+      int pinned [$];
+      int reads;
+      logic [511:0] victim_old_key;
+      logic [767:0] victim_old_entry;
+      logic [511:0] between_key;
+      miss_index = index_of(33, 30);
+      victim_index = index_of(33, 1);
+      clean_index = index_of(33, 4);
+      filler_index = index_of(34, 1);
+      between_index = index_of(34, 2);
+      seal_in_dram(miss_index, random_key());
+      seal_in_dram(clean_index, random_key());
+      seal_in_dram(filler_index, random_key());
+      seal_in_dram(between_index, random_key());
+      prepare_old_entry(victim_index, victim_old_key, victim_old_entry);
+      install_set(33, 2, 2, 1'b1, pinned);
+      expect_miss_ok(clean_index, "clean key for the fourth way");
+      expect_command(OP_PIN, clean_index, STATUS_OK, "pin the clean key");
+      expect_miss_ok(filler_index, "a key in way 0 of set 34");
+      restore_old_entry(victim_index, victim_old_key, victim_old_entry);
+
+      // Fail the spill of V and hold its response; a miss of set 34, then the reload of V
+      u_dram.hold_b = 1'b1;
+      u_dram.next_write_resp = RESP_SLVERR;
+      u_dram.next_write_sealed_only = 1'b1;
+      xts_issue(miss_index, other);
+      wait_write_held(victim_index);
+      expect_command(OP_UNPIN, clean_index, STATUS_OK, "unpin the clean key while the spill is held");
+      xts_issue(between_index, between);
+      reads = reads_of(victim_index);
+      xts_issue(victim_index, serial);
+      wait_cycles(100);
+      check(!requests[between].done && !requests[serial].done,
+            "the miss of set 34 and the request for the victim wait for the spill's write response");
+      u_dram.hold_b = 1'b0;
+      xts_wait(other);
+      xts_wait(between);
+      xts_wait(serial);
+      wait_cycles(100);
+      void'(current_value(victim_index, key));
+      void'(current_value(between_index, between_key));
+      check(requests[other].status == STATUS_DRAM_ERROR,
+            $sformatf("the miss that wanted the slot gets DRAM_ERROR (%s)", status_name(requests[other].status)));
+      check(requests[between].status == STATUS_OK && requests[between].key == between_key,
+            $sformatf("the miss of set 34 between them gets its key (%s)", status_name(requests[between].status)));
+      check(requests[between].rsp_cycle < requests[serial].rsp_cycle,
+            $sformatf("the miss of set 34 is answered before the cancelled reload (cycles %0d and %0d)",
+                      requests[between].rsp_cycle, requests[serial].rsp_cycle));
+      check(requests[serial].status == STATUS_OK && requests[serial].key == key && key != victim_old_key,
+            $sformatf("the request for the victim gets the restored key after the entry between is freed (%s, %s)",
+                      status_name(requests[serial].status), (requests[serial].key == key) ? "V's key" : "another key"));
+      check(reads_of(victim_index) == reads,
+            $sformatf("the cancelled reload never read the victim's entry (%0d reads)",
+                      reads_of(victim_index) - reads));
+      expect_hit(victim_index, "the restored victim stays cached");
+      expect_key(clean_index, "the clean key whose way was given back");
+      foreach (pinned[i]) expect_hit(pinned[i], "pinned way");
+      expect_hit(between_index, "the miss of set 34 stays cached");
+      request_expect(miss_index, STATUS_OK, "the failed miss succeeds on retry", serial);
+      wait_until_idle();
+    end
+
     step("dram_errors: reload read errors");
     seal_in_dram(index_of(26, 1), random_key());
     u_dram.read_error_entry[index_of(26, 1)] = RESP_DECERR;
