@@ -109,9 +109,9 @@ is the part of the clock period that the chip may use outside the block, up
 to the pin for an input and from the pin for an output. It counts from the
 mean clock arrival at the block's registers, so your clock tree must reach
 the block's clock pins that much ahead of your registers at these ports. The
-mean arrival from the ``clk`` pin is given in the comment of each timing
-model (396.0 ps at SS, 300.4 ps at TT and 245.9 ps at FF for ``clk`` on the
-tenth run, with an ideal edge at the pin). The outside may change an input
+arrival that the budgets count from, for each clock with an ideal edge at
+its pin, is given in the comment of each timing model for that model's
+corner (see Using the timing models, below). The outside may change an input
 from the clock edge on, and the block holds every output until the edge
 (minimum delay 0 in both directions).
 
@@ -402,9 +402,9 @@ on the north and south edges and at the ends of its M6 straps on the west
 and east edges, which are its grid's feed points. The straps are 0.544 um
 wide, a VDD and VSS pair every 5.632 um, and each pin covers the last 1 um of
 its strap. In the abstract the pins are ``VDD`` (USE POWER) and ``VSS`` (USE
-GROUND), one port a feed point: 109 for VDD and 113 for VSS on the tenth
-run. No strap enters the keep-out, so the north pins stop west of it and the
-east pins below it.
+GROUND), one port a feed point: 109 for VDD and 113 for VSS, one for each
+strap end that sign-off's power configuration lists. No strap enters the
+keep-out, so the north pins stop west of it and the east pins below it.
 
 Connect the chip grid at all four edges. Because the stack has no M8 or M9,
 the chip grid cannot cross the block from above: run your M7 straps into the
@@ -413,14 +413,13 @@ pins on the west and east edges, on the same tracks. Fed from the north and
 south edges only, the drop under the key SRAMs would be 3.1 to 3.6% by the
 specification's estimate.
 
-The block's own static drop is 2.84% on VDD and 2.69% on VSS of 0.7 V at the
-workload's power, with each SRAM's Liberty power plus 5 mW a key SRAM and
-0.6 mW a tag SRAM, which is more than the specification's load. Because the
-drops add, the chip's drop from its supply to the block's pins must stay
-within what is left of your total. If you hold the total to 3%, that is
-0.16% (1.1 mV) on VDD and 0.31% (2.2 mV) on VSS. The grid takes 24.2% of the
-M6 and 24.4% of the M7 tracks over the block and draws no shape on V7, M8, V8
-or M9 (see the grid and IR note).
+The block's own static drop on each rail, of the layout whose views are
+handed off, is given in the Teramo-KSE grid track share and IR drop note,
+with the load it was computed at. The drops add, so the chip's drop from its
+supply to the block's pins must stay within what is left of your total: on
+each rail, your share is your total less the block's drop on that rail (1%
+of 0.7 V is 7 mV). The same note gives the grid's share of the M6 and M7
+tracks over the block. The grid draws no shape on V7, M8, V8 or M9.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -498,10 +497,10 @@ registers.
 
 ``make read-views`` reads each model at a top with one ``kse`` instance and
 compares every port with the written SDC on the block's netlist and SPEF
-under the same derates. No port may read better in the model, and the
-figures of the latest layout are in the README. The input arcs are exact for
-the sign-off driver (``BUFx2``); a stronger driver reads them a little
-pessimistic.
+under the same derates. No port may read better in the model. The README
+(Hand-off) gives the result for the layout whose views are handed off. The
+input arcs are exact for the sign-off driver (``BUFx2``); a stronger driver
+reads them a little pessimistic.
 
 Every timing view rests on the SRAMs' Liberty view, which is typical only.
 The timing models, the block's timing figures and its IR drop are therefore
@@ -517,12 +516,15 @@ that sign-off assumes, the port budgets and ``scan_en`` held at 0. The budgets
 name the register nearest the mean clock arrival as their reference pin,
 which the views session chose at SS. At SS the SDC gives every port the slack
 that sign-off gives it. At TT and FF sign-off chooses its reference register
-at that corner, so the SDC's port slacks there differ from sign-off's by up
-to 3 ps at TT and 4 ps at FF, in either direction.
+at that corner, so the SDC's port slacks there differ from sign-off's by a
+few picoseconds, in either direction. They were compared on the eighth
+run's layout only, where the outputs differed by up to 2.6 ps at TT and
+4.0 ps at FF.
 
 ``kse_shift.sdc`` reads as cleanly, but the kit's Liberty view of the clock
 gates conditions their clock arc on the enables, and with the test enable
 held at 1 the timer then passes no clock edge through them. In a session with
-that view, 6,081 endpoints of mode ``shift`` are left unconstrained. To repeat
+that view, the registers behind the clock gates are unclocked in mode
+``shift``, and ``check_setup`` finds their endpoints unconstrained. To repeat
 the block's shift timing, read the clock gates from a copy of the view without
 that condition, as sign-off does.
